@@ -1,0 +1,310 @@
+===========
+alnasl-scan
+===========
+
+alnasl-scan builds the scan chains of a placed ASAP7 block. It runs inside OpenROAD on a database whose
+flip-flops are already scan flops (``SDFHx1`` and ``SDFLx1``), decides which flop goes on which chain and
+in what order, places lockup latches where a chain changes clock, and opens every clock gate in shift. It
+runs a second time after clock tree synthesis, reorders with the real clock arrivals and puts delay cells
+on the shift hops that are still short of hold, before detailed routing.
+
+Each pass writes the edited database and Verilog, a SCANDEF, a replayable change list and a chain report
+that gives a reason for every flop left off a chain.
+
+The tool has four parts.
+
+=============  ===============================  ========================================================
+part           where                            job
+=============  ===============================  ========================================================
+extractor      ``tcl/alnasl/extract.tcl``       writes a snapshot of the design and the chain spec
+planner        ``src/planner`` (alnasl-plan)    makes every decision and writes a plan
+applier        ``tcl/alnasl/apply.tcl``         applies the plan through the edit layer, legalizes,
+                                                times the result and writes the outputs
+edit layer     ``tcl/alnasl/edit.tcl``          the only code that changes the database; each edit is
+                                                also written to the change list
+=============  ===============================  ========================================================
+
+The planner does not link OpenROAD. It reads a snapshot and writes a plan, so it can be tested from
+snapshot files alone. The shift checker (``tools/shiftcheck``) and the scan metrics
+(``tcl/alnasl/metrics.tcl``) judge a result and take no part in making it.
+
+Running the tool
+================
+
+In OpenROAD, with the design's Liberty, database and functional SDC loaded::
+
+    source tcl/alnasl/alnasl.tcl
+    alnasl_scan -spec chains.tcl -pass 1 -out build/run/scan1 \
+        [-planner build/planner/alnasl-plan] [-odb out.odb] [-verilog out.v]
+
+``-pass 1`` runs after placement and ``-pass 2`` after clock tree synthesis. Pass 2 reads the chains
+that pass 1 built from the database itself and needs no other input from pass 1. The folder given by
+``-out`` receives:
+
+=================  ============================================================
+file               contents
+=================  ============================================================
+``snapshot.txt``   the snapshot that the planner read
+``plan.txt``       the planner's plan
+``changes.tcl``    the change list
+``scan.def``       SCANDEF
+``report.txt``     the chain report
+=================  ============================================================
+
+``alnasl_scan -noedit [-shuffle SEED] -odb out.odb`` reads and writes the design without an edit. With
+``-shuffle`` the instances are written in a random order, which is how the noise runs of the stock back
+end are made.
+
+``alnasl_replay -changes changes.tcl`` applies a change list to the database that the pass started from.
+The netlist that results equals the pass's output.
+
+Chain spec
+==========
+
+The chain spec is a Tcl file of SDC-like commands, written by the block owner. The extractor sources it
+in a safe interpreter that knows only these commands, so any other command is an error.
+
+===============================================  ==============================================================
+command                                          meaning
+===============================================  ==============================================================
+``set_scan_chain_count N``                       number of chains, which must equal the number of port pairs
+``set_scan_ports -in LIST -out LIST``            scan-in and scan-out ports, chain ``i`` from ``in[i]`` to
+                                                 ``out[i]``
+``set_scan_enable PORT``                         scan enable, 1 in shift
+``set_test_mode PORT``                           test mode, 1 in test
+``set_shift_case PORT VALUE``                    one constant of the shift case analysis (repeatable); scan
+                                                 enable and test mode are set to 1 implicitly
+``set_shift_period PS``                          shift clock period
+``set_scan_mix -classes LIST``                   one mixing group: classes that may share a chain, each
+                                                 ``CLOCKPORT/rise`` or ``CLOCKPORT/fall``; repeatable
+``set_scan_mix -all``                            every class may share a chain with every other
+``set_scan_exclude -inst NAME -reason TEXT``     keep a flop off the chains (``excluded``)
+``set_scan_dont_touch -inst NAME -reason TEXT``  treat as dont_touch (``dont_touch``)
+``set_scan_synchronizer -inst NAME``             treat as a synchronizer stage (``synchronizer``)
+``set_scan_option NAME VALUE``                   a planner setting from the table below
+===============================================  ==============================================================
+
+A class that no ``set_scan_mix`` names forms a group of its own. ``NAME`` may hold ``*``.
+
+========================  =========  =====================================================================
+option                    default    meaning
+========================  =========  =====================================================================
+``channel_min_um``        10         a channel between macros narrower than this costs a penalty
+``channel_penalty_um``    30         the penalty added to a hop for entering such a channel
+``route_margin``          1.2        routed length over grid length, used for the hop limit
+``slack_margin_ps``       20         a driver within this of the worst functional setup slack is protected
+``hold_target_ps``        20         hold slack each hop must reach in pass 2 at the fast corner
+``lockup_rise``           DLLx1      lockup latch after an ``SDFHx1`` launcher (open while clock low)
+``lockup_fall``           DHLx1      lockup latch after an ``SDFLx1`` launcher (open while clock high)
+``delay_cells``           see below  cells that pass 2 may use to fix hold, shortest first
+========================  =========  =====================================================================
+
+Masters in the options are given without the library suffix; the extractor matches ``NAME_*``. The
+default delay cells are ``BUFx2``, ``HB1xp67``, ``HB2xp67``, ``HB3xp67`` and ``HB4xp67`` (the platform's
+dont-use list bars the ``HB`` cells from the flow's own repair, not from this tool).
+
+Snapshot
+========
+
+The snapshot is a text file of lines, each a keyword followed by fields separated by single spaces.
+Names never contain white space, and the extractor stops with an error if one does. A field of the
+form ``key="text"`` may contain spaces inside its quotes but no quote. Lengths and coordinates are
+integer database units, times are ps, capacitances fF, resistances ohm and areas um². ``#`` starts a
+comment line. Lines may come in any order within the header, library and design sections, and the
+planner rejects any keyword it does not know.
+
+Header::
+
+    alnasl-snapshot 1
+    design link_ctrl
+    stage place                    # place or cts
+    dbu 1000
+    die 0 0 150000 150000
+    core 1080 1080 148920 148920
+    row 270 54                     # row height and site width
+    wire_rc 32.3 0.173             # signal wire ohm/um and fF/um, from the flow's set_wire_rc
+
+Library. Every master in the design appears, and every buffer, inverter, delay cell and latch of the
+loaded Liberty, so the planner can choose new cells::
+
+    libcell SDFHx1_ASAP7_75t_R 0.2916 1296 270 core
+    lpin SDFHx1_ASAP7_75t_R CLK input clock cap=0.62
+    lpin SDFHx1_ASAP7_75t_R SI input cap=0.55 max_slew=320
+    lpin SDFHx1_ASAP7_75t_R QN output function="IQN" max_cap=46.08
+    lseq SDFHx1_ASAP7_75t_R ff state=IQN clocked_on="CLK" next_state="(!D * !SE) + (!D * !SI) + (SE * !SI)"
+    lseq DLLx1_ASAP7_75t_R latch state=IQ enable="!CLK" data_in="D"
+    lseq ICGx1_ASAP7_75t_R clock_gate type=latch_posedge_precontrol clock=CLK enable=ENA test=SE out=GCLK
+    ldelay BUFx2_ASAP7_75t_R 25 11 0.9 # slow ps, fast ps, input cap fF (at a nominal slew and load)
+
+``libcell`` gives the area (um²), the width and height (dbu) and the LEF class (``core``, ``block``,
+``pad``, ``cover`` or ``other``). ``lpin`` gives direction (``input``, ``output``, ``inout``), an
+optional ``clock`` flag, and whatever of ``function``, ``cap``, ``max_cap``, ``max_slew`` and
+``max_fanout`` the Liberty has. Asynchronous pins appear in ``lseq`` as ``clear="..."`` and
+``preset="..."``. Functions use Liberty syntax (``!``, ``*``, ``&``, ``+``, ``|``, ``^``, spaces,
+parentheses, constants ``0`` and ``1``). Library values are from the slow corner.
+
+Design::
+
+    port scan_in[0] input 20500 0 scan_in[0]      # name, direction, pin centre, net
+    inst u_lane[0].u_tx.crc_q[3] SDFHx1_ASAP7_75t_R 10260 8640 N placed
+    inst u_ram0 fakeram7_256x32 20000 60000 R0 fixed halo=2000,2000,2000,2000
+    inst u_sync.stage1 SDFHx1_ASAP7_75t_R 30000 8640 N placed dont_touch
+    net clk_core clock @ clk_core u_icg_3 CLK u_lane[0].u_tx.crc_q[3] CLK
+
+``inst`` gives the lower left corner, orientation, placement status (``placed``, ``fixed``,
+``unplaced``; ``firm`` counts as ``fixed``) and flags (``dont_touch``, and ``halo=L,B,R,T`` for a macro).
+``net`` gives name, signal type (``signal``, ``clock``, ``reset``, ``scan``, ``tieoff``, ``power``,
+``ground``) and then pairs of instance and pin, driver first. The instance ``@`` stands for a top port,
+with the port name as the pin. A net with no driver starts with ``- -``. Power and ground nets are not
+written.
+
+Constraints and spec, from the functional SDC and the chain spec::
+
+    clock clk_core 800 clk_core        # SDC clock, period, source ports
+    async_clocks clk_core clk_tx       # the SDC does not time these two together
+    async_input rst_rx_n               # no input delay, or a false path or maximum delay from it
+    spec chains 16
+    spec scan_in scan_in[0] scan_in[1] ...
+    spec scan_out scan_out[0] scan_out[1] ...
+    spec scan_enable scan_en
+    spec test_mode test_mode
+    spec case test_mode 1
+    spec shift_period 10000
+    spec mix 0 clk_core/rise clk_core/fall clk_tx/rise
+    spec mix_all
+    spec exclude u_dbg_q "read by the debug port only"
+    spec dont_touch u_x "analog trim"
+    spec synchronizer u_foo.meta
+    spec option hold_target_ps 20
+
+Timing figures. After placement the functional view gives slack and drive. After the tree the shift
+view adds arrivals and the sequential arcs of each chained element::
+
+    slack u_lane[0].u_tx.crc_q[3] QN -35    # worst functional setup slack through this output pin
+    drive u_lane[0].u_tx.crc_q[3] QN 4.1 46.08 38 320   # load fF, max_cap, slew ps, max_slew (slow)
+    arrival u_lane[0].u_tx.crc_q[3] CLK 310 402   # shift view, rising edge at the pin, fast and slow
+    clk2q u_lane[0].u_tx.crc_q[3] 41 87           # fast and slow
+    hold u_lane[0].u_tx.crc_q[3] SI 6             # fast
+    setup u_lane[0].u_tx.crc_q[3] SI 38           # slow
+
+Arrival is the rising edge of the port clock at the pin, whatever the cell's edge; the planner adds half
+the shift period for a falling-edge element. In pass 2 the snapshot also holds the chains as built,
+read from the database::
+
+    chain 0 scan_in[0] scan_out[0]
+    elem 0 u_lane[0].u_tx.crc_q[3] SI QN 1
+    elem 0 u_lockup_0_1 D Q 0
+
+Plan
+====
+
+The plan is written in the same line format. The applier executes the edit lines in file order::
+
+    alnasl-plan 1
+    design link_ctrl
+    pass 1
+    chain 0 scan_in[0] scan_out[0]
+    elem 0 u_lane[0].u_tx.crc_q[3] SI QN 1 clk_core/rise
+    elem 0 scan_lockup_0_1 D Q 0 clk_core/rise
+    cell scan_lockup_0_1 DLLx1_ASAP7_75t_R 10800 8640 lockup
+    net scan_net_0_1
+    connect scan_lockup_0_1 D u_lane[0].u_tx.crc_q[3]_QN_net
+    connect scan_lockup_0_1 CLK clk_core_leaf_12
+    connect scan_lockup_0_1 Q scan_net_0_1
+    disconnect u_icg_3 SE
+    connect u_icg_3 SE scan_en
+    remove scan_hold_7
+    off u_sync.stage1 synchronizer "first stage from clk_rx"
+    hop 0 u_a QN u_b SI 12.4 15    # chain, driver, load, estimated length um, predicted hold slack ps
+    stat longest_chain 563
+
+``elem`` gives chain, instance, in pin, out pin, bits (0 for a lockup latch) and class. ``cell`` gives a
+new instance, its master, its intended lower left corner and its role (``lockup``, ``hold``,
+``buffer``). ``connect`` first disconnects the pin if it is connected. The instance ``@`` names a top
+port. Nets that exist are named as in the snapshot. New instances are named ``scan_lockup_*``,
+``scan_hold_*`` and ``scan_buffer_*`` and new nets ``scan_net_*``.
+
+Change list
+===========
+
+The change list is a Tcl file of edit commands, one primitive edit per line, in the order applied. It
+is replayed with ``alnasl_replay`` on the database that the pass started from::
+
+    alnasl::add_inst scan_lockup_0_1 DLLx1_ASAP7_75t_R 10800 8640 R0
+    alnasl::add_net scan_net_0_1
+    alnasl::connect scan_lockup_0_1 D {u_lane[0].u_tx.crc_q[3]_QN_net}
+    alnasl::disconnect u_icg_3 SE
+    alnasl::connect_port scan_out[0] scan_net_0_9
+    alnasl::move_inst scan_lockup_0_1 10854 8640 R0
+    alnasl::remove_inst scan_hold_7
+    alnasl::swap_master u_x BUFx4_ASAP7_75t_R
+
+``move_inst`` records where legalization put a new cell.
+
+SCANDEF
+=======
+
+The SCANDEF is DEF 5.8 with a header and only a ``SCANCHAINS`` section. Each chain is ordered from its
+scan-in port to its scan-out port, and names are as the database gives them. A lockup latch is an
+element of ``BITS 0``::
+
+    VERSION 5.8 ;
+    DIVIDERCHAR "/" ;
+    BUSBITCHARS "[]" ;
+    DESIGN link_ctrl ;
+    SCANCHAINS 16 ;
+    - chain_0
+      + START PIN scan_in[0]
+      + ORDERED
+        u_lane[0].u_tx.crc_q[3] ( IN SI ) ( OUT QN )
+        scan_lockup_0_1 ( IN D ) ( OUT Q ) ( BITS 0 )
+      + STOP PIN scan_out[0] ;
+    END SCANCHAINS
+    END DESIGN
+
+Chain report
+============
+
+The chain report is text. It has a line per chain (length in scan flops, classes in chain order, lockup
+latches, delay cells, estimated wire in um, longest hop in um, worst predicted hold slack), then a line
+per off-chain flop with its reason code and detail, then totals (scan flops, off-chain flops by reason,
+chains, longest chain, longest over mean, added cells and their area).
+
+Off-chain reason codes
+======================
+
+Every flop is on a chain or has exactly one code.
+
+========================  ==================================================================================
+code                      meaning
+========================  ==================================================================================
+``synchronizer``          a stage of a synchronizer, found by structure or listed in the spec
+``dont_touch``            dont_touch in the database or listed as such
+``no_scan_cell``          not a scan flop, and the library has no scan twin (asynchronous set or reset flops)
+``clock_uncontrolled``    in shift its clock does not come from a scan clock port (divider output, gate that
+                          stays closed)
+``shift_uncontrolled``    SE does not reach 1 under the shift case analysis
+``excluded``              listed by the owner with a reason
+========================  ==================================================================================
+
+Errors
+======
+
+Bad or unsupported input stops the tool with a message that starts with ``alnasl-scan:`` and names the
+cause. The database is written only after every check has passed, so an error leaves it untouched.
+The planner exits with status 2 and a message on standard error, and writes no plan.
+
+=================================================  ========================================================
+error                                              when
+=================================================  ========================================================
+unknown port                                       a spec port is not a top port
+port count                                         scan-in and scan-out lists differ in length, or from the
+                                                   chain count
+chain count above scan flops                       fewer chainable flops than chains
+class without a chain                              the mixing rules leave a class with no chain
+unplaced design                                    an instance is unplaced
+no clock arrival                                   pass 2: a chained element has no arrival in the shift view
+unconstrained hop                                  pass 2: a scan hop is not timed for hold in the shift view
+unknown command                                    the spec uses a command the tool does not know
+bad snapshot or plan                               an unknown keyword, a missing field, a name with a space
+=================================================  ========================================================

@@ -1,0 +1,141 @@
+=============
+Design review
+=============
+
+The plan of alnasl-scan and of its first test block was read by reviewers who had no part in it, with
+only the requirements and the plan in hand. They worked concrete cases through it and reported the
+faults they could show. The table keeps each fault, how bad it was, what we changed, and the test or
+run that covers it. A row whose cover has not run yet says so.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - In shift the clocks are in phase, and ``SDFHx1`` keeps its hold check on D whatever SE is. A
+       Gray bit launched on the transmit tree 160 ps before the core tree reaches a core synchronizer
+       with about 100 ps of hold missing. About 175 such endpoints per block are not scan hops, so no
+       pass repairs them.
+     - serious
+     - The shift SDC writes each crossing bound to the receiving registers' D pins. The functional
+       SDC keeps it between clocks.
+     - signoff timing, mode shift, on the baseline and the tool's run (not run yet)
+   * - R2
+     - A clock gate whose test pin is tied to test mode passes no edge in OpenSTA once test mode is
+       held at 1, so its flops get no arrival and their hops go untimed.
+     - serious
+     - The tool's shift view holds only the traced clock-mux selects. A chained element without an
+       arrival, or an untimed hop, stops the tool.
+     - small case ``mixed`` (gate tied to test mode) and its error case (not run yet)
+   * - R3
+     - On ASAP7 each ``DFFHQNx1`` copy passes an inverter, so a buffers-only rule misses every
+       synchronizer, never catches the last stage, and calls an input register with an input delay a
+       first stage.
+     - serious
+     - Asynchrony comes from the functional SDC. Buffers and inverters are transparent, and later
+       stages are followed up to three.
+     - planner unit tests (two- and three-stage, reset synchronizer, input register); signoff
+       crossings on the tool's run (not run yet)
+   * - R4
+     - Yosys maps every flop to ``DFFHQx4``, which has no scan twin, so nothing would be swapped.
+     - serious
+     - ``DFFHQx4`` and ``DFFLQx4`` are dont-use on make's command line, and the swap script fails on
+       any flop without a twin.
+     - the swap script's failure on a netlist with ``DFFHQx4``; cell counts in the start record
+   * - R5
+     - A transmit register behind a clock inverter is a fall-edge class. Typing the lockup latch by
+       class edge picks ``DHLx1`` on the flop's own inverted net, which is open right after launch:
+       about 88 ps of hold missing.
+     - serious
+     - The latch is clocked from the launching flop's clock pin net, and its type follows that flop's
+       cell.
+     - planner unit test; small case ``mixed`` through the shift checker (not run yet)
+   * - R6
+     - The flow's hold repair added about 800 buffers on 2,900 scan flops, and the metric counted the
+       scan enable tree. Together about 3.5% against the 2% bar.
+     - serious
+     - Pass 2 runs before the flow's repair and orders hops by arrival. The metric counts only cells
+       added since the start that serve the chains.
+     - scan metrics on the tool's run (not run yet)
+   * - R7
+     - A no-edit rerun gives the same database, so the noise is zero, and a 10 um hop on the worst
+       launching flop costs about 10 ps.
+     - serious
+     - Pass 1 protects drivers near the worst slack. The noise comes from reruns that change only the
+       instance order.
+     - noise runs and the functional comparison (not run yet)
+   * - R8
+     - The sizes did not fit: 9,000 ``SDFHx1`` take 3,281 um² alone, and twelve SRAMs with 10 um
+       halos do not fit a 122 um core.
+     - serious
+     - Sizes follow the synthesized count and the macro footprints with halos.
+     - the start record
+   * - R9
+     - With every class swept in port order, a bridge between class pieces joins the far strip of one
+       class to the near strip of the next, 100 to 170 um, about 450 ps of slew at the slow corner.
+     - moderate
+     - Each class's sweep direction puts boundary pieces side by side, and the hop limit comes from
+       the slow-corner slew.
+     - longest hop in the chain report; signoff electrical (not run yet)
+   * - R10
+     - Largest-remainder allocation of 16 chains to 5,000, 2,010 and 1,990 flops gives 9/4/3 and 664
+       flops on the longest, where 8/4/4 gives 625.
+     - moderate
+     - One chain per group, then each further chain to the group with the largest ceil(flops/chains).
+     - planner unit test
+   * - R11
+     - The hold prediction ignored edges. A core latch into a transmit flop 300 ps later has about
+       4.7 ns of margin, but an edge-blind sum gives -280 ps and buys delay cells.
+     - minor
+     - Launch and capture edges enter the prediction.
+     - planner unit test
+   * - R12
+     - Classes of 7,000, 700, 700, 300 and 300 flops give 14 chains at a maximum length of 700 and 17
+       at 699, never 16.
+     - minor
+     - The baseline also sets a maximum chain count per class, and the arithmetic is recorded.
+     - the baseline's run record
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reset of the core domain alone sends its FIFO read pointer to 0 while the write pointer
+       stays at 5, so five stale words are read as new. It also restarts frame numbering, which the
+       far receiver rejects, and replay repeats without end.
+     - serious
+     - A domain reset clears both sides of its FIFOs, both link ends renumber by a handshake, and the
+       user ports stay not ready until that ends. The replay model includes it.
+     - replay model; bench runs with each reset alone (not run yet)
+   * - S2
+     - With the receive buffer and its FIFO full, a good frame 7 is acknowledged with nowhere to
+       store it, and the sender frees it for good.
+     - serious
+     - A frame is acknowledged, and the expected number advanced, only after space for it is
+       reserved. The model has a full receiver.
+     - replay model; bench run with a full receive buffer (not run yet)
+   * - S3
+     - With scan enable free in the flow SDC, every SI pin is timed for setup at the functional period,
+       so a fall-to-rise hop with 5 ns in shift gets 250 ps, and repair buffers paths that never run
+       at that speed.
+     - serious
+     - The functional and flow SDC carry setup-only false paths to SI pins and lockup latch D pins.
+       Their hold stays timed, and their setup is signed off in the shift view at 10 ns.
+     - signoff timing, modes func and shift (not run yet)

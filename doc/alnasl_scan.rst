@@ -51,6 +51,8 @@ file               contents
 ``report.txt``     the chain report
 =================  ============================================================
 
+A second planner round in pass 2 writes ``snapshot_2.txt`` and ``plan_2.txt`` beside them.
+
 ``alnasl_scan -noedit [-shuffle SEED] -odb out.odb`` reads and writes the design without an edit. With
 ``-shuffle`` the instances are written in a random order, which is how the noise runs of the stock back
 end are made.
@@ -106,7 +108,7 @@ dont-use list bars the ``HB`` cells from the flow's own repair, not from this to
 Snapshot
 ========
 
-The snapshot is a text file of lines, each a keyword followed by fields separated by single spaces.
+The snapshot is a text file of lines, each a keyword followed by fields separated by spaces.
 Names never contain white space, and the extractor stops with an error if one does. A field of the
 form ``key="text"`` may contain spaces inside its quotes but no quote. Lengths and coordinates are
 integer database units, times are ps, capacitances fF, resistances ohm and areas um². ``#`` starts a
@@ -223,6 +225,8 @@ new instance, its master, its intended lower left corner and its role (``lockup`
 ``buffer``). ``connect`` first disconnects the pin if it is connected. The instance ``@`` names a top
 port. Nets that exist are named as in the snapshot. New instances are named ``scan_lockup_*``,
 ``scan_hold_*`` and ``scan_buffer_*`` and new nets ``scan_net_*``.
+A ``hop`` line gives ``-`` as the hold slack in pass 1, and a hop from a scan-in port or to a
+scan-out port names the port as ``@`` and the port name.
 
 Change list
 ===========
@@ -239,7 +243,8 @@ is replayed with ``alnasl_replay`` on the database that the pass started from::
     alnasl::remove_inst scan_hold_7
     alnasl::swap_master u_x BUFx4_ASAP7_75t_R
 
-``move_inst`` records where legalization put a new cell.
+``move_inst`` records where legalization put a new cell. ``alnasl::remove_net`` removes a net of the
+tool's own that the plan left without a connection.
 
 SCANDEF
 =======
@@ -292,7 +297,8 @@ Errors
 
 Bad or unsupported input stops the tool with a message that starts with ``alnasl-scan:`` and names the
 cause. The database is written only after every check has passed, so an error leaves it untouched.
-The planner exits with status 2 and a message on standard error, and writes no plan.
+The planner exits with status 2 and a message on standard error that starts with ``alnasl-plan:``
+and names the same error, and writes no plan. The applier passes that message on.
 
 =================================================  ========================================================
 error                                              when

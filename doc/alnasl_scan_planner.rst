@@ -1,0 +1,396 @@
+=====================
+alnasl-scan planner
+=====================
+
+The planner ``alnasl-plan`` makes every decision of alnasl-scan. It reads one snapshot, classifies the
+flops, decides which flop goes on which chain and in what order, plans the lockup latches, the clock
+gate fixes, the buffers and the delay cells, and writes one plan. It links no OpenROAD code, so it is
+tested from snapshot files alone. This document gives the rules that the planner follows. The formats
+of the snapshot and the plan are those of the alnasl-scan specification and are not repeated here.
+
+Running it
+==========
+
+::
+
+    alnasl-plan SNAPSHOT PLAN
+
+=======  ===================================================================================
+status   meaning
+=======  ===================================================================================
+0        the plan was written
+2        bad or unsupported input; one line starting ``alnasl-plan:`` is written on standard
+         error and no plan file is written
+=======  ===================================================================================
+
+The plan is first written to ``PLAN.tmp`` and renamed when complete, so a failed run never leaves a
+partial plan behind. The same snapshot always gives the same plan byte for byte. The planner uses no
+random numbers, and every sort breaks ties by instance name. A snapshot of about 45,000 instances and
+9,000 scan flops on 16 chains takes a few seconds.
+
+The pass follows the snapshot's ``stage`` line: ``place`` is pass 1 and ``cts`` is pass 2. Pass 2
+needs the ``chain`` and ``elem`` lines of the chains as built, and pass 1 rejects them.
+
+Reading the snapshot
+====================
+
+Every line is checked. A line whose keyword is unknown, that lacks a field, has a field too many, has
+a number that does not parse, or names an instance, master, pin or net that the snapshot does not
+define stops the planner. Fields may be separated by runs of spaces, and a field that begins with
+``#`` starts a comment to the end of the line, so the annotated examples of the specification are
+read as they stand. The keys of ``lpin`` are ``function``, ``cap``, ``max_cap``, ``max_slew`` and
+``max_fanout``, and the keys of ``lseq`` are ``state``, ``clocked_on``, ``next_state``, ``enable``,
+``data_in``, ``clear``, ``preset``, ``type``, ``clock``, ``test`` and ``out``. Any other key is an
+error. A name may appear once as an instance, once as a net and once as a port.
+
+The message names the error of the specification's error table, then the cause::
+
+    alnasl-plan: bad snapshot or plan: line 212: unknown keyword 'instance'
+    alnasl-plan: unknown port: scan_in lists scan_in[16], which is not an input port
+    alnasl-plan: port count: 16 chains, 16 scan-in ports, 15 scan-out ports
+    alnasl-plan: chain count above scan flops: 16 chains, 9 chainable flops
+    alnasl-plan: class without a chain: 17 mixing groups hold flops, 16 chains
+    alnasl-plan: unplaced design: instance u_core.q[3] is unplaced
+    alnasl-plan: no clock arrival: chain 2 element u_tx.q[0] has no arrival line
+    alnasl-plan: unconstrained hop: chain 2 hop into u_tx.q[1] SI has no hold line
+
+These checks come first, in the order of the examples, and the planner stops at the first that fails.
+The spec lines ``chains``, ``scan_in``, ``scan_out`` and ``scan_enable`` and the header lines
+``alnasl-snapshot 1``, ``design``, ``stage``, ``dbu``, ``die``, ``core`` and ``wire_rc`` are required.
+Pass 2 also needs ``shift_period``. A ``spec mix`` class is written ``PORT/rise`` or ``PORT/fall``,
+and a ``PORT`` that is not a top port is an unknown port.
+
+Shift case analysis
+===================
+
+The planner works out the constant value of every net in shift by its own propagation over the
+Liberty functions. The constants come from the ``spec case`` lines, from scan enable and test mode
+(both 1 in shift), and from cells whose output function is ``0`` or ``1`` (tie cells). A net driven by
+a combinational output takes the value of that output's function with three-valued logic (0, 1 and
+unknown) over the values of its input nets. Outputs of flops, latches and clock gates are unknown,
+and so are undriven nets and input ports without a case value. A loop of combinational cells is
+unknown.
+
+Classification
+==============
+
+Clock tracing
+-------------
+
+The clock pin of a flop is the pin named in its ``clocked_on`` function. From that pin the planner
+follows the net back to its driver, over and over, until it reaches a top port:
+
+* A combinational driver is passed when, with its constant inputs set, its output follows exactly one
+  input (as that input or its inverse). An inverse adds one to the inversion count. This covers
+  buffers, inverters and muxes whose select is constant. An output that is constant, or that depends
+  on more than one unknown input, stops the clock.
+* A clock gate (``lseq ... clock_gate``) is passed from its ``out`` pin to its ``clock`` pin. It passes
+  the clock in shift if its ``test`` or ``enable`` pin is 1 under the case analysis, or if the planner
+  may drive its ``test`` pin from scan enable, which is the case unless the gate is dont_touch.
+* A flop, a latch or an undriven net stops the clock.
+
+The port reached must be the source of a ``clock`` line of the snapshot, otherwise the clock is
+stopped. The port is the flop's domain. Its edge is ``rise`` when the number of inversions on the
+path plus one for a negated ``clocked_on`` (``"!CLK"``) is even, and ``fall`` otherwise. The class of
+the flop is ``DOMAIN/EDGE``, for example ``clk_tx/fall``. A latch is traced the same way, and its
+opening edge is the port edge at which its ``enable`` function becomes true.
+
+Scan flops
+----------
+
+A flop is a scan flop when its ``next_state`` function holds a scan select. The planner tries each
+input pin of the function as the select. With that pin at 1 the function must reduce to exactly one
+other pin or its inverse, which is SI. With it at 0 the function must reduce to a third pin or its
+inverse, which is D. The select is SE. For ``SDFHx1`` (``"(!D * !SE) + (!D * !SI) + (SE * !SI)"``) this
+gives SE, SI and D, and the next state is ``!SI`` in shift. The scan output is the output pin whose
+function is the ``state`` variable or its inverse (QN for ``SDFHx1``). A flop with a ``clear`` or
+``preset`` function, or without a scan select, is ``no_scan_cell``.
+
+Off-chain reasons
+-----------------
+
+Each flop is checked against these rules in this order, and the first that holds gives its reason
+code. A flop that meets none is chainable.
+
+=====  ======================  ========================================================================
+order  code                    rule
+=====  ======================  ========================================================================
+1      ``excluded``            named by ``spec exclude``; the detail is the owner's reason
+2      ``synchronizer``        named by ``spec synchronizer``, or found by structure as below
+3      ``dont_touch``          flagged ``dont_touch`` on its ``inst`` line or named by
+                               ``spec dont_touch``
+4      ``no_scan_cell``        a ``clear`` or ``preset`` function, or no scan select
+5      ``clock_uncontrolled``  the clock trace stops, or reaches a port that is no clock source
+6      ``shift_uncontrolled``  its SE net is not 1 under the shift case analysis
+=====  ======================  ========================================================================
+
+Names in ``spec`` lines may hold ``*``, which matches any run of characters.
+
+Synchronizers
+-------------
+
+Asynchrony is read from the constraint lines of the snapshot. Two clocks named on an
+``async_clocks`` line are asynchronous, in either order. The clocks of a flop are the ``clock`` lines
+whose source ports include its domain. A port named on an ``async_input`` line is asynchronous to
+every flop.
+
+The D pin of a flop is traced back through buffers and inverters (cells with one input whose output is
+that input or its inverse). The flop is a first stage when that trace ends at an asynchronous input
+port, or at the output of a flop any of whose clocks is asynchronous to one of its own. A flop with a
+``clear`` or ``preset`` pin traced the same way to an asynchronous input port, and whose D traces to a
+constant, is a first stage too (a reset synchronizer). A flop of the same domain whose D traces the
+same way to the output of a first stage is its second stage, provided that every net on the way has
+no other load than the next cell, not counting SI pins. A third stage follows a second stage by the
+same rule. A fourth is an ordinary flop.
+
+An input register fed from a port that has an input delay is not a synchronizer, because such a port
+is not on an ``async_input`` line. The detail of a found stage names the source, for example
+``first stage from clk_rx`` or ``stage 2 after u_sync.meta``.
+
+Chain allocation
+================
+
+Mixing groups
+-------------
+
+Each ``spec mix`` line forms a group of classes. Groups that share a class are merged, and a class
+that no ``spec mix`` names is a group of its own. ``spec mix_all`` puts every class in one group. A
+group without chainable flops is dropped. More groups than chains is the error class without a chain.
+
+Chain counts
+------------
+
+Each group gets one chain. Every further chain goes to the group whose ceil(flops / chains) is
+largest, with ties going to the group with more flops and then to the group whose first class name
+sorts first. The longest chain is therefore as short as the mixing rules allow. Within a group of F
+flops on C chains, the first F mod C chains in port order take ceil(F / C) flops and the others
+floor(F / C).
+
+For example, 5,000 core, 2,010 transmit and 1,990 receive flops on 16 chains with the domains kept
+apart start at 1, 1 and 1 chains. The thirteen further chains go, in order, to core, core, transmit,
+receive, core, core, transmit, core, receive, core, core, transmit and receive. The counts end at 8, 4
+and 4 and the chains hold at most 625, 503 and 498 flops. With every class in one group, 9,000 flops
+on 16 chains give eight chains of 563 and eight of 562.
+
+Port order and group placement
+------------------------------
+
+The scan ports of all chains are taken to sit on one die edge, the edge nearest to most of them. The
+axis along that edge is the port axis. Chains are put in port order by the mean position of their
+scan-in and scan-out ports along the axis, ties by chain number. Groups are put in order of the mean
+position of their flops along the axis and take consecutive runs of chains in port order.
+
+Class order and cut
+-------------------
+
+Within a group the classes are laid end to end: every ``fall`` class before every ``rise`` class, and
+classes of one edge in order of the mean position of their flops along the port axis. The sequence is
+then cut into the group's chain lengths in port order. A chain therefore holds one or more class
+pieces, always with its fall pieces ahead of its rise pieces. A rise flop followed by a fall flop of
+the same shift clock would move data two stages in one cycle, and the cut never builds that order.
+
+Geometry
+--------
+
+The flops of a class are split among the chains that hold its pieces by strips perpendicular to the
+port edge. They are sorted along the port axis (ties by the other coordinate, then by name) and handed
+out in piece order, each piece taking its count from one end. The sweep direction decides which end
+goes first. The first class of a group sweeps with the port order. Every later class sweeps in the
+direction that puts the centre of its first piece nearer to the centre of the piece before it on the
+same chain, so that the two pieces at a class boundary lie in neighbouring strips rather than on
+opposite sides of the die. A class whose first piece starts a fresh chain sweeps with the port order.
+Ties also go with the port order.
+
+After ordering, flops are exchanged between the pieces of one class on chains that are neighbours in
+port order. An exchange swaps two flops and puts each at its cheapest position in the other piece. It
+is kept when it shortens the two chains together by more than 0.1 um, so the counts never change.
+Each flop tries the five flops of the other piece nearest to it, and the exchange rounds stop after
+three rounds or when a round keeps nothing.
+
+Hop cost
+========
+
+The cost of a hop is its estimated route length in um. A coarse grid covers the core. Its pitch is the
+larger of 1 um and the longer core side divided by 128. Block instances, grown by their halos, are
+obstacles. A free grid cell is a channel cell when the free run through it, across or along, between
+two obstacles is narrower than ``channel_min_um``. When the bounding box of a hop holds no obstacle
+or channel cell, the route length is the Manhattan distance. Otherwise it is the larger of the
+Manhattan distance and the shortest grid path that avoids obstacles, and each step from a free cell
+into a channel cell adds ``channel_penalty_um``. Instance centres stand for pins, and a port's
+location is its pin centre.
+
+Hop limit
+---------
+
+A driver may take a hop only while its output stays within the capacitance and slew limits at the
+slow corner. A hop of grid length L is routed as ``route_margin`` times L. It adds the wire
+capacitance of that routed length and the input capacitance of the loading pin to the load on the
+driver's ``drive`` line. The capacitance, with the hop added, must not exceed ``max_cap``.
+
+The slew at the driver is taken to rise in proportion to the load plus 1.3 fF, a fit to the x1
+outputs of the ASAP7 library, scaled so that it passes through the ``drive`` line's load and slew. The
+wire adds a slew of ln 9 times its Elmore delay with the loading pin at its end. The two add as the
+root of the sum of their squares, and the result must not exceed ``max_slew``. Where a driver has no
+``drive`` line its load is the sum of its loads' pin capacitances plus the wire of its net's bounding
+box, its slew slope is 13.8 ps per fF and its limits come from the Liberty pins, with 320 ps where
+Liberty gives no slew limit.
+
+For an ``SDFHx1`` with 4 fF of functional load, 73 ps of slew and a ``wire_rc`` of 32.3 ohm and
+0.173 fF per um, the slew limit binds first, near 81 um of grid length, long before the 46 fF
+capacitance limit.
+
+During ordering a hop longer than the limit of either of its ends costs 1,000 um more, so the order
+avoids it. A hop that still exceeds its driver's limit gets a buffer next to the driver, and further
+buffers evenly spaced along the hop while the rest of the hop is longer than the limit of an
+unloaded x1 driver. The buffer master is the first delay cell. In pass 2 the same limit holds, with
+the load of the hop that the driver has now taken off first.
+
+Ordering
+========
+
+Each chain is a path from its scan-in port through its pieces in order to its scan-out port. The
+planner builds it by nearest neighbour, piece by piece, starting from the scan-in port. It then
+improves the path by 2-opt (reversing a run of flops) and Or-opt (moving a run of one to three flops,
+as it is or reversed, to another place), with every move kept inside one piece so that the class
+order holds. Moves are kept when they save more than 0.01 um, and passes repeat until none is kept.
+The last flop of a piece and the first flop of the next, the bridge, are chosen by the same moves,
+because both moves may change the ends of a piece.
+
+Functional slack
+================
+
+Every SI pin loads a functional output net, because ``SDFHx1`` has no separate scan output. The worst
+functional setup slack is the lowest value on any ``slack`` line. A driver whose slack is within
+``slack_margin_ps`` of it is protected. A protected driver whose hop is more than 5 um longer than
+the distance to its nearest other flop of the same piece gets a buffer next to it, so that its
+functional net sees only the buffer's input. In pass 2 no move may lengthen the hop of a protected
+driver.
+
+Lockup latches
+==============
+
+Hops within one class need no latch. At the boundaries between pieces inside a chain:
+
+=================================  ===============================================================
+boundary                           latch
+=================================  ===============================================================
+rise piece to rise piece           a latch after the last flop of the first piece
+fall piece to fall piece           a latch after the last flop of the first piece
+fall piece to rise piece           none, because the hop has half a shift period of margin
+rise piece to fall piece           never built
+=================================  ===============================================================
+
+Pieces of one domain never need a latch, because a chain changes class only where the domain or the
+edge changes. The latch is clocked from the launching flop's own clock pin net, and its type follows
+that flop's cell, not the class edge. A launcher whose ``clocked_on`` is positive (``SDFHx1``) takes
+``lockup_rise`` (``DLLx1``, open while its clock is low), and one whose ``clocked_on`` is negated
+(``SDFLx1``) takes ``lockup_fall`` (``DHLx1``, open while its clock is high). A transmit register on
+an inverted clock is class fall but its ``SDFHx1`` still takes ``DLLx1`` on its own inverted net.
+Masters given without a suffix are matched to the library cell that starts with the name and an
+underscore, preferring the suffix of the launcher's master.
+
+The latch is placed with its lower left corner against the launcher's right side in the same row, or
+against its left side if that would leave the core. Its D pin joins the launcher's output net, its
+enable pin joins the launcher's clock net, and its output drives a new net to the next SI.
+
+Clock gates
+===========
+
+Every clock gate on the clock path of a chained flop whose ``test`` pin is not 1 under the shift case
+analysis gets that pin connected to the scan enable net. Gates whose test pin is already held at 1,
+for example by test mode, are left alone.
+
+Pass 2, after the clock tree
+============================
+
+Hold prediction
+---------------
+
+Each element has a launch and a capture offset within the shift period T, in port-clock terms:
+
+=============================  ==================  ==================
+element                        launch offset       capture offset
+=============================  ==================  ==================
+rise flop                      0                   0
+fall flop                      T/2                 T/2
+latch                          its opening edge    its closing edge
+=============================  ==================  ==================
+
+A hop from element A to element B has the predicted hold slack
+
+    (a + arr_A + c2q_A + d_hop) - (b + arr_B + h_B)
+
+where a is A's launch offset, b is the latest capture time of B (its capture offset plus a whole
+number of periods) that is not later than a, arr is the fast ``arrival`` at the clock pin, c2q the
+fast ``clk2q``, h the fast ``hold`` of B's scan input, and d_hop the fast delay of the cells on the hop
+(from ``ldelay``) plus the Elmore delay of its wire. A hop from a fall flop into a rise flop thus gains
+T/2, and a hop out of a core ``DLLx1`` into a transmit flop whose clock arrives 300 ps later keeps
+about 4.7 ns at a 10 ns period. The setup check uses the slow figures against the next capture time
+after a, and ``setup`` of B.
+
+A chained element without an ``arrival`` line is the error no clock arrival, and a hop into an element
+whose scan input has no ``hold`` line is the error unconstrained hop. An element without a ``clk2q``
+line is a bad snapshot.
+
+Reorder
+-------
+
+The cost of a hop in pass 2 is its route length plus 2 um for every ps by which its predicted hold
+slack falls short of ``hold_target_ps``. The planner applies 2-opt and Or-opt within pieces, swaps of
+two flops within a piece, and swaps between pieces of the same class on chains that are neighbours in
+port order, so the count of every piece holds. Because a hop that runs from the later arrival to the
+earlier one gains the difference as hold slack, the cost turns hops between leaf clusters that way
+where placement allows. A move is refused when it lengthens the hop of a protected driver or takes a
+hop past its driver's limit. The last flop before a lockup latch stays in place, because the latch
+sits beside it and shares its clock net.
+
+Delay cells
+-----------
+
+A hop whose predicted slack is still below ``hold_target_ps`` gets delay cells for the deficit. They
+are chosen from ``delay_cells`` by fast delay: the shortest single cell that covers the deficit, or
+else as many of the longest cell as fit under the deficit and the shortest cell that covers the rest.
+A hop takes at most eight cells. The cells are placed next to the capturing element, or next to the
+driver when the driver is protected, and they may not break the shift setup check at the slow corner.
+A hop that still misses keeps its predicted slack on its ``hop`` line.
+
+Existing ``scan_hold_*`` and ``scan_buffer_*`` cells on a hop are kept when the hop is unchanged and
+still needed. On any other hop they are removed and planned again.
+
+Plan contents
+=============
+
+The plan lists the chains and their elements first, then the edits in the order ``remove``, ``cell``,
+``net``, ``connect``, then the ``off`` lines sorted by instance, the ``hop`` lines and the ``stat``
+lines. New instances are named ``scan_lockup_C_K``, ``scan_hold_C_K`` and ``scan_buffer_C_K`` for the
+K-th of its kind on chain C, and their output nets ``scan_net_C_K``, ``scan_net_hold_C_K`` and
+``scan_net_buffer_C_K``. A name already in the snapshot moves K on. A scan input is connected only when
+it is not already on the right net. The scan-in port's own net starts each chain, and the last
+element's output net is connected to the scan-out port. The ``hop`` lines give ``-`` as the hold slack
+in pass 1, and a port end as ``@`` with the port name.
+
+==========================  ====================================================================
+stat                        value
+==========================  ====================================================================
+``scan_flops``              chained flops
+``chains``                  chains
+``longest_chain``           flops on the longest chain
+``shortest_chain``          flops on the shortest chain
+``lockup_latches``          latches on the chains
+``buffers``                 ``scan_buffer_*`` cells
+``hold_cells``              ``scan_hold_*`` cells
+``wire_um``                 estimated length of every hop, summed
+``longest_hop_um``          estimated length of the longest hop
+``worst_hold_slack_ps``     pass 2: lowest predicted hold slack, ``-`` in pass 1
+``off_CODE``                off-chain flops with that reason code, one line per code
+==========================  ====================================================================
+
+Limits
+======
+
+The planner estimates wire from instance centres and a coarse grid, and its slew model is a fit, so
+the applier's timing of the result is what counts. Pass 2 predicts hold from the snapshot's figures
+and the model above. A second round after the applier's timing sees new arrivals but not the measured
+slack of each hop, because the snapshot carries none. A flop that is chainable in pass 2 but not on a
+chain (a netlist change between the passes) is inserted at its cheapest place in a chain that holds
+its class, which can leave a chain one flop above the ceiling of the mean.

@@ -1,0 +1,634 @@
+#include <algorithm>
+#include <cmath>
+#include <unordered_map>
+
+#include "error.h"
+#include "hold.h"
+#include "planner_internal.h"
+
+namespace alnasl {
+namespace detail {
+
+namespace {
+constexpr int kScanIn = -1;
+constexpr int kScanOut = -2;
+constexpr double kMoveGain = 0.01;
+constexpr int kReorderRounds = 20;
+constexpr size_t kCandidates = 10;
+
+bool toolCell(const std::string& name) {
+    return name.rfind("scan_hold_", 0) == 0 || name.rfind("scan_buffer_", 0) == 0;
+}
+}  // namespace
+
+Point Planner::pointOf(const WorkChain& chain, int inst, bool) const {
+    if (inst == kScanIn) return portAt(chain.scanIn);
+    if (inst == kScanOut) return portAt(chain.scanOut);
+    return at(inst);
+}
+
+void Planner::readChains() {
+    std::vector<bool> seen(chains.size(), false);
+    for (const BuiltChain& built : snap.chains) {
+        if (built.index < 0 || built.index >= static_cast<int>(chains.size()))
+            throw badInput("chain " + std::to_string(built.index) + " is outside the spec's " +
+                           std::to_string(chains.size()) + " chains");
+        WorkChain& chain = chains[built.index];
+        seen[built.index] = true;
+        if (built.scanIn != chain.scanIn || built.scanOut != chain.scanOut)
+            throw badInput("chain " + std::to_string(built.index) + " runs from " + snap.ports[built.scanIn].name + " to " +
+                           snap.ports[built.scanOut].name + ", not between the spec's ports");
+        if (built.elems.empty()) throw badInput("chain " + std::to_string(built.index) + " has no elements");
+        chain.order.push_back(kScanIn);
+        for (const ChainElem& e : built.elems) {
+            SeqKind kind = snap.master(e.inst).seq.kind;
+            if (kind != SeqKind::Flop && kind != SeqKind::Latch)
+                throw badInput("chain element " + snap.insts[e.inst].name + " is neither a flop nor a latch");
+            chain.order.push_back(e.inst);
+        }
+        chain.order.push_back(kScanOut);
+
+        // the cells now on each hop, walking back from its capturing pin
+        for (size_t k = 1; k < chain.order.size(); ++k) {
+            int capture = chain.order[k];
+            int driver = chain.order[k - 1];
+            int net;
+            std::string what;
+            if (capture == kScanOut) {
+                net = snap.ports[chain.scanOut].net;
+                what = "scan-out port " + snap.ports[chain.scanOut].name;
+            } else {
+                const ChainElem& e = built.elems[k - 1];
+                net = snap.insts[capture].pinNet[snap.master(capture).pin(e.inPin)];
+                what = snap.insts[capture].name + " " + e.inPin;
+            }
+            std::vector<int> cells;
+            for (int guard = 0;; ++guard) {
+                if (net < 0 || !snap.nets[net].hasDriver || guard > 64)
+                    throw badInput("chain " + std::to_string(chain.index) + ": " + what + " is not driven along the chain");
+                const PinRef& d = snap.nets[net].driver;
+                if (driver == kScanIn && d.inst < 0 && d.pin == chain.scanIn) break;
+                if (driver >= 0 && d.inst == driver) {
+                    const ChainElem& previous = built.elems[k - 2];
+                    if (snap.master(driver).pins[d.pin].name == previous.outPin) break;
+                }
+                if (d.inst >= 0 && toolCell(snap.insts[d.inst].name)) {
+                    cells.push_back(d.inst);
+                    int input = singlePin(snap.insts[d.inst].master, Direction::Input);
+                    net = input < 0 ? -1 : snap.insts[d.inst].pinNet[input];
+                    continue;
+                }
+                throw badInput("chain " + std::to_string(chain.index) + ": " + what + " is not driven by the element before it");
+            }
+            std::reverse(cells.begin(), cells.end());
+            chain.oldHops[capture] = {driver, cells};
+        }
+    }
+    for (size_t i = 0; i < seen.size(); ++i)
+        if (!seen[i]) throw badInput("chain " + std::to_string(i) + " has no chain line");
+
+    // figures of every chained element
+    for (size_t c = 0; c < chains.size(); ++c) {
+        const BuiltChain* built = nullptr;
+        for (const BuiltChain& b : snap.chains)
+            if (b.index == static_cast<int>(c)) built = &b;
+        WorkChain& chain = chains[c];
+        for (size_t k = 1; k + 1 < chain.order.size(); ++k) {
+            int inst = chain.order[k];
+            const ChainElem& e = built->elems[k - 1];
+            const std::string& name = snap.insts[inst].name;
+            ElementTiming t;
+            t.inPin = e.inPin;
+            t.outPin = e.outPin;
+            double period = snap.spec.shiftPeriod;
+            EdgeTimes edges;
+            if (snap.master(inst).seq.kind == SeqKind::Latch) {
+                Element& latch = classifier.latch(inst);
+                if (!latch.clock.ok) throw PlanError("no clock arrival", "chain " + std::to_string(c) + " latch " + name + ": " + latch.clock.why);
+                edges = latchEdges(latch.fall, period);
+            } else {
+                const Element& flop = element(inst);
+                if (!flop.clock.ok) throw PlanError("no clock arrival", "chain " + std::to_string(c) + " element " + name + ": " + flop.clock.why);
+                edges = flopEdges(flop.fall, period);
+            }
+            t.launch = edges.launch;
+            t.capture = edges.capture;
+
+            auto arrival = snap.arrival.find(inst);
+            if (arrival == snap.arrival.end())
+                throw PlanError("no clock arrival", "chain " + std::to_string(c) + " element " + name + " has no arrival line");
+            t.arrivalFast = arrival->second.fast;
+            t.arrivalSlow = arrival->second.slow;
+
+            int inPin = snap.master(inst).pin(e.inPin);
+            auto hold = snap.hold.find({inst, inPin});
+            if (hold == snap.hold.end())
+                throw PlanError("unconstrained hop", "chain " + std::to_string(c) + " hop into " + name + " " + e.inPin + " has no hold line");
+            t.holdFast = hold->second;
+            auto setup = snap.setup.find({inst, inPin});
+            if (setup != snap.setup.end()) {
+                t.hasSetup = true;
+                t.setupSlow = setup->second;
+            }
+            bool launches = chain.order[k + 1] != kScanOut;
+            auto c2q = snap.clk2q.find(inst);
+            if (c2q == snap.clk2q.end()) {
+                if (launches) throw badInput("chain " + std::to_string(c) + " element " + name + " has no clk2q line");
+            } else {
+                t.clockToOutputFast = c2q->second.fast;
+                t.clockToOutputSlow = c2q->second.slow;
+            }
+            t.inCap = pinCap(inst, e.inPin);
+
+            // the limit counts the load of today's hop off first
+            int outPin = snap.master(inst).pin(e.outPin);
+            DriverModel m = model(inst, outPin);
+            int next = chain.order[k + 1];
+            const auto& nextHop = chain.oldHops[next];
+            Point firstLoad = pointOf(chain, next, false);
+            double firstCap = next >= 0 ? pinCap(next, built->elems[k].inPin) : 0;
+            if (!nextHop.second.empty()) {
+                int cell = nextHop.second.front();
+                firstLoad = at(cell);
+                int input = singlePin(snap.insts[cell].master, Direction::Input);
+                firstCap = input < 0 ? 0 : (present(snap.master(cell).pins[input].cap) ? snap.master(cell).pins[input].cap : 0);
+            }
+            m.load = std::max(0.0, m.load - wire.cap * wire.margin * hopLength(at(inst), firstLoad) - firstCap);
+            m.slew = m.slope * (m.load + kSlewIntercept);
+            t.limit = hopLimit(m, wire, t.inCap);
+            timing[inst] = t;
+        }
+    }
+}
+
+std::vector<std::pair<int, int>> Planner::pieceRanges(const WorkChain& chain) const {
+    std::vector<std::pair<int, int>> ranges;
+    int n = static_cast<int>(chain.order.size());
+    int k = 1;
+    while (k < n - 1) {
+        int inst = chain.order[k];
+        if (snap.master(inst).seq.kind != SeqKind::Flop) {
+            ++k;
+            continue;
+        }
+        int cls = element(inst).cls;
+        int end = k + 1;
+        while (end < n - 1 && chain.order[end] >= 0 && snap.master(chain.order[end]).seq.kind == SeqKind::Flop &&
+               element(chain.order[end]).cls == cls)
+            ++end;
+        ranges.push_back({k, end});
+        k = end;
+    }
+    return ranges;
+}
+
+void Planner::insertNewFlops() {
+    std::set<int> chained;
+    for (const WorkChain& chain : chains)
+        for (int inst : chain.order)
+            if (inst >= 0) chained.insert(inst);
+    for (int inst : chainable) {
+        if (chained.count(inst)) continue;
+        int cls = element(inst).cls;
+        // the cheapest place that lengthens no protected or limited hop, or else the cheapest
+        double best = 1e300, bestAny = 1e300;
+        WorkChain* target = nullptr;
+        WorkChain* targetAny = nullptr;
+        int where = -1, whereAny = -1;
+        for (WorkChain& chain : chains) {
+            for (auto [begin, end] : pieceRanges(chain)) {
+                if (element(chain.order[begin]).cls != cls) continue;
+                for (int k = begin - 1; k < end; ++k) {
+                    if (k >= begin && chain.fixed.size() > size_t(k) && chain.fixed[k]) continue;
+                    int x = chain.order[k], y = chain.order[k + 1];
+                    double extra = hopLength(pointOf(chain, x, false), at(inst)) + hopLength(at(inst), pointOf(chain, y, false)) -
+                                   hopLength(pointOf(chain, x, false), pointOf(chain, y, false));
+                    if (extra < bestAny) {
+                        bestAny = extra;
+                        targetAny = &chain;
+                        whereAny = k + 1;
+                    }
+                    if (x >= 0) {
+                        double now = hopLength(pointOf(chain, x, false), pointOf(chain, y, false));
+                        double then = hopLength(pointOf(chain, x, false), at(inst));
+                        if (then > now + 1e-6 && (protectedDrivers.count(x) || then > timing.at(x).limit)) continue;
+                    }
+                    if (extra < best) {
+                        best = extra;
+                        target = &chain;
+                        where = k + 1;
+                    }
+                }
+            }
+        }
+        if (!target) {
+            target = targetAny;
+            where = whereAny;
+        }
+        if (!target)
+            throw PlanError("class without a chain", "flop " + snap.insts[inst].name + " of class " + className(cls) +
+                                                         " is new and no chain holds its class");
+        target->order.insert(target->order.begin() + where, inst);
+        ElementTiming& t = timing[inst];
+        const LibCell& cell = snap.master(inst);
+        t.inPin = cell.pins[cell.seqPins.scanIn].name;
+        t.outPin = cell.pins[cell.seqPins.output].name;
+        EdgeTimes edges = flopEdges(element(inst).fall, snap.spec.shiftPeriod);
+        t.launch = edges.launch;
+        t.capture = edges.capture;
+        auto arrival = snap.arrival.find(inst);
+        auto hold = snap.hold.find({inst, cell.seqPins.scanIn});
+        auto c2q = snap.clk2q.find(inst);
+        if (arrival == snap.arrival.end())
+            throw PlanError("no clock arrival", "new flop " + snap.insts[inst].name + " has no arrival line");
+        if (hold == snap.hold.end())
+            throw PlanError("unconstrained hop", "hop into new flop " + snap.insts[inst].name + " has no hold line");
+        if (c2q == snap.clk2q.end()) throw badInput("new flop " + snap.insts[inst].name + " has no clk2q line");
+        t.arrivalFast = arrival->second.fast;
+        t.arrivalSlow = arrival->second.slow;
+        t.holdFast = hold->second;
+        t.clockToOutputFast = c2q->second.fast;
+        t.clockToOutputSlow = c2q->second.slow;
+        t.inCap = pinCap(inst, t.inPin);
+        t.limit = limit(inst, t.inCap);
+        target->fixed.assign(target->order.size(), false);
+        for (size_t k = 1; k + 1 < target->order.size(); ++k)
+            if (target->order[k + 1] >= 0 && snap.master(target->order[k + 1]).seq.kind == SeqKind::Latch)
+                target->fixed[k] = true;
+    }
+}
+
+double Planner::hop2Length(const WorkChain& chain, int from, int to) {
+    return hopLength(pointOf(chain, from, false), pointOf(chain, to, true));
+}
+
+double Planner::hop2Slack(int from, int to, double length, double cellDelay) const {
+    const ElementTiming& a = timing.at(from);
+    const ElementTiming& b = timing.at(to);
+    HoldInputs in;
+    in.period = snap.spec.shiftPeriod;
+    in.launcher = {a.launch, a.capture};
+    in.capturer = {b.launch, b.capture};
+    in.launchArrival = a.arrivalFast;
+    in.clockToOutput = a.clockToOutputFast;
+    in.hopDelay = wireDelay(wire, length, b.inCap) + cellDelay;
+    in.captureArrival = b.arrivalFast;
+    in.holdTime = b.holdFast;
+    return holdSlack(in);
+}
+
+double Planner::hop2Cost(const WorkChain& chain, int from, int to) {
+    return hop2CostOf(chain, from, to, hop2Length(chain, from, to));
+}
+
+double Planner::hop2CostOf(const WorkChain&, int from, int to, double length) {
+    double cost = length;
+    if (from >= 0) {
+        if (length > timing.at(from).limit) cost += kOverLimitPenalty;
+        if (to >= 0) {
+            double shortBy = snap.spec.options.holdTargetPs - hop2Slack(from, to, length, 0);
+            if (shortBy > 0) cost += kHoldWeight * shortBy;
+        }
+    }
+    return cost;
+}
+
+// Applies nothing; returns the saving of replacing the old hops by the new ones, or a
+// negative value when a protected driver's hop would grow or a hop would pass its limit.
+double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
+                        const Pairs& newB) {
+    double saving = 0;
+    ++moveStamp;
+    auto scanOld = [&](WorkChain& chain, const Pairs& pairs) {
+        for (auto [from, to] : pairs) {
+            double length = hop2Length(chain, from, to);
+            saving += hop2CostOf(chain, from, to, length);
+            if (from >= 0) {
+                stamp[from] = moveStamp;
+                oldLength[from] = length;
+            }
+        }
+    };
+    bool ok = true;
+    auto scanNew = [&](WorkChain& chain, const Pairs& pairs) {
+        for (auto [from, to] : pairs) {
+            double length = hop2Length(chain, from, to);
+            saving -= hop2CostOf(chain, from, to, length);
+            if (from < 0 || !ok) continue;
+            double old = stamp[from] == moveStamp ? oldLength[from] : 0;
+            if (length > old + 1e-6 && (isProtected(from) || length > timing.at(from).limit)) ok = false;
+        }
+    };
+    scanOld(a, oldA);
+    if (b) scanOld(*b, oldB);
+    scanNew(a, newA);
+    if (b) scanNew(*b, newB);
+    return ok ? saving : -1;
+}
+
+void Planner::reorderChains() {
+    stamp.assign(snap.insts.size(), 0);
+    oldLength.assign(snap.insts.size(), 0);
+    for (WorkChain& chain : chains) {
+        chain.fixed.assign(chain.order.size(), false);
+        for (size_t k = 1; k + 1 < chain.order.size(); ++k)
+            if (chain.order[k + 1] >= 0 && snap.master(chain.order[k + 1]).seq.kind == SeqKind::Latch) chain.fixed[k] = true;
+    }
+    insertNewFlops();
+
+    std::vector<int> byRank(chains.size());
+    for (const WorkChain& chain : chains) byRank[chain.rank] = chain.index;
+
+    auto nearest = [&](int inst, const std::vector<int>& pool, size_t count) {
+        std::vector<std::pair<double, int>> order;
+        for (int other : pool)
+            if (other != inst) order.push_back({manhattan(at(inst), at(other)), other});
+        size_t keep = std::min(count, order.size());
+        std::partial_sort(order.begin(), order.begin() + static_cast<long>(keep), order.end());
+        std::vector<int> result;
+        for (size_t i = 0; i < keep; ++i) result.push_back(order[i].second);
+        return result;
+    };
+
+    // candidate lists, made once from the pieces as read
+    std::unordered_map<int, std::vector<int>> near;
+    for (WorkChain& chain : chains)
+        for (auto [begin, end] : pieceRanges(chain)) {
+            std::vector<int> pool(chain.order.begin() + begin, chain.order.begin() + end);
+            for (int inst : pool) near[inst] = nearest(inst, pool, kCandidates);
+        }
+
+    for (int round = 0; round < kReorderRounds; ++round) {
+        bool improved = false;
+
+        // inside each piece
+        for (WorkChain& chain : chains) {
+            std::vector<int>& s = chain.order;
+            for (auto [begin, end] : pieceRanges(chain)) {
+                std::vector<int> pool(s.begin() + begin, s.begin() + end);
+                std::map<int, int> pos;
+                for (int k = begin; k < end; ++k) pos[s[k]] = k;
+                for (int inst : pool) {
+                    for (int other : near[inst]) {
+                        if (!pos.count(other)) continue;
+                        int i = pos[inst], j = pos[other];
+                        if (chain.fixed[i] || chain.fixed[j]) continue;
+                        if (i > j) std::swap(i, j);
+
+                        // swap
+                        Pairs oldPairs, newPairs;
+                        if (j == i + 1) {
+                            oldPairs = {{s[i - 1], s[i]}, {s[i], s[j]}, {s[j], s[j + 1]}};
+                            newPairs = {{s[i - 1], s[j]}, {s[j], s[i]}, {s[i], s[j + 1]}};
+                        } else {
+                            oldPairs = {{s[i - 1], s[i]}, {s[i], s[i + 1]}, {s[j - 1], s[j]}, {s[j], s[j + 1]}};
+                            newPairs = {{s[i - 1], s[j]}, {s[j], s[i + 1]}, {s[j - 1], s[i]}, {s[i], s[j + 1]}};
+                        }
+                        if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
+                            std::swap(s[i], s[j]);
+                            pos[s[i]] = i;
+                            pos[s[j]] = j;
+                            improved = true;
+                            continue;
+                        }
+
+                        // reverse s[i+1..j] so that s[i] meets s[j]
+                        bool fixedInside = false;
+                        for (int k = i + 1; k <= j; ++k) fixedInside = fixedInside || chain.fixed[k];
+                        if (!fixedInside && j > i + 1) {
+                            oldPairs.clear();
+                            newPairs.clear();
+                            for (int k = i; k <= j; ++k) oldPairs.push_back({s[k], s[k + 1]});
+                            newPairs.push_back({s[i], s[j]});
+                            for (int k = j; k > i + 1; --k) newPairs.push_back({s[k], s[k - 1]});
+                            newPairs.push_back({s[i + 1], s[j + 1]});
+                            if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
+                                std::reverse(s.begin() + i + 1, s.begin() + j + 1);
+                                for (int k = i + 1; k <= j; ++k) pos[s[k]] = k;
+                                improved = true;
+                                continue;
+                            }
+                        }
+
+                        // move s[j] to just after s[i]
+                        if (j > i + 1) {
+                            oldPairs = {{s[i], s[i + 1]}, {s[j - 1], s[j]}, {s[j], s[j + 1]}};
+                            newPairs = {{s[i], s[j]}, {s[j], s[i + 1]}, {s[j - 1], s[j + 1]}};
+                            if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
+                                int moved = s[j];
+                                s.erase(s.begin() + j);
+                                s.insert(s.begin() + i + 1, moved);
+                                for (int k = i + 1; k <= j; ++k) pos[s[k]] = k;
+                                improved = true;
+                            }
+                        }
+                    }
+                }
+            }
+        }
+
+        // between pieces of one class on neighbouring chains
+        for (size_t r = 0; r + 1 < byRank.size(); ++r) {
+            WorkChain& a = chains[byRank[r]];
+            WorkChain& b = chains[byRank[r + 1]];
+            for (auto [beginA, endA] : pieceRanges(a)) {
+                for (auto [beginB, endB] : pieceRanges(b)) {
+                    if (element(a.order[beginA]).cls != element(b.order[beginB]).cls) continue;
+                    std::vector<int> poolB(b.order.begin() + beginB, b.order.begin() + endB);
+                    std::map<int, int> posB;
+                    for (int k = beginB; k < endB; ++k) posB[b.order[k]] = k;
+                    for (int i = beginA; i < endA; ++i) {
+                        if (a.fixed[i]) continue;
+                        for (int other : nearest(a.order[i], poolB, 5)) {
+                            int j = posB[other];
+                            if (b.fixed[j]) continue;
+                            std::vector<int>& s = a.order;
+                            std::vector<int>& t = b.order;
+                            Pairs oldA = {{s[i - 1], s[i]}, {s[i], s[i + 1]}};
+                            Pairs newA = {{s[i - 1], t[j]}, {t[j], s[i + 1]}};
+                            Pairs oldB = {{t[j - 1], t[j]}, {t[j], t[j + 1]}};
+                            Pairs newB = {{t[j - 1], s[i]}, {s[i], t[j + 1]}};
+                            if (tryMove(a, oldA, newA, &b, oldB, newB) > kMoveGain) {
+                                poolB[j - beginB] = s[i];
+                                posB.erase(t[j]);
+                                std::swap(s[i], t[j]);
+                                posB[t[j]] = j;
+                                improved = true;
+                                break;
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if (!improved) break;
+    }
+}
+
+void Planner::buildLinks2(WorkChain& chain) {
+    chain.links.clear();
+    chain.pieceClass.clear();
+    chain.pieceFlops.clear();
+    auto ranges = pieceRanges(chain);
+    std::map<int, int> pieceAt;
+    for (size_t p = 0; p < ranges.size(); ++p) {
+        chain.pieceClass.push_back(element(chain.order[ranges[p].first]).cls);
+        chain.pieceFlops.emplace_back(chain.order.begin() + ranges[p].first, chain.order.begin() + ranges[p].second);
+        for (int k = ranges[p].first; k < ranges[p].second; ++k) pieceAt[k] = static_cast<int>(p);
+    }
+    int lastClass = -1, lastPiece = -1;
+    for (size_t k = 1; k + 1 < chain.order.size(); ++k) {
+        int inst = chain.order[k];
+        const ElementTiming& t = timing.at(inst);
+        Link link;
+        link.inst = inst;
+        link.name = snap.insts[inst].name;
+        link.master = snap.insts[inst].master;
+        link.inPin = t.inPin;
+        link.outPin = t.outPin;
+        link.at = at(inst);
+        if (snap.master(inst).seq.kind == SeqKind::Latch) {
+            link.bits = 0;
+            link.cls = lastClass;
+            link.piece = lastPiece;
+        } else {
+            link.cls = element(inst).cls;
+            link.piece = pieceAt.count(static_cast<int>(k)) ? pieceAt[static_cast<int>(k)] : -1;
+            lastClass = link.cls;
+            lastPiece = link.piece;
+        }
+        chain.links.push_back(link);
+    }
+    chain.hops.assign(chain.links.size() + 1, HopPlan());
+}
+
+int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit) {
+    std::vector<int> chosen;
+    double longest = snap.cells[delayCells.back()].delayFast;
+    if (longest <= 0) return 0;
+    if (longest >= deficit) {
+        for (int cell : delayCells)
+            if (snap.cells[cell].delayFast >= deficit) {
+                chosen.push_back(cell);
+                break;
+            }
+    } else {
+        int count = static_cast<int>(std::floor(deficit / longest));
+        for (int i = 0; i < count && static_cast<int>(chosen.size()) < kMaxDelayCells; ++i) chosen.push_back(delayCells.back());
+        double rest = deficit - count * longest;
+        if (rest > 1e-9 && static_cast<int>(chosen.size()) < kMaxDelayCells)
+            for (int cell : delayCells)
+                if (snap.cells[cell].delayFast >= rest) {
+                    chosen.push_back(cell);
+                    break;
+                }
+    }
+
+    // keep shift setup at the slow corner
+    const Link& driver = chain.links[k - 1];
+    const Link& load = chain.links[k];
+    const ElementTiming& a = timing.at(driver.inst);
+    const ElementTiming& b = timing.at(load.inst);
+    if (b.hasSetup) {
+        double period = snap.spec.shiftPeriod;
+        double capture = holdCaptureTime(a.launch, b.capture, period) + period;
+        double length = hopLength(driver.at, load.at);
+        double fixedPart = a.launch + a.arrivalSlow + a.clockToOutputSlow + wireDelay(wire, length, b.inCap);
+        for (const HopCell& cell : chain.hops[k].cells) fixedPart += snap.cells[cell.master].delaySlow;
+        auto setupSlack = [&]() {
+            double added = 0;
+            for (int cell : chosen) added += snap.cells[cell].delaySlow;
+            return capture + b.arrivalSlow - b.setupSlow - (fixedPart + added);
+        };
+        while (!chosen.empty() && setupSlack() < 0) chosen.pop_back();
+    }
+
+    bool nearDriver = protectedDrivers.count(driver.inst) > 0;
+    const Link& anchor = nearDriver ? driver : load;
+    double anchorWidth, anchorHeight;
+    snap.footprint(anchor.inst, anchorWidth, anchorHeight);
+    long offset = 0;
+    for (int cell : chosen) {
+        const LibCell& master = snap.cells[cell];
+        HopCell hold;
+        hold.role = "hold";
+        hold.master = cell;
+        hold.y = snap.insts[anchor.inst].y;
+        if (nearDriver) {
+            hold.x = snap.insts[anchor.inst].x + long(anchorWidth) + offset;
+        } else {
+            hold.x = snap.insts[anchor.inst].x - master.width - offset;
+            if (double(hold.x) < snap.core.x0) hold.x = snap.insts[anchor.inst].x + long(anchorWidth) + offset;
+        }
+        offset += master.width;
+        chain.hops[k].cells.push_back(hold);
+    }
+    return static_cast<int>(chosen.size());
+}
+
+void Planner::planHoldCells() {
+    for (const std::string& name : snap.spec.options.delayCells) {
+        int cell = -1;
+        try {
+            cell = resolveMaster(name, chains.empty() || chains[0].links.empty() ? -1 : chains[0].links[0].master, SeqKind::None,
+                                 "delay cell");
+        } catch (const PlanError&) {
+            continue;
+        }
+        if (snap.cells[cell].hasDelay && singlePin(cell, Direction::Input) >= 0 && singlePin(cell, Direction::Output) >= 0)
+            delayCells.push_back(cell);
+    }
+    std::stable_sort(delayCells.begin(), delayCells.end(),
+                     [&](int x, int y) { return snap.cells[x].delayFast < snap.cells[y].delayFast; });
+
+    double target = snap.spec.options.holdTargetPs;
+    for (WorkChain& chain : chains) {
+        for (size_t k = 0; k <= chain.links.size(); ++k) {
+            HopPlan& hop = chain.hops[k];
+            int from = k == 0 ? kScanIn : chain.links[k - 1].inst;
+            int to = k == chain.links.size() ? kScanOut : chain.links[k].inst;
+            auto old = chain.oldHops.find(to);
+            bool unchanged = old != chain.oldHops.end() && old->second.first == from;
+            const std::vector<int> none;
+            const std::vector<int>& oldCells = old != chain.oldHops.end() ? old->second.second : none;
+
+            bool timed = from >= 0 && to >= 0;
+            double length = hop2Length(chain, from, to);
+            double bare = timed ? hop2Slack(from, to, length, 0) : 0;
+
+            if (unchanged && !oldCells.empty()) {
+                double delay = 0;
+                bool allHold = true;
+                for (int cell : oldCells) {
+                    delay += snap.master(cell).hasDelay ? snap.master(cell).delayFast : 0;
+                    allHold = allHold && snap.insts[cell].name.rfind("scan_hold_", 0) == 0;
+                }
+                bool needed = !timed || bare < target || !allHold;
+                if (needed && (!timed || bare + delay >= target)) {
+                    hop.keep = true;
+                    hop.hasSlack = timed;
+                    hop.slack = bare + delay;
+                    continue;
+                }
+            }
+            for (int cell : oldCells) plan.removes.push_back(snap.insts[cell].name);
+
+            if (k >= 1) bufferHop(chain, k);
+            if (!timed) continue;
+            double delay = 0;
+            for (const HopCell& cell : hop.cells) delay += snap.cells[cell.master].delayFast;
+            double slack = bare + delay;
+            if (slack < target) {
+                if (delayCells.empty()) throw badInput("no delay cell of the options has an ldelay line");
+                size_t before = hop.cells.size();
+                placeHoldCells(chain, k, target - slack);
+                for (size_t c = before; c < hop.cells.size(); ++c) slack += snap.cells[hop.cells[c].master].delayFast;
+            }
+            hop.hasSlack = true;
+            hop.slack = slack;
+        }
+    }
+}
+
+}  // namespace detail
+}  // namespace alnasl

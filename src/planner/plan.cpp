@@ -1,0 +1,48 @@
+#include "plan.h"
+
+#include <cmath>
+#include <cstdio>
+#include <sstream>
+
+namespace alnasl {
+
+std::string fixed1(double value) {
+    char text[64];
+    if (std::fabs(value) < 0.05) value = 0;
+    std::snprintf(text, sizeof text, "%.1f", value);
+    return text;
+}
+
+namespace {
+std::string quoted(std::string text) {
+    for (char& c : text)
+        if (c == '"' || c == '\n' || c == '\r') c = '\'';
+    return "\"" + text + "\"";
+}
+}  // namespace
+
+std::string formatPlan(const Plan& plan) {
+    std::ostringstream out;
+    out << "alnasl-plan 1\n";
+    out << "design " << plan.design << "\n";
+    out << "pass " << plan.pass << "\n";
+    for (const PlanChain& chain : plan.chains) {
+        out << "chain " << chain.index << " " << chain.scanIn << " " << chain.scanOut << "\n";
+        for (const PlanElem& e : chain.elems)
+            out << "elem " << chain.index << " " << e.inst << " " << e.inPin << " " << e.outPin << " " << e.bits << " "
+                << e.cls << "\n";
+    }
+    for (const std::string& name : plan.removes) out << "remove " << name << "\n";
+    for (const PlanCell& cell : plan.cells)
+        out << "cell " << cell.name << " " << cell.master << " " << cell.x << " " << cell.y << " " << cell.role << "\n";
+    for (const std::string& net : plan.nets) out << "net " << net << "\n";
+    for (const PlanConnect& c : plan.connects) out << "connect " << c.inst << " " << c.pin << " " << c.net << "\n";
+    for (const PlanOff& off : plan.offs) out << "off " << off.inst << " " << off.code << " " << quoted(off.detail) << "\n";
+    for (const PlanHop& hop : plan.hops)
+        out << "hop " << hop.chain << " " << hop.fromInst << " " << hop.fromPin << " " << hop.toInst << " " << hop.toPin
+            << " " << fixed1(hop.length) << " " << (hop.hasSlack ? fixed1(hop.slack) : std::string("-")) << "\n";
+    for (const auto& stat : plan.stats) out << "stat " << stat.first << " " << stat.second << "\n";
+    return out.str();
+}
+
+}  // namespace alnasl

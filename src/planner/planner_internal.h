@@ -1,0 +1,184 @@
+#pragma once
+
+#include <map>
+#include <memory>
+#include <set>
+#include <unordered_map>
+#include <string>
+#include <vector>
+
+#include "classify.h"
+#include "layout.h"
+#include "plan.h"
+#include "snapshot.h"
+
+namespace alnasl {
+namespace detail {
+
+constexpr double kOverLimitPenalty = 1000;  // um added to a hop beyond its limit
+constexpr double kProtectedExtraUm = 5;     // hop allowed beyond a protected driver's nearest neighbour
+constexpr double kExchangeGain = 0.1;       // um
+constexpr double kHoldWeight = 1;           // um of cost per ps short of the hold target           // um of cost per ps short of the hold target
+constexpr int kMaxDelayCells = 8;
+
+// One element of a chain as built, or a new lockup latch.
+struct Link {
+    int inst = -1;
+    std::string name;
+    int master = -1;
+    std::string inPin;
+    std::string outPin;
+    int bits = 1;
+    int cls = -1;
+    int piece = -1;
+    Point at;
+    bool newCell = false;
+    long x = 0;
+    long y = 0;
+    int clockNet = -1;
+    int launcher = -1;
+};
+
+struct HopCell {
+    std::string role;  // buffer or hold
+    int master = -1;
+    long x = 0;
+    long y = 0;
+};
+
+struct HopPlan {
+    std::vector<HopCell> cells;
+    bool keep = false;  // pass 2: the hop and its cells stay as they are
+    bool hasSlack = false;
+    double slack = 0;
+};
+
+struct WorkChain {
+    int index = 0;
+    int rank = 0;
+    int scanIn = -1;
+    int scanOut = -1;
+    std::vector<int> pieceClass;
+    std::vector<std::vector<int>> pieceFlops;
+    std::vector<Link> links;
+    std::vector<HopPlan> hops;  // links.size() + 1
+
+    // pass 2: elements in chain order, and the cells now on each hop by capturing element
+    std::vector<int> order;
+    std::vector<bool> fixed;
+    std::map<int, std::pair<int, std::vector<int>>> oldHops;  // capture (-1: scan-out port) -> driver, cells
+};
+
+// Pass 2 figures of one chained element.
+struct ElementTiming {
+    double launch = 0;
+    double capture = 0;
+    double arrivalFast = 0;
+    double arrivalSlow = 0;
+    double clockToOutputFast = 0;
+    double clockToOutputSlow = 0;
+    double holdFast = 0;
+    bool hasSetup = false;
+    double setupSlow = 0;
+    double inCap = 0;
+    double limit = 1e30;
+    std::string inPin;
+    std::string outPin;
+};
+
+class Planner {
+public:
+    explicit Planner(const Snapshot& s) : snap(s), cases(s), classifier(s, cases) {}
+
+    Plan run();
+
+private:
+    const Snapshot& snap;
+    CaseAnalysis cases;
+    Classifier classifier;
+    Plan plan;
+
+    std::vector<int> scanInPorts;
+    std::vector<int> scanOutPorts;
+    int scanEnablePort = -1;
+    std::vector<int> chainable;
+    std::vector<std::vector<int>> groups;  // class ids
+    PortEdge edge;
+    std::unique_ptr<Router> router;
+    Wire wire;
+    std::vector<WorkChain> chains;         // by chain index
+    std::set<int> protectedDrivers;
+    std::vector<char> protectedFlag;
+    std::vector<Point> centres;
+    bool isProtected(int inst) const { return inst >= 0 && protectedFlag[inst]; }
+    std::map<std::pair<int, long>, double> limitCache;
+    std::set<std::string> usedInsts;
+    std::set<std::string> usedNets;
+    int bufferMaster = -1;
+
+    // checks
+    void checkPorts();
+    void checkCounts();
+    void buildGroups();
+    void checkPlaced();
+
+    // shared
+    Point at(int inst) const;
+    Point portAt(int port) const;
+    const Element& element(int inst) const { return classifier.elements.at(inst); }
+    std::string className(int cls) const { return cls < 0 ? std::string("-") : classifier.classNames[cls]; }
+    DriverModel model(int inst, int outPin) const;
+    double limit(int inst, double pinCap);
+    double pinCap(int inst, const std::string& pin) const;
+    int resolveMaster(const std::string& name, int like, SeqKind kind, const std::string& what) const;
+    int singlePin(int cell, Direction direction) const;
+    Link flopLink(int inst, int cls, int piece) const;
+    double hopLength(const Point& a, const Point& b) { return router->length(a, b); }
+    void setupGeometry();
+    void findProtected();
+
+    // pass 1
+    void allocateChains();
+    void orderChains();
+    void orderChain(WorkChain& chain, bool construct);
+    double flopLimit(int inst);
+    double cost1(const WorkChain& chain, int a, int b);
+    void exchangePieces();
+    void addLockups();
+    void planBuffers();
+    void bufferHop(WorkChain& chain, size_t k);
+
+    // output
+    std::string freshName(const std::string& instPrefix, const std::string& netPrefix, int chain, int& k);
+    std::string freshNet(const std::string& prefix);
+    void stitch(WorkChain& chain);
+    void fixGates();
+    void addOffs();
+    void addStats();
+
+    // pass 2
+    void readChains();
+    void insertNewFlops();
+    void reorderChains();
+    void planHoldCells();
+    std::unordered_map<int, ElementTiming> timing;
+    std::vector<long> stamp;
+    std::vector<double> oldLength;
+    long moveStamp = 0;
+    std::vector<int> delayCells;  // by fast delay
+    Point pointOf(const WorkChain& chain, int inst, bool scanOutEnd) const;
+    double hop2Length(const WorkChain& chain, int from, int to);
+    double hop2Slack(int from, int to, double length, double cellDelay) const;
+    double hop2Cost(const WorkChain& chain, int from, int to);
+    double hop2CostOf(const WorkChain& chain, int from, int to, double length);
+    using Pairs = std::vector<std::pair<int, int>>;
+    double tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
+                   const Pairs& newB);
+    int placeHoldCells(WorkChain& chain, size_t k, double deficit);
+    std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
+    void buildLinks2(WorkChain& chain);
+};
+
+}  // namespace detail
+
+}  // namespace alnasl

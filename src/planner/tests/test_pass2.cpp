@@ -1,0 +1,130 @@
+#include <string>
+#include <vector>
+
+#include "check.h"
+#include "error.h"
+#include "library.h"
+#include "plan.h"
+#include "planner.h"
+#include "snapshot.h"
+
+using namespace alnasl;
+
+namespace {
+
+struct Flop {
+    std::string name;
+    std::string master;  // SDFHx1 or SDFLx1
+    long x;
+    long y;
+    double arrival;
+};
+
+// One chain after the tree, in the given order, with every element timed.
+std::string cts(const std::vector<Flop>& flops, bool withArrivals = true, bool withHolds = true) {
+    std::string text = kLibrary;
+    text.replace(text.find("stage place"), 11, "stage cts");
+    text += "port clk input 75000 0 clk\nport scan_en input 60000 0 scan_en\n";
+    text += "port scan_in[0] input 0 0 scan_in[0]\nport scan_out[0] output 120000 0 -\n";
+    std::string clock = "net clk clock @ clk", enable = "net scan_en scan @ scan_en";
+    std::string previous = "scan_in[0]";
+    std::string previousDriver = "@ scan_in[0]";
+    for (const Flop& f : flops) {
+        text += "inst " + f.name + " " + f.master + "_ASAP7_75t_R " + std::to_string(f.x) + " " + std::to_string(f.y) + " R0 placed\n";
+        clock += " " + f.name + " CLK";
+        enable += " " + f.name + " SE";
+        text += "net " + previous + " scan " + previousDriver + " " + f.name + " SI\n";
+        previous = f.name + "_q";
+        previousDriver = f.name + " QN";
+    }
+    text += "net " + previous + " scan " + previousDriver + " @ scan_out[0]\n";
+    text.replace(text.find("port scan_out[0] output 120000 0 -"), 34, "port scan_out[0] output 120000 0 " + previous);
+    text += clock + "\n" + enable + "\n";
+    text += "clock clk 800 clk\nspec chains 1\nspec scan_in scan_in[0]\nspec scan_out scan_out[0]\n";
+    text += "spec scan_enable scan_en\nspec shift_period 10000\nspec mix_all\n";
+    text += "chain 0 scan_in[0] scan_out[0]\n";
+    for (const Flop& f : flops) {
+        text += "elem 0 " + f.name + " SI QN 1\n";
+        if (withArrivals) text += "arrival " + f.name + " CLK " + std::to_string(f.arrival) + " " + std::to_string(f.arrival * 1.6) + "\n";
+        text += "clk2q " + f.name + " 45 90\n";
+        if (withHolds) text += "hold " + f.name + " SI 5\n";
+        text += "setup " + f.name + " SI 40\n";
+    }
+    return text;
+}
+
+std::string errorOf(const std::string& text) {
+    try {
+        makePlan(parseSnapshot(text));
+    } catch (const PlanError& e) {
+        return e.what();
+    }
+    return "";
+}
+
+bool has(const std::string& text, const std::string& line) { return text.find(line) != std::string::npos; }
+
+std::string lineStarting(const std::string& text, const std::string& start) {
+    size_t at = text.find("\n" + start);
+    if (at == std::string::npos) return "";
+    return text.substr(at + 1, text.find('\n', at + 1) - at - 1);
+}
+
+}  // namespace
+
+int main() {
+    // three flops in one spot: the late one goes first, so that no hop needs a delay cell
+    {
+        std::string plan = formatPlan(makePlan(parseSnapshot(cts({{"f0", "SDFHx1", 50000, 20000, 300},
+                                                                {"f1", "SDFHx1", 50500, 20000, 500},
+                                                                {"f2", "SDFHx1", 51000, 20000, 300}}))));
+        CHECK(has(plan, "pass 2\n"));
+        CHECK(has(plan, "chain 0 scan_in[0] scan_out[0]\nelem 0 f1 SI QN 1 clk/rise\n"));
+        CHECK(has(plan, "stat hold_cells 0\n"));
+        CHECK(!has(plan, "cell scan_hold"));
+    }
+
+    // far apart, the order stays and the short hop gets a delay cell beside its capture
+    {
+        std::string text = cts({{"f0", "SDFHx1", 10000, 5000, 300}, {"f1", "SDFHx1", 70000, 5000, 380}});
+        text.replace(text.find("port scan_out[0] output 120000"), 30, "port scan_out[0] output 80000 ");
+        std::string plan = formatPlan(makePlan(parseSnapshot(text)));
+        CHECK(has(plan, "elem 0 f0 SI QN 1 clk/rise\nelem 0 f1 SI QN 1 clk/rise\n"));
+        // 300 + 45 + 15.7 of wire - (380 + 5) = -24.3 ps, 44.3 ps short of the 20 ps target,
+        // which one HB4xp67 (45 ps) covers
+        std::string hop = lineStarting(plan, "hop 0 f0 QN f1 SI");
+        CHECK(!hop.empty());
+        CHECK(has(plan, "cell scan_hold_0_1 HB4xp67_ASAP7_75t_R 69514 5000 hold\n"));
+        CHECK(has(plan, "connect scan_hold_0_1 A f0_q\n"));
+        CHECK(has(plan, "connect f1 SI scan_net_hold_0_1\n"));
+        double slack = std::stod(hop.substr(hop.rfind(' ') + 1));
+        CHECK(slack >= 20 && slack < 22);
+        CHECK(has(plan, "stat hold_cells 1\n"));
+    }
+
+    // a fall flop into a rise flop has half the shift period
+    {
+        std::string plan = formatPlan(makePlan(parseSnapshot(cts({{"f0", "SDFLx1", 10000, 5000, 300},
+                                                                {"f1", "SDFHx1", 12000, 5000, 600}}))));
+        std::string hop = lineStarting(plan, "hop 0 f0 QN f1 SI");
+        double slack = std::stod(hop.substr(hop.rfind(' ') + 1));
+        CHECK(slack > 4700 && slack < 4800);
+        CHECK(!has(plan, "cell scan_hold"));
+    }
+
+    // figures the prediction cannot do without
+    std::vector<Flop> two = {{"f0", "SDFHx1", 10000, 5000, 300}, {"f1", "SDFHx1", 12000, 5000, 300}};
+    CHECK(has(errorOf(cts(two, false, true)), "no clock arrival: chain 0 element f0 has no arrival line"));
+    CHECK(has(errorOf(cts(two, true, false)), "unconstrained hop: chain 0 hop into f0 SI has no hold line"));
+    {
+        std::string text = cts(two);
+        text.replace(text.find("elem 0 f1 SI QN 1"), 17, "elem 0 f1 D QN 1");
+        CHECK(has(errorOf(text), "bad snapshot or plan: chain 0: f1 D is not driven"));
+    }
+    {
+        std::string text = cts(two);
+        text.replace(text.find("stage cts"), 9, "stage place");
+        CHECK(has(errorOf(text), "chain lines belong to stage cts"));
+    }
+    return check::finish("planner_internal_pass2");
+}

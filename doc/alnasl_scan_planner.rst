@@ -23,10 +23,12 @@ status   meaning
          error and no plan file is written
 =======  ===================================================================================
 
-The plan is first written to ``PLAN.tmp`` and renamed when complete, so a failed run never leaves a
-partial plan behind. The same snapshot always gives the same plan byte for byte. The planner uses no
-random numbers, and every sort breaks ties by instance name. A snapshot of about 45,000 instances and
-9,000 scan flops on 16 chains takes a few seconds.
+The plan is first written to ``PLAN.tmp`` and renamed when complete. A failed run removes both that
+file and any plan left at ``PLAN`` by an earlier run, so it never leaves a plan behind. The same
+snapshot always gives the same plan byte for byte, because the planner uses no random numbers and
+every sort breaks its ties by name or position. On a synthetic snapshot of about 45,000 instances,
+9,000 scan flops, 12 macros and 16 chains, pass 1 takes about 4 s and pass 2 about 6 s, in about
+150 MB of memory.
 
 The pass follows the snapshot's ``stage`` line: ``place`` is pass 1 and ``cts`` is pass 2. Pass 2
 needs the ``chain`` and ``elem`` lines of the chains as built, and pass 1 rejects them.
@@ -41,7 +43,9 @@ define stops the planner. Fields may be separated by runs of spaces, and a field
 read as they stand. The keys of ``lpin`` are ``function``, ``cap``, ``max_cap``, ``max_slew`` and
 ``max_fanout``, and the keys of ``lseq`` are ``state``, ``clocked_on``, ``next_state``, ``enable``,
 ``data_in``, ``clear``, ``preset``, ``type``, ``clock``, ``test`` and ``out``. Any other key is an
-error. A name may appear once as an instance, once as a net and once as a port.
+error. A ``-`` in the ``max_cap`` or ``max_slew`` field of a ``drive`` line stands for a limit that
+Liberty does not give, and the Liberty pin or the default below is used instead. A name may appear
+once as an instance, once as a net and once as a port.
 
 The message names the error of the specification's error table, then the cause::
 
@@ -54,7 +58,8 @@ The message names the error of the specification's error table, then the cause::
     alnasl-plan: no clock arrival: chain 2 element u_tx.q[0] has no arrival line
     alnasl-plan: unconstrained hop: chain 2 hop into u_tx.q[1] SI has no hold line
 
-These checks come first, in the order of the examples, and the planner stops at the first that fails.
+The planner stops at the first check that fails, in the order of the examples. In pass 2 the
+elements are checked in chain order, each for its arrival before its hold figure.
 The spec lines ``chains``, ``scan_in``, ``scan_out`` and ``scan_enable`` and the header lines
 ``alnasl-snapshot 1``, ``design``, ``stage``, ``dbu``, ``die``, ``core`` and ``wire_rc`` are required.
 Pass 2 also needs ``shift_period``. A ``spec mix`` class is written ``PORT/rise`` or ``PORT/fall``,
@@ -202,10 +207,12 @@ opposite sides of the die. A class whose first piece starts a fresh chain sweeps
 Ties also go with the port order.
 
 After ordering, flops are exchanged between the pieces of one class on chains that are neighbours in
-port order. An exchange swaps two flops and puts each at its cheapest position in the other piece. It
-is kept when it shortens the two chains together by more than 0.1 um, so the counts never change.
-Each flop tries the five flops of the other piece nearest to it, and the exchange rounds stop after
-three rounds or when a round keeps nothing.
+port order. An exchange swaps two flops and puts each at its cheapest place in the other piece, so
+the counts never change. A flop is tried only when the nearest flop of the other piece is nearer to it
+than the nearest flop of its own piece. It tries the five flops of the other piece nearest to it, and
+the places tried are those beside the eight flops nearest to the incoming flop. An exchange is kept
+when it shortens the two chains together by more than 0.1 um, and the two chains are then improved
+again as below. Exchanges stop after three rounds or when a round keeps nothing.
 
 Hop cost
 ========
@@ -214,10 +221,12 @@ The cost of a hop is its estimated route length in um. A coarse grid covers the 
 larger of 1 um and the longer core side divided by 128. Block instances, grown by their halos, are
 obstacles. A free grid cell is a channel cell when the free run through it, across or along, between
 two obstacles is narrower than ``channel_min_um``. When the bounding box of a hop holds no obstacle
-or channel cell, the route length is the Manhattan distance. Otherwise it is the larger of the
-Manhattan distance and the shortest grid path that avoids obstacles, and each step from a free cell
-into a channel cell adds ``channel_penalty_um``. Instance centres stand for pins, and a port's
-location is its pin centre.
+or channel cell, or when either L-shaped route between its ends crosses none, the route length is
+the Manhattan distance. Otherwise it is the larger of the Manhattan distance and the shortest grid
+path that avoids obstacles, in which each step from a free cell into a channel cell adds
+``channel_penalty_um`` rounded to whole grid steps. A hop with no grid path at all costs its
+Manhattan distance plus 500 um. Instance centres stand for pins, and a port's location is its pin
+centre.
 
 Hop limit
 ---------
@@ -235,9 +244,9 @@ root of the sum of their squares, and the result must not exceed ``max_slew``. W
 box, its slew slope is 13.8 ps per fF and its limits come from the Liberty pins, with 320 ps where
 Liberty gives no slew limit.
 
-For an ``SDFHx1`` with 4 fF of functional load, 73 ps of slew and a ``wire_rc`` of 32.3 ohm and
-0.173 fF per um, the slew limit binds first, near 81 um of grid length, long before the 46 fF
-capacitance limit.
+For an ``SDFHx1`` with 4 fF of functional load, 73 ps of slew, an SI pin of 0.54 fF and a
+``wire_rc`` of 32.3 ohm and 0.173 fF per um, the slew limit binds first, at about 82 um of grid
+length, long before the 46 fF capacitance limit (about 200 um).
 
 During ordering a hop longer than the limit of either of its ends costs 1,000 um more, so the order
 avoids it. A hop that still exceeds its driver's limit gets a buffer next to the driver, and further
@@ -249,12 +258,16 @@ Ordering
 ========
 
 Each chain is a path from its scan-in port through its pieces in order to its scan-out port. The
-planner builds it by nearest neighbour, piece by piece, starting from the scan-in port. It then
-improves the path by 2-opt (reversing a run of flops) and Or-opt (moving a run of one to three flops,
-as it is or reversed, to another place), with every move kept inside one piece so that the class
-order holds. Moves are kept when they save more than 0.01 um, and passes repeat until none is kept.
-The last flop of a piece and the first flop of the next, the bridge, are chosen by the same moves,
-because both moves may change the ends of a piece.
+planner builds it twice. The first start takes the nearest flop, piece by piece, from the scan-in
+port on. The second is a serpentine: each piece is cut into bands along the port edge, an even number
+of them about 1.7 mean flop spacings wide, and the bands are walked away from the edge and back in
+turn, starting from the end nearer the flop before the piece, so that the piece returns to the port
+side. Each start is improved by 2-opt (reversing a run of flops) and Or-opt (moving a run of one to
+three flops, as it is or reversed, to another place), and the shorter result is kept. Every move stays
+inside one piece so that the class order holds. A flop's candidates are the ten flops of its piece
+nearest to it and the two ends of the piece. Moves are kept when they save more than 0.01 um, and
+passes repeat until none is kept, at most 30 times. The last flop of a piece and the first flop of the
+next, the bridge, are chosen by the same moves, because both moves may change the ends of a piece.
 
 Functional slack
 ================
@@ -262,9 +275,14 @@ Functional slack
 Every SI pin loads a functional output net, because ``SDFHx1`` has no separate scan output. The worst
 functional setup slack is the lowest value on any ``slack`` line. A driver whose slack is within
 ``slack_margin_ps`` of it is protected. A protected driver whose hop is more than 5 um longer than
-the distance to its nearest other flop of the same piece gets a buffer next to it, so that its
-functional net sees only the buffer's input. In pass 2 no move may lengthen the hop of a protected
-driver.
+the Manhattan distance to its nearest other flop of the same piece gets a buffer next to it, so that
+its functional net sees only the buffer's input. A buffer is placed with its lower left corner against
+the driver's right side in the same row, or against its left side at the core edge. In pass 2 no move
+may lengthen the hop of a protected driver.
+
+Functional timing reaches the planner only through this load. The functional and flow constraints
+carry setup-only false paths to SI pins and lockup latch D pins, so the setup of a hop itself is
+judged only in the shift view at the shift period.
 
 Lockup latches
 ==============
@@ -298,7 +316,8 @@ Clock gates
 
 Every clock gate on the clock path of a chained flop whose ``test`` pin is not 1 under the shift case
 analysis gets that pin connected to the scan enable net. Gates whose test pin is already held at 1,
-for example by test mode, are left alone.
+for example by test mode, are left alone. A dont_touch gate is never edited, and the flops behind it
+are ``clock_uncontrolled`` unless its enable or test pin is 1 in shift.
 
 Pass 2, after the clock tree
 ============================
@@ -335,14 +354,27 @@ line is a bad snapshot.
 Reorder
 -------
 
-The cost of a hop in pass 2 is its route length plus 2 um for every ps by which its predicted hold
-slack falls short of ``hold_target_ps``. The planner applies 2-opt and Or-opt within pieces, swaps of
-two flops within a piece, and swaps between pieces of the same class on chains that are neighbours in
-port order, so the count of every piece holds. Because a hop that runs from the later arrival to the
-earlier one gains the difference as hold slack, the cost turns hops between leaf clusters that way
-where placement allows. A move is refused when it lengthens the hop of a protected driver or takes a
-hop past its driver's limit. The last flop before a lockup latch stays in place, because the latch
-sits beside it and shares its clock net.
+Pass 2 takes the chains as the ``chain`` and ``elem`` lines give them. A piece is a run of flops of
+one class, and a latch ends a piece. A flop on a chain stays chainable whatever its reason code would
+be, so it gets no ``off`` line. A chainable flop on no chain (a netlist change between the passes) is
+put at the cheapest place in a piece of its class that lengthens no protected hop and no hop past its
+limit, or at the cheapest place of all when there is none.
+
+The cost of a hop in pass 2 is its route length plus 1 um for every ps by which its predicted hold
+slack, without delay cells, falls short of ``hold_target_ps``. The hop limit counts the load of the
+driver's present hop off first. Within each piece the planner tries, for every flop and each of the
+ten flops of the piece nearest to it, a swap of the two, a reversal of the run between them and a move
+of one next to the other. Between pieces of the same class on chains that are neighbours in port order
+it tries swaps with the five nearest flops, so the count of every piece holds. A move is kept when it
+saves more than 0.01 um of cost, and rounds repeat until none is kept, at most 20 times. Because a hop
+that runs from the later arrival to the earlier one gains the difference as hold slack, the cost turns
+hops between leaf clusters that way where placement allows. A move is refused when it lengthens the
+hop of a protected driver, or lengthens a hop that is past its driver's limit. The last flop before a
+lockup latch stays in place, because the latch sits beside it and shares its clock net.
+
+The chains read must run between the spec's ports, every chain must have a ``chain`` line and at least
+one element, and every scan input must be driven by the element before it, through nothing but
+``scan_hold_*`` and ``scan_buffer_*`` cells. Anything else is a bad snapshot.
 
 Delay cells
 -----------
@@ -350,12 +382,17 @@ Delay cells
 A hop whose predicted slack is still below ``hold_target_ps`` gets delay cells for the deficit. They
 are chosen from ``delay_cells`` by fast delay: the shortest single cell that covers the deficit, or
 else as many of the longest cell as fit under the deficit and the shortest cell that covers the rest.
-A hop takes at most eight cells. The cells are placed next to the capturing element, or next to the
-driver when the driver is protected, and they may not break the shift setup check at the slow corner.
-A hop that still misses keeps its predicted slack on its ``hop`` line.
+A hop takes at most eight cells. Cells are dropped from the end of the list while the shift setup
+check at the slow corner would fail. The cells are placed in the row of the capturing element, side by
+side to the left of it (to its right at the core edge), or to the right of the driver when the driver
+is protected. A hop that still misses keeps its predicted slack on its ``hop`` line. Buffers for hop
+limits and protected drivers are planned as in pass 1 before the delay cells, and their fast delay
+counts towards the hold slack.
 
-Existing ``scan_hold_*`` and ``scan_buffer_*`` cells on a hop are kept when the hop is unchanged and
-still needed. On any other hop they are removed and planned again.
+Existing ``scan_hold_*`` and ``scan_buffer_*`` cells on a hop are kept when the hop joins the same two
+elements as before, the cells are still needed (the hop is untimed, holds a buffer, or is short of the
+target without them) and the hop meets the target with them. On any other hop they are removed and
+the hop is planned again.
 
 Plan contents
 =============
@@ -366,7 +403,9 @@ lines. New instances are named ``scan_lockup_C_K``, ``scan_hold_C_K`` and ``scan
 K-th of its kind on chain C, and their output nets ``scan_net_C_K``, ``scan_net_hold_C_K`` and
 ``scan_net_buffer_C_K``. A name already in the snapshot moves K on. A scan input is connected only when
 it is not already on the right net. The scan-in port's own net starts each chain, and the last
-element's output net is connected to the scan-out port. The ``hop`` lines give ``-`` as the hold slack
+element's output net is connected to the scan-out port. A scan-in port without a net gets a new net
+``scan_net_in_C``, and an element whose output pin has no net gets ``scan_net_out_C_K`` (K its
+position in the chain). The ``hop`` lines give ``-`` as the hold slack
 in pass 1, and a port end as ``@`` with the port name.
 
 ==========================  ====================================================================
@@ -392,5 +431,8 @@ The planner estimates wire from instance centres and a coarse grid, and its slew
 the applier's timing of the result is what counts. Pass 2 predicts hold from the snapshot's figures
 and the model above. A second round after the applier's timing sees new arrivals but not the measured
 slack of each hop, because the snapshot carries none. A flop that is chainable in pass 2 but not on a
-chain (a netlist change between the passes) is inserted at its cheapest place in a chain that holds
-its class, which can leave a chain one flop above the ceiling of the mean.
+chain (a netlist change between the passes) is inserted into a chain that holds its class, which can
+leave that chain one flop above the ceiling of the mean. A hop driven by a new lockup latch is not
+checked against a limit of its own, since the bridge is costed against the launcher's limit during
+ordering. A clock gate test pin that is driven by logic which is not constant in shift is reconnected
+to scan enable, and that logic no longer reaches the pin.

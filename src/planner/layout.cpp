@@ -27,7 +27,7 @@ PortEdge findPortEdge(const Snapshot& snap, const std::vector<int>& ports) {
 
 // router
 
-Router::Router(const Snapshot& snap, double channelMinUm, double channelPenaltyUm) : penalty_(channelPenaltyUm) {
+Router::Router(const Snapshot& snap, double channelMinUm, double channelPenaltyUm) {
     double width = snap.um(snap.core.x1 - snap.core.x0);
     double height = snap.um(snap.core.y1 - snap.core.y0);
     pitch_ = std::max(1.0, std::max(width, height) / 128.0);
@@ -183,7 +183,7 @@ double Router::length(const Point& a, const Point& b) {
     if (known != pairs_.end()) {
         steps = known->second;
     } else {
-        if (pairs_.size() > 4000000) pairs_.clear();
+        if (pairs_.size() > 1000000) pairs_.clear();
         steps = distances(from)[to];
         pairs_[key] = steps;
     }

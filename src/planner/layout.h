@@ -40,7 +40,6 @@ public:
 private:
     double x0_ = 0, y0_ = 0, pitch_ = 1;
     int nx_ = 1, ny_ = 1;
-    double penalty_ = 0;
     std::vector<uint8_t> blocked_;
     std::vector<uint8_t> channel_;
     std::vector<int> prefix_;  // (nx+1) x (ny+1) counts of blocked or channel cells

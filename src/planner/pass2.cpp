@@ -21,7 +21,7 @@ bool toolCell(const std::string& name) {
 }
 }  // namespace
 
-Point Planner::pointOf(const WorkChain& chain, int inst, bool) const {
+Point Planner::pointOf(const WorkChain& chain, int inst) const {
     if (inst == kScanIn) return portAt(chain.scanIn);
     if (inst == kScanOut) return portAt(chain.scanOut);
     return at(inst);
@@ -140,12 +140,12 @@ void Planner::readChains() {
             }
             t.inCap = pinCap(inst, e.inPin);
 
-            // the limit counts the load of today's hop off first
+            // the limit counts the load of the present hop off first
             int outPin = snap.master(inst).pin(e.outPin);
             DriverModel m = model(inst, outPin);
             int next = chain.order[k + 1];
             const auto& nextHop = chain.oldHops[next];
-            Point firstLoad = pointOf(chain, next, false);
+            Point firstLoad = pointOf(chain, next);
             double firstCap = next >= 0 ? pinCap(next, built->elems[k].inPin) : 0;
             if (!nextHop.second.empty()) {
                 int cell = nextHop.second.front();
@@ -201,16 +201,16 @@ void Planner::insertNewFlops() {
                 for (int k = begin - 1; k < end; ++k) {
                     if (k >= begin && chain.fixed.size() > size_t(k) && chain.fixed[k]) continue;
                     int x = chain.order[k], y = chain.order[k + 1];
-                    double extra = hopLength(pointOf(chain, x, false), at(inst)) + hopLength(at(inst), pointOf(chain, y, false)) -
-                                   hopLength(pointOf(chain, x, false), pointOf(chain, y, false));
+                    double extra = hopLength(pointOf(chain, x), at(inst)) + hopLength(at(inst), pointOf(chain, y)) -
+                                   hopLength(pointOf(chain, x), pointOf(chain, y));
                     if (extra < bestAny) {
                         bestAny = extra;
                         targetAny = &chain;
                         whereAny = k + 1;
                     }
                     if (x >= 0) {
-                        double now = hopLength(pointOf(chain, x, false), pointOf(chain, y, false));
-                        double then = hopLength(pointOf(chain, x, false), at(inst));
+                        double now = hopLength(pointOf(chain, x), pointOf(chain, y));
+                        double then = hopLength(pointOf(chain, x), at(inst));
                         if (then > now + 1e-6 && (protectedDrivers.count(x) || then > timing.at(x).limit)) continue;
                     }
                     if (extra < best) {
@@ -259,7 +259,7 @@ void Planner::insertNewFlops() {
 }
 
 double Planner::hop2Length(const WorkChain& chain, int from, int to) {
-    return hopLength(pointOf(chain, from, false), pointOf(chain, to, true));
+    return hopLength(pointOf(chain, from), pointOf(chain, to));
 }
 
 double Planner::hop2Slack(int from, int to, double length, double cellDelay) const {

@@ -18,7 +18,7 @@ namespace detail {
 constexpr double kOverLimitPenalty = 1000;  // um added to a hop beyond its limit
 constexpr double kProtectedExtraUm = 5;     // hop allowed beyond a protected driver's nearest neighbour
 constexpr double kExchangeGain = 0.1;       // um
-constexpr double kHoldWeight = 1;           // um of cost per ps short of the hold target           // um of cost per ps short of the hold target
+constexpr double kHoldWeight = 1;           // um of cost per ps short of the hold target
 constexpr int kMaxDelayCells = 8;
 
 // One element of a chain as built, or a new lockup latch.
@@ -166,7 +166,7 @@ private:
     std::vector<double> oldLength;
     long moveStamp = 0;
     std::vector<int> delayCells;  // by fast delay
-    Point pointOf(const WorkChain& chain, int inst, bool scanOutEnd) const;
+    Point pointOf(const WorkChain& chain, int inst) const;
     double hop2Length(const WorkChain& chain, int from, int to);
     double hop2Slack(int from, int to, double length, double cellDelay) const;
     double hop2Cost(const WorkChain& chain, int from, int to);

@@ -290,6 +290,7 @@ private:
 
     int outputPin(const LibCell& cell) {
         std::string state = cell.seq.field("state");
+        state = state.substr(0, state.find(','));
         for (size_t i = 0; i < cell.pins.size(); ++i) {
             const LibPin& pin = cell.pins[i];
             if (pin.direction != Direction::Output || pin.expr.empty()) continue;

@@ -224,7 +224,9 @@ The plan is written in the same line format. The applier executes the edit lines
 new instance, its master, its intended lower left corner and its role (``lockup``, ``hold``,
 ``buffer``). ``connect`` first disconnects the pin if it is connected. The instance ``@`` names a top
 port. Nets that exist are named as in the snapshot. New instances are named ``scan_lockup_*``,
-``scan_hold_*`` and ``scan_buffer_*`` and new nets ``scan_net_*``.
+``scan_hold_*`` and ``scan_buffer_*`` and new nets ``scan_net_*``. ``remove`` names a cell that the
+tool added, or a tie cell whose every load the plan moves to a scan net, which is how the tie-low
+cells of the SI pins go away once the chains are stitched. A net left with no pin is removed too.
 A ``hop`` line gives ``-`` as the hold slack in pass 1, and a hop from a scan-in port or to a
 scan-out port names the port as ``@`` and the port name.
 

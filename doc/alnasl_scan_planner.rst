@@ -397,7 +397,9 @@ the hop is planned again.
 Plan contents
 =============
 
-The plan lists the chains and their elements first, then the edits in the order ``remove``, ``cell``,
+A tie cell whose output net loses every load to the plan's ``connect`` lines, such as the tie-low
+cell that held an SI pin before stitching, is removed. The plan lists the chains and their elements
+first, then the edits in the order ``remove``, ``cell``,
 ``net``, ``connect``, then the ``off`` lines sorted by instance, the ``hop`` lines and the ``stat``
 lines. New instances are named ``scan_lockup_C_K``, ``scan_hold_C_K`` and ``scan_buffer_C_K`` for the
 K-th of its kind on chain C, and their output nets ``scan_net_C_K``, ``scan_net_hold_C_K`` and

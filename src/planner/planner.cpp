@@ -802,6 +802,40 @@ void Planner::fixGates() {
     }
 }
 
+// Tie cells whose every load is moved to a scan net
+void Planner::removeLeftTies() {
+    std::map<int, int> moved;
+    std::set<std::pair<int, int>> seen;
+    for (const PlanConnect& c : plan.connects) {
+        if (c.inst == "@") continue;
+        int inst = snap.findInst(c.inst);
+        if (inst < 0) continue;
+        const LibCell& master = snap.master(inst);
+        auto pin = master.pinIndex.find(c.pin);
+        if (pin == master.pinIndex.end()) continue;
+        int net = snap.insts[inst].pinNet[pin->second];
+        if (net < 0 || c.net == snap.nets[net].name) continue;
+        if (seen.insert({inst, pin->second}).second) moved[net]++;
+    }
+    for (const auto& [net, count] : moved) {
+        const Net& n = snap.nets[net];
+        if (!n.hasDriver || n.driver.inst < 0 || count != int(n.loads.size())) continue;
+        const LibCell& driver = snap.master(n.driver.inst);
+        bool tie = true;
+        int outputs = 0;
+        for (const LibPin& p : driver.pins) {
+            if (p.direction == Direction::Input) tie = false;
+            if (p.direction == Direction::Output) {
+                outputs++;
+                if (p.function != "0" && p.function != "1") tie = false;
+            }
+        }
+        if (tie && outputs == 1) plan.removes.push_back(snap.insts[n.driver.inst].name);
+    }
+    std::sort(plan.removes.begin(), plan.removes.end());
+    plan.removes.erase(std::unique(plan.removes.begin(), plan.removes.end()), plan.removes.end());
+}
+
 void Planner::addOffs() {
     for (int inst : classifier.flops) {
         const Element& e = element(inst);
@@ -887,6 +921,7 @@ Plan Planner::run() {
 
     for (WorkChain& chain : chains) stitch(chain);
     fixGates();
+    removeLeftTies();
     addOffs();
     addStats();
     return plan;

@@ -153,6 +153,7 @@ private:
     std::string freshNet(const std::string& prefix);
     void stitch(WorkChain& chain);
     void fixGates();
+    void removeLeftTies();
     void addOffs();
     void addStats();
 

@@ -1180,3 +1180,29 @@ proc test::checker_macros {} {
     t::load_text macros $text straight
     t::expect_caught hops "hop lengths that cross the SRAMs in a straight line" [pc::check_hop_lines] "*around the macros*"
 }
+
+# Tie cells left without loads
+
+proc test::checker_tie_removal {} {
+    set plan [t::plan clock_gates]
+    t::require [pc::check_format]
+    set handle [open $plan]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^remove (\S+)$} $text -> tie]} {
+        fail "the planner's plan for clock_gates removes no tie cell"
+        return
+    }
+    set lines [split $text \n]
+    set kept [lmap line $lines {
+        if {[string match "remove $tie" $line]} { continue }
+        set line
+    }]
+    set flop [lindex [chainable clock_gates] 0]
+    t::load_text clock_gates [join [linsert $kept [lsearch -glob $kept "cell *"] "remove $flop"] \n] flop_removed
+    t::expect_caught format "a removed flop" [pc::check_format] "*no tie cell*"
+    set moved [lsearch -all -inline -regexp $lines "^connect \\S+ (SI|SE) scan_"]
+    set shortened [lmap line $lines { expr {$line in $moved ? [continue] : $line} }]
+    t::load_text clock_gates [join $shortened \n] tie_loaded
+    t::expect_caught format "a tie cell removed while it still has loads" [pc::check_format] "*still on*"
+}

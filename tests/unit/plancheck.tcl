@@ -568,6 +568,7 @@ proc pc::apply_plan {arrayName planName netlistName} {
     upvar 1 $planName P
     upvar 1 $netlistName N
     set problems {}
+    set tie_nets {}
     foreach edit $P(edits) {
         set kind [lindex $edit 0]
         switch -- $kind {
@@ -631,8 +632,14 @@ proc pc::apply_plan {arrayName planName netlistName} {
                     lappend problems "remove of unknown instance $inst"
                     continue
                 }
+                set tie_net ""
                 if {![string match scan_* $inst]} {
-                    lappend problems "remove of $inst, which the tool did not add"
+                    set tie_net [pc::tie_output_net S N $inst]
+                    if {$tie_net eq ""} {
+                        lappend problems "remove of $inst, which the tool did not add and is no tie cell"
+                    } else {
+                        lappend tie_nets $inst $tie_net
+                    }
                 }
                 foreach pin $N(pins,$inst) { unset -nocomplain N(pin,$inst,$pin) }
                 unset N(pins,$inst) N(master,$inst) N(loc,$inst)
@@ -640,7 +647,35 @@ proc pc::apply_plan {arrayName planName netlistName} {
             }
         }
     }
+
+    # A removed tie cell must have lost every load
+    foreach {inst net} $tie_nets {
+        foreach key [array names N pin,*] {
+            if {$N($key) eq $net} {
+                lappend problems "tie cell $inst removed while [string range $key 4 end] is still on $net"
+            }
+        }
+    }
     return $problems
+}
+
+# Output net of a tie cell (no input pin, one output whose function is a constant), or ""
+proc pc::tie_output_net {arrayName netlistName inst} {
+    upvar 1 $arrayName S
+    upvar 1 $netlistName N
+    set master $N(master,$inst)
+    set outputs {}
+    foreach key [array names S lpin,$master,*] {
+        set info $S($key)
+        set pin [string range $key [string length lpin,$master,] end]
+        if {[dict get $info dir] eq "input"} { return "" }
+        if {[dict get $info dir] eq "output"} {
+            if {![dict exists $info function] || [dict get $info function] ni {0 1}} { return "" }
+            lappend outputs $pin
+        }
+    }
+    if {[llength $outputs] != 1 || ![info exists N(pin,$inst,[lindex $outputs 0])]} { return "" }
+    return $N(pin,$inst,[lindex $outputs 0])
 }
 
 # Drivers of every net: D(NET) is a list of {inst pin}

@@ -1,0 +1,318 @@
+=============================
+alnasl-scan inside OpenROAD
+=============================
+
+The OpenROAD side of alnasl-scan is a set of Tcl files in ``tcl/alnasl``. It reads the database
+and the timer, writes the snapshot, runs the planner, applies the plan through the edit layer and
+writes the outputs. It makes no scan decision of its own. This note describes how a pass runs
+inside OpenROAD, where each figure of the snapshot comes from, and what happens on an error. The
+commands and formats are those of the alnasl-scan specification.
+
+=================  ==================================================================
+file               job
+=================  ==================================================================
+``alnasl.tcl``     ``alnasl_scan`` and ``alnasl_replay``, the order of a pass
+``spec.tcl``       reads the chain spec in a safe interpreter
+``liberty.tcl``    reads the Liberty facts that OpenSTA's Tcl does not give
+``sdc.tcl``        clocks, unrelated clock pairs and asynchronous inputs of the SDC
+``extract.tcl``    snapshot lines, and the chains as built
+``views.tcl``      the functional and shift timing views
+``apply.tcl``      reads and checks a plan, applies it, legalizes the new cells
+``edit.tcl``       the edit layer and the change list
+``scandef.tcl``    SCANDEF
+``report.tcl``     the chain report
+``noedit.tcl``     the read-and-write mode for noise runs
+=================  ==================================================================
+
+A pass
+======
+
+``alnasl_scan`` is called in a session that has the Liberty, the database and the functional SDC
+loaded, as the flow leaves them after placement (pass 1) or in its post-tree hook (pass 2). The
+pass runs these steps in order:
+
+1. The chain spec is read and its ports are checked against the block. Every instance must be
+   placed.
+2. The Liberty facts are read from the slow-corner files (see below).
+3. In pass 2 the chains as built are read from the database.
+4. The timing views give their figures. In pass 2 the shift view checks the chains as built.
+5. The snapshot is written and the planner is run as ``alnasl-plan SNAPSHOT PLAN``.
+6. The plan is read and every edit line is checked against the database, following the names
+   that earlier lines create or remove. Nothing has been changed up to here.
+7. The edits run in file order through the edit layer, and nets ``scan_net_*`` that the plan left
+   empty are removed.
+8. The new cells are legalized, and their final places are recorded with ``move_inst``.
+9. The chains are read back from the database and must equal the plan's ``elem`` lines.
+10. The result is timed in the shift view. In pass 2 the shift checks run again, and a hop whose
+    measured fast hold slack is below ``hold_target_ps`` gives the planner a second round.
+11. The change list, SCANDEF and report are written, then the database and Verilog when
+    ``-odb`` and ``-verilog`` are given.
+
+Each step prints its run time. On a generated block of 45,600 cells and 11,200 scan flops on 16
+chains, pass 1 took 51 s, of which extraction (Liberty, functional view and snapshot) took 27 s.
+Pass 2 on the same block after a clock tree took 102 s with a second round, and its extraction
+took 32 s.
+
+Chains as built
+---------------
+
+A chain is followed from its scan-in port's net. On each net exactly one of these loads must be
+found: an ``SI`` pin of a flop, the data pin of a ``scan_lockup_*`` latch, or the input of a
+``scan_hold_*`` or ``scan_buffer_*`` cell, which is passed through. The chain ends at the net that
+holds its scan-out port. A net with none of these loads, or with two, stops the pass, because the
+chain is then broken or forked. Delay cells and buffers are not chain elements, so they do not
+appear in SCANDEF.
+
+Snapshot sources
+================
+
+=====================  ==============================================================================
+lines                  source
+=====================  ==============================================================================
+header                 the block, its first row's site, and the session's signal wire RC
+``libcell``, ``lpin``  LEF for size, class and pins; the slow Liberty for area, functions, limits
+``lseq``               the ``ff``, ``latch`` and clock gate groups of the slow Liberty
+``ldelay``             every buffer, as the mean of rise and fall delay at 30 ps input slew and 1 fF
+``port``, ``inst``     the database; a port's place is the centre of its first pin shape
+``net``                the database; an input port or an output pin is the driver
+``clock``              the session's clocks and their source ports
+``async_clocks``       ``set_clock_groups``, and false paths or ``-ignore_clock_latency`` bounds
+                       between clocks
+``async_input``        inputs without an input delay, or with a false path or bound from them
+``slack``, ``drive``   the functional view, slow corner
+``arrival`` to         the shift view, both corners (pass 2)
+``setup``
+``chain``, ``elem``    the chains as built (pass 2)
+=====================  ==============================================================================
+
+The library lines cover every master in the block, every buffer, inverter and latch of the loaded
+Liberty, and every cell that matches a master named in the options (``NAME_*``). The option
+values are passed on as the spec gives them, and the planner picks the suffix.
+
+The SDC facts are read from the session's own constraints, written out with ``write_sdc``. The
+written file is run in a safe interpreter in which ``get_ports``, ``get_clocks`` and ``get_pins``
+ask OpenSTA, so patterns mean what they mean to the timer. A false path that covers only hold does
+not make two clocks unrelated.
+
+Slow and fast Liberty
+---------------------
+
+The session may have loaded one corner or two. For each loaded file, a name that carries a corner
+tag (``_SS_``, ``_TT_`` or ``_FF_``) is swapped for its ``_SS_`` twin in the slow view and its
+``_FF_`` twin in the fast view. A file without a tag, such as a fakeram view, serves both. A missing
+twin stops the pass.
+
+Some Liberty files of the kit leave out the semicolon after an attribute, so the reader ends a
+statement at a semicolon or at the end of a line.
+
+Timing views
+============
+
+Each view and corner is timed by an OpenROAD process of its own, on a copy of the database written
+to the ``views`` folder under ``-out``. The session's timer, which the flow goes on to use for its
+own repair, is never given another clock or case setting. Each process reads one corner only, as
+sign-off does, so no figure mixes corners. The processes of one step run side by side. Their logs,
+parameter files and the shift SDC they built stay in the folder. OpenSTA's own modes and scenes
+would keep everything in one process, but we did not try them in the flow's session.
+
+Every process reads the Liberty of its corner, the database copy, sets the session's signal and
+clock wire RC and estimates placement parasitics.
+
+Functional view
+---------------
+
+The block's SDC as the session holds it, at the slow corner. For every output of a flop or latch
+it gives the setup slack through the pin, the load on the pin's net and the pin's slew. The
+capacitance and slew limits of the ``drive`` line come from the slow Liberty (the pin's own limit,
+or the library's default slew limit). An SDC limit tighter than Liberty is not read.
+
+Shift view
+----------
+
+Every SDC clock with a port source is put back on its ports at the spec's shift period, rising at
+0 and falling at half the period, so that all clocks are in phase. After the tree the clocks are
+propagated. No other constraint of the functional SDC is kept.
+
+Scan enable, test mode and clock gate test pins are left free, because OpenSTA passes no edge
+through a clock gate whose test pin is held at 1, and every flop behind such a gate would then lose
+its clock arrival. Case analysis is set only on clock-path pins. These are found by tracing back
+from every clock pin of a flop, latch or clock gate, through buffers, inverters and the clock pins
+of clock gates, to a port or a sequential output. Every input of another cell met on the way is a
+candidate. The process sets the full shift case on the ports (scan enable and test mode at 1, and
+the spec's constants), reads which candidates become constant, takes the case off the ports and
+sets it on those pins alone. A clock mux select is caught this way, and so is a gate input held by
+test mode. The enable and test pins of clock gates are never candidates.
+
+For every flop and latch the view gives:
+
+===========  ==============================================================================
+figure       how it is read
+===========  ==============================================================================
+arrival      the latency of the port clock's rising edge at the clock pin: the earliest (fast)
+             or latest (slow) path whose start is a clock port with a rising transition
+clk2q        the delay of the timing arcs from the clock pin to the chain output, least at the
+             fast corner and largest at the slow corner
+hold         the hold time of the check at the chain input (fast)
+setup        the setup time of the check at the chain input (slow)
+===========  ==============================================================================
+
+A clock pin on a net that reaches no clock port has no ``arrival`` line, even though OpenSTA gives
+such a pin an unclocked arrival. The measured hold and setup slacks at each chain input are kept
+for the chain report.
+
+Shift checks
+------------
+
+In pass 2 every chained element must have a clock arrival at both corners, and every hop between
+two elements must be timed for hold at the fast corner. The hop from the scan-in port into the
+first element is not checked, because the shift view gives the scan ports no input or output
+delay. The checks run on the chains as built before planning and again on the result.
+
+Legalization
+============
+
+New cells are created at the plan's place in orientation R0. Every other instance that is placed is
+set to LOCKED, the new cells to PLACED, and ``detailed_placement`` is run. The old statuses are put
+back afterwards, whether or not the legalizer succeeded, so fixed cells stay fixed and placed cells
+stay placed. The place and orientation that the legalizer chose are recorded with ``move_inst``,
+so a replay puts the cell in the same spot without running the legalizer.
+
+Second round
+============
+
+When a hop in pass 2 measures below ``hold_target_ps`` at the fast corner, the planner gets a
+second snapshot of the edited design, with the chains as now built and the new arrivals, and its
+second plan is applied on top of the first. The second round runs only if the pass has used less
+than 600 s so far. Its snapshot and plan are ``snapshot_2.txt`` and ``plan_2.txt``, and the change
+list holds both rounds in order. There is no third round. Hops still below the target are listed as
+``hold_miss`` lines in the report.
+
+Outputs
+=======
+
+SCANDEF is written from the chains as read back from the database, not from the plan. Its names
+are those of the database, escapes included (``rb\[0\]``).
+
+The chain report has one line per chain, a ``hold_miss`` line per hop below the target, an
+``off`` line per off-chain flop of the plan, and ``total`` lines::
+
+    chain 1 length 6 classes clk_a/rise,clk_b/rise lockups 1 delay_cells 0 buffers 0 wire_um 11.0
+      longest_hop_um 3.0 predicted_hold_ps - measured_hold_ps 32.8 measured_setup_ps 4908.1
+    off sync0 synchronizer "first stage from async_in"
+    total scan_flops 12
+    total off_chain synchronizer 2
+    total longest_over_mean 1.0000
+    total added_cells 1 area_um2 0.2187
+
+(The chain line is one line in the file.) Wire, the longest hop and the predicted hold slack come
+from the plan's ``hop`` lines, the measured slacks from the shift view after the edits. ``added_cells``
+counts the cells that this pass added and that are still in the design, with their Liberty area.
+
+Replay
+======
+
+``alnasl_replay -changes FILE`` runs the change list in a safe interpreter that knows only the
+``alnasl::`` edit commands, so a line with any other command stops the replay. The commands go
+through the same edit layer as the pass. A replay that stops is undone, and the database is left as
+it was.
+
+Read and write for noise runs
+=============================
+
+``alnasl_scan -noedit -odb out.odb`` writes the database as it is. With ``-shuffle SEED`` the
+session writes its database and a DEF, the DEF's ``COMPONENTS`` are put in a random order drawn
+from Tcl's ``rand()`` after ``srand(SEED)``, and a second OpenROAD process reads the database copy
+for its technology and libraries, drops its chip, reads the shuffled DEF and writes ``out.odb``. The
+netlist and every place are kept, only the order of the instances in the database changes, and the
+same seed gives the same order. DEF carries no dont_touch flag, so those flags are set again by
+name. The session's own database is not changed. The work files go to ``out.noedit`` beside the
+output.
+
+Errors
+======
+
+Every error message starts with ``alnasl-scan:``. Any error stops the pass and leaves the session's
+database as it was at the call and the ``-odb`` and ``-verilog`` files unwritten, so an earlier file
+of that name keeps its contents. Errors found before step 7 have changed nothing. From step 7 on,
+every edit is also written to an undo log, which is run backwards on an error. A cell that a plan
+removed comes back with its master, place, status and connections, although at another position
+in the database's instance order. The snapshot, plan and logs written before the error stay in the
+``-out`` folder to show the cause, but no change list, SCANDEF or report is written.
+
+===============================================  ========================================================
+error                                            when
+===============================================  ========================================================
+``chain spec: unknown command NAME``             the spec uses any other command, ``set`` and ``source``
+                                                 included
+``chain spec: ...``                              a spec command with a missing or bad argument
+``unknown port NAME``                            a spec port is not a top port
+``port count: ...``                              the port lists differ in length or from the chain count
+``unplaced design: ...``                         an instance is unplaced, a port has no pin, no rows
+``option NAME: no library cell matches ...``     an option names a master that the Liberty lacks
+``no Liberty library is loaded``                 the session has no Liberty
+``no signal wire RC is set``                     ``set_wire_rc`` was not run
+``no slow twin of Liberty file ...``             a corner file is missing (also ``fast``)
+``chain N from PORT is broken``, ``ends``,       pass 2: a chain as built cannot be followed
+``forks``, ``loops``
+``no clock arrival: ...``                        pass 2: a chained element has no arrival in the shift view
+``unconstrained hop: ...``                       pass 2: a hop is not timed for hold in the shift view
+``timing view failed: ...``                      a timer process stopped; its log is named
+``planner ... is not an executable file``        ``-planner`` names no program
+planner messages                                 the planner exited with status 2; its message follows
+                                                 ``alnasl-scan:``
+``bad snapshot or plan: FILE line N: ...``       an unknown keyword, a wrong field count, or an edit on a
+                                                 name that does not exist; a removal of a cell that the
+                                                 tool did not add
+``legalization of the new cells failed: ...``    ``detailed_placement`` stopped
+``chain N as built differs from the plan ...``   the edits did not build the planned chains
+``change list FILE line N: ...``                 a replay met a bad line
+``internal error: ...``                          any other Tcl error; the edits are undone as well
+===============================================  ========================================================
+
+Tests
+=====
+
+``tests/openroad/run_all.sh`` places a small netlist of our own (``tests/openroad/cases/tiny.v``,
+15 scan flops, two clocks, a clock mux selected by test mode, a clock gate with its test pin on test
+mode and a two-stage synchronizer) and runs each test in a fresh OpenROAD process. The work goes to
+``build/tcl_tests``.
+
+==================  ==================================================================================
+test                what it checks
+==================  ==================================================================================
+``test_pass1``      pass 1 with a hand-written plan: snapshot lines, SCANDEF, report, change list,
+                    legal placement
+``test_replay``     the change list replayed on the start gives the pass's Verilog and placement; a list
+                    with one connect left out gives another netlist; a list with a foreign command is
+                    refused and undone
+``test_errors``     each spec, plan and planner error, and an error after the edits, leave the database,
+                    the output path and an existing database file untouched; the shift checks on made-up
+                    figures
+``test_pass2``      a clock tree on the pass 1 result, then pass 2 from a procedure as in the flow's hook:
+                    a cut clock pin stops the pass; the mux selects get the shift case and the gate pins
+                    stay free; the gated flops have arrivals; a delay cell is counted but is no SCANDEF
+                    element; the replay equals the pass; a strict hold target gives a second round
+``test_noedit``     plain and shuffled writes keep netlist and placement; the shuffle changes the order,
+                    and two seeds give two orders
+``test_planner``    pass 1 with ``build/planner/alnasl-plan`` and its replay; it fails when the planner
+                    is not built
+==================  ==================================================================================
+
+Limits
+======
+
+* The scan input of a flop is found by the pin name ``SI``, and lockup latches, delay cells and
+  buffers by the tool's instance prefixes. Chains stitched by another tool are not read.
+* The ``ldelay`` figures are taken at one nominal slew and load, and the functional view's limits
+  ignore SDC limits that are tighter than Liberty.
+* The shift view constrains no scan port, so the hops from scan-in ports and into scan-out ports are
+  neither checked nor reported.
+* The Liberty reader handles the constructs of the kit's files. Bus pins take the bus group's
+  attributes, and a cell with a ``statetable`` but no clock gate attribute is treated as logic.
+* The second round's snapshot carries the new arrivals but no measured hop slack, because the
+  snapshot has no line for it. On the generated block the planner predicted the worst hold slack of
+  a chain about 7 ps above what the shift view measured, and the second round left all 112 hops
+  below the 20 ps target where they were.
+* A timer process has no time limit of its own.
+* The shuffle rebuilds the block from DEF, so anything a DEF does not carry, other than dont_touch
+  flags, is lost (database properties, for example).

@@ -1,0 +1,288 @@
+# alnasl-scan inside OpenROAD: alnasl_scan and alnasl_replay
+
+namespace eval ::alnasl {
+  variable root [file dirname [file normalize [info script]]]
+  variable round_budget_s 600
+}
+
+foreach part {edit spec liberty sdc views extract apply scandef report noedit} {
+  source [file join $::alnasl::root $part.tcl]
+}
+
+proc ::alnasl::range {count} {
+  set result {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend result $i
+  }
+  return $result
+}
+
+proc ::alnasl::default_planner {} {
+  variable root
+  return [file normalize [file join $root .. .. build planner alnasl-plan]]
+}
+
+proc ::alnasl::parse_args {arguments} {
+  set options [dict create -pass "" -spec "" -out "" -planner [default_planner] -odb "" \
+                 -verilog "" -noedit 0 -shuffle "" -changes ""]
+  for {set i 0} {$i < [llength $arguments]} {incr i} {
+    set word [lindex $arguments $i]
+    if {$word eq "-noedit"} {
+      dict set options -noedit 1
+    } elseif {[dict exists $options $word]} {
+      if {$i + 1 >= [llength $arguments]} {
+        error "alnasl-scan: $word needs a value"
+      }
+      dict set options $word [lindex $arguments [incr i]]
+    } else {
+      error "alnasl-scan: unknown argument $word"
+    }
+  }
+  return $options
+}
+
+proc ::alnasl::timed {what script} {
+  set start [clock milliseconds]
+  set result [uplevel 1 $script]
+  puts [format "alnasl-scan: %s took %.1f s" $what [expr {([clock milliseconds] - $start) / 1000.0}]]
+  return $result
+}
+
+proc ::alnasl::run_planner {planner snapshot plan} {
+  if {![file executable $planner]} {
+    error "alnasl-scan: planner $planner is not an executable file"
+  }
+  file delete -force $plan
+  set errors [file rootname $plan].stderr
+  if {[catch {exec $planner $snapshot $plan 2> $errors} message options]} {
+    set text ""
+    if {[file exists $errors]} {
+      set file [open $errors]
+      set text [string trim [read $file]]
+      close $file
+    }
+    if {$text eq ""} {
+      set text $message
+    }
+    set first [lindex [split $text \n] 0]
+    regsub {^alnasl-plan:\s*} $first "" first
+    error "alnasl-scan: $first"
+  }
+  file delete -force $errors
+  if {![file exists $plan]} {
+    error "alnasl-scan: the planner wrote no plan"
+  }
+}
+
+# Shift view checks of pass 2: every chained element has a clock arrival at
+# both corners, and every hop between elements is timed for hold
+proc ::alnasl::check_shift {chains figures} {
+  set block [block]
+  set arrival_fast [extract::keyed $figures arrival_fast 2]
+  set arrival_slow [extract::keyed $figures arrival_slow 2]
+  set hold_slack [extract::keyed $figures hold_slack 2]
+  foreach chain $chains {
+    lassign $chain index scan_in scan_out elements
+    set previous ""
+    foreach element $elements {
+      lassign $element inst in out bits
+      set master [[[$block findInst $inst] getMaster] getName]
+      set clock [lindex [extract::element_pins $master] 0]
+      if {![dict exists $arrival_fast [list $inst $clock]]
+          || ![dict exists $arrival_slow [list $inst $clock]]} {
+        error "alnasl-scan: no clock arrival: chain $index element $inst has no clock at $clock in the shift view"
+      }
+      if {$previous ne "" && ![dict exists $hold_slack [list $inst $in]]} {
+        error "alnasl-scan: unconstrained hop: chain $index hop from $previous into $inst $in is not timed for hold in the shift view"
+      }
+      set previous $inst
+    }
+  }
+}
+
+proc ::alnasl::hold_misses {chains figures target} {
+  set hold_slack [extract::keyed $figures hold_slack 2]
+  set misses 0
+  foreach chain $chains {
+    set first 1
+    foreach element [lindex $chain 3] {
+      lassign $element inst in
+      if {!$first && [dict exists $hold_slack [list $inst $in]]
+          && [dict get $hold_slack [list $inst $in]] < $target} {
+        incr misses
+      }
+      set first 0
+    }
+  }
+  return $misses
+}
+
+proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_files} {
+  sdc::read_facts $sdc_file
+  set lines [extract::header_lines $stage]
+  lappend lines {*}[extract::library_lines $spec $fast_files]
+  lappend lines {*}[extract::design_lines]
+  lappend lines {*}[sdc::snapshot_lines]
+  lappend lines {*}[extract::spec_lines $spec]
+  lappend lines {*}[extract::timing_lines $figures]
+  lappend lines {*}[extract::chain_lines $chains]
+  extract::write $path $lines
+}
+
+# One planner round: snapshot, plan, edits, legalization and the check that
+# the chains built are the planned ones
+proc ::alnasl::round {options spec pass suffix chains_before} {
+  set out [dict get $options -out]
+  set stage [expr {$pass == 1 ? "place" : "cts"}]
+  set work [file join $out views$suffix]
+  set views [expr {$pass == 1 ? {func} : {func shift}}]
+
+  set figures [timed "timing views ($views)" {extract::measure $spec $stage $work $views}]
+  if {$pass == 2} {
+    check_shift $chains_before $figures
+  }
+  set snapshot [file join $out snapshot$suffix.txt]
+  timed "snapshot $snapshot" {
+    write_snapshot $snapshot $spec $stage $figures $chains_before \
+      [file join $work func.sdc] [views::corner_files fast]
+  }
+
+  set plan_path [file join $out plan$suffix.txt]
+  timed "planner" {run_planner [dict get $options -planner] $snapshot $plan_path}
+  set plan [apply::read_plan $plan_path]
+  apply::check_plan $plan $plan_path $pass $spec
+
+  timed "edits" {apply::run_edits $plan}
+  timed "legalization" {apply::legalize [lmap cell [dict get $plan cells] {lindex $cell 0}]}
+  set built [extract::read_chains $spec]
+  apply::check_chains $plan $built
+  return [list $plan $built]
+}
+
+proc ::alnasl::run_pass {options} {
+  variable round_budget_s
+  set start [clock seconds]
+  set block [block]
+  set pass [dict get $options -pass]
+  if {$pass ni {1 2}} {
+    error "alnasl-scan: -pass must be 1 or 2"
+  }
+  foreach key {-spec -out} {
+    if {[dict get $options $key] eq ""} {
+      error "alnasl-scan: $key is required"
+    }
+  }
+  set out [dict get $options -out]
+
+  # Input checks that need no timer
+  set spec [spec::read [dict get $options -spec]]
+  spec::check_ports $spec
+  extract::check_placed
+  timed "Liberty" {
+    foreach path [views::corner_files slow] {
+      liberty::load $path
+    }
+  }
+  extract::option_cells $spec
+  file mkdir $out
+  set chains_before {}
+  if {$pass == 2} {
+    set chains_before [extract::read_chains $spec]
+  }
+
+  begin_edits
+  lassign [round $options $spec $pass "" $chains_before] plan built
+  set hold_target [dict get $spec option hold_target_ps]
+  set work [file join $out views_result]
+  set stage [expr {$pass == 1 ? "place" : "cts"}]
+  set measured [timed "timing views (shift)" {extract::measure $spec $stage $work {shift}}]
+  if {$pass == 2} {
+    check_shift $built $measured
+    set misses [hold_misses $built $measured $hold_target]
+    if {$misses > 0} {
+      if {[clock seconds] - $start < $round_budget_s} {
+        puts "alnasl-scan: $misses hops below the hold target, planning a second round"
+        set first_plan $plan
+        lassign [round $options $spec $pass _2 $built] plan built
+        if {[llength [dict get $plan off]] == 0} {
+          dict set plan off [dict get $first_plan off]
+        }
+        set measured [timed "timing views (shift)" {extract::measure $spec $stage $work {shift}}]
+        check_shift $built $measured
+      } else {
+        puts "alnasl-scan: $misses hops below the hold target, no time for a second round"
+      }
+    }
+  }
+
+  # Outputs, written only once every check has passed
+  set measured_slacks [dict create \
+    hold_slack [extract::keyed $measured hold_slack 2] \
+    setup_slack [extract::keyed $measured setup_slack 2]]
+  variable changes
+  set design [$block getName]
+  write_changes [file join $out changes.tcl] [list \
+    "alnasl-scan change list, design $design, pass $pass" \
+    "written by tcl/alnasl/edit.tcl; apply with alnasl_replay -changes FILE to the pass's input"]
+  write_scandef [file join $out scan.def] $design $built
+  write_report [file join $out report.txt] $design $pass $plan $built $measured_slacks \
+    $changes $hold_target
+  end_edits
+  if {[dict get $options -odb] ne ""} {
+    write_db [dict get $options -odb]
+  }
+  if {[dict get $options -verilog] ne ""} {
+    write_verilog [dict get $options -verilog]
+  }
+  liberty::forget_raw
+  variable undo_log {}
+  puts "alnasl-scan: pass $pass done in [expr {[clock seconds] - $start}] s"
+}
+
+proc ::alnasl::failed {message} {
+  if {![string match "alnasl-scan:*" $message]} {
+    set message "alnasl-scan: internal error: $message"
+  }
+  return $message
+}
+
+proc ::alnasl_scan {args} {
+  set options [::alnasl::parse_args $args]
+  if {[dict get $options -noedit]} {
+    try {
+      ::alnasl::noedit $options
+    } on error {message} {
+      error [::alnasl::failed $message]
+    }
+    return
+  }
+  try {
+    ::alnasl::run_pass $options
+  } on error {message info} {
+    ::alnasl::undo_edits
+    ::alnasl::end_edits
+    ::alnasl::liberty::forget_raw
+    if {[info exists ::env(ALNASL_DEBUG)]} {
+      puts [dict get $info -errorinfo]
+    }
+    error [::alnasl::failed $message]
+  }
+}
+
+proc ::alnasl_replay {args} {
+  set options [::alnasl::parse_args $args]
+  if {[dict get $options -changes] eq ""} {
+    error "alnasl-scan: alnasl_replay needs -changes FILE"
+  }
+  ::alnasl::block
+  set ::alnasl::journaling 1
+  set ::alnasl::undo_log {}
+  try {
+    ::alnasl::replay_file [dict get $options -changes]
+  } on error {message} {
+    ::alnasl::undo_edits
+    error [::alnasl::failed $message]
+  } finally {
+    ::alnasl::end_edits
+  }
+}

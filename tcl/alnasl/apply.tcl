@@ -1,0 +1,315 @@
+# Plan reader and applier
+
+namespace eval ::alnasl::apply {
+  variable field_counts {
+    alnasl-plan {1 1} design {1 1} pass {1 1} chain {3 3} elem {6 6}
+    cell {5 5} net {1 1} connect {3 3} disconnect {2 2} remove {1 1}
+    off {2 3} hop {7 7} stat {2 -1}
+  }
+  variable roles {lockup scan_lockup_ hold scan_hold_ buffer scan_buffer_}
+}
+
+proc ::alnasl::apply::fail {path number message} {
+  error "alnasl-scan: bad snapshot or plan: $path line $number: $message"
+}
+
+# Fields are separated by spaces; a "..." field or key="..." may hold spaces
+proc ::alnasl::apply::split_line {line} {
+  set fields {}
+  foreach field [regexp -all -inline {[^\s"]*"[^"]*"|\S+} $line] {
+    if {[string index $field 0] eq "#"} {
+      break
+    }
+    lappend fields $field
+  }
+  return $fields
+}
+
+proc ::alnasl::apply::unquote {text} {
+  if {[string index $text 0] eq "\"" && [string index $text end] eq "\""} {
+    return [string range $text 1 end-1]
+  }
+  return $text
+}
+
+proc ::alnasl::apply::read_plan {path} {
+  variable field_counts
+  if {![file readable $path]} {
+    error "alnasl-scan: bad snapshot or plan: cannot read $path"
+  }
+  set file [open $path]
+  set number 0
+  set plan [dict create chains {} elems {} edits {} cells {} off {} hops {} stats {} \
+              design "" pass ""]
+  set seen_header 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set fields [split_line $line]
+    if {[llength $fields] == 0} {
+      continue
+    }
+    set keyword [lindex $fields 0]
+    set values [lrange $fields 1 end]
+    if {![dict exists $field_counts $keyword]} {
+      close $file
+      fail $path $number "unknown keyword $keyword"
+    }
+    lassign [dict get $field_counts $keyword] low high
+    if {[llength $values] < $low || ($high >= 0 && [llength $values] > $high)} {
+      close $file
+      fail $path $number "$keyword takes $low fields, got [llength $values]"
+    }
+    if {!$seen_header && $keyword ne "alnasl-plan"} {
+      close $file
+      fail $path $number "the plan must start with alnasl-plan"
+    }
+    switch -- $keyword {
+      alnasl-plan {
+        if {$values ne "1"} {
+          close $file
+          fail $path $number "unsupported plan version $values"
+        }
+        set seen_header 1
+      }
+      design { dict set plan design [lindex $values 0] }
+      pass { dict set plan pass [lindex $values 0] }
+      chain { dict lappend plan chains $values }
+      elem { dict lappend plan elems $values }
+      cell {
+        dict lappend plan edits [list cell $number {*}$values]
+        dict lappend plan cells $values
+      }
+      net - connect - disconnect - remove {
+        dict lappend plan edits [list $keyword $number {*}$values]
+      }
+      off {
+        lassign $values inst reason detail
+        dict lappend plan off [list $inst $reason [unquote $detail]]
+      }
+      hop { dict lappend plan hops $values }
+      stat { dict lappend plan stats $values }
+    }
+  }
+  close $file
+  if {!$seen_header} {
+    fail $path $number "empty plan"
+  }
+  return $plan
+}
+
+# Checks every edit of the plan against the database before anything is
+# changed, following the names that earlier lines create or remove.
+proc ::alnasl::apply::check_plan {plan path pass spec} {
+  variable roles
+  set block [::alnasl::block]
+  set db [ord::get_db]
+  if {[dict get $plan design] ne [$block getName]} {
+    fail $path 0 "design [dict get $plan design] is not [$block getName]"
+  }
+  if {[dict get $plan pass] ne $pass} {
+    fail $path 0 "pass [dict get $plan pass] is not $pass"
+  }
+  set new_insts {}
+  set removed {}
+  set new_nets {}
+  foreach edit [dict get $plan edits] {
+    set values [lassign $edit keyword number]
+    switch -- $keyword {
+      cell {
+        lassign $values name master x y role
+        if {![dict exists $roles $role]} {
+          fail $path $number "unknown role $role"
+        }
+        if {![string match [dict get $roles $role]* $name]} {
+          fail $path $number "a $role cell must be named [dict get $roles $role]*"
+        }
+        if {[$db findMaster $master] eq "NULL"} {
+          fail $path $number "unknown master $master"
+        }
+        if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+          fail $path $number "location $x $y is not in database units"
+        }
+        if {([$block findInst $name] ne "NULL" && ![dict exists $removed $name])
+            || [dict exists $new_insts $name]} {
+          fail $path $number "instance $name exists"
+        }
+        dict set new_insts $name $master
+        dict unset removed $name
+      }
+      net {
+        lassign $values name
+        if {![string match scan_net_* $name]} {
+          fail $path $number "a new net must be named scan_net_*"
+        }
+        if {[$block findNet $name] ne "NULL" || [dict exists $new_nets $name]} {
+          fail $path $number "net $name exists"
+        }
+        dict set new_nets $name 1
+      }
+      connect - disconnect {
+        lassign $values inst pin net
+        if {$inst eq "@"} {
+          if {$keyword eq "disconnect"} {
+            fail $path $number "a port cannot be disconnected alone"
+          }
+          if {[$block findBTerm $pin] eq "NULL"} {
+            fail $path $number "unknown port $pin"
+          }
+        } else {
+          set master [inst_master $block $inst $new_insts $removed]
+          if {$master eq ""} {
+            fail $path $number "unknown instance $inst"
+          }
+          if {[[$db findMaster $master] findMTerm $pin] eq "NULL"} {
+            fail $path $number "$master has no pin $pin"
+          }
+        }
+        if {$keyword eq "connect" && [$block findNet $net] eq "NULL"
+            && ![dict exists $new_nets $net]} {
+          fail $path $number "unknown net $net"
+        }
+      }
+      remove {
+        lassign $values inst
+        if {![string match scan_* $inst]} {
+          fail $path $number "only cells added by this tool may be removed, not $inst"
+        }
+        if {[inst_master $block $inst $new_insts $removed] eq ""} {
+          fail $path $number "unknown instance $inst"
+        }
+        dict set removed $inst 1
+        dict unset new_insts $inst
+      }
+    }
+  }
+
+  # Chains of the plan must use the spec's ports
+  set ports [lmap a [dict get $spec scan_in] b [dict get $spec scan_out] {list $a $b}]
+  foreach chain [dict get $plan chains] {
+    lassign $chain index scan_in scan_out
+    if {![string is integer -strict $index] || $index < 0
+        || $index >= [dict get $spec chains]} {
+      fail $path 0 "chain $index is out of range"
+    }
+    if {[list $scan_in $scan_out] ne [lindex $ports $index]} {
+      fail $path 0 "chain $index does not run from [lindex $ports $index 0] to [lindex $ports $index 1]"
+    }
+  }
+}
+
+proc ::alnasl::apply::inst_master {block name new_insts removed} {
+  if {[dict exists $new_insts $name]} {
+    return [dict get $new_insts $name]
+  }
+  if {[dict exists $removed $name]} {
+    return ""
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  return [[$inst getMaster] getName]
+}
+
+proc ::alnasl::apply::run_edits {plan} {
+  foreach edit [dict get $plan edits] {
+    set values [lassign $edit keyword number]
+    switch -- $keyword {
+      cell {
+        lassign $values name master x y
+        ::alnasl::add_inst $name $master $x $y R0
+      }
+      net {
+        ::alnasl::add_net [lindex $values 0]
+      }
+      connect {
+        lassign $values inst pin net
+        if {$inst eq "@"} {
+          ::alnasl::connect_port $pin $net
+        } else {
+          ::alnasl::connect $inst $pin $net
+        }
+      }
+      disconnect {
+        ::alnasl::disconnect {*}$values
+      }
+      remove {
+        ::alnasl::remove_inst [lindex $values 0]
+      }
+    }
+  }
+
+  # Nets of the tool's own that the plan left empty
+  foreach net [[::alnasl::block] getNets] {
+    if {[string match scan_net_* [$net getName]]
+        && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      ::alnasl::remove_net [$net getName]
+    }
+  }
+}
+
+# Only the new cells may move: every other instance is locked around the
+# legalizer and given its own status back afterwards.
+proc ::alnasl::apply::legalize {names} {
+  set block [::alnasl::block]
+  set cells {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] == 0} {
+    return
+  }
+  set saved {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+      lappend saved $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+  try {
+    detailed_placement
+  } on error {message} {
+    error "alnasl-scan: legalization of the new cells failed: $message"
+  } finally {
+    foreach {inst status} $saved {
+      $inst setPlacementStatus $status
+    }
+    foreach inst $cells {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    ::alnasl::move_inst [$inst getName] $x $y [$inst getOrient]
+  }
+}
+
+# The chains that the database now holds must be the plan's chains
+proc ::alnasl::apply::check_chains {plan built} {
+  set planned {}
+  foreach elem [dict get $plan elems] {
+    lassign $elem index inst in out bits
+    dict lappend planned $index [list $inst $in $out $bits]
+  }
+  foreach chain $built {
+    lassign $chain index scan_in scan_out elements
+    set expected [expr {[dict exists $planned $index] ? [dict get $planned $index] : {}}]
+    if {$elements ne $expected} {
+      set position 0
+      foreach a $elements b $expected {
+        if {$a ne $b} {
+          break
+        }
+        incr position
+      }
+      error "alnasl-scan: chain $index as built differs from the plan at element $position\
+             (built [lindex $elements $position 0], planned [lindex $expected $position 0])"
+    }
+  }
+}

@@ -1,0 +1,402 @@
+# Functional and shift timing views
+
+namespace eval ::alnasl::views {
+  variable script [file normalize [info script]]
+}
+
+# Slow and fast Liberty files for the loaded libraries. A file whose name
+# carries a corner tag (_SS_, _TT_, _FF_) is swapped for its twin; files
+# without a tag, such as macro views, serve both corners.
+proc ::alnasl::views::corner_files {corner} {
+  set tag [dict get {slow SS fast FF} $corner]
+  set files {}
+  foreach library [get_libs *] {
+    set path [get_property $library filename]
+    if {[regexp {_(SS|TT|FF)_} [file tail $path]]} {
+      set candidate [file join [file dirname $path] \
+                       [regsub {_(SS|TT|FF)_} [file tail $path] "_${tag}_"]]
+      if {![file exists $candidate]} {
+        error "alnasl-scan: no $corner twin of Liberty file $path"
+      }
+      set path $candidate
+    }
+    if {$path ni $files} {
+      lappend files $path
+    }
+  }
+  if {[llength $files] == 0} {
+    error "alnasl-scan: no Liberty library is loaded"
+  }
+  return $files
+}
+
+proc ::alnasl::views::wire_rc {} {
+  set scene [sta::cmd_scene]
+  return [list [est::wire_signal_resistance $scene] [est::wire_signal_capacitance $scene] \
+            [est::wire_clk_resistance $scene] [est::wire_clk_capacitance $scene]]
+}
+
+# Each view and corner is timed in an OpenROAD process of its own on a copy
+# of the database, so the session's timer keeps its own clocks and cases.
+# The processes run side by side; their figure lines are returned.
+proc ::alnasl::views::run {work jobs} {
+  file mkdir $work
+  set exe [ord::get_exe_path]
+  set channels {}
+  foreach job $jobs {
+    set name [dict get $job name]
+    set params [file join $work $name.params]
+    set out [open $params w]
+    puts $out [list set ::alnasl_view_job $job]
+    puts $out [list source $::alnasl::views::script]
+    puts $out {::alnasl::views::child_main $::alnasl_view_job}
+    close $out
+    set log [file join $work $name.log]
+    lappend channels $name [open |[list $exe -no_init -no_splash -exit $params >& $log] w]
+  }
+  set failures {}
+  foreach {name channel} $channels {
+    if {[catch {close $channel} message]} {
+      lappend failures "$name ($message, see [file join $work $name.log])"
+    }
+  }
+  if {[llength $failures] > 0} {
+    error "alnasl-scan: timing view failed: [join $failures {; }]"
+  }
+  set figures {}
+  foreach job $jobs {
+    set path [file join $work [dict get $job name].figures]
+    if {![file exists $path]} {
+      error "alnasl-scan: timing view [dict get $job name] wrote no figures"
+    }
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+      lappend figures $line
+    }
+    close $file
+  }
+  return $figures
+}
+
+# Clock-path pins whose value the shift case may fix: inputs of logic cells
+# met when tracing back from every clock pin. Clock gate enables and test
+# pins are left out on purpose, because OpenSTA passes no edge through a
+# gate whose test pin is held at 1.
+proc ::alnasl::views::clock_side_pins {} {
+  set block [::alnasl::block]
+  set seen {}
+  set pins {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![::alnasl::liberty::has_cell $master]} {
+      continue
+    }
+    foreach pin [::alnasl::extract::clock_pins $master] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set driver [::alnasl::extract::net_driver $net]
+    if {$driver eq "" || [lindex $driver 0] eq "@"} {
+      continue
+    }
+    lassign $driver inst_name pin
+    set inst [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    if {![::alnasl::liberty::has_cell $master]} {
+      continue
+    }
+    set kind [::alnasl::liberty::kind $master]
+    switch -- $kind {
+      ff - latch {
+        continue
+      }
+      clock_gate {
+        set through [::alnasl::liberty::pins_with $master clock_gate_clock_pin]
+      }
+      buffer - inverter {
+        set through [::alnasl::liberty::inputs $master]
+      }
+      default {
+        set through [::alnasl::liberty::inputs $master]
+        foreach input $through {
+          lappend pins [list $inst_name $input]
+        }
+      }
+    }
+    foreach input $through {
+      set iterm [$inst findITerm $input]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Shift view: clocks on their ports at the shift period and in phase
+proc ::alnasl::views::shift_clocks {} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    set ports {}
+    foreach source [get_property $clock sources] {
+      if {[sta::Pin_is_top_level_port $source]} {
+        lappend ports [get_full_name $source]
+      }
+    }
+    if {[llength $ports] > 0} {
+      lappend clocks [list [get_full_name $clock] $ports]
+    }
+  }
+  return $clocks
+}
+
+# Job description shared by both views
+proc ::alnasl::views::job {name view corner odb stage work elements extra} {
+  return [dict create name $name view $view corner $corner odb $odb stage $stage \
+            libs [corner_files $corner] rc [wire_rc] \
+            figures [file join $work $name.figures] elements $elements {*}$extra]
+}
+
+# Child side
+
+proc ::alnasl::views::child_pin {inst_name pin} {
+  set inst [sta::find_instance $inst_name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    return ""
+  }
+  set result [$inst find_pin $pin]
+  if {$result eq "NULL"} {
+    return ""
+  }
+  return $result
+}
+
+proc ::alnasl::views::child_vertex {pin} {
+  return [lindex [sta::Pin_vertices $pin] 0]
+}
+
+proc ::alnasl::views::ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc ::alnasl::views::user_ps {value} {
+  return [format %.1f [expr {[sta::time_ui_sta $value] * 1e12}]]
+}
+
+proc ::alnasl::views::finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# Latency of the port clock's rising edge at a clock pin, whatever the pin's
+# own transition. min_max picks the early or the late arrival.
+proc ::alnasl::views::rise_arrival {pin min_max} {
+  set vertex [child_vertex $pin]
+  set best ""
+  foreach transition {rise fall} {
+    set iterator [$vertex path_iterator $transition $min_max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      set start [$path start_path]
+      if {$start eq "NULL" || [$start edge] ne "^"
+          || ![sta::Pin_is_top_level_port [$start pin]]
+          || ![string match "*(clock *" [$path tag]]} {
+        continue
+      }
+      set arrival [$path arrival]
+      if {$best eq "" || ($min_max eq "min" && $arrival < $best)
+          || ($min_max eq "max" && $arrival > $best)} {
+        set best $arrival
+      }
+    }
+    $iterator finish
+  }
+  return $best
+}
+
+proc ::alnasl::views::arc_delay {from_pin to_pin min_max} {
+  set vertex [child_vertex $to_pin]
+  set scene [sta::cmd_scene]
+  set best ""
+  set iterator [$vertex in_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {[$edge from_pin] ne $from_pin} {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      set delay [$edge arc_delay $arc $scene $min_max]
+      if {$best eq "" || ($min_max eq "min" && $delay < $best)
+          || ($min_max eq "max" && $delay > $best)} {
+        set best $delay
+      }
+    }
+  }
+  $iterator finish
+  return $best
+}
+
+proc ::alnasl::views::check_margin {from_pin to_pin role min_max} {
+  set vertex [child_vertex $to_pin]
+  set scene [sta::cmd_scene]
+  set best ""
+  set iterator [$vertex in_edge_iterator]
+  while {[$iterator has_next]} {
+    set edge [$iterator next]
+    if {[$edge from_pin] ne $from_pin || [$edge role] ne $role} {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      set margin [$edge arc_delay $arc $scene $min_max]
+      if {$best eq "" || $margin > $best} {
+        set best $margin
+      }
+    }
+  }
+  $iterator finish
+  return $best
+}
+
+proc ::alnasl::views::child_main {job} {
+  set out [open [dict get $job figures] w]
+  suppress_message STA 1212
+  foreach lib [dict get $job libs] {
+    read_liberty $lib
+  }
+  read_db [dict get $job odb]
+  set scene [sta::cmd_scene]
+  lassign [dict get $job rc] signal_r signal_c clock_r clock_c
+  est::set_h_wire_signal_rc_cmd $scene $signal_r $signal_c
+  est::set_v_wire_signal_rc_cmd $scene $signal_r $signal_c
+  est::set_h_wire_clk_rc_cmd $scene $clock_r $clock_c
+  est::set_v_wire_clk_rc_cmd $scene $clock_r $clock_c
+
+  if {[dict get $job view] eq "func"} {
+    read_sdc [dict get $job sdc]
+  } else {
+    set period [sta::time_sta_ui [expr {[dict get $job period] * 1e-12}]]
+    foreach clock [dict get $job clocks] {
+      lassign $clock name ports
+      create_clock -name $name -period $period -waveform [list 0 [expr {$period / 2.0}]] \
+        [get_ports $ports]
+    }
+    if {[dict get $job stage] eq "cts"} {
+      set_propagated_clock [all_clocks]
+    }
+
+    # Case values of clock-path pins under the full shift case, then the
+    # case on those pins alone
+    set constants {}
+    if {[llength [dict get $job side_pins]] > 0} {
+      dict for {port value} [dict get $job case] {
+        set_case_analysis $value [get_ports $port]
+      }
+      foreach side [dict get $job side_pins] {
+        set pin [child_pin {*}$side]
+        if {$pin eq ""} {
+          continue
+        }
+        set value [sta::pin_sim_logic_value $pin]
+        if {$value in {0 1}} {
+          lappend constants $pin $value
+          puts $out [list case {*}$side $value]
+        }
+      }
+      dict for {port value} [dict get $job case] {
+        unset_case_analysis [get_ports $port]
+      }
+      foreach {pin value} $constants {
+        set_case_analysis $value $pin
+      }
+    }
+    write_sdc -no_timestamp [file rootname [dict get $job figures]].sdc
+  }
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+
+  set min_max [expr {[dict get $job corner] eq "fast" ? "min" : "max"}]
+  if {[dict get $job view] eq "func"} {
+    foreach element [dict get $job elements] {
+      lassign $element inst_name pin_name
+      set pin [child_pin $inst_name $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[finite $slack]} {
+        puts $out [list slack $inst_name $pin_name [user_ps $slack]]
+      }
+      set load [sta::Net_capacitance [sta::Pin_net $pin] $scene max]
+      set slew [get_property $pin slew_max]
+      puts $out [list drive $inst_name $pin_name [format %.2f [expr {$load * 1e15}]] \
+                   [user_ps $slew]]
+    }
+  } else {
+    set in_pins {}
+    foreach element [dict get $job elements] {
+      lassign $element inst_name clock_pin in_pin out_pin
+      set clock [child_pin $inst_name $clock_pin]
+      set output [child_pin $inst_name $out_pin]
+      if {$clock eq ""} {
+        continue
+      }
+      set arrival [rise_arrival $clock $min_max]
+      if {$arrival ne ""} {
+        puts $out [list arrival_[dict get $job corner] $inst_name $clock_pin [ps $arrival]]
+      }
+      if {$output ne ""} {
+        set delay [arc_delay $clock $output $min_max]
+        if {$delay ne ""} {
+          puts $out [list clk2q_[dict get $job corner] $inst_name [ps $delay]]
+        }
+      }
+      set input [child_pin $inst_name $in_pin]
+      if {$input ne ""} {
+        lappend in_pins $input
+        dict set pin_names $input [list $inst_name $in_pin $clock]
+        set slack [get_property $input [expr {$min_max eq "min" ? "slack_min" : "slack_max"}]]
+        if {[finite $slack]} {
+          puts $out [list [expr {$min_max eq "min" ? "hold_slack" : "setup_slack"}] \
+                       $inst_name $in_pin [user_ps $slack]]
+        }
+      }
+    }
+    set check [expr {$min_max eq "min" ? "hold" : "setup"}]
+    set margins {}
+    if {[llength $in_pins] > 0} {
+      set ends [find_timing_paths -to $in_pins -path_delay $min_max \
+                  -group_path_count [expr {[llength $in_pins] * 2}] -endpoint_path_count 1]
+      foreach end $ends {
+        if {[$end is_unconstrained] || ![$end is_check]} {
+          continue
+        }
+        dict set margins [$end pin] [$end margin]
+      }
+    }
+
+    # An input that no path reaches, such as the one behind the scan-in
+    # port, takes the largest margin of its check arcs from the clock pin
+    foreach input $in_pins {
+      lassign [dict get $pin_names $input] inst_name in_pin clock
+      if {![dict exists $margins $input]} {
+        set margin [check_margin $clock $input $check $min_max]
+        if {$margin eq ""} {
+          continue
+        }
+        dict set margins $input $margin
+      }
+      puts $out [list $check $inst_name $in_pin [ps [dict get $margins $input]]]
+    }
+  }
+  close $out
+}

@@ -1,0 +1,7 @@
+# Plain block, ordinary spec: the fault is in the database
+
+set_scan_chain_count 2
+set_scan_ports -in {scan_in[0] scan_in[1]} -out {scan_out[0] scan_out[1]}
+set_scan_enable scan_en
+set_test_mode test_mode
+set_shift_period 10000

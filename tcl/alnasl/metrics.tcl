@@ -8,7 +8,6 @@ namespace eval scan_metrics {
   variable tool_names {}
   variable scan_in_pattern {scan_in*}
   variable scan_out_pattern {scan_out*}
-  variable load_memo {}
   variable cell_memo {}
   variable added_memo {}
 }
@@ -516,7 +515,7 @@ proc scan_metrics::term_name {term} {
 }
 
 # Builds the graph of a routed net: a dict of adjacency lists with edge lengths, the total
-# length and the attachment of each pin. With pins given, every pin must touch the wire.
+# length and the wire nodes that each given pin touches (none if it misses the wire)
 proc scan_metrics::wire_graph {net pins} {
   lassign [decode_wire $net] segments vias shorts terms
 
@@ -645,7 +644,8 @@ proc scan_metrics::wire_graph {net pins} {
 
 # Rooted at the driver, a wire edge counts as scan wire when the pins beyond it, away from
 # the driver, are all scan pins and there is at least one. An edge that closes a loop counts
-# when both its ends lie in such a part. Returns scan length, loops and stub length.
+# when both its ends lie in such a part. Returns scan length, loops, stub length and the
+# nodes reached.
 proc scan_metrics::scan_length {adjacent root pin_is_scan} {
   set parent [dict create $root ""]
   set parent_length [dict create $root 0]

@@ -190,8 +190,13 @@ view adds arrivals and the sequential arcs of each chained element::
     setup u_lane[0].u_tx.crc_q[3] SI 38           # slow
 
 Arrival is the rising edge of the port clock at the pin, whatever the cell's edge; the planner adds half
-the shift period for a falling-edge element. In pass 2 the snapshot also holds the chains as built,
-read from the database::
+the shift period for a falling-edge element. The snapshot of a second round in pass 2 also holds the
+slacks that the shift view measured on the first round's result, at the scan input of each chained
+element. A ``-`` stands for a slack that the view does not give::
+
+    measured u_lane[0].u_tx.crc_q[3] SI 12.5 4870.2   # fast hold slack, slow setup slack
+
+In pass 2 the snapshot also holds the chains as built, read from the database::
 
     chain 0 scan_in[0] scan_out[0]
     elem 0 u_lane[0].u_tx.crc_q[3] SI QN 1
@@ -225,8 +230,9 @@ new instance, its master, its intended lower left corner and its role (``lockup`
 ``buffer``). ``connect`` first disconnects the pin if it is connected. The instance ``@`` names a top
 port. Nets that exist are named as in the snapshot. New instances are named ``scan_lockup_*``,
 ``scan_hold_*`` and ``scan_buffer_*`` and new nets ``scan_net_*``. ``remove`` names a cell that the
-tool added, or a tie cell whose every load the plan moves to a scan net, which is how the tie-low
-cells of the SI pins go away once the chains are stitched. A net left with no pin is removed too.
+tool added, or a tie cell whose every load (scan-out ports included) the plan moves to a scan net,
+which is how the tie-low cells of the SI pins go away once the chains are stitched. A net left with no
+pin is removed too.
 A ``hop`` line gives ``-`` as the hold slack in pass 1, and a hop from a scan-in port or to a
 scan-out port names the port as ``@`` and the port name.
 
@@ -246,7 +252,8 @@ is replayed with ``alnasl_replay`` on the database that the pass started from::
     alnasl::swap_master u_x BUFx4_ASAP7_75t_R
 
 ``move_inst`` records where legalization put a new cell. ``alnasl::remove_net`` removes a net of the
-tool's own that the plan left without a connection.
+tool's own that the plan left without a connection, or the net of a removed tie cell once no pin is
+left on it.
 
 SCANDEF
 =======

@@ -39,8 +39,8 @@ pass runs these steps in order:
 5. The snapshot is written and the planner is run as ``alnasl-plan SNAPSHOT PLAN``.
 6. The plan is read and every edit line is checked against the database, following the names
    that earlier lines create or remove. Nothing has been changed up to here.
-7. The edits run in file order through the edit layer, and nets ``scan_net_*`` that the plan left
-   empty are removed.
+7. The edits run in file order through the edit layer, and nets ``scan_net_*`` and nets of removed
+   tie cells that the plan left empty are removed.
 8. The new cells are legalized, and their final places are recorded with ``move_inst``.
 9. The chains are read back from the database and must equal the plan's ``elem`` lines.
 10. The result is timed in the shift view. In pass 2 the shift checks run again, and a hop whose
@@ -48,10 +48,17 @@ pass runs these steps in order:
 11. The change list, SCANDEF and report are written, then the database and Verilog when
     ``-odb`` and ``-verilog`` are given.
 
+A ``remove`` line may name a cell of the tool's own (``scan_*``) or a tie cell, which has no input
+pin and one output whose Liberty function is a constant. The tie cell must not be dont_touch, every
+other pin on its output net (scan-out ports included) must be moved off the net by a ``connect`` or
+``disconnect`` line of the plan, or belong to another removed cell, and no ``connect`` line may put a
+pin back on that net. Once the edits are in, the emptied net is removed and ``remove_net`` goes into
+the change list. Any other removal is refused at step 6.
+
 Each step prints its run time. On a generated block of 45,600 cells and 11,200 scan flops on 16
 chains, pass 1 took 51 s, of which extraction (Liberty, functional view and snapshot) took 27 s.
-Pass 2 on the same block after a clock tree took 102 s with a second round, and its extraction
-took 32 s.
+Pass 2 on the same block after a clock tree took 110 s with a second round, and the extraction of
+its first round took 30 s.
 
 Chains as built
 ---------------
@@ -82,6 +89,7 @@ header                 the block, its first row's site, and the session's signal
 ``slack``, ``drive``   the functional view, slow corner
 ``arrival`` to         the shift view, both corners (pass 2)
 ``setup``
+``measured``           the shift view of the first round's result (second round of pass 2)
 ``chain``, ``elem``    the chains as built (pass 2)
 =====================  ==============================================================================
 
@@ -157,16 +165,38 @@ setup        the setup time of the check at the chain input (slow)
 ===========  ==============================================================================
 
 A clock pin on a net that reaches no clock port has no ``arrival`` line, even though OpenSTA gives
-such a pin an unclocked arrival. The measured hold and setup slacks at each chain input are kept
-for the chain report.
+such a pin an unclocked arrival. The view also gives the hold slack (fast) and setup slack (slow) at
+each chain input. They go into the chain report and, for a second round, into the ``measured`` lines
+of its snapshot. A slack that OpenSTA reports as infinite, such as at an input that no timed path
+reaches, is written as ``-``, and an element with neither slack gets no line.
 
 Shift checks
 ------------
 
 In pass 2 every chained element must have a clock arrival at both corners, and every hop between
-two elements must be timed for hold at the fast corner. The hop from the scan-in port into the
-first element is not checked, because the shift view gives the scan ports no input or output
-delay. The checks run on the chains as built before planning and again on the result.
+two elements must be timed for hold at the fast corner. The checks run on the chains as built before
+planning and again on the result.
+
+Chain ends
+----------
+
+The shift view gives the scan ports no input or output delay. The hop from a scan-in port into the
+first element of a chain therefore has no timed path, and nothing is checked at a scan-out port, so
+neither hop is checked, measured, reported or given a delay cell. The tester's timing of the scan ports is not in the chain spec, and the functional SDC's port delays
+name a functional clock and a reference of the block owner's choosing, so the tool has no figure of
+its own to put there. The planner's model also has no arrival for a port, so it could not plan a delay
+cell on such a hop.
+
+Sign-off does time these hops. The link controller's shift SDC puts the scan-in and scan-out ports at
+a minimum delay of 0 from ``clk_core``, referenced to the register nearest the mean core clock
+arrival, with 10 ps of hold uncertainty and a 0.95 early derate. The hold slack of a scan-in hop is
+then about the reference arrival plus the port wire delay, less the first element's clock arrival,
+its hold time and the uncertainty. That of a scan-out hop is about the last element's clock arrival
+plus its clock-to-output and wire delay, less the reference arrival and the uncertainty. A chain that
+starts or ends in the transmit or receive domain is the likely miss, since those trees are not the
+core tree. The flow's own hold repair sees a port hop only when the element at
+the port is in the core domain, because the functional SDC takes hold off every crossing between
+``clk_core`` and the other clocks. Any other miss at a chain end is first seen at sign-off.
 
 Legalization
 ============
@@ -181,11 +211,25 @@ Second round
 ============
 
 When a hop in pass 2 measures below ``hold_target_ps`` at the fast corner, the planner gets a
-second snapshot of the edited design, with the chains as now built and the new arrivals, and its
-second plan is applied on top of the first. The second round runs only if the pass has used less
-than 600 s so far. Its snapshot and plan are ``snapshot_2.txt`` and ``plan_2.txt``, and the change
-list holds both rounds in order. There is no third round. Hops still below the target are listed as
+second snapshot of the edited design, with the chains as now built, the new arrivals and the
+``measured`` slacks of the first round's result, and its second plan is applied on top of the first.
+The planner corrects its prediction of every hop that it leaves as built by the measured error, so
+the delay cells of the second round are sized to the measured deficit.
+
+The second round runs only if the pass has used less than 600 s so far. Its snapshot and plan are
+``snapshot_2.txt`` and ``plan_2.txt``, and the change list holds both rounds in order. There is no third round. Hops still below the target are listed as
 ``hold_miss`` lines in the report.
+
+On the generated block the first round left 112 hops below the 20 ps target, because the planner
+had predicted them about 7 ps above what the shift view measured.
+
+==============================  ========================  ========================
+second round                    without measured lines    with measured lines
+==============================  ========================  ========================
+delay cells added               0                         112 ``BUFx2``
+hops below the target after     112                       0
+worst measured hold slack       14.3 ps                   20.0 ps
+==============================  ========================  ========================
 
 Outputs
 =======
@@ -262,7 +306,9 @@ planner messages                                 the planner exited with status 
                                                  ``alnasl-scan:``
 ``bad snapshot or plan: FILE line N: ...``       an unknown keyword, a wrong field count, or an edit on a
                                                  name that does not exist; a removal of a cell that the
-                                                 tool did not add
+                                                 tool did not add and that is no tie cell, of a
+                                                 dont_touch tie cell, or of a tie cell whose loads do
+                                                 not all leave its net
 ``legalization of the new cells failed: ...``    ``detailed_placement`` stopped
 ``chain N as built differs from the plan ...``   the edits did not build the planned chains
 ``change list FILE line N: ...``                 a replay met a bad line
@@ -272,26 +318,38 @@ planner messages                                 the planner exited with status 
 Tests
 =====
 
-``tests/openroad/run_all.sh`` places a small netlist of our own (``tests/openroad/cases/tiny.v``,
+``tests/openroad/run_all.sh`` places a small netlist of our own (``tests/cases/openroad/tiny.v``,
 15 scan flops, two clocks, a clock mux selected by test mode, a clock gate with its test pin on test
-mode and a two-stage synchronizer) and runs each test in a fresh OpenROAD process. The work goes to
-``build/tcl_tests``.
+mode, a two-stage synchronizer, one tie cell on the SI pins and one on each scan-out port) and runs
+each test in a fresh OpenROAD process. The hand-written plans and specs are in
+``tests/cases/openroad`` as well. The work goes to ``build/tcl_tests``, and the whole run takes about
+three minutes.
 
 ==================  ==================================================================================
 test                what it checks
 ==================  ==================================================================================
 ``test_pass1``      pass 1 with a hand-written plan: snapshot lines, SCANDEF, report, change list,
-                    legal placement
-``test_replay``     the change list replayed on the start gives the pass's Verilog and placement; a list
-                    with one connect left out gives another netlist; a list with a foreign command is
-                    refused and undone
+                    legal placement; the scan-out tie cells and their nets are removed, the SI tie cell
+                    that still holds the synchronizers stays
+``test_replay``     the change list replayed on the start gives the pass's Verilog and placement, tie
+                    removals included; a list with one connect left out gives another netlist; a list
+                    with a foreign command is refused and undone; a list with every edit, a tie cell and
+                    its net removed among them, is undone in full when its last line fails
 ``test_errors``     each spec, plan and planner error, and an error after the edits, leave the database,
-                    the output path and an existing database file untouched; the shift checks on made-up
-                    figures
+                    the output path and an existing database file untouched; removals of a tie cell
+                    with loads left, of a tie cell whose net gets a pin back, of a dont_touch tie cell
+                    and of a logic cell are refused; after an error the removed tie cell is back on its
+                    net; the shift checks on made-up figures
 ``test_pass2``      a clock tree on the pass 1 result, then pass 2 from a procedure as in the flow's hook:
                     a cut clock pin stops the pass; the mux selects get the shift case and the gate pins
                     stay free; the gated flops have arrivals; a delay cell is counted but is no SCANDEF
                     element; the replay equals the pass; a strict hold target gives a second round
+``test_measured``   pass 2 on the start of ``test_pass2``, with a hand-written first round that puts four
+                    ``HB4xp67`` on one hop and the planner as the second round. A first run finds the
+                    hop's measured and predicted slack, and a second run sets the target between them:
+                    the planner without the ``measured`` lines keeps the four cells, and with them it
+                    replaces them by more delay; the hop's measured slack grows; the change list of
+                    both rounds replays to the pass's Verilog
 ``test_noedit``     plain and shuffled writes keep netlist and placement; the shuffle changes the order,
                     and two seeds give two orders
 ``test_planner``    pass 1 with ``build/planner/alnasl-plan`` and its replay; it fails when the planner
@@ -306,13 +364,13 @@ Limits
 * The ``ldelay`` figures are taken at one nominal slew and load, and the functional view's limits
   ignore SDC limits that are tighter than Liberty.
 * The shift view constrains no scan port, so the hops from scan-in ports and into scan-out ports are
-  neither checked nor reported.
+  neither checked nor reported (see Chain ends).
 * The Liberty reader handles the constructs of the kit's files. Bus pins take the bus group's
   attributes, and a cell with a ``statetable`` but no clock gate attribute is treated as logic.
-* The second round's snapshot carries the new arrivals but no measured hop slack, because the
-  snapshot has no line for it. On the generated block the planner predicted the worst hold slack of
-  a chain about 7 ps above what the shift view measured, and the second round left all 112 hops
-  below the 20 ps target where they were.
+* The second round corrects each hop by the error measured on it as a whole. When it replaces the
+  cells of a hop, an error that grows with the number of cells is only partly taken out. In
+  ``test_measured`` four ``HB4xp67`` measured 41 ps below their ``ldelay`` sum, and the hop with its
+  new cells ended 0.6 ps below the target. There is no third round.
 * A timer process has no time limit of its own.
 * The shuffle rebuilds the block from DEF, so anything a DEF does not carry, other than dont_touch
   flags, is lost (database properties, for example).

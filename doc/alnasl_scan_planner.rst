@@ -31,7 +31,8 @@ every sort breaks its ties by name or position. On a synthetic snapshot of about
 150 MB of memory.
 
 The pass follows the snapshot's ``stage`` line: ``place`` is pass 1 and ``cts`` is pass 2. Pass 2
-needs the ``chain`` and ``elem`` lines of the chains as built, and pass 1 rejects them.
+needs the ``chain`` and ``elem`` lines of the chains as built, and pass 1 rejects them and any
+``measured`` line.
 
 Reading the snapshot
 ====================
@@ -44,8 +45,9 @@ read as they stand. The keys of ``lpin`` are ``function``, ``cap``, ``max_cap``,
 ``max_fanout``, and the keys of ``lseq`` are ``state``, ``clocked_on``, ``next_state``, ``enable``,
 ``data_in``, ``clear``, ``preset``, ``type``, ``clock``, ``test`` and ``out``. Any other key is an
 error. A ``-`` in the ``max_cap`` or ``max_slew`` field of a ``drive`` line stands for a limit that
-Liberty does not give, and the Liberty pin or the default below is used instead. A name may appear
-once as an instance, once as a net and once as a port.
+Liberty does not give, and the Liberty pin or the default below is used instead. A ``-`` in a slack
+field of a ``measured`` line stands for a slack that was not measured, and a second ``measured`` line
+for the same pin is an error. A name may appear once as an instance, once as a net and once as a port.
 
 The message names the error of the specification's error table, then the cause::
 
@@ -394,21 +396,46 @@ elements as before, the cells are still needed (the hop is untimed, holds a buff
 target without them) and the hop meets the target with them. On any other hop they are removed and
 the hop is planned again.
 
+Measured slack
+--------------
+
+The applier gives the planner a second round when a hop of the result measures below
+``hold_target_ps``, and the snapshot of that round carries ``measured`` lines. A hop that joins the same
+two elements as in the chains as built is the hop that was measured, so its prediction is corrected by
+the measured error. The predicted hold slack of the hop as built is the formula above plus the fast
+``ldelay`` of the cells now on it. The corrected slack without cells is therefore the measured hold
+slack minus the fast delay of those cells, and it stands in for the prediction in every rule of the
+delay cells above: whether the present cells are needed and enough, the deficit that new cells must
+cover, and the slack on the ``hop`` line. The shift setup check is corrected the same way, by adding
+the measured setup slack minus the predicted setup slack of the hop as built (slow figures, with the
+slow delay of the present cells).
+
+For example, with fast delays of 11 ps for ``BUFx2``, 20 ps for ``HB1xp67`` and 45 ps for ``HB4xp67``,
+a hop predicted at 40 ps that measures 12 ps with no cell is 8 ps short of a 20 ps target and gets a
+``BUFx2``, where the prediction alone would have added nothing. A hop that holds one ``HB1xp67`` and
+measures 15 ps is taken as -5 ps bare. The old cell is removed and one ``HB4xp67`` covers the 25 ps
+deficit.
+
+A hop that the reorder changed, a hop from a scan-in port or into a scan-out port, and a hop whose
+capturing element has no ``measured`` line keep the model's prediction. The reorder itself costs every
+hop by the model and does not read the ``measured`` lines.
+
 Plan contents
 =============
 
-A tie cell whose output net loses every load to the plan's ``connect`` lines, such as the tie-low
-cell that held an SI pin before stitching, is removed. The plan lists the chains and their elements
-first, then the edits in the order ``remove``, ``cell``,
-``net``, ``connect``, then the ``off`` lines sorted by instance, the ``hop`` lines and the ``stat``
-lines. New instances are named ``scan_lockup_C_K``, ``scan_hold_C_K`` and ``scan_buffer_C_K`` for the
-K-th of its kind on chain C, and their output nets ``scan_net_C_K``, ``scan_net_hold_C_K`` and
-``scan_net_buffer_C_K``. A name already in the snapshot moves K on. A scan input is connected only when
-it is not already on the right net. The scan-in port's own net starts each chain, and the last
+A tie cell (no input pin and one output whose function is ``0`` or ``1``) whose output net loses every
+load to the plan's ``connect`` lines, scan-out ports included, is removed. Examples are the tie-low
+cell that held an SI pin before stitching and the one that held a scan-out port. The plan lists the
+chains and their elements first, then the edits in the order ``remove``, ``cell``, ``net``,
+``connect``, then the ``off`` lines sorted by instance, the ``hop`` lines and the ``stat`` lines. New
+instances are named ``scan_lockup_C_K``, ``scan_hold_C_K`` and ``scan_buffer_C_K`` for the K-th of its
+kind on chain C, and their output nets ``scan_net_C_K``, ``scan_net_hold_C_K`` and
+``scan_net_buffer_C_K``. A name already in the snapshot moves K on. A scan input is connected only
+when it is not already on the right net. The scan-in port's own net starts each chain, and the last
 element's output net is connected to the scan-out port. A scan-in port without a net gets a new net
 ``scan_net_in_C``, and an element whose output pin has no net gets ``scan_net_out_C_K`` (K its
-position in the chain). The ``hop`` lines give ``-`` as the hold slack
-in pass 1, and a port end as ``@`` with the port name.
+position in the chain). The ``hop`` lines give ``-`` as the hold slack in pass 1, and a port end as
+``@`` with the port name.
 
 ==========================  ====================================================================
 stat                        value
@@ -431,10 +458,14 @@ Limits
 
 The planner estimates wire from instance centres and a coarse grid, and its slew model is a fit, so
 the applier's timing of the result is what counts. Pass 2 predicts hold from the snapshot's figures
-and the model above. A second round after the applier's timing sees new arrivals but not the measured
-slack of each hop, because the snapshot carries none. A flop that is chainable in pass 2 but not on a
-chain (a netlist change between the passes) is inserted into a chain that holds its class, which can
-leave that chain one flop above the ceiling of the mean. A hop driven by a new lockup latch is not
-checked against a limit of its own, since the bridge is costed against the launcher's limit during
-ordering. A clock gate test pin that is driven by logic which is not constant in shift is reconnected
-to scan enable, and that logic no longer reaches the pin.
+and the model above. The correction of a second round is made per hop, not per cell. When the round
+replaces the cells of a hop, the new cells are sized with the error that the old ones showed, so an
+error of the ``ldelay`` figures that grows with the number of cells is only partly taken out. On the
+OpenROAD-side test, four ``HB4xp67`` that measured 41 ps below their ``ldelay`` sum were replaced by
+cells for the corrected deficit, and the hop still ended 0.6 ps below its target. Hops from scan-in
+ports and into scan-out ports are not predicted and get no delay cells. A flop that is chainable in
+pass 2 but not on a chain (a netlist change between the passes) is inserted into a chain that holds
+its class, which can leave that chain one flop above the ceiling of the mean. A hop driven by a new
+lockup latch is not checked against a limit of its own, since the bridge is costed against the
+launcher's limit during ordering. A clock gate test pin that is driven by logic which is not constant
+in shift is reconnected to scan enable, and that logic no longer reaches the pin.

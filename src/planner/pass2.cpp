@@ -130,6 +130,8 @@ void Planner::readChains() {
                 t.hasSetup = true;
                 t.setupSlow = setup->second;
             }
+            auto measured = snap.measured.find({inst, inPin});
+            if (measured != snap.measured.end()) t.measured = measured->second;
             bool launches = chain.order[k + 1] != kScanOut;
             auto c2q = snap.clk2q.find(inst);
             if (c2q == snap.clk2q.end()) {
@@ -275,6 +277,16 @@ double Planner::hop2Slack(int from, int to, double length, double cellDelay) con
     in.captureArrival = b.arrivalFast;
     in.holdTime = b.holdFast;
     return holdSlack(in);
+}
+
+// Shift setup slack at the slow corner against the next capture after the launch
+double Planner::hop2Setup(int from, int to, double length, double cellDelaySlow) const {
+    const ElementTiming& a = timing.at(from);
+    const ElementTiming& b = timing.at(to);
+    double period = snap.spec.shiftPeriod;
+    double capture = holdCaptureTime(a.launch, b.capture, period) + period;
+    double arrival = a.launch + a.arrivalSlow + a.clockToOutputSlow + wireDelay(wire, length, b.inCap) + cellDelaySlow;
+    return capture + b.arrivalSlow - b.setupSlow - arrival;
 }
 
 double Planner::hop2Cost(const WorkChain& chain, int from, int to) {
@@ -502,7 +514,7 @@ void Planner::buildLinks2(WorkChain& chain) {
     chain.hops.assign(chain.links.size() + 1, HopPlan());
 }
 
-int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit) {
+int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError) {
     std::vector<int> chosen;
     double longest = snap.cells[delayCells.back()].delayFast;
     if (longest <= 0) return 0;
@@ -527,18 +539,15 @@ int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit) {
     // keep shift setup at the slow corner
     const Link& driver = chain.links[k - 1];
     const Link& load = chain.links[k];
-    const ElementTiming& a = timing.at(driver.inst);
     const ElementTiming& b = timing.at(load.inst);
     if (b.hasSetup) {
-        double period = snap.spec.shiftPeriod;
-        double capture = holdCaptureTime(a.launch, b.capture, period) + period;
         double length = hopLength(driver.at, load.at);
-        double fixedPart = a.launch + a.arrivalSlow + a.clockToOutputSlow + wireDelay(wire, length, b.inCap);
-        for (const HopCell& cell : chain.hops[k].cells) fixedPart += snap.cells[cell.master].delaySlow;
+        double cellsSlow = 0;
+        for (const HopCell& cell : chain.hops[k].cells) cellsSlow += snap.cells[cell.master].delaySlow;
         auto setupSlack = [&]() {
-            double added = 0;
+            double added = cellsSlow;
             for (int cell : chosen) added += snap.cells[cell].delaySlow;
-            return capture + b.arrivalSlow - b.setupSlow - (fixedPart + added);
+            return hop2Setup(driver.inst, load.inst, length, added) + setupError;
         };
         while (!chosen.empty() && setupSlack() < 0) chosen.pop_back();
     }
@@ -595,14 +604,25 @@ void Planner::planHoldCells() {
             bool timed = from >= 0 && to >= 0;
             double length = hop2Length(chain, from, to);
             double bare = timed ? hop2Slack(from, to, length, 0) : 0;
+            double oldDelay = 0, oldDelaySlow = 0;
+            for (int cell : oldCells) {
+                oldDelay += snap.master(cell).hasDelay ? snap.master(cell).delayFast : 0;
+                oldDelaySlow += snap.master(cell).hasDelay ? snap.master(cell).delaySlow : 0;
+            }
+
+            // A hop left as built is corrected by what the applier measured on it
+            double setupError = 0;
+            if (unchanged && timed) {
+                const ElementTiming& b = timing.at(to);
+                if (present(b.measured.hold)) bare = b.measured.hold - oldDelay;
+                if (present(b.measured.setup) && b.hasSetup)
+                    setupError = b.measured.setup - hop2Setup(from, to, length, oldDelaySlow);
+            }
 
             if (unchanged && !oldCells.empty()) {
-                double delay = 0;
+                double delay = oldDelay;
                 bool allHold = true;
-                for (int cell : oldCells) {
-                    delay += snap.master(cell).hasDelay ? snap.master(cell).delayFast : 0;
-                    allHold = allHold && snap.insts[cell].name.rfind("scan_hold_", 0) == 0;
-                }
+                for (int cell : oldCells) allHold = allHold && snap.insts[cell].name.rfind("scan_hold_", 0) == 0;
                 bool needed = !timed || bare < target || !allHold;
                 if (needed && (!timed || bare + delay >= target)) {
                     hop.keep = true;
@@ -621,7 +641,7 @@ void Planner::planHoldCells() {
             if (slack < target) {
                 if (delayCells.empty()) throw badInput("no delay cell of the options has an ldelay line");
                 size_t before = hop.cells.size();
-                placeHoldCells(chain, k, target - slack);
+                placeHoldCells(chain, k, target - slack, setupError);
                 for (size_t c = before; c < hop.cells.size(); ++c) slack += snap.cells[hop.cells[c].master].delayFast;
             }
             hop.hasSlack = true;

@@ -802,20 +802,27 @@ void Planner::fixGates() {
     }
 }
 
-// Tie cells whose every load is moved to a scan net
+// Tie cells whose every load, scan-out ports included, is moved to a scan net
 void Planner::removeLeftTies() {
     std::map<int, int> moved;
     std::set<std::pair<int, int>> seen;
     for (const PlanConnect& c : plan.connects) {
-        if (c.inst == "@") continue;
-        int inst = snap.findInst(c.inst);
-        if (inst < 0) continue;
-        const LibCell& master = snap.master(inst);
-        auto pin = master.pinIndex.find(c.pin);
-        if (pin == master.pinIndex.end()) continue;
-        int net = snap.insts[inst].pinNet[pin->second];
+        int inst = -1, pin = -1, net = -1;
+        if (c.inst == "@") {
+            pin = snap.findPort(c.pin);
+            if (pin < 0) continue;
+            net = snap.ports[pin].net;
+        } else {
+            inst = snap.findInst(c.inst);
+            if (inst < 0) continue;
+            const LibCell& master = snap.master(inst);
+            auto found = master.pinIndex.find(c.pin);
+            if (found == master.pinIndex.end()) continue;
+            pin = found->second;
+            net = snap.insts[inst].pinNet[pin];
+        }
         if (net < 0 || c.net == snap.nets[net].name) continue;
-        if (seen.insert({inst, pin->second}).second) moved[net]++;
+        if (seen.insert({inst, pin}).second) moved[net]++;
     }
     for (const auto& [net, count] : moved) {
         const Net& n = snap.nets[net];
@@ -892,6 +899,7 @@ Plan Planner::run() {
     plan.design = snap.design;
     plan.pass = snap.stage == "cts" ? 2 : 1;
     if (plan.pass == 1 && !snap.chains.empty()) throw badInput("chain lines belong to stage cts, not place");
+    if (plan.pass == 1 && !snap.measured.empty()) throw badInput("measured lines belong to stage cts, not place");
     if (plan.pass == 2 && snap.chains.empty()) throw badInput("stage cts needs the chain and elem lines of the chains as built");
     if (plan.pass == 2 && !present(snap.spec.shiftPeriod)) throw badInput("no 'spec shift_period' line");
 

@@ -80,6 +80,7 @@ struct ElementTiming {
     double holdFast = 0;
     bool hasSetup = false;
     double setupSlow = 0;
+    Measured measured;  // at the scan input, as built
     double inCap = 0;
     double limit = 1e30;
     std::string inPin;
@@ -170,12 +171,13 @@ private:
     Point pointOf(const WorkChain& chain, int inst) const;
     double hop2Length(const WorkChain& chain, int from, int to);
     double hop2Slack(int from, int to, double length, double cellDelay) const;
+    double hop2Setup(int from, int to, double length, double cellDelaySlow) const;
     double hop2Cost(const WorkChain& chain, int from, int to);
     double hop2CostOf(const WorkChain& chain, int from, int to, double length);
     using Pairs = std::vector<std::pair<int, int>>;
     double tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
                    const Pairs& newB);
-    int placeHoldCells(WorkChain& chain, size_t k, double deficit);
+    int placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError);
     std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
     void buildLinks2(WorkChain& chain);
 };

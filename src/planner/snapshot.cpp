@@ -88,7 +88,7 @@ const std::set<std::string> kKeywords = {
     "alnasl-snapshot", "design", "stage", "dbu", "die", "core", "row", "wire_rc",
     "libcell", "lpin", "lseq", "ldelay", "port", "inst", "net",
     "clock", "async_clocks", "async_input", "spec",
-    "slack", "drive", "arrival", "clk2q", "hold", "setup", "chain", "elem"};
+    "slack", "drive", "arrival", "clk2q", "hold", "setup", "measured", "chain", "elem"};
 
 class Reader {
 public:
@@ -653,6 +653,13 @@ private:
         for (const Record& r : all("setup")) {
             needFields(r, 4, 4);
             snap.setup[instPin(r)] = number(r, 3);
+        }
+        for (const Record& r : all("measured")) {
+            needFields(r, 5, 5);
+            auto slackField = [&](size_t i) { return r.fields[i] == "-" ? kMissing : number(r, i); };
+            auto key = instPin(r);
+            if (snap.measured.count(key)) fail(r.line, "a second 'measured' line for " + r.fields[1] + " " + r.fields[2]);
+            snap.measured[key] = Measured{slackField(3), slackField(4)};
         }
     }
 

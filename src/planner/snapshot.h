@@ -138,6 +138,12 @@ struct Arrival {
     double slow = 0;
 };
 
+// Slacks that the applier measured at a scan input, kMissing where none was given
+struct Measured {
+    double hold = kMissing;   // fast
+    double setup = kMissing;  // slow
+};
+
 struct ChainElem {
     int inst = -1;
     std::string inPin;
@@ -215,6 +221,7 @@ struct Snapshot {
     std::map<int, Arrival> clk2q;
     std::map<std::pair<int, int>, double> hold;
     std::map<std::pair<int, int>, double> setup;
+    std::map<std::pair<int, int>, Measured> measured;
 
     std::vector<BuiltChain> chains;
 

@@ -117,7 +117,7 @@ proc ::alnasl::hold_misses {chains figures target} {
   return $misses
 }
 
-proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_files} {
+proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_files measured} {
   sdc::read_facts $sdc_file
   set lines [extract::header_lines $stage]
   lappend lines {*}[extract::library_lines $spec $fast_files]
@@ -125,12 +125,16 @@ proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_file
   lappend lines {*}[sdc::snapshot_lines]
   lappend lines {*}[extract::spec_lines $spec]
   lappend lines {*}[extract::timing_lines $figures]
+  if {$measured} {
+    lappend lines {*}[extract::measured_lines $figures $chains]
+  }
   lappend lines {*}[extract::chain_lines $chains]
   extract::write $path $lines
 }
 
 # One planner round: snapshot, plan, edits, legalization and the check that
-# the chains built are the planned ones
+# the chains built are the planned ones. A second round passes on the slacks
+# measured on the first round's result.
 proc ::alnasl::round {options spec pass suffix chains_before} {
   set out [dict get $options -out]
   set stage [expr {$pass == 1 ? "place" : "cts"}]
@@ -144,7 +148,7 @@ proc ::alnasl::round {options spec pass suffix chains_before} {
   set snapshot [file join $out snapshot$suffix.txt]
   timed "snapshot $snapshot" {
     write_snapshot $snapshot $spec $stage $figures $chains_before \
-      [file join $work func.sdc] [views::corner_files fast]
+      [file join $work func.sdc] [views::corner_files fast] [expr {$suffix ne ""}]
   }
 
   set plan_path [file join $out plan$suffix.txt]

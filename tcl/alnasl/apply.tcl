@@ -112,6 +112,7 @@ proc ::alnasl::apply::check_plan {plan path pass spec} {
   set new_insts {}
   set removed {}
   set new_nets {}
+  set tie_nets {}
   foreach edit [dict get $plan edits] {
     set values [lassign $edit keyword number]
     switch -- $keyword {
@@ -171,17 +172,28 @@ proc ::alnasl::apply::check_plan {plan path pass spec} {
       }
       remove {
         lassign $values inst
-        if {![string match scan_* $inst]} {
-          fail $path $number "only cells added by this tool may be removed, not $inst"
-        }
         if {[inst_master $block $inst $new_insts $removed] eq ""} {
           fail $path $number "unknown instance $inst"
+        }
+        if {![string match scan_* $inst]} {
+          set pin [tie_output [$block findInst $inst]]
+          if {$pin eq ""} {
+            fail $path $number "only cells added by this tool and tie cells may be removed, not $inst"
+          }
+          if {[[$block findInst $inst] isDoNotTouch]} {
+            fail $path $number "tie cell $inst is dont_touch"
+          }
+          set net [[[$block findInst $inst] findITerm $pin] getNet]
+          if {$net ne "NULL"} {
+            dict set tie_nets [$net getName] [list $inst $number]
+          }
         }
         dict set removed $inst 1
         dict unset new_insts $inst
       }
     }
   }
+  check_tie_loads $plan $path $block $tie_nets $removed
 
   # Chains of the plan must use the spec's ports
   set ports [lmap a [dict get $spec scan_in] b [dict get $spec scan_out] {list $a $b}]
@@ -193,6 +205,66 @@ proc ::alnasl::apply::check_plan {plan path pass spec} {
     }
     if {[list $scan_in $scan_out] ne [lindex $ports $index]} {
       fail $path 0 "chain $index does not run from [lindex $ports $index 0] to [lindex $ports $index 1]"
+    }
+  }
+}
+
+# Output pin of a tie cell (no input, one output whose function is a
+# constant), or "" for any other instance
+proc ::alnasl::apply::tie_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![::alnasl::liberty::has_cell $master]
+      || [llength [::alnasl::liberty::inputs $master]] > 0} {
+    return ""
+  }
+  set outputs [::alnasl::liberty::outputs $master]
+  if {[llength $outputs] != 1} {
+    return ""
+  }
+  set facts [::alnasl::liberty::pin $master [lindex $outputs 0]]
+  if {![dict exists $facts function]
+      || [string map {\" "" " " ""} [dict get $facts function]] ni {0 1}} {
+    return ""
+  }
+  return [lindex $outputs 0]
+}
+
+# A tie cell may go only when the plan moves every load of its net and
+# puts nothing back on it
+proc ::alnasl::apply::check_tie_loads {plan path block tie_nets removed} {
+  if {[dict size $tie_nets] == 0} {
+    return
+  }
+  set moved {}
+  foreach edit [dict get $plan edits] {
+    set values [lassign $edit keyword number]
+    if {$keyword ni {connect disconnect}} {
+      continue
+    }
+    lassign $values inst pin net
+    if {$keyword eq "connect" && [dict exists $tie_nets $net]} {
+      fail $path $number "$inst $pin is connected to $net of removed tie cell\
+        [lindex [dict get $tie_nets $net] 0]"
+    }
+    dict set moved [list $inst $pin] 1
+  }
+  dict for {name entry} $tie_nets {
+    lassign $entry tie number
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      if {$inst ne $tie && ![dict exists $removed $inst]} {
+        lappend loads [list $inst [[$iterm getMTerm] getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend loads [list @ [$bterm getName]]
+    }
+    foreach load $loads {
+      if {![dict exists $moved $load]} {
+        fail $path $number "tie cell $tie is removed while [join $load { }] stays on $name"
+      }
     }
   }
 }
@@ -212,6 +284,19 @@ proc ::alnasl::apply::inst_master {block name new_insts removed} {
 }
 
 proc ::alnasl::apply::run_edits {plan} {
+  set block [::alnasl::block]
+  set tie_nets {}
+  foreach edit [dict get $plan edits] {
+    set values [lassign $edit keyword number]
+    if {$keyword eq "remove" && ![string match scan_* [lindex $values 0]]} {
+      set inst [$block findInst [lindex $values 0]]
+      set net [[$inst findITerm [tie_output $inst]] getNet]
+      if {$net ne "NULL"} {
+        dict set tie_nets [$net getName] 1
+      }
+    }
+  }
+
   foreach edit [dict get $plan edits] {
     set values [lassign $edit keyword number]
     switch -- $keyword {
@@ -239,9 +324,9 @@ proc ::alnasl::apply::run_edits {plan} {
     }
   }
 
-  # Nets of the tool's own that the plan left empty
-  foreach net [[::alnasl::block] getNets] {
-    if {[string match scan_net_* [$net getName]]
+  # Nets of the tool's own and of removed tie cells that the plan left empty
+  foreach net [$block getNets] {
+    if {([string match scan_net_* [$net getName]] || [dict exists $tie_nets [$net getName]])
         && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       ::alnasl::remove_net [$net getName]
     }

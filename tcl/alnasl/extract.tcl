@@ -569,6 +569,26 @@ proc ::alnasl::extract::timing_lines {figures} {
   return $lines
 }
 
+# Measured fast hold and slow setup slack at the scan input of every chained
+# element, for a second planner round
+proc ::alnasl::extract::measured_lines {figures chains} {
+  set hold_slack [keyed $figures hold_slack 2]
+  set setup_slack [keyed $figures setup_slack 2]
+  set lines {}
+  foreach chain $chains {
+    foreach element [lindex $chain 3] {
+      lassign $element inst in
+      set key [list $inst $in]
+      set hold [expr {[dict exists $hold_slack $key] ? [dict get $hold_slack $key] : "-"}]
+      set setup [expr {[dict exists $setup_slack $key] ? [dict get $setup_slack $key] : "-"}]
+      if {$hold ne "-" || $setup ne "-"} {
+        lappend lines [list measured $inst $in $hold $setup]
+      }
+    }
+  }
+  return $lines
+}
+
 # Figures of one kind as a dict from their key fields to their value
 proc ::alnasl::extract::keyed {figures kind key_size} {
   set result {}

@@ -1,7 +1,12 @@
 #!/bin/sh
 # Planner stand-in for the tests: copies the plan named by ALNASL_TEST_PLAN,
-# or ALNASL_TEST_PLAN_2 for the snapshot of a second round
+# or for the snapshot of a second round runs ALNASL_TEST_PLANNER_2 when it is
+# set and copies ALNASL_TEST_PLAN_2 otherwise
 case "$1" in
-  *snapshot_2.txt) cp "$ALNASL_TEST_PLAN_2" "$2" ;;
+  *snapshot_2.txt)
+    if [ -n "$ALNASL_TEST_PLANNER_2" ]; then
+      exec "$ALNASL_TEST_PLANNER_2" "$1" "$2"
+    fi
+    cp "$ALNASL_TEST_PLAN_2" "$2" ;;
   *) cp "$ALNASL_TEST_PLAN" "$2" ;;
 esac

@@ -4,9 +4,9 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 read_lef [file join $platform lef asap7sc7p5t_28_R_1x_220121a.lef]
 read_kit_liberty
-read_verilog [file join $test_dir cases tiny.v]
+read_verilog [file join $case_dir tiny.v]
 link_design tiny
-read_sdc [file join $test_dir cases tiny.sdc]
+read_sdc [file join $case_dir tiny.sdc]
 
 initialize_floorplan -utilization 30 -aspect_ratio 1 -core_space 1.08 -site asap7sc7p5t
 source [file join $platform openRoad make_tracks.tcl]

@@ -2,6 +2,7 @@
 
 set test_dir [file dirname [file normalize [info script]]]
 set repo_dir [file normalize [file join $test_dir .. ..]]
+set case_dir [file join $repo_dir tests cases openroad]
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set lib_dir [file join $platform lib NLDM]
 set work_dir [file join $repo_dir build tcl_tests]

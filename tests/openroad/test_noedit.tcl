@@ -1,6 +1,6 @@
 # Read and write without an edit, in the database's order and shuffled
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-load_design [file join $work_dir tiny_place.odb] [file join $test_dir cases tiny.sdc]
+load_design [file join $work_dir tiny_place.odb] [file join $case_dir tiny.sdc]
 
 set out [file join $work_dir noedit]
 file delete -force $out

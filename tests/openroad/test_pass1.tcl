@@ -1,11 +1,11 @@
 # Pass 1 on the tiny netlist with a hand-written plan
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-load_design [file join $work_dir tiny_place.odb] [file join $test_dir cases tiny.sdc]
+load_design [file join $work_dir tiny_place.odb] [file join $case_dir tiny.sdc]
 
 set out [file join $work_dir pass1]
 file delete -force $out
-set ::env(ALNASL_TEST_PLAN) [file join $test_dir cases tiny_plan1.txt]
-alnasl_scan -spec [file join $test_dir cases tiny_chains.tcl] -pass 1 -out $out \
+set ::env(ALNASL_TEST_PLAN) [file join $case_dir tiny_plan1.txt]
+alnasl_scan -spec [file join $case_dir tiny_chains.tcl] -pass 1 -out $out \
   -planner [file join $test_dir copy_plan.sh] \
   -odb [file join $out out.odb] -verilog [file join $out out.v]
 
@@ -44,6 +44,16 @@ check {[regexp {\nalnasl::add_inst scan_lockup_1_0 DLLx1_ASAP7_75t_R 2160 2160 R
 check {[regexp {\nalnasl::move_inst scan_lockup_1_0 [0-9]+ [0-9]+ [A-Z0-9]+\n} $changes]} "change list records the legal place"
 check {[regexp {\nalnasl::connect_port {scan_out\[1\]} qb3\n} $changes]} "change list connects the scan-out port"
 check {![catch {check_placement} message]} "placement is legal after the pass"
+
+# The tie cells of the scan-out ports go with their nets, and the tie of the
+# SI pins stays because the synchronizers keep it
+check {[regexp {\nalnasl::remove_inst tie_so0\n.*\nalnasl::remove_net {scan_out\[0\]}\n} $changes]} \
+  "change list removes a tie cell and then its net"
+set block [ord::get_db_block]
+check {[$block findInst tie_so0] eq "NULL" && [$block findNet {scan_out[0]}] eq "NULL"} \
+  "the scan-out tie cell and its net are gone"
+check {[$block findInst tie_si] ne "NULL"} "the SI tie cell with loads left stays"
+check {[regexp {\ntotal removed_cells 2\n} $report]} "report counts the removed tie cells"
 
 set file [open [file join $out dump.txt] w]
 puts $file [design_dump]

@@ -1,6 +1,6 @@
 # Pass 2 after a clock tree on the output of pass 1
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-load_design [file join $work_dir pass1 out.odb] [file join $test_dir cases tiny.sdc]
+load_design [file join $work_dir pass1 out.odb] [file join $case_dir tiny.sdc]
 
 clock_tree_synthesis -root_buf BUFx4_ASAP7_75t_R -buf_list {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set_propagated_clock [all_clocks]
@@ -11,7 +11,7 @@ file delete -force $out
 file mkdir $out
 write_db [file join $out start.odb]
 write_sdc -no_timestamp [file join $out start.sdc]
-set spec [file join $test_dir cases tiny_chains.tcl]
+set spec [file join $case_dir tiny_chains.tcl]
 set copy_plan [file join $test_dir copy_plan.sh]
 
 # A chained flop whose clock pin is cut has no arrival in the shift view
@@ -20,7 +20,7 @@ set clock_pin [[[ord::get_db_block] findInst rg0] findITerm CLK]
 set clock_net [$clock_pin getNet]
 $clock_pin disconnect
 set cut [design_dump]
-set ::env(ALNASL_TEST_PLAN) [file join $test_dir cases tiny_plan2.txt]
+set ::env(ALNASL_TEST_PLAN) [file join $case_dir tiny_plan2.txt]
 expect_error {alnasl_scan -spec $spec -pass 2 -out [file join $out cut] -planner $copy_plan} \
   "alnasl-scan: no clock arrival: chain 1 element rg0 *" "no clock arrival on a cut clock"
 check {[design_dump] eq $cut} "the failed pass left the database as it was"
@@ -83,7 +83,7 @@ proc write_variant {path source map} {
   close $file
   return $path
 }
-set plan2 [file join $test_dir cases tiny_plan2.txt]
+set plan2 [file join $case_dir tiny_plan2.txt]
 set second [file join $work_dir pass2_round]
 file delete -force $second
 file mkdir $second

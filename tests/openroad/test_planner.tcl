@@ -1,12 +1,12 @@
 # Pass 1 on the tiny netlist with the project's planner, and its replay
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-load_design [file join $work_dir tiny_place.odb] [file join $test_dir cases tiny.sdc]
+load_design [file join $work_dir tiny_place.odb] [file join $case_dir tiny.sdc]
 
 set planner [file join $repo_dir build planner alnasl-plan]
 check {[file executable $planner]} "the planner is built at build/planner/alnasl-plan"
 set out [file join $work_dir planner]
 file delete -force $out
-alnasl_scan -spec [file join $test_dir cases tiny_chains.tcl] -pass 1 -out $out \
+alnasl_scan -spec [file join $case_dir tiny_chains.tcl] -pass 1 -out $out \
   -odb [file join $out out.odb] -verilog [file join $out out.v]
 
 set scandef [read_file [file join $out scan.def]]

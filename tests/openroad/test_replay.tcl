@@ -1,6 +1,6 @@
 # The change list of pass 1, replayed on the start, gives the pass's netlist
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
-load_design [file join $work_dir tiny_place.odb] [file join $test_dir cases tiny.sdc]
+load_design [file join $work_dir tiny_place.odb] [file join $case_dir tiny.sdc]
 
 set pass1 [file join $work_dir pass1]
 set replay [file join $work_dir replay]
@@ -13,6 +13,7 @@ check {[read_file [file join $replay replay.v]] eq [read_file [file join $pass1 
   "replayed Verilog equals the pass's Verilog"
 check {[design_dump] eq [string trimright [read_file [file join $pass1 dump.txt]] \n]} \
   "replayed netlist and placement equal the pass's"
+check {[[ord::get_db_block] findInst tie_so0] eq "NULL"} "the replay removes the tie cells as well"
 
 # The comparison must see a change list with a line left out
 set lines [split [string trim [read_file [file join $pass1 changes.tcl]]] \n]
@@ -51,6 +52,11 @@ puts $file {alnasl::connect ra1 SI scan_net_hold_9_0}
 puts $file {alnasl::disconnect u_icg SE}
 puts $file {alnasl::connect u_icg SE scan_en}
 puts $file {alnasl::connect_port {scan_out[0]} qa3}
+puts $file {alnasl::remove_inst tie_si}
+puts $file {alnasl::disconnect rm0 SI}
+puts $file {alnasl::disconnect sync0 SI}
+puts $file {alnasl::disconnect sync1 SI}
+puts $file {alnasl::remove_net si_low}
 puts $file {alnasl::move_inst ra2 1080 1080 MX}
 puts $file {alnasl::swap_master ra3 SDFHx2_ASAP7_75t_R}
 puts $file {alnasl::add_net scan_net_spare}
@@ -59,7 +65,9 @@ puts $file {alnasl::remove_inst scan_lockup_1_0}
 puts $file {alnasl::connect ra0 SI no_such_net}
 close $file
 set before [design_dump]
-expect_error {alnasl_replay -changes $all} "alnasl-scan: change list * line 14: unknown net no_such_net" \
+expect_error {alnasl_replay -changes $all} "alnasl-scan: change list * line 19: unknown net no_such_net" \
   "a change list with a bad last line stops"
 check {[design_dump] eq $before} "every primitive edit is undone"
+check {[[ord::get_db_block] findInst tie_si] ne "NULL" && [[ord::get_db_block] findNet si_low] ne "NULL"} \
+  "the removed tie cell and its net are back"
 finish

@@ -112,6 +112,80 @@ int main() {
         CHECK(!has(plan, "cell scan_hold"));
     }
 
+    // a measured hold slack below the prediction sizes a delay cell to the measured deficit
+    std::vector<Flop> near = {{"f0", "SDFHx1", 10000, 5000, 300}, {"f1", "SDFHx1", 12000, 5000, 300}};
+    {
+        // predicted 300 + 45 + wire - (300 + 5) = 40 ps, so no cell
+        std::string plan = formatPlan(makePlan(parseSnapshot(cts(near))));
+        CHECK(!has(plan, "cell scan_hold"));
+
+        // measured 12 ps, 8 ps short of the target: one BUFx2 (11 ps) gives 23 ps
+        plan = formatPlan(makePlan(parseSnapshot(cts(near) + "measured f1 SI 12 4900\n")));
+        CHECK(has(plan, "cell scan_hold_0_1 BUFx2_ASAP7_75t_R "));
+        CHECK(has(plan, "connect f1 SI scan_net_hold_0_1\n"));
+        CHECK(has(lineStarting(plan, "hop 0 f0 QN f1 SI"), " 23.0"));
+        CHECK(has(plan, "stat worst_hold_slack_ps 23.0\n"));
+
+        // a measured setup slack of 10 ps leaves no room for the BUFx2's 25 ps
+        plan = formatPlan(makePlan(parseSnapshot(cts(near) + "measured f1 SI 12 10\n")));
+        CHECK(!has(plan, "cell scan_hold"));
+        CHECK(has(lineStarting(plan, "hop 0 f0 QN f1 SI"), " 12.0"));
+
+        // a hold figure of "-" leaves the prediction alone
+        plan = formatPlan(makePlan(parseSnapshot(cts(near) + "measured f1 SI - 4900\n")));
+        CHECK(!has(plan, "cell scan_hold"));
+    }
+
+    // a delay cell as built that measures short is replaced by a longer one
+    {
+        std::string text = cts(near);
+        text.replace(text.find("net f0_q scan f0 QN f1 SI"), 25,
+                     "net f0_q scan f0 QN scan_hold_0_1 A\nnet scan_net_hold_0_1 scan scan_hold_0_1 Y f1 SI");
+        text += "inst scan_hold_0_1 HB1xp67_ASAP7_75t_R 11500 5000 R0 placed\n";
+
+        // predicted 40 + 20 ps of the HB1xp67, so the cell is not needed and goes
+        std::string plan = formatPlan(makePlan(parseSnapshot(text)));
+        CHECK(has(plan, "remove scan_hold_0_1\n"));
+        CHECK(!has(plan, "cell scan_hold"));
+
+        // measured 15 ps with the cell: -5 ps without it, 25 ps short, so one HB4xp67 (45 ps)
+        plan = formatPlan(makePlan(parseSnapshot(text + "measured f1 SI 15 4900\n")));
+        CHECK(has(plan, "remove scan_hold_0_1\n"));
+        CHECK(has(plan, "cell scan_hold_0_2 HB4xp67_ASAP7_75t_R "));
+        CHECK(has(lineStarting(plan, "hop 0 f0 QN f1 SI"), " 40.0"));
+
+        // measured 25 ps with the cell: the cell is needed and enough, so it stays
+        plan = formatPlan(makePlan(parseSnapshot(text + "measured f1 SI 25 4900\n")));
+        CHECK(!has(plan, "remove scan_hold_0_1"));
+        CHECK(!has(plan, "cell scan_hold"));
+        CHECK(has(lineStarting(plan, "hop 0 f0 QN f1 SI"), " 25.0"));
+    }
+
+    // a hop that the reorder changes gets no correction
+    {
+        std::vector<Flop> three = {{"f0", "SDFHx1", 50000, 20000, 300},
+                                   {"f1", "SDFHx1", 50500, 20000, 500},
+                                   {"f2", "SDFHx1", 51000, 20000, 300}};
+        std::string plain = formatPlan(makePlan(parseSnapshot(cts(three))));
+        std::string measured =
+            formatPlan(makePlan(parseSnapshot(cts(three) + "measured f1 SI -90 4900\nmeasured f2 SI -90 4900\n")));
+        CHECK(has(measured, "elem 0 f1 SI QN 1 clk/rise\n"));
+        CHECK_EQ(plain, measured);
+    }
+
+    // measured lines are checked
+    {
+        std::string text = cts(near);
+        CHECK(has(errorOf(text + "measured f1 SI 12\n"), "bad snapshot or plan"));
+        CHECK(has(errorOf(text + "measured f9 SI 12 4900\n"), "unknown instance 'f9'"));
+        CHECK(has(errorOf(text + "measured f1 SI 12 4900\nmeasured f1 SI 13 4900\n"), "a second 'measured' line"));
+        std::string place = text;
+        place.replace(place.find("stage cts"), 9, "stage place");
+        place.erase(place.find("chain 0 scan_in[0]"));
+        place += "measured f1 SI 12 4900\n";
+        CHECK(has(errorOf(place), "measured lines belong to stage cts"));
+    }
+
     // figures the prediction cannot do without
     std::vector<Flop> two = {{"f0", "SDFHx1", 10000, 5000, 300}, {"f1", "SDFHx1", 12000, 5000, 300}};
     CHECK(has(errorOf(cts(two, false, true)), "no clock arrival: chain 0 element f0 has no arrival line"));

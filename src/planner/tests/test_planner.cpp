@@ -260,6 +260,20 @@ int main() {
         CHECK(!has(planText(held), "connect u_icg SE"));
     }
 
+    // a tie cell that holds only the scan-out ports goes once both ports are connected
+    {
+        CHECK(!has(planText(base()), "remove u_tie"));
+        std::string text = edit(base(), "net tie_lo", "net tie_lo tieoff u_tie L u_icg SE c0 SI c1 SI c2 SI c3 SI c4 SI c5 SI t0 SI t1 SI t2 SI t3 SI tf0 SI tf1 SI s1 SI s2 SI dbg SI keep SI r0 SI");
+        text = edit(text, "port scan_out[0]", "port scan_out[0] output 21000 0 out_lo");
+        text = edit(text, "port scan_out[1]", "port scan_out[1] output 41000 0 out_lo");
+        text = edit(text, "", "inst u_tie_out TIELOx1_ASAP7_75t_R 31000 2700 N placed");
+        text = edit(text, "", "net out_lo tieoff u_tie_out L @ scan_out[0] @ scan_out[1]");
+        std::string plan = planText(text);
+        CHECK(has(plan, "\nremove u_tie_out\n"));
+        CHECK(!has(plan, "remove u_tie\n"));
+        CHECK(has(plan, "connect @ scan_out[0] "));
+    }
+
     // SE held low leaves a flop shift_uncontrolled
     {
         std::string text = edit(base(), "net scan_en", "net scan_en scan @ scan_en c0 SE c1 SE c2 SE c3 SE c4 SE c5 SE t0 SE t1 SE t2 SE t3 SE tf0 SE tf1 SE s1 SE s2 SE dbg SE keep SE");

@@ -1,3 +1,4 @@
+#include <set>
 #include <algorithm>
 #include <cmath>
 #include <unordered_map>
@@ -648,6 +649,23 @@ void Planner::planHoldCells() {
             hop.slack = slack;
         }
     }
+
+    // Old cells of hops that no longer exist, such as a flop moved to a neighbouring chain
+    std::set<int> kept;
+    for (WorkChain& chain : chains) {
+        for (size_t k = 0; k <= chain.links.size(); ++k) {
+            if (!chain.hops[k].keep) continue;
+            int to = k == chain.links.size() ? kScanOut : chain.links[k].inst;
+            auto old = chain.oldHops.find(to);
+            if (old != chain.oldHops.end()) kept.insert(old->second.second.begin(), old->second.second.end());
+        }
+    }
+    std::set<std::string> removed(plan.removes.begin(), plan.removes.end());
+    for (const WorkChain& chain : chains)
+        for (const auto& entry : chain.oldHops)
+            for (int cell : entry.second.second)
+                if (!kept.count(cell) && removed.insert(snap.insts[cell].name).second)
+                    plan.removes.push_back(snap.insts[cell].name);
 }
 
 }  // namespace detail

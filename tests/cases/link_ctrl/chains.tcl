@@ -1,0 +1,14 @@
+# Scan chains of the link controller
+
+set_scan_chain_count 16
+set_scan_ports \
+    -in  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+          scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]} \
+    -out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+          scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
+set_scan_enable scan_en
+set_test_mode test_mode
+set_shift_period 10000
+
+# Every domain and edge may share a chain; lockup latches join them.
+set_scan_mix -all

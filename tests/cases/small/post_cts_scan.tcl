@@ -1,0 +1,7 @@
+# Post-tree hook of the small cases' scan runs: dont_touch back first, then pass 2
+
+source $::env(SMALL_ROOT_DIR)/tests/cases/small/dont_touch.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SCAN_SDC)
+source $::env(SMALL_ROOT_DIR)/tcl/alnasl/alnasl.tcl
+alnasl_scan -spec $::env(SCAN_SPEC) -pass 2 -out $::env(SCAN_OUT)/pass2 -planner $::env(SCAN_PLANNER)

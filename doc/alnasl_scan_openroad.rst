@@ -207,18 +207,22 @@ back afterwards, whether or not the legalizer succeeded, so fixed cells stay fix
 stay placed. The place and orientation that the legalizer chose are recorded with ``move_inst``,
 so a replay puts the cell in the same spot without running the legalizer.
 
-Second round
-============
+Further rounds
+==============
 
-When a hop in pass 2 measures below ``hold_target_ps`` at the fast corner, the planner gets a
-second snapshot of the edited design, with the chains as now built, the new arrivals and the
-``measured`` slacks of the first round's result, and its second plan is applied on top of the first.
-The planner corrects its prediction of every hop that it leaves as built by the measured error, so
-the delay cells of the second round are sized to the measured deficit.
+When a hop in pass 2 measures below ``hold_target_ps`` at the fast corner, the planner gets another
+snapshot of the edited design, with the chains as now built, the new arrivals and the ``measured``
+slacks of the last round's result, and its plan is applied on top of the last. The planner keeps the
+order as built in such a round and corrects its prediction of every hop by the measured error, so the
+delay cells are sized to the measured deficit. Rounds go on while misses remain and each round
+removes some, up to four rounds in all, and only while the pass has used less than 600 s. Round N
+writes ``snapshot_N.txt`` and ``plan_N.txt``, and the change list holds every round in order. Hops
+still below the target are listed as ``hold_miss`` lines in the report.
 
-The second round runs only if the pass has used less than 600 s so far. Its snapshot and plan are
-``snapshot_2.txt`` and ``plan_2.txt``, and the change list holds both rounds in order. There is no third round. Hops still below the target are listed as
-``hold_miss`` lines in the report.
+The shift view keeps the clock uncertainty and the derates of the block's own SDC, and the ``hold``
+and ``setup`` lines of the snapshot include the largest uncertainty of their check, so the view
+measures hold as the flow's repair and sign-off do. On the small case ``mixed`` the first round left
+69 hops below the 20 ps target; the next rounds left 8, then 6, then 3, the worst at 19.1 ps.
 
 On the generated block the first round left 112 hops below the 20 ps target, because the planner
 had predicted them about 7 ps above what the shift view measured.

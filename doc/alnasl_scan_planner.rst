@@ -399,8 +399,10 @@ the hop is planned again.
 Measured slack
 --------------
 
-The applier gives the planner a second round when a hop of the result measures below
-``hold_target_ps``, and the snapshot of that round carries ``measured`` lines. A hop that joins the same
+The applier gives the planner further rounds while a hop of the result measures below
+``hold_target_ps``, and the snapshot of each such round carries ``measured`` lines. A round with
+``measured`` lines keeps the chains in the order as built, so that every hop is the hop that was
+measured. Flops new since the chains were built are still inserted. A hop that joins the same
 two elements as in the chains as built is the hop that was measured, so its prediction is corrected by
 the measured error. The predicted hold slack of the hop as built is the formula above plus the fast
 ``ldelay`` of the cells now on it. The corrected slack without cells is therefore the measured hold
@@ -416,9 +418,8 @@ a hop predicted at 40 ps that measures 12 ps with no cell is 8 ps short of a 20 
 measures 15 ps is taken as -5 ps bare. The old cell is removed and one ``HB4xp67`` covers the 25 ps
 deficit.
 
-A hop that the reorder changed, a hop from a scan-in port or into a scan-out port, and a hop whose
-capturing element has no ``measured`` line keep the model's prediction. The reorder itself costs every
-hop by the model and does not read the ``measured`` lines.
+A hop from a scan-in port or into a scan-out port, and a hop whose capturing element has no
+``measured`` line, keep the model's prediction.
 
 Plan contents
 =============

@@ -349,6 +349,9 @@ void Planner::reorderChains() {
     }
     insertNewFlops();
 
+    // A round with measured slack keeps the order as built, so that every hop keeps its correction
+    if (!snap.measured.empty()) return;
+
     std::vector<int> byRank(chains.size());
     for (const WorkChain& chain : chains) byRank[chain.rank] = chain.index;
 

@@ -3,6 +3,7 @@
 namespace eval ::alnasl {
   variable root [file dirname [file normalize [info script]]]
   variable round_budget_s 600
+  variable max_rounds 4
 }
 
 foreach part {edit spec liberty sdc views extract apply scandef report noedit} {
@@ -165,6 +166,7 @@ proc ::alnasl::round {options spec pass suffix chains_before} {
 
 proc ::alnasl::run_pass {options} {
   variable round_budget_s
+  variable max_rounds
   set start [clock seconds]
   set block [block]
   set pass [dict get $options -pass]
@@ -203,19 +205,31 @@ proc ::alnasl::run_pass {options} {
   if {$pass == 2} {
     check_shift $built $measured
     set misses [hold_misses $built $measured $hold_target]
-    if {$misses > 0} {
-      if {[clock seconds] - $start < $round_budget_s} {
-        puts "alnasl-scan: $misses hops below the hold target, planning a second round"
-        set first_plan $plan
-        lassign [round $options $spec $pass _2 $built] plan built
-        if {[llength [dict get $plan off]] == 0} {
-          dict set plan off [dict get $first_plan off]
-        }
-        set measured [timed "timing views (shift)" {extract::measure $spec $stage $work {shift}}]
-        check_shift $built $measured
-      } else {
-        puts "alnasl-scan: $misses hops below the hold target, no time for a second round"
+    set first_plan $plan
+
+    # Further rounds on measured slack while they still remove misses
+    set number 1
+    while {$misses > 0 && $number < $max_rounds} {
+      if {[clock seconds] - $start >= $round_budget_s} {
+        puts "alnasl-scan: $misses hops below the hold target, no time for another round"
+        break
       }
+      incr number
+      puts "alnasl-scan: $misses hops below the hold target, planning round $number"
+      lassign [round $options $spec $pass _$number $built] plan built
+      if {[llength [dict get $plan off]] == 0} {
+        dict set plan off [dict get $first_plan off]
+      }
+      set measured [timed "timing views (shift)" {extract::measure $spec $stage $work {shift}}]
+      check_shift $built $measured
+      set before $misses
+      set misses [hold_misses $built $measured $hold_target]
+      if {$misses >= $before} {
+        break
+      }
+    }
+    if {$misses > 0} {
+      puts "alnasl-scan: $misses hops stay below the hold target"
     }
   }
 

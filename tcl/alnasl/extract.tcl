@@ -502,6 +502,7 @@ proc ::alnasl::extract::measure {spec stage work views} {
   if {"shift" in $views} {
     set extra [list period [dict get $spec shift_period] \
                  clocks [::alnasl::views::shift_clocks] \
+                 margins [::alnasl::views::margin_commands $sdc] \
                  case [::alnasl::spec::shift_case $spec] \
                  side_pins [::alnasl::views::clock_side_pins]]
     lappend jobs [::alnasl::views::job shift_fast shift fast $odb $stage $work $elements $extra]

@@ -161,6 +161,39 @@ proc ::alnasl::views::shift_clocks {} {
   return $clocks
 }
 
+# Clock uncertainty and derates of the block's own constraints, which the
+# shift view keeps so that its slack is measured as the flow's repair and
+# sign-off measure it
+proc ::alnasl::views::margin_commands {sdc} {
+  set handle [open $sdc]
+  set commands {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(set_clock_uncertainty|set_timing_derate)\s} $line]} {
+      if {[string index [string trimright $line] end] eq "\\"} {
+        close $handle
+        return -code error "alnasl-scan: continued line in the written SDC: $line"
+      }
+      lappend commands $line
+    }
+  }
+  close $handle
+  return $commands
+}
+
+# Largest clock uncertainty of a check among the kept commands, in ps; the
+# hold and setup lines carry it, so the planner predicts the slack that the
+# view measures
+proc ::alnasl::views::uncertainty {job check} {
+  set largest 0.0
+  foreach command [dict get $job margins] {
+    if {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+([0-9.eE+-]+)\s} $command -> kind value]
+        && $kind eq $check} {
+      set largest [expr {max($largest, [sta::time_ui_sta $value] * 1e12)}]
+    }
+  }
+  return $largest
+}
+
 # Job description shared by both views
 proc ::alnasl::views::job {name view corner odb stage work elements extra} {
   return [dict create name $name view $view corner $corner odb $odb stage $stage \
@@ -293,6 +326,9 @@ proc ::alnasl::views::child_main {job} {
     if {[dict get $job stage] eq "cts"} {
       set_propagated_clock [all_clocks]
     }
+    foreach command [dict get $job margins] {
+      eval $command
+    }
 
     # Case values of clock-path pins under the full shift case, then the
     # case on those pins alone
@@ -395,7 +431,8 @@ proc ::alnasl::views::child_main {job} {
         }
         dict set margins $input $margin
       }
-      puts $out [list $check $inst_name $in_pin [ps [dict get $margins $input]]]
+      set required [expr {[ps [dict get $margins $input]] + [uncertainty $job $check]}]
+      puts $out [list $check $inst_name $in_pin [format %.1f $required]]
     }
   }
   close $out

@@ -161,16 +161,19 @@ int main() {
         CHECK(has(lineStarting(plan, "hop 0 f0 QN f1 SI"), " 25.0"));
     }
 
-    // a hop that the reorder changes gets no correction
+    // a round with measured slack keeps the order as built and corrects every hop
     {
         std::vector<Flop> three = {{"f0", "SDFHx1", 50000, 20000, 300},
-                                   {"f1", "SDFHx1", 50500, 20000, 500},
-                                   {"f2", "SDFHx1", 51000, 20000, 300}};
+                                   {"f2", "SDFHx1", 51000, 20000, 300},
+                                   {"f1", "SDFHx1", 50500, 20000, 500}};
         std::string plain = formatPlan(makePlan(parseSnapshot(cts(three))));
         std::string measured =
             formatPlan(makePlan(parseSnapshot(cts(three) + "measured f1 SI -90 4900\nmeasured f2 SI -90 4900\n")));
-        CHECK(has(measured, "elem 0 f1 SI QN 1 clk/rise\n"));
-        CHECK_EQ(plain, measured);
+        CHECK(plain != measured);
+        size_t f0 = measured.find("elem 0 f0 "), f2 = measured.find("elem 0 f2 "), f1 = measured.find("elem 0 f1 ");
+        CHECK(f0 != std::string::npos && f2 != std::string::npos && f1 != std::string::npos);
+        CHECK(f0 < f2 && f2 < f1);
+        CHECK(has(measured, "cell scan_hold_0_"));
     }
 
     // measured lines are checked

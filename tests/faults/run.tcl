@@ -10,9 +10,15 @@ source [file join [file dirname [info script]] operators.tcl]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set work [file join $root build faults]
 
-# built results that a copy may reuse, since the fault cannot touch their inputs
-set reuse {
-    planner     {}
+# build step of each group; a fault that does not build leaves the table and another is drawn
+set builds {
+    planner     {make -s planner}
+    openroad    {}
+    constraints {}
+}
+
+# Nothing built is copied: build folders hold absolute paths of the project they came from, and
+# a check that fails on a stale path would count as a catch.
     openroad    {build/planner build/small}
     constraints {build/planner}
 }
@@ -38,7 +44,7 @@ proc read_rows {path} {
 }
 
 proc make_copy {row destination} {
-    global root reuse
+    global root
     file delete -force $destination
     file mkdir $destination
     set files [exec git -C $root ls-files --cached --others --exclude-standard]
@@ -52,12 +58,6 @@ proc make_copy {row destination} {
         file copy $source $target
     }
     file mkdir [file join $destination build]
-    foreach folder [dict get $reuse [dict get $row group]] {
-        set source [file join $root $folder]
-        if {[file isdirectory $source]} {
-            exec cp -a $source [file join $destination $folder]
-        }
-    }
 }
 
 # nearest line with the recorded text
@@ -110,6 +110,12 @@ foreach row $rows {
     make_copy $row $destination
     if {[catch {plant $row $destination} changed]} {
         puts "$id ERROR $changed"
+        incr missed
+        continue
+    }
+    set build [dict get $builds [dict get $row group]]
+    if {$build ne "" && [catch {exec sh -c "cd '$destination' && $build" >& [file join $work $id.build.log]}]} {
+        puts "$id DOES NOT BUILD ([dict get $row group], [dict get $row operator]): $changed"
         incr missed
         continue
     }

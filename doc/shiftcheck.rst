@@ -82,6 +82,28 @@ Each chain's stream comes from a 31-bit maximal LFSR (x^31 + x^28 + 1). Each cha
 seed, a hash of the run's ``-seed`` and the chain index, so the chains sit at unrelated offsets of the
 same sequence. The run lasts the longest chain plus 72 cycles.
 
+Clock paths
+-----------
+
+Before the simulation, the clock pin of every chain element is traced back through the netlist to a
+clock port. A cell is passed when its Liberty function (read from the same files as the models), with
+its other inputs at their shift values, makes the output follow or invert exactly one input. Buffers
+and inverters pass this way, and so does a clock multiplexer that the shift case holds on one input. A
+clock gate is passed from ``CLK`` to ``GCLK`` when its enable or test pin is at 1 in shift. The shift
+values are the port values of the table above, carried forward through combinational cells. Register
+outputs count as unknown, and so does any net more than 64 cells deep, which can only make a trace
+fail. Assigns and module ports are followed, so hierarchical netlists are traced too.
+
+An odd number of inversions on the way turns the element around. For example, an ``SDFHx1`` behind a
+clock inverter captures on the falling edge of its port, and a ``DLLx1`` clocked from that inverted net
+is open while the port clock is high. Every rule below uses the edge at the port, both for the stream
+and for the element states.
+
+An element whose clock pin does not reach one of the clock ports fails its chain. The message names the
+place where the trace stopped, such as the output of a divider flop, a clock gate that stays closed, a
+port that is not a clock port, or a net with no driver. The ``clock paths`` line of the report counts
+the traced elements, how many of them are inverted and how many could not be traced.
+
 What the SCANDEF predicts
 -------------------------
 
@@ -94,12 +116,28 @@ For a chain of N flops, with ``in[k]`` the bit driven in cycle k, the scan-out s
 equal ``in[k-N]``, inverted once for each inverting element. Sampling starts in cycle N.
 
 For the element states, flop number m (counting flops from scan-in) must hold ``in[k-m]`` with the
-inversions up to and including itself. A latch is read while the clock is low. A latch that is open
-while low (``DLLx1``) is then transparent and must hold the value of the node before it. A latch that
-is open while high (``DHLx1``) closed at the falling edge, so it holds its input as it was then. After a
-rising-edge flop that is the current value. After a falling-edge flop, or straight after the scan-in
-port, it is the value of one cycle earlier. The state of a latch that follows another latch is not
-predicted, and such a chain is failed.
+inversions up to and including itself. A latch is read while the clock is low, and its state follows
+from its phase at the port and from the node before it.
+
+=========================  ===========================================  ===========================
+latch at the port          node before it                               state at the read
+=========================  ===========================================  ===========================
+open while low             any                                          that node's current value
+open while high            rising-edge flop                             that node's current value
+open while high            falling-edge flop, or the scan-in port       that node one cycle back
+=========================  ===========================================  ===========================
+
+The open-high latch closed at the falling edge, so it holds its input as it was then. With no inverter
+in the tree, ``DLLx1`` is open while low and ``DHLx1`` while high. The state of a latch that follows
+another latch is not predicted, and such a chain is failed.
+
+The checker also works out from the port edges which bit each flop takes from the node before it. A
+rising-edge flop takes what its input held at the end of the previous cycle, and a falling-edge flop
+what its input held while the clock was high. A flop whose bit disagrees with its place in the SCANDEF
+fails the chain, and the message names the hop. For example, a falling-edge flop straight after a
+rising-edge flop loses a cycle, and a rising-edge flop after an open-high latch that follows a
+falling-edge flop gains one. The scan-out, which is sampled after the fall, is checked the same way.
+The simulation shows such a chain failing too, but without the cause.
 
 The state check runs over 64 consecutive cycles. Two flops of one chain that trade places always
 disagree with the prediction in some cycle of that window, because the XOR of two shifts of an
@@ -116,6 +154,8 @@ these static checks:
 - The two ports are a pair of the chain spec (the same index in ``set_scan_ports``).
 - Every element is an instance of the netlist and appears once. It is a flip-flop or latch whose
   ``IN`` and ``OUT`` pins exist and whose ``BITS`` agree with its kind.
+- Every element's clock pin traces to a clock port.
+- Every flop, and the scan-out, takes the bit that the SCANDEF gives it from the node before it.
 - The chain holds at least one flop.
 
 The report gives the chain count, each chain's length in flops, the total scan flops and the longest
@@ -152,24 +192,31 @@ option                    meaning
 ``-optimize fast``        the default build settings; ``default`` gives Verilator's own
 ========================  ========================================================================
 
-The output for the small test case looks like this::
+The output for the small test case with a falling-edge and a rising-edge flop swapped looks like this::
 
-    shiftcheck: design shift_small, SCANDEF build/shiftcheck/tests/case/swap.scandef
+    shiftcheck: design shift_small, SCANDEF build/shiftcheck/tests/case/edge_swap.scandef
     shift mode: clocks clk_core clk_rx clk_tx (from the chain spec's mixing classes) at 10000 ps, ...
-    times: inputs 0.0 s, models 0.9 s, Verilator build 4.4 s, run 0.0 s (85 cycles)
+    clock paths: 43 elements traced to a shift clock, 4 of them inverted, 0 not traced
+    times: inputs 0.0 s, models 1.2 s, clock trace and chain checks 0.0 s, Verilator build 4.5 s, ...
 
     chain        ports                         flops latches stream         state          result
-    chain_0      scan_in[0] -> scan_out[0]        13       1 ok             62/896 bad     FAIL
+    chain_0      scan_in[0] -> scan_out[0]        13       2 ok             70/960 bad     FAIL
     chain_1      scan_in[1] -> scan_out[1]        13       1 ok             ok             pass
     chain_2      scan_in[2] -> scan_out[2]        13       1 ok             ok             pass
 
-    chain_0: element 1 u_core.clk_core_rise_q[3] holds 1 at cycle 21, expected 0
-    chain_0: element 11 u_core.clk_core_fall_q[1] holds 0 at cycle 21, expected 1
+    chain_0: u_rx.clk_rx_fall_q[2] (falling-edge flop on clk_rx) follows u_core.clk_core_rise_q[1]
+    (rising-edge flop on clk_core), so the chain loses a cycle here
+    chain_0: element 11 u_core.clk_core_rise_q[2] holds 1 at cycle 21, expected 0
+    chain_0: element 14 u_rx.clk_rx_fall_q[2] holds 0 at cycle 21, expected 1
+    ...
     chains 3, scan flops 39, longest 13, mean 13.00, longest over mean 1.0000
     chain count: not checked (no -chains)
     balance: not checked (no -balance)
     verdict: FAIL
     2 passed, 1 failed
+
+The stream passes because the netlist itself is stitched correctly. Only the SCANDEF's order is wrong.
+Long lines are wrapped here.
 
 Element numbers count every element of the chain from 0, latches included. The last line counts
 chains. When the checker stops on an error it counts every chain of the SCANDEF as failed, or one
@@ -198,9 +245,10 @@ What it does not check
   exercised.
 - Unknown values. Verilator is two-state. Registers start from random values, and a chain is
   judged only once its stream has flushed that start out.
-- Clock polarity inside the tree. The latch state rule takes a flop's edge from its master. A flop
-  behind an inverting clock tree still gets a correct stream verdict, but a ``DHLx1`` after it may be
-  predicted wrongly, which fails the chain rather than passing it.
+- Clock trees that the trace cannot follow. A clock that passes a macro, a register, a cell that is
+  not a buffer or inverter in shift, a clock gate other than the ``latch_posedge`` kind or a port
+  connected by a part-select fails the element. So does a side input that is constant only through
+  more than 64 levels of logic.
 - SCANDEF features. ``FLOATING`` elements, ``START`` or ``STOP`` on an instance pin and ``BITS`` above 1
   are rejected. ``PARTITION`` is read and ignored.
 - Netlist forms. The netlist must be structural Verilog without power pins (``write_verilog`` without
@@ -212,26 +260,38 @@ What it does not check
   ``set_shift_case``.
 
 A lockup choice the checker will flag: a ``DHLx1`` between an ``SDFLx1`` and a following ``SDFHx1``
-opens on the very edge on which the ``SDFHx1`` captures, so the chain gains a cycle. The stream then
-disagrees with the SCANDEF, which counts the latch as zero cycles.
+(all on uninverted clocks) opens on the very edge on which the ``SDFHx1`` captures, so the chain gains
+a cycle. The hop check names the ``SDFHx1``, and the stream disagrees with the SCANDEF, which counts
+the latch as zero cycles.
 
 Tests
 =====
 
 ``tests/shiftcheck/run.sh`` (or ``tclsh tests/shiftcheck/run.tcl``) generates the small case with
-``tests/cases/shiftcheck/make_case.tcl`` and runs the checker on it ten times. The case has 39
-chained ``SDFHx1`` and ``SDFLx1`` flops on three clocks (``clk_core``, ``clk_tx`` and a ``clk_rx``
-that passes a divider bypass only when ``clk_bypass`` and ``test_mode`` are 1), three ``ICGx1`` gates
-on ``clk_core`` leaves with ``SE`` on the scan enable tree, one ``DLLx1`` lockup at each rising-edge
-domain change, one ``DHLx1`` at the falling-edge domain change, hold buffers on some hops, a
+``tests/cases/shiftcheck/make_case.tcl`` and runs the checker on it thirteen times. The case has 39
+chained flops on three clocks (``clk_core``, ``clk_tx`` and a ``clk_rx`` that passes a divider bypass
+only when ``clk_bypass`` and ``test_mode`` are 1). Most are ``SDFHx1`` and ``SDFLx1`` flops on buffered
+leaves, but the three at the head of chain 0 are ``SDFHx1`` flops behind a clock inverter on
+``clk_tx``, so they capture on the falling edge. A lockup latch sits at every domain change between
+like edges. It is clocked from the leaf net of the flop before it and follows that flop's cell, a
+``DLLx1`` after an ``SDFHx1`` and a ``DHLx1`` after an ``SDFLx1``. The ``DLLx1`` after the inverted flops
+is on the inverted net, so it is open while ``clk_tx`` is high. The case also has three ``ICGx1`` gates
+on ``clk_core`` leaves with ``SE`` on the scan enable tree, hold buffers on some hops, a
 ``fakeram7_256x32``, fill and tap cells, and one scan flop left off the chains.
 
 =====================  =====================================================  ===============
 test                   input                                                  expected
 =====================  =====================================================  ===============
 ``good``               correct SCANDEF, ``-chains 3 -balance 1.01``           pass, exit 0
-``swapped``            two flops of chain 0 swapped                           chain 0 fails
-                                                                              on state, exit 1
+``inverted_clock``     correct SCANDEF, ``-clocks`` given                     43 elements
+                                                                              traced, 4
+                                                                              inverted, pass,
+                                                                              exit 0
+``swapped``            first and last flop of chain 0's largest class         chain 0 fails
+                       swapped                                                on state, exit 1
+``edge_swap``          last falling-edge and last rising-edge flop of chain   chain 0 fails at
+                       0 swapped                                              the hop and on
+                                                                              state, exit 1
 ``short``              chain 1 lists one flop less than the netlist has       chain 1 fails,
                                                                               exit 1
 ``long``               chain 2 lists the off-chain scan flop as well          chain 2 fails,
@@ -239,6 +299,11 @@ test                   input                                                  ex
 ``count_bar``          correct SCANDEF, ``-chains 4``                         bar not met,
                                                                               exit 1
 ``no_shift_case``      spec without ``set_shift_case clk_bypass 1``           chains 0 and 2
+                                                                              fail, their
+                                                                              ``clk_rx`` flops
+                                                                              trace to the
+                                                                              divider, exit 1
+``missing_clock``      ``-clocks`` without ``clk_rx``                         chains 0 and 2
                                                                               fail, exit 1
 ``truncated``          SCANDEF cut in half                                    exit 2
 ``missing_netlist``    netlist path that does not exist                       exit 2
@@ -247,18 +312,21 @@ test                   input                                                  ex
 =====================  =====================================================  ===============
 
 The driver ends with ``N passed, N failed`` over these tests and exits non-zero on any miss. It takes
-about 30 s, most of it ten small Verilator builds.
+about a minute, most of it in the small Verilator builds. The checker as it was before the clock trace
+fails chain 0 of the correct SCANDEF on this case (the inputs of ``good``), at the state of the
+``DLLx1`` on the inverted net.
 
 Full size
 ---------
 
 ``tests/shiftcheck/run.sh -large`` runs the checker at full size, on the correct SCANDEF and on one
 with a swap, in about four minutes. ``make_case.tcl -size large`` writes its synthetic block of 44,615
-cells: 9,000 chained flops in 16
-chains of 562 or 563, random logic between them, 12 SRAM macros, 2,500 fill and tap cells and 461
-hold buffers. On it the checker passed the correct SCANDEF and failed chain 0 of the swapped one. Each
-run took 110 to 113 s of wall time with 4 jobs and 1.2 GB of memory (inputs 2 s, models 1 s,
-Verilator build 105 to 108 s, simulation 0.1 s).
+cells: 9,000 chained flops in 16 chains of 562 or 563, random logic between them, 12 SRAM macros, 2,500
+fill and tap cells and 461 hold buffers. It has no inverted clocks. On it the checker passed the
+correct SCANDEF and failed chain 0 of the swapped one. With the clock trace, each run took 107 to 108 s
+of wall time with 4 jobs (inputs 2 s, models 1.4 s, clock trace and chain checks 4 to 5 s, Verilator
+build 99 s, simulation 0.2 s). Memory was 1.2 GB in the runs before the trace was added and has not
+been measured since.
 
 Build settings were chosen on that block (same machine, 4 jobs):
 

@@ -43,8 +43,16 @@ set tests [list \
     good [list -scandef $case/good.scandef -chains 3 -balance 1.01] 0 \
         {{^chain_0 .* ok +ok +pass$} {^chain count: 3, expected 3: met$} {^balance: 1.0000, limit 1.01: met$}
          {^verdict: PASS$} {^3 passed, 0 failed$}} \
+    inverted_clock [list -scandef $case/good.scandef -clocks {clk_core clk_tx clk_rx}] 0 \
+        {{^shift mode: clocks clk_core clk_tx clk_rx \(from -clocks\)}
+         {^clock paths: 43 elements traced to a shift clock, 4 of them inverted, 0 not traced$}
+         {^chain_0 .* ok +ok +pass$} {^verdict: PASS$} {^3 passed, 0 failed$}} \
     swapped [list -scandef $case/swap.scandef] 1 \
         {{^chain_0 .* ok +[0-9]+/[0-9]+ bad +FAIL$} {^chain_1 .* pass$} {^chain_0: element [0-9]+ .* holds} {^2 passed, 1 failed$}} \
+    edge_swap [list -scandef $case/edge_swap.scandef] 1 \
+        {{^chain_0 .* ok +[0-9]+/[0-9]+ bad +FAIL$}
+         {^chain_0: u_rx\.clk_rx_fall_q\[2\] \(falling-edge flop on clk_rx\) follows u_core\.clk_core_rise_q\[1\] \(rising-edge flop on clk_core\), so the chain loses a cycle here$}
+         {^2 passed, 1 failed$}} \
     short [list -scandef $case/short.scandef] 1 \
         {{^chain_1 +\S+ +\S+ +\S+ +12 +1 +[0-9]+/[0-9]+ bad .* FAIL$} {^chain_1: scan-out} {^2 passed, 1 failed$}} \
     long [list -scandef $case/long.scandef] 1 \
@@ -53,6 +61,11 @@ set tests [list \
         {{^chain count: 3, expected 4: NOT MET$} {^verdict: FAIL$} {^3 passed, 0 failed$}} \
     no_shift_case [list -scandef $case/good.scandef -spec $out/nocase.tcl] 1 \
         {{^shift mode: .*test_mode = 1$} {^chain_0 .* FAIL$} {^chain_1 .* pass$} {^chain_2 .* FAIL$}
+         {^chain_0: u_rx\.clk_rx_fall_q\[0\]: clock pin CLK does not reach a shift clock: the clock path comes from QN of the flip-flop u_rx_clk\.div_q }
+         {^1 passed, 2 failed$}} \
+    missing_clock [list -scandef $case/good.scandef -clocks {clk_core clk_tx}] 1 \
+        {{^chain_1 .* pass$}
+         {^chain_2: u_rx\.clk_rx_rise_q\[0\]: clock pin CLK does not reach a shift clock: the clock path starts at port clk_rx, which is not a shift clock$}
          {^1 passed, 2 failed$}} \
     truncated [list -scandef $out/truncated.scandef] 2 \
         {{^shiftcheck: error: } {^verdict: FAIL$} {^0 passed, 1 failed$}} \

@@ -365,7 +365,7 @@ proc shiftcheck::read_netlist {paths} {
                     if {[dict exists $modules $module]} {
                         fail_input "$path: module $module defined twice"
                     }
-                    dict set modules $module [dict create ports {} instances {}]
+                    dict set modules $module [dict create ports {} instances {} assigns {} wires {}]
                     # ANSI-style port declarations in the header
                     regsub {^#\s*\(.*?\)\s*} $rest {} rest
                     set rest [string trim $rest]
@@ -392,7 +392,22 @@ proc shiftcheck::read_netlist {paths} {
                         netlist_add_ports modules $module $direction $range $name
                     }
                 }
-                wire - assign - supply0 - supply1 - tri - reg - `timescale - parameter -
+                wire {
+                    if {$module ne "" && [regexp {^wire\s+\[\s*(-?\d+)\s*:\s*(-?\d+)\s*\]\s*(.*)$} $statement -> msb lsb names]} {
+                        foreach name [split $names ","] {
+                            dict set modules $module wires [verilog_name [string trim $name]] [list $msb $lsb]
+                        }
+                    }
+                }
+                assign {
+                    # Only single assigns are kept. They carry nets between
+                    # ports and are followed by the clock trace.
+                    if {$module ne "" && [regexp {^assign\s+(\\\S+\s*(?:\[\s*\d+\s*\])?|[^=\\]+)=(.*)$} $statement -> target source]
+                            && [string first , $source] < 0 && [string first "\{" $source] < 0} {
+                        dict set modules $module assigns [net_name $target] [net_name $source]
+                    }
+                }
+                supply0 - supply1 - tri - reg - `timescale - parameter -
                 localparam - specify - endspecify {
                 }
                 default {
@@ -414,12 +429,53 @@ proc shiftcheck::read_netlist {paths} {
                         set connected 1
                     }
                     dict set modules $module instances [verilog_name $name] \
-                        [list [verilog_name $master] $connected]
+                        [list [verilog_name $master] $connected $connections]
                 }
             }
         }
     }
     return $modules
+}
+
+# A net as the clock trace compares them: an escaped name keeps its
+# backslash unless it is a plain identifier, a bit select becomes name[i],
+# and constants become 1'b0 or 1'b1. Anything else comes back empty.
+proc shiftcheck::net_name {text} {
+    set text [string trim $text]
+    if {[regexp {^\\(\S+)\s*(\[\s*\d+\s*\])?$} $text -> name select]} {
+        if {![regexp {^[A-Za-z_][\w$]*$} $name]} {
+            set name "\\$name"
+        }
+        return $name[string map {" " ""} $select]
+    }
+    if {[regexp {^[A-Za-z_][\w$]*\s*(\[\s*\d+\s*\])?$} $text]} {
+        return [string map {" " ""} $text]
+    }
+    if {[regexp {^1?'[bBhHdD]?\s*([01])$} $text -> value]} {
+        return "1'b$value"
+    }
+    return ""
+}
+
+# Pin connections of an instance as {pin net}; a concatenation is kept as
+# {concat net ...}, most significant first
+proc shiftcheck::instance_pins {connections} {
+    set pins [dict create]
+    foreach {match pin expression} [regexp -all -inline \
+            {\.\s*(\\\S+\s|[A-Za-z_][\w$]*)\s*\(((?:\\\S+\s|[^()\\])*)\)} $connections] {
+        set pin [verilog_name [string trim $pin]]
+        set expression [string trim $expression]
+        if {[string index $expression 0] eq "\{"} {
+            set parts {}
+            foreach part [split [string range $expression 1 end-1] ","] {
+                lappend parts [net_name $part]
+            }
+            dict set pins $pin [list concat {*}$parts]
+        } else {
+            dict set pins $pin [net_name $expression]
+        }
+    }
+    return $pins
 }
 
 proc shiftcheck::netlist_add_ports {modules_var module direction range names} {

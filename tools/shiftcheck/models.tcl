@@ -91,6 +91,54 @@ proc shiftcheck::read_liberty_cells {path} {
     return $cells
 }
 
+# Pin directions and functions of combinational cells. The kit's files are
+# large, so only the lines that matter are read, through grep.
+proc shiftcheck::read_liberty_functions {path names} {
+    set pattern {^\s*((pg_)?pin|cell|bus|bundle)\s*\(|^\s*(direction|function)\s*:}
+    if {[string match *.gz $path]} {
+        set command [list gzip -dc $path | grep -E -e $pattern]
+    } else {
+        set command [list grep -E -e $pattern $path]
+    }
+    if {[catch {exec {*}$command} text]} {
+        fail_model "cannot read $path: [string range $text 0 200]"
+    }
+    set cells [dict create]
+    set cell ""
+    set pin ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\w+)\s*\(([^)]*)\)} $line -> group argument]} {
+            set argument [string trim [string map {\" {}} $argument]]
+            switch -- $group {
+                cell {
+                    set cell [expr {$argument in $names ? $argument : ""}]
+                    set pin ""
+                    if {$cell ne ""} {
+                        dict set cells $cell [dict create kind comb pins {}]
+                    }
+                }
+                pin {
+                    set pin $argument
+                    if {$cell ne ""} {
+                        dict set cells $cell pins $pin [dict create]
+                    }
+                }
+                default {
+                    set pin ""
+                    if {$cell ne "" && $group in {bus bundle}} {
+                        dict set cells $cell kind bus
+                    }
+                }
+            }
+            continue
+        }
+        if {$cell ne "" && $pin ne "" && [regexp {^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;} $line -> key value]} {
+            dict set cells $cell pins $pin $key [string trim $value]
+        }
+    }
+    return $cells
+}
+
 # Liberty expression to Verilog, and to a Tcl expression over $values
 proc shiftcheck::liberty_tokens {expression} {
     set tokens [regexp -all -inline {[A-Za-z_][\w\[\]]*|[01]|[!*&+|^()']} $expression]
@@ -255,9 +303,9 @@ proc shiftcheck::sequential_model {name cell} {
     return [join $lines "\n"]
 }
 
-# Shift behaviour of a chain element: {kind edge invert}, where edge is
-# rise or fall for a flop (the capturing edge) and open_low or open_high for
-# a latch. SE, when present, is held at 1.
+# Shift behaviour of a chain element: {kind edge invert clock_pin}, where
+# edge is rise or fall for a flop (the capturing edge at its own clock pin)
+# and open_low or open_high for a latch. SE, when present, is held at 1.
 proc shiftcheck::element_behaviour {name cell in out} {
     set pins [dict get $cell pins]
     foreach pin [list $in $out] {
@@ -276,6 +324,7 @@ proc shiftcheck::element_behaviour {name cell in out} {
                 return -code error "$name: clock '[dict get $cell clocked_on]' is not a plain edge"
             }
             set edge [expr {[string match posedge* [lindex $clock 0]] ? "rise" : "fall"}]
+            set clock_pin [lindex $clock 0 1]
             set next [dict get $cell next_state]
         }
         latch {
@@ -284,6 +333,7 @@ proc shiftcheck::element_behaviour {name cell in out} {
                 return -code error "$name: enable '[dict get $cell enable]' is not a plain pin"
             }
             set edge [expr {[string match posedge* [lindex $enable 0]] ? "open_high" : "open_low"}]
+            set clock_pin [lindex $enable 0 1]
             set next [dict get $cell data_in]
         }
         default {
@@ -324,7 +374,7 @@ proc shiftcheck::element_behaviour {name cell in out} {
     if {[lindex $results 0] == [lindex $results 1]} {
         return -code error "$name: $out does not follow $in"
     }
-    return [list $kind $edge [lindex $results 0]]
+    return [list $kind $edge [lindex $results 0] $clock_pin]
 }
 
 # Kit Liberty files of one threshold flavor
@@ -356,11 +406,13 @@ proc shiftcheck::run_yosys {work script log} {
     }
 }
 
-# Models of the masters in use, as {model_files sequential_cells}
+# Models of the masters in use, as {model_files sequential_cells library},
+# where library holds the pins of every standard cell in use
 proc shiftcheck::write_models {work library_dir masters extra_liberty physical} {
     variable flavors
     set files {}
     set sequential [dict create]
+    set cell_library [dict create]
     set remaining [lsort -unique $masters]
 
     # Standard cells, one flavor at a time
@@ -370,12 +422,16 @@ proc shiftcheck::write_models {work library_dir masters extra_liberty physical} 
             continue
         }
         lassign [flavor_libraries $library_dir $flavor] combinational seq_file
+        foreach file $combinational {
+            set cell_library [dict merge $cell_library [read_liberty_functions $file $used]]
+        }
         set cells [read_liberty_cells $seq_file]
         set lines [list "// Sequential cells of $flavor, written by tools/shiftcheck from [file tail $seq_file]"]
         dict for {name cell} $cells {
             if {$name in $used} {
                 lappend lines [sequential_model $name $cell]
                 dict set sequential $name $cell
+                dict set cell_library $name $cell
             }
         }
         set seq_model [file join $work cells_${flavor}_sequential.v]
@@ -466,5 +522,5 @@ proc shiftcheck::write_models {work library_dir masters extra_liberty physical} 
         close $channel
         lappend files $stub_file
     }
-    return [list $files $sequential]
+    return [list $files $sequential $cell_library]
 }

@@ -24,11 +24,14 @@ proc pick {items} {
 }
 
 # Sizes: flops per class, in the order the chains take them (falling-edge
-# classes first, so that no chain goes from a rising to a falling edge)
+# classes first, so that no chain goes from a rising to a falling edge).
+# Classes in inverted_classes are SDFHx1 flops behind a clock inverter.
+set inverted_classes {}
 if {[dict get $options size] eq "small"} {
     set design shift_small
     set chain_count 3
-    set classes {clk_core/fall 4 clk_rx/fall 3 clk_core/rise 14 clk_tx/rise 10 clk_rx/rise 8}
+    set classes {clk_tx/fall 3 clk_core/fall 4 clk_rx/fall 3 clk_core/rise 14 clk_tx/rise 7 clk_rx/rise 8}
+    set inverted_classes {clk_tx/fall}
     set gated_share 0.4
     set logic_cells 120
     set leaf_fanout 6
@@ -126,14 +129,16 @@ set leaf_count 0
 set gate_count 0
 foreach {class count} $classes {
     lassign [split $class /] clock edge
-    set master [expr {$edge eq "rise" ? "SDFHx1" : "SDFLx1"}]
+    set inverted [expr {$class in $inverted_classes}]
+    set master [expr {$edge eq "rise" || $inverted ? "SDFHx1" : "SDFLx1"}]
     set unit [dict get {clk_core u_core clk_tx u_tx clk_rx u_rx} $clock]
     set leaf ""
     set in_leaf $leaf_fanout
     for {set i 0} {$i < $count} {incr i} {
         if {$in_leaf >= $leaf_fanout} {
             set leaf [new_net]
-            cell BUFx4 u_cts.leaf_[incr leaf_count] [list A [dict get $roots $clock] Y $leaf]
+            cell [expr {$inverted ? "INVx2" : "BUFx4"}] u_cts.leaf_[incr leaf_count] \
+                [list A [dict get $roots $clock] Y $leaf]
             if {$clock eq "clk_core" && [random 1000] < $gated_share * 1000} {
                 set enable [new_net]
                 set gated [new_net]
@@ -144,10 +149,11 @@ foreach {class count} $classes {
             set in_leaf 0
         }
         incr in_leaf
-        set name "$unit.[string map {/ _} $class]_q\[$i\]"
+        set name "$unit.[string map {/ _} $class][expr {$inverted ? "_inv" : ""}]_q\[$i\]"
         set qn [new_net]
         lappend flops [dict create name $name master $master class $class clock $clock \
             leaf $leaf qn $qn]
+        dict set flop_class $name $class
         lappend pool $qn
     }
 }
@@ -210,7 +216,10 @@ cell SDFHx1 u_dbg.spare_q [list CLK [dict get $roots clk_core] D [pick $pool] QN
 
 # Chains are equal runs of the flop order. A latch goes in where the class
 # changes, except from a falling to a rising edge, which has half a period
-# of margin already.
+# of margin already. It is clocked from the leaf net of the flop before it
+# and opens while that flop's own clock pin is low (DLLx1 after SDFHx1) or
+# high (DHLx1 after SDFLx1), so behind an inverter it opens while the port
+# clock is high.
 set per_chain [expr {$total_flops / $chain_count}]
 set extra [expr {$total_flops % $chain_count}]
 set chains {}
@@ -229,10 +238,8 @@ for {set c 0} {$c < $chain_count} {incr c} {
             lassign [split [dict get $previous class] /] previous_clock previous_edge
             lassign [split [dict get $flop class] /] clock edge
             set latch ""
-            if {$previous_edge eq "fall" && $edge eq "fall"} {
-                set latch DHLx1
-            } elseif {$previous_edge eq "rise" && $edge eq "rise"} {
-                set latch DLLx1
+            if {$previous_edge eq $edge} {
+                set latch [expr {[dict get $previous master] eq "SDFHx1" ? "DLLx1" : "DHLx1"}]
             }
             if {$latch ne ""} {
                 set name scan_lockup_${c}_[incr lockups]
@@ -340,16 +347,49 @@ proc write_scandef {path design chains comment} {
 
 write_scandef [file join $out good.scandef] $design $chains "the chains as stitched"
 
-# Two flops of one class on chain 0 trade places
+# Two flops of chain 0 trade places: the first and last of its largest
+# class, and a falling-edge flop with a rising-edge one
 set first [lindex $chains 0]
-set flop_positions [lsearch -all -index 3 $first 1]
-set a [lindex $flop_positions 1]
-set b [lindex $flop_positions end-2]
-set swapped $first
-lset swapped $a [lindex $first $b]
-lset swapped $b [lindex $first $a]
-write_scandef [file join $out swap.scandef] $design [lreplace $chains 0 0 $swapped] \
+set class_positions [dict create]
+set position 0
+foreach element $first {
+    if {[lindex $element 3] == 1} {
+        dict lappend class_positions [dict get $flop_class [lindex $element 0]] $position
+    }
+    incr position
+}
+set largest {}
+dict for {class positions} $class_positions {
+    if {[llength $positions] > [llength $largest]} {
+        set largest $positions
+    }
+}
+proc swap_elements {elements a b} {
+    set swapped $elements
+    lset swapped $a [lindex $elements $b]
+    lset swapped $b [lindex $elements $a]
+    return $swapped
+}
+set a [lindex $largest 0]
+set b [lindex $largest end]
+write_scandef [file join $out swap.scandef] $design [lreplace $chains 0 0 [swap_elements $first $a $b]] \
     "chain 0 with elements $a and $b swapped"
+set falling {}
+set rising {}
+dict for {class positions} $class_positions {
+    if {[string match */fall $class]} {
+        lappend falling {*}$positions
+    } else {
+        lappend rising {*}$positions
+    }
+}
+if {[llength $falling] > 0 && [llength $rising] > 0} {
+    set a [lindex [lsort -integer $falling] end]
+    set b [lindex [lsort -integer $rising] end]
+    write_scandef [file join $out edge_swap.scandef] $design \
+        [lreplace $chains 0 0 [swap_elements $first $a $b]] \
+        "chain 0 with the falling-edge element $a and the rising-edge element $b swapped"
+}
 
 # Chain 1 one flop short of the netlist's
 set second [lindex $chains 1]

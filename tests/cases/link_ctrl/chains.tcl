@@ -12,3 +12,7 @@ set_shift_period 10000
 
 # Every domain and edge may share a chain; lockup latches join them.
 set_scan_mix -all
+
+# Hops must leave the flow's hold repair nothing to do: its margin is 10 ps on top of the SDC's
+# hold uncertainty, which the tool's shift view carries too.
+set_scan_option hold_target_ps 10

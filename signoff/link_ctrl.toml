@@ -1,0 +1,23 @@
+include = "signoff/link_ctrl.limits.toml"
+name = "link_ctrl-$variant"
+design = "tests/cases/link_ctrl/design.json"
+patience = 3
+
+[vars]
+variant = "baseline"
+stage = "6_final"
+
+[files]
+synth = "build/link_ctrl/start/results/asap7/link_ctrl/base/1_2_yosys.v"
+odb = "build/link_ctrl/$variant/results/asap7/link_ctrl/base/$stage.odb"
+gds = "build/link_ctrl/$variant/results/asap7/link_ctrl/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/link_ctrl/constraints/link_ctrl.sdc", "tests/cases/link_ctrl/constraints/link_ctrl_test_off.sdc"]
+corners = ["SS", "FF"]
+
+[[mode]]
+name = "shift"
+sdc = ["tests/cases/link_ctrl/constraints/link_ctrl_shift.sdc"]
+corners = ["SS", "FF"]

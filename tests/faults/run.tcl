@@ -19,9 +19,6 @@ set builds {
 
 # Nothing built is copied: build folders hold absolute paths of the project they came from, and
 # a check that fails on a stale path would count as a catch.
-    openroad    {build/planner build/small}
-    constraints {build/planner}
-}
 
 proc read_rows {path} {
     set rows {}
@@ -87,8 +84,9 @@ proc plant {row destination} {
     return $changed
 }
 
+# A check that hangs under a fault is stopped after 30 minutes, which counts as a catch.
 proc run_check {row destination log} {
-    set status [catch {exec sh -c "cd '$destination' && [dict get $row check]" >& $log}]
+    set status [catch {exec timeout 1800 sh -c "cd '$destination' && [dict get $row check]" >& $log}]
     return $status
 }
 

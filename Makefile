@@ -1,0 +1,74 @@
+# alnasl-scan: build, tests and full-size runs
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := test
+export FLOW_HOME ?= /opt/orfs/flow
+
+PLANNER := build/planner/alnasl-plan
+
+.PHONY: test planner planner-test openroad-test small-test errors-test shiftcheck-test metrics-test
+.PHONY: link-lint link-bench link-reduced-test constraints-test faults model full
+
+# planner
+planner:
+	cmake -S . -B build/planner -DCMAKE_BUILD_TYPE=Release >/dev/null
+	cmake --build build/planner -j8
+
+planner-test: planner
+	ctest --test-dir build/planner -j8 --timeout 300 --output-on-failure
+
+# OpenROAD side, on hand-written netlists
+openroad-test: planner
+	tests/openroad/run_all.sh
+
+# small placed cases: the tool end to end, then the shift checker
+small-test: planner
+	tests/cases/small/scan_flow.sh mixed chains
+	tests/cases/small/scan_flow.sh mixed chains_restricted
+	tests/cases/small/scan_flow.sh plain chains
+	tests/cases/small/shift_check.sh mixed chains 4
+	tests/cases/small/shift_check.sh mixed chains_restricted 4
+	tests/cases/small/shift_check.sh plain chains 2
+
+errors-test: planner
+	tests/cases/errors/run.sh
+
+shiftcheck-test:
+	tests/shiftcheck/run.sh
+
+metrics-test:
+	tests/metrics/run.sh
+
+# link controller: lint, bench, and the reduced configuration end to end
+link-lint:
+	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile lint LANES=1
+	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile elaborate LANES=1
+
+link-bench:
+	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile run LANES=1 RUNS="$$(tests/cases/link_ctrl/tb/runs.sh)"
+
+link-reduced-test: planner
+	$(MAKE) link-scan-cts LINK_LANES=1 LINK_CORES=8
+	tests/cases/link_ctrl/flow/shift_check.sh lanes1-scan
+
+# constraints of the link controller, early sign-off on the reduced block after pass 1
+constraints-test: planner
+	$(MAKE) link-scan-pass1 LINK_LANES=1 LINK_CORES=8
+	signoff run signoff/link_ctrl.toml -D variant=lanes1-scan --early build/link_ctrl/lanes1-scan/results/asap7/link_ctrl/base/3_place.odb
+
+# planted faults, each caught by its check
+faults:
+	tclsh tests/faults/run.tcl
+
+test: planner-test openroad-test errors-test small-test shiftcheck-test metrics-test link-lint link-bench link-reduced-test constraints-test faults
+
+# replay protocol model, outside CI
+model:
+	$(MAKE) -C tests/cases/link_ctrl/model
+
+# every full-size result from a clean checkout, outside CI
+full: planner
+	$(MAKE) link-baseline link-scan link-noise
+
+include tests/cases/link_ctrl/flow/link_ctrl.mk
+include tests/cases/link_ctrl/flow/link_scan.mk

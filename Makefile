@@ -26,9 +26,9 @@ small-test: planner
 	tests/cases/small/scan_flow.sh mixed chains
 	tests/cases/small/scan_flow.sh mixed chains_restricted
 	tests/cases/small/scan_flow.sh plain chains
-	tests/cases/small/shift_check.sh mixed chains 4
-	tests/cases/small/shift_check.sh mixed chains_restricted 4
-	tests/cases/small/shift_check.sh plain chains 2
+	tests/cases/small/shift_check.sh mixed chains 4 "clk_a clk_b clk_c" 1.01
+	tests/cases/small/shift_check.sh mixed chains_restricted 4 "clk_a clk_b clk_c"
+	tests/cases/small/shift_check.sh plain chains 2 clk 1.01
 
 errors-test: planner
 	tests/cases/errors/run.sh
@@ -44,8 +44,10 @@ link-lint:
 	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile lint LANES=1
 	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile elaborate LANES=1
 
+LINK_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("tests/cases/link_ctrl/design.json"))["bench"]["plusargs"]))')
+
 link-bench:
-	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile run LANES=1 RUNS="$$(tests/cases/link_ctrl/tb/runs.sh)"
+	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile run LANES=1 RUNS="$(LINK_RUNS)"
 
 link-reduced-test: planner
 	$(MAKE) link-scan-cts LINK_LANES=1 LINK_CORES=8

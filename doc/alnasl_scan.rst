@@ -190,9 +190,22 @@ view adds arrivals and the sequential arcs of each chained element::
     setup u_lane[0].u_tx.crc_q[3] SI 38           # slow
 
 Arrival is the rising edge of the port clock at the pin, whatever the cell's edge; the planner adds half
-the shift period for a falling-edge element. The snapshot of a second round in pass 2 also holds the
-slacks that the shift view measured on the first round's result, at the scan input of each chained
-element. A ``-`` stands for a slack that the view does not give::
+the shift period for a falling-edge element. Clock-to-output includes the cell derate of the shift view
+(early at the fast corner, late at the slow one).
+
+After the tree the shift view also gives, at the fast corner, the late arrival at each chained
+element's clock pin, and the early and late arrival at the driver of every net of the clock tree. The
+clock tree nets are those met on the way back from the clock pins of flops, latches and clock gates to
+the clock ports, through buffers, inverters, clock gates and clock muxes. A net driven by a port has
+no ``clocknet`` line, because its spread is zero. The planner takes the capture side of a hold check
+from these lines, and reads a snapshot without them by its older rule::
+
+    arrival_late u_lane[0].u_tx.crc_q[3] CLK 331.5   # late, fast corner
+    clocknet clk_core_leaf_12 281.0 310.0           # early and late at the net's driver, fast corner
+
+The snapshot of a second round in pass 2 also holds the slacks that the shift view measured on the
+first round's result, at the scan input of each chained element. A ``-`` stands for a slack that the
+view does not give::
 
     measured u_lane[0].u_tx.crc_q[3] SI 12.5 4870.2   # fast hold slack, slow setup slack
 

@@ -89,6 +89,8 @@ header                 the block, its first row's site, and the session's signal
 ``slack``, ``drive``   the functional view, slow corner
 ``arrival`` to         the shift view, both corners (pass 2)
 ``setup``
+``arrival_late``,      the shift view, fast corner (pass 2)
+``clocknet``
 ``measured``           the shift view of the first round's result (second round of pass 2)
 ``chain``, ``elem``    the chains as built (pass 2)
 =====================  ==============================================================================
@@ -158,11 +160,28 @@ figure       how it is read
 ===========  ==============================================================================
 arrival      the latency of the port clock's rising edge at the clock pin: the earliest (fast)
              or latest (slow) path whose start is a clock port with a rising transition
+late         at the fast corner only, the latest such path at the clock pin
+arrival
 clk2q        the delay of the timing arcs from the clock pin to the chain output, least at the
-             fast corner and largest at the slow corner
+             fast corner and largest at the slow corner, times the view's early (fast) or late
+             (slow) cell derate
 hold         the hold time of the check at the chain input (fast)
 setup        the setup time of the check at the chain input (slow)
 ===========  ==============================================================================
+
+After the tree the fast process also gives the earliest and latest arrival of the port clock's
+rising edge at the driver of every clock net, for the ``clocknet`` lines. The nets are those that the
+trace for the case pins meets, so they cost no second walk of the database. A net that the trace
+meets but that carries no clock, such as the cone of a mux select, gets no line, and neither does a
+net driven by a port. On the link controller after its tree (9,009 elements, 1,814 ``clocknet``
+lines) the timing views took 30 to 31 s with these lines, as before them.
+
+OpenSTA gives an arc's delay without the derate, while the timer derates the launch's
+clock-to-output like any data-path cell, so the view multiplies it by the factor of the kept
+``set_timing_derate -early`` (fast) or ``-late`` (slow) command. Only a command without objects and
+without ``-clock``, ``-net_delay`` or ``-cell_check`` counts, and a later one replaces an earlier one.
+On the link controller this took out a bias of 1.9 ps (5% of a 38.6 ps clock-to-output) between the
+predicted and the measured hold slack of every hop.
 
 A clock pin on a net that reaches no clock port has no ``arrival`` line, even though OpenSTA gives
 such a pin an unclocked arrival. The view also gives the hold slack (fast) and setup slack (slow) at
@@ -346,7 +365,9 @@ test                what it checks
                     net; the shift checks on made-up figures
 ``test_pass2``      a clock tree on the pass 1 result, then pass 2 from a procedure as in the flow's hook:
                     a cut clock pin stops the pass; the mux selects get the shift case and the gate pins
-                    stay free; the gated flops have arrivals; a delay cell is counted but is no SCANDEF
+                    stay free; the gated flops have arrivals; late arrivals and ``clocknet`` lines of
+                    the plain, gated and muxed leaves are written, and the clock-to-output derate is
+                    read from global commands only; a delay cell is counted but is no SCANDEF
                     element; the replay equals the pass; a strict hold target gives a second round
 ``test_measured``   pass 2 on the start of ``test_pass2``, with a hand-written first round that puts four
                     ``HB4xp67`` on one hop and the planner as the second round. A first run finds the

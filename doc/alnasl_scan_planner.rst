@@ -339,15 +339,45 @@ latch                          its opening edge    its closing edge
 
 A hop from element A to element B has the predicted hold slack
 
-    (a + arr_A + c2q_A + d_hop) - (b + arr_B + h_B)
+    (a + arr_A + c2q_A + d_hop) - (b + cap_B + h_B)
 
 where a is A's launch offset, b is the latest capture time of B (its capture offset plus a whole
-number of periods) that is not later than a, arr is the fast ``arrival`` at the clock pin, c2q the
-fast ``clk2q``, h the fast ``hold`` of B's scan input, and d_hop the fast delay of the cells on the hop
-(from ``ldelay``) plus the Elmore delay of its wire. A hop from a fall flop into a rise flop thus gains
-T/2, and a hop out of a core ``DLLx1`` into a transmit flop whose clock arrives 300 ps later keeps
-about 4.7 ns at a 10 ns period. The setup check uses the slow figures against the next capture time
-after a, and ``setup`` of B.
+number of periods) that is not later than a, arr_A is the fast ``arrival`` at A's clock pin, cap_B the
+capture arrival of B (below), c2q the fast ``clk2q``, h the fast ``hold`` of B's scan input, and d_hop
+the fast delay of the cells on the hop (from ``ldelay``) plus the Elmore delay of its wire. A hop from a
+fall flop into a rise flop thus gains T/2, and a hop out of a core ``DLLx1`` into a transmit flop whose
+clock arrives 300 ps later keeps about 4.7 ns at a 10 ns period. The setup check uses the slow figures
+against the next capture time after a, and ``setup`` of B.
+
+The timer checks hold with the launch's early clock arrival against the capture's late one, and gives
+back the late-minus-early spread at the last point that the two clock paths share (clock reconvergence
+pessimism removal). Under a derate, two flops on one leaf net keep almost all of their spread, while
+two flops on different leaves keep only that of the buffer where the leaves part. The planner does the
+same when the snapshot holds ``clocknet`` lines and B has an ``arrival_late`` line:
+
+    cap_B = late_B - (late_N - early_N)
+
+where late_B is B's ``arrival_late`` and N is the deepest clock net on both clock paths. A clock path
+is the list of nets from the element's clock pin back to its port, as the clock tracing of the
+classification follows it. N is the last net that the two lists share, counted from the port. If N has
+no ``clocknet`` line, the nearest net above it that has one is used. Elements of different ports share
+no net and get no credit, and a negative spread counts as zero. In any other case cap_B is the fast
+``arrival`` of B, which is the rule for snapshots without the late lines.
+
+For example, take a 5% derate, ``clk2q`` 45 ps, ``hold`` 15 ps (uncertainty included) and 0.5 ps of
+wire. A leaf buffer drives its net at 281 ps early and 310 ps late, and the trunk buffer above two
+leaves at 150 and 165 ps. Every flop's clock pin sees 300 ps early and 331.5 ps late.
+
+=====================  =========  ==================  =======================================
+hop                    N          cap_B               predicted hold slack
+=====================  =========  ==================  =======================================
+within one leaf        leaf net   331.5 - 29 = 302.5  300 + 45 + 0.5 - (302.5 + 15) = 28.0 ps
+between two leaves     trunk net  331.5 - 15 = 316.5  300 + 45 + 0.5 - (316.5 + 15) = 14.0 ps
+early rule (no lines)  none       300                 300 + 45 + 0.5 - (300 + 15) = 30.5 ps
+=====================  =========  ==================  =======================================
+
+Against a 20 ps target the hop between leaves is 6 ps short, so it costs 6 um more in the reorder and
+takes a delay cell, while the hop within the leaf needs nothing.
 
 A chained element without an ``arrival`` line is the error no clock arrival, and a hop into an element
 whose scan input has no ``hold`` line is the error unconstrained hop. An element without a ``clk2q``
@@ -370,7 +400,12 @@ of one next to the other. Between pieces of the same class on chains that are ne
 it tries swaps with the five nearest flops, so the count of every piece holds. A move is kept when it
 saves more than 0.01 um of cost, and rounds repeat until none is kept, at most 20 times. Because a hop
 that runs from the later arrival to the earlier one gains the difference as hold slack, the cost turns
-hops between leaf clusters that way where placement allows. A move is refused when it lengthens the
+hops between leaf clusters that way where placement allows. With the late arrivals a hop within one
+leaf keeps more slack than a hop between leaves, so the cost also gathers the flops of a leaf into runs.
+To let runs join, one more move is tried for a flop and a candidate on the same leaf net (the net at the
+clock pin): the run of that leaf around the flop, at most 16 flops long, is moved to just after or just
+before the candidate, as it is or reversed. The move is kept by the same rule as the others, and a
+flop that stays in place is neither moved nor shifted by it. A move is refused when it lengthens the
 hop of a protected driver, or lengthens a hop that is past its driver's limit. The last flop before a
 lockup latch stays in place, because the latch sits beside it and shares its clock net.
 
@@ -470,3 +505,11 @@ its class, which can leave that chain one flop above the ceiling of the mean. A 
 lockup latch is not checked against a limit of its own, since the bridge is costed against the
 launcher's limit during ordering. A clock gate test pin that is driven by logic which is not constant
 in shift is reconnected to scan enable, and that logic no longer reaches the pin.
+
+The reconvergence credit assumes that the clock paths in the snapshot are those that the timer
+follows. A port's own net has no ``clocknet`` line and counts a spread of zero, which is wrong only
+when the SDC gives the clock a source latency with an early and a late figure. The wire and the
+``ldelay`` of the delay cells are not derated (about 0.5 ps short on a ``BUFx2`` under a 5% derate),
+which the measured rounds take out. The reorder weighs 1 ps of hold deficit against 1 um of wire.
+Under the late arrivals it turns many hops between leaves and lengthens the chains, so the scan wire
+can end above that of an order that ignores hold.

@@ -70,6 +70,7 @@ Tri CaseAnalysis::value(int net) {
 
 Classifier::Classifier(const Snapshot& s, CaseAnalysis& c) : snap(s), cases(c) {
     netTrace_.resize(snap.nets.size());
+    upstream_.assign(snap.nets.size(), -1);
 }
 
 int Classifier::classId(const std::string& name) const {
@@ -115,6 +116,7 @@ const ClockPath& Classifier::traceNet(int net, int depth) {
                 path.why = "clock gate " + instance.name + " has no clock";
             } else {
                 path = traceNet(clockNet, depth + 1);
+                upstream_[net] = clockNet;
                 if (path.ok) path.gates.insert(path.gates.begin(), inst);
             }
         } else if (cell.seq.kind != SeqKind::None) {
@@ -147,6 +149,7 @@ const ClockPath& Classifier::traceNet(int net, int depth) {
                     path.why = "clock input of " + instance.name + " is unconnected";
                 } else {
                     path = traceNet(inputNet, depth + 1);
+                    upstream_[net] = inputNet;
                     if (path.ok && sense < 0) ++path.inversions;
                 }
             }
@@ -170,6 +173,14 @@ ClockPath Classifier::traceClockPin(int inst, int pin) {
         return path;
     }
     return traceNet(net, 0);
+}
+
+std::vector<int> Classifier::clockNets(int inst, int pin) {
+    std::vector<int> nets;
+    if (!traceClockPin(inst, pin).ok) return nets;
+    for (int net = snap.insts[inst].pinNet[pin]; net >= 0; net = upstream_[net]) nets.push_back(net);
+    std::reverse(nets.begin(), nets.end());
+    return nets;
 }
 
 PinRef Classifier::traceData(int net, std::vector<int>* nets, bool* inverted) const {

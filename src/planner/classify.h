@@ -65,6 +65,10 @@ public:
     Element& latch(int inst);                // traces a latch on first use
     ClockPath traceClockPin(int inst, int pin);
 
+    // Nets of a traced clock path, from the port's net down to the pin's own net; empty when
+    // the trace stops
+    std::vector<int> clockNets(int inst, int pin);
+
     // D-side trace through buffers and inverters; returns the driver at the end
     PinRef traceData(int net, std::vector<int>* nets, bool* inverted = nullptr) const;
 
@@ -74,6 +78,7 @@ private:
         ClockPath path;
     };
     std::vector<NetTrace> netTrace_;
+    std::vector<int> upstream_;  // the net a clock net's trace continues on, -1 at the port
     const ClockPath& traceNet(int net, int depth);
     void findSynchronizers();
     std::vector<std::string> clocksOf(int port) const;

@@ -16,6 +16,7 @@ constexpr int kScanOut = -2;
 constexpr double kMoveGain = 0.01;
 constexpr int kReorderRounds = 20;
 constexpr size_t kCandidates = 10;
+constexpr int kLeafRun = 16;
 
 bool toolCell(const std::string& name) {
     return name.rfind("scan_hold_", 0) == 0 || name.rfind("scan_buffer_", 0) == 0;
@@ -120,6 +121,7 @@ void Planner::readChains() {
                 throw PlanError("no clock arrival", "chain " + std::to_string(c) + " element " + name + " has no arrival line");
             t.arrivalFast = arrival->second.fast;
             t.arrivalSlow = arrival->second.slow;
+            readLateArrival(inst, t);
 
             int inPin = snap.master(inst).pin(e.inPin);
             auto hold = snap.hold.find({inst, inPin});
@@ -249,6 +251,7 @@ void Planner::insertNewFlops() {
         if (c2q == snap.clk2q.end()) throw badInput("new flop " + snap.insts[inst].name + " has no clk2q line");
         t.arrivalFast = arrival->second.fast;
         t.arrivalSlow = arrival->second.slow;
+        readLateArrival(inst, t);
         t.holdFast = hold->second;
         t.clockToOutputFast = c2q->second.fast;
         t.clockToOutputSlow = c2q->second.slow;
@@ -265,6 +268,35 @@ double Planner::hop2Length(const WorkChain& chain, int from, int to) {
     return hopLength(pointOf(chain, from), pointOf(chain, to));
 }
 
+// The late arrival and the clock path count only when the snapshot holds both kinds of lines
+void Planner::readLateArrival(int inst, ElementTiming& t) {
+    if (snap.clockNets.empty()) return;
+    auto late = snap.arrivalLate.find(inst);
+    if (late == snap.arrivalLate.end()) return;
+    t.arrivalLate = late->second;
+    t.clockPath = classifier.clockNets(inst, snap.master(inst).seqPins.clock);
+}
+
+// Capture clock of the hold check: the late arrival less the late-minus-early spread at the
+// deepest shared clock net that has a clocknet line, which is what the timer gives back as
+// clock reconvergence pessimism removal. Without a late arrival, the early one as before.
+double Planner::captureArrival(const ElementTiming& launch, const ElementTiming& capture) const {
+    if (!present(capture.arrivalLate)) return capture.arrivalFast;
+    const std::vector<int>& a = launch.clockPath;
+    const std::vector<int>& b = capture.clockPath;
+    size_t shared = 0;
+    while (shared < a.size() && shared < b.size() && a[shared] == b[shared]) ++shared;
+    double credit = 0;
+    for (size_t k = shared; k > 0; --k) {
+        auto spread = snap.clockNets.find(a[k - 1]);
+        if (spread != snap.clockNets.end()) {
+            credit = std::max(0.0, spread->second.late - spread->second.early);
+            break;
+        }
+    }
+    return capture.arrivalLate - credit;
+}
+
 double Planner::hop2Slack(int from, int to, double length, double cellDelay) const {
     const ElementTiming& a = timing.at(from);
     const ElementTiming& b = timing.at(to);
@@ -275,7 +307,7 @@ double Planner::hop2Slack(int from, int to, double length, double cellDelay) con
     in.launchArrival = a.arrivalFast;
     in.clockToOutput = a.clockToOutputFast;
     in.hopDelay = wireDelay(wire, length, b.inCap) + cellDelay;
-    in.captureArrival = b.arrivalFast;
+    in.captureArrival = captureArrival(a, b);
     in.holdTime = b.holdFast;
     return holdSlack(in);
 }
@@ -436,8 +468,14 @@ void Planner::reorderChains() {
                                 s.insert(s.begin() + i + 1, moved);
                                 for (int k = i + 1; k <= j; ++k) pos[s[k]] = k;
                                 improved = true;
+                                continue;
                             }
                         }
+
+                        // the run of one leaf around inst, moved next to another flop of that leaf
+                        int leaf = leafOf(inst);
+                        if (leaf >= 0 && leaf == leafOf(other) && moveLeafRun(chain, begin, end, pos[inst], pos[other], pos))
+                            improved = true;
                     }
                 }
             }
@@ -479,6 +517,55 @@ void Planner::reorderChains() {
         }
         if (!improved) break;
     }
+}
+
+int Planner::leafOf(int inst) const {
+    auto t = timing.find(inst);
+    return t == timing.end() || t->second.clockPath.empty() ? -1 : t->second.clockPath.back();
+}
+
+// Moves the run of flops on the leaf net of s[at], at most kLeafRun long, to just after or just
+// before s[anchor], as it is or reversed, and keeps the first move that saves cost. Flops that
+// must stay in place are neither moved nor shifted.
+bool Planner::moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos) {
+    std::vector<int>& s = chain.order;
+    int leaf = leafOf(s[at]);
+    int r0 = at, r1 = at;
+    while (r0 - 1 >= begin && leafOf(s[r0 - 1]) == leaf && r1 - r0 + 1 < kLeafRun) --r0;
+    while (r1 + 1 < end && leafOf(s[r1 + 1]) == leaf && r1 - r0 + 1 < kLeafRun) ++r1;
+    if (anchor >= r0 && anchor <= r1) return false;
+    for (int k = r0; k <= r1; ++k)
+        if (chain.fixed[k]) return false;
+    std::vector<int> run(s.begin() + r0, s.begin() + r1 + 1);
+
+    for (int q : {anchor, anchor - 1}) {
+        if ((q >= r0 - 1 && q <= r1) || q < begin - 1 || q >= end) continue;
+        int lo = q < r0 ? q + 1 : r0;
+        int hi = q < r0 ? r1 : q;
+        bool blocked = false;
+        for (int k = lo; k <= hi; ++k) blocked = blocked || chain.fixed[k];
+        if (blocked) continue;
+        for (bool reversed : {false, true}) {
+            if (reversed && run.size() < 2) continue;
+            std::vector<int> moved = run;
+            if (reversed) std::reverse(moved.begin(), moved.end());
+            Pairs oldPairs = {{s[r0 - 1], s[r0]}, {s[r1], s[r1 + 1]}, {s[q], s[q + 1]}};
+            Pairs newPairs = {{s[r0 - 1], s[r1 + 1]}, {s[q], moved.front()}, {moved.back(), s[q + 1]}};
+            if (reversed)
+                for (size_t k = 0; k + 1 < run.size(); ++k) {
+                    oldPairs.push_back({run[k], run[k + 1]});
+                    newPairs.push_back({moved[k], moved[k + 1]});
+                }
+            if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) <= kMoveGain) continue;
+            int after = s[q];
+            s.erase(s.begin() + r0, s.begin() + r1 + 1);
+            auto where = std::find(s.begin() + (begin - 1), s.end(), after);
+            s.insert(where + 1, moved.begin(), moved.end());
+            for (int k = std::min(lo, r0); k <= std::max(hi, r1); ++k) pos[s[k]] = k;
+            return true;
+        }
+    }
+    return false;
 }
 
 void Planner::buildLinks2(WorkChain& chain) {

@@ -75,6 +75,8 @@ struct ElementTiming {
     double capture = 0;
     double arrivalFast = 0;
     double arrivalSlow = 0;
+    double arrivalLate = kMissing;  // fast corner
+    std::vector<int> clockPath;     // clock nets from the port down
     double clockToOutputFast = 0;
     double clockToOutputSlow = 0;
     double holdFast = 0;
@@ -171,6 +173,8 @@ private:
     Point pointOf(const WorkChain& chain, int inst) const;
     double hop2Length(const WorkChain& chain, int from, int to);
     double hop2Slack(int from, int to, double length, double cellDelay) const;
+    double captureArrival(const ElementTiming& launch, const ElementTiming& capture) const;
+    void readLateArrival(int inst, ElementTiming& t);
     double hop2Setup(int from, int to, double length, double cellDelaySlow) const;
     double hop2Cost(const WorkChain& chain, int from, int to);
     double hop2CostOf(const WorkChain& chain, int from, int to, double length);
@@ -179,6 +183,8 @@ private:
                    const Pairs& newB);
     int placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError);
     std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
+    int leafOf(int inst) const;
+    bool moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos);
     void buildLinks2(WorkChain& chain);
 };
 

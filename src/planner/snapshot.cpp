@@ -88,7 +88,7 @@ const std::set<std::string> kKeywords = {
     "alnasl-snapshot", "design", "stage", "dbu", "die", "core", "row", "wire_rc",
     "libcell", "lpin", "lseq", "ldelay", "port", "inst", "net",
     "clock", "async_clocks", "async_input", "spec",
-    "slack", "drive", "arrival", "clk2q", "hold", "setup", "measured", "chain", "elem"};
+    "slack", "drive", "arrival", "arrival_late", "clocknet", "clk2q", "hold", "setup", "measured", "chain", "elem"};
 
 class Reader {
 public:
@@ -641,6 +641,17 @@ private:
         for (const Record& r : all("arrival")) {
             needFields(r, 5, 5);
             snap.arrival[instPin(r).first] = Arrival{number(r, 3), number(r, 4)};
+        }
+        for (const Record& r : all("arrival_late")) {
+            needFields(r, 4, 4);
+            snap.arrivalLate[instPin(r).first] = number(r, 3);
+        }
+        for (const Record& r : all("clocknet")) {
+            needFields(r, 4, 4);
+            int net = snap.findNet(r.fields[1]);
+            if (net < 0) fail(r.line, "unknown net '" + r.fields[1] + "'");
+            if (snap.clockNets.count(net)) fail(r.line, "a second 'clocknet' line for " + r.fields[1]);
+            snap.clockNets[net] = ClockSpread{number(r, 2), number(r, 3)};
         }
         for (const Record& r : all("clk2q")) {
             needFields(r, 4, 4);

@@ -138,6 +138,12 @@ struct Arrival {
     double slow = 0;
 };
 
+// Early and late arrival of the port clock's rising edge at a clock net's driver, fast corner
+struct ClockSpread {
+    double early = 0;
+    double late = 0;
+};
+
 // Slacks that the applier measured at a scan input, kMissing where none was given
 struct Measured {
     double hold = kMissing;   // fast
@@ -218,6 +224,8 @@ struct Snapshot {
     std::map<std::pair<int, int>, double> slack;   // (inst, pin)
     std::map<std::pair<int, int>, Drive> drive;
     std::map<int, Arrival> arrival;                 // inst
+    std::map<int, double> arrivalLate;              // inst, late arrival at the fast corner
+    std::map<int, ClockSpread> clockNets;           // net
     std::map<int, Arrival> clk2q;
     std::map<std::pair<int, int>, double> hold;
     std::map<std::pair<int, int>, double> setup;

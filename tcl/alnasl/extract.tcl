@@ -500,12 +500,17 @@ proc ::alnasl::extract::measure {spec stage work views} {
                     [list sdc $sdc]]
   }
   if {"shift" in $views} {
+    set paths [::alnasl::views::clock_paths]
     set extra [list period [dict get $spec shift_period] \
                  clocks [::alnasl::views::shift_clocks] \
                  margins [::alnasl::views::margin_commands $sdc] \
                  case [::alnasl::spec::shift_case $spec] \
-                 side_pins [::alnasl::views::clock_side_pins]]
-    lappend jobs [::alnasl::views::job shift_fast shift fast $odb $stage $work $elements $extra]
+                 side_pins [dict get $paths pins]]
+    set fast_extra $extra
+    if {$stage eq "cts"} {
+      lappend fast_extra clock_nets [dict get $paths nets]
+    }
+    lappend jobs [::alnasl::views::job shift_fast shift fast $odb $stage $work $elements $fast_extra]
     lappend jobs [::alnasl::views::job shift_slow shift slow $odb $stage $work $elements $extra]
   }
   set figures {}
@@ -550,6 +555,16 @@ proc ::alnasl::extract::timing_lines {figures} {
   dict for {key fast} $arrival_fast {
     if {[dict exists $arrival_slow $key]} {
       lappend lines [list arrival {*}$key $fast [dict get $arrival_slow $key]]
+    }
+  }
+  dict for {key late} [keyed $figures arrival_late_fast 2] {
+    if {[dict exists $arrival_fast $key]} {
+      lappend lines [list arrival_late {*}$key $late]
+    }
+  }
+  if {[dict exists $figures clocknet_fast]} {
+    foreach entry [dict get $figures clocknet_fast] {
+      lappend lines [list clocknet {*}$entry]
     }
   }
   set clk2q_fast [keyed $figures clk2q_fast 1]

@@ -78,14 +78,16 @@ proc ::alnasl::views::run {work jobs} {
   return $figures
 }
 
-# Clock-path pins whose value the shift case may fix: inputs of logic cells
-# met when tracing back from every clock pin. Clock gate enables and test
-# pins are left out on purpose, because OpenSTA passes no edge through a
-# gate whose test pin is held at 1.
-proc ::alnasl::views::clock_side_pins {} {
+# Nets met when tracing back from every clock pin, each with its driver,
+# and the clock-path pins whose value the shift case may fix: inputs of
+# logic cells on the way. Clock gate enables and test pins are left out on
+# purpose, because OpenSTA passes no edge through a gate whose test pin is
+# held at 1.
+proc ::alnasl::views::clock_paths {} {
   set block [::alnasl::block]
   set seen {}
   set pins {}
+  set nets {}
   set queue {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -117,6 +119,9 @@ proc ::alnasl::views::clock_side_pins {} {
       continue
     }
     set kind [::alnasl::liberty::kind $master]
+    if {$kind ni {ff latch}} {
+      lappend nets [list [$net getName] $inst_name $pin]
+    }
     switch -- $kind {
       ff - latch {
         continue
@@ -141,7 +146,7 @@ proc ::alnasl::views::clock_side_pins {} {
       }
     }
   }
-  return $pins
+  return [dict create pins $pins nets $nets]
 }
 
 # Shift view: clocks on their ports at the shift period and in phase
@@ -192,6 +197,40 @@ proc ::alnasl::views::uncertainty {job check} {
     }
   }
   return $largest
+}
+
+# Derate of data-path cell delays among the kept commands, early at the
+# fast corner and late at the slow one. Only commands without objects and
+# without -clock, -net_delay or -cell_check count, and a later one wins.
+proc ::alnasl::views::cell_derate {job min_max} {
+  set wanted [expr {$min_max eq "min" ? "-early" : "-late"}]
+  set factor 1.0
+  foreach command [dict get $job margins] {
+    if {![regexp {^\s*set_timing_derate\s+(.*)$} $command -> arguments]
+        || [string first {[} $arguments] >= 0} {
+      continue
+    }
+    set early_late ""
+    set value ""
+    set usable 1
+    foreach word $arguments {
+      switch -- $word {
+        -early - -late { set early_late $word }
+        -cell_delay - -data - -rise - -fall {}
+        default {
+          if {[string is double -strict $word] && $value eq ""} {
+            set value $word
+          } else {
+            set usable 0
+          }
+        }
+      }
+    }
+    if {$usable && $early_late eq $wanted && $value ne ""} {
+      set factor $value
+    }
+  }
+  return $factor
 }
 
 # Job description shared by both views
@@ -378,6 +417,9 @@ proc ::alnasl::views::child_main {job} {
                    [user_ps $slew]]
     }
   } else {
+    # The arc delay is read without the view's derate, which the timer
+    # applies to the launch's clock-to-output as to any data-path cell
+    set derate [cell_derate $job $min_max]
     set in_pins {}
     foreach element [dict get $job elements] {
       lassign $element inst_name clock_pin in_pin out_pin
@@ -390,10 +432,18 @@ proc ::alnasl::views::child_main {job} {
       if {$arrival ne ""} {
         puts $out [list arrival_[dict get $job corner] $inst_name $clock_pin [ps $arrival]]
       }
+
+      # The late arrival at the fast corner is the capture side of a hold check
+      if {$min_max eq "min"} {
+        set late [rise_arrival $clock max]
+        if {$late ne ""} {
+          puts $out [list arrival_late_fast $inst_name $clock_pin [ps $late]]
+        }
+      }
       if {$output ne ""} {
         set delay [arc_delay $clock $output $min_max]
         if {$delay ne ""} {
-          puts $out [list clk2q_[dict get $job corner] $inst_name [ps $delay]]
+          puts $out [list clk2q_[dict get $job corner] $inst_name [ps [expr {$delay * $derate}]]]
         }
       }
       set input [child_pin $inst_name $in_pin]
@@ -407,6 +457,23 @@ proc ::alnasl::views::child_main {job} {
         }
       }
     }
+    # Early and late arrival at the driver of every clock net, for the
+    # planner's reconvergence credit
+    if {[dict exists $job clock_nets]} {
+      foreach entry [dict get $job clock_nets] {
+        lassign $entry net_name inst_name pin_name
+        set pin [child_pin $inst_name $pin_name]
+        if {$pin eq ""} {
+          continue
+        }
+        set early [rise_arrival $pin min]
+        set late [rise_arrival $pin max]
+        if {$early ne "" && $late ne ""} {
+          puts $out [list clocknet_fast $net_name [ps $early] [ps $late]]
+        }
+      }
+    }
+
     set check [expr {$min_max eq "min" ? "hold" : "setup"}]
     set margins {}
     if {[llength $in_pins] > 0} {

@@ -51,6 +51,32 @@ check {![regexp {\ncase (u_icg|g_tm) } $figures]} \
 check {[regexp {\narrival rm0 CLK [0-9.]+ [0-9.]+\n} $snapshot]} "the flop behind the mux has an arrival"
 check {[regexp {\narrival rf0 CLK ([0-9.]+) ([0-9.]+)\n} $snapshot -> fast slow] && $fast < $slow} \
   "arrival is early at the fast corner"
+check {[regexp {\narrival rf0 CLK ([0-9.]+) [0-9.]+\n} $snapshot -> early]
+       && [regexp {\narrival_late rf0 CLK ([0-9.]+)\n} $snapshot -> late] && $late >= $early} \
+  "late arrival at the fast corner"
+
+# Clock nets of the tree, a gated one among them, carry their driver's early and late arrival
+set clocknets {}
+foreach line [split $snapshot \n] {
+  if {[string match "clocknet *" $line]} {
+    dict set clocknets [lindex $line 1] [lrange $line 2 3]
+  }
+}
+foreach flop {rf0 rg0 rm0} {
+  set net [[[[[ord::get_db_block] findInst $flop] findITerm CLK] getNet] getName]
+  check {[dict exists $clocknets $net]
+         && [lindex [dict get $clocknets $net] 1] >= [lindex [dict get $clocknets $net] 0]} \
+    "clock net of $flop has a clocknet line"
+}
+check {![dict exists $clocknets scan_en]} "no clocknet line for a net off the clock paths"
+
+# Clock-to-output takes the derate of global commands only, the last one of its kind
+set margins {{set_timing_derate -early 0.9500} {set_timing_derate -late 1.0500}
+  {set_timing_derate -cell_delay -early 0.9 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]}
+  {set_timing_derate -clock -early 0.8} {set_clock_uncertainty -hold 10 clk_a}}
+check {[::alnasl::views::cell_derate [dict create margins $margins] min] == 0.95
+       && [::alnasl::views::cell_derate [dict create margins $margins] max] == 1.05
+       && [::alnasl::views::cell_derate [dict create margins {}] min] == 1.0} "clock-to-output derate"
 check {[regexp {\nclk2q ra0 [0-9.]+ [0-9.]+\n} $snapshot]} "clock-to-output of a chained flop"
 check {[regexp {\nhold ra1 SI -?[0-9.]+\n} $snapshot]} "hold time at a scan input"
 check {[regexp {\nsetup ra1 SI -?[0-9.]+\n} $snapshot]} "setup time at a scan input"

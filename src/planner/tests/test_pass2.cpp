@@ -62,12 +62,46 @@ std::string errorOf(const std::string& text) {
     return "";
 }
 
+// Puts the flops of cts() on a small tree: the port drives a trunk buffer, whose net feeds
+// one buffer per leaf. leaves[i] is the leaf of the i-th flop. Every net gets a clocknet line
+// and every flop an arrival_late line, its early arrival plus 30 ps.
+std::string tree(std::string text, const std::vector<Flop>& flops, const std::vector<int>& leaves, double trunkSpread,
+                 double leafSpread) {
+    size_t at = text.find("net clk clock @ clk");
+    text.erase(at, text.find('\n', at) - at + 1);
+    text += "inst cb_trunk BUFx2_ASAP7_75t_R 40000 30000 R0 placed\n";
+    text += "net clk clock @ clk cb_trunk A\nclocknet clk 0 0\n";
+    std::string trunk = "net clk_trunk clock cb_trunk Y";
+    int count = 0;
+    for (int leaf : leaves) count = std::max(count, leaf + 1);
+    for (int leaf = 0; leaf < count; ++leaf) {
+        std::string name = "cb_leaf" + std::to_string(leaf);
+        text += "inst " + name + " BUFx2_ASAP7_75t_R " + std::to_string(30000 + 2000 * leaf) + " 20000 R0 placed\n";
+        trunk += " " + name + " A";
+        std::string net = "net clk_leaf" + std::to_string(leaf) + " clock " + name + " Y";
+        for (size_t i = 0; i < flops.size(); ++i)
+            if (leaves[i] == leaf) net += " " + flops[i].name + " CLK";
+        text += net + "\n";
+        text += "clocknet clk_leaf" + std::to_string(leaf) + " 280 " + std::to_string(280 + leafSpread) + "\n";
+    }
+    text += trunk + "\n";
+    text += "clocknet clk_trunk 100 " + std::to_string(100 + trunkSpread) + "\n";
+    for (const Flop& f : flops) text += "arrival_late " + f.name + " CLK " + std::to_string(f.arrival + 30) + "\n";
+    return text;
+}
+
 bool has(const std::string& text, const std::string& line) { return text.find(line) != std::string::npos; }
 
 std::string lineStarting(const std::string& text, const std::string& start) {
     size_t at = text.find("\n" + start);
     if (at == std::string::npos) return "";
     return text.substr(at + 1, text.find('\n', at + 1) - at - 1);
+}
+
+double hopSlack(const std::string& plan, const std::string& hop) {
+    std::string line = lineStarting(plan, hop);
+    if (line.empty()) return -1e9;
+    return std::stod(line.substr(line.rfind(' ') + 1));
 }
 
 }  // namespace
@@ -187,6 +221,60 @@ int main() {
         place.erase(place.find("chain 0 scan_in[0]"));
         place += "measured f1 SI 12 4900\n";
         CHECK(has(errorOf(place), "measured lines belong to stage cts"));
+    }
+
+    // Capture on its late arrival less the spread at the deepest shared clock net. One leaf
+    // keeps its whole 28 ps spread, so 300 + 45 + d - (330 - 28 + 5) is 2 ps below the early
+    // rule's 300 + 45 + d - (300 + 5).
+    {
+        std::string early = formatPlan(makePlan(parseSnapshot(cts(near))));
+        std::string sameLeaf = formatPlan(makePlan(parseSnapshot(tree(cts(near), near, {0, 0}, 10, 28))));
+        CHECK_NEAR(hopSlack(sameLeaf, "hop 0 f0 QN f1 SI"), hopSlack(early, "hop 0 f0 QN f1 SI") - 2, 0.11);
+
+        // two leaves share only the trunk and its 10 ps, so the hop loses 20 ps
+        std::string twoLeaves = formatPlan(makePlan(parseSnapshot(tree(cts(near), near, {0, 1}, 10, 28))));
+        CHECK_NEAR(hopSlack(twoLeaves, "hop 0 f0 QN f1 SI"), hopSlack(early, "hop 0 f0 QN f1 SI") - 20, 0.11);
+
+        // without clocknet lines the late arrivals are not used
+        std::string text = tree(cts(near), near, {0, 1}, 10, 28);
+        std::string stripped;
+        for (size_t from = 0; from < text.size();) {
+            size_t end = text.find('\n', from);
+            std::string line = text.substr(from, end - from + 1);
+            if (line.rfind("clocknet ", 0) != 0) stripped += line;
+            from = end + 1;
+        }
+        std::string noNets = formatPlan(makePlan(parseSnapshot(stripped)));
+        CHECK_NEAR(hopSlack(noNets, "hop 0 f0 QN f1 SI"), hopSlack(early, "hop 0 f0 QN f1 SI"), 0.01);
+
+        // an element without a late arrival keeps the early rule
+        text.erase(text.find("arrival_late f1 CLK"), std::string("arrival_late f1 CLK 330.000000\n").size());
+        std::string noLate = formatPlan(makePlan(parseSnapshot(text)));
+        CHECK_NEAR(hopSlack(noLate, "hop 0 f0 QN f1 SI"), hopSlack(early, "hop 0 f0 QN f1 SI"), 0.01);
+
+        CHECK(has(errorOf(tree(cts(near), near, {0, 0}, 10, 28) + "clocknet clk_trunk 1 2\n"), "a second 'clocknet' line"));
+        CHECK(has(errorOf(tree(cts(near), near, {0, 0}, 10, 28) + "clocknet clk_x 1 2\n"), "unknown net 'clk_x'"));
+        CHECK(has(errorOf(tree(cts(near), near, {0, 0}, 10, 28) + "arrival_late f1 CLK\n"), "bad snapshot or plan"));
+    }
+
+    // Leaves that alternate along the chain: with a trunk spread of 2 ps every hop between
+    // leaves is 8 ps short of the target, so the reorder pairs flops of one leaf and only the
+    // bridge between the leaves takes a delay cell.
+    {
+        std::vector<Flop> row = {{"f0", "SDFHx1", 10000, 5000, 300},
+                                 {"f1", "SDFHx1", 12000, 5000, 300},
+                                 {"f2", "SDFHx1", 14000, 5000, 300},
+                                 {"f3", "SDFHx1", 16000, 5000, 300}};
+        std::string early = formatPlan(makePlan(parseSnapshot(cts(row))));
+        CHECK(has(early, "elem 0 f0 SI QN 1 clk/rise\nelem 0 f1 SI QN 1 clk/rise\nelem 0 f2 SI QN 1 clk/rise\n"));
+        CHECK(has(early, "stat hold_cells 0\n"));
+
+        std::string late = formatPlan(makePlan(parseSnapshot(tree(cts(row), row, {0, 1, 0, 1}, 2, 28))));
+        CHECK(has(late, "elem 0 f0 SI QN 1 clk/rise\nelem 0 f2 SI QN 1 clk/rise\nelem 0 f1 SI QN 1 clk/rise\n"
+                        "elem 0 f3 SI QN 1 clk/rise\n"));
+        CHECK(has(late, "stat hold_cells 1\n"));
+        CHECK(hopSlack(late, "hop 0 f0 QN f2 SI") > 37);
+        CHECK(hopSlack(late, "hop 0 f2 QN f1 SI") >= 20);
     }
 
     // figures the prediction cannot do without

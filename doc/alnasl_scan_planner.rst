@@ -376,8 +376,8 @@ between two leaves     trunk net  331.5 - 15 = 316.5  300 + 45 + 0.5 - (316.5 + 
 early rule (no lines)  none       300                 300 + 45 + 0.5 - (300 + 15) = 30.5 ps
 =====================  =========  ==================  =======================================
 
-Against a 20 ps target the hop between leaves is 6 ps short, so it costs 6 um more in the reorder and
-takes a delay cell, while the hop within the leaf needs nothing.
+Against a 20 ps target the hop between leaves is 6 ps short and takes a delay cell, while the hop
+within the leaf needs nothing.
 
 A chained element without an ``arrival`` line is the error no clock arrival, and a hop into an element
 whose scan input has no ``hold`` line is the error unconstrained hop. An element without a ``clk2q``
@@ -392,26 +392,62 @@ be, so it gets no ``off`` line. A chainable flop on no chain (a netlist change b
 put at the cheapest place in a piece of its class that lengthens no protected hop and no hop past its
 limit, or at the cheapest place of all when there is none.
 
-The cost of a hop in pass 2 is its route length plus 1 um for every ps by which its predicted hold
-slack, without delay cells, falls short of ``hold_target_ps``. The hop limit counts the load of the
-driver's present hop off first. Within each piece the planner tries, for every flop and each of the
-ten flops of the piece nearest to it, a swap of the two, a reversal of the run between them and a move
-of one next to the other. Between pieces of the same class on chains that are neighbours in port order
-it tries swaps with the five nearest flops, so the count of every piece holds. A move is kept when it
-saves more than 0.01 um of cost, and rounds repeat until none is kept, at most 20 times. Because a hop
-that runs from the later arrival to the earlier one gains the difference as hold slack, the cost turns
-hops between leaf clusters that way where placement allows. With the late arrivals a hop within one
-leaf keeps more slack than a hop between leaves, so the cost also gathers the flops of a leaf into runs.
-To let runs join, one more move is tried for a flop and a candidate on the same leaf net (the net at the
-clock pin): the run of that leaf around the flop, at most 16 flops long, is moved to just after or just
-before the candidate, as it is or reversed. The move is kept by the same rule as the others, and a
-flop that stays in place is neither moved nor shifted by it. A move is refused when it lengthens the
+The cost of a hop in pass 2 is its route length plus a charge for its predicted hold slack without
+delay cells. A hop that falls short of ``hold_target_ps`` is charged 55 um for every um2 of the delay
+cells that the deficit would take (chosen as below), plus 0.1 um for every ps of the deficit. A BUFx2
+of 0.073 um2 thus weighs about 4 um of wire. The cell charge counts what the hop really costs, since a
+hop 1 ps short takes the same cell as one 15 ps short, and the small charge per ps steers the search
+towards hops that are nearly met. Without a usable delay cell the charge is 1 um per ps. The weight of
+55 um per um2 was set on a full-size pass-2 snapshot, where it kept both the delay cells within 2% of
+the standard-cell area and the scan wire below that of the stock stitching (see Limits). The hop limit
+counts the load of the driver's present hop off first.
+
+Within each piece the planner tries, for every flop and each of the ten flops of the piece nearest to
+it, a swap of the two, a reversal of the run between them and a move of one next to the other. Between
+pieces of the same class on chains that are neighbours in port order it tries swaps with the five
+nearest flops, so the count of every piece holds. A move is kept when it saves more than 0.01 um of
+cost, and rounds repeat until none is kept, at most 20 times. A move is refused when it lengthens the
 hop of a protected driver, or lengthens a hop that is past its driver's limit. The last flop before a
 lockup latch stays in place, because the latch sits beside it and shares its clock net.
 
 The chains read must run between the spec's ports, every chain must have a ``chain`` line and at least
 one element, and every scan input must be driven by the element before it, through nothing but
 ``scan_hold_*`` and ``scan_buffer_*`` cells. Anything else is a bad snapshot.
+
+Leaf clusters
+-------------
+
+With the late arrivals, a hop within one leaf keeps its whole spread as credit, while a hop between
+leaves (a bridge) keeps only the spread where the leaves part. Inside a leaf no hop on the full-size
+link controller falls short of a 10 ps target, and most bridges do, so the delay cells go almost
+entirely to bridges. A bridge gains the difference of the two arrivals when it runs from the later leaf
+to the earlier one. The reorder therefore has two moves that work on runs of one leaf (flops next to
+each other in the chain on the same leaf net, at most 16 of them):
+
+* A flop and a candidate on the same leaf net: the run of that leaf around the flop is moved to just
+  after or just before the candidate, as it is or reversed, so that runs of one leaf join.
+* Two neighbouring runs of different leaves change places, each as it is or reversed. Of the four
+  arrangements the cheapest is kept, which turns the bridge between them where that costs less wire
+  than the delay cell it saves.
+
+Both are kept by the same rule as the other moves, and a run that holds a flop which must stay in
+place is not moved.
+
+For example, take two leaves of three flops in two rows 1.08 um apart, with the chain's ports at the
+lower left. Leaf ``a`` (a0 to a2) has its clock at 300 ps early and leaf ``b`` (b0 to b2) at 304 ps.
+Every late arrival is 30 ps above the early one, ``clk2q`` is 45 ps and ``hold`` 5 ps. The trunk above
+the two leaves spreads 2 ps, which is all the credit a bridge gets. Against a 10 ps target, with the
+wire delay of about 0.1 ps left out:
+
+=====================  =============  ================================  ===========
+order                  bridge         bridge slack                      delay cells
+=====================  =============  ================================  ===========
+a0 a1 a2 b2 b1 b0      a2 to b2       300 + 45 - (334 - 2 + 5) = 8 ps   1 BUFx2
+b0 b1 b2 a2 a1 a0      b2 to a2       304 + 45 - (330 - 2 + 5) = 16 ps  none
+=====================  =============  ================================  ===========
+
+Both orders are 107.9 um long. The moves on single flops stop at the first, and the swap of the two
+runs reaches the second in one step.
 
 Delay cells
 -----------
@@ -510,6 +546,16 @@ The reconvergence credit assumes that the clock paths in the snapshot are those 
 follows. A port's own net has no ``clocknet`` line and counts a spread of zero, which is wrong only
 when the SDC gives the clock a source latency with an early and a late figure. The wire and the
 ``ldelay`` of the delay cells are not derated (about 0.5 ps short on a ``BUFx2`` under a 5% derate),
-which the measured rounds take out. The reorder weighs 1 ps of hold deficit against 1 um of wire.
-Under the late arrivals it turns many hops between leaves and lengthens the chains, so the scan wire
-can end above that of an order that ignores hold.
+which the measured rounds take out.
+
+The weight of 55 um per um2 of delay cells trades scan wire against cell area, and it is one figure for
+every block. On the full-size link controller (16 chains of about 546 flops, about 360 leaf nets) and a
+10 ps target it planned 1,843 delay cells (136.7 um2) and 16,217 um of scan wire by Manhattan distance
+between instance centres, against about 139 um2 for 2% of the standard-cell area and 16,528 um for the
+stock stitching, so both margins are small and neither figure is yet routed. A bridge that is short in
+both directions can only be removed by joining the runs of a leaf, which costs wire because pass 1 cuts
+the chains before the tree exists and each leaf ends up shared by about four chains. Visiting every
+leaf of a piece in one run, which we tried on the same snapshot, would have needed about 860 delay
+cells on the 17 of 20 pieces where it kept the driver limits, but it made those pieces 2.2 times as
+long as pass 1 built them and broke the limits on the other three, so it is not used. The leaf run
+moves only turn or join runs of at most 16 flops next to each other.

@@ -332,7 +332,8 @@ double Planner::hop2CostOf(const WorkChain&, int from, int to, double length) {
         if (length > timing.at(from).limit) cost += kOverLimitPenalty;
         if (to >= 0) {
             double shortBy = snap.spec.options.holdTargetPs - hop2Slack(from, to, length, 0);
-            if (shortBy > 0) cost += kHoldWeight * shortBy;
+            if (shortBy > 0 && !delayCells.empty()) cost += kAreaWeight * holdCellArea(shortBy) + kHoldSlope * shortBy;
+            else if (shortBy > 0) cost += kHoldWeight * shortBy;
         }
     }
     return cost;
@@ -383,6 +384,7 @@ void Planner::reorderChains() {
 
     // A round with measured slack keeps the order as built, so that every hop keeps its correction
     if (!snap.measured.empty()) return;
+    resolveDelayCells();
 
     std::vector<int> byRank(chains.size());
     for (const WorkChain& chain : chains) byRank[chain.rank] = chain.index;
@@ -481,6 +483,12 @@ void Planner::reorderChains() {
             }
         }
 
+        // two neighbouring leaf runs swapped, either one reversed, to turn the bridge between them
+        for (WorkChain& chain : chains)
+            for (auto [begin, end] : pieceRanges(chain))
+                for (int k = begin; k + 1 < end; ++k)
+                    if (swapLeafRuns(chain, begin, end, k)) improved = true;
+
         // between pieces of one class on neighbouring chains
         for (size_t r = 0; r + 1 < byRank.size(); ++r) {
             WorkChain& a = chains[byRank[r]];
@@ -566,6 +574,44 @@ bool Planner::moveLeafRun(WorkChain& chain, int begin, int end, int at, int anch
         }
     }
     return false;
+}
+
+// Swaps the leaf run that ends at s[k] with the leaf run that starts at s[k + 1], each at most
+// kLeafRun long, as they are or reversed, and keeps the best arrangement that saves cost.
+bool Planner::swapLeafRuns(WorkChain& chain, int begin, int end, int k) {
+    std::vector<int>& s = chain.order;
+    int first = leafOf(s[k]), second = leafOf(s[k + 1]);
+    if (first < 0 || second < 0 || first == second) return false;
+    int r0 = k, r1 = k + 1;
+    while (r0 - 1 >= begin && leafOf(s[r0 - 1]) == first && k - r0 + 1 < kLeafRun) --r0;
+    while (r1 + 1 < end && leafOf(s[r1 + 1]) == second && r1 - k < kLeafRun) ++r1;
+    for (int i = r0; i <= r1; ++i)
+        if (chain.fixed[i]) return false;
+
+    std::vector<int> a(s.begin() + r0, s.begin() + k + 1), b(s.begin() + k + 1, s.begin() + r1 + 1);
+    Pairs oldPairs;
+    for (int i = r0 - 1; i <= r1; ++i) oldPairs.push_back({s[i], s[i + 1]});
+    double best = kMoveGain;
+    std::vector<int> chosen;
+    for (int flip = 0; flip < 4; ++flip) {
+        std::vector<int> x = b, y = a;
+        if (flip & 1) std::reverse(x.begin(), x.end());
+        if (flip & 2) std::reverse(y.begin(), y.end());
+        std::vector<int> run = {s[r0 - 1]};
+        run.insert(run.end(), x.begin(), x.end());
+        run.insert(run.end(), y.begin(), y.end());
+        run.push_back(s[r1 + 1]);
+        Pairs newPairs;
+        for (size_t i = 0; i + 1 < run.size(); ++i) newPairs.push_back({run[i], run[i + 1]});
+        double saving = tryMove(chain, oldPairs, newPairs, nullptr, {}, {});
+        if (saving > best) {
+            best = saving;
+            chosen.assign(run.begin() + 1, run.end() - 1);
+        }
+    }
+    if (chosen.empty()) return false;
+    std::copy(chosen.begin(), chosen.end(), s.begin() + r0);
+    return true;
 }
 
 void Planner::buildLinks2(WorkChain& chain) {
@@ -666,12 +712,36 @@ int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double s
     return static_cast<int>(chosen.size());
 }
 
-void Planner::planHoldCells() {
+// Area of the delay cells that a deficit takes, chosen as placeHoldCells chooses them
+double Planner::holdCellArea(double deficit) const {
+    double longest = snap.cells[delayCells.back()].delayFast;
+    if (longest <= 0) return 0;
+    double area = 0;
+    int count = 0;
+    double rest = deficit;
+    if (longest < deficit) {
+        count = std::min(kMaxDelayCells, static_cast<int>(std::floor(deficit / longest)));
+        area = count * snap.cells[delayCells.back()].area;
+        rest = deficit - count * longest;
+    }
+    if (rest > 1e-9 && count < kMaxDelayCells)
+        for (int cell : delayCells)
+            if (snap.cells[cell].delayFast >= rest) {
+                area += snap.cells[cell].area;
+                break;
+            }
+    return area;
+}
+
+void Planner::resolveDelayCells() {
+    if (!delayCells.empty()) return;
     for (const std::string& name : snap.spec.options.delayCells) {
         int cell = -1;
         try {
-            cell = resolveMaster(name, chains.empty() || chains[0].links.empty() ? -1 : chains[0].links[0].master, SeqKind::None,
-                                 "delay cell");
+            int like = -1;
+            if (!chains.empty() && !chains[0].links.empty()) like = chains[0].links[0].master;
+            else if (!chains.empty() && chains[0].order.size() > 2) like = snap.insts[chains[0].order[1]].master;
+            cell = resolveMaster(name, like, SeqKind::None, "delay cell");
         } catch (const PlanError&) {
             continue;
         }
@@ -680,7 +750,11 @@ void Planner::planHoldCells() {
     }
     std::stable_sort(delayCells.begin(), delayCells.end(),
                      [&](int x, int y) { return snap.cells[x].delayFast < snap.cells[y].delayFast; });
+}
 
+void Planner::planHoldCells() {
+    delayCells.clear();
+    resolveDelayCells();
     double target = snap.spec.options.holdTargetPs;
     for (WorkChain& chain : chains) {
         for (size_t k = 0; k <= chain.links.size(); ++k) {

@@ -18,7 +18,9 @@ namespace detail {
 constexpr double kOverLimitPenalty = 1000;  // um added to a hop beyond its limit
 constexpr double kProtectedExtraUm = 5;     // hop allowed beyond a protected driver's nearest neighbour
 constexpr double kExchangeGain = 0.1;       // um
-constexpr double kHoldWeight = 1;           // um of cost per ps short of the hold target
+constexpr double kHoldWeight = 1;           // um of cost per ps short of the hold target, without delay cells
+constexpr double kAreaWeight = 55;          // um of cost per um2 of delay cells that a hop takes
+constexpr double kHoldSlope = 0.1;          // um of cost per ps short, on top of the cells
 constexpr int kMaxDelayCells = 8;
 
 // One element of a chain as built, or a new lockup latch.
@@ -185,6 +187,9 @@ private:
     std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
     int leafOf(int inst) const;
     bool moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos);
+    bool swapLeafRuns(WorkChain& chain, int begin, int end, int k);
+    void resolveDelayCells();
+    double holdCellArea(double deficit) const;
     void buildLinks2(WorkChain& chain);
 };
 

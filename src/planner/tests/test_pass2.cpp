@@ -277,6 +277,25 @@ int main() {
         CHECK(hopSlack(late, "hop 0 f2 QN f1 SI") >= 20);
     }
 
+    // Two leaves in two rows, stitched from the early leaf into the one 4 ps later. Against a
+    // 10 ps target a bridge from early to late keeps 10 - 4 + 2 ps and needs a BUFx2. The two
+    // leaf runs change places, so that the bridge keeps 10 + 4 + 2 ps. The chain stays 107.9 um
+    // long, as long as a0 a1 a2 b2 b1 b0, where the moves on single flops stop.
+    {
+        std::vector<Flop> rows = {{"a0", "SDFHx1", 30000, 20000, 300}, {"a1", "SDFHx1", 31296, 20000, 300},
+                                  {"a2", "SDFHx1", 32592, 20000, 300}, {"b0", "SDFHx1", 30000, 21080, 304},
+                                  {"b1", "SDFHx1", 31296, 21080, 304}, {"b2", "SDFHx1", 32592, 21080, 304}};
+        std::string text = tree(cts(rows), rows, {0, 0, 0, 1, 1, 1}, 2, 28) + "spec option hold_target_ps 10\n";
+        text.replace(text.find("port scan_out[0] output 120000"), 30, "port scan_out[0] output 1000  ");
+        std::string plan = formatPlan(makePlan(parseSnapshot(text)));
+        CHECK(has(plan, "stat hold_cells 0\n"));
+        CHECK(!has(plan, "cell scan_hold"));
+        CHECK(has(plan, "elem 0 b0 SI QN 1 clk/rise\nelem 0 b1 SI QN 1 clk/rise\nelem 0 b2 SI QN 1 clk/rise\n"
+                        "elem 0 a2 SI QN 1 clk/rise\nelem 0 a1 SI QN 1 clk/rise\nelem 0 a0 SI QN 1 clk/rise\n"));
+        CHECK(hopSlack(plan, "hop 0 b2 QN a2 SI") >= 10);
+        CHECK(has(plan, "stat wire_um 107.9\n"));
+    }
+
     // figures the prediction cannot do without
     std::vector<Flop> two = {{"f0", "SDFHx1", 10000, 5000, 300}, {"f1", "SDFHx1", 12000, 5000, 300}};
     CHECK(has(errorOf(cts(two, false, true)), "no clock arrival: chain 0 element f0 has no arrival line"));

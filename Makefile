@@ -15,7 +15,7 @@ planner:
 	cmake --build build/planner -j8
 
 planner-test: planner
-	ctest --test-dir build/planner -j8 --timeout 300 --output-on-failure
+	ctest --test-dir build/planner -j8 --timeout 60 --output-on-failure
 
 # OpenROAD side, on hand-written netlists
 openroad-test: planner

@@ -453,9 +453,11 @@ Delay cells
 -----------
 
 A hop whose predicted slack is still below ``hold_target_ps`` gets delay cells for the deficit. They
-are chosen from ``delay_cells`` by fast delay: the shortest single cell that covers the deficit, or
-else as many of the longest cell as fit under the deficit and the shortest cell that covers the rest.
-A hop takes at most eight cells. Cells are dropped from the end of the list while the shift setup
+are the set of at most eight cells from ``delay_cells`` with the least total area whose fast delays
+add up to the deficit, with fewer cells and then less delay breaking ties; with no such set, eight of
+the longest cell. On ASAP7 ``HB1xp67`` gives 20.9 ps at the fast corner for 0.058 um2 where
+``BUFx2`` gives 19.0 ps for 0.073 um2, so a deficit up to 20.9 ps takes one ``HB1xp67``. The
+reorder's area charge uses the same choice. Cells are dropped from the longest while the shift setup
 check at the slow corner would fail. The cells are placed in the row of the capturing element, side by
 side to the left of it (to its right at the core edge), or to the right of the driver when the driver
 is protected. A hop that still misses keeps its predicted slack on its ``hop`` line. Buffers for hop

@@ -1,3 +1,4 @@
+#include <functional>
 #include <set>
 #include <algorithm>
 #include <cmath>
@@ -652,26 +653,10 @@ void Planner::buildLinks2(WorkChain& chain) {
 }
 
 int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError) {
-    std::vector<int> chosen;
-    double longest = snap.cells[delayCells.back()].delayFast;
-    if (longest <= 0) return 0;
-    if (longest >= deficit) {
-        for (int cell : delayCells)
-            if (snap.cells[cell].delayFast >= deficit) {
-                chosen.push_back(cell);
-                break;
-            }
-    } else {
-        int count = static_cast<int>(std::floor(deficit / longest));
-        for (int i = 0; i < count && static_cast<int>(chosen.size()) < kMaxDelayCells; ++i) chosen.push_back(delayCells.back());
-        double rest = deficit - count * longest;
-        if (rest > 1e-9 && static_cast<int>(chosen.size()) < kMaxDelayCells)
-            for (int cell : delayCells)
-                if (snap.cells[cell].delayFast >= rest) {
-                    chosen.push_back(cell);
-                    break;
-                }
-    }
+    if (snap.cells[delayCells.back()].delayFast <= 0) return 0;
+    std::vector<int> chosen = holdCells(deficit);
+    std::sort(chosen.begin(), chosen.end(),
+              [&](int x, int y) { return snap.cells[x].delayFast < snap.cells[y].delayFast; });
 
     // keep shift setup at the slow corner
     const Link& driver = chain.links[k - 1];
@@ -713,23 +698,61 @@ int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double s
 }
 
 // Area of the delay cells that a deficit takes, chosen as placeHoldCells chooses them
-double Planner::holdCellArea(double deficit) const {
-    double longest = snap.cells[delayCells.back()].delayFast;
-    if (longest <= 0) return 0;
-    double area = 0;
-    int count = 0;
-    double rest = deficit;
-    if (longest < deficit) {
-        count = std::min(kMaxDelayCells, static_cast<int>(std::floor(deficit / longest)));
-        area = count * snap.cells[delayCells.back()].area;
-        rest = deficit - count * longest;
-    }
-    if (rest > 1e-9 && count < kMaxDelayCells)
-        for (int cell : delayCells)
-            if (snap.cells[cell].delayFast >= rest) {
-                area += snap.cells[cell].area;
-                break;
+// Delay cells for a deficit: the smallest total area of at most kMaxDelayCells cells whose fast
+// delays add up to it, fewer cells and then less delay breaking ties. With no such set, the most
+// delay that kMaxDelayCells cells give.
+const std::vector<int>& Planner::holdCells(double deficit) {
+    if (holdCombos.empty()) {
+        std::vector<int> combo;
+        std::function<void(size_t)> grow = [&](size_t from) {
+            if (!combo.empty()) holdCombos.push_back(combo);
+            if (static_cast<int>(combo.size()) == kMaxDelayCells) return;
+            for (size_t i = from; i < delayCells.size(); ++i) {
+                combo.push_back(delayCells[i]);
+                grow(i);
+                combo.pop_back();
             }
+        };
+        grow(0);
+        auto total = [&](const std::vector<int>& cells, bool area) {
+            double sum = 0;
+            for (int cell : cells) sum += area ? snap.cells[cell].area : snap.cells[cell].delayFast;
+            return sum;
+        };
+        std::stable_sort(holdCombos.begin(), holdCombos.end(), [&](const std::vector<int>& x, const std::vector<int>& y) {
+            double ax = total(x, true), ay = total(y, true);
+            if (std::fabs(ax - ay) > 1e-9) return ax < ay;
+            if (x.size() != y.size()) return x.size() < y.size();
+            return total(x, false) < total(y, false);
+        });
+    }
+    long key = static_cast<long>(std::ceil(deficit * 10 - 1e-9));
+    auto found = holdChoice.find(key);
+    if (found != holdChoice.end()) return holdCombos[found->second];
+    size_t best = holdCombos.size();
+    size_t longest = 0;
+    double longestDelay = -1;
+    for (size_t i = 0; i < holdCombos.size(); ++i) {
+        double delay = 0;
+        for (int cell : holdCombos[i]) delay += snap.cells[cell].delayFast;
+        if (delay * 10 >= key - 1e-9) {
+            best = i;
+            break;
+        }
+        if (delay > longestDelay) {
+            longestDelay = delay;
+            longest = i;
+        }
+    }
+    if (best == holdCombos.size()) best = longest;
+    holdChoice[key] = best;
+    return holdCombos[best];
+}
+
+double Planner::holdCellArea(double deficit) {
+    if (delayCells.empty() || deficit <= 0) return 0;
+    double area = 0;
+    for (int cell : holdCells(deficit)) area += snap.cells[cell].area;
     return area;
 }
 
@@ -754,6 +777,8 @@ void Planner::resolveDelayCells() {
 
 void Planner::planHoldCells() {
     delayCells.clear();
+    holdCombos.clear();
+    holdChoice.clear();
     resolveDelayCells();
     double target = snap.spec.options.holdTargetPs;
     for (WorkChain& chain : chains) {

@@ -189,7 +189,10 @@ private:
     bool moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos);
     bool swapLeafRuns(WorkChain& chain, int begin, int end, int k);
     void resolveDelayCells();
-    double holdCellArea(double deficit) const;
+    double holdCellArea(double deficit);
+    const std::vector<int>& holdCells(double deficit);
+    std::vector<std::vector<int>> holdCombos;          // by area, then count, then delay
+    std::unordered_map<long, size_t> holdChoice;       // deficit in 0.1 ps -> combo
     void buildLinks2(WorkChain& chain);
 };
 

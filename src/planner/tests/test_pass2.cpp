@@ -153,14 +153,15 @@ int main() {
         std::string plan = formatPlan(makePlan(parseSnapshot(cts(near))));
         CHECK(!has(plan, "cell scan_hold"));
 
-        // measured 12 ps, 8 ps short of the target: one BUFx2 (11 ps) gives 23 ps
+        // measured 12 ps, 8 ps short of the target: the smallest cell that covers it is one HB1xp67
+        // (20 ps, 0.073 um2, where a BUFx2 gives 11 ps for 0.087 um2), so 32 ps
         plan = formatPlan(makePlan(parseSnapshot(cts(near) + "measured f1 SI 12 4900\n")));
-        CHECK(has(plan, "cell scan_hold_0_1 BUFx2_ASAP7_75t_R "));
+        CHECK(has(plan, "cell scan_hold_0_1 HB1xp67_ASAP7_75t_R "));
         CHECK(has(plan, "connect f1 SI scan_net_hold_0_1\n"));
-        CHECK(has(lineStarting(plan, "hop 0 f0 QN f1 SI"), " 23.0"));
-        CHECK(has(plan, "stat worst_hold_slack_ps 23.0\n"));
+        CHECK(has(lineStarting(plan, "hop 0 f0 QN f1 SI"), " 32.0"));
+        CHECK(has(plan, "stat worst_hold_slack_ps 32.0\n"));
 
-        // a measured setup slack of 10 ps leaves no room for the BUFx2's 25 ps
+        // a measured setup slack of 10 ps leaves no room for the cell's 45 ps at the slow corner
         plan = formatPlan(makePlan(parseSnapshot(cts(near) + "measured f1 SI 12 10\n")));
         CHECK(!has(plan, "cell scan_hold"));
         CHECK(has(lineStarting(plan, "hop 0 f0 QN f1 SI"), " 12.0"));

@@ -27,14 +27,16 @@ First review
      - serious
      - The shift SDC writes each crossing bound to the receiving registers' D pins. The functional
        SDC keeps it between clocks.
-     - signoff timing, mode shift, on the baseline and the tool's run (not run yet)
+     - signoff timing, mode shift, on the routed baseline and tool's run (see the README for the
+       runs); the early sign-off of the reduced block in CI checks the constraints
    * - R2
      - A clock gate whose test pin is tied to test mode passes no edge in OpenSTA once test mode is
        held at 1, so its flops get no arrival and their hops go untimed.
      - serious
      - The tool's shift view holds only the traced clock-mux selects. A chained element without an
        arrival, or an untimed hop, stops the tool.
-     - small case ``mixed`` (gate tied to test mode) and its error case (not run yet)
+     - small case ``mixed``: the gate tied to test mode is left alone and its flops keep their
+       arrivals; bad-input case ``no_clock_arrival`` stops the tool (both in CI)
    * - R3
      - On ASAP7 each ``DFFHQNx1`` copy passes an inverter, so a buffers-only rule misses every
        synchronizer, never catches the last stage, and calls an input register with an input delay a
@@ -42,8 +44,8 @@ First review
      - serious
      - Asynchrony comes from the functional SDC. Buffers and inverters are transparent, and later
        stages are followed up to three.
-     - planner unit tests (two- and three-stage, reset synchronizer, input register); signoff
-       crossings on the tool's run (not run yet)
+     - planner unit tests (two- and three-stage, reset synchronizer, input register), in CI;
+       signoff crossings on the routed tool's run
    * - R4
      - Yosys maps every flop to ``DFFHQx4``, which has no scan twin, so nothing would be swapped.
      - serious
@@ -57,21 +59,24 @@ First review
      - serious
      - The latch is clocked from the launching flop's clock pin net, and its type follows that flop's
        cell.
-     - planner unit test; small case ``mixed`` through the shift checker (not run yet)
+     - planner unit test; small case ``mixed`` through the shift checker, whose clock trace
+       follows the inverter (both in CI)
    * - R6
      - The flow's hold repair added about 800 buffers on 2,900 scan flops, and the metric counted the
        scan enable tree. Together about 3.5% against the 2% bar.
      - serious
      - Pass 2 runs before the flow's repair and orders hops by arrival. The metric counts only cells
        added since the start that serve the chains.
-     - scan metrics on the tool's run (not run yet)
+     - scan metrics on the routed tool's run; the tool's own shift view now carries the SDC's
+       hold uncertainty and derate, and its prediction the timer's CRPR (full-size runs 2 to 4)
    * - R7
      - A no-edit rerun gives the same database, so the noise is zero, and a 10 um hop on the worst
        launching flop costs about 10 ps.
      - serious
      - Pass 1 protects drivers near the worst slack. The noise comes from reruns that change only the
        instance order.
-     - noise runs and the functional comparison (not run yet)
+     - the noise runs were not run (see the known issues); the functional comparison uses the
+       baseline alone
    * - R8
      - The sizes did not fit: 9,000 ``SDFHx1`` take 3,281 um² alone, and twelve SRAMs with 10 um
        halos do not fit a 122 um core.
@@ -84,7 +89,8 @@ First review
      - moderate
      - Each class's sweep direction puts boundary pieces side by side, and the hop limit comes from
        the slow-corner slew.
-     - longest hop in the chain report; signoff electrical (not run yet)
+     - longest hop in the chain report (179 um, buffered, on the full-size runs); signoff
+       electrical on the routed tool's run
    * - R10
      - Largest-remainder allocation of 16 chains to 5,000, 2,010 and 1,990 flops gives 9/4/3 and 664
        flops on the longest, where 8/4/4 gives 625.
@@ -123,14 +129,15 @@ Second review
      - serious
      - A domain reset clears both sides of its FIFOs, both link ends renumber by a handshake, and the
        user ports stay not ready until that ends. The replay model includes it.
-     - replay model; bench runs with each reset alone (not run yet)
+     - replay model (``make model``); bench runs ``reset_core``, ``reset_tx``, ``reset_rx`` and
+       ``far_restart``, in CI
    * - S2
      - With the receive buffer and its FIFO full, a good frame 7 is acknowledged with nowhere to
        store it, and the sender frees it for good.
      - serious
      - A frame is acknowledged, and the expected number advanced, only after space for it is
        reserved. The model has a full receiver.
-     - replay model; bench run with a full receive buffer (not run yet)
+     - replay model; bench run ``full``, in CI
    * - S3
      - With scan enable free in the flow SDC, every SI pin is timed for setup at the functional period,
        so a fall-to-rise hop with 5 ns in shift gets 250 ps, and repair buffers paths that never run
@@ -138,4 +145,39 @@ Second review
      - serious
      - The functional and flow SDC carry setup-only false paths to SI pins and lockup latch D pins.
        Their hold stays timed, and their setup is signed off in the shift view at 10 ns.
-     - signoff timing, modes func and shift (not run yet)
+     - the scan-hop bound of the functional SDC; early sign-off of the reduced block in CI, and
+       signoff timing in modes func and shift on the routed runs
+
+Found in the runs
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Pass 2 predicted hold from the early clock arrival at both ends, so every hop between leaf
+       clusters lost the derate on its non-common clock path unseen. On the full-size link
+       controller the prediction was 11 ps optimistic in the median and up to 31 ps, and 6,084
+       hops then measured below the target.
+     - serious
+     - The capture side uses the late arrival less the CRPR credit at the deepest common clock
+       net, and clk-to-output carries the block's derate.
+     - planner internal tests; full-size runs 3 and 4 (error within 0.1 ps)
+   * - T2
+     - A stitched chain joins domains through lockup latches, and the functional SDC's setup false
+       path on SI pins left those crossings unbounded, which sign-off's constrained check fails.
+     - moderate
+     - The functional SDC bounds every scan hop at the longest crossing period instead.
+     - early sign-off of the reduced block after pass 1, in CI (``make constraints-test``)
+   * - T3
+     - A flop moved to a neighbouring chain by the pass 2 reorder left its old delay cell on the
+       old driver's net, so the chain forked and the pass stopped.
+     - serious
+     - Old cells are kept only with a hop that is kept; every other old cell is removed.
+     - the full-size run; no unit test yet (see the known issues)

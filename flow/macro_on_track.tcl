@@ -53,5 +53,5 @@ foreach inst [$block getInsts] {
     break
   }
 }
-utl::info FLW 951 "macro_on_track: $moved macros moved onto their pins' routing tracks"
+utl::info FLW 954 "macro_on_track: $moved macros moved onto their pins' routing tracks"
 check_placement -verbose

@@ -33,7 +33,7 @@ link_scan_libs = $(if $(SCAN_LIB_DIR),$(foreach lib,$(1),$(if $(findstring _SEQ_
 
 # floorplan: core side from the synthesized size, see the block's specification
 LINK_CORE_UM_4 = 130
-LINK_CORE_UM_1 = 64
+LINK_CORE_UM_1 = 66
 LINK_CORE_UM  ?= $(LINK_CORE_UM_$(LINK_LANES))
 LINK_MARGIN_UM = 2
 export DIE_AREA  = 0 0 $(shell echo "$(LINK_CORE_UM) + 2 * $(LINK_MARGIN_UM)" | bc) $(shell echo "$(LINK_CORE_UM) + 2 * $(LINK_MARGIN_UM)" | bc)
@@ -51,11 +51,18 @@ export SCAN_ENABLE_PORT    = scan_en
 export PLACE_DENSITY = 0.72
 
 # clock tree and repair
+export PRE_CTS_TCL            = $(LINK_ROOT)/flow/pre_cts.tcl
+export MACRO_CLOCK_PINS       = clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LINK_ROOT)/flow/post_cts.tcl
 export LINK_ROOT_DIR          = $(LINK_ROOT)
 
 export HOLD_SLACK_MARGIN      = 10
+
+# routing
+# The upper row of SRAMs lies half an M4 pitch off the track grid, so their pins get no access in
+# detailed routing; the macros move onto the grid right before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(LINK_ROOT)/flow/macro_on_track.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -49,7 +49,37 @@ Build outputs go to `build/`, and a stage is rebuilt only when the content of it
 
 ## Status
 
-@STATUS@
+The first release is judged on the full-size link controller (four lanes, 12 SRAMs, three
+clocks, 16 chains, 8,728 scan flops after 264 synchronizer stages stay off). The start is frozen
+(`runs/link_ctrl/start.md`); the stock baseline is `execute_dft_plan` with domains unmixed
+(`runs/link_ctrl/baseline.md`). Figures below come from the tool at `df5d161` (run 4, folder
+`build/link_ctrl/scan4`, record `runs/link_ctrl/scan_run4.md`) and the baseline of this session.
+Neither back end reached a routed, extracted database before this landing, so no bar was judged
+by sign-off on the full-size block yet.
+
+| bar | target | stock baseline | alnasl-scan, run 4 | state |
+|---|---|---|---|---|
+| chain count | 16 | 16 | 16 (shift checker, post-tree netlist) | met before routing; routed netlist open |
+| chains shift | every chain | not run | 16 of 16 pass (post-tree netlist) | met before routing; routed netlist open |
+| balance (longest over mean) | at most 1.01 | 1.2136 (662 over 545.5) | 1.0009 (546) | met |
+| shift hold | no violations | open | tool's shift view: every hop at or above the 10 ps target (worst 10.0 ps) | open (no sign-off run) |
+| shift setup | met | open | tool's shift view: worst 4,615 ps | open (no sign-off run) |
+| functional setup, slew, cap, fanout | no worse than baseline | open | open | open (neither back end routed; no noise runs) |
+| added area | under 2% | (not counted) | 166.2 um2, 2.19% of 7,577 um2 after the tree and the flow's repair (tool 147.2, flow on scan hops 19.0) | **missed** |
+| scan wirelength | not above stock | 18,228 um after stitching (placement estimate) | 14,403 um after pass 1 (same estimate); 20,657 um after pass 2 with its delay cells | routed figure open |
+
+Smaller results, all from this session:
+
+* The reduced link controller (one lane, 2,182 scan flops) runs in CI through pass 1, the tree and
+  pass 2; all 16 chains shift in the checker, balance 1.0046, and its constraints pass the early
+  sign-off checks.
+* The small cases `plain` (105 flops) and `mixed` (328 flops, three clocks, both edges, clock gates,
+  synchronizers, an SRAM) shift correctly with every-class mixing and with restricted mixing,
+  including the lockup latch after a flop behind a clock inverter.
+* The replay model of the link controller passes (859,656 states, about 13 s) and catches seven
+  planted faults; the block's bench passes all twelve runs at one and four lanes.
+* CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
+  the constraints); each was caught in this session's runs, F3 only after a status test was added.
 
 ## Known issues
 

@@ -51,6 +51,10 @@ each chain whole leaves is the next step; it is not built.
 
 ## Routing
 
+The chains over the placement (SRAMs in green, one colour a chain, straight lines to the scan
+ports on the south edge) are in `scan_run4_chains.png`, drawn by `tools/chains_png.py` from the
+last snapshot and the SCANDEF of pass 2.
+
 Detailed routing started with no DRT-0255, so moving the upper SRAM row onto the M4 grid removed
 the fault that stopped runs 1 and 2, but the first iteration left 12,564 violations and the route
 had not finished at this landing. No sign-off check, routed shift check or routed scan metric was

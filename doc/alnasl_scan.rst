@@ -95,7 +95,9 @@ option                    default    meaning
 ``channel_penalty_um``    30         the penalty added to a hop for entering such a channel
 ``route_margin``          1.2        routed length over grid length, used for the hop limit
 ``slack_margin_ps``       20         a driver within this of the worst functional setup slack is protected
-``hold_target_ps``        20         hold slack each hop must reach in pass 2 at the fast corner
+``hold_target_ps``        20         hold slack each hop must reach in pass 2 at the fast corner, as the
+                                     shift view measures it with the SDC's uncertainty and derates; a
+                                     block sets it to its flow's own hold margin
 ``lockup_rise``           DLLx1      lockup latch after an ``SDFHx1`` launcher (open while clock low)
 ``lockup_fall``           DHLx1      lockup latch after an ``SDFLx1`` launcher (open while clock high)
 ``delay_cells``           see below  cells that pass 2 may use to fix hold, shortest first

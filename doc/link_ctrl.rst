@@ -483,3 +483,111 @@ Limitations
   counted 138 lost entries in one lane.
 * A reset that arrives during the leader's RELEASE state is not reached.
 * Flips of SRAM bits, and the kit's OR-writing SRAM model, are outside the runs.
+
+Clocks and constraints
+======================
+
+The flow reads ``constraints/link_ctrl.sdc`` in functional mode, and signoff reads
+``constraints/link_ctrl_shift.sdc`` as well for shift mode. Both are in ps and fF.
+
+Clock periods
+-------------
+
+The core period is set just above the stock flow's limit. We found the limit with one trial at
+full size: synthesis, floorplan and placement with a relaxed core clock of 2.5 ns (5 ns on the link
+clocks), then the worst setup slack at placement, slow corner, with the 5% derate. The worst path
+runs from a receive FIFO read pointer through the replay bookkeeping to ``replay_timer``:
+
+===================================  ===========
+item                                 ps
+===================================  ===========
+data arrival                         1802.3
+library setup                        43.0
+clock uncertainty (setup)            25.0
+limit                                1870.3
+core period                          1900
+===================================  ===========
+
+So the core clock runs at 1.9 ns, 30 ps (1.6%) above the limit, and ``clk_tx`` and ``clk_rx``
+at twice that, 3.8 ns. The trial had ideal clocks, and the flow's own repair after the clock tree
+works against the tree's skew, so the margin is meant to be small.
+
+Every clock gets 25 ps of setup and 10 ps of hold uncertainty. Cells and nets are derated by 5%
+early and late, and the SRAM's delays by 10%, since its library has a single typical view that the
+flow reads for both corners. Inputs are driven by ``BUFx4`` and outputs see 4 fF.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the registers (``at_mean_arrival``), so after the
+clock tree it follows the tree.
+
+====================================================  ========  ===========  ========  ========
+ports                                                 clock     edge         max       min
+====================================================  ========  ===========  ========  ========
+``in_*``, ``out_*``, ``lane_up``, ``replay_count``    clk_core  rising       760 ps    0
+``scan_in``, ``scan_out``                             clk_core  rising       760 ps    0
+``tx_pos``                                            clk_tx    falling      760 ps    0
+``tx_neg``                                            clk_tx    rising       760 ps    0
+``rx_pos``                                            clk_rx    falling      760 ps    190 ps
+``rx_neg``                                            clk_rx    rising       760 ps    190 ps
+``error_count``                                       clk_rx    rising       1520 ps   0
+====================================================  ========  ===========  ========  ========
+
+The pad's DDR mux takes ``tx_pos`` at the falling edge after its launch and ``tx_neg`` at the next
+rising edge, so each half of the beat has half a transmit period. The receive data is
+centre-aligned: ``rx_pos`` changes at the falling edge before the rising edge that captures it, and
+``rx_neg`` the other way round.
+
+Exceptions
+----------
+
+=============================================  ===========================  ============================
+paths                                          functional mode              reason
+=============================================  ===========================  ============================
+between any two of the three clocks            max delay, no hold           Gray pointers and
+                                                                            synchronized levels
+``rst_core_n``, ``rst_tx_n``, ``rst_rx_n``     max delay of the domain's    asynchronous assertion,
+                                               period, no hold              synchronized release
+``scan_en``, ``test_mode``                     max delay 1.9 ns, no hold    held at 0 in operation
+to SI pins and lockup-latch D pins             max delay 3.8 ns             SI is selected only in shift
+=============================================  ===========================  ============================
+
+Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` at the smaller of the two
+periods (1.9 ns), so the skew between the bits of a Gray pointer stays under one core cycle, and has
+``set_false_path -hold``. There are no clock groups and no full false paths.
+
+``scan_en`` and ``test_mode`` are not held by case analysis in the functional SDC. The scan hops are
+then timed for hold in the flow, which repairs shift hold along with everything else. Their setup at
+the functional period is never exercised: an SI pin is selected only while ``scan_en`` is 1, and
+then every clock runs at the 10 ns shift period. The shift mode checks it at 10 ns. In the
+functional SDC each hop is held only to a bound on its data path, the longest crossing bound
+(3.8 ns), which a hop of a few hundred ps meets with room to spare, so repair never works on it. A
+bound rather than a setup-only false path keeps the hops that join two domains bounded like every
+other crossing. The same holds for the D pin of a lockup latch, which sits only on a scan path.
+
+Shift mode
+----------
+
+In shift mode all three clocks run at 10 ns, in phase at their ports, with ``test_mode`` and
+``scan_en`` at 1 by case analysis. ``SDFHx1`` and ``SDFLx1`` keep their hold check on D while SE is
+1, and with the clocks in phase every functional crossing would then be timed for hold. So the
+crossing bounds are written from each clock to the D pins of the other domains' flops, not between
+clocks. Scan hops end on SI, so a hop from one domain to another stays timed for setup and hold.
+The port budgets are the functional ones. The reset pins reach flops directly in test mode and keep
+their bound without a hold check.
+
+Core size
+---------
+
+The core is set from the synthesized size and the macro footprints. Synthesis gives 38,656 cells
+with 8,992 plain flops, 14 asynchronous-reset flops and 288 clock gates, 5,768 um2 of standard
+cells. The scan swap makes every plain flop 0.073 um2 larger and adds a tie cell for each SI, and
+placement adds taps and buffers, so the placed trial held 6,939 um2 of cells (1.20 times the
+synthesized area). At 65% of the rows that needs 10,676 um2 of rows.
+
+The twelve SRAMs stand in six columns of two along the north edge, each column with a 13 um
+channel on its west side for its pins. The rows are cut 2 um around each macro, so a column takes
+(8.36 + 2 x 2) x (2 x 42 + 2) = 1,063 um2 of rows, 6,378 um2 for the six. The core then needs
+10,676 + 6,378 = 17,054 um2, and we use 130 um square (16,900 um2). The placed start has
+10,572 um2 of rows and 6,938 um2 of cells on them, 65.6%.

@@ -47,13 +47,8 @@ if {[info exists ::env(SCAN_POST_CTS_TCL)] && $::env(SCAN_POST_CTS_TCL) ne ""} {
 # since with BUFx2 alone the skew between gated and free branches took it past its buffer cap.
 unset_dont_use [get_lib_cells */HB*xp67_*]
 
+source [file dirname [info script]]/repair_cap.tcl
 estimate_parasitics -placement
-
-# Hold repair can stall on endpoints that it does not mend, adding a buffer each pass until its
-# cap stops it with RSZ-0060. The cap is set lower than the default, and reaching it is a warning
-# here, so that the flow goes on with what the repair did.
-if {[catch {repair_timing_helper -max_buffer_percent 10} message]} {
-  utl::warn FLW 954 "post_cts: timing repair stopped: $message"
-}
+repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -5,7 +5,9 @@
 #
 # The stamp holds a SHA-256 over the settings string and each input's path and content,
 # in the order given. A missing input is an error. The stamp is written only after the
-# command succeeds, so a failed stage runs again next time.
+# command succeeds, so a failed stage runs again next time. With STAGE_RESTAMP=1 the
+# stamp is written without running the command: use it only after an edit that the
+# stage's result does not depend on, and say so in the run record.
 set -euo pipefail
 
 stamp=$1
@@ -43,7 +45,11 @@ fi
 mkdir -p "$(dirname "$stamp")"
 rm -f "$stamp"
 start=$(date +%s)
-"$@"
+if [ "${STAGE_RESTAMP:-0}" = 1 ]; then
+  echo "stage.sh: $(basename "$stamp") restamped without running"
+else
+  "$@"
+fi
 printf '%s\n' "$hash" > "$stamp"
 printf '%s\n' "$listing" > "$stamp.inputs"
 echo "stage.sh: $(basename "$stamp") done in $(( $(date +%s) - start )) s"

@@ -56,13 +56,13 @@ export MACRO_CLOCK_PINS       = clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LINK_ROOT)/flow/post_cts.tcl
 export LINK_ROOT_DIR          = $(LINK_ROOT)
-
 export HOLD_SLACK_MARGIN      = 10
 
 # routing
 # The upper row of SRAMs lies half an M4 pitch off the track grid, so their pins get no access in
-# detailed routing; the macros move onto the grid right before global routing.
-export PRE_GLOBAL_ROUTE_TCL = $(LINK_ROOT)/flow/macro_on_track.tcl
+# detailed routing; the macros move onto the grid right before global routing, where the timing
+# repair also gets its lower hold-buffer cap.
+export PRE_GLOBAL_ROUTE_TCL = $(LINK_ROOT)/flow/pre_global_route.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

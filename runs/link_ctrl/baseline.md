@@ -98,12 +98,16 @@ Setup needed little: 9 endpoints at -39.9 ps after the tree were resized to +15.
 
 ## Results
 
-@RESULTS@
+The routed baseline was not reached at this landing: detailed routing was still running, so no
+sign-off check, scan metric or routed shift check was run on it.
 
 ## Run times
 
-@TIMES@
+The clock tree step took 23 min on its fourth try. The other stages' times were not collected at
+this landing.
 
 ## Failed or not run
 
-@OPEN@
+* Sign-off (timing, electrical, placement, routing, equivalence, crossings) on the final database.
+* The shift checker on the stock SCANDEF and the routed netlist.
+* The noise reruns of this back end.

@@ -46,6 +46,10 @@ faults of `tests/faults/table.tsv`. Full-size runs are outside CI:
     make full           # the link controller's start, stock baseline, the tool's run and the noise runs
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
+`make test` passed in full on a fresh clone of `df5d161` on this machine, in about 50 minutes with
+the full-size runs going on beside it; the commits after it touch documents, run records, a
+picture generator and the flow's repair cap, which was checked on the reduced link controller
+through pass 2 and the shift checker.
 
 ## Status
 

@@ -58,19 +58,19 @@ clocks, 16 chains, 8,728 scan flops after 264 synchronizer stages stay off). The
 (`runs/link_ctrl/start.md`); the stock baseline is `execute_dft_plan` with domains unmixed
 (`runs/link_ctrl/baseline.md`). Figures below come from the tool at `df5d161` (run 4, folder
 `build/link_ctrl/scan4`, record `runs/link_ctrl/scan_run4.md`) and the baseline of this session.
-Neither back end reached a routed, extracted database before this landing, so no bar was judged
-by sign-off on the full-size block yet.
+Run 4 was routed (`5_route.odb`, before the flow's finish stage); the baseline was still in
+detailed routing at this landing. No bar was judged by sign-off on the full-size block yet.
 
 | bar | target | stock baseline | alnasl-scan, run 4 | state |
 |---|---|---|---|---|
-| chain count | 16 | 16 | 16 (shift checker, post-tree netlist) | met before routing; routed netlist open |
-| chains shift | every chain | not run | 16 of 16 pass (post-tree netlist) | met before routing; routed netlist open |
+| chain count | 16 | 16 | 16 (shift checker on the routed netlist, `5_route.odb`) | met |
+| chains shift | every chain | not run | 16 of 16 pass on the routed netlist | met |
 | balance (longest over mean) | at most 1.01 | 1.2136 (662 over 545.5) | 1.0009 (546) | met |
-| shift hold | no violations | open | tool's shift view: every hop at or above the 10 ps target (worst 10.0 ps) | open (no sign-off run) |
-| shift setup | met | open | tool's shift view: worst 4,615 ps | open (no sign-off run) |
-| functional setup, slew, cap, fanout | no worse than baseline | open | open | open (neither back end routed; no noise runs) |
-| added area | under 2% | (not counted) | 166.2 um2, 2.19% of 7,577 um2 after the tree and the flow's repair (tool 147.2, flow on scan hops 19.0) | **missed** |
-| scan wirelength | not above stock | 18,228 um after stitching (placement estimate) | 14,403 um after pass 1 (same estimate); 20,657 um after pass 2 with its delay cells | routed figure open |
+| shift hold | no violations | open | tool's shift view after pass 2: every hop at or above the 10 ps target | open (no sign-off run) |
+| shift setup | met | open | tool's shift view after pass 2: worst 4,615 ps | open (no sign-off run) |
+| functional setup, slew, cap, fanout | no worse than baseline | open | open | open (baseline not routed; no sign-off run; no noise runs) |
+| added area | under 2% | (not counted) | 188.1 um2, 2.47% of 7,614 um2 on the routed database (tool 147.2, flow's repair on scan hops 40.9) | **missed** |
+| scan wirelength | not above stock | routed figure open; 18,228 um after stitching (placement estimate) | 20,573 um routed; 14,403 um after pass 1 (placement estimate) | open (no routed baseline) |
 
 Smaller results, all from this session:
 

@@ -55,7 +55,18 @@ The chains over the placement (SRAMs in green, one colour a chain, straight line
 ports on the south edge) are in `scan_run4_chains.png`, drawn by `tools/chains_png.py` from the
 last snapshot and the SCANDEF of pass 2.
 
-Detailed routing started with no DRT-0255, so moving the upper SRAM row onto the M4 grid removed
-the fault that stopped runs 1 and 2, but the first iteration left 12,564 violations and the route
-had not finished at this landing. No sign-off check, routed shift check or routed scan metric was
-run, and the baseline's back end was still in the post-tree repair.
+Detailed routing finished with no DRT-0255 (12,564 violations after the first iteration, 806
+after the third, 5 after the fourth, then none), so moving the upper SRAM row onto the M4 grid
+removed the fault that stopped runs 1 and 2. The make step then stopped on a syntax error of
+`flow/stage.sh`, which was being edited while it ran; the route result itself was written, and the
+figures below come from `5_route.odb`. The finish stage (final report, GDS) did not run.
+
+| figure on the routed database | value | source |
+|---|---|---|
+| shift checker | 16 of 16 chains pass, longest over mean 1.0009 | `shift_check.sh scan4 5_route` |
+| scan wire (routed, scan-only branches) | 20,573 um of 215,903 um | `tcl/alnasl/metrics.tcl` |
+| scan area | 188.1 um2, 2.47% of 7,614 um2: tool 147.2 um2, flow's repair on scan hops 40.9 um2 (186 `HB4xp67` after the tree, 301 `BUFx2` at global routing) | same |
+
+Not run: sign-off (timing in both modes, electrical, placement, routing, equivalence, crossings),
+since the finish stage did not run and the baseline, against which most bars compare, was not
+routed.

@@ -89,13 +89,13 @@ Smaller results, all from this session:
 
 Each entry gives the reason. Figures name the run they come from; run records are in `runs/`.
 
-1. **Full-size bars are not all measured.** The routed figures of the link controller come from
-   the tool's fourth run and the stock baseline of this session; see Status for which bars were
-   judged. Runs 1 to 3 did not reach a routed database (`runs/link_ctrl/scan_run1.md`,
-   `runs/link_ctrl/scan_runs_2_3.md`).
-2. **Added area is over the 2% bar on the link controller.** Pass 2 of run 3 left 2,239 tool cells
-   of 150.6 um2 (2.17% of the standard-cell area) and run 4 is similar, before the flow's own
-   repair adds its cells. Cause: with the SDC's 10 ps hold uncertainty and 5% derate, every hop
+1. **Full-size bars are not all measured.** Only the tool's fourth run reached a routed database
+   (`runs/link_ctrl/scan_run4.md`); the stock baseline was still in detailed routing, and no
+   sign-off check ran on either. Runs 1 to 3 did not reach a routed database
+   (`runs/link_ctrl/scan_run1.md`, `runs/link_ctrl/scan_runs_2_3.md`).
+2. **Added area is over the 2% bar on the link controller.** On run 4's routed database the cells
+   that serve only the chains take 188.1 um2, 2.47% of the standard-cell area: 147.2 um2 of the
+   tool's own and 40.9 um2 that the flow's repair added later on scan hops. Cause: with the SDC's 10 ps hold uncertainty and 5% derate, every hop
    between leaf clock clusters loses its CRPR credit and falls short of hold, and pass 1 cuts its
    strips before the tree exists, so each leaf is shared by about four chains and about 5,200 of
    8,700 hops cross leaves. The fix that would remove most of them (pass 2 relocating flops

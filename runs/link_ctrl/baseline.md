@@ -103,8 +103,9 @@ sign-off check, scan metric or routed shift check was run on it.
 
 ## Run times
 
-The clock tree step took 23 min on its fourth try. The other stages' times were not collected at
-this landing.
+The clock tree step took 23 min on its fourth try. On 6 threads the stitching took 32 s and global
+routing with its repair about 20 min. Detailed routing was still running when this record was
+written: its first three passes took 25, 28 and 20 min and left 13,122, 1,566 and 855 violations.
 
 ## Failed or not run
 

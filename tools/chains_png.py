@@ -7,7 +7,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from placement_png import save_picture
 
 CHAIN_COLOURS = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6, 0xbfef45,
                  0x469990, 0x9a6324, 0x800000, 0x808000, 0x000075, 0xa9a9a9, 0xdcbeff, 0xffe119]
@@ -74,25 +75,9 @@ def main():
         points = [ports[start]] + [centres[name] for name in elements] + [ports[stop]]
         top.shapes(layer).insert(db.DPath([db.DPoint(x, y) for x, y in points], 0.12))
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    cell_view = view.show_layout(layout, False)
-    view.clear_layers()
-    styles = [(0, 0x404040, 1), (1, 0x30a030, 0)]
-    styles += [(10 + index, CHAIN_COLOURS[index % len(CHAIN_COLOURS)], 0) for index in range(len(chains))]
-    for number, colour, dither in styles:
-        props = lay.LayerPropertiesNode()
-        props.source = f"{number}/0@{cell_view + 1}"
-        props.fill_color = colour
-        props.frame_color = colour
-        props.dither_pattern = dither
-        props.width = 1
-        view.insert_layer(view.end_layers(), props)
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(sys.argv[3], size, size)
-
+    styles = [(0, 0x404040, True), (1, 0x30a030, False)]
+    styles += [(10 + index, CHAIN_COLOURS[index % len(CHAIN_COLOURS)], False) for index in range(len(chains))]
+    save_picture(layout, styles, sys.argv[3], size)
 
 if __name__ == "__main__":
     main()

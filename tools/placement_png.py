@@ -37,22 +37,28 @@ def main():
             x0, y0, x1, y1 = (float(value) for value in fields[1:])
             top.shapes(layers[fields[0]]).insert(db.DBox(x0, y0, x1, y1))
 
+    save_picture(layout, [(index, colour, kind in ("die", "core")) for index, (kind, colour)
+                          in enumerate(COLOURS.items())], sys.argv[2], size)
+
+
+def save_picture(layout, styles, path, size):
+    """Renders layer N/0 of each (N, colour, dithered) style, fitted, into a PNG."""
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
-    index = view.show_layout(layout, False)
+    cell_view = view.show_layout(layout, False)
     view.clear_layers()
-    for kind, colour in COLOURS.items():
+    for number, colour, dithered in styles:
         props = lay.LayerPropertiesNode()
-        props.source = f"{list(COLOURS).index(kind)}/0@{index + 1}"
+        props.source = f"{number}/0@{cell_view + 1}"
         props.fill_color = colour
         props.frame_color = colour
-        props.dither_pattern = 1 if kind in ("die", "core") else 0
+        props.dither_pattern = 1 if dithered else 0
         props.width = 1
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
     view.zoom_fit()
-    view.save_image(sys.argv[2], size, size)
+    view.save_image(path, size, size)
 
 
 if __name__ == "__main__":

@@ -697,7 +697,6 @@ int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double s
     return static_cast<int>(chosen.size());
 }
 
-// Area of the delay cells that a deficit takes, chosen as placeHoldCells chooses them
 // Delay cells for a deficit: the smallest total area of at most kMaxDelayCells cells whose fast
 // delays add up to it, fewer cells and then less delay breaking ties. With no such set, the most
 // delay that kMaxDelayCells cells give.
@@ -749,6 +748,7 @@ const std::vector<int>& Planner::holdCells(double deficit) {
     return holdCombos[best];
 }
 
+// Area of the delay cells that a deficit takes, chosen as placeHoldCells chooses them
 double Planner::holdCellArea(double deficit) {
     if (delayCells.empty() || deficit <= 0) return 0;
     double area = 0;

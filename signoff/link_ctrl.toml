@@ -15,7 +15,7 @@ gds = "build/link_ctrl/$variant/results/asap7/link_ctrl/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["tests/cases/link_ctrl/constraints/link_ctrl.sdc", "tests/cases/link_ctrl/constraints/link_ctrl_test_off.sdc"]
-corners = ["SS", "FF"]
+corners = ["SS", "FF", "TT"]
 
 [[mode]]
 name = "shift"

@@ -16,7 +16,7 @@ constexpr int kScanIn = -1;
 constexpr int kScanOut = -2;
 constexpr double kMoveGain = 0.01;
 constexpr int kReorderRounds = 20;
-constexpr size_t kCandidates = 10;
+constexpr size_t kCandidates = 20;
 constexpr int kLeafRun = 16;
 
 bool toolCell(const std::string& name) {
@@ -652,11 +652,26 @@ void Planner::buildLinks2(WorkChain& chain) {
     chain.hops.assign(chain.links.size() + 1, HopPlan());
 }
 
-int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError) {
+int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError, double portSetup) {
     if (snap.cells[delayCells.back()].delayFast <= 0) return 0;
     std::vector<int> chosen = holdCells(deficit);
     std::sort(chosen.begin(), chosen.end(),
               [&](int x, int y) { return snap.cells[x].delayFast < snap.cells[y].delayFast; });
+
+    // A port hop keeps its measured setup budget, and its cells sit beside its element
+    if (k == 0 || k == chain.links.size()) {
+        double cellsSlow = 0;
+        for (const HopCell& cell : chain.hops[k].cells) cellsSlow += snap.cells[cell.master].delaySlow;
+        auto setupSlack = [&]() {
+            double added = cellsSlow;
+            for (int cell : chosen) added += snap.cells[cell].delaySlow;
+            return portSetup - added;
+        };
+        while (present(portSetup) && !chosen.empty() && setupSlack() < 0) chosen.pop_back();
+        bool toPort = k != 0;
+        placeCellsBeside(chain, k, chosen, toPort ? chain.links[k - 1] : chain.links[0], toPort);
+        return static_cast<int>(chosen.size());
+    }
 
     // keep shift setup at the slow corner
     const Link& driver = chain.links[k - 1];
@@ -675,7 +690,14 @@ int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double s
     }
 
     bool nearDriver = protectedDrivers.count(driver.inst) > 0;
-    const Link& anchor = nearDriver ? driver : load;
+    placeCellsBeside(chain, k, chosen, nearDriver ? driver : load, nearDriver);
+    return static_cast<int>(chosen.size());
+}
+
+// Cells in the anchor's row, to its right when it drives the hop, else to its left (to its right
+// at the core's edge)
+void Planner::placeCellsBeside(WorkChain& chain, size_t k, const std::vector<int>& chosen, const Link& anchor,
+                               bool nearDriver) {
     double anchorWidth, anchorHeight;
     snap.footprint(anchor.inst, anchorWidth, anchorHeight);
     long offset = 0;
@@ -694,7 +716,6 @@ int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double s
         offset += master.width;
         chain.hops[k].cells.push_back(hold);
     }
-    return static_cast<int>(chosen.size());
 }
 
 // Delay cells for a deficit: the smallest total area of at most kMaxDelayCells cells whose fast
@@ -791,18 +812,34 @@ void Planner::planHoldCells() {
             const std::vector<int> none;
             const std::vector<int>& oldCells = old != chain.oldHops.end() ? old->second.second : none;
 
-            bool timed = from >= 0 && to >= 0;
             double length = hop2Length(chain, from, to);
-            double bare = timed ? hop2Slack(from, to, length, 0) : 0;
             double oldDelay = 0, oldDelaySlow = 0;
             for (int cell : oldCells) {
                 oldDelay += snap.master(cell).hasDelay ? snap.master(cell).delayFast : 0;
                 oldDelaySlow += snap.master(cell).hasDelay ? snap.master(cell).delaySlow : 0;
             }
 
+            // A port hop is timed only as measured, against the port's own budget
+            const Measured* port = nullptr;
+            if (unchanged && from == kScanIn && to >= 0 && present(timing.at(to).measured.hold))
+                port = &timing.at(to).measured;
+            if (unchanged && to == kScanOut && from >= 0) {
+                auto found = snap.measuredPort.find(chain.scanOut);
+                if (found != snap.measuredPort.end() && present(found->second.hold)) port = &found->second;
+            }
+            bool timed = (from >= 0 && to >= 0) || port;
+            double bare = 0;
+            double portSetup = kMissing;
+            if (port) {
+                bare = port->hold - oldDelay;
+                if (present(port->setup)) portSetup = port->setup + oldDelaySlow;
+            } else if (timed) {
+                bare = hop2Slack(from, to, length, 0);
+            }
+
             // A hop left as built is corrected by what the applier measured on it
             double setupError = 0;
-            if (unchanged && timed) {
+            if (unchanged && timed && !port) {
                 const ElementTiming& b = timing.at(to);
                 if (present(b.measured.hold)) bare = b.measured.hold - oldDelay;
                 if (present(b.measured.setup) && b.hasSetup)
@@ -831,7 +868,7 @@ void Planner::planHoldCells() {
             if (slack < target) {
                 if (delayCells.empty()) throw badInput("no delay cell of the options has an ldelay line");
                 size_t before = hop.cells.size();
-                placeHoldCells(chain, k, target - slack, setupError);
+                placeHoldCells(chain, k, target - slack, setupError, portSetup);
                 for (size_t c = before; c < hop.cells.size(); ++c) slack += snap.cells[hop.cells[c].master].delayFast;
             }
             hop.hasSlack = true;

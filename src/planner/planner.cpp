@@ -899,7 +899,7 @@ Plan Planner::run() {
     plan.design = snap.design;
     plan.pass = snap.stage == "cts" ? 2 : 1;
     if (plan.pass == 1 && !snap.chains.empty()) throw badInput("chain lines belong to stage cts, not place");
-    if (plan.pass == 1 && !snap.measured.empty()) throw badInput("measured lines belong to stage cts, not place");
+    if (plan.pass == 1 && (!snap.measured.empty() || !snap.measuredPort.empty())) throw badInput("measured lines belong to stage cts, not place");
     if (plan.pass == 2 && snap.chains.empty()) throw badInput("stage cts needs the chain and elem lines of the chains as built");
     if (plan.pass == 2 && !present(snap.spec.shiftPeriod)) throw badInput("no 'spec shift_period' line");
 

@@ -183,7 +183,8 @@ private:
     using Pairs = std::vector<std::pair<int, int>>;
     double tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
                    const Pairs& newB);
-    int placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError);
+    int placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError, double portSetup);
+    void placeCellsBeside(WorkChain& chain, size_t k, const std::vector<int>& chosen, const Link& anchor, bool nearDriver);
     std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
     int leafOf(int inst) const;
     bool moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos);

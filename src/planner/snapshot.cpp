@@ -88,7 +88,7 @@ const std::set<std::string> kKeywords = {
     "alnasl-snapshot", "design", "stage", "dbu", "die", "core", "row", "wire_rc",
     "libcell", "lpin", "lseq", "ldelay", "port", "inst", "net",
     "clock", "async_clocks", "async_input", "spec",
-    "slack", "drive", "arrival", "arrival_late", "clocknet", "clk2q", "hold", "setup", "measured", "chain", "elem"};
+    "slack", "drive", "arrival", "arrival_late", "clocknet", "clk2q", "hold", "setup", "measured", "measured_port", "chain", "elem"};
 
 class Reader {
 public:
@@ -671,6 +671,13 @@ private:
             auto key = instPin(r);
             if (snap.measured.count(key)) fail(r.line, "a second 'measured' line for " + r.fields[1] + " " + r.fields[2]);
             snap.measured[key] = Measured{slackField(3), slackField(4)};
+        }
+        for (const Record& r : all("measured_port")) {
+            needFields(r, 4, 4);
+            auto slackField = [&](size_t i) { return r.fields[i] == "-" ? kMissing : number(r, i); };
+            int at = port(r, r.fields[1]);
+            if (snap.measuredPort.count(at)) fail(r.line, "a second 'measured_port' line for " + r.fields[1]);
+            snap.measuredPort[at] = Measured{slackField(2), slackField(3)};
         }
     }
 

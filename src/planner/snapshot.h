@@ -230,6 +230,7 @@ struct Snapshot {
     std::map<std::pair<int, int>, double> hold;
     std::map<std::pair<int, int>, double> setup;
     std::map<std::pair<int, int>, Measured> measured;
+    std::map<int, Measured> measuredPort;  // at a scan-out port, by port
 
     std::vector<BuiltChain> chains;
 

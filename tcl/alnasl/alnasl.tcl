@@ -101,18 +101,23 @@ proc ::alnasl::check_shift {chains figures} {
   }
 }
 
+# Hops short of the target, the port hops included
 proc ::alnasl::hold_misses {chains figures target} {
+  set figures [extract::port_hop_hold $figures $chains]
   set hold_slack [extract::keyed $figures hold_slack 2]
+  set port_hold [extract::keyed $figures port_hold_slack 1]
   set misses 0
   foreach chain $chains {
-    set first 1
     foreach element [lindex $chain 3] {
       lassign $element inst in
-      if {!$first && [dict exists $hold_slack [list $inst $in]]
+      if {[dict exists $hold_slack [list $inst $in]]
           && [dict get $hold_slack [list $inst $in]] < $target} {
         incr misses
       }
-      set first 0
+    }
+    set port [lindex $chain 2]
+    if {[dict exists $port_hold [list $port]] && [dict get $port_hold [list $port]] < $target} {
+      incr misses
     }
   }
   return $misses
@@ -121,7 +126,10 @@ proc ::alnasl::hold_misses {chains figures target} {
 proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_files measured} {
   sdc::read_facts $sdc_file
   set lines [extract::header_lines $stage]
-  lappend lines {*}[extract::library_lines $spec $fast_files]
+  # delay cells carry the SDC's data-path derate, as the flops' clk2q does
+  set margins [dict create margins [views::margin_commands $sdc_file]]
+  set derates [list [views::cell_derate $margins max] [views::cell_derate $margins min]]
+  lappend lines {*}[extract::library_lines $spec $fast_files $derates]
   lappend lines {*}[extract::design_lines]
   lappend lines {*}[sdc::snapshot_lines]
   lappend lines {*}[extract::spec_lines $spec]
@@ -234,9 +242,12 @@ proc ::alnasl::run_pass {options} {
   }
 
   # Outputs, written only once every check has passed
+  set measured [extract::port_hop_hold $measured $built]
   set measured_slacks [dict create \
     hold_slack [extract::keyed $measured hold_slack 2] \
-    setup_slack [extract::keyed $measured setup_slack 2]]
+    setup_slack [extract::keyed $measured setup_slack 2] \
+    port_hold_slack [extract::keyed $measured port_hold_slack 1] \
+    port_setup_slack [extract::keyed $measured port_setup_slack 1]]
   variable changes
   set design [$block getName]
   write_changes [file join $out changes.tcl] [list \

@@ -4,9 +4,10 @@ namespace eval ::alnasl::extract {
   variable lockup_prefixes {scan_lockup_}
   variable buffer_prefixes {scan_hold_ scan_buffer_}
 
-  # Nominal input slew and load of the ldelay figures
-  variable nominal_slew_ps 30.0
-  variable nominal_load_ff 1.0
+  # Input slew and load of the ldelay figures: a scan flop's output at its
+  # lightest tabled load in the fast corner, into a scan input and a short wire
+  variable nominal_slew_ps 13.0
+  variable nominal_load_ff 0.7
 }
 
 proc ::alnasl::extract::check_name {kind name} {
@@ -154,9 +155,10 @@ proc ::alnasl::extract::number {value} {
   return [format %.6g $value]
 }
 
-proc ::alnasl::extract::library_lines {spec fast_files} {
+proc ::alnasl::extract::library_lines {spec fast_files {derates {1.0 1.0}}} {
   variable nominal_slew_ps
   variable nominal_load_ff
+  lassign $derates late early
   set db [ord::get_db]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set lines {}
@@ -254,6 +256,8 @@ proc ::alnasl::extract::library_lines {spec fast_files} {
       set input [lindex [::alnasl::liberty::inputs $name] 0]
       set input_facts [::alnasl::liberty::pin $name $input]
       if {$slow ne "" && $fast ne "" && [dict exists $input_facts capacitance]} {
+        set slow [expr {$slow * $late}]
+        set fast [expr {$fast * $early}]
         lappend lines [list ldelay $name [format %.1f $slow] [format %.1f $fast] \
                          [number [expr {[dict get $input_facts capacitance] * [dict get $library cap]}]]]
       }
@@ -504,6 +508,9 @@ proc ::alnasl::extract::measure {spec stage work views} {
     set extra [list period [dict get $spec shift_period] \
                  clocks [::alnasl::views::shift_clocks] \
                  margins [::alnasl::views::margin_commands $sdc] \
+                 port_delays [::alnasl::views::port_commands $sdc \
+                                [concat [dict get $spec scan_in] [dict get $spec scan_out]]] \
+                 scan_outputs [dict get $spec scan_out] \
                  case [::alnasl::spec::shift_case $spec] \
                  side_pins [dict get $paths pins]]
     set fast_extra $extra
@@ -585,11 +592,39 @@ proc ::alnasl::extract::timing_lines {figures} {
   return $lines
 }
 
+# Hold slack of the hops from and to the scan ports, the lower of the two
+# corners: the port budget sits at the clock's mean arrival, so a late or
+# early element misses by more at the slow corner, where latencies are longer.
+# Returns the figures with the port hops' hold replaced.
+proc ::alnasl::extract::port_hop_hold {figures chains} {
+  set fast [keyed $figures hold_slack 2]
+  set slow [keyed $figures hold_slack_slow 2]
+  set port_fast [keyed $figures port_hold_slack 1]
+  set port_slow [keyed $figures port_hold_slack_slow 1]
+  foreach chain $chains {
+    set key [lrange [lindex $chain 3 0] 0 1]
+    if {[dict exists $fast $key] && [dict exists $slow $key]} {
+      dict set fast $key [expr {min([dict get $fast $key], [dict get $slow $key])}]
+    }
+    set key [list [lindex $chain 2]]
+    if {[dict exists $port_fast $key] && [dict exists $port_slow $key]} {
+      dict set port_fast $key [expr {min([dict get $port_fast $key], [dict get $port_slow $key])}]
+    }
+  }
+  set result $figures
+  dict set result hold_slack [lmap {key value} $fast {list {*}$key $value}]
+  dict set result port_hold_slack [lmap {key value} $port_fast {list {*}$key $value}]
+  return $result
+}
+
 # Measured fast hold and slow setup slack at the scan input of every chained
 # element, for a second planner round
 proc ::alnasl::extract::measured_lines {figures chains} {
+  set figures [port_hop_hold $figures $chains]
   set hold_slack [keyed $figures hold_slack 2]
   set setup_slack [keyed $figures setup_slack 2]
+  set port_hold [keyed $figures port_hold_slack 1]
+  set port_setup [keyed $figures port_setup_slack 1]
   set lines {}
   foreach chain $chains {
     foreach element [lindex $chain 3] {
@@ -600,6 +635,12 @@ proc ::alnasl::extract::measured_lines {figures chains} {
       if {$hold ne "-" || $setup ne "-"} {
         lappend lines [list measured $inst $in $hold $setup]
       }
+    }
+    set port [lindex $chain 2]
+    set hold [expr {[dict exists $port_hold [list $port]] ? [dict get $port_hold [list $port]] : "-"}]
+    set setup [expr {[dict exists $port_setup [list $port]] ? [dict get $port_setup [list $port]] : "-"}]
+    if {$hold ne "-" || $setup ne "-"} {
+      lappend lines [list measured_port $port $hold $setup]
     }
   }
   return $lines

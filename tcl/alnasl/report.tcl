@@ -32,7 +32,7 @@ proc ::alnasl::write_report {path design pass plan chains measured changes hold_
     set flops 0
     set lockups 0
     set order {}
-    set previous ""
+    set previous $scan_in
     set measured_hold ""
     set measured_setup ""
     foreach element $elements {
@@ -46,25 +46,41 @@ proc ::alnasl::write_report {path design pass plan chains measured changes hold_
       if {$class ne [lindex $order end]} {
         lappend order $class
       }
-      if {$previous ne ""} {
-        set key [list $inst $in]
-        if {[dict exists $measured hold_slack $key]} {
-          set slack [dict get $measured hold_slack $key]
-          if {$measured_hold eq "" || $slack < $measured_hold} {
-            set measured_hold $slack
-          }
-          if {$slack < $hold_target} {
-            lappend misses [list $index $previous $inst $slack]
-          }
+      set key [list $inst $in]
+      if {[dict exists $measured hold_slack $key]} {
+        set slack [dict get $measured hold_slack $key]
+        if {$measured_hold eq "" || $slack < $measured_hold} {
+          set measured_hold $slack
         }
-        if {[dict exists $measured setup_slack $key]} {
-          set slack [dict get $measured setup_slack $key]
-          if {$measured_setup eq "" || $slack < $measured_setup} {
-            set measured_setup $slack
-          }
+        if {$slack < $hold_target} {
+          lappend misses [list $index $previous $inst $slack]
+        }
+      }
+      if {[dict exists $measured setup_slack $key]} {
+        set slack [dict get $measured setup_slack $key]
+        if {$measured_setup eq "" || $slack < $measured_setup} {
+          set measured_setup $slack
         }
       }
       set previous $inst
+    }
+
+    # hop into the scan-out port
+    set key [list $scan_out]
+    if {[dict exists $measured port_hold_slack] && [dict exists $measured port_hold_slack $key]} {
+      set slack [dict get $measured port_hold_slack $key]
+      if {$measured_hold eq "" || $slack < $measured_hold} {
+        set measured_hold $slack
+      }
+      if {$slack < $hold_target} {
+        lappend misses [list $index $previous $scan_out $slack]
+      }
+    }
+    if {[dict exists $measured port_setup_slack] && [dict exists $measured port_setup_slack $key]} {
+      set slack [dict get $measured port_setup_slack $key]
+      if {$measured_setup eq "" || $slack < $measured_setup} {
+        set measured_setup $slack
+      }
     }
     set wire 0.0
     set longest_hop 0.0

@@ -185,6 +185,23 @@ proc ::alnasl::views::margin_commands {sdc} {
   return $commands
 }
 
+# Port delays of the scan ports in the written SDC. The shift view keeps
+# them, so that the hops from the scan-in ports and into the scan-out ports
+# are timed against the block's own port budgets.
+proc ::alnasl::views::port_commands {sdc ports} {
+  set handle [open $sdc]
+  set commands {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(set_input_delay|set_output_delay)\s} $line]
+        && [regexp {\[get_ports \{?([^\]\}]*)\}?\]\s*$} $line -> port]
+        && $port in $ports} {
+      lappend commands $line
+    }
+  }
+  close $handle
+  return $commands
+}
+
 # Largest clock uncertainty of a check among the kept commands, in ps; the
 # hold and setup lines carry it, so the planner predicts the slack that the
 # view measures
@@ -368,6 +385,11 @@ proc ::alnasl::views::child_main {job} {
     foreach command [dict get $job margins] {
       eval $command
     }
+    if {[dict exists $job port_delays]} {
+      foreach command [dict get $job port_delays] {
+        eval $command
+      }
+    }
 
     # Case values of clock-path pins under the full shift case, then the
     # case on those pins alone
@@ -455,6 +477,14 @@ proc ::alnasl::views::child_main {job} {
           puts $out [list [expr {$min_max eq "min" ? "hold_slack" : "setup_slack"}] \
                        $inst_name $in_pin [user_ps $slack]]
         }
+
+        # Hold at the slow corner too, which binds on a hop from a scan-in port
+        if {$min_max eq "max"} {
+          set slack [get_property $input slack_min]
+          if {[finite $slack]} {
+            puts $out [list hold_slack_slow $inst_name $in_pin [user_ps $slack]]
+          }
+        }
       }
     }
     # Early and late arrival at the driver of every clock net, for the
@@ -470,6 +500,23 @@ proc ::alnasl::views::child_main {job} {
         set late [rise_arrival $pin max]
         if {$early ne "" && $late ne ""} {
           puts $out [list clocknet_fast $net_name [ps $early] [ps $late]]
+        }
+      }
+    }
+
+    # Slack at each scan-out port against its output delay
+    if {[dict exists $job scan_outputs]} {
+      set kinds [expr {$min_max eq "min" ? {min port_hold_slack}
+                       : {max port_setup_slack min port_hold_slack_slow}}]
+      foreach port_name [dict get $job scan_outputs] {
+        foreach {path_delay kind} $kinds {
+          set ends [find_timing_paths -to [get_ports $port_name] -path_delay $path_delay \
+                      -endpoint_path_count 1]
+          foreach end $ends {
+            if {![$end is_unconstrained] && [finite [$end slack]]} {
+              puts $out [list $kind $port_name [ps [$end slack]]]
+            }
+          }
         }
       }
     }

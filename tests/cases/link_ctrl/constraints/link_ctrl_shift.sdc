@@ -73,12 +73,18 @@ set_false_path -hold -from [get_ports rst_tx_n]
 set_max_delay -ignore_clock_latency $rx_period -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports rst_rx_n]
 
-# clock crossings, bounded at the receiving registers' D pins
+# clock crossings, bounded at the receiving registers' data pins
 # SDFHx1 keeps its hold check on D while SE is 1, and with the clocks in phase every functional
 # crossing would then be timed for hold. Scan hops end on SI, so they stay timed between domains.
 set periods [dict create clk_core $core_period clk_tx $tx_period clk_rx $rx_period]
 foreach to {clk_core clk_tx clk_rx} {
-  set receivers [get_pins -quiet -of_objects [all_registers -clock $to -cells -edge_triggered] -filter "lib_pin_name == D"]
+  # D pins of the flops and the SRAMs' inputs, since a FIFO's storage feeds an SRAM directly
+  set receivers {}
+  foreach pin [all_registers -clock $to -data_pins -edge_triggered] {
+    if {[get_property $pin lib_pin_name] ni {SI SE}} {
+      lappend receivers $pin
+    }
+  }
   foreach from {clk_core clk_tx clk_rx} {
     if {$from eq $to || ![llength $receivers]} continue
     set bound [expr {min([dict get $periods $from], [dict get $periods $to])}]

@@ -31,7 +31,7 @@ link_stage = flow/stage.sh $(LINK_BUILD)/$(1)/stamps/$(2) '$(3)'
 
 # Start stages hash what builds the start; the baseline stages add this file and the scan settings.
 LINK_SETTINGS := lanes=$(LINK_LANES) dont_use=$(LINK_DONT_USE)
-LINK_SCAN     := $(LINK_SETTINGS) chains=$(LINK_CHAINS)/$(LINK_MAX_LENGTH)/$(LINK_MAX_CHAINS) exclude=$(LINK_EXCLUDE)
+LINK_STITCH_SETTINGS := $(LINK_SETTINGS) chains=$(LINK_CHAINS)/$(LINK_MAX_LENGTH)/$(LINK_MAX_CHAINS) exclude=$(LINK_EXCLUDE)
 LINK_RTL      := $(LINK_CASE)/rtl/files.f $(shell grep -v '^\s*\(#\|$$\)' $(LINK_CASE)/rtl/files.f)
 LINK_SDC      := $(LINK_CASE)/constraints/link_ctrl.sdc
 LINK_CONFIG   := $(LINK_CASE)/flow/config.mk
@@ -58,7 +58,7 @@ link-start: link-place
 
 # baseline
 link-stitch: link-start
-	$(call link_stage,$(LINK_BASE),3_stitch,$(LINK_SCAN)) $(call link_results,$(LINK_START))/3_place.odb \
+	$(call link_stage,$(LINK_BASE),3_stitch,$(LINK_STITCH_SETTINGS)) $(call link_results,$(LINK_START))/3_place.odb \
 	  $(call link_results,$(LINK_START))/3_place.sdc $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk $(LINK_SEQ_LIBS) \
 	  flow/scan_liberty.tcl flow/stock_stitch.tcl flow/write_scandef.tcl -- \
 	  $(LINK_MAKE) link-stitch-run
@@ -78,16 +78,16 @@ link-stitch-run:
 	test -f $(call link_results,$(LINK_BASE))/3_stitch.scandef
 
 link-cts: link-stitch
-	$(call link_stage,$(LINK_BASE),4_cts,$(LINK_SCAN)) $(call link_results,$(LINK_BASE))/3_place.odb $(LINK_SDC) \
+	$(call link_stage,$(LINK_BASE),4_cts,$(LINK_STITCH_SETTINGS)) $(call link_results,$(LINK_BASE))/3_place.odb $(LINK_SDC) \
 	  $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk flow/post_cts.tcl -- \
 	  $(call link_orfs,$(LINK_BASE)) do-cts
 
 link-route: link-cts
-	$(call link_stage,$(LINK_BASE),5_route,$(LINK_SCAN)) $(call link_results,$(LINK_BASE))/4_cts.odb $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk -- \
+	$(call link_stage,$(LINK_BASE),5_route,$(LINK_STITCH_SETTINGS)) $(call link_results,$(LINK_BASE))/4_cts.odb $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk -- \
 	  $(call link_orfs,$(LINK_BASE)) do-route
 
 link-final: link-route
-	$(call link_stage,$(LINK_BASE),6_final,$(LINK_SCAN)) $(call link_results,$(LINK_BASE))/5_route.odb $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk -- \
+	$(call link_stage,$(LINK_BASE),6_final,$(LINK_STITCH_SETTINGS)) $(call link_results,$(LINK_BASE))/5_route.odb $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk -- \
 	  $(call link_orfs,$(LINK_BASE)) do-finish do-gds
 
 link-baseline: link-final

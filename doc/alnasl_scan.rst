@@ -138,7 +138,7 @@ loaded Liberty, so the planner can choose new cells::
     lseq SDFHx1_ASAP7_75t_R ff state=IQN clocked_on="CLK" next_state="(!D * !SE) + (!D * !SI) + (SE * !SI)"
     lseq DLLx1_ASAP7_75t_R latch state=IQ enable="!CLK" data_in="D"
     lseq ICGx1_ASAP7_75t_R clock_gate type=latch_posedge_precontrol clock=CLK enable=ENA test=SE out=GCLK
-    ldelay BUFx2_ASAP7_75t_R 25 11 0.9 # slow ps, fast ps, input cap fF (at a nominal slew and load)
+    ldelay BUFx2_ASAP7_75t_R 28 14 0.5 # slow ps, fast ps, input cap fF
 
 ``libcell`` gives the area (um²), the width and height (dbu) and the LEF class (``core``, ``block``,
 ``pad``, ``cover`` or ``other``). ``lpin`` gives direction (``input``, ``output``, ``inout``), an
@@ -210,6 +210,11 @@ first round's result, at the scan input of each chained element. A ``-`` stands 
 view does not give::
 
     measured u_lane[0].u_tx.crc_q[3] SI 12.5 4870.2   # fast hold slack, slow setup slack
+    measured_port scan_out[3] 31.0 5120.4            # at a scan-out port, the same two slacks
+
+At the first element of a chain the hold slack is that of the hop from the scan-in port, and on a
+``measured_port`` line that of the hop into the port. For these two hops it is the lower of the fast
+and the slow corner's hold slack.
 
 In pass 2 the snapshot also holds the chains as built, read from the database::
 

@@ -79,7 +79,8 @@ lines                  source
 header                 the block, its first row's site, and the session's signal wire RC
 ``libcell``, ``lpin``  LEF for size, class and pins; the slow Liberty for area, functions, limits
 ``lseq``               the ``ff``, ``latch`` and clock gate groups of the slow Liberty
-``ldelay``             every buffer, as the mean of rise and fall delay at 30 ps input slew and 1 fF
+``ldelay``             every buffer, as the mean of rise and fall delay at 13 ps input slew and 0.7 fF,
+                       times the SDC's early (fast) or late (slow) data-path derate
 ``port``, ``inst``     the database; a port's place is the centre of its first pin shape
 ``net``                the database; an input port or an output pin is the driver
 ``clock``              the session's clocks and their source ports
@@ -141,7 +142,8 @@ Shift view
 
 Every SDC clock with a port source is put back on its ports at the spec's shift period, rising at
 0 and falling at half the period, so that all clocks are in phase. After the tree the clocks are
-propagated. No other constraint of the functional SDC is kept.
+propagated. Of the functional SDC only the clock uncertainty, the derates and the input and output
+delays of the spec's scan ports are kept.
 
 Scan enable, test mode and clock gate test pins are left free, because OpenSTA passes no edge
 through a clock gate whose test pin is held at 1, and every flop behind such a gate would then lose
@@ -185,9 +187,10 @@ predicted and the measured hold slack of every hop.
 
 A clock pin on a net that reaches no clock port has no ``arrival`` line, even though OpenSTA gives
 such a pin an unclocked arrival. The view also gives the hold slack (fast) and setup slack (slow) at
-each chain input. They go into the chain report and, for a second round, into the ``measured`` lines
-of its snapshot. A slack that OpenSTA reports as infinite, such as at an input that no timed path
-reaches, is written as ``-``, and an element with neither slack gets no line.
+each chain input, the hold slack at the slow corner, and the same three slacks at each scan-out port.
+They go into the chain report and, for a second round, into the ``measured`` and ``measured_port``
+lines of its snapshot. A slack that OpenSTA reports as infinite, such as at an input that no timed
+path reaches, is written as ``-``, and an element with neither slack gets no line.
 
 Shift checks
 ------------
@@ -199,23 +202,21 @@ planning and again on the result.
 Chain ends
 ----------
 
-The shift view gives the scan ports no input or output delay. The hop from a scan-in port into the
-first element of a chain therefore has no timed path, and nothing is checked at a scan-out port, so
-neither hop is checked, measured, reported or given a delay cell. The tester's timing of the scan ports is not in the chain spec, and the functional SDC's port delays
-name a functional clock and a reference of the block owner's choosing, so the tool has no figure of
-its own to put there. The planner's model also has no arrival for a port, so it could not plan a delay
-cell on such a hop.
+The shift view replays the input and output delays that the written SDC gives the spec's scan ports,
+so the hop from a scan-in port into the first element and the hop from the last element into the
+scan-out port are timed against the block's own port budgets. On the link controller these put the
+ports at a minimum delay of 0 from ``clk_core``, referenced to the register nearest the mean core
+clock arrival. The hold slack of a scan-in hop is then about the reference arrival plus the port
+wire delay, less the first element's clock arrival, its hold time and the uncertainty, so an element
+whose clock comes late misses. Clock latencies are longer at the slow corner, and so is that
+difference, so for the two port hops the view also measures hold at the slow corner and the lower
+figure stands. In the fourth full-size run, before the port delays were kept, the flow's hold repair
+put 186 ``HB4xp67`` on port hops, about eleven a chain, and sign-off still found four scan-in hops
+short at the slow corner in shift mode (worst -47 ps) and one scan-out hop short at both corners.
 
-Sign-off does time these hops. The link controller's shift SDC puts the scan-in and scan-out ports at
-a minimum delay of 0 from ``clk_core``, referenced to the register nearest the mean core clock
-arrival, with 10 ps of hold uncertainty and a 0.95 early derate. The hold slack of a scan-in hop is
-then about the reference arrival plus the port wire delay, less the first element's clock arrival,
-its hold time and the uncertainty. That of a scan-out hop is about the last element's clock arrival
-plus its clock-to-output and wire delay, less the reference arrival and the uncertainty. A chain that
-starts or ends in the transmit or receive domain is the likely miss, since those trees are not the
-core tree. The flow's own hold repair sees a port hop only when the element at
-the port is in the core domain, because the functional SDC takes hold off every crossing between
-``clk_core`` and the other clocks. Any other miss at a chain end is first seen at sign-off.
+The planner has no arrival for a port and plans no cells on these hops in the first round. A port
+hop below ``hold_target_ps`` gives a further round, like any other hop, and that round sizes its
+delay cells from the measured slack.
 
 Legalization
 ============
@@ -229,7 +230,8 @@ so a replay puts the cell in the same spot without running the legalizer.
 Further rounds
 ==============
 
-When a hop in pass 2 measures below ``hold_target_ps`` at the fast corner, the planner gets another
+When a hop in pass 2 measures below ``hold_target_ps`` (at the fast corner, or at the lower of the
+two corners for a port hop), the planner gets another
 snapshot of the edited design, with the chains as now built, the new arrivals and the ``measured``
 slacks of the last round's result, and its plan is applied on top of the last. The planner keeps the
 order as built in such a round and corrects its prediction of every hop by the measured error, so the
@@ -386,10 +388,12 @@ Limits
 
 * The scan input of a flop is found by the pin name ``SI``, and lockup latches, delay cells and
   buffers by the tool's instance prefixes. Chains stitched by another tool are not read.
-* The ``ldelay`` figures are taken at one nominal slew and load, and the functional view's limits
-  ignore SDC limits that are tighter than Liberty.
-* The shift view constrains no scan port, so the hops from scan-in ports and into scan-out ports are
-  neither checked nor reported (see Chain ends).
+* The ``ldelay`` figures are taken at one slew and load, and the functional view's limits ignore SDC
+  limits that are tighter than Liberty. A string of delay cells drives each other with slower edges
+  than 13 ps, and the measured rounds take that out.
+* Port hops get their delay cells only in a measured round, and the reference of the port delays is
+  the one that the flow's SDC chose, which sign-off may choose again in its own shift mode (see Chain
+  ends).
 * The Liberty reader handles the constructs of the kit's files. Bus pins take the bus group's
   attributes, and a cell with a ``statetable`` but no clock gate attribute is treated as logic.
 * The second round corrects each hop by the error measured on it as a whole. When it replaces the

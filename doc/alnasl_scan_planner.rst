@@ -402,7 +402,7 @@ towards hops that are nearly met. Without a usable delay cell the charge is 1 um
 the standard-cell area and the scan wire below that of the stock stitching (see Limits). The hop limit
 counts the load of the driver's present hop off first.
 
-Within each piece the planner tries, for every flop and each of the ten flops of the piece nearest to
+Within each piece the planner tries, for every flop and each of the twenty flops of the piece nearest to
 it, a swap of the two, a reversal of the run between them and a move of one next to the other. Between
 pieces of the same class on chains that are neighbours in port order it tries swaps with the five
 nearest flops, so the count of every piece holds. A move is kept when it saves more than 0.01 um of
@@ -455,8 +455,8 @@ Delay cells
 A hop whose predicted slack is still below ``hold_target_ps`` gets delay cells for the deficit. They
 are the set of at most eight cells from ``delay_cells`` with the least total area whose fast delays
 add up to the deficit, with fewer cells and then less delay breaking ties; with no such set, eight of
-the longest cell. On ASAP7 ``HB1xp67`` gives 20.9 ps at the fast corner for 0.058 um2 where
-``BUFx2`` gives 19.0 ps for 0.073 um2, so a deficit up to 20.9 ps takes one ``HB1xp67``. The
+the longest cell. On ASAP7 ``HB1xp67`` gives 15.0 ps at the fast corner for 0.058 um2 where
+``BUFx2`` gives 13.7 ps for 0.073 um2, so a deficit up to 15.0 ps takes one ``HB1xp67``. The
 reorder's area charge uses the same choice. Cells are dropped from the longest while the shift setup
 check at the slow corner would fail. The cells are placed in the row of the capturing element, side by
 side to the left of it (to its right at the core edge), or to the right of the driver when the driver
@@ -491,8 +491,17 @@ a hop predicted at 40 ps that measures 12 ps with no cell is 8 ps short of a 20 
 measures 15 ps is taken as -5 ps bare. The old cell is removed and one ``HB4xp67`` covers the 25 ps
 deficit.
 
-A hop from a scan-in port or into a scan-out port, and a hop whose capturing element has no
-``measured`` line, keep the model's prediction.
+A hop whose capturing element has no ``measured`` line keeps the model's prediction.
+
+Hops from a scan-in port and into a scan-out port have no prediction, because the model has no arrival
+for a port, so the first round gives them no delay cells. In a round with measured slack such a hop is
+timed by its measured figures alone: the first element's ``measured`` line for the hop from the port,
+and the ``measured_port`` line for the hop into it. Its deficit is covered by delay cells as above,
+placed beside the first element (to its left) or beside the last (to its right). The cells are
+dropped from the longest while the measured setup slack, less their slow delay, would fall below
+zero. Cells already on a port hop stay while the hop measures at or above the target, since the
+figure may be the slow corner's, from which the cells' fast delay cannot be taken to give the hop
+without them.
 
 Plan contents
 =============
@@ -537,7 +546,8 @@ replaces the cells of a hop, the new cells are sized with the error that the old
 error of the ``ldelay`` figures that grows with the number of cells is only partly taken out. On the
 OpenROAD-side test, four ``HB4xp67`` that measured 41 ps below their ``ldelay`` sum were replaced by
 cells for the corrected deficit, and the hop still ended 0.6 ps below its target. Hops from scan-in
-ports and into scan-out ports are not predicted and get no delay cells. A flop that is chainable in
+ports and into scan-out ports are not predicted, so the reorder cannot choose an element with an early
+clock for a chain's start, and their delay cells come only from a measured round. A flop that is chainable in
 pass 2 but not on a chain (a netlist change between the passes) is inserted into a chain that holds
 its class, which can leave that chain one flop above the ceiling of the mean. A hop driven by a new
 lockup latch is not checked against a limit of its own, since the bridge is costed against the
@@ -546,18 +556,28 @@ in shift is reconnected to scan enable, and that logic no longer reaches the pin
 
 The reconvergence credit assumes that the clock paths in the snapshot are those that the timer
 follows. A port's own net has no ``clocknet`` line and counts a spread of zero, which is wrong only
-when the SDC gives the clock a source latency with an early and a late figure. The wire and the
-``ldelay`` of the delay cells are not derated (about 0.5 ps short on a ``BUFx2`` under a 5% derate),
-which the measured rounds take out.
+when the SDC gives the clock a source latency with an early and a late figure. The wire delay is not
+derated, which the measured rounds take out.
 
 The weight of 55 um per um2 of delay cells trades scan wire against cell area, and it is one figure for
-every block. On the full-size link controller (16 chains of about 546 flops, about 360 leaf nets) and a
-10 ps target it planned 1,843 delay cells (136.7 um2) and 16,217 um of scan wire by Manhattan distance
-between instance centres, against about 139 um2 for 2% of the standard-cell area and 16,528 um for the
-stock stitching, so both margins are small and neither figure is yet routed. A bridge that is short in
-both directions can only be removed by joining the runs of a leaf, which costs wire because pass 1 cuts
-the chains before the tree exists and each leaf ends up shared by about four chains. Visiting every
-leaf of a piece in one run, which we tried on the same snapshot, would have needed about 860 delay
-cells on the 17 of 20 pieces where it kept the driver limits, but it made those pieces 2.2 times as
-long as pass 1 built them and broke the limits on the other three, so it is not used. The leaf run
+every block. On the full-size link controller (16 chains of about 546 flops, 1,090 leaf nets of about
+eight flops, most of them below a clock gate) most hops join two leaves, and the delay cells go almost
+entirely to those bridges. On the pass-2 snapshot of the fourth full-size run, with the delay figures
+above and a 10 ps target, the planner gives:
+
+============================================  ===========  ==========  ==============
+reorder                                       delay cells  area (um2)  scan wire (um)
+============================================  ===========  ==========  ==============
+ten candidates a flop                         1,990        134.2       15,881
+twenty candidates a flop (as built)           1,689        113.6       16,662
+============================================  ===========  ==========  ==============
+
+The scan wire is Manhattan distance between instance centres. The pin-tree estimate of the scan metrics
+after the tree runs about 22% above it, plus about 0.6 um for each delay cell, and it put the stock stitching with its
+3,535 hold buffers at 20,064 um after the same tree, so both bars stay close. Every 1 um2 of delay
+cells saved by a heavier weight cost about 50 um of scan wire. Two other ways of ordering a piece were
+tried on the same snapshot and are not used. Rebuilding each piece by a walk that takes the cheapest
+of the 24 nearest flops at each step (then 2-opt on its long hops and the moves above) planned
+73 um2 at 19,544 um, and cutting each class again into pieces of whole leaves planned 49 um2 at
+28,850 um: the leaves of a piece overlap, so keeping a leaf's flops together costs wire. The leaf run
 moves only turn or join runs of at most 16 flops next to each other.

@@ -181,3 +181,26 @@ Found in the runs
      - serious
      - Old cells are kept only with a hop that is kept; every other old cell is removed.
      - the full-size run; no unit test yet (see the known issues)
+   * - T4
+     - The shift view gave the scan ports no delays, so the hops from scan-in ports and into
+       scan-out ports were never checked. In the fourth full-size run the flow's repair put 186
+       delay cells on them, and sign-off still found four scan-in hops short at the slow corner
+       (worst -47 ps) and one scan-out hop short at both corners in shift mode.
+     - serious
+     - The shift view keeps the scan ports' delays of the written SDC and times the port hops at
+       both corners; a measured round gives them delay cells.
+     - ``test_pass2`` and ``test_measured`` run with the port delays; the fifth full-size run
+       and its sign-off
+   * - T5
+     - Delay-cell delays were taken at 30 ps input slew and 1 fF without the derate, 4.8 ps above
+       what 1,907 hops with cells measured in the fourth run, so a second round added 265 cells.
+     - moderate
+     - The figures are taken at a scan flop's output slew into a scan input and carry the derate.
+     - the fifth full-size run (rounds and misses in its record)
+   * - T6
+     - In shift mode the clocks are in phase, and a receive FIFO's storage feeds an SRAM's write
+       data directly, so 124 crossing paths into SRAM pins were timed for hold at the fast corner.
+     - moderate
+     - The shift SDC's crossing bound and hold exception reach the SRAMs' data pins as they
+       reach flop D pins.
+     - sign-off of the routed runs in shift mode

@@ -850,7 +850,7 @@ void Planner::planHoldCells() {
                 double delay = oldDelay;
                 bool allHold = true;
                 for (int cell : oldCells) allHold = allHold && snap.insts[cell].name.rfind("scan_hold_", 0) == 0;
-                bool needed = !timed || bare < target || !allHold;
+                bool needed = !timed || port || bare < target || !allHold;
                 if (needed && (!timed || bare + delay >= target)) {
                     hop.keep = true;
                     hop.hasSlack = timed;

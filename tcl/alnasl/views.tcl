@@ -192,10 +192,15 @@ proc ::alnasl::views::port_commands {sdc ports} {
   set handle [open $sdc]
   set commands {}
   foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*(set_input_delay|set_output_delay)\s} $line]
-        && [regexp {\[get_ports \{?([^\]\}]*)\}?\]\s*$} $line -> port]
-        && $port in $ports} {
-      lappend commands $line
+    if {![regexp {^\s*(set_input_delay|set_output_delay)\s} $line]} {
+      continue
+    }
+    # a bus bit is written in braces, as in [get_ports {scan_in[0]}]
+    if {[regexp {\[get_ports \{([^\}]*)\}\]\s*$} $line -> port]
+        || [regexp {\[get_ports ([^\]\s]*)\]\s*$} $line -> port]} {
+      if {$port in $ports} {
+        lappend commands $line
+      }
     }
   }
   close $handle

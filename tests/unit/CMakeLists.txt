@@ -46,3 +46,28 @@ foreach(name ${names})
       -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
   set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
 endforeach()
+
+# Port hop tests, in their own file; its list holds every test, so only its own are taken
+set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/ports.tcl)
+execute_process(
+  COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/ports.tcl -list
+  OUTPUT_VARIABLE port_names
+  RESULT_VARIABLE status)
+if(NOT status EQUAL 0)
+  message(FATAL_ERROR "tests/unit/ports.tcl -list failed")
+endif()
+string(REGEX REPLACE "\n$" "" port_names "${port_names}")
+string(REPLACE "\n" ";" port_names "${port_names}")
+list(FILTER port_names INCLUDE REGEX "^(checker_)?port_")
+
+foreach(name ${port_names})
+  if(name MATCHES "^checker_(.*)")
+    set(test planner_checker.${CMAKE_MATCH_1})
+  else()
+    set(test planner.${name})
+  endif()
+  add_test(NAME ${test}
+    COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/ports.tcl
+      -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
+  set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
+endforeach()

@@ -377,6 +377,11 @@ test                what it checks
                     the planner without the ``measured`` lines keeps the four cells, and with them it
                     replaces them by more delay; the hop's measured slack grows; the change list of
                     both rounds replays to the pass's Verilog
+``test_ports``      pass 2 on the start of ``test_pass2`` with input and output delays on the scan
+                    ports: both views keep them; the first round plans no cell on a port hop; the
+                    measured round gives the hops from ``scan_in[1]`` (short at the slow corner only)
+                    and into ``scan_out[0]`` delay cells, which stay; a hop that eight cells cannot
+                    fix is a ``hold_miss`` line and sets its chain's measured hold
 ``test_noedit``     plain and shuffled writes keep netlist and placement; the shuffle changes the order,
                     and two seeds give two orders
 ``test_planner``    pass 1 with ``build/planner/alnasl-plan`` and its replay; it fails when the planner

@@ -98,17 +98,44 @@ Setup needed little: 9 endpoints at -39.9 ps after the tree were resized to +15.
 
 ## Results
 
-The routed baseline was not reached at this landing: detailed routing was still running, so no
-sign-off check, scan metric or routed shift check was run on it.
+Detailed routing was stopped by the end of the earlier session after three passes. It was resumed
+from the kept global-route database (`5_1_grt.odb`, unchanged inputs) in this session and ended
+clean after seven passes; the finish stage then ran through `make link-final`. The route stage's
+stamp was written without a rerun (`STAGE_RESTAMP=1`), and so were the stitch and tree stamps after
+`link_ctrl.mk` renamed its stitch-settings variable, which had shared its name with the tool's run
+folder. Every figure below is from `6_final.odb` at `3924be3` (the flow files the baseline used are
+unchanged since `df5d161`).
+
+| figure | value | source |
+|---|---|---|
+| chains, longest, longest over mean | 16; 662; 1.2136 | SCANDEF |
+| shift checker on the routed netlist | 2 of 16 chains pass | `tests/cases/link_ctrl/flow/shift_check.sh baseline 6_final` |
+| functional setup, worst (SS, FF, TT) | +106.8, +665.7, +613.3 ps; no endpoint fails | signoff `timing` |
+| functional hold, worst | +0.3 ps (FF) | same |
+| shift hold | 2 endpoints fail at SS (worst -10.2 ps) and 2 at FF (-17.6 ps), all hops from scan-in ports | same |
+| shift setup, worst | +355.4 ps (SS) | same |
+| slew, capacitance | no pin over its limit at any corner; fanout is limited by neither Liberty nor the SDC | signoff `electrical` |
+| scan wire, routed (scan-only branches) | 20,069 um of 222,148 um | `tcl/alnasl/metrics.tcl`; detailed route log |
+| cells on scan-only nets, all added by the flow | 416.5 um2, 5.31% of the standard-cell area: 3,535 `HB4xp67` after the tree, 699 `BUFx2` and 22 larger buffers at global routing | same |
+| hold buffers added by the flow | 4,545 after the tree, 838 at global routing | flow logs |
+
+The stock step leaves the test pin of every clock gate tied low, so in shift mode a gate passes the
+clock only in cycles where its functional enable happens to be 1, and the flops behind it miss
+shifts. The 14 chains that hold gated flops give wrong scan-out streams and states in the checker;
+the two chains of falling-edge flops, which sit behind no gate, pass. Sign-off does not see this, since its shift mode
+holds scan enable at 1 but knows nothing of the gates' enables.
+
+Sign-off also failed in three places that are not scan hops: 13 scan-in ports meet a flop with no
+buffer between (`electrical`), and 6 clock pins have 60.9 ps of slew at the typical corner against
+60 ps (`clocks`). Placement, routing, crossings, structure and equivalence were started after the
+timing group (see the run record of this session's tool runs).
 
 ## Run times
 
 The clock tree step took 23 min on its fourth try. On 6 threads the stitching took 32 s and global
-routing with its repair about 20 min. Detailed routing was still running when this record was
-written: its first three passes took 25, 28 and 20 min and left 13,122, 1,566 and 855 violations.
+routing with its repair about 20 min. Detailed routing took 1 h 27 min on 9 threads from the global
+route database, and the finish stage 2 min. Sign-off's timing group took 35 min on 3 threads.
 
 ## Failed or not run
 
-* Sign-off (timing, electrical, placement, routing, equivalence, crossings) on the final database.
-* The shift checker on the stock SCANDEF and the routed netlist.
-* The noise reruns of this back end.
+* The noise reruns of this back end are reported with the tool's runs of this session.

@@ -65,6 +65,15 @@ scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "held at 0 in functional operation"
 
+# The scan-out ports are driven by the last flop of each chain, whatever its domain. They carry data
+# only in shift and are not read in functional operation.
+[[crossing]]
+scheme = "other"
+from = ["u_lane*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan-out ports are read only while shifting; the last flop of a chain may be of any domain"
+
 # Clock crossings inside each lane
 [[crossing]]
 scheme = "synchroniser"

@@ -104,3 +104,15 @@ refreshed by hand instead of rebuilding, because neither reaches the stages of t
 * `config.mk` gained the clock tree hooks (SRAM clock pins off the tree while it is built), the
   routing hook that moves macros onto their pins' tracks, and a reduced-configuration core size;
   the full-size synthesis, floorplan and placement run none of them.
+
+Later edits that no stage of the start reads, so its stamps stayed as they were:
+
+* `link_ctrl_shift.sdc` bounds crossings, and takes their hold off, at the SRAMs' data pins too,
+  not only at flop D pins. A receive FIFO's storage feeds an SRAM's write data directly, and with
+  the clocks in phase in shift mode 124 such paths were timed for hold (run 4's sign-off). Only
+  sign-off reads this file.
+* The sign-off limits list the crossings from the chains' last flops to the scan-out ports as
+  scheme `other`, since those ports are read only while shifting.
+* `link_ctrl.mk` renamed the variable that holds the stock stitching's settings, which had shared
+  its name with the tool's run folder and so had left the chain settings out of the baseline's stage
+  hashes. The stitch, tree and route stamps of the baseline were written again without a rerun.

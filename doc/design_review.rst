@@ -189,18 +189,18 @@ Found in the runs
      - serious
      - The shift view keeps the scan ports' delays of the written SDC and times the port hops at
        both corners; a measured round gives them delay cells.
-     - ``test_pass2`` and ``test_measured`` run with the port delays; the fifth full-size run
-       and its sign-off
+     - ``test_ports`` and the planner's port cases (written from the specification); the sixth
+       full-size run, where every port hop met hold at sign-off
    * - T5
      - Delay-cell delays were taken at 30 ps input slew and 1 fF without the derate, 4.8 ps above
        what 1,907 hops with cells measured in the fourth run, so a second round added 265 cells.
      - moderate
      - The figures are taken at a scan flop's output slew into a scan input and carry the derate.
-     - the fifth full-size run (rounds and misses in its record)
+     - the sixth full-size run: its second round found 303 hops short, against 885 in the fourth
    * - T6
      - In shift mode the clocks are in phase, and a receive FIFO's storage feeds an SRAM's write
        data directly, so 124 crossing paths into SRAM pins were timed for hold at the fast corner.
      - moderate
      - The shift SDC's crossing bound and hold exception reach the SRAMs' data pins as they
        reach flop D pins.
-     - sign-off of the routed runs in shift mode
+     - sign-off of runs 4 and 6 and of the baseline in shift mode

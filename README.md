@@ -46,93 +46,113 @@ faults of `tests/faults/table.tsv`. Full-size runs are outside CI:
     make full           # the link controller's start, stock baseline, the tool's run and the noise runs
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
-`make test` passed in full on a fresh clone of `df5d161` on this machine, in about 50 minutes with
-the full-size runs going on beside it; the commits after it touch documents, run records, a
-picture generator and the flow's repair cap, which was checked on the reduced link controller
-through pass 2 and the shift checker.
+`make test` passed in full through `.ci/run` on a fresh clone of `839d223`, with an empty home
+folder, in 43 minutes beside the full-size runs. The commits after it change run records, documents
+and the sign-off limits.
 
 ## Status
 
 The first release is judged on the full-size link controller (four lanes, 12 SRAMs, three
 clocks, 16 chains, 8,728 scan flops after 264 synchronizer stages stay off). The start is frozen
 (`runs/link_ctrl/start.md`); the stock baseline is `execute_dft_plan` with domains unmixed
-(`runs/link_ctrl/baseline.md`). Figures below come from the tool at `df5d161` (run 4, folder
-`build/link_ctrl/scan4`, record `runs/link_ctrl/scan_run4.md`) and the baseline of this session.
-Run 4 was routed (`5_route.odb`, before the flow's finish stage); the baseline was still in
-detailed routing at this landing. No bar was judged by sign-off on the full-size block yet.
+(`runs/link_ctrl/baseline.md`). The figures below are from the routed and signed-off final
+databases of the baseline and of the tool's sixth run (tool at `3924be3`, folder
+`build/link_ctrl/scan6`, record `runs/link_ctrl/scan_runs_5_6.md`), with the sign-off
+configuration of `d13eefa` and its lockup-latch entry.
 
-| bar | target | stock baseline | alnasl-scan, run 4 | state |
+| bar | target | stock baseline | alnasl-scan, run 6 | state |
 |---|---|---|---|---|
-| chain count | 16 | 16 | 16 (shift checker on the routed netlist, `5_route.odb`) | met |
-| chains shift | every chain | not run | 16 of 16 pass on the routed netlist | met |
-| balance (longest over mean) | at most 1.01 | 1.2136 (662 over 545.5) | 1.0009 (546) | met |
-| shift hold | no violations | open | tool's shift view after pass 2: every hop at or above the 10 ps target | open (no sign-off run) |
-| shift setup | met | open | tool's shift view after pass 2: worst 4,615 ps | open (no sign-off run) |
-| functional setup, slew, cap, fanout | no worse than baseline | open | open | open (baseline not routed; no sign-off run; no noise runs) |
-| added area | under 2% | (not counted) | 188.1 um2, 2.47% of 7,614 um2 on the routed database (tool 147.2, flow's repair on scan hops 40.9) | **missed** |
-| scan wirelength | not above stock | routed figure open; 18,228 um after stitching (placement estimate) | 20,573 um routed; 14,403 um after pass 1 (placement estimate) | open (no routed baseline) |
+| chain count | 16 | 16 | 16 | met |
+| chains shift (shift checker, routed netlist) | every chain | 2 of 16 (clock gates stay closed in shift) | 16 of 16 | met |
+| balance (longest over mean) | at most 1.01 | 1.2136 | 1.0009 | met |
+| shift hold (sign-off, SS and FF) | no violations | 4 scan-in hops fail | every scan hop passes; one functional path into an SRAM fails by 1.9 ps at FF | open (see known issue 3) |
+| shift setup | met | +355.4 ps | +361.9 ps | met |
+| functional setup, worst at SS | no worse than baseline beyond noise | +106.8 ps | +113.5 ps | met against the baseline; no noise figure |
+| slew, capacitance, fanout | no worse than baseline | no pin over a limit | no pin over a limit | met |
+| added area | under 2% | 416.5 um2, 5.31% (the flow's cells on scan hops) | 171.0 um2, 2.25%: tool 130.3 um2 (1.72%), flow 40.7 um2 | **missed** |
+| routed scan wirelength | not above stock | 20,069 um | 20,556 um (+2.4%) | **missed** |
 
-Smaller results, all from this session:
+Sign-off's placement, routing, equivalence, crossings and structure checks pass on both final
+databases. Run 4 (`runs/link_ctrl/scan_run4.md`) routed with 188.1 um2 (2.47%) and 20,573 um and
+missed shift hold on its chain ends, which is what run 6 changed.
+
+Smaller results, all from this session or the last:
 
 * The reduced link controller (one lane, 2,182 scan flops) runs in CI through pass 1, the tree and
-  pass 2; all 16 chains shift in the checker, balance 1.0046, and its constraints pass the early
-  sign-off checks.
+  pass 2; all 16 chains shift in the checker, and its constraints pass the early sign-off checks.
 * The small cases `plain` (105 flops) and `mixed` (328 flops, three clocks, both edges, clock gates,
   synchronizers, an SRAM) shift correctly with every-class mixing and with restricted mixing,
   including the lockup latch after a flop behind a clock inverter.
 * The replay model of the link controller passes (859,656 states, about 13 s) and catches seven
   planted faults; the block's bench passes all twelve runs at one and four lanes.
 * CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
-  the constraints); each was caught in this session's runs, F3 only after a status test was added.
+  the constraints); each was caught in the CI run of `839d223`.
 
 ## Known issues
 
 Each entry gives the reason. Figures name the run they come from; run records are in `runs/`.
 
-1. **Full-size bars are not all measured.** Only the tool's fourth run reached a routed database
-   (`runs/link_ctrl/scan_run4.md`); the stock baseline was still in detailed routing, and no
-   sign-off check ran on either. Runs 1 to 3 did not reach a routed database
-   (`runs/link_ctrl/scan_run1.md`, `runs/link_ctrl/scan_runs_2_3.md`).
-2. **Added area is over the 2% bar on the link controller.** On run 4's routed database the cells
-   that serve only the chains take 188.1 um2, 2.47% of the standard-cell area: 147.2 um2 of the
-   tool's own and 40.9 um2 that the flow's repair added later on scan hops. Cause: with the SDC's 10 ps hold uncertainty and 5% derate, every hop
-   between leaf clock clusters loses its CRPR credit and falls short of hold, and pass 1 cuts its
-   strips before the tree exists, so each leaf is shared by about four chains and about 5,200 of
-   8,700 hops cross leaves. The fix that would remove most of them (pass 2 relocating flops
-   between neighbouring chains so that each chain holds whole leaves) is not built.
-3. **The flow's repair still adds hold buffers after pass 2.** In runs 3 and 4 it found about
-   1,400 hold violations and inserted 1,042 and 1,216 buffers, while the tool's own view, which
-   agrees with a flow-like session within 1 ps on the endpoints we checked afterwards, had left at
-   most two hops short. Why the flow's view differs at that point was not found.
-4. **Noise runs not made.** The two reruns of the stock back end after a shuffling no-edit pass
-   (`make link-noise`) were not run: the baseline's hold repair alone took over an hour, twice.
-   The functional comparison therefore has no noise figure and is against the baseline alone.
-5. **Chain ends are not timed by the tool.** Its shift view gives scan ports no delay, so hops from
-   `scan_in` and into `scan_out` get no delay cells; sign-off's shift SDC times them.
-6. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
+1. **Added area is over the 2% bar on the link controller.** Run 6 ends with 171.0 um2 (2.25%) on
+   scan-only nets: 130.3 um2 of the tool's own cells and 40.7 um2 that the flow's repair added later
+   (173 `HB4xp67` after the tree, 316 `BUFx2` at global routing). The clock tree gives 1,090 leaf
+   nets of about eight flops, most of them below a clock gate, and their flops overlap in space, so
+   most hops join two leaves and lose their CRPR credit. Kept in pass-1 order the chains would need
+   314 um2 of delay cells; the reorder brings that to 114 um2 for 34% more hop length. The flow's
+   repair then works on hops that sit at the tool's 10 ps target and have moved under its own 10 ps
+   margin by about a picosecond. Its view and the tool's agreed within 0.1 ps on the same database
+   for the two hops probed, so we take the repair's own earlier edits (after the tree) and the
+   routed parasitics (at global routing) as the cause. Two full-size runs missed the bar (runs 4
+   and 6). On run 4's pass-2 snapshot, a heavier area weight, a cost-greedy rebuild of each piece
+   and pieces cut into whole leaves all lowered the planned area only by lengthening the chains
+   further (planner specification, Limits); none of them was routed.
+2. **Routed scan wire is 2.4% above the stock stitching's** (run 6: 20,556 um against 20,069 um).
+   The reorder that saves delay cells lengthens the hops (planner estimate 12,466 um in pass-1 order,
+   16,662 um after pass 2), so this bar and the area bar pull against each other on this block.
+3. **One functional hold miss in both modes on run 6**: `u_lane[0].u_core_tx.row_data[54]` to
+   `wd_in[22]` of a replay SRAM, -1.9 ps at FF. It is no scan hop, so its repair is the flow's,
+   whose own view of the path was not read; sign-off times the SRAM from a typical view only. No
+   ECO was run. Every scan hop, the port hops included, meets hold at sign-off.
+4. **Noise runs did not finish.** Both reruns of the stock back end after a shuffling no-edit pass
+   stayed in global routing's congestion loop for hours (noise run 1: 35 rounds of 30 iterations,
+   520 clock-net rules turned off) where the baseline needed two iterations, so the functional
+   comparison is against the baseline alone.
+5. **Ports without a buffer.** Sign-off's electrical check fails on run 6 for `scan_en` (the tool
+   connects the clock gates' test pins to the port's own net) and for `scan_in[0]` and ten scan-out
+   ports that the chains' first and last elements meet directly; the baseline fails it on 13
+   scan-in ports. The tool inserts no port buffers, and the flow buffers ports before the chains
+   exist.
+6. **Port hops are planned only from measurement.** The planner has no arrival for a port, so the
+   first round of pass 2 plans no delay cells on the hops from scan-in ports and into scan-out
+   ports, and the reorder cannot pick an early-clocked element for a chain's start.
+7. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
    about 45,000; 51,947 instances placed with taps and ties). A BCH code per lane was the last
    function added; a larger one did not map in ABC in reasonable time.
-7. **The start's stamps were refreshed twice without a rebuild.** The scan-hop exception of the
-   functional SDC changed from a setup false path to a bound (it matched no path before stitching,
-   as the early sign-off of the start showed), and `config.mk` gained the clock tree and routing
-   hooks, which the start's stages do not run. Both are recorded in `runs/link_ctrl/start.md`.
-8. **Floorplan off the track grid.** The upper SRAM row of the start lies half an M4 pitch off the
+8. **Stamps written without a rebuild.** The start's stamps were refreshed twice and the
+   baseline's stitch, tree and route stamps once, each after an edit that the stage does not read;
+   all are recorded in `runs/link_ctrl/start.md` and `runs/link_ctrl/baseline.md`. Run 4's finish
+   stage was run by calling ORFS directly, since its stamps predate later tool edits.
+9. **Floorplan off the track grid.** The upper SRAM row of the start lies half an M4 pitch off the
    grid; `flow/macro_on_track.tcl` moves those macros by 24 nm before global routing in every
    branch instead of a rebuilt start.
-9. **Second release not built**: the AES-GCM block and the netlist-drop run (reading a previous
-   SCANDEF) are not started.
-10. **Replay of pass 2's change list in the flow** needs the database that pass 2 started from,
+10. **Second release not built**: the AES-GCM block and the netlist-drop run (reading a previous
+    SCANDEF) are not started, and the stock step with clocks mixed was not run as a second reference.
+11. **Replay of pass 2's change list in the flow** needs the database that pass 2 started from,
     which the post-tree hook does not save; the replay is tested on the small cases only.
-11. **No unit test for the removal of old delay cells when a flop moves to another chain** (found
+12. **No unit test for the removal of old delay cells when a flop moves to another chain** (found
     and fixed on the full-size run, which exercises it).
-12. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
+13. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a
     foreign flop directly (a qualified bus capture) counts as a synchronizer first stage and stays
     off the chains.
-13. **The shift checker is zero-delay** and does not predict a latch that follows a latch; timing
+14. **The shift checker is zero-delay** and does not predict a latch that follows a latch; timing
     of the shift is judged by sign-off, not by the checker.
-14. **The pass 2 area weight (55 um of wire per um2 of delay cells) was set on the link
-    controller's snapshot**, the only full-size one; a second block will show whether it holds.
-15. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
+15. **The pass 2 area weight (55 um of wire per um2 of delay cells) and the twenty reorder
+    candidates were set on the link controller's snapshot**, the only full-size one; a second block
+    will show whether they hold.
+16. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
     `SDFLx1` (`flow/scan_liberty.tcl`), and its synchronizer stages are excluded by name
     patterns, since it finds none by structure.
+17. **Pass 2's last round can end with a few hops just under the target.** In run 6 the third round
+    left 19 hops between 8.4 and 9.9 ps in the tool's view, four more than before it; the rounds
+    stop when misses grow, and the flow's repair takes them. Why the third round's cells raised the
+    count was not traced.

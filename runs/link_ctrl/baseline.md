@@ -127,8 +127,11 @@ holds scan enable at 1 but knows nothing of the gates' enables.
 
 Sign-off also failed in three places that are not scan hops: 13 scan-in ports meet a flop with no
 buffer between (`electrical`), and 6 clock pins have 60.9 ps of slew at the typical corner against
-60 ps (`clocks`). Placement, routing, crossings, structure and equivalence were started after the
-timing group (see the run record of this session's tool runs).
+60 ps (`clocks`). Placement and routing pass (cell area 7,716.3 um2 in a core of 16,838 um2),
+and so do structure and equivalence (compared with scan enable and test mode at 0). Crossings
+failed first on five paths from the chains' last flops into the scan-out ports, which the sign-off
+limits now list as scheme `other`, since those ports are read only while shifting; with that entry
+it passes.
 
 ## Run times
 

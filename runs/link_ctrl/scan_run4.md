@@ -67,6 +67,21 @@ figures below come from `5_route.odb`. The finish stage (final report, GDS) did 
 | scan wire (routed, scan-only branches) | 20,573 um of 215,903 um | `tcl/alnasl/metrics.tcl` |
 | scan area | 188.1 um2, 2.47% of 7,614 um2: tool 147.2 um2, flow's repair on scan hops 40.9 um2 (186 `HB4xp67` after the tree, 301 `BUFx2` at global routing) | same |
 
-Not run: sign-off (timing in both modes, electrical, placement, routing, equivalence, crossings),
-since the finish stage did not run and the baseline, against which most bars compare, was not
-routed.
+The finish stage ran in the next session on the kept route database (`build/link_ctrl/scan4_finish.sh`,
+ORFS called directly because the stage stamps predate later edits of the tool), and sign-off's
+timing group ran on `6_final.odb` twice: before and after the shift SDC bounded the crossings into
+the SRAMs' data pins. The second run, with the constraints and sign-off configuration of `b994ac5`:
+
+| sign-off figure | run 4 | stock baseline |
+|---|---|---|
+| functional setup, worst at SS / FF / TT | +83.9 / +658.8 / +609.9 ps | +106.8 / +665.7 / +613.3 ps |
+| functional hold, worst | -3.7 ps at FF, one SI hop | +0.3 ps at FF |
+| shift hold misses (SS, FF) | 4 and 5: scan-in hops, and one SI hop at FF (-27.1 ps worst) | 2 and 2, scan-in hops |
+| scan-out hold misses (SS, FF) | 1 and 1, scan_out[15] | none |
+| slew, capacitance | no pin over | no pin over |
+| clock pin slew at TT | passes | 6 pins at 60.9 ps over 60 ps |
+| ports without a buffer | 22 (scan_en to the clock gates' test pins, scan ports) | 13 scan-in ports |
+
+Before the SDC fix the shift mode at FF also failed 124 crossing paths into the SRAMs' write data
+(constraints of `26a0336`). Placement, routing, crossings and equivalence were not run on run 4;
+run 6 took its place.

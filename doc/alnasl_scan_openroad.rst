@@ -407,4 +407,5 @@ Limits
   new cells ended 0.6 ps below the target. There is no third round.
 * A timer process has no time limit of its own.
 * The shuffle rebuilds the block from DEF, so anything a DEF does not carry, other than dont_touch
-  flags, is lost (database properties, for example).
+  flags, is lost (database properties, for example), and FIXED instances come back FIRM (4,565 on
+  the link controller).

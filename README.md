@@ -115,7 +115,9 @@ Each entry gives the reason. Figures name the run they come from; run records ar
 4. **Noise runs did not finish.** Both reruns of the stock back end after a shuffling no-edit pass
    stayed in global routing's congestion loop for hours (noise run 1: 35 rounds of 30 iterations,
    520 clock-net rules turned off) where the baseline needed two iterations, so the functional
-   comparison is against the baseline alone.
+   comparison is against the baseline alone. The shuffle is not quite free of edits: its DEF round
+   trip brings the 4,565 fixed cells (taps and the like) back as FIRM, which we did not find to
+   matter to the tree or the router but did not rule out.
 5. **Ports without a buffer.** Sign-off's electrical check fails on run 6 for `scan_en` (the tool
    connects the clock gates' test pins to the port's own net) and for `scan_in[0]` and ten scan-out
    ports that the chains' first and last elements meet directly; the baseline fails it on 13

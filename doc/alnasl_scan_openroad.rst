@@ -262,8 +262,10 @@ Outputs
 SCANDEF is written from the chains as read back from the database, not from the plan. Its names
 are those of the database, escapes included (``rb\[0\]``).
 
-The chain report has one line per chain, a ``hold_miss`` line per hop below the target, an
-``off`` line per off-chain flop of the plan, and ``total`` lines::
+The chain report has one line per chain, a ``hold_miss`` line per hop below the target (chain,
+driver, load, slack; a port stands for the driver or load of a port hop), an ``off`` line per
+off-chain flop of the plan, and ``total`` lines. A chain's ``measured_hold_ps`` is the lowest of its
+hops, the port hops included::
 
     chain 1 length 6 classes clk_a/rise,clk_b/rise lockups 1 delay_cells 0 buffers 0 wire_um 11.0
       longest_hop_um 3.0 predicted_hold_ps - measured_hold_ps 32.8 measured_setup_ps 4908.1

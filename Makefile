@@ -70,7 +70,7 @@ model:
 
 # every full-size result from a clean checkout, outside CI
 full: planner
-	$(MAKE) link-baseline link-scan link-noise
+	$(MAKE) link-baseline link-stitch-mixed link-scan link-noise
 
 include tests/cases/link_ctrl/flow/link_ctrl.mk
 include tests/cases/link_ctrl/flow/link_scan.mk

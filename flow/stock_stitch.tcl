@@ -61,7 +61,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set_dft_config -clock_mixing no_mix \
+# Clocks unmixed for the baseline; the mixed run is a reference for balance only, since the stock
+# step adds no lockup latch.
+set clock_mixing [expr {[info exists ::env(SCAN_CLOCK_MIXING)] ? $::env(SCAN_CLOCK_MIXING) : "no_mix"}]
+set_dft_config -clock_mixing $clock_mixing \
   -max_length $::env(SCAN_MAX_LENGTH) \
   -max_chains $::env(SCAN_MAX_CHAINS) \
   -scan_enable_name_pattern $scan_enable_port \

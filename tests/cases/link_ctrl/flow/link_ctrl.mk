@@ -23,6 +23,7 @@ LINK_CHAINS     := 16
 LINK_MAX_LENGTH ?= 700
 LINK_MAX_CHAINS ?= 9
 LINK_EXCLUDE    := *.stage1*
+LINK_CLOCK_MIXING ?= no_mix
 
 link_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(LINK_CASE)/flow/config.mk) \
   WORK_HOME=$(LINK_BUILD)/$(1) LINK_LANES=$(LINK_LANES) NUM_CORES=$(LINK_CORES) DONT_USE_CELLS='$(LINK_DONT_USE)'
@@ -31,7 +32,7 @@ link_stage = flow/stage.sh $(LINK_BUILD)/$(1)/stamps/$(2) '$(3)'
 
 # Start stages hash what builds the start; the baseline stages add this file and the scan settings.
 LINK_SETTINGS := lanes=$(LINK_LANES) dont_use=$(LINK_DONT_USE)
-LINK_STITCH_SETTINGS := $(LINK_SETTINGS) chains=$(LINK_CHAINS)/$(LINK_MAX_LENGTH)/$(LINK_MAX_CHAINS) exclude=$(LINK_EXCLUDE)
+LINK_STITCH_SETTINGS := $(LINK_SETTINGS) chains=$(LINK_CHAINS)/$(LINK_MAX_LENGTH)/$(LINK_MAX_CHAINS) exclude=$(LINK_EXCLUDE) mix=$(LINK_CLOCK_MIXING)
 LINK_RTL      := $(LINK_CASE)/rtl/files.f $(shell grep -v '^\s*\(#\|$$\)' $(LINK_CASE)/rtl/files.f)
 LINK_SDC      := $(LINK_CASE)/constraints/link_ctrl.sdc
 LINK_CONFIG   := $(LINK_CASE)/flow/config.mk
@@ -73,7 +74,7 @@ link-stitch-run:
 	done
 	$(call link_orfs,$(LINK_BASE)) SCAN_LIB_DIR=$(LINK_BUILD)/$(LINK_BASE)/scan_lib \
 	  SCAN_EXCLUDE_REGISTERS='$(LINK_EXCLUDE)' SCAN_CHAINS=$(LINK_CHAINS) SCAN_MAX_LENGTH=$(LINK_MAX_LENGTH) SCAN_MAX_CHAINS=$(LINK_MAX_CHAINS) \
-	  RUN_SCRIPT=$(abspath flow/stock_stitch.tcl) RUN_LOG_NAME_STEM=3_6_stitch run
+	  SCAN_CLOCK_MIXING=$(LINK_CLOCK_MIXING) RUN_SCRIPT=$(abspath flow/stock_stitch.tcl) RUN_LOG_NAME_STEM=3_6_stitch run
 	test -f $(call link_results,$(LINK_BASE))/3_place.odb
 	test -f $(call link_results,$(LINK_BASE))/3_stitch.scandef
 
@@ -91,3 +92,10 @@ link-final: link-route
 	  $(call link_orfs,$(LINK_BASE)) do-finish do-gds
 
 link-baseline: link-final
+
+# The stock step with clocks mixed, stitched only, as a reference for balance (it adds no lockup
+# latch, so its chains are not expected to shift)
+.PHONY: link-stitch-mixed
+link-stitch-mixed: link-start
+	$(LINK_MAKE) link-stitch-run LINK_BASE=$(LINK_TAG)baseline-mixed LINK_CLOCK_MIXING=clock_mix \
+	  LINK_MAX_LENGTH=546 LINK_MAX_CHAINS=16

@@ -133,6 +133,17 @@ failed first on five paths from the chains' last flops into the scan-out ports, 
 limits now list as scheme `other`, since those ports are read only while shifting; with that entry
 it passes.
 
+## The stock step with clocks mixed
+
+As a second reference the stock step was also run with `-clock_mixing clock_mix`, `-max_length 546`
+and `-max_chains 16` on a copy of the start (`make link-stitch-mixed`, folder
+`build/link_ctrl/baseline-mixed`, stitching only). It gives 16 chains, fifteen of 546 flops and one
+of 538 (1.0009 over the mean), with no lockup latch. On the placed netlist the shift checker fails
+all 16: every chain holds flops behind clock gates that are not held open in shift, and every chain
+mixes clocks without a latch. Adding the `SCAN_CLOCK_MIXING` setting changed `stock_stitch.tcl` and
+`link_ctrl.mk`, whose default keeps the baseline's unmixed run as it was, so the baseline's stamps
+were written again without a rerun.
+
 ## Run times
 
 The clock tree step took 23 min on its fourth try. On 6 threads the stitching took 32 s and global

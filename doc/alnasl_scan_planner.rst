@@ -465,8 +465,12 @@ limits and protected drivers are planned as in pass 1 before the delay cells, an
 counts towards the hold slack.
 
 Existing ``scan_hold_*`` and ``scan_buffer_*`` cells on a hop are kept when the hop joins the same two
-elements as before, the cells are still needed (the hop is untimed, holds a buffer, or is short of the
-target without them) and the hop meets the target with them. On any other hop they are removed and
+elements as before, the cells are still needed (the hop is untimed, holds a buffer, is short of the
+target without them, or was measured) and the hop meets the target with them. A measured hop that
+meets the target keeps its cells whatever the model says of it without them, because the cells'
+real delay differs from their ``ldelay``: in the sixth full-size run a third round took the cells
+off 19 hops that measured 25 to 30 ps, on the strength of ``ldelay``, and they then measured 8.4 to
+9.9 ps. On any other hop they are removed and
 the hop is planned again.
 
 Measured slack

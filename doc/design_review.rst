@@ -204,3 +204,11 @@ Found in the runs
      - The shift SDC's crossing bound and hold exception reach the SRAMs' data pins as they
        reach flop D pins.
      - sign-off of runs 4 and 6 and of the baseline in shift mode
+   * - T7
+     - A measured round took the delay cells off hops that met the target when the model, with
+       the cells' ``ldelay`` taken off the measured slack, said they were not needed; in the sixth
+       full-size run 19 such hops then measured 8.4 to 9.9 ps, and the rounds stopped.
+     - moderate
+     - A measured hop that meets the target keeps its cells.
+     - a planner unit case written from the specification; the planner on run 6's third-round
+       snapshot removes none of the 19; no full-size run yet

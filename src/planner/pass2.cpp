@@ -850,7 +850,10 @@ void Planner::planHoldCells() {
                 double delay = oldDelay;
                 bool allHold = true;
                 for (int cell : oldCells) allHold = allHold && snap.insts[cell].name.rfind("scan_hold_", 0) == 0;
-                bool needed = !timed || port || bare < target || !allHold;
+                // A hop measured at or above the target keeps its cells: their real delay is not
+                // their ldelay, and taking them off on the strength of it can open the hop again
+                bool measured = from >= 0 && to >= 0 && present(timing.at(to).measured.hold);
+                bool needed = !timed || port || measured || bare < target || !allHold;
                 if (needed && (!timed || bare + delay >= target)) {
                     hop.keep = true;
                     hop.hasSlack = timed;

@@ -71,3 +71,28 @@ foreach(name ${port_names})
       -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
   set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
 endforeach()
+
+# Old delay cells on measured hops, in their own file; only its own tests are taken
+set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/measured_keep.tcl)
+execute_process(
+  COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/measured_keep.tcl -list
+  OUTPUT_VARIABLE keep_names
+  RESULT_VARIABLE status)
+if(NOT status EQUAL 0)
+  message(FATAL_ERROR "tests/unit/measured_keep.tcl -list failed")
+endif()
+string(REGEX REPLACE "\n$" "" keep_names "${keep_names}")
+string(REPLACE "\n" ";" keep_names "${keep_names}")
+list(FILTER keep_names INCLUDE REGEX "^(checker_)?measured_keep")
+
+foreach(name ${keep_names})
+  if(name MATCHES "^checker_(.*)")
+    set(test planner_checker.${CMAKE_MATCH_1})
+  else()
+    set(test planner.${name})
+  endif()
+  add_test(NAME ${test}
+    COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/measured_keep.tcl
+      -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
+  set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
+endforeach()

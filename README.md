@@ -154,7 +154,9 @@ Each entry gives the reason. Figures name the run they come from; run records ar
 16. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
     `SDFLx1` (`flow/scan_liberty.tcl`), and its synchronizer stages are excluded by name
     patterns, since it finds none by structure.
-17. **Pass 2's last round can end with a few hops just under the target.** In run 6 the third round
-    left 19 hops between 8.4 and 9.9 ps in the tool's view, four more than before it; the rounds
-    stop when misses grow, and the flow's repair takes them. Why the third round's cells raised the
-    count was not traced.
+17. **Pass 2's third round in run 6 undid 19 of its own fixes.** It took the cells off 19 hops that
+    measured 25 to 30 ps, because the model without them (their fast `ldelay` taken off the
+    measured slack) put the hops at or above the target; they then measured 8.4 to 9.9 ps, and the
+    rounds stopped because misses grew. A measured hop that meets the target now keeps its cells
+    (commit after `4099817`). On run 6's third-round snapshot the planner then removes none of those
+    cells; the change has not yet run at full size.

@@ -56,6 +56,12 @@ Pass 2 in the post-tree hook took 261 s:
 | 3 | 15 |
 | after 3 | 19, all inside the chains, between 8.4 and 9.9 ps; the rounds stop when misses grow |
 
+The 19 were not new misses. Each had measured 25 to 30 ps after round 2, and round 3 took its cells
+off because the model, with their fast `ldelay` subtracted from the measured slack, put the hop
+above the target without them. The planner now keeps the cells of a measured hop that meets the
+target; on this run's third-round snapshot it then removes none of them. That change came after
+run 6.
+
 After the tree and the flow's repair the database held 1,931 tool cells of 130.3 um2 (1,164
 `HB1xp67`, 420 `HB2xp67`, 251 `HB3xp67`, 83 `HB4xp67`, 10 `BUFx2`, three lockup latches). The flow's
 repair found 1,464 hold violations in its own view (worst on a D pin) and added 1,204 buffers, 173 of

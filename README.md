@@ -43,7 +43,8 @@ the tree and pass 2 with the shift checker, the early sign-off of its constraint
 faults of `tests/faults/table.tsv`. Full-size runs are outside CI:
 
     make model          # the replay protocol model of the link controller
-    make full           # the link controller's start, stock baseline, the tool's run and the noise runs
+    make full           # the link controller's start, stock baseline and its mixed-clock reference,
+                        # the tool's run (build/link_ctrl/scan) and the noise runs
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
 `make test` passed in full through `.ci/run` on a fresh clone of `839d223`, with an empty home
@@ -58,7 +59,7 @@ clocks, 16 chains, 8,728 scan flops after 264 synchronizer stages stay off). The
 (`runs/link_ctrl/baseline.md`). The figures below are from the routed and signed-off final
 databases of the baseline and of the tool's sixth run (tool at `3924be3`, folder
 `build/link_ctrl/scan6`, record `runs/link_ctrl/scan_runs_5_6.md`), with the sign-off
-configuration of `d13eefa` and its lockup-latch entry.
+configuration of `ca2e4ca`. Numbered runs were built with `make link-scan-final LINK_SCAN=scanN`.
 
 | bar | target | stock baseline | alnasl-scan, run 6 | state |
 |---|---|---|---|---|
@@ -76,7 +77,7 @@ Sign-off's placement, routing, equivalence, crossings and structure checks pass 
 databases. Run 4 (`runs/link_ctrl/scan_run4.md`) routed with 188.1 um2 (2.47%) and 20,573 um and
 missed shift hold on its chain ends, which is what run 6 changed.
 
-Smaller results, all from this session or the last:
+Smaller results:
 
 * The reduced link controller (one lane, 2,182 scan flops) runs in CI through pass 1, the tree and
   pass 2; all 16 chains shift in the checker, and its constraints pass the early sign-off checks.
@@ -158,5 +159,5 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     measured 25 to 30 ps, because the model without them (their fast `ldelay` taken off the
     measured slack) put the hops at or above the target; they then measured 8.4 to 9.9 ps, and the
     rounds stopped because misses grew. A measured hop that meets the target now keeps its cells
-    (commit after `4099817`). On run 6's third-round snapshot the planner then removes none of those
+    (`1ed1074`). On run 6's third-round snapshot the planner then removes none of those
     cells; the change has not yet run at full size.

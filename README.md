@@ -113,10 +113,11 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    `wd_in[22]` of a replay SRAM, -1.9 ps at FF. It is no scan hop, so its repair is the flow's,
    whose own view of the path was not read; sign-off times the SRAM from a typical view only. No
    ECO was run. Every scan hop, the port hops included, meets hold at sign-off.
-4. **Noise runs did not finish.** Both reruns of the stock back end after a shuffling no-edit pass
-   stayed in global routing's congestion loop for hours (noise run 1: 35 rounds of 30 iterations,
-   520 clock-net rules turned off) where the baseline needed two iterations, so the functional
-   comparison is against the baseline alone. The shuffle is not quite free of edits: its DEF round
+4. **Noise runs did not finish.** The first rerun of the stock back end after a shuffling no-edit
+   pass stayed in global routing's congestion loop for 3 h 40 min (35 rounds of 30 iterations, 533
+   clock-net rules turned off) where the baseline needed two iterations, and was stopped; the second
+   was started twice into one folder by mistake and is void. The functional comparison is therefore
+   against the baseline alone. The shuffle is not quite free of edits: its DEF round
    trip brings the 4,565 fixed cells (taps and the like) back as FIRM, which we did not find to
    matter to the tree or the router but did not rule out.
 5. **Ports without a buffer.** Sign-off's electrical check fails on run 6 for `scan_en` (the tool

@@ -116,12 +116,13 @@ flops drive directly. The baseline fails the same check on 13 scan-in ports.
 
 The two reruns of the stock back end (`make link-noise`, a no-edit pass that writes the baseline's
 stitched database in a shuffled instance order, then the same tree, repair and routing) were
-started in this session. Both hit the repair's buffer cap after the tree, as the baseline did
-(4,545 buffers), and then stayed in global routing's congestion loop, which turns off non-default
-rules of clock nets one at a time: noise run 1 after more than three hours had run 35 rounds of 30
-extra iterations and turned off 520 rules, noise run 2 14 rounds. The baseline itself needed two
-extra iterations. So no noise figure exists for the functional comparison; run 6 is compared with
-the baseline alone.
+started in this session. Noise run 1 hit the repair's buffer cap after the tree, as the baseline
+did (4,545 buffers), and then stayed in global routing's congestion loop, which turns off
+non-default rules of clock nets one at a time: after 3 h 40 min it had run 35 rounds of 30 extra
+iterations and turned off 533 rules, and it was stopped. The baseline itself needed two extra
+iterations. Noise run 2 was started twice into the same folder by mistake (by a waiting script and
+by hand), so its state says nothing; it was stopped in the same loop. No noise figure exists for the
+functional comparison, and run 6 is compared with the baseline alone.
 
 ## Run times
 

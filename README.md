@@ -47,9 +47,9 @@ faults of `tests/faults/table.tsv`. Full-size runs are outside CI:
                         # the tool's run (build/link_ctrl/scan) and the noise runs
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
-`make test` passed in full through `.ci/run` on a fresh clone of `839d223`, with an empty home
-folder, in 43 minutes beside the full-size runs. The commits after it change run records, documents
-and the sign-off limits.
+`make test` passed in full through `.ci/run` on a fresh clone of `1ed1074`, with an empty home
+folder, in 44 minutes beside the full-size runs. The commits after it change run records and this
+README.
 
 ## Status
 
@@ -87,7 +87,7 @@ Smaller results:
 * The replay model of the link controller passes (859,656 states, about 13 s) and catches seven
   planted faults; the block's bench passes all twelve runs at one and four lanes.
 * CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
-  the constraints); each was caught in the CI run of `839d223`.
+  the constraints); each was caught in the CI run of `1ed1074`.
 
 ## Known issues
 

@@ -23,76 +23,39 @@ else()
   set(planner none)
 endif()
 
-set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS
-  ${CMAKE_CURRENT_SOURCE_DIR}/cases.tcl ${CMAKE_CURRENT_SOURCE_DIR}/run.tcl)
-execute_process(
-  COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/run.tcl -list
-  OUTPUT_VARIABLE names
-  RESULT_VARIABLE status)
-if(NOT status EQUAL 0)
-  message(FATAL_ERROR "tests/unit/run.tcl -list failed")
-endif()
-string(REGEX REPLACE "\n$" "" names "${names}")
-string(REPLACE "\n" ";" names "${names}")
-
-foreach(name ${names})
-  if(name MATCHES "^checker_(.*)")
-    set(test planner_checker.${CMAKE_MATCH_1})
-  else()
-    set(test planner.${name})
+# Every test that a Tcl file lists with -list, or those that match a filter,
+# run by that file; a checker test is named planner_checker.NAME
+function(alnasl_tcl_tests file filter)
+  set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/${file})
+  execute_process(
+    COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/${file} -list
+    OUTPUT_VARIABLE names
+    RESULT_VARIABLE status)
+  if(NOT status EQUAL 0)
+    message(FATAL_ERROR "tests/unit/${file} -list failed")
   endif()
-  add_test(NAME ${test}
-    COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/run.tcl
-      -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
-  set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
-endforeach()
-
-# Port hop tests, in their own file; its list holds every test, so only its own are taken
-set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/ports.tcl)
-execute_process(
-  COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/ports.tcl -list
-  OUTPUT_VARIABLE port_names
-  RESULT_VARIABLE status)
-if(NOT status EQUAL 0)
-  message(FATAL_ERROR "tests/unit/ports.tcl -list failed")
-endif()
-string(REGEX REPLACE "\n$" "" port_names "${port_names}")
-string(REPLACE "\n" ";" port_names "${port_names}")
-list(FILTER port_names INCLUDE REGEX "^(checker_)?port_")
-
-foreach(name ${port_names})
-  if(name MATCHES "^checker_(.*)")
-    set(test planner_checker.${CMAKE_MATCH_1})
-  else()
-    set(test planner.${name})
+  string(REGEX REPLACE "\n$" "" names "${names}")
+  string(REPLACE "\n" ";" names "${names}")
+  if(filter)
+    list(FILTER names INCLUDE REGEX "${filter}")
   endif()
-  add_test(NAME ${test}
-    COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/ports.tcl
-      -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
-  set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
-endforeach()
+  foreach(name ${names})
+    if(name MATCHES "^checker_(.*)")
+      set(test planner_checker.${CMAKE_MATCH_1})
+    else()
+      set(test planner.${name})
+    endif()
+    add_test(NAME ${test}
+      COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/${file}
+        -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
+    set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
+  endforeach()
+endfunction()
 
-# Old delay cells on measured hops, in their own file; only its own tests are taken
-set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/measured_keep.tcl)
-execute_process(
-  COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/measured_keep.tcl -list
-  OUTPUT_VARIABLE keep_names
-  RESULT_VARIABLE status)
-if(NOT status EQUAL 0)
-  message(FATAL_ERROR "tests/unit/measured_keep.tcl -list failed")
-endif()
-string(REGEX REPLACE "\n$" "" keep_names "${keep_names}")
-string(REPLACE "\n" ";" keep_names "${keep_names}")
-list(FILTER keep_names INCLUDE REGEX "^(checker_)?measured_keep")
+set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/cases.tcl)
+alnasl_tcl_tests(run.tcl "")
 
-foreach(name ${keep_names})
-  if(name MATCHES "^checker_(.*)")
-    set(test planner_checker.${CMAKE_MATCH_1})
-  else()
-    set(test planner.${name})
-  endif()
-  add_test(NAME ${test}
-    COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/measured_keep.tcl
-      -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
-  set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
-endforeach()
+# Port hop tests and old delay cells on measured hops, each in its own file; their lists hold
+# every test, so only their own are taken
+alnasl_tcl_tests(ports.tcl "^(checker_)?port_")
+alnasl_tcl_tests(measured_keep.tcl "^(checker_)?measured_keep")

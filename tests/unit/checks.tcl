@@ -1028,6 +1028,26 @@ proc pc::check_all {{syncs {}}} {
     return $failures
 }
 
+# The checks of any plan that do not model measured slack
+proc pc::check_unmeasured {} {
+    set failures {}
+    foreach check {check_format check_coverage check_chains check_classes check_lockups check_gates
+                   check_preserved check_allocation check_hop_lines check_hop_limits check_protected
+                   check_buffers check_stats} {
+        lappend failures {*}[$check]
+    }
+    return $failures
+}
+
+# The checks' snapshot reader knows no measured lines, so it reads a copy of
+# a snapshot without them
+proc pc::without_measured {path} {
+    set handle [open $path]
+    set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^measured(_port)? }]
+    close $handle
+    return [rp::write [file join $t::work [file rootname [file tail $path]].checked.snap] [join $lines \n]]
+}
+
 # Protected drivers take a hop at most 5 um longer than the distance to the
 # nearest other flop of their piece, or get a buffer
 proc pc::check_protected {} {

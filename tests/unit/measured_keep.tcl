@@ -17,14 +17,8 @@ proc keep::lines {path} {
     return $result
 }
 
-# The checks' snapshot reader knows no measured lines, so it reads a copy without them
-proc keep::readable {name} {
-    set lines [lsearch -all -inline -not -regexp [lines [snapshot $name]] {^measured(_port)? }]
-    return [rp::write [file join $t::work $name.checked.snap] [join $lines \n]\n]
-}
-
 proc keep::load {name planPath} {
-    pc::load [readable $name] $planPath
+    pc::load [pc::without_measured [snapshot $name]] $planPath
 }
 
 proc keep::plan {name} {
@@ -94,17 +88,6 @@ proc keep::check_model {} {
     return $failures
 }
 
-# The checks of any plan that do not model measured slack
-proc keep::check_plan {} {
-    set failures {}
-    foreach check {check_format check_coverage check_chains check_classes check_lockups check_gates
-                   check_preserved check_allocation check_hop_lines check_hop_limits check_protected
-                   check_buffers check_stats} {
-        lappend failures {*}[pc::$check]
-    }
-    return $failures
-}
-
 # The control case must be the measured case less its measured lines, or it
 # would not show that the measured figures make the difference
 proc keep::check_control {} {
@@ -123,7 +106,7 @@ proc keep::check_control {} {
 # measurement and 31 ps bare by the model, against a 20 ps target
 proc test::measured_keep {} {
     keep::plan keep
-    t::require [keep::check_plan]
+    t::require [pc::check_unmeasured]
     t::require [keep::check_kept]
 }
 
@@ -136,7 +119,7 @@ proc test::measured_keep_model {} {
 
 # Hand-written plans for the measured round: one right, three wrong
 proc keep::reference {edits slack} {
-    pc::load_snapshot [readable keep]
+    pc::load_snapshot [pc::without_measured [keep::snapshot keep]]
     set text [rp::build {{h0 h1 h2}} -auto 0]
     set text [rp::edit_glob $text "hop 0 h0 QN h1 SI *" [lreplace [lsearch -inline -glob [split $text \n] "hop 0 h0 QN h1 SI *"] 7 7 $slack]]
     set text [rp::edit $text "connect h1 SI h0_qn" ""]
@@ -147,7 +130,7 @@ proc keep::reference {edits slack} {
 proc test::checker_measured_keep {} {
     set good [keep::reference {} 45.0]
     keep::load keep [rp::write [file join $t::work good.txt] $good]
-    t::require [keep::check_plan]
+    t::require [pc::check_unmeasured]
     t::require [keep::check_kept]
 
     set text [keep::reference {"remove scan_hold_0_1" "connect h1 SI h0_qn"} 30.0]

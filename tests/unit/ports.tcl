@@ -27,19 +27,10 @@ proc ports::measured {path} {
     return $result
 }
 
-# The checks' snapshot reader knows no measured lines, so it reads a copy
-# without them; the figures come from ports::measured
-proc ports::readable {path} {
-    set handle [open $path]
-    set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^measured(_port)? }]
-    close $handle
-    return [rp::write [file join $t::work [file rootname [file tail $path]].checked.snap] [join $lines \n]]
-}
-
 proc ports::load {name planPath} {
     global FIG
     set FIG [measured [snapshot $name]]
-    pc::load [readable [snapshot $name]] $planPath
+    pc::load [pc::without_measured [snapshot $name]] $planPath
 }
 
 proc ports::load_text {name text tag} {
@@ -378,19 +369,8 @@ proc ports::check_first_round {} {
     return $failures
 }
 
-# The checks of any plan that do not model measured slack
-proc ports::check_plan {} {
-    set failures {}
-    foreach check {check_format check_coverage check_chains check_classes check_lockups check_gates
-                   check_preserved check_allocation check_hop_lines check_hop_limits check_protected
-                   check_buffers check_stats} {
-        lappend failures {*}[pc::$check]
-    }
-    return $failures
-}
-
 proc ports::check_round {} {
-    concat [check_plan] [check_kept] [check_measured_hops] [check_port_places]
+    concat [pc::check_unmeasured] [check_kept] [check_measured_hops] [check_port_places]
 }
 
 # Reference plans for the checker tests
@@ -398,7 +378,7 @@ proc ports::check_round {} {
 # before h0 and after h2, and the given hop slacks
 proc ports::reference {name inCells outCells slacks {order {h0 h1 h2}}} {
     global S N0
-    pc::load_snapshot [readable [snapshot $name]]
+    pc::load_snapshot [pc::without_measured [snapshot $name]]
     set lines [list "alnasl-plan 1" "design $S(design)" "pass 2" "chain 0 scan_in\[0\] scan_out\[0\]"]
     foreach flop $order { lappend lines "elem 0 $flop SI QN 1 clk_core/rise" }
     set cellLines {}
@@ -509,7 +489,7 @@ proc test::port_setup {} {
 }
 
 proc test::checker_port_setup {} {
-    pc::load_snapshot [ports::readable [ports::snapshot port_setup]]
+    pc::load_snapshot [pc::without_measured [ports::snapshot port_setup]]
     set check [ports::expected_hop {-83.0 150.0} {}]
     if {[lindex $check 0] ne {HB3xp67 HB4xp67} || abs([lindex $check 1] - -13.5) > 0.01} {
         t::fail "the rule gives $check for port_setup, expected {HB3xp67 HB4xp67} -13.5"
@@ -535,7 +515,7 @@ proc test::port_again {} {
 }
 
 proc test::checker_port_again {} {
-    pc::load_snapshot [ports::readable [ports::snapshot port_again]]
+    pc::load_snapshot [pc::without_measured [ports::snapshot port_again]]
     set check [ports::expected_hop {5.0 4800.0} {HB1xp67}]
     if {[lindex $check 0] ne {HB3xp67} || abs([lindex $check 1] - 20.3) > 0.01} {
         t::fail "the rule gives $check for port_again, expected HB3xp67 20.3"

@@ -295,8 +295,8 @@ session writes its database and a DEF, the DEF's ``COMPONENTS`` are put in a ran
 from Tcl's ``rand()`` after ``srand(SEED)``, and a second OpenROAD process reads the database copy
 for its technology and libraries, drops its chip, reads the shuffled DEF and writes ``out.odb``. The
 netlist and every place are kept, only the order of the instances in the database changes, and the
-same seed gives the same order. DEF carries no dont_touch flag, so those flags are set again by
-name. The session's own database is not changed. The work files go to ``out.noedit`` beside the
+same seed gives the same order. DEF carries no dont_touch flag and reads a FIXED instance back as
+FIRM, so the flags and every placement status other than PLACED are set again by name. The session's own database is not changed. The work files go to ``out.noedit`` beside the
 output.
 
 Errors
@@ -409,5 +409,6 @@ Limits
   new cells ended 0.6 ps below the target. There is no third round.
 * A timer process has no time limit of its own.
 * The shuffle rebuilds the block from DEF, so anything a DEF does not carry, other than dont_touch
-  flags, is lost (database properties, for example), and FIXED instances come back FIRM (4,565 on
-  the link controller).
+  flags and placement status, is lost (database properties, for example). On the link
+  controller's stitched baseline the shuffled database was compared with its input by instance,
+  net, special wire, port, blockage, row and track, and only the order differed.

@@ -64,8 +64,8 @@ proc ::alnasl::noedit {options} {
   }
 
   # The shuffled database is built in a process of its own from the DEF, so
-  # the session's database stays as it was. DEF carries no dont_touch, so
-  # those flags are carried over by name.
+  # the session's database stays as it was. DEF carries no dont_touch flag and
+  # reads FIXED back as FIRM, so flags and placement status go over by name.
   set work [file join [file dirname [file normalize $odb]] [file rootname [file tail $odb]].noedit]
   file mkdir $work
   set copy [file join $work input.odb]
@@ -80,6 +80,13 @@ proc ::alnasl::noedit {options} {
       lappend dont_touch_insts [$inst getName]
     }
   }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status ne "PLACED"} {
+      lappend statuses [$inst getName] $status
+    }
+  }
   set dont_touch_nets {}
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
@@ -92,6 +99,7 @@ proc ::alnasl::noedit {options} {
   puts $out {odb::dbChip_destroy [[ord::get_db] getChip]}
   puts $out [list read_def $shuffled]
   puts $out [list foreach name $dont_touch_insts {[[ord::get_db_block] findInst $name] setDoNotTouch 1}]
+  puts $out [list foreach {name status} $statuses {[[ord::get_db_block] findInst $name] setPlacementStatus $status}]
   puts $out [list foreach name $dont_touch_nets {[[ord::get_db_block] findNet $name] setDoNotTouch 1}]
   puts $out [list write_db [file normalize $odb]]
   if {[dict get $options -verilog] ne ""} {

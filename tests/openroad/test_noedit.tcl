@@ -5,6 +5,10 @@ load_design [file join $work_dir tiny_place.odb] [file join $case_dir tiny.sdc]
 set out [file join $work_dir noedit]
 file delete -force $out
 file mkdir $out
+
+# DEF has no LOCKED or FIRM status, so the shuffle must set both again
+[[ord::get_db_block] findInst ra0] setPlacementStatus LOCKED
+[[ord::get_db_block] findInst ra1] setPlacementStatus FIRM
 set start [design_dump]
 set order [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 
@@ -31,7 +35,7 @@ check {$other_order ne $shuffled_order} "another seed gives another order"
 check {[file exists [file join $out shuffled.v]]} "shuffled write gives Verilog"
 
 # The dump comparison must see a moved instance
-set inst [[ord::get_db_block] findInst ra0]
+set inst [[ord::get_db_block] findInst ra2]
 lassign [$inst getLocation] x y
 $inst setLocation [expr {$x + 54}] $y
 check {[design_dump] ne $start} "the dump sees a moved instance"

@@ -9,7 +9,7 @@ LINK_PLANNER := build/planner/alnasl-plan
 LINK_TOOL    := $(wildcard tcl/alnasl/*.tcl) $(wildcard src/planner/*.cpp src/planner/*.h) flow/alnasl_pass1.tcl flow/alnasl_pass2.tcl
 
 .PHONY: link-scan link-scan-pass1 link-scan-pass1-run link-scan-cts link-scan-route link-scan-final
-.PHONY: link-noise link-noise-1 link-noise-2
+.PHONY: link-noise $(addprefix link-noise-,1 2 3 4)
 
 $(LINK_PLANNER): $(wildcard src/planner/*.cpp src/planner/*.h) CMakeLists.txt
 	cmake -S . -B build/planner -DCMAKE_BUILD_TYPE=Release >/dev/null
@@ -68,7 +68,8 @@ link-noise-$(1)-shuffle:
 	$$(call link_orfs,$$(call link_noise_variant,$(1))) SCAN_SEED=$(1) \
 	  RUN_SCRIPT=$$(abspath flow/alnasl_shuffle.tcl) RUN_LOG_NAME_STEM=3_6_shuffle run
 endef
-$(eval $(call link_noise_rules,1))
-$(eval $(call link_noise_rules,2))
+# A seed whose back end does not finish is recorded, and the next seed takes its place.
+LINK_NOISE_SEEDS ?= 1 2
+$(foreach seed,1 2 3 4,$(eval $(call link_noise_rules,$(seed))))
 
-link-noise: link-noise-1 link-noise-2
+link-noise: $(addprefix link-noise-,$(LINK_NOISE_SEEDS))

@@ -393,17 +393,20 @@ put at the cheapest place in a piece of its class that lengthens no protected ho
 limit, or at the cheapest place of all when there is none.
 
 The cost of a hop in pass 2 is its route length plus a charge for its predicted hold slack without
-delay cells. A hop that falls short of ``hold_target_ps`` is charged 55 um for every um2 of the delay
-cells that the deficit would take (chosen as below), plus 0.1 um for every ps of the deficit. A BUFx2
-of 0.073 um2 thus weighs about 4 um of wire. The cell charge counts what the hop really costs, since a
+delay cells. A hop that falls short of ``hold_target_ps`` is charged 40 um for every um2 of the delay
+cells that the deficit would take (chosen as below), plus 0.1 um for every ps of the deficit. An
+``HB1xp67`` of 0.058 um2 thus weighs about 2.3 um of wire. The cell charge counts what the hop really costs, since a
 hop 1 ps short takes the same cell as one 15 ps short, and the small charge per ps steers the search
 towards hops that are nearly met. Without a usable delay cell the charge is 1 um per ps. The weight of
-55 um per um2 was set on a full-size pass-2 snapshot, where it kept both the delay cells within 2% of
-the standard-cell area and the scan wire below that of the stock stitching (see Limits). The hop limit
-counts the load of the driver's present hop off first.
+40 um per um2 was set on a full-size pass-2 snapshot, as the one at which both the cells and the scan
+wire were expected to come out within their bars after routing (see Limits). The hop limit counts the
+load of the driver's present hop off first.
 
 Within each piece the planner tries, for every flop and each of the twenty flops of the piece nearest to
-it, a swap of the two, a reversal of the run between them and a move of one next to the other. Between
+it, a swap of the two, a reversal of the run between them, and segment moves. A segment of one to six
+flops that starts at either of the two is moved to just after or just before the other, first as it is
+and then reversed, shorter segments first; a move of one flop is not reversed. The first move that
+saves cost is kept. Between
 pieces of the same class on chains that are neighbours in port order it tries swaps with the five
 nearest flops, so the count of every piece holds. A move is kept when it saves more than 0.01 um of
 cost, and rounds repeat until none is kept, at most 20 times. A move is refused when it lengthens the
@@ -563,18 +566,35 @@ follows. A port's own net has no ``clocknet`` line and counts a spread of zero, 
 when the SDC gives the clock a source latency with an early and a late figure. The wire delay is not
 derated, which the measured rounds take out.
 
-The weight of 55 um per um2 of delay cells trades scan wire against cell area, and it is one figure for
+The weight of 40 um per um2 of delay cells trades scan wire against cell area, and it is one figure for
 every block. On the full-size link controller (16 chains of about 546 flops, 1,090 leaf nets of about
 eight flops, most of them below a clock gate) most hops join two leaves, and the delay cells go almost
 entirely to those bridges. On the pass-2 snapshot of the fourth full-size run, with the delay figures
-above and a 10 ps target, the planner gives:
+above and a 10 ps target, the planner gave 1,990 cells (134.2 um2) at 15,881 um with ten candidates a
+flop and 1,689 cells (113.6 um2) at 16,662 um with twenty. The seventh run's first pass-2 snapshot
+gives the same 1,689 cells at 16,662 um without segment moves, and with them:
 
-============================================  ===========  ==========  ==============
-reorder                                       delay cells  area (um2)  scan wire (um)
-============================================  ===========  ==========  ==============
-ten candidates a flop                         1,990        134.2       15,881
-twenty candidates a flop (as built)           1,689        113.6       16,662
-============================================  ===========  ==========  ==============
+==========================================  ===========  ==========  ==============
+reorder, twenty candidates                  delay cells  area (um2)  scan wire (um)
+==========================================  ===========  ==========  ==============
+no segment moves, weight 55                 1,689        113.6       16,662
+no segment moves, weight 45                 1,849        123.1       16,157
+segments of up to 3, weight 45              1,442        95.2        16,412
+segments of up to 6, weight 35              1,550        100.6       15,953
+segments of up to 6, weight 40 (as built)   1,423        93.6        16,264
+segments of up to 6, weight 45              1,331        87.7        16,602
+segments of up to 6, weight 50              1,249        82.5        16,938
+==========================================  ===========  ==========  ==============
+
+At the same scan wire the segment moves plan about 25 um2 less. The weight was then chosen from the
+sixth run's figures after routing and the seventh run's after the tree: the routed scan wire was 1.234
+times the planner's, the measured rounds added 17 to 19 um2 to the first round's cells, and the flow's
+repair added 16 to 18 um2 after the tree and 23 um2 at global routing. At weight 40 the first round must stay near 94 um2 and
+16,260 um for both bars to hold, which leaves almost no margin on either. Fifty candidates a flop
+with segments of up to 6 moved the results by about 1 um2 at twice the run time. A cost that also
+charged hops predicted within 2 ps above the target, by the share of such hops that measured short
+in the second round, planned 3.3 um2 more for an expected 2.9 um2 fewer second-round cells, and is
+not used.
 
 The scan wire is Manhattan distance between instance centres. The pin-tree estimate of the scan metrics
 after the tree runs about 22% above it, plus about 0.6 um for each delay cell, and it put the stock stitching with its

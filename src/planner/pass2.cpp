@@ -18,6 +18,7 @@ constexpr double kMoveGain = 0.01;
 constexpr int kReorderRounds = 20;
 constexpr size_t kCandidates = 20;
 constexpr int kLeafRun = 16;
+constexpr int kSegment = 6;
 
 bool toolCell(const std::string& name) {
     return name.rfind("scan_hold_", 0) == 0 || name.rfind("scan_buffer_", 0) == 0;
@@ -461,18 +462,19 @@ void Planner::reorderChains() {
                             }
                         }
 
-                        // move s[j] to just after s[i]
-                        if (j > i + 1) {
-                            oldPairs = {{s[i], s[i + 1]}, {s[j - 1], s[j]}, {s[j], s[j + 1]}};
-                            newPairs = {{s[i], s[j]}, {s[j], s[i + 1]}, {s[j - 1], s[j + 1]}};
-                            if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
-                                int moved = s[j];
-                                s.erase(s.begin() + j);
-                                s.insert(s.begin() + i + 1, moved);
-                                for (int k = i + 1; k <= j; ++k) pos[s[k]] = k;
-                                improved = true;
-                                continue;
-                            }
+                        // a run of up to kSegment flops that starts at one of the two, moved to just
+                        // after or before the other, as it is or reversed
+                        bool moved = false;
+                        for (int length = 1; length <= kSegment && !moved; ++length)
+                            for (int reversed = 0; reversed <= (length > 1 ? 1 : 0) && !moved; ++reversed)
+                                for (auto [start, after] : {std::pair{j, i}, {j, i - 1}, {i, j}, {i, j - 1}})
+                                    if (moveSegment(chain, begin, end, start, length, after, reversed, pos)) {
+                                        moved = true;
+                                        break;
+                                    }
+                        if (moved) {
+                            improved = true;
+                            continue;
                         }
 
                         // the run of one leaf around inst, moved next to another flop of that leaf
@@ -526,6 +528,41 @@ void Planner::reorderChains() {
         }
         if (!improved) break;
     }
+}
+
+// Moves s[start..start+length-1] to between s[after] and s[after + 1], reversed when asked, if
+// that saves cost. Flops that must stay in place are neither moved nor shifted.
+bool Planner::moveSegment(WorkChain& chain, int begin, int end, int start, int length, int after, bool reversed,
+                          std::map<int, int>& pos) {
+    std::vector<int>& s = chain.order;
+    int last = start + length - 1;
+    if (start < begin || last >= end) return false;
+    if (after >= start - 1 && after <= last) return false;
+    if (after < begin - 1 || after + 1 > end) return false;
+    int low = std::min(start, after + 1);
+    int high = std::max(last, after);
+    for (int k = low; k <= high; ++k)
+        if (chain.fixed[k]) return false;
+    if (after + 1 == end && chain.fixed[end - 1]) return false;
+
+    std::vector<int> segment(s.begin() + start, s.begin() + last + 1);
+    Pairs oldPairs = {{s[start - 1], s[start]}, {s[last], s[last + 1]}, {s[after], s[after + 1]}};
+    Pairs newPairs;
+    if (reversed) {
+        for (int k = start; k < last; ++k) oldPairs.push_back({s[k], s[k + 1]});
+        std::reverse(segment.begin(), segment.end());
+        for (size_t k = 0; k + 1 < segment.size(); ++k) newPairs.push_back({segment[k], segment[k + 1]});
+    }
+    newPairs.push_back({s[start - 1], s[last + 1]});
+    newPairs.push_back({s[after], segment.front()});
+    newPairs.push_back({segment.back(), s[after + 1]});
+    if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) <= kMoveGain) return false;
+
+    s.erase(s.begin() + start, s.begin() + last + 1);
+    int at = after < start ? after + 1 : after + 1 - length;
+    s.insert(s.begin() + at, segment.begin(), segment.end());
+    for (int k = low; k <= high; ++k) pos[s[k]] = k;
+    return true;
 }
 
 int Planner::leafOf(int inst) const {

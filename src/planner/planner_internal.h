@@ -19,7 +19,7 @@ constexpr double kOverLimitPenalty = 1000;  // um added to a hop beyond its limi
 constexpr double kProtectedExtraUm = 5;     // hop allowed beyond a protected driver's nearest neighbour
 constexpr double kExchangeGain = 0.1;       // um
 constexpr double kHoldWeight = 1;           // um of cost per ps short of the hold target, without delay cells
-constexpr double kAreaWeight = 55;          // um of cost per um2 of delay cells that a hop takes
+constexpr double kAreaWeight = 40;          // um of cost per um2 of delay cells that a hop takes
 constexpr double kHoldSlope = 0.1;          // um of cost per ps short, on top of the cells
 constexpr int kMaxDelayCells = 8;
 
@@ -187,6 +187,8 @@ private:
     void placeCellsBeside(WorkChain& chain, size_t k, const std::vector<int>& chosen, const Link& anchor, bool nearDriver);
     std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
     int leafOf(int inst) const;
+    bool moveSegment(WorkChain& chain, int begin, int end, int start, int length, int after, bool reversed,
+                     std::map<int, int>& pos);
     bool moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos);
     bool swapLeafRuns(WorkChain& chain, int begin, int end, int k);
     void resolveDelayCells();

@@ -413,6 +413,14 @@ cost, and rounds repeat until none is kept, at most 20 times. A move is refused 
 hop of a protected driver, or lengthens a hop that is past its driver's limit. The last flop before a
 lockup latch stays in place, because the latch sits beside it and shares its clock net.
 
+The moves stop in a local optimum, so the rounds are followed by 8,000 kicks. A kick picks a piece of
+at least 12 flops, three cuts within 30 flops of each other, and lets the two runs between the cuts
+change places. The six flops at the cuts are then improved with the moves above, and each flop that
+takes a move puts the five around it back on the list, for at most 300 flops. The piece keeps the
+result only when its cost fell by more than 0.01 um, and is otherwise put back as it was. Pieces and
+cuts are drawn from a Mersenne Twister seeded with 1, so the same snapshot gives the same plan. The
+last flop before a lockup latch is never cut away from it.
+
 The chains read must run between the spec's ports, every chain must have a ``chain`` line and at least
 one element, and every scan input must be driven by the element before it, through nothing but
 ``scan_hold_*`` and ``scan_buffer_*`` cells. Anything else is a bad snapshot.
@@ -586,15 +594,18 @@ segments of up to 6, weight 45              1,331        87.7        16,602
 segments of up to 6, weight 50              1,249        82.5        16,938
 ==========================================  ===========  ==========  ==============
 
-At the same scan wire the segment moves plan about 25 um2 less. The weight was then chosen from the
-sixth run's figures after routing and the seventh run's after the tree: the routed scan wire was 1.234
-times the planner's, the measured rounds added 17 to 19 um2 to the first round's cells, and the flow's
-repair added 16 to 18 um2 after the tree and 23 um2 at global routing. At weight 40 the first round must stay near 94 um2 and
-16,260 um for both bars to hold, which leaves almost no margin on either. Fifty candidates a flop
-with segments of up to 6 moved the results by about 1 um2 at twice the run time. A cost that also
-charged hops predicted within 2 ps above the target, by the share of such hops that measured short
-in the second round, planned 3.3 um2 more for an expected 2.9 um2 fewer second-round cells, and is
-not used.
+The rows are without the kicks. At the same scan wire the segment moves plan about 25 um2 less. The
+weight was chosen from the sixth run's figures after routing and the seventh run's after global
+routing: the routed scan wire was 1.234 times the planner's, the measured rounds added 17 to 19 um2
+to the first round's cells, and the flow's repair added 16 to 18 um2 after the tree and another 23
+um2 at global routing. At weight 40 the first round must then stay near 94 um2 and 16,260 um for both
+bars to hold, which the segment moves alone just reach. The kicks take the plan at weight 40 to
+1,270 cells (82.3 um2) at 16,191 um, for about 2.5 minutes more on a loaded machine, which is the
+margin the tool runs with (3,000 kicks gave 88.3 um2, and 20,000 about 80 um2 in 16 minutes). Fifty
+candidates a flop with segments of up to 6 moved the results by about 1 um2 at twice the run time. A
+cost that also charged hops predicted within 2 ps above the target, by the share of such hops that
+measured short in the second round, planned 3.3 um2 more for an expected 2.9 um2 fewer second-round
+cells, and is not used.
 
 The scan wire is Manhattan distance between instance centres. The pin-tree estimate of the scan metrics
 after the tree runs about 22% above it, plus about 0.6 um for each delay cell, and it put the stock stitching with its

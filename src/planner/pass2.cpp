@@ -1,4 +1,6 @@
+#include <cstdint>
 #include <functional>
+#include <random>
 #include <set>
 #include <algorithm>
 #include <cmath>
@@ -19,6 +21,10 @@ constexpr int kReorderRounds = 20;
 constexpr size_t kCandidates = 20;
 constexpr int kLeafRun = 16;
 constexpr int kSegment = 6;
+constexpr int kKicks = 8000;
+constexpr int kKickSpan = 30;
+constexpr int kKickSteps = 300;
+constexpr int kKickMinPiece = 12;
 
 bool toolCell(const std::string& name) {
     return name.rfind("scan_hold_", 0) == 0 || name.rfind("scan_buffer_", 0) == 0;
@@ -341,6 +347,22 @@ double Planner::hop2CostOf(const WorkChain&, int from, int to, double length) {
     return cost;
 }
 
+// Length and cost of a hop between two elements, kept for the reorder since neither depends on
+// the order around them. Hops from and to ports depend on the chain and are not kept.
+std::pair<double, double> Planner::pairCost(const WorkChain& chain, int from, int to) {
+    if (from < 0 || to < 0) {
+        double length = hop2Length(chain, from, to);
+        return {length, hop2CostOf(chain, from, to, length)};
+    }
+    std::uint64_t key = (static_cast<std::uint64_t>(from) << 32) | static_cast<std::uint32_t>(to);
+    auto found = pairCosts.find(key);
+    if (found != pairCosts.end()) return found->second;
+    double length = hop2Length(chain, from, to);
+    std::pair<double, double> value{length, hop2CostOf(chain, from, to, length)};
+    pairCosts.emplace(key, value);
+    return value;
+}
+
 // Applies nothing; returns the saving of replacing the old hops by the new ones, or a
 // negative value when a protected driver's hop would grow or a hop would pass its limit.
 double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
@@ -349,8 +371,8 @@ double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, Work
     ++moveStamp;
     auto scanOld = [&](WorkChain& chain, const Pairs& pairs) {
         for (auto [from, to] : pairs) {
-            double length = hop2Length(chain, from, to);
-            saving += hop2CostOf(chain, from, to, length);
+            auto [length, cost] = pairCost(chain, from, to);
+            saving += cost;
             if (from >= 0) {
                 stamp[from] = moveStamp;
                 oldLength[from] = length;
@@ -360,8 +382,8 @@ double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, Work
     bool ok = true;
     auto scanNew = [&](WorkChain& chain, const Pairs& pairs) {
         for (auto [from, to] : pairs) {
-            double length = hop2Length(chain, from, to);
-            saving -= hop2CostOf(chain, from, to, length);
+            auto [length, cost] = pairCost(chain, from, to);
+            saving -= cost;
             if (from < 0 || !ok) continue;
             double old = stamp[from] == moveStamp ? oldLength[from] : 0;
             if (length > old + 1e-6 && (isProtected(from) || length > timing.at(from).limit)) ok = false;
@@ -375,6 +397,7 @@ double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, Work
 }
 
 void Planner::reorderChains() {
+    pairCosts.clear();
     stamp.assign(snap.insts.size(), 0);
     oldLength.assign(snap.insts.size(), 0);
     for (WorkChain& chain : chains) {
@@ -420,69 +443,8 @@ void Planner::reorderChains() {
                 std::vector<int> pool(s.begin() + begin, s.begin() + end);
                 std::map<int, int> pos;
                 for (int k = begin; k < end; ++k) pos[s[k]] = k;
-                for (int inst : pool) {
-                    for (int other : near[inst]) {
-                        if (!pos.count(other)) continue;
-                        int i = pos[inst], j = pos[other];
-                        if (chain.fixed[i] || chain.fixed[j]) continue;
-                        if (i > j) std::swap(i, j);
-
-                        // swap
-                        Pairs oldPairs, newPairs;
-                        if (j == i + 1) {
-                            oldPairs = {{s[i - 1], s[i]}, {s[i], s[j]}, {s[j], s[j + 1]}};
-                            newPairs = {{s[i - 1], s[j]}, {s[j], s[i]}, {s[i], s[j + 1]}};
-                        } else {
-                            oldPairs = {{s[i - 1], s[i]}, {s[i], s[i + 1]}, {s[j - 1], s[j]}, {s[j], s[j + 1]}};
-                            newPairs = {{s[i - 1], s[j]}, {s[j], s[i + 1]}, {s[j - 1], s[i]}, {s[i], s[j + 1]}};
-                        }
-                        if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
-                            std::swap(s[i], s[j]);
-                            pos[s[i]] = i;
-                            pos[s[j]] = j;
-                            improved = true;
-                            continue;
-                        }
-
-                        // reverse s[i+1..j] so that s[i] meets s[j]
-                        bool fixedInside = false;
-                        for (int k = i + 1; k <= j; ++k) fixedInside = fixedInside || chain.fixed[k];
-                        if (!fixedInside && j > i + 1) {
-                            oldPairs.clear();
-                            newPairs.clear();
-                            for (int k = i; k <= j; ++k) oldPairs.push_back({s[k], s[k + 1]});
-                            newPairs.push_back({s[i], s[j]});
-                            for (int k = j; k > i + 1; --k) newPairs.push_back({s[k], s[k - 1]});
-                            newPairs.push_back({s[i + 1], s[j + 1]});
-                            if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
-                                std::reverse(s.begin() + i + 1, s.begin() + j + 1);
-                                for (int k = i + 1; k <= j; ++k) pos[s[k]] = k;
-                                improved = true;
-                                continue;
-                            }
-                        }
-
-                        // a run of up to kSegment flops that starts at one of the two, moved to just
-                        // after or before the other, as it is or reversed
-                        bool moved = false;
-                        for (int length = 1; length <= kSegment && !moved; ++length)
-                            for (int reversed = 0; reversed <= (length > 1 ? 1 : 0) && !moved; ++reversed)
-                                for (auto [start, after] : {std::pair{j, i}, {j, i - 1}, {i, j}, {i, j - 1}})
-                                    if (moveSegment(chain, begin, end, start, length, after, reversed, pos)) {
-                                        moved = true;
-                                        break;
-                                    }
-                        if (moved) {
-                            improved = true;
-                            continue;
-                        }
-
-                        // the run of one leaf around inst, moved next to another flop of that leaf
-                        int leaf = leafOf(inst);
-                        if (leaf >= 0 && leaf == leafOf(other) && moveLeafRun(chain, begin, end, pos[inst], pos[other], pos))
-                            improved = true;
-                    }
-                }
+                for (int inst : pool)
+                    if (improveFlop(chain, begin, end, inst, near[inst], pos)) improved = true;
             }
         }
 
@@ -528,6 +490,62 @@ void Planner::reorderChains() {
         }
         if (!improved) break;
     }
+
+    kickPieces(near);
+}
+
+// Iterated local search in the pieces: two neighbouring runs of a random stretch change places,
+// the flops next to the cuts are improved again, and the piece keeps the result only when its cost
+// fell. The generator has a fixed seed, so a snapshot always gives the same plan.
+void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
+    struct Piece {
+        int chain, begin, end;
+    };
+    std::vector<Piece> pieces;
+    for (WorkChain& chain : chains)
+        for (auto [begin, end] : pieceRanges(chain))
+            if (end - begin >= kKickMinPiece) pieces.push_back({chain.index, begin, end});
+    if (pieces.empty()) return;
+
+    auto pieceCost = [&](WorkChain& chain, int begin, int end) {
+        double total = 0;
+        for (int k = begin - 1; k < end; ++k) total += pairCost(chain, chain.order[k], chain.order[k + 1]).second;
+        return total;
+    };
+
+    std::mt19937 random(1);
+    for (int kick = 0; kick < kKicks; ++kick) {
+        const Piece& piece = pieces[random() % pieces.size()];
+        WorkChain& chain = chains[piece.chain];
+        std::vector<int>& s = chain.order;
+        int begin = piece.begin, end = piece.end;
+        int last = chain.fixed[end - 1] ? end - 2 : end - 1;
+        if (last - begin < 8) continue;
+
+        // cuts after s[a], s[b] and s[c], within kKickSpan flops
+        int span = std::min(kKickSpan, last - begin);
+        int a = begin - 1 + static_cast<int>(random() % static_cast<unsigned>(last - begin - span + 2));
+        int c = std::min(last, a + 3 + static_cast<int>(random() % static_cast<unsigned>(span - 2)));
+        int b = a + 1 + static_cast<int>(random() % static_cast<unsigned>(c - a - 1));
+        std::vector<int> saved(s.begin() + begin, s.begin() + end);
+        double before = pieceCost(chain, begin, end);
+        std::rotate(s.begin() + a + 1, s.begin() + b + 1, s.begin() + c + 1);
+
+        std::map<int, int> pos;
+        for (int k = begin; k < end; ++k) pos[s[k]] = k;
+        std::vector<int> queue;
+        for (int k : {a, a + 1, b, b + 1, c, c + 1})
+            if (k >= begin && k < end) queue.push_back(s[k]);
+        for (int step = 0; step < kKickSteps && !queue.empty(); ++step) {
+            int inst = queue.back();
+            queue.pop_back();
+            if (!improveFlop(chain, begin, end, inst, near[inst], pos)) continue;
+            int at = pos[inst];
+            for (int k = at - 2; k <= at + 2; ++k)
+                if (k >= begin && k < end) queue.push_back(s[k]);
+        }
+        if (pieceCost(chain, begin, end) >= before - kMoveGain) std::copy(saved.begin(), saved.end(), s.begin() + begin);
+    }
 }
 
 // Moves s[start..start+length-1] to between s[after] and s[after + 1], reversed when asked, if
@@ -541,9 +559,9 @@ bool Planner::moveSegment(WorkChain& chain, int begin, int end, int start, int l
     if (after < begin - 1 || after + 1 > end) return false;
     int low = std::min(start, after + 1);
     int high = std::max(last, after);
-    for (int k = low; k <= high; ++k)
-        if (chain.fixed[k]) return false;
-    if (after + 1 == end && chain.fixed[end - 1]) return false;
+
+    // Inside a piece only its last flop can be fixed, the one before a lockup latch.
+    if (chain.fixed[end - 1] && (high >= end - 1 || after + 1 == end)) return false;
 
     std::vector<int> segment(s.begin() + start, s.begin() + last + 1);
     Pairs oldPairs = {{s[start - 1], s[start]}, {s[last], s[last + 1]}, {s[after], s[after + 1]}};
@@ -563,6 +581,76 @@ bool Planner::moveSegment(WorkChain& chain, int begin, int end, int start, int l
     s.insert(s.begin() + at, segment.begin(), segment.end());
     for (int k = low; k <= high; ++k) pos[s[k]] = k;
     return true;
+}
+
+// Tries every move between a flop and its candidates in its piece, keeping each move that saves
+// cost; true when one was kept
+bool Planner::improveFlop(WorkChain& chain, int begin, int end, int inst, const std::vector<int>& candidates,
+                          std::map<int, int>& pos) {
+    std::vector<int>& s = chain.order;
+    bool improved = false;
+    for (int other : candidates) {
+        if (!pos.count(other)) continue;
+        int i = pos[inst], j = pos[other];
+        if (chain.fixed[i] || chain.fixed[j]) continue;
+        if (i > j) std::swap(i, j);
+
+        // swap
+        Pairs oldPairs, newPairs;
+        if (j == i + 1) {
+            oldPairs = {{s[i - 1], s[i]}, {s[i], s[j]}, {s[j], s[j + 1]}};
+            newPairs = {{s[i - 1], s[j]}, {s[j], s[i]}, {s[i], s[j + 1]}};
+        } else {
+            oldPairs = {{s[i - 1], s[i]}, {s[i], s[i + 1]}, {s[j - 1], s[j]}, {s[j], s[j + 1]}};
+            newPairs = {{s[i - 1], s[j]}, {s[j], s[i + 1]}, {s[j - 1], s[i]}, {s[i], s[j + 1]}};
+        }
+        if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
+            std::swap(s[i], s[j]);
+            pos[s[i]] = i;
+            pos[s[j]] = j;
+            improved = true;
+            continue;
+        }
+
+        // reverse s[i+1..j] so that s[i] meets s[j]
+        bool fixedInside = false;
+        for (int k = i + 1; k <= j; ++k) fixedInside = fixedInside || chain.fixed[k];
+        if (!fixedInside && j > i + 1) {
+            oldPairs.clear();
+            newPairs.clear();
+            for (int k = i; k <= j; ++k) oldPairs.push_back({s[k], s[k + 1]});
+            newPairs.push_back({s[i], s[j]});
+            for (int k = j; k > i + 1; --k) newPairs.push_back({s[k], s[k - 1]});
+            newPairs.push_back({s[i + 1], s[j + 1]});
+            if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
+                std::reverse(s.begin() + i + 1, s.begin() + j + 1);
+                for (int k = i + 1; k <= j; ++k) pos[s[k]] = k;
+                improved = true;
+                continue;
+            }
+        }
+
+        // a run of up to kSegment flops that starts at one of the two, moved to just
+        // after or before the other, as it is or reversed
+        bool moved = false;
+        for (int length = 1; length <= kSegment && !moved; ++length)
+            for (int reversed = 0; reversed <= (length > 1 ? 1 : 0) && !moved; ++reversed)
+                for (auto [start, after] : {std::pair{j, i}, {j, i - 1}, {i, j}, {i, j - 1}})
+                    if (moveSegment(chain, begin, end, start, length, after, reversed, pos)) {
+                        moved = true;
+                        break;
+                    }
+        if (moved) {
+            improved = true;
+            continue;
+        }
+
+        // the run of one leaf around inst, moved next to another flop of that leaf
+        int leaf = leafOf(inst);
+        if (leaf >= 0 && leaf == leafOf(other) && moveLeafRun(chain, begin, end, pos[inst], pos[other], pos))
+            improved = true;
+    }
+    return improved;
 }
 
 int Planner::leafOf(int inst) const {

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <cstdint>
 #include <map>
 #include <memory>
 #include <set>
@@ -171,6 +172,7 @@ private:
     std::vector<long> stamp;
     std::vector<double> oldLength;
     long moveStamp = 0;
+    std::unordered_map<std::uint64_t, std::pair<double, double>> pairCosts;
     std::vector<int> delayCells;  // by fast delay
     Point pointOf(const WorkChain& chain, int inst) const;
     double hop2Length(const WorkChain& chain, int from, int to);
@@ -187,6 +189,10 @@ private:
     void placeCellsBeside(WorkChain& chain, size_t k, const std::vector<int>& chosen, const Link& anchor, bool nearDriver);
     std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
     int leafOf(int inst) const;
+    std::pair<double, double> pairCost(const WorkChain& chain, int from, int to);
+    bool improveFlop(WorkChain& chain, int begin, int end, int inst, const std::vector<int>& candidates,
+                     std::map<int, int>& pos);
+    void kickPieces(std::unordered_map<int, std::vector<int>>& near);
     bool moveSegment(WorkChain& chain, int begin, int end, int start, int length, int after, bool reversed,
                      std::map<int, int>& pos);
     bool moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos);

@@ -296,7 +296,10 @@ from Tcl's ``rand()`` after ``srand(SEED)``, and a second OpenROAD process reads
 for its technology and libraries, drops its chip, reads the shuffled DEF and writes ``out.odb``. The
 netlist and every place are kept, only the order of the instances in the database changes, and the
 same seed gives the same order. DEF carries no dont_touch flag and reads a FIXED instance back as
-FIRM, so the flags and every placement status other than PLACED are set again by name. The session's own database is not changed. The work files go to ``out.noedit`` beside the
+FIRM, so the flags and every placement status other than PLACED are set again by name. The block's
+routing layer limits (signal and clock) and its properties, which include the repair's sizing
+limits, are not in a DEF either and are set again too. Without the limits global routing takes M8
+and M9 as routing layers. The session's own database is not changed. The work files go to ``out.noedit`` beside the
 output.
 
 Errors
@@ -408,7 +411,8 @@ Limits
   ``test_measured`` four ``HB4xp67`` measured 41 ps below their ``ldelay`` sum, and the hop with its
   new cells ended 0.6 ps below the target. There is no third round.
 * A timer process has no time limit of its own.
-* The shuffle rebuilds the block from DEF, so anything a DEF does not carry, other than dont_touch
-  flags and placement status, is lost (database properties, for example). On the link
-  controller's stitched baseline the shuffled database was compared with its input by instance,
-  net, special wire, port, blockage, row and track, and only the order differed.
+* The shuffle rebuilds the block from DEF, so anything a DEF does not carry and that is not set
+  again by name (dont_touch flags, placement status, routing layer limits, block properties) is
+  lost, properties of instances and nets for example. On the link controller's stitched baseline the
+  shuffled database was compared with its input by instance, net, special wire, port, blockage,
+  row, track, routing layer limit and block property, and only the order differed.

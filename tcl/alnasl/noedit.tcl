@@ -65,7 +65,9 @@ proc ::alnasl::noedit {options} {
 
   # The shuffled database is built in a process of its own from the DEF, so
   # the session's database stays as it was. DEF carries no dont_touch flag and
-  # reads FIXED back as FIRM, so flags and placement status go over by name.
+  # reads FIXED back as FIRM, so flags and placement status go over by name. The block's routing
+  # layer limits and properties (sizing limits among them) are not in a DEF either, and global
+  # routing runs up to M9 without the limits.
   set work [file join [file dirname [file normalize $odb]] [file rootname [file tail $odb]].noedit]
   file mkdir $work
   set copy [file join $work input.odb]
@@ -99,6 +101,15 @@ proc ::alnasl::noedit {options} {
   puts $out {odb::dbChip_destroy [[ord::get_db] getChip]}
   puts $out [list read_def $shuffled]
   puts $out [list foreach name $dont_touch_insts {[[ord::get_db_block] findInst $name] setDoNotTouch 1}]
+  foreach setting {MinRoutingLayer MaxRoutingLayer MinLayerForClock MaxLayerForClock} {
+    puts $out "\[ord::get_db_block\] set$setting [$block get$setting]"
+  }
+  foreach property [odb::dbProperty_getProperties $block] {
+    set name [$property getName]
+    set kind [lindex {String Bool Int Double} [$property getType]]
+    set value [[odb::db${kind}Property_find $block $name] getValue]
+    puts $out "odb::db${kind}Property_create \[ord::get_db_block\] [list $name] [list $value]"
+  }
   puts $out [list foreach {name status} $statuses {[[ord::get_db_block] findInst $name] setPlacementStatus $status}]
   puts $out [list foreach name $dont_touch_nets {[[ord::get_db_block] findNet $name] setDoNotTouch 1}]
   puts $out [list write_db [file normalize $odb]]

@@ -2,7 +2,6 @@
 #
 #   make link-scan      pass 1 on a copy of the start, tree with pass 2, routing, final
 #   make link-noise     the baseline's back end twice more, after a no-edit pass that shuffles instances
-#   make link-scan-noise the tool's back end (tree, pass 2, routing) twice more on pass 1's result, shuffled
 
 LINK_SCAN    := $(LINK_TAG)scan
 LINK_SPEC    := $(LINK_CASE)/chains.tcl
@@ -75,32 +74,3 @@ $(foreach seed,1 2 3 4,$(eval $(call link_noise_rules,$(seed))))
 
 link-noise: $(addprefix link-noise-,$(LINK_NOISE_SEEDS))
 
-# noise runs of the tool's own back end: pass 1's database shuffled, then the same tree, pass 2 and
-# routing as the tool's run
-link_scan_noise_variant = $(LINK_SCAN)-noise$(1)
-
-define link_scan_noise_rules
-link-scan-noise-$(1): link-scan-pass1
-	$$(call link_stage,$$(call link_scan_noise_variant,$(1)),3_shuffle) $$(call link_results,$$(LINK_SCAN))/3_place.odb $$(LINK_CONFIG) $$(LINK_TOOL) -- \
-	  $$(LINK_MAKE) link-scan-noise-$(1)-shuffle
-	$$(call link_stage,$$(call link_scan_noise_variant,$(1)),4_cts) $$(call link_results,$$(call link_scan_noise_variant,$(1)))/3_place.odb $$(LINK_SDC) \
-	  $$(LINK_CONFIG) $$(LINK_TOOL) flow/post_cts.tcl -- \
-	  $$(call link_orfs,$$(call link_scan_noise_variant,$(1))) SCAN_SPEC=$$(abspath $$(LINK_SPEC)) SCAN_PLANNER=$$(abspath $$(LINK_PLANNER)) \
-	  SCAN_OUT=$$(LINK_BUILD)/$$(call link_scan_noise_variant,$(1))/alnasl SCAN_POST_CTS_TCL=$$(abspath flow/alnasl_pass2.tcl) do-cts
-	$$(call link_stage,$$(call link_scan_noise_variant,$(1)),5_route) $$(call link_results,$$(call link_scan_noise_variant,$(1)))/4_cts.odb $$(LINK_CONFIG) -- \
-	  $$(call link_orfs,$$(call link_scan_noise_variant,$(1))) do-route
-	$$(call link_stage,$$(call link_scan_noise_variant,$(1)),6_final) $$(call link_results,$$(call link_scan_noise_variant,$(1)))/5_route.odb $$(LINK_CONFIG) -- \
-	  $$(call link_orfs,$$(call link_scan_noise_variant,$(1))) do-finish do-gds
-
-link-scan-noise-$(1)-shuffle:
-	rm -rf $$(addprefix $$(LINK_BUILD)/$$(call link_scan_noise_variant,$(1))/,results logs reports objects alnasl)
-	mkdir -p $$(call link_results,$$(call link_scan_noise_variant,$(1))) $$(LINK_BUILD)/$$(call link_scan_noise_variant,$(1))/alnasl
-	cp $$(call link_results,$$(LINK_SCAN))/{1_*,2_*,3_*,clock_period.txt,mem.json} $$(call link_results,$$(call link_scan_noise_variant,$(1)))/
-	mv $$(call link_results,$$(call link_scan_noise_variant,$(1)))/3_place.odb $$(call link_results,$$(call link_scan_noise_variant,$(1)))/3_place_start.odb
-	$$(call link_orfs,$$(call link_scan_noise_variant,$(1))) SCAN_SEED=$(1) \
-	  RUN_SCRIPT=$$(abspath flow/alnasl_shuffle.tcl) RUN_LOG_NAME_STEM=3_6_shuffle run
-endef
-$(foreach seed,1 2,$(eval $(call link_scan_noise_rules,$(seed))))
-
-.PHONY: link-scan-noise $(addprefix link-scan-noise-,1 2)
-link-scan-noise: link-scan-noise-1 link-scan-noise-2

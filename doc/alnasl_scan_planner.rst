@@ -403,10 +403,11 @@ wire were expected to come out within their bars after routing (see Limits). The
 load of the driver's present hop off first.
 
 Within each piece the planner tries, for every flop and each of the twenty flops of the piece nearest to
-it, a swap of the two, a reversal of the run between them, and segment moves. A segment of one to six
-flops that starts at either of the two is moved to just after or just before the other, first as it is
-and then reversed, shorter segments first; a move of one flop is not reversed. The first move that
-saves cost is kept. Between
+it, in chain order, a swap of the two, a reversal of the run from the flop after the earlier one up to
+the later one (so that the two become neighbours), and segment moves. A segment of one to six flops
+that begins at either of the two and runs on along the chain is moved to just after or just before
+the other, first as it is and then reversed, shorter segments first; a move of one flop is not
+reversed. The first move that saves cost is kept. Between
 pieces of the same class on chains that are neighbours in port order it tries swaps with the five
 nearest flops, so the count of every piece holds. A move is kept when it saves more than 0.01 um of
 cost, and rounds repeat until none is kept, at most 20 times. A move is refused when it lengthens the

@@ -25,8 +25,9 @@ status   meaning
 
 The plan is first written to ``PLAN.tmp`` and renamed when complete. A failed run removes both that
 file and any plan left at ``PLAN`` by an earlier run, so it never leaves a plan behind. The same
-snapshot always gives the same plan byte for byte, because the planner uses no random numbers and
-every sort breaks its ties by name or position. On a synthetic snapshot of about 45,000 instances,
+snapshot always gives the same plan byte for byte, whatever the order of its lines, because the only
+random numbers are those of the reorder's kicks, drawn from a generator with a fixed seed, and every
+sort breaks its ties by name or position (the nearest flops of a flop by distance, then name). On a synthetic snapshot of about 45,000 instances,
 9,000 scan flops, 12 macros and 16 chains, pass 1 takes about 4 s and pass 2 about 6 s, in about
 150 MB of memory.
 
@@ -414,13 +415,15 @@ cost, and rounds repeat until none is kept, at most 20 times. A move is refused 
 hop of a protected driver, or lengthens a hop that is past its driver's limit. The last flop before a
 lockup latch stays in place, because the latch sits beside it and shares its clock net.
 
-The moves stop in a local optimum, so the rounds are followed by 8,000 kicks. A kick picks a piece of
-at least 12 flops, three cuts within 30 flops of each other, and lets the two runs between the cuts
-change places. The six flops at the cuts are then improved with the moves above, and each flop that
-takes a move puts the five around it back on the list, for at most 300 flops. The piece keeps the
-result only when its cost fell by more than 0.01 um, and is otherwise put back as it was. Pieces and
-cuts are drawn from a Mersenne Twister seeded with 1, so the same snapshot gives the same plan. The
-last flop before a lockup latch is never cut away from it.
+The moves stop in a local optimum, so the rounds are followed by kicks, one for each flop in pieces of
+at least 12 flops and at most 8,000. A kick picks such a piece at random and three cuts in it, after
+positions a < b < c with c at most 30 flops after a, and lets the runs between a and b and between b
+and c change places. The flops at positions a, a + 1, b, b + 1, c and c + 1 (those inside the piece)
+are then improved with the moves above, and each flop that takes a move puts the five around it
+back on the list, for at most 300 flops. The piece keeps the result only when the cost of its hops,
+the hops into and out of it included, fell by more than 0.01 um, and is otherwise put back as it
+was. Pieces and cuts come from a Mersenne Twister seeded with 1. The last flop before a lockup latch
+is never cut away from it.
 
 The chains read must run between the spec's ports, every chain must have a ``chain`` line and at least
 one element, and every scan input must be driven by the element before it, through nothing but

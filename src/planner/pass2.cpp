@@ -419,7 +419,11 @@ void Planner::reorderChains() {
         for (int other : pool)
             if (other != inst) order.push_back({manhattan(at(inst), at(other)), other});
         size_t keep = std::min(count, order.size());
-        std::partial_sort(order.begin(), order.begin() + static_cast<long>(keep), order.end());
+        std::partial_sort(order.begin(), order.begin() + static_cast<long>(keep), order.end(),
+                          [&](const std::pair<double, int>& x, const std::pair<double, int>& y) {
+                              if (x.first != y.first) return x.first < y.first;
+                              return snap.insts[x.second].name < snap.insts[y.second].name;
+                          });
         std::vector<int> result;
         for (size_t i = 0; i < keep; ++i) result.push_back(order[i].second);
         return result;
@@ -513,8 +517,11 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
         return total;
     };
 
+    int flops = 0;
+    for (const Piece& piece : pieces) flops += piece.end - piece.begin;
+    int kicks = std::min(kKicks, flops);
     std::mt19937 random(1);
-    for (int kick = 0; kick < kKicks; ++kick) {
+    for (int kick = 0; kick < kicks; ++kick) {
         const Piece& piece = pieces[random() % pieces.size()];
         WorkChain& chain = chains[piece.chain];
         std::vector<int>& s = chain.order;

@@ -1,0 +1,539 @@
+# Planner tests of the kicks after the pass-2 reorder moves (tclsh kicks.tcl, arguments as run.tcl;
+# tclsh kicks.tcl -write FOLDER writes the cases)
+
+namespace eval test {}
+namespace eval kick {
+    variable folder [file normalize [file join [file dirname [info script]] .. cases planner kicks]]
+    variable here [file dirname [file normalize [info script]]]
+}
+source [file join $kick::here reorder.tcl]
+namespace eval kick { namespace import ::reorder::* }
+
+# Cases
+
+proc kick::shuffle {items} {
+    for {set i [expr {[llength $items] - 1}]} {$i > 0} {incr i -1} {
+        set items [swap $items $i [gs::rand [expr {$i + 1}]]]
+    }
+    return $items
+}
+
+proc kick::case_determinism {} {
+    begin kicks_determinism "pass 2: sixty core flops scattered over the block, chained in a random order" clk_core
+    gs::srand 11
+    set names {}
+    foreach slot [gs::slots 60 10800 1080 50000 17280] {
+        set name q[llength $names]
+        flop $name SDFHx1 {*}$slot clk_core 300
+        lappend names $name
+    }
+    built [shuffle $names]
+}
+
+# c31 launches the latch from the middle of the core flops, so a core piece
+# free to end anywhere would end nearer the transmit flops
+proc kick::case_lockup {} {
+    begin kicks_lockup "pass 2: 32 core flops ending in a lockup latch, then eight transmit flops" {clk_core clk_tx}
+    gs::srand 23
+    set core {}
+    foreach slot [gs::slots 40 10800 1080 40000 13230] {
+        lassign $slot x y
+        # keep the sites of c31 and its latch free
+        if {$y == 7020 && $x > 24948 - 1404 && $x < 26298 + 810} continue
+        if {[llength $core] == 31} break
+        set name c[llength $core]
+        flop $name SDFHx1 $x $y clk_core 300
+        lappend core $name
+    }
+    flop c31 SDFHx1 24948 7020 clk_core 300
+    set transmit {}
+    foreach slot [gs::slots 8 46008 1080 56000 6480] {
+        set name t[llength $transmit]
+        flop $name SDFHx1 {*}$slot clk_tx 300
+        lappend transmit $name
+    }
+    gs::inst scan_lockup_0_1 DLLx1 26298 7020
+    gs::pin scan_lockup_0_1 CLK clk_leaf_c31
+    gs::pin scan_lockup_0_1 Q scan_net_0_1
+    gs::shift_figures scan_lockup_0_1 CLK 300 450 {35 70} D 8 30
+    built [concat [shuffle $core] c31 {{scan_lockup_0_1 D Q 0}} [shuffle $transmit]]
+}
+
+proc kick::case_pieces {} {
+    begin kicks_pieces "pass 2: 24 falling-edge and 24 rising-edge flops of one clock over the same area" clk_core
+    gs::srand 37
+    set falls {}
+    set rises {}
+    foreach slot [gs::slots 48 10800 1080 40000 12150] {
+        if {[llength $falls] < 24} {
+            set name g[llength $falls]
+            flop $name SDFLx1 {*}$slot clk_core 300
+            lappend falls $name
+        } else {
+            set name h[llength $rises]
+            flop $name SDFHx1 {*}$slot clk_core 300
+            lappend rises $name
+        }
+    }
+    built [concat [shuffle $falls] [shuffle $rises]]
+}
+
+# scan_out[0] is moved east of the row, so the row walked west to east is
+# the only shortest order
+proc kick::case_line {} {
+    begin kicks_line "pass 2: thirty flops in one row, chained west to east" clk_core
+    gs::srand 41
+    set names {}
+    set x 10800
+    for {set i 0} {$i < 30} {incr i} {
+        flop l$i SDFHx1 $x 2160 clk_core 300
+        lappend names l$i
+        incr x [expr {1404 + 54 * [gs::rand 10]}]
+    }
+    dict set gs::state(port,scan_out\[0\]) x 72000
+    built $names
+}
+
+# Pairs of flops climb to the north-east and come down again. The two flops
+# of every pair but the top one have the same x + y, so either may come
+# first at the same cost.
+proc kick::case_ties {} {
+    begin kicks_ties "pass 2: fourteen flops in pairs that may be taken in either order" clk_core
+    foreach {name x y} {
+        s0 10800 3240  s1 12420 1620  s2 14040 6480  s3 15660 4860  s4 17280 9720  s5 18900 8100
+        s6 20520 12960  s7 22140 11340  s8 25380 11340  s9 23760 9720  s10 28620 8100  s11 27000 6480
+        s12 31860 4860  s13 30240 3240
+    } {
+        flop $name SDFHx1 $x $y clk_core 300
+    }
+    dict set gs::state(port,scan_out\[0\]) x 36000
+    built {s0 s1 s2 s3 s4 s5 s6 s7 s8 s9 s10 s11 s12 s13}
+}
+
+# Fourteen flops built in an order that no swap, reversal or segment move
+# of up to six flops shortens
+proc kick::case_escape {} {
+    begin kicks_escape "pass 2: fourteen flops built in a local optimum of the reorder moves" clk_core
+    foreach {name x y} {
+        e0 13716 3510  e1 13716 7560  e2 16524 4860  e3 17928 5130  e4 24948 4590  e5 24948 5940
+        e6 34776 9720  e7 34776 5670  e8 33372 5670  e9 30564 2970  e10 20736 1620  e11 20736 2700
+        e12 19332 11340  e13 10908 11340
+    } {
+        flop $name SDFHx1 $x $y clk_core 300
+    }
+    built {e0 e1 e2 e3 e4 e5 e6 e7 e8 e9 e10 e11 e12 e13}
+}
+
+proc kick::cases {} {
+    lsort [lmap name [info procs ::kick::case_*] { string range [namespace tail $name] 5 end }]
+}
+
+proc kick::write_case {name folder} {
+    case_$name
+    set path [file join $folder kicks_$name.snap]
+    gs::write $path
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    rp::write $path [string map {gensnap.tcl kicks.tcl} $text]
+}
+
+proc kick::snapshot {name} {
+    variable folder
+    return [file join $folder kicks_$name.snap]
+}
+
+proc kick::plan {name} {
+    set result [t::run_planner [snapshot $name]]
+    if {[dict get $result status] != 0 || ![dict get $result written]} {
+        error "the planner did not write a plan for $name (status [dict get $result status]: [dict get $result stderr])"
+    }
+    pc::load [snapshot $name] [dict get $result plan]
+    return $result
+}
+
+# Cost of an order, from a table of hop costs
+
+# Every hop between ORDER's elements and the ports, by the cost rule of the
+# reorder; a hop to or from a port or a latch is its route length alone
+proc kick::tabulate {order} {
+    global PC
+    variable hops
+    array unset hops
+    lassign [with_ports {}] in out
+    foreach from [concat [list $in] $order] {
+        foreach to [concat $order [list $out]] {
+            if {$from eq $to} continue
+            set value [hop_um $from $to]
+            if {[info exists PC(class,$from)] && [info exists PC(class,$to)]} {
+                set value [expr {$value + [charge $from $to]}]
+            }
+            set hops($from,$to) $value
+        }
+    }
+}
+
+proc kick::total {order} {
+    variable hops
+    set path [with_ports $order]
+    set total 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set total [expr {$total + $hops($from,$to)}]
+    }
+    return $total
+}
+
+# The largest saving of any swap, reversal or move of a run of one to six
+# elements, as it is or turned, to just before or after another element.
+# This takes in every move of the reorder, whose candidates are at most the
+# whole piece here.
+proc kick::best_move {order} {
+    set start [total $order]
+    set count [llength $order]
+    set best [list -1e9 none $order]
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            foreach what [list "swap $i $j" "reverse $i..$j"] next [list [swap $order $i $j] [reverse $order $i $j]] {
+                set saving [expr {$start - [total $next]}]
+                if {$saving > [lindex $best 0]} { set best [list $saving $what $next] }
+            }
+        }
+    }
+    for {set length 1} {$length <= 6} {incr length} {
+        for {set i 0} {$i + $length <= $count} {incr i} {
+            for {set j 0} {$j < $count} {incr j} {
+                if {$j >= $i && $j < $i + $length} continue
+                foreach where {after before} {
+                    foreach turn [expr {$length > 1 ? {0 1} : {0}}] {
+                        set next [move $order $i $length $j $where $turn]
+                        set saving [expr {$start - [total $next]}]
+                        if {$saving > [lindex $best 0]} {
+                            set best [list $saving "move $i+$length $where $j[expr {$turn ? { turned} : {}}]" $next]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Checks, each returning failures that start with its name
+
+# The plan costs no more than the chain as built, and an order that differs
+# from it must have saved more than 0.01 um, because neither the moves nor
+# the kicks keep anything else
+proc kick::check_kept {built planned} {
+    set before [total $built]
+    set after [total $planned]
+    if {$after > $before + 0.01} {
+        return [list [format "kept: the plan costs %.3f um, the chain as built %.3f um" $after $before]]
+    }
+    if {$planned ne $built && $after > $before - 0.01} {
+        return [list [format "kept: the plan changed the order at %.3f um against %.3f um as built, saving nothing" $after $before]]
+    }
+    return {}
+}
+
+# An order cheaper than the least cost known for the case means the case is
+# wrong; the plan's cost is reported either way
+proc kick::check_least {least planned} {
+    set cost [total $planned]
+    if {$cost < $least - 0.01} {
+        return [list [format "escape: the plan costs %.3f um, below the least %.3f um of any order" $cost $least]]
+    }
+    if {$cost < $least + 0.01} {
+        puts [format "escape: the kicks reached the least cost, %.2f um with {%s}" $cost $planned]
+    } else {
+        puts [format "escape: the kicks stopped at %.2f um with {%s}" $cost $planned]
+    }
+    return {}
+}
+
+# Case properties, checked on the snapshot before the plan is judged
+
+proc kick::check_stuck {order} {
+    lassign [best_move $order] saving what
+    if {$saving > 0.01} {
+        return [list [format "case: %s saves %.3f um on {%s}" $what $saving $order]]
+    }
+    return {}
+}
+
+# From the order as built, the runs e4 e5 and e6 to e11 change places
+# (102.88 um), e6 to e11 are turned round (95.53 um) and e4 e5 go in front
+# of e9 (91.21 um)
+proc kick::check_escape_case {built better} {
+    set failures {}
+    lappend failures {*}[check_stuck $built]
+    set kicked [concat [lrange $built 0 3] [lrange $built 6 11] [lrange $built 4 5] [lrange $built 12 end]]
+    set turned [reverse $kicked [lsearch -exact $kicked e6] [lsearch -exact $kicked e11]]
+    set moved [move $turned [lsearch -exact $turned e4] 2 [lsearch -exact $turned e9] before]
+    if {$moved ne $better} { lappend failures "case: the kick and two moves give {$moved}, not {$better}" }
+    set costs [lmap order [list $built $kicked $turned $moved] { total $order }]
+    lassign $costs start afterKick afterTurn afterMove
+    if {$afterKick <= $start || $afterTurn >= $afterKick - 0.01 || $afterMove >= $afterTurn - 0.01 || $start - $afterMove < 1.0} {
+        lappend failures [format "case: built %.3f um, kicked %.3f um, turned %.3f um, moved %.3f um" {*}$costs]
+    }
+    return $failures
+}
+
+# No move saves cost, and six pairs change places at the same cost
+proc kick::check_ties_case {built} {
+    set failures [check_stuck $built]
+    set start [total $built]
+    set pairs 0
+    for {set i 0} {$i + 1 < [llength $built]} {incr i} {
+        if {abs([total [swap $built $i [expr {$i + 1}]]] - $start) < 1e-6} { incr pairs }
+    }
+    if {$pairs != 6} { lappend failures "case: $pairs neighbouring pairs change places at the same cost, not 6" }
+    return $failures
+}
+
+# Some swap of a fall flop with a rise flop would save wire, so a kick that
+# cut across the boundary of the pieces would be kept
+proc kick::check_pieces_case {built} {
+    global PC
+    set start [total $built]
+    set best 0.0
+    for {set i 0} {$i < [llength $built]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $built]} {incr j} {
+            if {$PC(class,[lindex $built $i]) eq $PC(class,[lindex $built $j])} continue
+            set best [expr {max($best, $start - [total [swap $built $i $j]])}]
+        }
+    }
+    if {$best < 1.0} { return [list [format "case: no swap across the pieces saves 1 um (best %.3f um)" $best]] }
+    puts [format "case: the best swap across the pieces would save %.2f um" $best]
+    return {}
+}
+
+# If the launcher were free to move, with the latch beside whichever flop
+# ends the core piece, its cheapest other place would save wire. The rule
+# that keeps it against the latch then has work to do.
+proc kick::check_launcher_held {planned launcher latch} {
+    set at [lsearch -exact $planned $latch]
+    set core [lrange $planned 0 [expr {$at - 1}]]
+    set rest [lrange $planned [expr {$at + 1}] end]
+    set free [lsearch -all -inline -not -exact $core $launcher]
+    set start [total [concat $core $rest]]
+    set best 0.0
+    for {set place 0} {$place < [llength $free]} {incr place} {
+        set best [expr {max($best, $start - [total [concat [linsert $free $place $launcher] $rest]])}]
+    }
+    if {$best < 1.0} {
+        return [list [format "case: %s would save only %.3f um elsewhere in the planned piece" $launcher $best]]
+    }
+    puts [format "case: %s would save %.2f um at its cheapest other place" $launcher $best]
+    return {}
+}
+
+proc kick::flops_of {elements} {
+    global PC
+    lmap element $elements { expr {[info exists PC(class,$element)] ? $element : [continue]} }
+}
+
+# Tests
+
+# The planner runs twice on one snapshot
+proc test::kicks_determinism {} {
+    set first [kick::plan determinism]
+    set second [t::run_planner [kick::snapshot determinism]]
+    if {[dict get $second status] != 0 || ![dict get $second written]} {
+        t::fail "the second run gave no plan (status [dict get $second status])"
+        return
+    }
+    t::require [compare_files [dict get $first plan] [dict get $second plan]]
+
+    set built [kick::built_order]
+    set planned [kick::planned]
+    kick::tabulate $built
+    t::require [pc::check_all]
+    t::require [kick::check_pieces $built $planned]
+    t::require [kick::check_kept $built $planned]
+    t::require [kick::check_wire [kick::wire $planned] [kick::stat wire_um]]
+    if {$planned eq $built} { t::fail "case: the plan keeps the random order as built, so there was no ordering work" }
+    puts [format "determinism: built %.2f um, planned %.2f um" [kick::total $built] [kick::total $planned]]
+}
+
+# The same snapshot with its instance and net lines in reverse order
+proc test::kicks_line_order {} {
+    set plain [kick::snapshot determinism]
+    set handle [open $plain]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    set design [lmap line $lines { expr {[string match "inst *" $line] || [string match "net *" $line] ? $line : [continue]} }]
+    set others [lmap line $lines { expr {[string match "inst *" $line] || [string match "net *" $line] ? [continue] : $line} }]
+    set path [rp::write [file join $t::work reversed.snap] [join [concat $others [lreverse $design]] \n]\n]
+    set first [t::run_planner $plain]
+    set second [t::run_planner $path]
+    if {[dict get $first status] != 0 || [dict get $second status] != 0} {
+        t::fail "the planner failed ([dict get $first stderr] [dict get $second stderr])"
+        return
+    }
+    t::require [compare_files [dict get $first plan] [dict get $second plan]]
+}
+
+proc test::kicks_lockup {} {
+    kick::plan lockup
+    set built [kick::built_order]
+    set planned [kick::planned]
+    kick::tabulate $built
+    t::require [pc::check_all]
+    t::require [kick::check_launcher scan_lockup_0_1 c31 $planned]
+    t::require [kick::check_pieces [kick::flops_of $built] [kick::flops_of $planned]]
+    t::require [kick::check_kept $built $planned]
+    t::require [kick::check_wire [kick::wire $planned] [kick::stat wire_um]]
+    t::require [kick::check_hold]
+    if {[lsearch -exact $planned scan_lockup_0_1] >= 0} {
+        t::require [kick::check_launcher_held $planned c31 scan_lockup_0_1]
+    }
+}
+
+proc test::kicks_pieces {} {
+    pc::load_snapshot [kick::snapshot pieces]
+    set built [kick::built_order]
+    kick::tabulate $built
+    t::require [kick::check_pieces_case $built]
+
+    kick::plan pieces
+    set planned [kick::planned]
+    t::require [pc::check_all]
+    t::require [kick::check_pieces $built $planned]
+    t::require [kick::check_kept $built $planned]
+    t::require [kick::check_wire [kick::wire $planned] [kick::stat wire_um]]
+    if {$planned eq $built} { t::fail "case: the plan keeps the random order as built, so there was no ordering work" }
+}
+
+# Every hop of the row adds up to the 62 um between the ports plus twice
+# the 2.295 um height of the row's centres, 66.59 um
+proc test::kicks_line {} {
+    kick::plan line
+    set built [kick::built_order]
+    kick::tabulate $built
+    if {abs([kick::wire $built] - 66.59) > 0.0005} {
+        t::fail [format "case: the row as built takes %.3f um, not 66.59 um" [kick::wire $built]]
+    }
+    t::require [pc::check_all]
+    t::require [kick::check_order $built [kick::planned]]
+    t::require [kick::check_wire 66.59 [kick::stat wire_um]]
+    t::require [kick::check_hold]
+}
+
+# The order as built is one of 64 shortest orders (71.63 um), so a kick or a
+# move that changes it can only tie
+proc test::kicks_ties {} {
+    pc::load_snapshot [kick::snapshot ties]
+    set built [kick::built_order]
+    kick::tabulate $built
+    t::require [kick::check_ties_case $built]
+
+    kick::plan ties
+    t::require [pc::check_all]
+    t::require [kick::check_order $built [kick::planned]]
+    t::require [kick::check_wire 71.63 [kick::stat wire_um]]
+    t::require [kick::check_hold]
+}
+
+# Built at 95.53 um, a local optimum of the moves. No order costs less than
+# the better one, 91.21 um, and the kicks need not find it.
+proc test::kicks_escape {} {
+    set better {e0 e1 e2 e3 e11 e10 e4 e5 e9 e8 e7 e6 e12 e13}
+    pc::load_snapshot [kick::snapshot escape]
+    set built [kick::built_order]
+    kick::tabulate $built
+    t::require [kick::check_escape_case $built $better]
+
+    kick::plan escape
+    set planned [kick::planned]
+    t::require [pc::check_all]
+    t::require [kick::check_pieces $built $planned]
+    t::require [kick::check_kept $built $planned]
+    t::require [kick::check_wire [kick::wire $planned] [kick::stat wire_um]]
+    t::require [kick::check_least 91.212 $planned]
+}
+
+# The committed cases are what the builders above write now
+proc test::kicks_cases_current {} {
+    set folder [file join $t::work cases]
+    file mkdir $folder
+    foreach name [kick::cases] { kick::write_case $name $folder }
+    set made [lsort [glob -tails -directory $folder *.snap]]
+    set kept [lsort [glob -nocomplain -tails -directory $kick::folder *.snap]]
+    if {$made ne $kept} { t::fail "cases: the builders write {$made}, the folder holds {$kept}" }
+    foreach name $made {
+        if {$name ni $kept} continue
+        t::require [lmap failure [compare_files [file join $folder $name] [file join $kick::folder $name]] {
+            string map {determinism: cases:} $failure
+        }]
+    }
+}
+
+# Wrong orders and figures fed to the same checks
+proc test::checker_kicks_checks {} {
+    global P
+    pc::load_snapshot [kick::snapshot ties]
+    set built [kick::built_order]
+    kick::tabulate $built
+    t::require [kick::check_kept $built $built]
+    t::expect_caught kept "s0 and s1 changed round at the same cost" [kick::check_kept $built [kick::swap $built 0 1]]
+    t::expect_caught kept "s6 and s7 changed round at a higher cost" [kick::check_kept $built [kick::swap $built 6 7]]
+    t::expect_caught order "s0 and s1 changed round" [kick::check_order $built [kick::swap $built 0 1]]
+    t::expect_caught wire "wire_um 0.1 um long" [kick::check_wire 71.63 71.8]
+    t::expect_caught case "an order that a swap improves" [kick::check_ties_case [kick::swap $built 6 7]]
+
+    pc::load_snapshot [kick::snapshot escape]
+    set built [kick::built_order]
+    set better {e0 e1 e2 e3 e11 e10 e4 e5 e9 e8 e7 e6 e12 e13}
+    kick::tabulate $built
+    t::require [kick::check_kept $built $better]
+    t::expect_caught case "a start that one reversal improves" [kick::check_stuck [kick::reverse $better 4 11]]
+    t::expect_caught case "a wrong better order" [kick::check_escape_case $built [kick::swap $better 6 7]]
+    t::expect_caught escape "a least cost above that of the better order" [kick::check_least 92.0 $better]
+
+    pc::load_snapshot [kick::snapshot lockup]
+    set built [kick::built_order]
+    kick::tabulate $built
+    set latch [lsearch -exact $built scan_lockup_0_1]
+    set away [linsert [lreplace $built [expr {$latch - 1}] [expr {$latch - 1}]] 0 c31]
+    t::expect_caught latch "c31 cut away to the chain start" [kick::check_launcher scan_lockup_0_1 c31 $away]
+    t::expect_caught case "a launcher already at its cheapest place" [kick::check_launcher_held [concat c31 [lrange $built $latch end]] c31 scan_lockup_0_1] \
+        "*would save only*"
+
+    pc::load_snapshot [kick::snapshot pieces]
+    set built [kick::built_order]
+    kick::tabulate $built
+    set across [kick::swap $built [lsearch -exact $built g0] [lsearch -exact $built h0]]
+    t::expect_caught pieces "g0 and h0 exchanged across the pieces" [kick::check_pieces $built $across]
+    t::expect_caught case "pieces whose only temptation is below 1 um" [kick::check_pieces_case [lrange $built 0 1]]
+}
+
+# A case that differs from what its builder writes
+proc test::checker_kicks_cases {} {
+    set folder $kick::folder
+    set kick::folder [file join $t::work cases]
+    file mkdir $kick::folder
+    foreach path [glob -directory $folder *.snap] { file copy $path $kick::folder }
+    set path [kick::snapshot escape]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    rp::write $path [string map {"e7 SDFHx1_ASAP7_75t_R 34776 5670" "e7 SDFHx1_ASAP7_75t_R 34830 5670"} $text]
+    set t::work [file join $t::work current]
+    file mkdir $t::work
+    set before [llength $t::failures]
+    test::kicks_cases_current
+    set found [lrange $t::failures $before end]
+    set t::failures [lrange $t::failures 0 [expr {$before - 1}]]
+    set kick::folder $folder
+    t::expect_caught cases "a snapshot edited by hand" $found "*kicks_escape.snap*"
+}
+
+if {[lindex $argv 0] eq "-write"} {
+    source [file join $kick::here gensnap.tcl]
+    source [file join $kick::here refplan.tcl]
+    file mkdir [lindex $argv 1]
+    foreach name [kick::cases] { kick::write_case $name [lindex $argv 1] }
+    exit 0
+}
+
+source [file join $kick::here run.tcl]

@@ -4,9 +4,10 @@ alnasl-scan
 
 alnasl-scan builds the scan chains of a placed ASAP7 block. It runs inside OpenROAD on a database whose
 flip-flops are already scan flops (``SDFHx1`` and ``SDFLx1``), decides which flop goes on which chain and
-in what order, places lockup latches where a chain changes clock, and opens every clock gate in shift. It
-runs a second time after clock tree synthesis, reorders with the real clock arrivals and puts delay cells
-on the shift hops that are still short of hold, before detailed routing.
+in what order, places lockup latches where a chain changes clock, buffers the scan ports and opens
+every clock gate in shift from the scan-enable tree. It runs a second time after clock tree
+synthesis, reorders with the real clock arrivals and puts delay cells on the shift hops that are
+still short of hold, before detailed routing.
 
 Each pass writes the edited database and Verilog, a SCANDEF, a replayable change list and a chain report
 that gives a reason for every flop left off a chain.
@@ -233,13 +234,18 @@ The plan is written in the same line format. The applier executes the edit lines
     chain 0 scan_in[0] scan_out[0]
     elem 0 u_lane[0].u_tx.crc_q[3] SI QN 1 clk_core/rise
     elem 0 scan_lockup_0_1 D Q 0 clk_core/rise
+    cell scan_port_in_0 BUFx2_ASAP7_75t_R 20358 1080 port
     cell scan_lockup_0_1 DLLx1_ASAP7_75t_R 10800 8640 lockup
+    net scan_net_port_in_0
     net scan_net_0_1
+    connect scan_port_in_0 A scan_in[0]
+    connect scan_port_in_0 Y scan_net_port_in_0
+    connect u_lane[0].u_tx.crc_q[3] SI scan_net_port_in_0
     connect scan_lockup_0_1 D u_lane[0].u_tx.crc_q[3]_QN_net
     connect scan_lockup_0_1 CLK clk_core_leaf_12
     connect scan_lockup_0_1 Q scan_net_0_1
     disconnect u_icg_3 SE
-    connect u_icg_3 SE scan_en
+    connect u_icg_3 SE se_tree_4
     remove scan_hold_7
     off u_sync.stage1 synchronizer "first stage from clk_rx"
     hop 0 u_a QN u_b SI 12.4 15    # chain, driver, load, estimated length um, predicted hold slack ps
@@ -247,12 +253,14 @@ The plan is written in the same line format. The applier executes the edit lines
 
 ``elem`` gives chain, instance, in pin, out pin, bits (0 for a lockup latch) and class. ``cell`` gives a
 new instance, its master, its intended lower left corner and its role (``lockup``, ``hold``,
-``buffer``). ``connect`` first disconnects the pin if it is connected. The instance ``@`` names a top
-port. Nets that exist are named as in the snapshot. New instances are named ``scan_lockup_*``,
-``scan_hold_*`` and ``scan_buffer_*`` and new nets ``scan_net_*``. ``remove`` names a cell that the
-tool added, or a tie cell whose every load (scan-out ports included) the plan moves to a scan net,
-which is how the tie-low cells of the SI pins go away once the chains are stitched. A net left with no
-pin is removed too.
+``buffer``, ``port``). ``connect`` first disconnects the pin if it is connected. The instance ``@``
+names a top port. Nets that exist are named as in the snapshot. New instances are named
+``scan_lockup_*``, ``scan_hold_*``, ``scan_buffer_*`` and ``scan_port_*`` after their role, and new
+nets ``scan_net_*``. A ``port`` cell is the buffer between a scan port and its chain, and a clock
+gate's test pin is connected to a net of the scan-enable tree (here ``se_tree_4``), as the planner
+specification gives them. ``remove`` names a cell that the tool added, or a tie cell whose every load
+(scan-out ports included) the plan moves to a scan net, which is how the tie-low cells of the SI pins
+go away once the chains are stitched. A net left with no pin is removed too.
 A ``hop`` line gives ``-`` as the hold slack in pass 1, and a hop from a scan-in port or to a
 scan-out port names the port as ``@`` and the port name.
 
@@ -300,9 +308,10 @@ Chain report
 ============
 
 The chain report is text. It has a line per chain (length in scan flops, classes in chain order, lockup
-latches, delay cells, estimated wire in um, longest hop in um, worst predicted hold slack), then a line
-per off-chain flop with its reason code and detail, then totals (scan flops, off-chain flops by reason,
-chains, longest chain, longest over mean, added cells and their area).
+latches, delay cells, buffers, port buffers, estimated wire in um, longest hop in um, worst predicted
+hold slack), then a line per off-chain flop with its reason code and detail, then totals (scan
+flops, off-chain flops by reason, chains, longest chain, longest over mean, added cells and their
+area).
 
 Off-chain reason codes
 ======================

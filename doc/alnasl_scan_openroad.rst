@@ -65,10 +65,10 @@ Chains as built
 
 A chain is followed from its scan-in port's net. On each net exactly one of these loads must be
 found: an ``SI`` pin of a flop, the data pin of a ``scan_lockup_*`` latch, or the input of a
-``scan_hold_*`` or ``scan_buffer_*`` cell, which is passed through. The chain ends at the net that
-holds its scan-out port. A net with none of these loads, or with two, stops the pass, because the
-chain is then broken or forked. Delay cells and buffers are not chain elements, so they do not
-appear in SCANDEF.
+``scan_hold_*``, ``scan_buffer_*`` or ``scan_port_*`` cell, which is passed through. The chain ends
+at the net that holds its scan-out port. A net with none of these loads, or with two, stops the
+pass, because the chain is then broken or forked. Delay cells, buffers and port buffers are not
+chain elements, so they do not appear in SCANDEF.
 
 Snapshot sources
 ================
@@ -216,7 +216,8 @@ short at the slow corner in shift mode (worst -47 ps) and one scan-out hop short
 
 The planner has no arrival for a port and plans no cells on these hops in the first round. A port
 hop below ``hold_target_ps`` gives a further round, like any other hop, and that round sizes its
-delay cells from the measured slack.
+delay cells from the measured slack. The port buffer that pass 1 put on the hop is part of the path
+that the view times, so its delay is already in the measured figure.
 
 Legalization
 ============
@@ -267,17 +268,19 @@ driver, load, slack; a port stands for the driver or load of a port hop), an ``o
 off-chain flop of the plan, and ``total`` lines. A chain's ``measured_hold_ps`` is the lowest of its
 hops, the port hops included::
 
-    chain 1 length 6 classes clk_a/rise,clk_b/rise lockups 1 delay_cells 0 buffers 0 wire_um 11.0
-      longest_hop_um 3.0 predicted_hold_ps - measured_hold_ps 32.8 measured_setup_ps 4908.1
+    chain 1 length 6 classes clk_a/rise,clk_b/rise lockups 1 delay_cells 0 buffers 0 port_buffers 2
+      wire_um 11.0 longest_hop_um 3.0 predicted_hold_ps - measured_hold_ps 32.8 measured_setup_ps 4908.1
     off sync0 synchronizer "first stage from async_in"
     total scan_flops 12
     total off_chain synchronizer 2
     total longest_over_mean 1.0000
     total added_cells 1 area_um2 0.2187
 
-(The chain line is one line in the file.) Wire, the longest hop and the predicted hold slack come
-from the plan's ``hop`` lines, the measured slacks from the shift view after the edits. ``added_cells``
-counts the cells that this pass added and that are still in the design, with their Liberty area.
+(The chain line is one line in the file.) ``delay_cells``, ``buffers`` and ``port_buffers`` count the
+``scan_hold_*``, ``scan_buffer_*`` and ``scan_port_*`` cells on the chain as read back. Wire, the
+longest hop and the predicted hold slack come from the plan's ``hop`` lines, the measured slacks
+from the shift view after the edits. ``added_cells`` counts the cells that this pass added and that
+are still in the design, with their Liberty area.
 
 Replay
 ======
@@ -352,52 +355,62 @@ Tests
 15 scan flops, two clocks, a clock mux selected by test mode, a clock gate with its test pin on test
 mode, a two-stage synchronizer, one tie cell on the SI pins and one on each scan-out port) and runs
 each test in a fresh OpenROAD process. The hand-written plans and specs are in
-``tests/cases/openroad`` as well. The work goes to ``build/tcl_tests``, and the whole run takes about
-three minutes.
+``tests/cases/openroad`` as well. ``test_port_buffers`` places a netlist of its own
+(``tests/cases/openroad/tree.v``, 12 scan flops on two chains, ``scan_en`` through an input buffer
+and two tree buffers to the SE pins, a clock gate whose test pin is tied low, ``scan_in[0]`` on the
+SI of a flop and ``scan_out[0]`` on the output of another). The work goes to ``build/tcl_tests``,
+and the whole run takes about three minutes.
 
-==================  ==================================================================================
-test                what it checks
-==================  ==================================================================================
-``test_pass1``      pass 1 with a hand-written plan: snapshot lines, SCANDEF, report, change list,
-                    legal placement; the scan-out tie cells and their nets are removed, the SI tie cell
-                    that still holds the synchronizers stays
-``test_replay``     the change list replayed on the start gives the pass's Verilog and placement, tie
-                    removals included; a list with one connect left out gives another netlist; a list
-                    with a foreign command is refused and undone; a list with every edit, a tie cell and
-                    its net removed among them, is undone in full when its last line fails
-``test_errors``     each spec, plan and planner error, and an error after the edits, leave the database,
-                    the output path and an existing database file untouched; removals of a tie cell
-                    with loads left, of a tie cell whose net gets a pin back, of a dont_touch tie cell
-                    and of a logic cell are refused; after an error the removed tie cell is back on its
-                    net; the shift checks on made-up figures
-``test_pass2``      a clock tree on the pass 1 result, then pass 2 from a procedure as in the flow's hook:
-                    a cut clock pin stops the pass; the mux selects get the shift case and the gate pins
-                    stay free; the gated flops have arrivals; late arrivals and ``clocknet`` lines of
-                    the plain, gated and muxed leaves are written, and the clock-to-output derate is
-                    read from global commands only; a delay cell is counted but is no SCANDEF
-                    element; the replay equals the pass; a strict hold target gives a second round
-``test_measured``   pass 2 on the start of ``test_pass2``, with a hand-written first round that puts four
-                    ``HB4xp67`` on one hop and the planner as the second round. A first run finds the
-                    hop's measured and predicted slack, and a second run sets the target between them:
-                    the planner without the ``measured`` lines keeps the four cells, and with them it
-                    replaces them by more delay; the hop's measured slack grows; the change list of
-                    both rounds replays to the pass's Verilog
-``test_ports``      pass 2 on the start of ``test_pass2`` with input and output delays on the scan
-                    ports: both views keep them; the first round plans no cell on a port hop; the
-                    measured round gives the hops from ``scan_in[1]`` (short at the slow corner only)
-                    and into ``scan_out[0]`` delay cells, which stay; a hop that eight cells cannot
-                    fix is a ``hold_miss`` line and sets its chain's measured hold
-``test_noedit``     plain and shuffled writes keep netlist and placement; the shuffle changes the order,
-                    and two seeds give two orders
-``test_planner``    pass 1 with ``build/planner/alnasl-plan`` and its replay; it fails when the planner
-                    is not built
-==================  ==================================================================================
+=====================  ==================================================================================
+test                   what it checks
+=====================  ==================================================================================
+``test_pass1``         pass 1 with a hand-written plan: snapshot lines, SCANDEF, report, change list,
+                       legal placement; the scan-out tie cells and their nets are removed, the SI tie cell
+                       that still holds the synchronizers stays
+``test_replay``        the change list replayed on the start gives the pass's Verilog and placement, tie
+                       removals included; a list with one connect left out gives another netlist; a list
+                       with a foreign command is refused and undone; a list with every edit, a tie cell and
+                       its net removed among them, is undone in full when its last line fails
+``test_errors``        each spec, plan and planner error, and an error after the edits, leave the database,
+                       the output path and an existing database file untouched; removals of a tie cell
+                       with loads left, of a tie cell whose net gets a pin back, of a dont_touch tie cell
+                       and of a logic cell are refused; after an error the removed tie cell is back on its
+                       net; the shift checks on made-up figures
+``test_pass2``         a clock tree on the pass 1 result, then pass 2 from a procedure as in the flow's hook:
+                       a cut clock pin stops the pass; the mux selects get the shift case and the gate pins
+                       stay free; the gated flops have arrivals; late arrivals and ``clocknet`` lines of
+                       the plain, gated and muxed leaves are written, and the clock-to-output derate is
+                       read from global commands only; a delay cell is counted but is no SCANDEF
+                       element; the replay equals the pass; a strict hold target gives a second round
+``test_measured``      pass 2 on the start of ``test_pass2``, with a hand-written first round that puts four
+                       ``HB4xp67`` on one hop and the planner as the second round. A first run finds the
+                       hop's measured and predicted slack, and a second run sets the target between them:
+                       the planner without the ``measured`` lines keeps the four cells, and with them it
+                       replaces them by more delay; the hop's measured slack grows; the change list of
+                       both rounds replays to the pass's Verilog
+``test_ports``         pass 2 on the start of ``test_pass2`` with input and output delays on the scan
+                       ports: both views keep them; the first round plans no cell on a port hop; the
+                       measured round gives the hops from ``scan_in[1]`` (short at the slow corner only)
+                       and into ``scan_out[0]`` delay cells, which stay; a hop that eight cells cannot
+                       fix is a ``hold_miss`` line and sets its chain's measured hold
+``test_noedit``        plain and shuffled writes keep netlist and placement; the shuffle changes the order,
+                       and two seeds give two orders
+``test_planner``       pass 1 with ``build/planner/alnasl-plan`` and its replay; it fails when the planner
+                       is not built
+``test_port_buffers``  pass 1 and, after a clock tree, pass 2 on ``tree.v`` with the planner: the gate's
+                       test pin is on the tree net whose driver is nearest to it; every scan port and
+                       ``scan_en`` meet buffers only; each port buffer sits within 5 um of its port and
+                       the placement is legal; port buffers are no SCANDEF elements and the report counts
+                       them; the change list replays to the pass's Verilog; pass 2 reads the chains
+                       through the port buffers and keeps them
+=====================  ==================================================================================
 
 Limits
 ======
 
-* The scan input of a flop is found by the pin name ``SI``, and lockup latches, delay cells and
-  buffers by the tool's instance prefixes. Chains stitched by another tool are not read.
+* The scan input of a flop is found by the pin name ``SI``, and lockup latches, delay cells,
+  buffers and port buffers by the tool's instance prefixes. Chains stitched by another tool are not
+  read.
 * The ``ldelay`` figures are taken at one slew and load, and the functional view's limits ignore SDC
   limits that are tighter than Liberty. A string of delay cells drives each other with slower edges
   than 13 ps, and the measured rounds take that out.

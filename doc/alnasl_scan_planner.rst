@@ -4,8 +4,8 @@ alnasl-scan planner
 
 The planner ``alnasl-plan`` makes every decision of alnasl-scan. It reads one snapshot, classifies the
 flops, decides which flop goes on which chain and in what order, plans the lockup latches, the clock
-gate fixes, the buffers and the delay cells, and writes one plan. It links no OpenROAD code, so it is
-tested from snapshot files alone. This document gives the rules that the planner follows. The formats
+gate fixes, the buffers, the port buffers and the delay cells, and writes one plan. It links no
+OpenROAD code, so it is tested from snapshot files alone. This document gives the rules that the planner follows. The formats
 of the snapshot and the plan are those of the alnasl-scan specification and are not repeated here.
 
 Running it
@@ -254,8 +254,10 @@ length, long before the 46 fF capacitance limit (about 200 um).
 During ordering a hop longer than the limit of either of its ends costs 1,000 um more, so the order
 avoids it. A hop that still exceeds its driver's limit gets a buffer next to the driver, and further
 buffers evenly spaced along the hop while the rest of the hop is longer than the limit of an
-unloaded x1 driver. The buffer master is the first delay cell. In pass 2 the same limit holds, with
-the load of the hop that the driver has now taken off first.
+unloaded x1 driver. The buffer master is the first delay cell. The hop into a scan-out port is
+judged up to the centre of its port buffer (the one as built, or the place that a new one would
+take), with the input capacitance of the first delay cell as the loading pin. In pass 2 the same
+limit holds, with the load of the hop that the driver has now taken off first.
 
 Ordering
 ========
@@ -314,13 +316,54 @@ The latch is placed with its lower left corner against the launcher's right side
 against its left side if that would leave the core. Its D pin joins the launcher's output net, its
 enable pin joins the launcher's clock net, and its output drives a new net to the next SI.
 
+Port buffers
+============
+
+Sign-off wants every port to meet a buffer rather than a flop, so the planner puts a port buffer
+between each scan port and the chain wherever the two would otherwise meet directly. In pass 1 every
+scan-in port gets one in front of its first element, and every scan-out port gets one behind its
+last element unless the hop into the port already holds buffers (for a hop limit or a protected
+driver). The master is the first delay cell (``BUFx2`` by default) and the role is ``port``. The
+buffer of chain C is named ``scan_port_in_C`` or ``scan_port_out_C`` and drives a new net
+``scan_net_port_in_C`` or ``scan_net_port_out_C``, and a name that the snapshot already holds takes
+a suffix ``_1``, ``_2`` and so on. The input of a scan-in buffer joins the port's own net (or the
+new net ``scan_net_in_C`` when the port has none), and a scan-out port moves to its buffer's output
+net.
+
+The buffer's lower left corner is put at the port's pin centre less half the cell's width and
+height, pulled inside the core and rounded down onto the row and site grid measured from the core's
+lower left corner. The legalizer then moves it with the other new cells. For a port at (19000, 0)
+on a core from (1080, 1080) with 270 by 54 sites, a ``BUFx2`` of 270 by 270 goes to (18846, 1080).
+
+In pass 2 a port buffer of the chains as built is never removed. It keeps its place and its output
+net and stays next to its port, and when the reorder gives the chain a new first or last element,
+only its input or the new element's scan input is moved so that it follows. A port without a port
+buffer as built gets a new one in pass 2 only when its end element changed and nothing else is
+planned on the hop. Delay cells of a scan-in hop go between the port buffer and the first element,
+and those of a scan-out hop between the last element and the port buffer.
+
 Clock gates
 ===========
 
 Every clock gate on the clock path of a chained flop whose ``test`` pin is not 1 under the shift case
-analysis gets that pin connected to the scan enable net. Gates whose test pin is already held at 1,
-for example by test mode, are left alone. A dont_touch gate is never edited, and the flops behind it
-are ``clock_uncontrolled`` unless its enable or test pin is 1 in shift.
+analysis gets that pin connected to a net of the scan-enable tree. The tree is made of the nets that
+are reached from the scan-enable port's own net through buffers only (one input, one output whose
+function is that input). The candidates are the nets of the tree, other than the port's own net,
+that drive an SE pin of a chained flop. When none does, every net of the tree below the port's own
+net is a candidate. A gate takes the candidate whose driver is nearest to it, by the Manhattan
+distance between instance centres, with ties going to the net name that sorts first. When the port
+drives no buffer, its own net goes straight to the SE pins and is the only candidate. Once the flow
+has put an input buffer behind the port, the port itself drives no test pin.
+
+For example, take a placed block whose ``scan_en`` drives only the flow's input buffer, whose net
+``se_in`` feeds three more buffers: one driving ``se_west`` to the SE pins of the western flops, one
+driving ``se_east`` to those of the eastern flops, and one beside a gate in the middle whose net
+drives only an excluded flop. The gate in the middle takes ``se_east`` when that driver is nearer
+than the driver of ``se_west``. It never takes ``scan_en``, ``se_in`` or the excluded flop's net.
+
+Gates whose test pin is already held at 1, for example by test mode, are left alone. A dont_touch
+gate is never edited, and the flops behind it are ``clock_uncontrolled`` unless its enable or test
+pin is 1 in shift.
 
 Pass 2, after the clock tree
 ============================
@@ -427,7 +470,8 @@ is never cut away from it.
 
 The chains read must run between the spec's ports, every chain must have a ``chain`` line and at least
 one element, and every scan input must be driven by the element before it, through nothing but
-``scan_hold_*`` and ``scan_buffer_*`` cells. Anything else is a bad snapshot.
+``scan_hold_*``, ``scan_buffer_*`` and ``scan_port_*`` cells. Anything else is a bad snapshot. A
+``scan_port_*`` cell next to a port is that port's buffer, and any other is taken as a delay cell.
 
 Leaf clusters
 -------------
@@ -522,6 +566,14 @@ zero. Cells already on a port hop stay while the hop measures at or above the ta
 figure may be the slow corner's, from which the cells' fast delay cannot be taken to give the hop
 without them.
 
+The port buffer is on the hop when it is measured, so it counts among the cells now on the hop, and
+the hop without cells is its measured slack less the fast delay of the port buffer and of the delay
+cells. The port buffer stays, so its fast delay is added back before the deficit is taken, like that
+of a buffer for a hop limit, and its slow delay counts against the setup slack. With the figures of
+the delay cells above and a ``BUFx2`` of 13.7 ps, a scan-in hop that measures 5 ps through its port
+buffer against a 20 ps target is -8.7 ps bare and 5 ps with the buffer. It is 15 ps short, and one
+``HB1xp67`` of 15.0 ps after the port buffer brings it to 20 ps.
+
 Plan contents
 =============
 
@@ -532,12 +584,14 @@ chains and their elements first, then the edits in the order ``remove``, ``cell`
 ``connect``, then the ``off`` lines sorted by instance, the ``hop`` lines and the ``stat`` lines. New
 instances are named ``scan_lockup_C_K``, ``scan_hold_C_K`` and ``scan_buffer_C_K`` for the K-th of its
 kind on chain C, and their output nets ``scan_net_C_K``, ``scan_net_hold_C_K`` and
-``scan_net_buffer_C_K``. A name already in the snapshot moves K on. A scan input is connected only
-when it is not already on the right net. The scan-in port's own net starts each chain, and the last
-element's output net is connected to the scan-out port. A scan-in port without a net gets a new net
-``scan_net_in_C``, and an element whose output pin has no net gets ``scan_net_out_C_K`` (K its
+``scan_net_buffer_C_K``. A name already in the snapshot moves K on. Port buffers are named as in
+Port buffers. A scan input is connected only when it is not already on the right net. The scan-in
+port's own net starts each chain, and the output net of the last element, or of the last cell on
+the hop into the port, is connected to the scan-out port. A scan-in port without a net gets a new
+net ``scan_net_in_C``, and an element whose output pin has no net gets ``scan_net_out_C_K`` (K its
 position in the chain). The ``hop`` lines give ``-`` as the hold slack in pass 1, and a port end as
-``@`` with the port name.
+``@`` with the port name. The length of a port hop runs to the port's pin centre, whatever buffer
+stands beside the port.
 
 ==========================  ====================================================================
 stat                        value
@@ -548,6 +602,7 @@ stat                        value
 ``shortest_chain``          flops on the shortest chain
 ``lockup_latches``          latches on the chains
 ``buffers``                 ``scan_buffer_*`` cells
+``port_buffers``            ``scan_port_*`` cells
 ``hold_cells``              ``scan_hold_*`` cells
 ``wire_um``                 estimated length of every hop, summed
 ``longest_hop_um``          estimated length of the longest hop
@@ -571,7 +626,15 @@ pass 2 but not on a chain (a netlist change between the passes) is inserted into
 its class, which can leave that chain one flop above the ceiling of the mean. A hop driven by a new
 lockup latch is not checked against a limit of its own, since the bridge is costed against the
 launcher's limit during ordering. A clock gate test pin that is driven by logic which is not constant
-in shift is reconnected to scan enable, and that logic no longer reaches the pin.
+in shift is reconnected to the scan-enable tree, and that logic no longer reaches the pin.
+
+The test pins that a gate adds to a net of the scan-enable tree are not checked against the
+capacitance, slew or fanout limits of the buffer that drives it. The nearest driver keeps the added
+wire short, but a tree net that is already near a limit can pass it, and the flow's repair after
+the tree is left to fix that. A scan-in port buffer drives the whole hop to the first element,
+which is not checked against the limit of the buffer. The hop is part of the chain's cost during
+ordering, which keeps it short, but no limit bounds it. Port buffers add area (a ``BUFx2`` of
+0.073 um2 at up to two ports a chain) that counts towards the bar for added cells.
 
 The reconvergence credit assumes that the clock paths in the snapshot are those that the timer
 follows. A port's own net has no ``clocknet`` line and counts a spread of zero, which is wrong only

@@ -116,7 +116,7 @@ group     cells
 ========  ============================================================================================
 tool      cells added by an ``alnasl::add_inst`` line of a change list and not removed by a later
           ``alnasl::remove_inst``; without a change list, cells named ``scan_lockup_*``,
-          ``scan_hold_*`` and ``scan_buffer_*``
+          ``scan_hold_*``, ``scan_buffer_*`` and ``scan_port_*``
 flow      other added cells that serve only the chains, such as the flow's hold buffers on a hop
 ========  ============================================================================================
 

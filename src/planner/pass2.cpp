@@ -14,6 +14,8 @@ namespace alnasl {
 namespace detail {
 
 namespace {
+bool portCell(const std::string& name) { return name.rfind("scan_port_", 0) == 0; }
+
 constexpr int kScanIn = -1;
 constexpr int kScanOut = -2;
 constexpr double kMoveGain = 0.01;
@@ -27,7 +29,7 @@ constexpr int kKickSteps = 300;
 constexpr int kKickMinPiece = 12;
 
 bool toolCell(const std::string& name) {
-    return name.rfind("scan_hold_", 0) == 0 || name.rfind("scan_buffer_", 0) == 0;
+    return name.rfind("scan_hold_", 0) == 0 || name.rfind("scan_buffer_", 0) == 0 || portCell(name);
 }
 }  // namespace
 
@@ -91,6 +93,16 @@ void Planner::readChains() {
                 throw badInput("chain " + std::to_string(chain.index) + ": " + what + " is not driven by the element before it");
             }
             std::reverse(cells.begin(), cells.end());
+
+            // the port buffers stay with their ports, whatever happens to the hops
+            if (driver == kScanIn && !cells.empty() && portCell(snap.insts[cells.front()].name)) {
+                chain.portIn = cells.front();
+                cells.erase(cells.begin());
+            }
+            if (capture == kScanOut && !cells.empty() && portCell(snap.insts[cells.back()].name)) {
+                chain.portOut = cells.back();
+                cells.pop_back();
+            }
             chain.oldHops[capture] = {driver, cells};
         }
     }
@@ -160,8 +172,8 @@ void Planner::readChains() {
             const auto& nextHop = chain.oldHops[next];
             Point firstLoad = pointOf(chain, next);
             double firstCap = next >= 0 ? pinCap(next, built->elems[k].inPin) : 0;
-            if (!nextHop.second.empty()) {
-                int cell = nextHop.second.front();
+            int cell = !nextHop.second.empty() ? nextHop.second.front() : next == kScanOut ? chain.portOut : -1;
+            if (cell >= 0) {
                 firstLoad = at(cell);
                 int input = singlePin(snap.insts[cell].master, Direction::Input);
                 firstCap = input < 0 ? 0 : (present(snap.master(cell).pins[input].cap) ? snap.master(cell).pins[input].cap : 0);
@@ -792,8 +804,7 @@ int Planner::placeHoldCells(WorkChain& chain, size_t k, double deficit, double s
 
     // A port hop keeps its measured setup budget, and its cells sit beside its element
     if (k == 0 || k == chain.links.size()) {
-        double cellsSlow = 0;
-        for (const HopCell& cell : chain.hops[k].cells) cellsSlow += snap.cells[cell.master].delaySlow;
+        double cellsSlow = hopCellDelay(chain.hops[k], true);
         auto setupSlack = [&]() {
             double added = cellsSlow;
             for (int cell : chosen) added += snap.cells[cell].delaySlow;
@@ -945,8 +956,12 @@ void Planner::planHoldCells() {
             const std::vector<int>& oldCells = old != chain.oldHops.end() ? old->second.second : none;
 
             double length = hop2Length(chain, from, to);
+            bool portHop = k == 0 || k == chain.links.size();
+            int portCell = k == 0 ? chain.portIn : (k == chain.links.size() ? chain.portOut : -1);
             double oldDelay = 0, oldDelaySlow = 0;
-            for (int cell : oldCells) {
+            std::vector<int> measuredCells = oldCells;
+            if (unchanged && portCell >= 0) measuredCells.push_back(portCell);
+            for (int cell : measuredCells) {
                 oldDelay += snap.master(cell).hasDelay ? snap.master(cell).delayFast : 0;
                 oldDelaySlow += snap.master(cell).hasDelay ? snap.master(cell).delaySlow : 0;
             }
@@ -996,10 +1011,20 @@ void Planner::planHoldCells() {
             for (int cell : oldCells) plan.removes.push_back(snap.insts[cell].name);
 
             if (k >= 1) bufferHop(chain, k);
+
+            // A port buffer as built stays on its port's hop. A port whose element changed and
+            // that would meet the new one directly gets a new buffer.
+            if (portHop && portCell >= 0) {
+                hop.hasPort = true;
+                hop.port.role = "port";
+                hop.port.inst = portCell;
+                hop.port.master = snap.insts[portCell].master;
+            } else if (portHop && !unchanged && hop.cells.empty()) {
+                hop.hasPort = true;
+                hop.port = portBuffer(k == 0 ? chain.scanIn : chain.scanOut, chain.links.front().master);
+            }
             if (!timed) continue;
-            double delay = 0;
-            for (const HopCell& cell : hop.cells) delay += snap.cells[cell.master].delayFast;
-            double slack = bare + delay;
+            double slack = bare + hopCellDelay(hop, false);
             if (slack < target) {
                 if (delayCells.empty()) throw badInput("no delay cell of the options has an ldelay line");
                 size_t before = hop.cells.size();

@@ -600,7 +600,19 @@ void Planner::bufferHop(WorkChain& chain, size_t k) {
     bool toPort = k == chain.links.size();
     Point target = toPort ? portAt(chain.scanOut) : chain.links[k].at;
     double loadCap = 0;
-    if (!toPort) {
+    if (toPort) {
+        // the hop ends at the port buffer, or at a buffer of its own in its place
+        int master = firstDelayCell(driver.master);
+        if (chain.portOut >= 0) {
+            target = at(chain.portOut);
+        } else {
+            HopCell place = portBuffer(chain.scanOut, driver.master);
+            target = {snap.um(double(place.x) + double(snap.cells[master].width) / 2),
+                      snap.um(double(place.y) + double(snap.cells[master].height) / 2)};
+        }
+        double cap = snap.cells[master].pins[singlePin(master, Direction::Input)].cap;
+        loadCap = present(cap) ? cap : 0;
+    } else {
         const Link& load = chain.links[k];
         if (load.newCell) {
             const LibCell& latch = snap.cells[load.master];
@@ -623,13 +635,7 @@ void Planner::bufferHop(WorkChain& chain, size_t k) {
     }
     if (!over && !guard) return;
 
-    if (bufferMaster < 0) {
-        if (snap.spec.options.delayCells.empty()) throw badInput("no delay cell is given for scan buffers");
-        bufferMaster = resolveMaster(snap.spec.options.delayCells.front(), driver.master, SeqKind::None, "delay cell");
-        if (singlePin(bufferMaster, Direction::Input) < 0 || singlePin(bufferMaster, Direction::Output) < 0)
-            throw badInput("delay cell " + snap.cells[bufferMaster].name + " is not a one-input buffer");
-    }
-    const LibCell& buffer = snap.cells[bufferMaster];
+    const LibCell& buffer = snap.cells[firstDelayCell(driver.master)];
     double width, height;
     snap.footprint(driver.inst, width, height);
     HopCell first;
@@ -658,6 +664,61 @@ void Planner::bufferHop(WorkChain& chain, size_t k) {
     }
 }
 
+// The master of scan buffers and port buffers: the first delay cell of the options
+int Planner::firstDelayCell(int like) {
+    if (bufferMaster < 0) {
+        if (snap.spec.options.delayCells.empty()) throw badInput("no delay cell is given for scan buffers");
+        bufferMaster = resolveMaster(snap.spec.options.delayCells.front(), like, SeqKind::None, "delay cell");
+        if (singlePin(bufferMaster, Direction::Input) < 0 || singlePin(bufferMaster, Direction::Output) < 0)
+            throw badInput("delay cell " + snap.cells[bufferMaster].name + " is not a one-input buffer");
+    }
+    return bufferMaster;
+}
+
+// A new port buffer: its lower left corner at the port's pin centre less half the cell, pulled
+// inside the core and onto the row and site grid
+HopCell Planner::portBuffer(int port, int like) {
+    HopCell cell;
+    cell.role = "port";
+    cell.master = firstDelayCell(like);
+    const LibCell& master = snap.cells[cell.master];
+    long x0 = std::lround(snap.core.x0), y0 = std::lround(snap.core.y0);
+    long x1 = std::lround(snap.core.x1) - master.width, y1 = std::lround(snap.core.y1) - master.height;
+    long x = std::clamp(snap.ports[port].x - master.width / 2, x0, std::max(x0, x1));
+    long y = std::clamp(snap.ports[port].y - master.height / 2, y0, std::max(y0, y1));
+    if (snap.siteWidth > 0) x = x0 + (x - x0) / snap.siteWidth * snap.siteWidth;
+    if (snap.rowHeight > 0) y = y0 + (y - y0) / snap.rowHeight * snap.rowHeight;
+    cell.x = x;
+    cell.y = y;
+    return cell;
+}
+
+// Pass 1: every scan-in port, and every scan-out port that would meet the last element directly
+void Planner::addPortBuffers() {
+    for (WorkChain& chain : chains) {
+        if (chain.links.empty()) continue;
+        int like = chain.links.front().master;
+        chain.hops.front().hasPort = true;
+        chain.hops.front().port = portBuffer(chain.scanIn, like);
+        HopPlan& last = chain.hops.back();
+        if (last.cells.empty()) {
+            last.hasPort = true;
+            last.port = portBuffer(chain.scanOut, like);
+        }
+    }
+}
+
+double Planner::hopCellDelay(const HopPlan& hop, bool slow) const {
+    double total = 0;
+    auto add = [&](const HopCell& cell) {
+        const LibCell& master = snap.cells[cell.master];
+        if (master.hasDelay) total += slow ? master.delaySlow : master.delayFast;
+    };
+    for (const HopCell& cell : hop.cells) add(cell);
+    if (hop.hasPort) add(hop.port);
+    return total;
+}
+
 // output
 
 std::string Planner::freshName(const std::string& instPrefix, const std::string& netPrefix, int chain, int& k) {
@@ -675,6 +736,19 @@ std::string Planner::freshNet(const std::string& prefix) {
     for (int k = 1; usedNets.count(name); ++k) name = prefix + "_" + std::to_string(k);
     usedNets.insert(name);
     return name;
+}
+
+// scan_port_in_C or scan_port_out_C with its net scan_net_port_in_C or scan_net_port_out_C, and a
+// suffix _K when a name is taken
+std::string Planner::freshPortName(const std::string& side, int chain) {
+    std::string base = side + "_" + std::to_string(chain);
+    for (int k = 0;; ++k) {
+        std::string suffix = k == 0 ? base : base + "_" + std::to_string(k);
+        if (usedInsts.count("scan_port_" + suffix) || usedNets.count("scan_net_port_" + suffix)) continue;
+        usedInsts.insert("scan_port_" + suffix);
+        usedNets.insert("scan_net_port_" + suffix);
+        return suffix;
+    }
 }
 
 void Planner::stitch(WorkChain& chain) {
@@ -698,24 +772,51 @@ void Planner::stitch(WorkChain& chain) {
     std::string previousInst = "@", previousPin = out.scanIn;
     Point previousAt = portAt(chain.scanIn);
 
+    auto addCell = [&](const HopCell& cell, bool toPort) {
+        // a port buffer as built keeps its place and output net, and only its input may move
+        if (cell.inst >= 0) {
+            const Instance& inst = snap.insts[cell.inst];
+            int input = singlePin(inst.master, Direction::Input);
+            int output = singlePin(inst.master, Direction::Output);
+            if (inst.pinNet[input] < 0 || netName(inst.pinNet[input]) != previousNet)
+                plan.connects.push_back({inst.name, snap.master(cell.inst).pins[input].name, previousNet});
+            if (inst.pinNet[output] >= 0) {
+                previousNet = netName(inst.pinNet[output]);
+            } else {
+                previousNet = freshNet("scan_net_" + inst.name.substr(5));
+                plan.nets.push_back(previousNet);
+                plan.connects.push_back({inst.name, snap.master(cell.inst).pins[output].name, previousNet});
+            }
+            return;
+        }
+        std::string name, net;
+        if (cell.role == "port") {
+            std::string suffix = freshPortName(toPort ? "out" : "in", chain.index);
+            name = "scan_port_" + suffix;
+            net = "scan_net_port_" + suffix;
+        } else {
+            bool hold = cell.role == "hold";
+            int& number = hold ? holdNumber : bufferNumber;
+            name = freshName(hold ? "scan_hold_" : "scan_buffer_", hold ? "scan_net_hold_" : "scan_net_buffer_", chain.index,
+                             number);
+            net = (hold ? "scan_net_hold_" : "scan_net_buffer_") + name.substr(hold ? 10 : 12);
+        }
+        const LibCell& master = snap.cells[cell.master];
+        plan.cells.push_back({name, master.name, cell.x, cell.y, cell.role});
+        plan.nets.push_back(net);
+        plan.connects.push_back({name, master.pins[singlePin(cell.master, Direction::Input)].name, previousNet});
+        plan.connects.push_back({name, master.pins[singlePin(cell.master, Direction::Output)].name, net});
+        previousNet = net;
+    };
+
     for (size_t k = 0; k <= chain.links.size(); ++k) {
         HopPlan& hop = chain.hops[k];
         bool toPort = k == chain.links.size();
 
         if (!hop.keep) {
-            for (const HopCell& cell : hop.cells) {
-                bool hold = cell.role == "hold";
-                int& number = hold ? holdNumber : bufferNumber;
-                std::string name = freshName(hold ? "scan_hold_" : "scan_buffer_", hold ? "scan_net_hold_" : "scan_net_buffer_",
-                                             chain.index, number);
-                std::string net = (hold ? "scan_net_hold_" : "scan_net_buffer_") + name.substr(hold ? 10 : 12);
-                const LibCell& master = snap.cells[cell.master];
-                plan.cells.push_back({name, master.name, cell.x, cell.y, cell.role});
-                plan.nets.push_back(net);
-                plan.connects.push_back({name, master.pins[singlePin(cell.master, Direction::Input)].name, previousNet});
-                plan.connects.push_back({name, master.pins[singlePin(cell.master, Direction::Output)].name, net});
-                previousNet = net;
-            }
+            if (hop.hasPort && !toPort) addCell(hop.port, false);
+            for (const HopCell& cell : hop.cells) addCell(cell, toPort);
+            if (hop.hasPort && toPort) addCell(hop.port, true);
         }
 
         PlanHop line;
@@ -774,29 +875,92 @@ void Planner::stitch(WorkChain& chain) {
     plan.chains.push_back(out);
 }
 
+// Nets of the scan-enable tree that drive SE pins of chained flops, or every net of the tree when
+// none does, with their driver's centre. The tree is followed from the port's net through buffers
+// only, and the port's own net counts only when the port drives no buffer.
+std::vector<std::pair<int, Point>> Planner::enableTree(const std::set<int>& chained) {
+    std::vector<std::pair<int, Point>> found, below;
+    int root = snap.ports[scanEnablePort].net;
+    if (root < 0) return found;
+    auto isBuffer = [&](int inst, int pin) {
+        const LibCell& cell = snap.master(inst);
+        if (cell.seq.kind != SeqKind::None || cell.pins[pin].direction != Direction::Input) return -1;
+        int input = singlePin(snap.insts[inst].master, Direction::Input);
+        int output = singlePin(snap.insts[inst].master, Direction::Output);
+        if (input != pin || output < 0) return -1;
+        const LibPin& out = cell.pins[output];
+        if (out.expr.variables().size() != 1 || out.exprPins[0] != input) return -1;
+        if (out.expr.follows(std::vector<Tri>(1, Tri::Unknown), 0) != 1) return -1;
+        return snap.insts[inst].pinNet[output];
+    };
+
+    std::vector<int> queue{root};
+    std::set<int> seen{root};
+    while (!queue.empty()) {
+        int net = queue.back();
+        queue.pop_back();
+        bool drivesEnable = false;
+        for (const PinRef& load : snap.nets[net].loads) {
+            if (load.inst < 0) continue;
+            if (chained.count(load.inst) && snap.master(load.inst).seqPins.scanEnable == load.pin) drivesEnable = true;
+            int next = isBuffer(load.inst, load.pin);
+            if (next >= 0 && seen.insert(next).second) queue.push_back(next);
+        }
+        if (net == root) continue;
+        below.push_back({net, at(snap.nets[net].driver.inst)});
+        if (drivesEnable) found.push_back(below.back());
+    }
+    if (found.empty()) found = below;
+    if (found.empty()) found.push_back({root, portAt(scanEnablePort)});
+    std::sort(found.begin(), found.end(), [&](const auto& a, const auto& b) { return snap.nets[a.first].name < snap.nets[b.first].name; });
+    return found;
+}
+
+// Test pins of the clock gates on chained flops' clocks go to the scan-enable tree net whose driver
+// is nearest to the gate, or to the port's own net when the port drives no buffer
 void Planner::fixGates() {
-    std::set<int> gates;
+    std::set<int> gates, chained;
     for (const WorkChain& chain : chains)
         for (const Link& link : chain.links)
-            if (!link.newCell)
+            if (!link.newCell) {
+                chained.insert(link.inst);
                 for (int gate : element(link.inst).clock.gates) gates.insert(gate);
+            }
     std::vector<int> ordered(gates.begin(), gates.end());
     std::sort(ordered.begin(), ordered.end(), [&](int a, int b) { return snap.insts[a].name < snap.insts[b].name; });
 
-    std::string enableNet;
+    std::vector<std::pair<int, Point>> tree;
+    bool traced = false;
+    std::string portNet;
     for (int gate : ordered) {
         const Instance& inst = snap.insts[gate];
         const SeqPins& sp = snap.master(gate).seqPins;
         if (inst.dontTouch || cases.pinValue(gate, sp.gateTest) == Tri::One) continue;
-        if (enableNet.empty()) {
-            int net = snap.ports[scanEnablePort].net;
-            if (net >= 0) {
+        if (!traced) {
+            tree = enableTree(chained);
+            traced = true;
+        }
+        std::string enableNet;
+        double best = 1e300;
+        for (const auto& [net, driver] : tree) {
+            double distance = manhattan(driver, at(gate));
+            if (distance < best) {
+                best = distance;
                 enableNet = snap.nets[net].name;
-            } else {
-                enableNet = freshNet("scan_net_scan_enable");
-                plan.nets.push_back(enableNet);
-                plan.connects.push_back({"@", snap.ports[scanEnablePort].name, enableNet});
             }
+        }
+        if (enableNet.empty()) {
+            if (portNet.empty()) {
+                int net = snap.ports[scanEnablePort].net;
+                if (net >= 0) {
+                    portNet = snap.nets[net].name;
+                } else {
+                    portNet = freshNet("scan_net_scan_enable");
+                    plan.nets.push_back(portNet);
+                    plan.connects.push_back({"@", snap.ports[scanEnablePort].name, portNet});
+                }
+            }
+            enableNet = portNet;
         }
         plan.connects.push_back({inst.name, snap.master(gate).pins[sp.gateTest].name, enableNet});
     }
@@ -852,7 +1016,7 @@ void Planner::addOffs() {
 }
 
 void Planner::addStats() {
-    long flops = 0, longest = 0, shortest = -1, latches = 0, holds = 0, buffers = 0;
+    long flops = 0, longest = 0, shortest = -1, latches = 0, holds = 0, buffers = 0, portBuffers = 0;
     for (const PlanChain& chain : plan.chains) {
         long length = 0;
         for (const PlanElem& e : chain.elems) {
@@ -866,6 +1030,7 @@ void Planner::addStats() {
     for (const PlanCell& cell : plan.cells) {
         holds += cell.role == "hold" ? 1 : 0;
         buffers += cell.role == "buffer" ? 1 : 0;
+        portBuffers += cell.role == "port" ? 1 : 0;
     }
     double wireUm = 0, longestHop = 0, worstSlack = 1e300;
     bool anySlack = false;
@@ -884,6 +1049,7 @@ void Planner::addStats() {
     s.push_back({"shortest_chain", std::to_string(std::max(0L, shortest))});
     s.push_back({"lockup_latches", std::to_string(latches)});
     s.push_back({"buffers", std::to_string(buffers)});
+    s.push_back({"port_buffers", std::to_string(portBuffers)});
     s.push_back({"hold_cells", std::to_string(holds)});
     s.push_back({"wire_um", fixed1(wireUm)});
     s.push_back({"longest_hop_um", fixed1(longestHop)});
@@ -920,6 +1086,7 @@ Plan Planner::run() {
         exchangePieces();
         addLockups();
         planBuffers();
+        addPortBuffers();
     } else {
         readChains();
         reorderChains();

@@ -43,10 +43,11 @@ struct Link {
 };
 
 struct HopCell {
-    std::string role;  // buffer or hold
+    std::string role;  // buffer, hold or port
     int master = -1;
     long x = 0;
     long y = 0;
+    int inst = -1;  // a port buffer of the chains as built, kept where it is
 };
 
 struct HopPlan {
@@ -54,6 +55,8 @@ struct HopPlan {
     bool keep = false;  // pass 2: the hop and its cells stay as they are
     bool hasSlack = false;
     double slack = 0;
+    bool hasPort = false;  // port buffer, first on a scan-in hop and last on a scan-out hop
+    HopCell port;
 };
 
 struct WorkChain {
@@ -70,6 +73,8 @@ struct WorkChain {
     std::vector<int> order;
     std::vector<bool> fixed;
     std::map<int, std::pair<int, std::vector<int>>> oldHops;  // capture (-1: scan-out port) -> driver, cells
+    int portIn = -1;   // port buffers as built, not listed in oldHops
+    int portOut = -1;
 };
 
 // Pass 2 figures of one chained element.
@@ -153,11 +158,17 @@ private:
     void addLockups();
     void planBuffers();
     void bufferHop(WorkChain& chain, size_t k);
+    int firstDelayCell(int like);
+    HopCell portBuffer(int port, int like);
+    void addPortBuffers();
+    double hopCellDelay(const HopPlan& hop, bool slow) const;
 
     // output
     std::string freshName(const std::string& instPrefix, const std::string& netPrefix, int chain, int& k);
     std::string freshNet(const std::string& prefix);
+    std::string freshPortName(const std::string& side, int chain);
     void stitch(WorkChain& chain);
+    std::vector<std::pair<int, Point>> enableTree(const std::set<int>& chained);
     void fixGates();
     void removeLeftTies();
     void addOffs();

@@ -6,7 +6,7 @@ namespace eval ::alnasl::apply {
     cell {5 5} net {1 1} connect {3 3} disconnect {2 2} remove {1 1}
     off {2 3} hop {7 7} stat {2 -1}
   }
-  variable roles {lockup scan_lockup_ hold scan_hold_ buffer scan_buffer_}
+  variable roles {lockup scan_lockup_ hold scan_hold_ buffer scan_buffer_ port scan_port_}
 }
 
 proc ::alnasl::apply::fail {path number message} {

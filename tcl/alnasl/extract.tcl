@@ -2,7 +2,7 @@
 
 namespace eval ::alnasl::extract {
   variable lockup_prefixes {scan_lockup_}
-  variable buffer_prefixes {scan_hold_ scan_buffer_}
+  variable buffer_prefixes {scan_hold_ scan_buffer_ scan_port_}
 
   # Input slew and load of the ldelay figures: a scan flop's output at its
   # lightest tabled load in the fast corner, into a scan input and a short wire
@@ -396,7 +396,7 @@ proc ::alnasl::extract::is_tool_cell {name prefixes} {
 
 # Chains as built, read by following the scan nets from each scan-in port.
 # A scan flop is entered at SI, a lockup latch at its data pin, and the
-# tool's delay and buffer cells are passed through.
+# tool's delay cells, buffers and port buffers are passed through.
 proc ::alnasl::extract::read_chains {spec} {
   variable lockup_prefixes
   variable buffer_prefixes

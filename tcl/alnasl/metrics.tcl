@@ -1048,7 +1048,7 @@ proc scan_metrics::run {} {
     incr added
     if {$use_patterns} {
       set from_tool [expr {[string match scan_lockup_* $name] || [string match scan_hold_* $name]
-                           || [string match scan_buffer_* $name]}]
+                           || [string match scan_buffer_* $name] || [string match scan_port_* $name]}]
     } else {
       set from_tool [dict exists $tool_names $name]
     }

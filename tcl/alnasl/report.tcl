@@ -104,6 +104,7 @@ proc ::alnasl::write_report {path design pass plan chains measured changes hold_
                        lockups $lockups \
                        delay_cells [llength [lsearch -all -glob $buffers scan_hold_*]] \
                        buffers [llength [lsearch -all -glob $buffers scan_buffer_*]] \
+                       port_buffers [llength [lsearch -all -glob $buffers scan_port_*]] \
                        wire_um [format %.1f $wire] longest_hop_um [format %.1f $longest_hop] \
                        predicted_hold_ps [format_ps $predicted] \
                        measured_hold_ps [format_ps $measured_hold] \

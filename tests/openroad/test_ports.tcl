@@ -62,21 +62,25 @@ proc port_hop_slack {path chain port} {
   return ""
 }
 
-# Delay cells between a scan-in port and the element it reaches, in the database
+# Delay cells between a scan-in port and the element it reaches, in the database; a port buffer
+# on the way is passed and not listed
 proc cells_after_port {port} {
   set cells {}
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set next ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match scan_hold_* [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && ([string match scan_hold_* [[$iterm getInst] getName]]
+                                     || [string match scan_port_* [[$iterm getInst] getName]])} {
         set next [$iterm getInst]
       }
     }
     if {$next eq ""} {
       break
     }
-    lappend cells [list [$next getName] [[$next getMaster] getName]]
+    if {[string match scan_hold_* [$next getName]]} {
+      lappend cells [list [$next getName] [[$next getMaster] getName]]
+    }
     set net "NULL"
     foreach iterm [$next getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -87,21 +91,25 @@ proc cells_after_port {port} {
   return $cells
 }
 
-# Delay cells between the last element of a chain and its scan-out port
+# Delay cells between the last element of a chain and its scan-out port; a port buffer on the
+# way is passed and not listed
 proc cells_before_port {port} {
   set cells {}
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match scan_hold_* [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal] && ([string match scan_hold_* [[$iterm getInst] getName]]
+                                      || [string match scan_port_* [[$iterm getInst] getName]])} {
         set driver [$iterm getInst]
       }
     }
     if {$driver eq ""} {
       break
     }
-    set cells [linsert $cells 0 [list [$driver getName] [[$driver getMaster] getName]]]
+    if {[string match scan_hold_* [$driver getName]]} {
+      set cells [linsert $cells 0 [list [$driver getName] [[$driver getMaster] getName]]]
+    }
     set net "NULL"
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} {

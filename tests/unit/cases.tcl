@@ -520,6 +520,80 @@ proc test::checker_clock_gates {} {
     t::expect_caught icg "a gate held open by test mode that the plan edits" [gate_pins]
 }
 
+# Clock gates on a placed scan-enable tree: each test pin on the tree net
+# whose driver is nearest to its gate, among the nets that drive SE pins of
+# chained flops
+
+proc test::enable_tree {} {
+    t::plan enable_tree
+    t::require [pc::check_all]
+    t::require [tree_pins]
+}
+
+proc tree_pins {} {
+    global N
+    set failures {}
+    foreach {gate net} {u_icg_west se_west u_icg_east se_east u_icg_mid se_east} {
+        set got [expr {[info exists N(pin,$gate,SE)] ? $N(pin,$gate,SE) : "nothing"}]
+        if {$got ne $net} { lappend failures "tree: $gate SE is on $got, should be on $net" }
+    }
+    return $failures
+}
+
+proc test::checker_enable_tree {} {
+    pc::load_snapshot [t::snapshot enable_tree]
+    set flops [class_order [chainable enable_tree]]
+    set text [t::reference enable_tree [split_even $flops 2] -gates {u_icg_west u_icg_east u_icg_mid} \
+        -offs {{dbg_q excluded "read by the debug port only"}}]
+    t::load_text enable_tree $text good
+    t::require [pc::check_all]
+    t::require [tree_pins]
+    foreach {net what} {
+        scan_en "the port's own net, which drives the input buffer"
+        se_in "the input buffer's net, which drives no SE pin"
+        se_dbg "the net of a buffer beside the gate that serves only an excluded flop"
+        se_west "a tree net farther from the gate than another"
+    } {
+        t::load_text enable_tree [rp::edit $text "connect u_icg_mid SE se_east" "connect u_icg_mid SE $net"] $net
+        t::expect_caught gates $what [pc::check_gates] "*u_icg_mid*nearest*"
+        t::expect_caught tree $what [tree_pins]
+    }
+}
+
+# Port buffers of pass 1: checks seen to fail on plans without them, with one
+# out of place, of the wrong master, and where the rule puts none
+proc test::checker_pass1_ports {} {
+    global S
+    pc::load_snapshot [t::snapshot hop_limit]
+    set near [lsort -dictionary [lsearch -all -inline -not -exact [pc::flops S] far]]
+    set text [t::reference hop_limit [list [concat $near far]]]
+    t::load_text hop_limit $text good
+    t::require [pc::check_all]
+    t::load_text hop_limit [t::reference hop_limit [list [concat $near far]] -ports 0] none
+    t::expect_caught ports "a scan-in port that meets its first flop directly" [pc::check_port_buffers] "*scan_in*without a port buffer*"
+    set line [lsearch -inline -glob [split $text \n] "cell scan_port_in_0 *"]
+    t::load_text hop_limit [rp::edit $text $line [lreplace $line 3 4 30078 30240]] place
+    t::expect_caught ports "a port buffer away from its port" [pc::check_port_buffers] "*the rule puts it*"
+    t::load_text hop_limit [rp::edit $text $line [lreplace $line 2 2 HB1xp67_ASAP7_75t_R]] master
+    t::expect_caught ports "a port buffer that is not the first delay cell" [pc::check_port_buffers] "*not the first delay cell*"
+    # far is last, so its hop into the port has buffers and the port gets no port buffer
+    set lines [split [string trimright $text \n] \n]
+    if {[lsearch -glob $lines "cell scan_port_out_0 *"] >= 0 || [lsearch -glob $lines "cell scan_buffer_0_* port"] >= 0} {
+        t::fail "ports: the reference puts a port buffer behind the hop-limit buffers"
+    }
+    set last [lindex [lsearch -all -inline -glob $lines "connect scan_buffer_0_* Y *"] end 3]
+    set cell "cell scan_port_out_0 BUFx2_ASAP7_75t_R [join [pc::port_place scan_out\[0\] BUFx2_ASAP7_75t_R] { }] port"
+    set lines [linsert $lines [lsearch -glob $lines "net *"] $cell]
+    set lines [linsert $lines [lsearch -glob $lines "connect *"] "net scan_net_port_out_0"]
+    set at [lsearch -glob $lines "connect @ scan_out*"]
+    set lines [lreplace $lines $at $at "connect scan_port_out_0 A $last" "connect scan_port_out_0 Y scan_net_port_out_0" \
+        "connect @ scan_out\[0\] scan_net_port_out_0"]
+    set lines [lmap line $lines { expr {[string match "stat port_buffers *" $line] ? "stat port_buffers 2" : $line} }]
+    t::load_text hop_limit [join $lines \n]\n extra
+    t::require [concat [pc::check_format] [pc::check_chains] [pc::check_stats]]
+    t::expect_caught ports "a port buffer behind the hop-limit buffers" [pc::check_port_buffers] "*where the rule puts none*"
+}
+
 # Pass 2 hold (R11)
 
 proc test::hold_edges {} {

@@ -137,7 +137,7 @@ proc pc::check_format {} {
     }
     foreach name $P(cells) {
         set role [dict get $P(cell,$name) role]
-        if {$role ni {lockup hold buffer}} { lappend failures "format: cell $name has role $role" }
+        if {$role ni {lockup hold buffer port}} { lappend failures "format: cell $name has role $role" }
         if {![string match scan_${role}_* $name]} { lappend failures "format: cell $name is not named scan_${role}_*" }
     }
     foreach net $P(newnets) {
@@ -157,6 +157,14 @@ proc pc::check_format {} {
             foreach cell [hop_cells $load $loadPin] { if {[info exists P(cell,$cell)]} { lappend onChain $cell } }
         }
         foreach cell $onChain {
+            if {[regexp {^scan_port_((in|out)_([0-9]+)(_[0-9]+)?)$} $cell - suffix - chain]} {
+                set output [lindex [output_pins S [dict get $P(cell,$cell) master]] 0]
+                if {$chain != $id} { lappend failures "format: port buffer $cell is on chain $id" }
+                if {![info exists N(pin,$cell,$output)] || $N(pin,$cell,$output) ne "scan_net_port_$suffix"} {
+                    lappend failures "format: output of $cell is not on scan_net_port_$suffix"
+                }
+                continue
+            }
             if {![regexp {^scan_(lockup|hold|buffer)_([0-9]+)_([0-9]+)$} $cell - role chain number] || $chain != $id} {
                 lappend failures "format: cell $cell on chain $id is not named scan_ROLE_${id}_K"
                 continue
@@ -291,16 +299,17 @@ proc pc::check_chains {} {
     return $failures
 }
 
-# Role of a delay cell or buffer on a hop, whether the plan adds it or an
+# Role of a delay cell, buffer or port buffer on a hop, whether the plan adds it or an
 # earlier round left it in the snapshot; "" for anything else
 proc pc::scan_cell_role {inst} {
     global P
     if {[info exists P(cell,$inst)]} {
         set role [dict get $P(cell,$inst) role]
-        return [expr {$role in {hold buffer} ? $role : ""}]
+        return [expr {$role in {hold buffer port} ? $role : ""}]
     }
     if {[string match scan_hold_* $inst]} { return hold }
     if {[string match scan_buffer_* $inst]} { return buffer }
+    if {[string match scan_port_* $inst]} { return port }
     return ""
 }
 
@@ -420,6 +429,7 @@ proc pc::check_gates {} {
     global S P N0 D0 N D C0 CF PC
     set failures {}
     array set done {}
+    set tree [enable_nets $PC(chained)]
     foreach flop $PC(chained) {
         set trace [trace_clock S N0 D0 [array get C0] $flop [clock_pin S $N0(master,$flop)]]
         foreach gate [dict get $trace gates] {
@@ -441,14 +451,82 @@ proc pc::check_gates {} {
             }
             if {$after eq "" || ![is_scan_enable_net S N D $after]} {
                 lappend failures "gates: $gate on the clock of $flop has $test on [expr {$after eq {} ? {nothing} : $after}], not on scan enable"
+                continue
+            }
+            set want [enable_net_for $gate $tree]
+            if {$want ne "" && $after ne $want} {
+                lappend failures "gates: $gate $test is on $after, the nearest net of the scan-enable tree is $want"
             }
         }
     }
     return $failures
 }
 
+# The net of the scan-enable tree that a gate's test pin takes (alnasl-scan
+# planner, Clock gates): the tree runs from the port's net through buffers;
+# its nets that drive SE pins of chained flops are the candidates, or all of
+# them when none does, and the port's own net only when it drives no buffer.
+# The driver nearest to the gate wins, ties to the net name that sorts first.
+proc pc::enable_nets {chainedFlops} {
+    global S N0
+    set port $S(spec,scan_enable)
+    if {![info exists N0(pin,@,$port)]} { return {} }
+    loads S N0 L0
+    set root $N0(pin,@,$port)
+    array set chained {}
+    foreach flop $chainedFlops { set chained($flop) 1 }
+    set queue [list $root]
+    array set seen [list $root 1]
+    set below {}
+    set feeding {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set feeds 0
+        foreach load [expr {[info exists L0($net)] ? $L0($net) : {}}] {
+            lassign $load inst pin
+            if {$inst eq "@"} continue
+            set master $N0(master,$inst)
+            if {$pin eq "SE" && [info exists chained($inst)] && [is_flop S $master]} { set feeds 1 }
+            set inputs [input_pins S $master]
+            set outputs [output_pins S $master]
+            if {[info exists S(lseq,$master)] || [llength $inputs] != 1 || [llength $outputs] != 1 || $pin ne [lindex $inputs 0]} continue
+            set info $S(lpin,$master,[lindex $outputs 0])
+            if {![dict exists $info function] || [dict get $info function] ne $pin} continue
+            if {![info exists N0(pin,$inst,[lindex $outputs 0])]} continue
+            set next $N0(pin,$inst,[lindex $outputs 0])
+            if {[info exists seen($next)]} continue
+            set seen($next) 1
+            lappend queue $next
+            set driverOf($next) $inst
+        }
+        if {$net eq $root} continue
+        lappend below [list $net $driverOf($net)]
+        if {$feeds} { lappend feeding [list $net $driverOf($net)] }
+    }
+    set result [expr {[llength $feeding] ? $feeding : $below}]
+    if {![llength $result]} { set result [list [list $root @]] }
+    return [lsort -index 0 $result]
+}
+
+proc pc::enable_net_for {gate tree} {
+    global S N0
+    set best ""
+    set bestDistance ""
+    foreach candidate $tree {
+        lassign $candidate net driver
+        set point [expr {$driver eq "@" ? [port_xy S $S(spec,scan_enable)] : [centre S N0 $driver]}]
+        set distance [distance_um S $point [centre S N0 $gate]]
+        if {$bestDistance eq "" || $distance < $bestDistance - 1e-9} {
+            set best $net
+            set bestDistance $distance
+        }
+    }
+    return $best
+}
+
 # Functional connections stay as they were. Only SI pins of chained flops,
-# test pins of clock gates, scan-out ports and removed cells may change.
+# test pins of clock gates, scan-out ports, inputs of port buffers and removed
+# cells may change.
 proc pc::check_preserved {} {
     global S P N0 N PC
     set failures {}
@@ -464,6 +542,7 @@ proc pc::check_preserved {} {
         if {$inst ne "@"} {
             set master $N0(master,$inst)
             if {$pin eq "SI" && [info exists PC(chainOf,$inst)]} continue
+            if {[string match scan_port_* $inst] && $pin in [input_pins S $master]} continue
             if {[info exists S(lseq,$master)]} {
                 set seq $S(lseq,$master)
                 if {[dict get $seq kind] eq "clock_gate" && $pin eq [dict get $seq test]} continue
@@ -786,13 +865,14 @@ proc pc::check_stats {} {
         set slack [lindex $hop 6]
         if {$slack ne "-" && ($worst eq "" || $slack < $worst)} { set worst $slack }
     }
-    set roles {lockup 0 hold 0 buffer 0}
+    set roles {lockup 0 hold 0 buffer 0 port 0}
     foreach cell $P(cells) { dict incr roles [dict get $P(cell,$cell) role] }
     set expected [dict create scan_flops [llength $PC(chained)] chains [llength $P(chains)] \
         longest_chain [tcl::mathfunc::max {*}$lengths 0] \
         shortest_chain [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] \
         lockup_latches $latches]
     dict set expected buffers [dict get $roles buffer]
+    if {[dict get $roles port] || [dict exists $stats port_buffers]} { dict set expected port_buffers [dict get $roles port] }
     dict set expected hold_cells [dict get $roles hold]
     foreach code $offCodes {
         set count [llength [lsearch -all -index 1 -exact $P(offs) $code]]
@@ -919,8 +999,9 @@ proc pc::hop_cells_port {port} {
     return [hop_cells @ $port]
 }
 
-proc pc::hop_cells {load loadPin} {
-    global S P N D
+proc pc::hop_cells {load loadPin {netlist N} {drivers D}} {
+    global S P
+    upvar #0 $netlist N $drivers D
     set cells {}
     if {![info exists N(pin,$load,$loadPin)]} { return {} }
     set net $N(pin,$load,$loadPin)
@@ -1022,6 +1103,7 @@ proc pc::check_all {{syncs {}}} {
     lappend failures {*}[check_hop_limits]
     lappend failures {*}[check_protected]
     lappend failures {*}[check_buffers]
+    lappend failures {*}[check_port_buffers]
     lappend failures {*}[check_hold_cells]
     lappend failures {*}[check_stats]
     lappend failures {*}[check_hold_prediction]
@@ -1033,7 +1115,7 @@ proc pc::check_unmeasured {} {
     set failures {}
     foreach check {check_format check_coverage check_chains check_classes check_lockups check_gates
                    check_preserved check_allocation check_hop_lines check_hop_limits check_protected
-                   check_buffers check_stats} {
+                   check_buffers check_port_buffers check_stats} {
         lappend failures {*}[$check]
     }
     return $failures
@@ -1082,7 +1164,7 @@ proc pc::check_protected {} {
                 set loadPin [lindex $P(chain,$id) 1]
             }
             set hop [distance_um S [centre S N $inst] [element_point $load $loadPin]]
-            set cells [hop_cells $load $loadPin]
+            set cells [lmap cell [hop_cells $load $loadPin] { expr {[scan_cell_role $cell] eq "port" ? [continue] : $cell} }]
             if {$hop > $nearest + 5.1 && ![llength $cells]} {
                 lappend failures [format "protected: %s (slack %s) takes a %.1f um hop, its nearest piece neighbour is %.1f um away, and has no buffer" \
                     $inst $S(slack,$inst,QN) $hop $nearest]
@@ -1117,6 +1199,99 @@ proc pc::check_buffers {} {
         }
     }
     return $failures
+}
+
+# Port buffers (alnasl-scan planner, Port buffers). Pass 1 puts one between
+# each scan-in port and its first element, and one between the last element
+# and its scan-out port when no other cell is on that hop. Pass 2 keeps every
+# port buffer of the chains as built next to its port and adds one only where
+# a chain's end element changed and the port would meet it directly.
+proc pc::check_port_buffers {} {
+    global S P N N0 D0 PC
+    set failures {}
+    set first [lindex [option S delay_cells] 0]
+    foreach id $P(chains) {
+        lassign $P(chain,$id) in out
+        set elems $P(elems,$id)
+        if {![llength $elems]} continue
+        set head [lindex $elems 0]
+        set tail [lindex $elems end]
+        set built [expr {$PC(pass) == 2 && [info exists S(elems,$id)] ? $S(elems,$id) : {}}]
+        foreach side {in out} {
+            if {$side eq "in"} {
+                set port $in
+                set cells [hop_cells [dict get $head inst] [dict get $head in]]
+                set next [lindex $cells 0]
+                set end [dict get $head inst]
+                set builtEnd [lindex $built 0 0]
+                set builtCells [expr {[llength $built] ? [hop_cells $builtEnd [lindex $built 0 1] N0 D0] : {}}]
+                set builtNext [lindex $builtCells 0]
+            } else {
+                set port $out
+                set cells [hop_cells_port $out]
+                set next [lindex $cells end]
+                set end [dict get $tail inst]
+                set builtEnd [lindex $built end 0]
+                set builtCells [expr {[llength $built] ? [hop_cells @ $out N0 D0] : {}}]
+                set builtNext [lindex $builtCells end]
+            }
+            set ports [lmap cell $cells { expr {[scan_cell_role $cell] eq "port" ? $cell : [continue]} }]
+            set others [lmap cell $cells { expr {[scan_cell_role $cell] eq "port" ? [continue] : $cell} }]
+            if {[llength $ports] > 1} {
+                lappend failures "ports: $port has [llength $ports] port buffers ([join $ports { }])"
+            }
+            if {[llength $ports] && [lindex $ports 0] ne $next} {
+                lappend failures "ports: $port meets $next, not its port buffer [lindex $ports 0]"
+            }
+            set oldBuffer [expr {[string match scan_port_* $builtNext] ? $builtNext : ""}]
+            if {$PC(pass) == 1} {
+                set want [expr {$side eq "in" || ![llength $others]}]
+            } elseif {$oldBuffer ne ""} {
+                if {$next ne $oldBuffer} {
+                    lappend failures "ports: $port meets [expr {$next eq {} ? $end : $next}], not its port buffer $oldBuffer as built"
+                }
+                continue
+            } else {
+                set want [expr {$end ne $builtEnd && ![llength $others]}]
+            }
+            if {$want && ![llength $ports]} {
+                lappend failures "ports: $port meets [expr {$next eq {} ? $end : $next}] without a port buffer"
+                continue
+            }
+            if {!$want && [llength $ports]} {
+                lappend failures "ports: $port has port buffer [lindex $ports 0] where the rule puts none"
+                continue
+            }
+            if {![llength $ports] || ![info exists P(cell,[lindex $ports 0])]} continue
+            set cell [lindex $ports 0]
+            if {![string match scan_port_${side}_${id}* $cell]} {
+                lappend failures "ports: the port buffer of $port is named $cell, not scan_port_${side}_$id"
+            }
+            set master $N(master,$cell)
+            if {[base $master] ne $first} {
+                lappend failures "ports: $cell is [base $master], not the first delay cell $first"
+            }
+            lassign [port_place $port $master] x y
+            if {$N(loc,$cell) ne [list $x $y]} {
+                lappend failures "ports: $cell is at [join $N(loc,$cell) { }], the rule puts it at $x $y beside $port"
+            }
+        }
+    }
+    return $failures
+}
+
+# Lower left corner of a port buffer: the pin centre less half the cell,
+# inside the core, rounded down onto the row and site grid
+proc pc::port_place {port master} {
+    global S
+    lassign $S(core) x0 y0 x1 y1
+    lassign $S(row) rowHeight siteWidth
+    set width [dict get $S(lib,$master) width]
+    set height [dict get $S(lib,$master) height]
+    lassign [port_xy S $port] px py
+    set x [expr {min(max($px - $width / 2, $x0), max($x0, $x1 - $width))}]
+    set y [expr {min(max($py - $height / 2, $y0), max($y0, $y1 - $height))}]
+    return [list [expr {$x0 + ($x - $x0) / $siteWidth * $siteWidth}] [expr {$y0 + ($y - $y0) / $rowHeight * $rowHeight}]]
 }
 
 # Delay cells for the hold deficit (alnasl-scan planner, Delay cells)

@@ -720,6 +720,47 @@ proc gs::case_clock_gates {} {
     }
 }
 
+# The scan-enable port drives the flow's input buffer, which feeds a buffer
+# for each half of the core. Three gates with test pins tied low: one in each
+# half, and one beside the input buffer and a buffer that serves only an
+# excluded flop, neither of which drives an SE pin of a chained flop.
+proc gs::case_enable_tree {} {
+    begin enable_tree place 60000
+    note "clock gates and a placed scan-enable tree: input buffer, a buffer for each half, one for an excluded flop"
+    scan_setup 2
+    clock_port clk_core 800 0 30000
+    line "spec mix_all"
+    line "spec exclude dbg_q \"read by the debug port only\""
+    gate u_se_in BUFx2 2052 1080 scan_en se_in
+    gate u_se_west BUFx2 14040 24840 se_in se_west
+    gate u_se_east BUFx2 44010 24840 se_in se_east
+    gate u_se_dbg BUFx2 30510 11070 se_in se_dbg
+    flop dbg_q SDFHx1 31050 11070 clk_core {} se_dbg
+    inst u_tie_icg TIELOx1 30000 1350
+    pin u_tie_icg L icg_se_tie
+    foreach {gate x y enable side} {
+        u_icg_west 12042 30240 dbg_q_qn west
+        u_icg_east 45036 30240 dbg_q_qn east
+        u_icg_mid 32022 11340 dbg_q_qn east
+    } {
+        inst $gate ICGx1 $x $y
+        pin $gate CLK clk_core
+        pin $gate ENA $enable
+        pin $gate SE icg_se_tie
+        pin $gate GCLK gclk_$gate
+        net gclk_$gate clock
+        set names {}
+        for {set i 0} {$i < 3} {incr i} {
+            lappend names [flop [string range $gate 6 end]_q\[$i\] SDFHx1 [expr {$x + 1404 * ($i + 1)}] [expr {$y + 270}] gclk_$gate {} se_$side]
+        }
+    }
+    foreach {prefix x side} {w 8046 west e 40014 east} {
+        for {set i 0} {$i < 4} {incr i} {
+            flop ${prefix}_q\[$i\] SDFHx1 [expr {$x + 1404 * $i}] 20250 clk_core {} se_$side
+        }
+    }
+}
+
 # Post-tree cases
 # The chains are already built. A latch into a later transmit flop and a
 # fall-to-rise hop both have about half a period of hold margin.

@@ -553,6 +553,107 @@ proc test::checker_port_first {} {
     t::expect_caught first "a predicted slack on a scan-out hop" [ports::check_first_round]
 }
 
+# Port buffers as built: kept beside their ports, following new end elements
+
+proc ports::plan_text {name} {
+    set result [t::run_planner [snapshot $name]]
+    if {[dict get $result status] != 0 || ![dict get $result written]} {
+        error "the planner did not write a plan for $name (status [dict get $result status]: [dict get $result stderr])"
+    }
+    set handle [open [dict get $result plan]]
+    set text [read $handle]
+    close $handle
+    load $name [dict get $result plan]
+    return $text
+}
+
+# The plan's chain 0 runs from FIRST to LAST, as the case needs for its point
+proc ports::check_ends {first last} {
+    global P
+    set elems [lmap elem $P(elems,0) { dict get $elem inst }]
+    if {[lindex $elems 0] ne $first || [lindex $elems end] ne $last} {
+        return [list "ends: chain 0 is planned as {$elems}, the case needs it from $first to $last"]
+    }
+    return {}
+}
+
+proc test::port_kept {} {
+    ports::plan port_kept
+    t::require [pc::check_all]
+    t::require [ports::check_first_round]
+    global P
+    if {[llength $P(edits)]} { t::fail "kept: a chain that keeps its ends and port buffers is edited: [join $P(edits) {; }]" }
+}
+
+proc test::checker_port_kept {} {
+    set text [ports::plan_text port_kept]
+    set at [string first "\nhop " $text]
+    set wrong [string replace $text $at $at "\nremove scan_port_in_0\nconnect h0 SI scan_in\[0\]\n"]
+    ports::load_text port_kept $wrong removed
+    t::expect_caught ports "a port buffer removed on a chain that keeps its ends" [pc::check_port_buffers] "*scan_in*not its port buffer*"
+}
+
+proc test::port_follow {} {
+    ports::plan port_follow
+    t::require [pc::check_all]
+    t::require [ports::check_first_round]
+    t::require [ports::check_ends h0 h2]
+}
+
+proc test::checker_port_follow {} {
+    set text [ports::plan_text port_follow]
+    t::require [ports::check_ends h0 h2]
+    # the scan-in buffer left behind, and the scan-out buffer replaced by a new one
+    set wrong [rp::edit $text "connect h0 SI scan_net_port_in_0" "connect h0 SI scan_in\[0\]"]
+    set wrong [rp::edit $wrong "connect scan_port_out_0 A h2_qn" [join [list \
+        "remove scan_port_out_0" "cell scan_port_out_0_1 BUFx2_ASAP7_75t_R 26838 1080 port" "net scan_net_port_out_0_1" \
+        "connect scan_port_out_0_1 A h2_qn" "connect scan_port_out_0_1 Y scan_net_port_out_0_1" \
+        "connect @ scan_out\[0\] scan_net_port_out_0_1"] \n]]
+    ports::load_text port_follow $wrong left
+    set failures [pc::check_port_buffers]
+    t::expect_caught ports "a scan-in port buffer left off the new first element" $failures "*scan_in*meets h0, not its port buffer*"
+    t::expect_caught ports "a scan-out port buffer replaced by a new one" $failures "*scan_out*not its port buffer*"
+}
+
+proc test::port_new {} {
+    ports::plan port_new
+    t::require [pc::check_all]
+    t::require [ports::check_first_round]
+    t::require [ports::check_ends h0 h2]
+}
+
+proc test::checker_port_new {} {
+    set text [ports::plan_text port_new]
+    set lines [split [string trimright $text \n] \n]
+    set lines [lmap line $lines { expr {[string match "* scan_port_in_0 *" $line] || $line eq "net scan_net_port_in_0" ? [continue] : $line} }]
+    set wrong [rp::edit [join $lines \n]\n "connect h0 SI scan_net_port_in_0" "connect h0 SI scan_in\[0\]"]
+    set wrong [rp::edit $wrong "stat port_buffers 2" "stat port_buffers 1"]
+    ports::load_text port_new $wrong bare
+    t::require [concat [pc::check_format] [pc::check_chains] [pc::check_stats]]
+    t::expect_caught ports "a new first element that meets its scan-in port directly" [pc::check_port_buffers] "*scan_in*without a port buffer*"
+}
+
+# Measured round: 5 ps through the port buffer is 15 ps short, one HB1xp67
+# after the buffer, whose delay is already in the figure
+proc test::port_buffer_measured {} {
+    ports::plan port_buffer_measured
+    t::require [ports::check_round]
+}
+
+proc test::checker_port_buffer_measured {} {
+    set text [ports::plan_text port_buffer_measured]
+    # the buffer's delay counted twice off: 28.7 ps short takes an HB2xp67
+    set wrong [string map {HB1xp67 HB2xp67 "h0 SI 4.0 20.0" "h0 SI 4.0 27.4"} $text]
+    set wrong [rp::edit $wrong "stat worst_hold_slack_ps 20.0" "stat worst_hold_slack_ps 27.4"]
+    ports::load_text port_buffer_measured $wrong doubled
+    t::expect_caught measured "cells sized without the port buffer's delay" [ports::check_measured_hops] "*HB2xp67*"
+    # the delay cell put in front of the port buffer
+    set wrong [rp::edit $text "connect scan_hold_0_1 A scan_net_port_in_0" "connect scan_hold_0_1 A scan_in\[0\]"]
+    set wrong [rp::edit $wrong "connect h0 SI scan_net_hold_0_1" "connect h0 SI scan_net_port_in_0\nconnect scan_port_in_0 A scan_net_hold_0_1"]
+    ports::load_text port_buffer_measured $wrong swapped
+    t::expect_caught ports "a delay cell between the port and its port buffer" [pc::check_port_buffers] "*meets scan_hold_0_1*"
+}
+
 # Errors: exit status 2, one message line naming the error, no plan left,
 # not even one that an earlier run wrote
 

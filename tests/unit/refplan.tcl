@@ -7,11 +7,12 @@ namespace eval rp {}
 #   latch                a lockup latch after the flop before, by the rules
 #   {latch MASTER NET}   a latch of that master clocked from NET
 #   {hold MASTER}        a delay cell before the next element
-# Options: -offs {{inst code detail} ...}, -gates {gate ...}, -auto 0|1
-# (with -auto 1 the writer adds latches, buffers and delay cells itself).
+# Options: -offs {{inst code detail} ...}, -gates {gate ...}, -auto 0|1,
+# -ports 0|1 (with -auto 1 the writer adds latches, buffers and delay cells
+# itself, and with -ports 1 the port buffers).
 proc rp::build {chains args} {
     global S N0 D0 C0 PC
-    set options [dict merge {-offs {} -gates {} -auto 1} $args]
+    set options [dict merge {-offs {} -gates {} -auto 1 -ports 1} $args]
     set pass [expr {$S(stage) eq "cts" ? 2 : 1}]
     set period [expr {[info exists S(spec,shift_period)] ? $S(spec,shift_period) : 10000}]
     set edits(cell) {}
@@ -20,7 +21,7 @@ proc rp::build {chains args} {
     set edits(remove) {}
     set elemLines {}
     set hopLines {}
-    set roles {lockup 0 hold 0 buffer 0}
+    set roles {lockup 0 hold 0 buffer 0 port 0}
     set lengths {}
     set latchCount 0
     set wire 0.0
@@ -44,8 +45,24 @@ proc rp::build {chains args} {
         set pending {}
         set length 0
         set hopDelay 0.0
+        # port buffers: always in pass 1, in pass 2 where the end element changed
+        set flops [lmap item $items { expr {[llength $item] == 1 && $item ne "latch" ? $item : [continue]} }]
+        set builtChain [expr {[info exists S(elems,$id)] ? $S(elems,$id) : {}}]
+        set portIn [expr {[dict get $options -ports] && ($pass == 1 || [lindex $flops 0] ne [lindex $builtChain 0 0])}]
+        set portOut [expr {[dict get $options -ports] && ($pass == 1 || [lindex $flops end] ne [lindex $builtChain end 0])}]
+        set bufferMaster [full_master [lindex [pc::option S delay_cells] 0] ""]
+        if {$portIn} {
+            lappend pending [list scan_port_in_$id $bufferMaster port $net scan_net_port_in_$id $in]
+            set net scan_net_port_in_$id
+            dict incr roles port
+        }
         foreach item [concat $items [list [list end]]] {
             set kind [lindex $item 0]
+            if {$kind eq "end" && $portOut && ![llength $pending]} {
+                lappend pending [list scan_port_out_$id $bufferMaster port $net scan_net_port_out_$id $out]
+                set net scan_net_port_out_$id
+                dict incr roles port
+            }
             if {$kind eq "hold" || $kind eq "buffer"} {
                 set master [full_master [lindex $item 1] $launcher]
                 incr counter($kind)
@@ -90,7 +107,14 @@ proc rp::build {chains args} {
             set count [llength $pending]
             set k 0
             foreach cellInfo $pending {
-                lassign $cellInfo name master role inNet outNet
+                lassign $cellInfo name master role inNet outNet port
+                if {$role eq "port"} {
+                    lassign [pc::port_place $port $master] x y
+                    lappend edits(cell) "cell $name $master $x $y $role"
+                    lappend edits(net) "net $outNet"
+                    lappend edits(connect) "connect $name A $inNet" "connect $name Y $outNet"
+                    continue
+                }
                 if {$role eq "hold"} {
                     set cx [lindex $point 0]
                     set cy [lindex $point 1]
@@ -146,9 +170,14 @@ proc rp::build {chains args} {
         }
         lappend lengths $length
     }
+    set chained {}
+    foreach chain $chains {
+        foreach item $chain { if {[llength $item] == 1 && [info exists N0(master,$item)] && [pc::is_flop S $N0(master,$item)]} { lappend chained $item } }
+    }
+    set tree [pc::enable_nets $chained]
     foreach gate [dict get $options -gates] {
         set test [dict get $S(lseq,$N0(master,$gate)) test]
-        lappend edits(connect) "connect $gate $test $N0(pin,@,$S(spec,scan_enable))"
+        lappend edits(connect) "connect $gate $test [pc::enable_net_for $gate $tree]"
     }
     # the text
     set lines [list "alnasl-plan 1" "design $S(design)" "pass $pass"]
@@ -165,6 +194,7 @@ proc rp::build {chains args} {
     lappend lines "stat scan_flops $flops" "stat chains [llength $lengths]" \
         "stat longest_chain [tcl::mathfunc::max {*}$lengths]" "stat shortest_chain [tcl::mathfunc::min {*}$lengths]" \
         "stat lockup_latches $latchCount" "stat buffers [dict get $roles buffer]" \
+        "stat port_buffers [dict get $roles port]" \
         "stat hold_cells [dict get $roles hold]" [format "stat wire_um %.2f" $wire] \
         [format "stat longest_hop_um %.2f" $longest] \
         "stat worst_hold_slack_ps [expr {$worst eq {} ? {-} : [format %.1f $worst]}]"
@@ -229,8 +259,11 @@ proc rp::expand_chain {id items auto} {
         }
         set point [pc::centre S N0 $item]
         if {$next eq ""} {
-            set nextPoint [pc::port_xy S [lindex $S(spec,scan_out) $id]]
-            set pinCap 0.0
+            # the hop into a scan-out port ends at a buffer in the port buffer's place
+            set master [full_master [lindex [pc::option S delay_cells] 0] ""]
+            lassign [pc::port_place [lindex $S(spec,scan_out) $id] $master] x y
+            set nextPoint [list [expr {$x + [dict get $S(lib,$master) width] / 2.0}] [expr {$y + [dict get $S(lib,$master) height] / 2.0}]]
+            set pinCap [dict get $S(lpin,$master,A) cap]
         } else {
             set nextPoint [pc::centre S N0 $next]
             set pinCap [dict get $S(lpin,$N0(master,$next),SI) cap]

@@ -248,6 +248,36 @@ int main() {
         CHECK(has(detail, "u_mux"));
     }
 
+    // the scan-in ports get port buffers, fed from the ports' own nets
+    CHECK(has(plan, "cell scan_port_in_0 BUFx2_ASAP7_75t_R "));
+    CHECK(has(plan, "connect scan_port_in_1 A scan_in[1]\nconnect scan_port_in_1 Y scan_net_port_in_1\n"));
+
+    // gate test pins on a placed scan-enable tree: the nearest net that feeds chained SE pins,
+    // never the port's own net, and any net of the tree when none feeds them
+    {
+        std::string text = base();
+        const std::string others = " t0 SE t1 SE t2 SE t3 SE tf0 SE tf1 SE s1 SE s2 SE dbg SE keep SE r0 SE";
+        text = edit(text, "net scan_en", "net scan_en scan @ scan_en u_se_in A");
+        text = edit(text, "", "inst u_se_in BUFx2_ASAP7_75t_R 30000 1080 N placed");
+        text = edit(text, "", "inst u_se_a BUFx2_ASAP7_75t_R 8000 8100 N placed");
+        text = edit(text, "", "inst u_se_b BUFx2_ASAP7_75t_R 48000 8100 N placed");
+        text = edit(text, "", "net se_in signal u_se_in Y u_se_a A u_se_b A");
+        text = edit(text, "", "net se_a signal u_se_a Y c0 SE c1 SE c2 SE c3 SE c4 SE c5 SE");
+        text = edit(text, "", "net se_b signal u_se_b Y" + others);
+        CHECK(has(planText(text), "connect u_icg SE se_a\n"));
+        std::string near = edit(text, "inst u_se_b", "inst u_se_b BUFx2_ASAP7_75t_R 9000 5400 N placed");
+        CHECK(has(planText(near), "connect u_icg SE se_b\n"));
+
+        std::string muxed = edit(text, "net se_in", "net se_in signal u_se_in Y u_se_mux B");
+        muxed = edit(muxed, "net se_a", "net se_a signal u_se_mux Y c0 SE c1 SE c2 SE c3 SE c4 SE c5 SE" + others);
+        muxed = edit(muxed, "inst u_se_a", "inst u_se_mux MUX2x1_ASAP7_75t_R 8000 8100 N placed");
+        muxed = edit(muxed, "inst u_se_b", "");
+        muxed = edit(muxed, "net se_b", "");
+        muxed = edit(muxed, "net test_mode", "net test_mode signal @ test_mode u_se_mux S");
+        CHECK(reasonOf(muxed, "c0") == Reason::Chainable);
+        CHECK(has(planText(muxed), "connect u_icg SE se_in\n"));
+    }
+
     // a dont_touch gate that stays closed stops the clock
     {
         std::string text = edit(base(), "inst u_icg", "inst u_icg ICGx1_ASAP7_75t_R 8000 5400 N placed dont_touch");

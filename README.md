@@ -121,10 +121,11 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    trip brings the 4,565 fixed cells (taps and the like) back as FIRM, which we did not find to
    matter to the tree or the router but did not rule out.
 5. **Ports without a buffer.** Sign-off's electrical check fails on run 6 for `scan_en` (the tool
-   connects the clock gates' test pins to the port's own net) and for `scan_in[0]` and ten scan-out
+   connected the clock gates' test pins to the port's own net) and for `scan_in[0]` and ten scan-out
    ports that the chains' first and last elements meet directly; the baseline fails it on 13
-   scan-in ports. The tool inserts no port buffers, and the flow buffers ports before the chains
-   exist.
+   scan-in ports. The tool now puts a port buffer wherever a scan port would meet an element
+   directly and connects the test pins to the scan-enable tree (planner specification, Port buffers
+   and Clock gates). No full-size run has been judged by sign-off since, so the item stays open.
 6. **Port hops are planned only from measurement.** The planner has no arrival for a port, so the
    first round of pass 2 plans no delay cells on the hops from scan-in ports and into scan-out
    ports, and the reorder cannot pick an early-clocked element for a chain's start.

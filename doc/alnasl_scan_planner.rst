@@ -464,7 +464,8 @@ positions a < b < c with c at most 30 flops after a, and lets the runs between a
 and c change places. The flops at positions a, a + 1, b, b + 1, c and c + 1 (those inside the piece)
 are then improved with the moves above, and each flop that takes a move puts the five around it
 back on the list, for at most 300 flops. The piece keeps the result only when the cost of its hops,
-the hops into and out of it included, fell by more than 0.01 um, and is otherwise put back as it
+the hops into and out of it included, fell by more than 0.01 um and no protected driver's hop, and
+no hop past its driver's limit, is longer than before the kick. Otherwise it is put back as it
 was. Pieces and cuts come from a Mersenne Twister seeded with 1. The last flop before a lockup latch
 is never cut away from it.
 

@@ -548,6 +548,9 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
         int b = a + 1 + static_cast<int>(random() % static_cast<unsigned>(c - a - 1));
         std::vector<int> saved(s.begin() + begin, s.begin() + end);
         double before = pieceCost(chain, begin, end);
+        std::unordered_map<int, double> lengthBefore;
+        for (int k = begin - 1; k < end; ++k)
+            if (s[k] >= 0) lengthBefore[s[k]] = pairCost(chain, s[k], s[k + 1]).first;
         std::rotate(s.begin() + a + 1, s.begin() + b + 1, s.begin() + c + 1);
 
         std::map<int, int> pos;
@@ -563,7 +566,15 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
             for (int k = at - 2; k <= at + 2; ++k)
                 if (k >= begin && k < end) queue.push_back(s[k]);
         }
-        if (pieceCost(chain, begin, end) >= before - kMoveGain) std::copy(saved.begin(), saved.end(), s.begin() + begin);
+        // as for every move, no protected driver's hop and no hop past its limit may grow
+        bool allowed = pieceCost(chain, begin, end) < before - kMoveGain;
+        for (int k = begin - 1; k < end && allowed; ++k) {
+            if (s[k] < 0) continue;
+            double length = pairCost(chain, s[k], s[k + 1]).first;
+            if (length > lengthBefore[s[k]] + 1e-6 && (isProtected(s[k]) || length > timing.at(s[k]).limit))
+                allowed = false;
+        }
+        if (!allowed) std::copy(saved.begin(), saved.end(), s.begin() + begin);
     }
 }
 

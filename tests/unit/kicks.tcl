@@ -124,17 +124,82 @@ proc kick::case_escape {} {
     built {e0 e1 e2 e3 e4 e5 e6 e7 e8 e9 e10 e11 e12 e13}
 }
 
+# Sixty flops in a random start with twelve drivers spread along it, each
+# built with its nearest flop as its load; returns the start and the drivers
+proc kick::paired_start {seed} {
+    gs::srand $seed
+    set names {}
+    foreach slot [gs::slots 60 10800 1080 50000 14580] {
+        set name p[llength $names]
+        flop $name SDFHx1 {*}$slot clk_core 300
+        set place($name) $slot
+        lappend names $name
+    }
+    set order [shuffle $names]
+    set drivers [lmap i {2 7 12 17 22 27 32 37 42 47 52 57} { lindex $order $i }]
+
+    # nearest free flop of each driver
+    set taken $drivers
+    foreach driver $drivers {
+        lassign $place($driver) x y
+        set best ""
+        foreach name $names {
+            if {$name in $taken} continue
+            lassign $place($name) u v
+            set distance [expr {abs($u - $x) + abs($v - $y)}]
+            if {$best eq "" || $distance < $bestDistance} {
+                set best $name
+                set bestDistance $distance
+            }
+        }
+        lappend taken $best
+        set load($driver) $best
+    }
+
+    set order [lmap name $order { expr {$name in $drivers || $name ni $taken ? $name : [continue]} }]
+    foreach driver $drivers {
+        set order [linsert $order [expr {[lsearch -exact $order $driver] + 1}] $load($driver)]
+    }
+    return [list $order $drivers]
+}
+
+# The drivers have a functional slack of 60 ps against the worst of 50 ps,
+# so no move or kick may give them a farther load
+proc kick::case_protected {} {
+    begin kicks_protected "pass 2: sixty core flops in a random order, twelve protected drivers built next to their nearest flop" clk_core
+    lassign [paired_start 7] order drivers
+    foreach driver $drivers { set gs::state(slack,$driver) 60 }
+    built $order
+}
+
+# The drivers' drive lines give 200 ps of slew against a max_slew of 100 ps,
+# so any hop at least as long as the one as built is past its limit
+proc kick::case_limit {} {
+    variable slews
+    begin kicks_limit "pass 2: sixty core flops in a random order, twelve drivers past their slew limit built next to their nearest flop" clk_core
+    lassign [paired_start 7] order drivers
+    foreach driver $drivers { set slews($driver) {200 100} }
+    built $order
+}
+
 proc kick::cases {} {
     lsort [lmap name [info procs ::kick::case_*] { string range [namespace tail $name] 5 end }]
 }
 
 proc kick::write_case {name folder} {
+    variable slews
+    array unset slews
     case_$name
     set path [file join $folder kicks_$name.snap]
     gs::write $path
     set handle [open $path]
     set text [read $handle]
     close $handle
+
+    # drive slew and max_slew of the drivers a case overrides
+    foreach driver [array names slews] {
+        regsub -line "^(drive $driver QN \\S+ \\S+) \\S+ \\S+\$" $text "\\1 [join $slews($driver) { }]" text
+    }
     rp::write $path [string map {gensnap.tcl kicks.tcl} $text]
 }
 
@@ -250,7 +315,57 @@ proc kick::check_least {least planned} {
     return {}
 }
 
+# The hop of each of DRIVERS, to the next element or the scan-out port, is
+# no longer in the plan than in the chain as built
+proc kick::check_hops_held {kind drivers built planned} {
+    set failures {}
+    set before [with_ports $built]
+    set after [with_ports $planned]
+    foreach flop $drivers {
+        set at [lsearch -exact $planned $flop]
+        if {$at < 0} {
+            lappend failures "$kind: $flop is not on the planned chain"
+            continue
+        }
+        set old [hop_um $flop [lindex $before [expr {[lsearch -exact $before $flop] + 1}]]]
+        set new [hop_um $flop [lindex $after [expr {[lsearch -exact $after $flop] + 1}]]]
+        if {$new > $old + 0.0005} {
+            lappend failures [format "%s: the hop of %s grows from %.3f um as built to %.3f um" $kind $flop $old $new]
+        }
+    }
+    return $failures
+}
+
+proc kick::protected_of {order} {
+    global PC
+    lmap flop $order { expr {[info exists PC(protected,$flop)] ? $flop : [continue]} }
+}
+
+# Drivers whose drive line gives a slew above max_slew, so that by the slew
+# rule of the hop limit any load at least that of the hop as built is past it
+proc kick::limited_of {order} {
+    global S
+    lmap flop $order {
+        if {![info exists S(drive,$flop,QN)]} continue
+        lassign $S(drive,$flop,QN) load maxCap slew maxSlew
+        expr {$slew > $maxSlew ? $flop : [continue]}
+    }
+}
+
 # Case properties, checked on the snapshot before the plan is judged
+
+# At least LEAST of DRIVERS on the chain, none of them next to another
+proc kick::check_spread {drivers built least} {
+    set failures {}
+    set positions [lsort -integer [lmap flop $drivers { lsearch -exact $built $flop }]]
+    if {[llength $positions] < $least} {
+        lappend failures "case: [llength $positions] drivers to hold on the chain, fewer than $least"
+    }
+    foreach first [lrange $positions 0 end-1] second [lrange $positions 1 end] {
+        if {$second == $first + 1} { lappend failures "case: drivers to hold next to each other at $first and $second" }
+    }
+    return $failures
+}
 
 proc kick::check_stuck {order} {
     lassign [best_move $order] saving what
@@ -452,6 +567,47 @@ proc test::kicks_escape {} {
     t::require [kick::check_least 91.212 $planned]
 }
 
+# The moves and the kicks may shorten the hops of the protected drivers but
+# never lengthen them, so none ends longer than as built
+proc test::kicks_protected {} {
+    pc::load_snapshot [kick::snapshot protected]
+    set built [kick::built_order]
+    set drivers [kick::protected_of $built]
+    kick::tabulate $built
+    t::require [kick::check_spread $drivers $built 12]
+    if {[llength [kick::limited_of $built]]} { t::fail "case: drivers past their hop limit: [kick::limited_of $built]" }
+
+    kick::plan protected
+    set planned [kick::planned]
+    t::require [pc::check_all]
+    t::require [kick::check_pieces $built $planned]
+    t::require [kick::check_kept $built $planned]
+    t::require [kick::check_hops_held protected $drivers $built $planned]
+    t::require [kick::check_wire [kick::wire $planned] [kick::stat wire_um]]
+    if {$planned eq $built} { t::fail "case: the plan keeps the random order as built, so there was no ordering work" }
+    puts [format "protected: built %.2f um, planned %.2f um" [kick::total $built] [kick::total $planned]]
+}
+
+# The same start with the twelve drivers past their hop limit instead
+proc test::kicks_limit {} {
+    pc::load_snapshot [kick::snapshot limit]
+    set built [kick::built_order]
+    set drivers [kick::limited_of $built]
+    kick::tabulate $built
+    t::require [kick::check_spread $drivers $built 12]
+    if {[llength [kick::protected_of $built]]} { t::fail "case: protected drivers: [kick::protected_of $built]" }
+
+    kick::plan limit
+    set planned [kick::planned]
+    t::require [pc::check_all]
+    t::require [kick::check_pieces $built $planned]
+    t::require [kick::check_kept $built $planned]
+    t::require [kick::check_hops_held limit $drivers $built $planned]
+    t::require [kick::check_wire [kick::wire $planned] [kick::stat wire_um]]
+    if {$planned eq $built} { t::fail "case: the plan keeps the random order as built, so there was no ordering work" }
+    puts [format "limit: built %.2f um, planned %.2f um" [kick::total $built] [kick::total $planned]]
+}
+
 # The committed cases are what the builders above write now
 proc test::kicks_cases_current {} {
     set folder [file join $t::work cases]
@@ -505,6 +661,25 @@ proc test::checker_kicks_checks {} {
     set across [kick::swap $built [lsearch -exact $built g0] [lsearch -exact $built h0]]
     t::expect_caught pieces "g0 and h0 exchanged across the pieces" [kick::check_pieces $built $across]
     t::expect_caught case "pieces whose only temptation is below 1 um" [kick::check_pieces_case [lrange $built 0 1]]
+}
+
+# Held hops grown, a driver dropped, and drivers too few or side by side
+proc test::checker_kicks_held {} {
+    foreach {kind helper} {protected protected_of limit limited_of} {
+        pc::load_snapshot [kick::snapshot $kind]
+        set built [kick::built_order]
+        set drivers [kick::$helper $built]
+        set driver [lindex $drivers 0]
+        set at [lsearch -exact $built $driver]
+        t::require [kick::check_hops_held $kind $drivers $built $built]
+        t::expect_caught $kind "the load of $driver changed for the chain's last flop" \
+            [kick::check_hops_held $kind $drivers $built [kick::swap $built [expr {$at + 1}] end]]
+        t::expect_caught $kind "$driver left off the plan" \
+            [kick::check_hops_held $kind $drivers $built [lreplace $built $at $at]] "*not on the planned chain*"
+        t::expect_caught case "a spread asked for one driver more" [kick::check_spread $drivers $built 13]
+        t::expect_caught case "$driver moved next to another driver" \
+            [kick::check_spread $drivers [kick::move $built $at 1 [lsearch -exact $built [lindex $drivers 1]] before] 12] "*next to each other*"
+    }
 }
 
 # A case that differs from what its builder writes

@@ -436,8 +436,8 @@ be, so it gets no ``off`` line. A chainable flop on no chain (a netlist change b
 put at the cheapest place in a piece of its class that lengthens no protected hop and no hop past its
 limit, or at the cheapest place of all when there is none.
 
-The cost of a hop in pass 2 is its route length plus a charge for its predicted hold slack without
-delay cells. A hop that falls short of ``hold_target_ps`` is charged 40 um for every um2 of the delay
+The cost of a hop in pass 2 is its route length, plus 1,000 um when it is longer than its driver's
+limit, plus a charge for its predicted hold slack without delay cells. A hop that falls short of ``hold_target_ps`` is charged 40 um for every um2 of the delay
 cells that the deficit would take (chosen as below), plus 0.1 um for every ps of the deficit. An
 ``HB1xp67`` of 0.058 um2 thus weighs about 2.3 um of wire. The cell charge counts what the hop really costs, since a
 hop 1 ps short takes the same cell as one 15 ps short, and the small charge per ps steers the search

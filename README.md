@@ -47,9 +47,12 @@ faults of `tests/faults/table.tsv`. Full-size runs are outside CI:
                         # the tool's run (build/link_ctrl/scan) and the noise runs
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
-`make test` passed in full through `.ci/run` on a fresh clone of `1ed1074`, with an empty home
-folder, in 44 minutes beside the full-size runs. The commits after it change run records and this
-README.
+A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine at most three
+should run at once. `make test` passed in full through `.ci/run` on a fresh clone of `99ea63c`,
+with an empty home folder, in 45 minutes beside the full-size runs (124 unit tests, faults F1, F3,
+F4 and F5 caught). The commits after it add the kicks' check on protected and limited hops and its
+two unit tests; for them the unit tests (127), the OpenROAD-side tests, the bad-input cases and the
+small cases were run, and the reduced link controller was not.
 
 ## Status
 
@@ -57,25 +60,30 @@ The first release is judged on the full-size link controller (four lanes, 12 SRA
 clocks, 16 chains, 8,728 scan flops after 264 synchronizer stages stay off). The start is frozen
 (`runs/link_ctrl/start.md`); the stock baseline is `execute_dft_plan` with domains unmixed
 (`runs/link_ctrl/baseline.md`). The figures below are from the routed and signed-off final
-databases of the baseline and of the tool's sixth run (tool at `3924be3`, folder
-`build/link_ctrl/scan6`, record `runs/link_ctrl/scan_runs_5_6.md`), with the sign-off
+databases of the baseline and of the tool's tenth run (tool at `beec31b`, folder
+`build/link_ctrl/scan10`, record `runs/link_ctrl/scan_runs_7_10.md`), with the sign-off
 configuration of `ca2e4ca`. Numbered runs were built with `make link-scan-final LINK_SCAN=scanN`.
+The noise runs are two reruns of the baseline's back end after a no-edit pass that shuffles the
+instance order (`make link-noise`, seeds 1 and 2, at `a767931`).
 
-| bar | target | stock baseline | alnasl-scan, run 6 | state |
+| bar | target | stock baseline | alnasl-scan, run 10 | state |
 |---|---|---|---|---|
 | chain count | 16 | 16 | 16 | met |
 | chains shift (shift checker, routed netlist) | every chain | 2 of 16 (clock gates stay closed in shift) | 16 of 16 | met |
 | balance (longest over mean) | at most 1.01 | 1.2136 | 1.0009 | met |
-| shift hold (sign-off, SS and FF) | no violations | 4 scan-in hops fail | every scan hop passes; one functional path into an SRAM fails by 1.9 ps at FF | open (see known issue 3) |
-| shift setup | met | +355.4 ps | +361.9 ps | met |
-| functional setup, worst at SS | no worse than baseline beyond noise | +106.8 ps | +113.5 ps | met against the baseline; no noise figure |
+| shift hold (sign-off, SS and FF) | no violations | 4 scan-in hops fail | none (worst +0.5 ps at FF, a path into an SRAM) | met |
+| shift setup | met | +355.4 ps | +346.4 ps | met |
+| functional setup, worst at SS | no worse than baseline beyond noise | +106.8 ps; reruns +109.0 and +106.4 ps | +81.2 ps | **missed** (25 ps below the lowest of the three; known issue 1) |
 | slew, capacitance, fanout | no worse than baseline | no pin over a limit | no pin over a limit | met |
-| added area | under 2% | 416.5 um2, 5.31% (the flow's cells on scan hops) | 171.0 um2, 2.25%: tool 130.3 um2 (1.72%), flow 40.7 um2 | **missed** |
-| routed scan wirelength | not above stock | 20,069 um | 20,556 um (+2.4%) | **missed** |
+| added area | under 2% | 416.5 um2, 5.31% (the flow's cells on scan hops) | 141.7 um2, 1.87%: tool 104.9 um2 (1.39%), flow 36.8 um2 | met |
+| routed scan wirelength | not above stock | 20,069 um | 19,732 um (-1.7%) | met |
 
 Sign-off's placement, routing, equivalence, crossings and structure checks pass on both final
-databases. Run 4 (`runs/link_ctrl/scan_run4.md`) routed with 188.1 um2 (2.47%) and 20,573 um and
-missed shift hold on its chain ends, which is what run 6 changed.
+databases, and its slack check passes every mode and corner on run 10. Its electrical check fails on
+run 10 for 13 ports without a buffer (known issue 3), as it fails on the baseline for 13 scan-in
+ports. Run 6 (`runs/link_ctrl/scan_runs_5_6.md`, tool at `3924be3`) routed with 171.0 um2 (2.25%)
+and 20,556 um, and run 4 with 188.1 um2 and 20,573 um; run 10 met both bars with a stronger reorder
+(segment moves and kicks).
 
 Smaller results:
 
@@ -87,79 +95,75 @@ Smaller results:
 * The replay model of the link controller passes (859,656 states, about 13 s) and catches seven
   planted faults; the block's bench passes all twelve runs at one and four lanes.
 * CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
-  the constraints); each was caught in the CI run of `1ed1074`.
+  the constraints); each was caught in the CI run of `99ea63c`.
 
 ## Known issues
 
 Each entry gives the reason. Figures name the run they come from; run records are in `runs/`.
 
-1. **Added area is over the 2% bar on the link controller.** Run 6 ends with 171.0 um2 (2.25%) on
-   scan-only nets: 130.3 um2 of the tool's own cells and 40.7 um2 that the flow's repair added later
-   (173 `HB4xp67` after the tree, 316 `BUFx2` at global routing). The clock tree gives 1,090 leaf
-   nets of about eight flops, most of them below a clock gate, and their flops overlap in space, so
-   most hops join two leaves and lose their CRPR credit. Kept in pass-1 order the chains would need
-   314 um2 of delay cells; the reorder brings that to 114 um2 for 34% more hop length. The flow's
-   repair then works on hops that sit at the tool's 10 ps target and have moved under its own 10 ps
-   margin by about a picosecond. Its view and the tool's agreed within 0.1 ps on the same database
-   for the two hops probed, so we take the repair's own earlier edits (after the tree) and the
-   routed parasitics (at global routing) as the cause. Two full-size runs missed the bar (runs 4
-   and 6). On run 4's pass-2 snapshot, a heavier area weight, a cost-greedy rebuild of each piece
-   and pieces cut into whole leaves all lowered the planned area only by lengthening the chains
-   further (planner specification, Limits); none of them was routed.
-2. **Routed scan wire is 2.4% above the stock stitching's** (run 6: 20,556 um against 20,069 um).
-   The reorder that saves delay cells lengthens the hops (planner estimate 12,466 um in pass-1 order,
-   16,662 um after pass 2), so this bar and the area bar pull against each other on this block.
-3. **One functional hold miss in both modes on run 6**: `u_lane[0].u_core_tx.row_data[54]` to
-   `wd_in[22]` of a replay SRAM, -1.9 ps at FF. It is no scan hop, so its repair is the flow's,
-   whose own view of the path was not read; sign-off times the SRAM from a typical view only. No
-   ECO was run. Every scan hop, the port hops included, meets hold at sign-off.
-4. **Noise runs did not finish.** The first rerun of the stock back end after a shuffling no-edit
-   pass stayed in global routing's congestion loop for 3 h 40 min (35 rounds of 30 iterations, 533
-   clock-net rules turned off) where the baseline needed two iterations, and was stopped; the second
-   was started twice into one folder by mistake and is void. The functional comparison is therefore
-   against the baseline alone. The shuffle is not quite free of edits: its DEF round
-   trip brings the 4,565 fixed cells (taps and the like) back as FIRM, which we did not find to
-   matter to the tree or the router but did not rule out.
-5. **Ports without a buffer.** Sign-off's electrical check fails on run 6 for `scan_en` (the tool
-   connected the clock gates' test pins to the port's own net) and for `scan_in[0]` and ten scan-out
-   ports that the chains' first and last elements meet directly; the baseline fails it on 13
-   scan-in ports. The tool now puts a port buffer wherever a scan port would meet an element
-   directly and connects the test pins to the scan-enable tree (planner specification, Port buffers
-   and Clock gates). No full-size run has been judged by sign-off since, so the item stays open.
-6. **Port hops are planned only from measurement.** The planner has no arrival for a port, so the
+1. **Functional setup at SS is 25 ps below the baseline and its reruns on run 10** (+81.2 ps
+   against +106.8, +109.0 and +106.4 ps; FF and TT are no worse than the lowest of the three). The worst path
+   of run 10 runs from `_66864_` through `_39290_` into the enable of the clock gate `_65500_`,
+   and it is the same path as at the tree (pass 2's view: +80.7 ps). In the baseline and its
+   reruns the flow's repair found 9 setup endpoints after the tree and upsized four cells, among
+   them `_39290_` (`INVx1` to `INVx2`), which sped up this path too; in run 10 it found no setup
+   violation and sized nothing, so the path kept the sizing of the start. The tool's hop on
+   `_66864_` is 1.4 um. The chains thus cost no setup here, but the bar compares final figures, and
+   it is missed. Run 6 ended at +113.5 ps with the same flow, so the tool's runs vary far more
+   than the shuffled reruns of the baseline (2.6 ps). No setup-margin repair or ECO was run.
+2. **The flow still adds a quarter of the scan area.** Of run 10's 141.7 um2, 36.8 um2 are the
+   flow's: 137 `HB4xp67` after the tree on hops that sat within 3 ps of the tool's 10 ps target,
+   and 313 `BUFx2` at global routing, where the routed clock parasitics move the skew between
+   leaves by more than that. A 3 ps guard on the target (run 8) took the first kind away but cost
+   the tool 49 um2 for 32 um2 saved, so the target stays at the flow's margin. Pass 2 measures with
+   placement parasitics and cannot see the second kind.
+3. **Port buffers not yet run at full size.** Run 10 (`beec31b`) fails sign-off's port_buffers
+   check on 13 ports: `scan_en`, whose own net fed the clock gates' test pins, and the scan ports
+   that meet a chain's first or last element directly. Since `99ea63c` pass 1 buffers every scan
+   port and connects the test pins to the scan-enable tree (planner specification, Port buffers and
+   Clock gates); the reduced link controller meets the rule, but no full-size run has been judged
+   since. The test pins add load to the tree's nets (59 loads on one net of the reduced block), which
+   no rule of the tool checks, and the scan-in hop is not checked against the port buffer's limit.
+4. **Port hops are planned only from measurement.** The planner has no arrival for a port, so the
    first round of pass 2 plans no delay cells on the hops from scan-in ports and into scan-out
    ports, and the reorder cannot pick an early-clocked element for a chain's start.
-7. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
+5. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
    about 45,000; 51,947 instances placed with taps and ties). A BCH code per lane was the last
    function added; a larger one did not map in ABC in reasonable time.
-8. **Stamps written without a rebuild.** The start's stamps were refreshed twice and the
-   baseline's stitch, tree and route stamps once, each after an edit that the stage does not read;
-   all are recorded in `runs/link_ctrl/start.md` and `runs/link_ctrl/baseline.md`. Run 4's finish
-   stage was run by calling ORFS directly, since its stamps predate later tool edits.
-9. **Floorplan off the track grid.** The upper SRAM row of the start lies half an M4 pitch off the
+6. **Stamps written without a rebuild, and runs outside the make targets.** The start's stamps
+   were refreshed twice and the baseline's stitch, tree and route stamps once, each after an edit
+   that the stage does not read; all are recorded in `runs/link_ctrl/start.md` and
+   `runs/link_ctrl/baseline.md`. Run 4's finish stage and the global routing of runs 7 and 8 were
+   run by calling ORFS directly, and run 8 read a chain spec that is not committed (the hold
+   target at 13 ps). Run 9's detailed routing was killed for want of memory and not rerun.
+7. **Floorplan off the track grid.** The upper SRAM row of the start lies half an M4 pitch off the
    grid; `flow/macro_on_track.tcl` moves those macros by 24 nm before global routing in every
    branch instead of a rebuilt start.
-10. **Second release not built**: the AES-GCM block and the netlist-drop run (reading a previous
-    SCANDEF) are not started, and the stock step with clocks mixed was not run as a second reference.
-11. **Replay of pass 2's change list in the flow** needs the database that pass 2 started from,
-    which the post-tree hook does not save; the replay is tested on the small cases only.
-12. **No unit test for the removal of old delay cells when a flop moves to another chain** (found
+8. **Second release not built**: the AES-GCM block and the netlist-drop run (reading a previous
+   SCANDEF) are not started.
+9. **Replay of pass 2's change list in the flow** needs the database that pass 2 started from,
+   which the post-tree hook does not save; the replay is tested on the small cases only.
+10. **No unit test for the removal of old delay cells when a flop moves to another chain** (found
     and fixed on the full-size run, which exercises it).
-13. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
+11. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a
     foreign flop directly (a qualified bus capture) counts as a synchronizer first stage and stays
     off the chains.
-14. **The shift checker is zero-delay** and does not predict a latch that follows a latch; timing
+12. **The shift checker is zero-delay** and does not predict a latch that follows a latch; timing
     of the shift is judged by sign-off, not by the checker.
-15. **The pass 2 area weight (55 um of wire per um2 of delay cells) and the twenty reorder
-    candidates were set on the link controller's snapshot**, the only full-size one; a second block
-    will show whether they hold.
-16. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
+13. **The reorder's settings were chosen on the link controller's snapshot**, the only full-size
+    one: the area weight of 40 um per um2, twenty candidates, segments of up to six flops and up
+    to 8,000 kicks. At weight 40 the segment moves alone left almost no margin on either bar;
+    the kicks gave the margin that run 10 shows. A second block will show whether they hold.
+14. **Pass 2 took 352 s on run 10**, more than the few minutes a pass is aimed at: the first
+    round's reorder took 115 s, most of it in the kicks, and four rounds of shift views the rest.
+15. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
     `SDFLx1` (`flow/scan_liberty.tcl`), and its synchronizer stages are excluded by name
     patterns, since it finds none by structure.
-17. **Pass 2's third round in run 6 undid 19 of its own fixes.** It took the cells off 19 hops that
-    measured 25 to 30 ps, because the model without them (their fast `ldelay` taken off the
-    measured slack) put the hops at or above the target; they then measured 8.4 to 9.9 ps, and the
-    rounds stopped because misses grew. A measured hop that meets the target now keeps its cells
-    (`1ed1074`). On run 6's third-round snapshot the planner then removes none of those
-    cells; the change has not yet run at full size.
+16. **The kick tests hang on a few hops.** The unit tests that catch a kick lengthening a
+    protected or limited hop do so through two of their twelve held drivers, with one seed of the
+    case's shuffle; a change to the planner's move order could leave them passing without
+    exercising the check.
+17. **Functional hold into the SRAMs is close.** Run 10's worst hold is +0.5 ps at FF, on a path
+    into an SRAM's address (run 6 failed a data pin by 1.9 ps). These are functional paths that the
+    flow repairs, and sign-off times the SRAMs from a typical view only.

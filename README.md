@@ -51,8 +51,9 @@ A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine
 should run at once. `make test` passed in full through `.ci/run` on a fresh clone of `99ea63c`,
 with an empty home folder, in 45 minutes beside the full-size runs (124 unit tests, faults F1, F3,
 F4 and F5 caught). The commits after it add the kicks' check on protected and limited hops and its
-two unit tests; for them the unit tests (127), the OpenROAD-side tests, the bad-input cases and the
-small cases were run, and the reduced link controller was not.
+two unit tests; for them the unit tests (127), the OpenROAD-side tests, the bad-input cases, the
+small cases, and the reduced link controller with the shift checker and its early constraint
+sign-off were run and passed. The whole `.ci/run` was not repeated on them.
 
 ## Status
 

@@ -147,7 +147,12 @@ With the fix, seeds 1 and 2 (`make link-noise`) ran like the baseline:
 | functional setup, worst at FF | +665.7 ps | +663.8 ps | +663.5 ps | +670.8 ps |
 | functional setup, worst at TT | +613.3 ps | +485.9 ps | +485.5 ps | +490.1 ps |
 
-The noise at SS is thus 2.6 ps, and run 10 lies 25 ps below it. The baseline record's TT figure is
+The noise at SS is thus 2.6 ps, and run 10 lies 25 ps below it. Noise run 1's sign-off fails where
+the baseline's does (shift hold on two scan-in hops at SS and three at FF, worst -17.6 ps; 2 clock
+pins at 60.1 ps of slew at TT; 13 scan-in ports without a buffer) and also on one scan hop of the
+stock chains, 0.5 ps short of functional hold at FF.
+Noise run 2's sign-off had not finished when this record was written; its figures above are from
+the setup reports that it had written by then. The baseline record's TT figure is
 127 ps above both reruns, while SS and FF agree within 3 ps; the reason was not found, and the
 baseline was not signed off again on this machine. Detailed routing of the reruns took about 2 h on
 4 threads each, beside run 10.

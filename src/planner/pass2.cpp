@@ -375,6 +375,11 @@ std::pair<double, double> Planner::pairCost(const WorkChain& chain, int from, in
     return value;
 }
 
+// A hop of a protected driver, or one past its driver's limit, may not grow
+bool Planner::growthRefused(int from, double length, double old) const {
+    return length > old + 1e-6 && (isProtected(from) || length > timing.at(from).limit);
+}
+
 // Applies nothing; returns the saving of replacing the old hops by the new ones, or a
 // negative value when a protected driver's hop would grow or a hop would pass its limit.
 double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
@@ -398,7 +403,7 @@ double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, Work
             saving -= cost;
             if (from < 0 || !ok) continue;
             double old = stamp[from] == moveStamp ? oldLength[from] : 0;
-            if (length > old + 1e-6 && (isProtected(from) || length > timing.at(from).limit)) ok = false;
+            if (growthRefused(from, length, old)) ok = false;
         }
     };
     scanOld(a, oldA);
@@ -570,9 +575,7 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
         bool allowed = pieceCost(chain, begin, end) < before - kMoveGain;
         for (int k = begin - 1; k < end && allowed; ++k) {
             if (s[k] < 0) continue;
-            double length = pairCost(chain, s[k], s[k + 1]).first;
-            if (length > lengthBefore[s[k]] + 1e-6 && (isProtected(s[k]) || length > timing.at(s[k]).limit))
-                allowed = false;
+            if (growthRefused(s[k], pairCost(chain, s[k], s[k + 1]).first, lengthBefore[s[k]])) allowed = false;
         }
         if (!allowed) std::copy(saved.begin(), saved.end(), s.begin() + begin);
     }

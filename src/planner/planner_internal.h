@@ -201,6 +201,7 @@ private:
     std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
     int leafOf(int inst) const;
     std::pair<double, double> pairCost(const WorkChain& chain, int from, int to);
+    bool growthRefused(int from, double length, double old) const;
     bool improveFlop(WorkChain& chain, int begin, int end, int inst, const std::vector<int>& candidates,
                      std::map<int, int>& pos);
     void kickPieces(std::unordered_map<int, std::vector<int>>& near);

@@ -610,18 +610,7 @@ proc test::kicks_limit {} {
 
 # The committed cases are what the builders above write now
 proc test::kicks_cases_current {} {
-    set folder [file join $t::work cases]
-    file mkdir $folder
-    foreach name [kick::cases] { kick::write_case $name $folder }
-    set made [lsort [glob -tails -directory $folder *.snap]]
-    set kept [lsort [glob -nocomplain -tails -directory $kick::folder *.snap]]
-    if {$made ne $kept} { t::fail "cases: the builders write {$made}, the folder holds {$kept}" }
-    foreach name $made {
-        if {$name ni $kept} continue
-        t::require [lmap failure [compare_files [file join $folder $name] [file join $kick::folder $name]] {
-            string map {determinism: cases:} $failure
-        }]
-    }
+    reorder::check_cases_current kick
 }
 
 # Wrong orders and figures fed to the same checks
@@ -684,23 +673,8 @@ proc test::checker_kicks_held {} {
 
 # A case that differs from what its builder writes
 proc test::checker_kicks_cases {} {
-    set folder $kick::folder
-    set kick::folder [file join $t::work cases]
-    file mkdir $kick::folder
-    foreach path [glob -directory $folder *.snap] { file copy $path $kick::folder }
-    set path [kick::snapshot escape]
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    rp::write $path [string map {"e7 SDFHx1_ASAP7_75t_R 34776 5670" "e7 SDFHx1_ASAP7_75t_R 34830 5670"} $text]
-    set t::work [file join $t::work current]
-    file mkdir $t::work
-    set before [llength $t::failures]
-    test::kicks_cases_current
-    set found [lrange $t::failures $before end]
-    set t::failures [lrange $t::failures 0 [expr {$before - 1}]]
-    set kick::folder $folder
-    t::expect_caught cases "a snapshot edited by hand" $found "*kicks_escape.snap*"
+    reorder::check_edited_case kick escape {e7 SDFHx1_ASAP7_75t_R 34776 5670} \
+        {e7 SDFHx1_ASAP7_75t_R 34830 5670} test::kicks_cases_current *kicks_escape.snap*
 }
 
 if {[lindex $argv 0] eq "-write"} {

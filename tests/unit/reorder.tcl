@@ -278,3 +278,44 @@ proc reorder::check_hold {} {
     }
     return $failures
 }
+
+# Cases of a test file
+
+# The committed cases of namespace NS are what its builders write now
+proc reorder::check_cases_current {ns} {
+    set folder [file join $t::work cases]
+    file mkdir $folder
+    foreach name [${ns}::cases] { ${ns}::write_case $name $folder }
+    set kept_folder [set ${ns}::folder]
+    set made [lsort [glob -tails -directory $folder *.snap]]
+    set kept [lsort [glob -nocomplain -tails -directory $kept_folder *.snap]]
+    if {$made ne $kept} { t::fail "cases: the builders write {$made}, the folder holds {$kept}" }
+    foreach name $made {
+        if {$name ni $kept} continue
+        t::require [lmap failure [compare_files [file join $folder $name] [file join $kept_folder $name]] {
+            string map {determinism: cases:} $failure
+        }]
+    }
+}
+
+# A copy of the cases of NS with one snapshot edited by hand (FROM to TO in case NAME) must fail
+# the test CURRENT, naming the edited file
+proc reorder::check_edited_case {ns name from to current pattern} {
+    set folder [set ${ns}::folder]
+    set ${ns}::folder [file join $t::work cases]
+    file mkdir [set ${ns}::folder]
+    foreach path [glob -directory $folder *.snap] { file copy $path [set ${ns}::folder] }
+    set path [${ns}::snapshot $name]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    rp::write $path [string map [list $from $to] $text]
+    set t::work [file join $t::work current]
+    file mkdir $t::work
+    set before [llength $t::failures]
+    $current
+    set found [lrange $t::failures $before end]
+    set t::failures [lrange $t::failures 0 [expr {$before - 1}]]
+    set ${ns}::folder $folder
+    t::expect_caught cases "a snapshot edited by hand" $found $pattern
+}

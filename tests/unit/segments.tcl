@@ -262,18 +262,7 @@ proc test::segments_pieces {} {
 
 # The committed cases are what the builders above write now
 proc test::segments_cases_current {} {
-    set folder [file join $t::work cases]
-    file mkdir $folder
-    foreach name [seg::cases] { seg::write_case $name $folder }
-    set made [lsort [glob -tails -directory $folder *.snap]]
-    set kept [lsort [glob -nocomplain -tails -directory $seg::folder *.snap]]
-    if {$made ne $kept} { t::fail "cases: the builders write {$made}, the folder holds {$kept}" }
-    foreach name $made {
-        if {$name ni $kept} continue
-        t::require [lmap failure [compare_files [file join $folder $name] [file join $seg::folder $name]] {
-            string map {determinism: cases:} $failure
-        }]
-    }
+    reorder::check_cases_current seg
 }
 
 # Wrong orders and figures fed to the same checks
@@ -314,23 +303,8 @@ proc test::checker_segments_checks {} {
 
 # A case that differs from what its builder writes
 proc test::checker_segments_cases {} {
-    set folder $seg::folder
-    set seg::folder [file join $t::work cases]
-    file mkdir $seg::folder
-    foreach path [glob -directory $folder *.snap] { file copy $path $seg::folder }
-    set path [seg::snapshot wire]
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    rp::write $path [string map {"f3 SDFHx1_ASAP7_75t_R 18900 2160" "f3 SDFHx1_ASAP7_75t_R 18954 2160"} $text]
-    set t::work [file join $t::work current]
-    file mkdir $t::work
-    set before [llength $t::failures]
-    test::segments_cases_current
-    set found [lrange $t::failures $before end]
-    set t::failures [lrange $t::failures 0 [expr {$before - 1}]]
-    set seg::folder $folder
-    t::expect_caught cases "a snapshot edited by hand" $found "*segments_wire.snap*"
+    reorder::check_edited_case seg wire {f3 SDFHx1_ASAP7_75t_R 18900 2160} \
+        {f3 SDFHx1_ASAP7_75t_R 18954 2160} test::segments_cases_current *segments_wire.snap*
 }
 
 if {[lindex $argv 0] eq "-write"} {

@@ -15,6 +15,7 @@ set groups {
                  {make -s openroad-test}}
     constraints {{tests/cases/link_ctrl/constraints/link_ctrl.sdc tests/cases/link_ctrl/chains.tcl}
                  {make -s constraints-test}}
+    hold        {{src/planner/hold.cpp} {make -s planner-test}}
 }
 
 source [file join [file dirname [info script]] operators.tcl]

@@ -15,6 +15,7 @@ set builds {
     planner     {make -s planner}
     openroad    {}
     constraints {}
+    hold        {make -s planner}
 }
 
 # Nothing built is copied: build folders hold absolute paths of the project they came from, and

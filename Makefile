@@ -68,9 +68,10 @@ test: planner-test openroad-test errors-test small-test shiftcheck-test metrics-
 model:
 	$(MAKE) -C tests/cases/link_ctrl/model
 
-# every full-size result from a clean checkout, outside CI
+# every full-size result from a clean checkout, outside CI; the back ends run side by side and
+# share three detailed-route slots
 full: planner
-	$(MAKE) link-baseline link-stitch-mixed link-scan link-noise
+	$(MAKE) -j5 link-baseline link-stitch-mixed link-scan link-noise
 
 include tests/cases/link_ctrl/flow/link_ctrl.mk
 include tests/cases/link_ctrl/flow/link_scan.mk

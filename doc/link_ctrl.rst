@@ -591,3 +591,50 @@ channel on its west side for its pins. The rows are cut 2 um around each macro, 
 (8.36 + 2 x 2) x (2 x 42 + 2) = 1,063 um2 of rows, 6,378 um2 for the six. The core then needs
 10,676 + 6,378 = 17,054 um2, and we use 130 um square (16,900 um2). The placed start has
 10,572 um2 of rows and 6,938 um2 of cells on them, 65.6%.
+
+Back end
+--------
+
+The flow repairs timing after the clock tree (``flow/post_cts.tcl``) and again at global routing,
+hold to a 10 ps margin (``HOLD_SLACK_MARGIN``). The first version of the back end repaired setup
+only at endpoints below zero, so the final setup slack depended on whether an endpoint happened to
+fail after the tree. In the stock baseline nine did, at down to -38.3 ps, because a stock scan hop
+loaded the QN of ``u_lane[0].u_receive_fifo.read_binary[1]`` with 25.7 fF against 13.2 fF in the
+tool's tenth run. The repair upsized four cells there, ``_39290_`` among them, and that also sped up
+the clock-gate enable paths next to them. In the tenth run no endpoint failed and nothing was sized.
+
+The second version repairs every endpoint below a setup margin of 150 ps in the tree's view
+(``LINK_SETUP_MARGIN`` in ``flow/link_ctrl.mk``, passed as ``SETUP_SLACK_MARGIN`` to the tree,
+routing and final stages only, so the start is not rebuilt). The margin has to take in every
+endpoint that can end up worst at sign-off, in every branch:
+
+=====================================================================  ========
+item                                                                   ps
+=====================================================================  ========
+run 10, enable of ``_65500_``, tree's view after the tree's repair     +120.5
+run 10, same endpoint at SS sign-off (worst of the block)              +81.2
+taken by routing, later hold buffers and extracted wires               39.3
+baseline, worst at SS sign-off                                         +106.8
+baseline's worst plus what routing took                                146.1
+margin (7.9% of the 1,900 ps core period)                              150
+=====================================================================  ========
+
+In the tree's view of run 10, 24 endpoints lie below 150 ps, so the repair stays small.
+
+Hold into the SRAMs was the other place where the flow's view and sign-off's parted. The last hold
+repair runs at global routing, with that router's parasitics, and sign-off extracts the detailed
+routes. On the two worst SRAM inputs of run 10 at FF the two views gave:
+
+================================================  ===========  ===========
+SRAM input (lane 1)                               global route  extracted
+================================================  ===========  ===========
+``g_bank[0]`` ``addr_in[4]``, hold slack          +17.8 ps      +0.5 ps
+``g_bank[1]`` ``wd_in[7]``, hold slack            +13.2 ps      +3.1 ps
+================================================  ===========  ===========
+
+Most of the loss is on the data side, where the global router's estimate puts more delay on the
+long nets into the macro pins than extraction finds, and a few ps come from the clock arriving
+later at the SRAM than at the launching flop. The flow therefore repairs hold at the SRAM clock pins
+to a 30 ps uncertainty (the clocks' 10 ps plus 20 ps, more than the 17.3 ps lost), set by
+``flow/macro_hold.tcl`` before the repair after the tree. ``write_sdc`` carries it into the
+global-routing stage. Sign-off reads the committed constraints, which do not have it.

@@ -48,6 +48,7 @@ if {[info exists ::env(SCAN_POST_CTS_TCL)] && $::env(SCAN_POST_CTS_TCL) ne ""} {
 unset_dont_use [get_lib_cells */HB*xp67_*]
 
 source [file dirname [info script]]/repair_cap.tcl
+source [file dirname [info script]]/macro_hold.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

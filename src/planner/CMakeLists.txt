@@ -13,6 +13,7 @@ add_library(alnasl_planner STATIC
 target_include_directories(alnasl_planner PUBLIC ${CMAKE_CURRENT_SOURCE_DIR})
 
 add_executable(alnasl-plan main.cpp)
+target_compile_definitions(alnasl-plan PRIVATE ALNASL_VERSION="${PROJECT_VERSION}")
 target_link_libraries(alnasl-plan PRIVATE alnasl_planner)
 set_target_properties(alnasl-plan PROPERTIES RUNTIME_OUTPUT_DIRECTORY ${CMAKE_BINARY_DIR})
 

@@ -1,11 +1,16 @@
 #include <cstdio>
 #include <fstream>
 #include <iostream>
+#include <string>
 
 #include "error.h"
 #include "planner.h"
 
 int main(int argc, char** argv) {
+    if (argc == 2 && std::string(argv[1]) == "--version") {
+        std::cout << "alnasl-plan " << ALNASL_VERSION << "\n";
+        return 0;
+    }
     if (argc != 3) {
         std::cerr << "alnasl-plan: usage: alnasl-plan SNAPSHOT PLAN\n";
         return 2;

@@ -1,6 +1,7 @@
 # alnasl-scan inside OpenROAD: alnasl_scan and alnasl_replay
 
 namespace eval ::alnasl {
+  variable version 1.0.0
   variable root [file dirname [file normalize [info script]]]
   variable round_budget_s 600
   variable max_rounds 4
@@ -276,6 +277,10 @@ proc ::alnasl::failed {message} {
 }
 
 proc ::alnasl_scan {args} {
+  if {$args eq "-version"} {
+    puts "alnasl-scan $::alnasl::version"
+    return $::alnasl::version
+  }
   set options [::alnasl::parse_args $args]
   if {[dict get $options -noedit]} {
     try {

@@ -20,7 +20,7 @@ proc ::alnasl::write_report {path design pass plan chains measured changes hold_
   }
 
   set out [open $path w]
-  puts $out "# alnasl-scan chain report, written by tcl/alnasl/report.tcl"
+  puts $out "# alnasl-scan $::alnasl::version chain report"
   puts $out "design $design pass $pass"
 
   # Chains

@@ -2,6 +2,7 @@
 
 proc ::alnasl::write_scandef {path design chains} {
   set out [open $path w]
+  puts $out "# written by alnasl-scan $::alnasl::version"
   puts $out "VERSION 5.8 ;"
   puts $out "DIVIDERCHAR \"/\" ;"
   puts $out "BUSBITCHARS \"\[\]\" ;"

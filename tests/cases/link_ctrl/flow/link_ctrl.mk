@@ -25,6 +25,17 @@ LINK_MAX_CHAINS ?= 9
 LINK_EXCLUDE    := *.stage1*
 LINK_CLOCK_MIXING ?= no_mix
 
+# back end, version 2, derived in the block's specification; the start does not see it: the repair
+# after the tree and at global routing works on every endpoint below the setup margin (ps), and to a
+# larger hold uncertainty (ps) at the SRAM clock pins
+LINK_SETUP_MARGIN := 150
+LINK_MACRO_HOLD   := 30
+LINK_BACKEND := SETUP_SLACK_MARGIN=$(LINK_SETUP_MARGIN) MACRO_HOLD_UNCERTAINTY=$(LINK_MACRO_HOLD)
+
+# A detailed route of the full block takes about 15 GB, so parallel runs share three slots.
+LINK_ROUTE_SLOTS ?= 3
+link_route_slot = flow/slot.sh $(LINK_BUILD)/slots $(LINK_ROUTE_SLOTS) --
+
 link_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(LINK_CASE)/flow/config.mk) \
   WORK_HOME=$(LINK_BUILD)/$(1) LINK_LANES=$(LINK_LANES) NUM_CORES=$(LINK_CORES) DONT_USE_CELLS='$(LINK_DONT_USE)'
 link_results = $(LINK_BUILD)/$(1)/results/asap7/link_ctrl/base
@@ -32,7 +43,7 @@ link_stage = flow/stage.sh $(LINK_BUILD)/$(1)/stamps/$(2) '$(3)'
 
 # Start stages hash what builds the start; the baseline stages add this file and the scan settings.
 LINK_SETTINGS := lanes=$(LINK_LANES) dont_use=$(LINK_DONT_USE)
-LINK_STITCH_SETTINGS := $(LINK_SETTINGS) chains=$(LINK_CHAINS)/$(LINK_MAX_LENGTH)/$(LINK_MAX_CHAINS) exclude=$(LINK_EXCLUDE) mix=$(LINK_CLOCK_MIXING)
+LINK_STITCH_SETTINGS := $(LINK_SETTINGS) backend=$(LINK_BACKEND) chains=$(LINK_CHAINS)/$(LINK_MAX_LENGTH)/$(LINK_MAX_CHAINS) exclude=$(LINK_EXCLUDE) mix=$(LINK_CLOCK_MIXING)
 LINK_RTL      := $(LINK_CASE)/rtl/files.f $(shell grep -v '^\s*\(#\|$$\)' $(LINK_CASE)/rtl/files.f)
 LINK_SDC      := $(LINK_CASE)/constraints/link_ctrl.sdc
 LINK_CONFIG   := $(LINK_CASE)/flow/config.mk
@@ -80,16 +91,16 @@ link-stitch-run:
 
 link-cts: link-stitch
 	$(call link_stage,$(LINK_BASE),4_cts,$(LINK_STITCH_SETTINGS)) $(call link_results,$(LINK_BASE))/3_place.odb $(LINK_SDC) \
-	  $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk flow/post_cts.tcl -- \
-	  $(call link_orfs,$(LINK_BASE)) do-cts
+	  $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk flow/post_cts.tcl flow/macro_hold.tcl -- \
+	  $(call link_orfs,$(LINK_BASE)) $(LINK_BACKEND) do-cts
 
 link-route: link-cts
 	$(call link_stage,$(LINK_BASE),5_route,$(LINK_STITCH_SETTINGS)) $(call link_results,$(LINK_BASE))/4_cts.odb $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk -- \
-	  $(call link_orfs,$(LINK_BASE)) do-route
+	  $(link_route_slot) $(call link_orfs,$(LINK_BASE)) $(LINK_BACKEND) do-route
 
 link-final: link-route
 	$(call link_stage,$(LINK_BASE),6_final,$(LINK_STITCH_SETTINGS)) $(call link_results,$(LINK_BASE))/5_route.odb $(LINK_CONFIG) $(LINK_CASE)/flow/link_ctrl.mk -- \
-	  $(call link_orfs,$(LINK_BASE)) do-finish do-gds
+	  $(call link_orfs,$(LINK_BASE)) $(LINK_BACKEND) do-finish do-gds
 
 link-baseline: link-final
 

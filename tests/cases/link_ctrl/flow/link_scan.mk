@@ -31,18 +31,18 @@ link-scan-pass1-run:
 	test -f $(LINK_BUILD)/$(LINK_SCAN)/alnasl/pass1/scan.def
 
 link-scan-cts: link-scan-pass1
-	$(call link_stage,$(LINK_SCAN),4_cts) $(call link_results,$(LINK_SCAN))/3_place.odb $(LINK_SDC) \
-	  $(LINK_CONFIG) $(LINK_TOOL) flow/post_cts.tcl -- \
+	$(call link_stage,$(LINK_SCAN),4_cts,$(LINK_BACKEND)) $(call link_results,$(LINK_SCAN))/3_place.odb $(LINK_SDC) \
+	  $(LINK_CONFIG) $(LINK_TOOL) flow/post_cts.tcl flow/macro_hold.tcl -- \
 	  $(call link_orfs,$(LINK_SCAN)) SCAN_SPEC=$(abspath $(LINK_SPEC)) SCAN_PLANNER=$(abspath $(LINK_PLANNER)) \
-	  SCAN_OUT=$(LINK_BUILD)/$(LINK_SCAN)/alnasl SCAN_POST_CTS_TCL=$(abspath flow/alnasl_pass2.tcl) do-cts
+	  SCAN_OUT=$(LINK_BUILD)/$(LINK_SCAN)/alnasl SCAN_POST_CTS_TCL=$(abspath flow/alnasl_pass2.tcl) $(LINK_BACKEND) do-cts
 
 link-scan-route: link-scan-cts
-	$(call link_stage,$(LINK_SCAN),5_route) $(call link_results,$(LINK_SCAN))/4_cts.odb $(LINK_CONFIG) -- \
-	  $(call link_orfs,$(LINK_SCAN)) do-route
+	$(call link_stage,$(LINK_SCAN),5_route,$(LINK_BACKEND)) $(call link_results,$(LINK_SCAN))/4_cts.odb $(LINK_CONFIG) -- \
+	  $(link_route_slot) $(call link_orfs,$(LINK_SCAN)) $(LINK_BACKEND) do-route
 
 link-scan-final: link-scan-route
-	$(call link_stage,$(LINK_SCAN),6_final) $(call link_results,$(LINK_SCAN))/5_route.odb $(LINK_CONFIG) -- \
-	  $(call link_orfs,$(LINK_SCAN)) do-finish do-gds
+	$(call link_stage,$(LINK_SCAN),6_final,$(LINK_BACKEND)) $(call link_results,$(LINK_SCAN))/5_route.odb $(LINK_CONFIG) -- \
+	  $(call link_orfs,$(LINK_SCAN)) $(LINK_BACKEND) do-finish do-gds
 
 link-scan: link-scan-final
 
@@ -53,12 +53,12 @@ define link_noise_rules
 link-noise-$(1): link-stitch $(LINK_PLANNER)
 	$$(call link_stage,$$(call link_noise_variant,$(1)),3_shuffle) $$(call link_results,$$(LINK_BASE))/3_place.odb $$(LINK_CONFIG) $$(LINK_TOOL) -- \
 	  $$(LINK_MAKE) link-noise-$(1)-shuffle
-	$$(call link_stage,$$(call link_noise_variant,$(1)),4_cts) $$(call link_results,$$(call link_noise_variant,$(1)))/3_place.odb $$(LINK_SDC) $$(LINK_CONFIG) flow/post_cts.tcl -- \
-	  $$(call link_orfs,$$(call link_noise_variant,$(1))) do-cts
-	$$(call link_stage,$$(call link_noise_variant,$(1)),5_route) $$(call link_results,$$(call link_noise_variant,$(1)))/4_cts.odb $$(LINK_CONFIG) -- \
-	  $$(call link_orfs,$$(call link_noise_variant,$(1))) do-route
-	$$(call link_stage,$$(call link_noise_variant,$(1)),6_final) $$(call link_results,$$(call link_noise_variant,$(1)))/5_route.odb $$(LINK_CONFIG) -- \
-	  $$(call link_orfs,$$(call link_noise_variant,$(1))) do-finish do-gds
+	$$(call link_stage,$$(call link_noise_variant,$(1)),4_cts,$$(LINK_BACKEND)) $$(call link_results,$$(call link_noise_variant,$(1)))/3_place.odb $$(LINK_SDC) $$(LINK_CONFIG) flow/post_cts.tcl flow/macro_hold.tcl -- \
+	  $$(call link_orfs,$$(call link_noise_variant,$(1))) $$(LINK_BACKEND) do-cts
+	$$(call link_stage,$$(call link_noise_variant,$(1)),5_route,$$(LINK_BACKEND)) $$(call link_results,$$(call link_noise_variant,$(1)))/4_cts.odb $$(LINK_CONFIG) -- \
+	  $$(link_route_slot) $$(call link_orfs,$$(call link_noise_variant,$(1))) $$(LINK_BACKEND) do-route
+	$$(call link_stage,$$(call link_noise_variant,$(1)),6_final,$$(LINK_BACKEND)) $$(call link_results,$$(call link_noise_variant,$(1)))/5_route.odb $$(LINK_CONFIG) -- \
+	  $$(call link_orfs,$$(call link_noise_variant,$(1))) $$(LINK_BACKEND) do-finish do-gds
 
 link-noise-$(1)-shuffle:
 	rm -rf $$(call link_results,$$(call link_noise_variant,$(1)))

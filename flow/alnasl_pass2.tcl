@@ -1,9 +1,9 @@
 # alnasl-scan pass 2, sourced by the post-tree hook ahead of timing repair
 
-# Pass 2's starting point, which its change list replays on.
+# Pass 2's input and output databases, for replaying its change list
 file mkdir $::env(SCAN_OUT)
 write_db $::env(SCAN_OUT)/pass2_start.odb
 
 source $::env(LINK_ROOT_DIR)/tcl/alnasl/alnasl.tcl
 alnasl_scan -spec $::env(SCAN_SPEC) -pass 2 -out $::env(SCAN_OUT)/pass2 \
-  -planner $::env(SCAN_PLANNER)
+  -planner $::env(SCAN_PLANNER) -odb $::env(SCAN_OUT)/pass2_end.odb

@@ -252,7 +252,7 @@ proc ::alnasl::run_pass {options} {
   variable changes
   set design [$block getName]
   write_changes [file join $out changes.tcl] [list \
-    "alnasl-scan change list, design $design, pass $pass" \
+    "alnasl-scan $::alnasl::version change list, design $design, pass $pass" \
     "written by tcl/alnasl/edit.tcl; apply with alnasl_replay -changes FILE to the pass's input"]
   write_scandef [file join $out scan.def] $design $built
   write_report [file join $out report.txt] $design $pass $plan $built $measured_slacks \

@@ -36,7 +36,8 @@ LINK_BACKEND := SETUP_SLACK_MARGIN=$(LINK_SETUP_MARGIN) MACRO_HOLD_UNCERTAINTY=$
 LINK_ROUTE_SLOTS ?= 3
 link_route_slot = flow/slot.sh $(LINK_BUILD)/slots $(LINK_ROUTE_SLOTS) --
 
-link_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(LINK_CASE)/flow/config.mk) \
+# ORFS's stage goals run in order, also under make full's -j
+link_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(LINK_CASE)/flow/config.mk) \
   WORK_HOME=$(LINK_BUILD)/$(1) LINK_LANES=$(LINK_LANES) NUM_CORES=$(LINK_CORES) DONT_USE_CELLS='$(LINK_DONT_USE)'
 link_results = $(LINK_BUILD)/$(1)/results/asap7/link_ctrl/base
 link_stage = flow/stage.sh $(LINK_BUILD)/$(1)/stamps/$(2) '$(3)'

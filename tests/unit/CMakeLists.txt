@@ -55,9 +55,11 @@ endfunction()
 set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/cases.tcl)
 alnasl_tcl_tests(run.tcl "")
 
-# Port hop tests, old delay cells on measured hops, and the segment moves and kicks of the
-# reorder, each in its own file; their lists hold every test, so only their own are taken
+# Port hop tests, old delay cells on measured hops and on hops that the reorder takes apart, and
+# the segment moves and kicks of the reorder, each in its own file; their lists hold every test,
+# so only their own are taken
 alnasl_tcl_tests(ports.tcl "^(checker_)?port_")
 alnasl_tcl_tests(measured_keep.tcl "^(checker_)?measured_keep")
+alnasl_tcl_tests(moved_cells.tcl "^(checker_)?moved_cells")
 alnasl_tcl_tests(segments.tcl "^(checker_)?segments_")
 alnasl_tcl_tests(kicks.tcl "^(checker_)?kicks_")

@@ -182,6 +182,66 @@ proc kick::case_limit {} {
     built $order
 }
 
+# Sixty flops in one row, walked west to east between the ports, in a random
+# start. Twelve drivers, three to five flops apart from a random first one,
+# are built next to their nearest flop, which lies west of them, so each held
+# hop runs against the walk. Left free, every driver would follow its load
+# and save twice the hop; held, it keeps the hop whatever a kick tries.
+# Returns the start and the drivers.
+proc kick::row_start {seed} {
+    gs::srand $seed
+    set at [expr {2 + [gs::rand 2]}]
+    set places {}
+    for {set k 0} {$k < 12} {incr k} {
+        lappend places $at
+        incr at [expr {3 + [gs::rand 3]}]
+    }
+
+    set names {}
+    set drivers {}
+    set x 10800
+    for {set i 0} {$i < 60} {incr i} {
+        if {$i in $places} {
+            incr x 1404
+            lappend drivers r$i
+            set load(r$i) r[expr {$i - 1}]
+        } elseif {$i - 1 in $places} {
+            incr x [expr {1404 + 54 * (2 + [gs::rand 8])}]
+        } elseif {$i > 0} {
+            incr x [expr {1404 + 54 * [gs::rand 10]}]
+        }
+        flop r$i SDFHx1 $x 2160 clk_core 300
+        lappend names r$i
+    }
+    dict set gs::state(port,scan_out\[0\]) x [expr {$x + 2000}]
+
+    set loads [lmap driver $drivers { set load($driver) }]
+    set order [lmap name [shuffle $names] { expr {$name in $loads ? [continue] : $name} }]
+    foreach driver $drivers {
+        set order [linsert $order [expr {[lsearch -exact $order $driver] + 1}] $load($driver)]
+    }
+    return [list $order $drivers]
+}
+
+proc kick::row_case {kind seed} {
+    variable slews
+    begin kicks_row_${kind}_$seed "pass 2: sixty core flops in one row in a random order, twelve drivers held by [dict get {protected {functional slack} limit {a slew past the limit}} $kind] and built next to their nearest flop, west of them" clk_core
+    lassign [row_start $seed] order drivers
+    foreach driver $drivers {
+        if {$kind eq "protected"} {
+            set gs::state(slack,$driver) 60
+        } else {
+            set slews($driver) {200 100}
+        }
+    }
+    built $order
+}
+
+foreach seed {3 5 8} {
+    proc kick::case_row_protected_$seed {} [list kick::row_case protected $seed]
+    proc kick::case_row_limit_$seed {} [list kick::row_case limit $seed]
+}
+
 proc kick::cases {} {
     lsort [lmap name [info procs ::kick::case_*] { string range [namespace tail $name] 5 end }]
 }
@@ -353,6 +413,37 @@ proc kick::limited_of {order} {
 }
 
 # Case properties, checked on the snapshot before the plan is judged
+
+# Each driver's load as built is the nearest flop to it, strictly, and lies
+# west of it, against the walk from scan_in[0] to scan_out[0]. In the row
+# walked west to east, putting a driver ahead of its load costs wire.
+proc kick::check_against {drivers built} {
+    set failures {}
+    set walk [lsort -command kick::west_first $built]
+    foreach driver $drivers {
+        set load [lindex $built [expr {[lsearch -exact $built $driver] + 1}]]
+        set held [hop_um $driver $load]
+        foreach flop $built {
+            if {$flop eq $driver || $flop eq $load} continue
+            if {[hop_um $driver $flop] <= $held + 0.0005} {
+                lappend failures [format "case: %s is %.3f um from %s, no farther than its load %s" $flop [hop_um $driver $flop] $driver $load]
+            }
+        }
+        if {[lindex [point $load] 0] >= [lindex [point $driver] 0]} {
+            lappend failures "case: the load $load of $driver is not west of it"
+        }
+        set ahead [swap $walk [lsearch -exact $walk $driver] [lsearch -exact $walk $load]]
+        set cost [expr {[total $ahead] - [total $walk]}]
+        if {$cost < 1.0} {
+            lappend failures [format "case: %s ahead of %s adds only %.3f um to the row walked west to east" $driver $load $cost]
+        }
+    }
+    return $failures
+}
+
+proc kick::west_first {a b} {
+    expr {[lindex [point $a] 0] < [lindex [point $b] 0] ? -1 : 1}
+}
 
 # At least LEAST of DRIVERS on the chain, none of them next to another
 proc kick::check_spread {drivers built least} {
@@ -608,6 +699,37 @@ proc test::kicks_limit {} {
     puts [format "limit: built %.2f um, planned %.2f um" [kick::total $built] [kick::total $planned]]
 }
 
+# One row, so the walk runs west to east and every held hop runs against it.
+# The moves and kicks may not turn a driver and its load round, which would
+# save wire on each of the twelve, so a kick kept without the check shows on
+# several drivers of every seed.
+proc kick::row_test {kind seed} {
+    set name row_${kind}_$seed
+    pc::load_snapshot [kick::snapshot $name]
+    set built [kick::built_order]
+    set drivers [expr {$kind eq "protected" ? [kick::protected_of $built] : [kick::limited_of $built]}]
+    set other [expr {$kind eq "protected" ? [kick::limited_of $built] : [kick::protected_of $built]}]
+    kick::tabulate $built
+    t::require [kick::check_spread $drivers $built 12]
+    t::require [kick::check_against $drivers $built]
+    if {[llength $other]} { t::fail "case: drivers held the other way: $other" }
+
+    kick::plan $name
+    set planned [kick::planned]
+    t::require [pc::check_all]
+    t::require [kick::check_pieces $built $planned]
+    t::require [kick::check_kept $built $planned]
+    t::require [kick::check_hops_held $kind $drivers $built $planned]
+    t::require [kick::check_wire [kick::wire $planned] [kick::stat wire_um]]
+    if {$planned eq $built} { t::fail "case: the plan keeps the random order as built, so there was no ordering work" }
+    puts [format "%s: built %.2f um, planned %.2f um" $name [kick::total $built] [kick::total $planned]]
+}
+
+foreach seed {3 5 8} {
+    proc test::kicks_row_protected_$seed {} [list kick::row_test protected $seed]
+    proc test::kicks_row_limit_$seed {} [list kick::row_test limit $seed]
+}
+
 # The committed cases are what the builders above write now
 proc test::kicks_cases_current {} {
     reorder::check_cases_current kick
@@ -669,6 +791,27 @@ proc test::checker_kicks_held {} {
         t::expect_caught case "$driver moved next to another driver" \
             [kick::check_spread $drivers [kick::move $built $at 1 [lsearch -exact $built [lindex $drivers 1]] before] 12] "*next to each other*"
     }
+}
+
+# Row cases whose loads are not the drivers' nearest flops or lie east of
+# them, and a pair that changes places at no cost
+proc test::checker_kicks_row {} {
+    pc::load_snapshot [kick::snapshot row_protected_3]
+    set built [kick::built_order]
+    set drivers [kick::protected_of $built]
+    kick::tabulate $built
+    t::require [kick::check_against $drivers $built]
+    set driver [lindex $drivers 0]
+    set at [lsearch -exact $built $driver]
+    set east r[expr {[string range $driver 1 end] + 1}]
+    set far [kick::swap $built [expr {$at + 1}] [lsearch -exact $built $east]]
+    t::expect_caught case "$east, east of $driver, taken as its load" [kick::check_against $drivers $far] "*load $east of $driver is not west*"
+    t::expect_caught case "$east, east of $driver, taken as its load" [kick::check_against $drivers $far] "*no farther than its load $east*"
+
+    pc::load_snapshot [kick::snapshot ties]
+    set built [kick::built_order]
+    kick::tabulate $built
+    t::expect_caught case "s0 and s1, which change places at the same cost" [kick::check_against s0 $built] "*s0 ahead of s1 adds only*"
 }
 
 # A case that differs from what its builder writes

@@ -75,8 +75,9 @@ First review
      - serious
      - Pass 1 protects drivers near the worst slack. The noise comes from reruns that change only the
        instance order.
-     - the noise runs were not run (see the known issues); the functional comparison uses the
-       baseline alone
+     - the noise runs of ``make full`` (two reruns of the baseline's back end after a no-edit
+       shuffle); the functional comparison takes the lowest of the baseline and its reruns, less
+       their spread
    * - R8
      - The sizes did not fit: 9,000 ``SDFHx1`` take 3,281 um² alone, and twelve SRAMs with 10 um
        halos do not fit a 122 um core.
@@ -143,8 +144,9 @@ Second review
        so a fall-to-rise hop with 5 ns in shift gets 250 ps, and repair buffers paths that never run
        at that speed.
      - serious
-     - The functional and flow SDC carry setup-only false paths to SI pins and lockup latch D pins.
-       Their hold stays timed, and their setup is signed off in the shift view at 10 ns.
+     - The functional and flow SDC bound every scan hop's data path at the longest crossing
+       period (see T2), which a hop meets with room to spare, so repair never works on it. Their
+       hold stays timed, and their setup is signed off in the shift view at 10 ns.
      - the scan-hop bound of the functional SDC; early sign-off of the reduced block in CI, and
        signoff timing in modes func and shift on the routed runs
 
@@ -180,7 +182,8 @@ Found in the runs
        old driver's net, so the chain forked and the pass stopped.
      - serious
      - Old cells are kept only with a hop that is kept; every other old cell is removed.
-     - the full-size run; no unit test yet (see the known issues)
+     - ``moved_cells`` unit tests (written from the specification; seen to fail with the fix
+       taken out); the full-size runs
    * - T4
      - The shift view gave the scan ports no delays, so the hops from scan-in ports and into
        scan-out ports were never checked. In the fourth full-size run the flow's repair put 186
@@ -212,3 +215,21 @@ Found in the runs
      - A measured hop that meets the target keeps its cells.
      - a planner unit case written from the specification; the planner on run 6's third-round
        snapshot removes none of the 19; no full-size run yet
+   * - T8
+     - The flow repaired setup only below zero, so the final slack depended on whether an endpoint
+       happened to fail after the tree. The stock hops left 9 failing endpoints in the baseline,
+       whose repair upsized a cell shared with a clock-gate enable path; run 10 had none, sized
+       nothing, and ended 25 ps below the baseline at SS on that path.
+     - serious
+     - The back end's second version repairs every endpoint below a 150 ps setup margin after the
+       tree and at global routing, in every branch; the start is unchanged.
+     - the release run of ``make full`` (baseline, two reruns and the tool's run on the second
+       version)
+   * - T9
+     - The flow's last hold repair sees global routing's parasitics, which put more delay on the
+       long nets into the SRAM pins than extraction finds: run 10's worst SRAM input ended at
+       +0.5 ps at FF and run 6's at -1.9 ps, against a 10 ps repair margin.
+     - moderate
+     - The flow repairs hold at the SRAM clock pins to a 30 ps uncertainty, which the sign-off
+       constraints do not carry.
+     - the release run of ``make full``

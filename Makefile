@@ -72,8 +72,10 @@ model:
 # share three detailed-route slots
 full: planner
 	$(MAKE) -j5 link-baseline link-stitch-mixed link-scan link-noise
+	$(MAKE) link-replay
 	$(MAKE) link-results
 
 include tests/cases/link_ctrl/flow/link_ctrl.mk
 include tests/cases/link_ctrl/flow/link_scan.mk
+include tests/cases/link_ctrl/flow/link_replay.mk
 include tests/cases/link_ctrl/flow/link_results.mk

@@ -1,0 +1,502 @@
+==============
+AES-GCM engine
+==============
+
+The AES-GCM engine is the second test block of alnasl-scan. It encrypts and decrypts messages in
+the Galois/Counter Mode with AES-128 or AES-256 keys, computes the authentication tag, and on
+decryption checks the tag that the host supplies. A host writes keys, IVs, additional
+authenticated data (AAD) and text as 128-bit beats on the bus clock, and reads text and tags back
+the same way. The cipher, GHASH and the message logic run on a core clock of their own, and two
+asynchronous FIFOs with Gray pointers join the domains.
+
+The RTL is in ``tests/cases/aes_gcm/rtl`` (the file list is ``rtl/files.f``), the testbench and its
+reference model in ``tests/cases/aes_gcm/tb``, and the published known-answer cases in
+``tests/fixtures/aes_gcm``. The top is ``aes_gcm``. Its four parameters have defaults from macros
+of the same names with an ``AES_GCM_`` prefix, which is how the testbench builds the smaller
+configurations.
+
+=====================  ==========  =========  ===============================================
+parameter              full size   reduced    meaning
+=====================  ==========  =========  ===============================================
+``ROUND_STAGES``       1           1          round units in the cipher's ring
+``ROUND_COLUMNS``      4           1          state columns a round unit computes per cycle
+``GHASH_DIGIT``        16          4          bits of the GHASH operand multiplied per cycle
+``FIFO_DEPTH_LOG2``    1           1          log2 of the entries of each FIFO
+=====================  ==========  =========  ===============================================
+
+Operation
+=========
+
+Messages
+--------
+
+Every input beat has a type, a byte count and 128 bits of data. Byte 0 of a block is its leftmost
+byte, ``in_data[127:120]``, as in the standard's strings, and ``in_bytes`` is the index of the last
+valid byte, 15 for a whole block. Bytes past it are ignored.
+
+====  ====================  ===========================================================
+type  name                  data
+====  ====================  ===========================================================
+0     ``KEY128``            an AES-128 key
+1     ``KEY256_FIRST``      bytes 0 to 15 of an AES-256 key
+2     ``KEY256_SECOND``     bytes 16 to 31 of an AES-256 key, right after the first half
+3     ``ENCRYPT``           starts an encryption; the 96-bit IV in bytes 0 to 11
+4     ``DECRYPT``           starts a decryption; the 96-bit IV in bytes 0 to 11
+5     ``AAD``               a block of additional authenticated data
+6     ``TEXT``              a block of plaintext (encryption) or ciphertext (decryption)
+7     ``TAG``               ends the message; on decryption, the expected tag
+====  ====================  ===========================================================
+
+A message is a start beat, its AAD beats, its text beats and a tag beat, in that order. Either
+part may be empty, and only the last beat of each part may be a partial block. For example, a
+message with 20 bytes of AAD and 40 bytes of plaintext is six beats: ``ENCRYPT``, ``AAD`` with
+``in_bytes`` 15, ``AAD`` with 3, ``TEXT`` with 15, ``TEXT`` with 15, ``TEXT`` with 7, and ``TAG``.
+It returns three text beats with the same counts and then a tag beat.
+
+===============  =========================================================================
+output           meaning
+===============  =========================================================================
+``out_tag``      0 for a text beat, 1 for the tag beat that ends a message
+``out_bytes``    last valid byte of a text beat (bytes past it are 0), 15 on a tag beat
+``out_data``     the text, or on a tag beat the tag of an encryption; 0 otherwise
+``out_fail``     on a tag beat, the message failed (see below)
+===============  =========================================================================
+
+Only 96-bit IVs and full 128-bit tags are supported. The first counter block is the IV followed by
+a 32-bit 1 (J0), the text uses J0 + 1 onwards, and the tag is GHASH over the zero-padded AAD, the
+zero-padded ciphertext and the two lengths in bits, XORed with E(K, J0). AAD and text must each stay
+below 2^32 blocks, so that neither the counter nor the 36-bit byte counts wrap.
+
+On decryption the plaintext comes out block by block before the tag has been checked, so the host
+must hold it back until the tag beat arrives and discard it when ``out_fail`` is 1. The tag beat of
+a decryption never carries the computed tag, so that a wrong guess teaches a caller nothing.
+
+Keys
+----
+
+A key load waits until every block of the previous messages has left the cipher and GHASH is idle,
+then takes the key and sends the zero block through the cipher to get H. Beats behind it wait for
+H. The key stays until the next load or a core reset, which clears it. A ``KEY256_FIRST`` that
+is not followed by ``KEY256_SECOND`` leaves no key, and the beat that came instead is then
+handled as usual. A message started with no key fails as a whole: its AAD and text beats are
+dropped and its tag beat reports a failure.
+
+Failures
+--------
+
+``out_fail`` is 1 on the tag beat of a message that had no key, that broke the beat order, or
+(decryption only) whose tag did not match. A beat that breaks the order inside a message is dropped
+and marks the message failed. The rest of the message runs as usual, so its other text beats still
+come out. A beat outside a message, other than a key or a start, is dropped without a result.
+
+==================================================  ===========================================
+beat                                                 result
+==================================================  ===========================================
+``AAD`` after a ``TEXT``, or after a partial AAD     dropped, message fails
+``TEXT`` after a partial ``TEXT``                    dropped, message fails
+start, key or ``KEY256_SECOND`` inside a message     dropped, message fails, the key is unchanged
+``AAD``, ``TEXT``, ``TAG``, ``KEY256_SECOND``        dropped, nothing comes out
+outside a message
+==================================================  ===========================================
+
+Datapath
+========
+
+.. code-block:: text
+
+   in_*  -> input FIFO -> input register -> sequencer -> round pipeline -> finisher -> output FIFO -> out_*
+            (bus | core)                    key, IV,      ring of          GHASH, H,     (core | bus)
+                                            counter       ROUND_STAGES     tag mask,
+                                                          round units      lengths
+
+The sequencer takes one beat at a time from the input register, which holds the head of the input
+FIFO. It turns each message into pipeline entries: J0, one entry for every AAD block, one for every
+text block with its counter block, and an end entry that carries the expected tag. AAD and end
+entries go through the cipher too, only to keep the order, so the finisher sees every message's
+blocks in sequence.
+
+The round pipeline is a ring of ``ROUND_STAGES`` round units, each computing from a register of its
+own. A block enters register 0 after the first AddRoundKey, gets one round from each unit it passes,
+and leaves from the register it reaches after its 10th or 14th round, so several blocks can be in
+flight. A unit computes ``ROUND_COLUMNS`` columns of its round per cycle, and the ring moves on the
+last column. Every block carries its last two round keys, and each unit expands the next round key
+word by word beside the data, so there is no round-key store and a key load only has to wait for
+the ring to drain. When the finisher cannot take a finished block, the whole ring holds.
+
+The S-boxes invert in the tower field GF((2^4)^2) over GF(2^4) with w^4 + w + 1. The constant of
+the upper field's polynomial y^2 + y + nu and the two basis changes are found by constant functions
+at elaboration (nu comes out as 8). Measured alone in a plain Yosys run with the flow's ABC script,
+this S-box took 432 cells against 530 for a table. A full-width unit has 20 S-boxes (16 for the state, 4 for the key)
+and a one-column unit has 8.
+
+GHASH multiplies ``GHASH_DIGIT`` bits of (Y xor X) by H per cycle, highest powers first (Horner's
+rule). H times x^j for every bit of a digit is wired from the H register, and the partial product is
+multiplied by x^digit with one reduction, which holds for digits up to 64 bits. The finisher keeps
+the tag mask E(K, J0), XORs text with its key stream, counts both lengths in bytes, hashes the
+length block at the end entry and writes the tag beat.
+
+Rates
+-----
+
+A block occupies the ring for (rounds + 1) moves of 4 / ``ROUND_COLUMNS`` cycles each, and up to
+``ROUND_STAGES`` blocks are in flight. GHASH takes 128 / ``GHASH_DIGIT`` cycles a block. The
+slower of the two sets the rate, and every message adds its J0 block and its length block.
+
+===================  ===============  ===============  ===========================
+configuration        AES-128 block    AES-256 block    GHASH block
+===================  ===============  ===============  ===========================
+full size            11 core cycles   15 core cycles   8 core cycles
+reduced              44 core cycles   60 core cycles   32 core cycles
+two round stages     5.5 core cycles  7.5 core cycles  8 core cycles (the limit)
+===================  ===============  ===============  ===========================
+
+At the full size and a 2.1 ns core clock that is 128 bits every 23 ns, about 5.5 Gbit/s, with
+AES-128.
+
+Ports
+=====
+
+=================  ===  =====  ======  =========================================================
+port               dir  width  domain  meaning
+=================  ===  =====  ======  =========================================================
+``clk_bus``        in   1              bus clock
+``clk_core``       in   1              core clock
+``rst_bus_n``      in   1      bus     bus reset, asserted low, asynchronous assertion
+``rst_core_n``     in   1      core    core reset, the same
+``in_valid``       in   1      bus     a beat is offered
+``in_ready``       out  1      bus     the engine takes the beat offered
+``in_type``        in   3      bus     beat type
+``in_bytes``       in   4      bus     index of the last valid byte
+``in_data``        in   128    bus     beat data, byte 0 in bits 127 to 120
+``out_valid``      out  1      bus     a result beat is offered
+``out_ready``      in   1      bus     the host takes it
+``out_tag``        out  1      bus     tag beat
+``out_fail``       out  1      bus     the message failed (tag beats only)
+``out_bytes``      out  4      bus     index of the last valid byte
+``out_data``       out  128    bus     text or tag
+``scan_in``        in   10             scan inputs, read by no logic until stitching
+``scan_out``       out  10             scan outputs, tied low until stitching
+``scan_en``        in   1              scan enable, read by no logic until stitching
+``test_mode``      in   1              makes each reset pin drive its resets directly
+=================  ===  =====  ======  =========================================================
+
+A beat moves on a bus edge where valid and ready are both high. There is no combinational path from
+a port's valid to its ready or back.
+
+Clocks
+======
+
+The two clocks are asynchronous to each other. Their periods are a first estimate. The flow's trial
+at placement will set the core clock just above the stock flow's limit, as it did for the link
+controller.
+
+=========  ==========  ======================================================================
+clock      period      set by
+=========  ==========  ======================================================================
+clk_core   2.1 ns      the synthesized netlist's worst register-to-register path, plus wires
+clk_bus    1.0 ns      our choice for the host bus; its logic is a FIFO side and the ports
+=========  ==========  ======================================================================
+
+In the synthesized full-size netlist, with ideal clocks and no wires at the slow corner, the worst
+core path takes 1,742.8 ps of data arrival, from the ring register's pass count through the round
+constant, the key expansion's S-boxes and word chain, and AddRoundKey into the state register. With
+setup and the 25 ps uncertainty that is about 1,780 ps, and we add about 18% for placement, wires
+and the scan flops, which gives 2.1 ns. The worst bus path is 416.2 ps.
+
+Resets
+======
+
+Each reset pin is asserted asynchronously and released through a two-flop reset synchronizer
+(``aes_gcm_reset_sync``) in each domain, so four synchronizers serve the block. Their flops have an
+asynchronous clear, which no ASAP7 scan flop has, so they stay off the chains. Their outputs reset
+the flops behind them synchronously. In test mode each pin drives its resets directly, so that scan
+test controls them.
+
+==============  ===================  ================================================
+pin             synchronized into    instances
+==============  ===================  ================================================
+``rst_core_n``  core, bus            ``u_core_reset_sync``, ``u_core_reset_bus_sync``
+``rst_bus_n``   bus, core            ``u_bus_reset_sync``, ``u_bus_reset_core_sync``
+==============  ===================  ================================================
+
+Either pin therefore holds both sides of both FIFOs clear from the moment it asserts, and the core
+domain's message logic with them. A reset of one domain alone does this:
+
+==============================  ==============================  ====================================
+                                core reset only                 bus reset only
+==============================  ==============================  ====================================
+ports                           closed (see below)              closed (see below)
+both FIFOs                      emptied on both sides           emptied on both sides
+input register, pipeline,       cleared; the message under      cleared; the message under way is
+GHASH, sequencer                way is lost without a result    lost without a result
+key, H                          cleared (zeroized), no key      kept if its load had finished; a
+                                                                load that the reset cut short
+                                                                leaves no key
+==============================  ==============================  ====================================
+
+No port accepts a transfer while the logic behind it is in reset. ``in_ready`` and ``out_valid``
+fall as soon as either pin asserts, since the bus domain sees both pins through synchronizers with
+an asynchronous clear. They stay low until the core has left reset and the bus side has seen it. The
+core leaves reset on its second edge after the last pin is released, raises ``core_up`` on the
+next, and the bus side sees that through a two-flop synchronizer (``u_core_up_sync``). So the ports
+open no sooner than two core cycles and a bus cycle after the release, and never in the first bus
+cycle after it. In test mode they open a bus cycle after the release at the soonest.
+
+A reset pin must stay low for at least three cycles of the slower clock. Each side of a FIFO then
+clears its pointers on an edge of its own during the reset, and the other side's synchronizer holds
+the cleared pointer before that side runs again, also in test mode, where release is not delayed.
+
+Sizes
+=====
+
+The counts come from the stock ORFS synthesis with this block's flow settings (clock gates inferred
+as ``ICGx1``, the link controller's dont-use list, which leaves ``DFFHQNx1`` as the only plain
+flop), run as ``make aes-synth`` and ``make aes-synth-reduced`` (the flow file is
+``tests/cases/aes_gcm/flow/aes_gcm.mk``). The scan flop counts and the paths come from
+``flow/synth_report.tcl`` on the synthesized database. The two-stage row is the same synthesis with
+``ROUND_STAGES`` 2, run by hand.
+
+==================  ==========  ==========  ==============
+figure              full size   reduced     two stages
+==================  ==========  ==========  ==============
+cells               23,963      15,669      33,275
+flops               2,208       2,415       2,731
+of them with an     8           8           8
+asynchronous reset
+clock gates         10          11          9
+standard-cell area  3,011 um2   2,094 um2   not noted
+==================  ==========  ==========  ==============
+
+Pipeline depth and GHASH width
+------------------------------
+
+A second round stage adds 9,312 cells, since each stage has 20 S-boxes and about 520 flops of its
+own. At
+the full size GHASH has to keep up with the cipher: one round stage takes 11 cycles for an AES-128
+block, so a 16-bit digit (8 cycles) is the narrowest that does, where an 8-bit one (16 cycles) would
+not. Two stages would need a 32-bit digit (4 cycles against 5.5) and come to well over 33,000 cells,
+a third above the 25,000 that the plan asks for. So the block has one round stage and a 16-bit
+digit, 23,963 cells, 4% under the estimate. We did not add or remove logic to meet the figure.
+
+The reduced configuration computes one column per cycle and multiplies four bits at a time. It is
+about two thirds of the full size, not less, because the one-column unit still has 8 S-boxes and
+adds 256 flops for the columns done in earlier cycles, and the FIFOs, the key, the IV and GHASH's
+registers do not shrink. Its synthesis takes about two minutes.
+
+Scan flops
+----------
+
+Every flop is rising-edge. The dont_touch flops (below) include the 8 with an asynchronous reset.
+
+=====================  ==========  ==========  ==========  ===========
+class                  flops       dont_touch  scan flops  reduced
+=====================  ==========  ==========  ==========  ===========
+clk_core, rising       1,918       13          1,905       2,112
+clk_bus, rising        290         14          276         276
+total                  2,208       27          2,181       2,388
+=====================  ==========  ==========  ==========  ===========
+
+With every class mixed, the 10 chains hold 218 or 219 flops, and the longest is 0.4% over the mean
+of 218.1, inside the 1% bar. The bus domain holds an eighth of the flops (its FIFO sides and the
+pointer synchronizers), so chains of one domain each cannot be balanced. Almost three quarters of
+the core's flops are the ring register (524) and the 128-bit registers of the key (two), the IV,
+H, the tag mask and GHASH's operand and accumulator.
+
+The ten clock gates gate the ring register (two gates, 388 and 136 flops), each FIFO entry (four
+gates of 134 or 135), the input register (135), the IV (97), the tag mask (129) and GHASH's operand
+(112).
+
+Core size
+---------
+
+The scan swap makes every plain flop 0.073 um2 larger and adds tie cells, and placement adds taps
+and buffers. The link controller's placed trial held 1.20 times its synthesized area, and we use that
+ratio here. The full-size block then needs 3,011 x 1.20 = 3,613 um2 of cells, and at 65% of the rows
+5,559 um2 of rows, so the core is 75 um square (5,625 um2, 64.2%). The reduced block needs
+2,094 x 1.20 / 0.65 = 3,866 um2, 62 um square. There are no macros. The flow's trial will give the
+real ratio, and the side is redone from it.
+
+Dont-touch flops
+================
+
+The 27 flops below carry the attribute ``dont_touch`` and stay off the chains. Yosys keeps the
+attribute on only some nets, so the flow finds them by name. A synchronizer's second stage is
+renamed after the module's output, so after synthesis the names end in ``stage1[n]``, ``q[n]``,
+``release_stage[n]`` or ``key_valid``, followed by Yosys's flop suffix, for example
+``u_input_fifo.u_write_pointer_sync.stage1[0]$_DFF_P_``.
+
+================================================================  =====  ===========================
+instances                                                         flops  why the owner keeps them
+================================================================  =====  ===========================
+``u_input_fifo``, ``u_output_fifo``: ``u_read_pointer_sync``,     16     synchronizer stages of the
+``u_write_pointer_sync`` (2-bit Gray pointers, two stages)               Gray pointers
+``u_core_up_sync``                                                2      synchronizer of core_up
+``u_*_reset_sync.release_stage``                                  8      reset synchronizers
+``u_core.u_sequencer.key_valid``                                  1      key-valid flag
+================================================================  =====  ===========================
+
+A synchronizer stage must stay a single flop with nothing but wire to the next stage, so that the
+first stage's settling time is not spent in logic or buffers, and so that crossing checks and the
+stitcher recognise it. The reset synchronizers' flops have an asynchronous clear and no scan twin.
+``key_valid`` says that the key register holds a finished load, and every key beat and start beat
+reads it. We keep it a single flop that synthesis may not merge or copy, and off the chains, so that
+no pattern shifted in can mark a zeroized key register as a loaded key.
+
+Clocks and constraints
+======================
+
+The flow reads ``constraints/aes_gcm.sdc`` in functional mode. Signoff is to read it with
+``constraints/aes_gcm_test_off.sdc``, which holds ``test_mode`` at 0, and
+``constraints/aes_gcm_shift.sdc`` for shift mode. All are in ps and fF. Every clock gets 25 ps of
+setup and 10 ps of hold uncertainty, cells and nets are derated by 5% early and late, inputs are
+driven by ``BUFx4`` and outputs see 4 fF, as in the link controller.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the registers (``at_mean_arrival``).
+
+======================================  ========  ======  ========  ========
+ports                                   clock     edge    max       min
+======================================  ========  ======  ========  ========
+``in_*``, ``out_ready``                 clk_bus   rising  400 ps    0
+``in_ready``, ``out_*``                 clk_bus   rising  400 ps    0
+``scan_in``, ``scan_out``               clk_core  rising  840 ps    0
+======================================  ========  ======  ========  ========
+
+Exceptions
+----------
+
+=============================================  ===========================  ============================
+paths                                          functional mode              reason
+=============================================  ===========================  ============================
+between the two clocks, both ways              max delay 1.0 ns, no hold    Gray pointers, core_up and
+                                                                            FIFO storage read across
+``rst_core_n``, ``rst_bus_n``                  max delay 2.1 ns, no hold    asynchronous assertion,
+                                                                            synchronized release
+``scan_en``, ``test_mode``                     max delay 2.1 ns, no hold    held at 0 in operation
+to SI pins and lockup-latch D pins             max delay 2.1 ns             SI is selected only in shift
+=============================================  ===========================  ============================
+
+Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` at the faster period, 1.0 ns,
+so the skew between the bits of a Gray pointer stays under one bus cycle, and has
+``set_false_path -hold``. The FIFO storage is read through a multiplexer in the other domain. On the
+core side it goes straight into the input register, and on the bus side to ``out_data``, whose
+output delay counts against the same bound. The reset pins are bounded at the core period, because
+the test-mode bypass, which the functional mode leaves free, takes them straight into the core's
+clear logic. There are no clock groups and no full false paths.
+
+``scan_en`` and ``test_mode`` are not held by case analysis in the functional SDC, so the flow
+repairs shift hold along with everything else. The scan hops are held only to the longer period,
+2.1 ns, which a hop of a few hundred ps meets with room to spare. The shift mode checks their setup
+at 10 ns.
+
+Shift mode
+----------
+
+In shift mode both clocks run at 10 ns, in phase at their ports, with ``test_mode`` and ``scan_en``
+at 1 by case analysis. ``SDFHx1`` keeps its hold check on D while SE is 1, and with the clocks in
+phase every functional crossing would then be timed for hold. So the crossing bounds are written
+from each clock to the D pins of the other domain's flops, not between clocks, and scan hops, which
+end on SI, stay timed for setup and hold. The port budgets are the functional ones. The reset pins
+reach flops directly in test mode and keep their bound without a hold check. They also get an input
+delay at the core clock's edge, because ``core_up``'s D sees nothing but the two pins in this mode
+and would otherwise be unconstrained.
+
+Verification
+============
+
+The testbench (``tests/cases/aes_gcm/tb/aes_gcm_tb.sv``) drives the bus ports and checks every
+result beat against a reference model in SystemVerilog (``tb/aes_gcm_model.sv``). The model shares
+no code with the RTL: its S-box comes from a search for each inverse and the affine map, its key
+schedule is the standard's word by word, and its GHASH multiplies bit by bit as the standard gives
+it. Before the engine runs the published cases, the model must reproduce them in both directions.
+
+The published cases are Test Cases 1 to 4 (AES-128) and 13 to 16 (AES-256) of "The Galois/Counter
+Mode of Operation (GCM)" by D. A. McGrew and J. Viega, Appendix B, typed into
+``tests/fixtures/aes_gcm/gcm_vectors.txt``. They cover empty text and AAD, one block, four blocks,
+and a 60-byte text with 20 bytes of AAD, where both end in partial blocks.
+
+The source offers beats with random stalls and holds each offered beat until it is taken, and the
+sink takes results with random stalls and stretches of up to 300 cycles of back-pressure. The bus
+clock wanders within 0.5% of its period. These checks run in every cycle of every run:
+
+* Every result beat equals the next one expected, and none comes when none is expected.
+* Neither port is open while a reset pin is low, in the first bus cycle after a release, or before
+  two core cycles and a bus cycle have passed since it (a bus cycle in test mode).
+* A watchdog fails the run when nothing moves for 20,000 bus cycles while work is waiting.
+
+==================================  ================================================================
+run                                 what it does and checks in addition
+==================================  ================================================================
+vectors                             the published cases through the model, then through the engine
+                                    as encryption, decryption and decryption with a wrong tag
+errors                              a message before any key, beats outside a message, each
+                                    out-of-order beat of the table above, a first key half alone
+random                              40 messages with random keys of both sizes, lengths from 0 to
+                                    about 100 bytes (often 0, whole blocks or one byte short), and
+                                    one decryption in ten with a wrong tag
+random, bus period 2.9 ns           the same with the bus slower than the core
+random, heavy stalls                70% input and 85% output stalls
+reset_core (twice)                  two core resets in mid-traffic, the second in test mode; the
+                                    first message after each must fail for want of a key
+reset_bus (twice)                   two bus resets in mid-traffic, the second in test mode, after
+                                    which the old key must still serve; then a bus reset eight core
+                                    cycles after a key beat is taken, which must leave no key
+==================================  ================================================================
+
+In each reset the first beat of the next traffic is offered in every cycle from the assertion on.
+It must be refused until the ports open and taken in the first cycle they are open, and its message
+must come out right. The reset runs count these first accesses and fail without them. The two reset
+runs and the random run are repeated with the bus slower than the core, so each side leaves reset
+first in some run.
+
+``make aes-bench`` builds the bench with Verilator and runs every entry of ``design.json``, in the
+reduced configuration and in a ring of three stages of two columns with an 8-bit digit, whose blocks
+leave from middle stages (rounds 10 and 14 end in stages 1 and 2). It then runs the vectors test on
+a copy of the cases with one tag bit flipped, which must fail. ``AES_BENCH=full`` runs the full
+size. ``make aes-lint`` runs ``verilator --lint-only -Wall`` (waivers in ``tb/lint.vlt``) and
+Yosys's slang elaboration on all three configurations.
+
+These were run on the RTL of this document.
+
+==============================================  ===================================================
+run                                             result
+==============================================  ===================================================
+all 9 runs, reduced, ring and full size         pass, under 0.4 s each
+4 tests x 15 seeds x 3 bus periods, reduced,    540 of 540 pass
+ring and full size
+vectors on a flipped tag                        fails at the model's check of case 1, as it must
+lint and slang elaboration, three configs       no warning outside the waivers
+``make aes-bench`` from a clean build           36 s
+==============================================  ===================================================
+
+Faults planted by hand in copies of the RTL, each run through the five tests of the reduced
+configuration, the reset tests also with the bus at 2.9 ns:
+
+==============================================================  ===================================
+fault                                                           caught by
+==============================================================  ===================================
+one term dropped from MixColumns                                every test
+one reduction term dropped from GF(2^128) multiplication        every test
+text length one byte long in the length block                   every test
+``key_valid`` not cleared by the core reset                     reset_core
+a partial AAD block does not close the AAD                      errors
+key load not aborted by a bus reset                             reset_bus (watchdog)
+``in_ready`` and the FIFO write not gated by ``core_up``        every test, at the first release
+a block leaves only from the last stage                         vectors in the ring (watchdog);
+                                                                no effect with one stage
+==============================================================  ===================================
+
+Limitations
+-----------
+
+* That the core reset clears the key register and H, beyond ``key_valid``, cannot be seen at the
+  ports and is not checked.
+* Messages are short, so counter and length wrap-around are not reached.
+* No signoff check has been run on this block: not design, bench, coverage, mutants, gate-level
+  simulation, timing or crossings. The constraints were only read by OpenSTA on the synthesized
+  netlist. There, ``check_setup`` reports the missing input delays on the reset pins and
+  ``scan_en``, which have bounds instead, as on the link controller.
+* Only synthesis has been run. Floorplan, placement and the flow's trial of the core clock have
+  not, so the core side and both periods are estimates.

@@ -79,3 +79,4 @@ include tests/cases/link_ctrl/flow/link_ctrl.mk
 include tests/cases/link_ctrl/flow/link_scan.mk
 include tests/cases/link_ctrl/flow/link_replay.mk
 include tests/cases/link_ctrl/flow/link_results.mk
+include tests/cases/aes_gcm/flow/aes_gcm.mk

@@ -26,10 +26,11 @@ make_args=(
   NUM_CORES=$cores
 )
 
+# ORFS's stage goals must run in order, so make gets -j1 also under a parallel make test.
 run_make() {
   local case=$1 log=$2
   shift 2
-  make -C "$FLOW_HOME" \
+  make -j1 -C "$FLOW_HOME" \
     DESIGN_CONFIG="$cases_dir/$case/config.mk" \
     WORK_HOME="$root/build/small/$case/orfs" \
     "${make_args[@]}" "$@" >"$log" 2>&1 || {

@@ -18,7 +18,11 @@ cores=${NUM_CORES:-4}
 rm -rf "$out"
 results=$out/orfs/results/asap7/$case/base
 mkdir -p "$results"
-cp "$root/build/small/$case/orfs/results/asap7/$case/base/"* "$results/"
+# The copy is taken under the case's lock, because another test may be building its tree there.
+(
+  flock 9
+  cp "$root/build/small/$case/orfs/results/asap7/$case/base/"* "$results/"
+) 9>"$root/build/small/$case.lock"
 cat > "$out/pass1.tcl" <<TCL
 set ::small_case_odb $root/build/small/$case/3_place.odb
 source $root/build/small/$case/load.tcl
@@ -30,7 +34,7 @@ openroad -exit -no_init -no_splash "$out/pass1.tcl" > "$out/pass1.log" 2>&1 || {
   tail -20 "$out/pass1.log" >&2; echo "scan_flow.sh: pass 1 failed on $case" >&2; exit 1; }
 
 # tree and pass 2
-make -C "$FLOW_HOME" DESIGN_CONFIG="$cases_dir/$case/config.mk" WORK_HOME="$out/orfs" \
+make -j1 -C "$FLOW_HOME" DESIGN_CONFIG="$cases_dir/$case/config.mk" WORK_HOME="$out/orfs" \
   CORNER=WC "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*" NUM_CORES=$cores \
   SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$cases_dir/post_cts_scan.tcl SMALL_ROOT_DIR=$root \
   SCAN_SPEC=$cases_dir/$case/$spec.tcl SCAN_OUT=$out SCAN_PLANNER=$planner SCAN_SDC=$cases_dir/$case/$case.sdc \

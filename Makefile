@@ -6,13 +6,19 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 PLANNER := build/planner/alnasl-plan
 
+# OpenROAD, Verilator and sign-off threads of each test; CI lowers it to run the parts side by side
+TEST_CORES ?= 4
+
 .PHONY: test planner planner-test openroad-test small-test errors-test shiftcheck-test metrics-test
-.PHONY: link-lint link-bench link-reduced-test constraints-test faults model full
+.PHONY: link-lint link-bench link-reduced-start link-reduced-pass1 link-reduced-test constraints-test faults model full
 
 # planner
+# Under make -j the build takes its jobs from make's own pool, so parts side by side share them.
+PLANNER_JOBS = $(if $(findstring jobserver,$(MAKEFLAGS)),,-j8)
+
 planner:
 	cmake -S . -B build/planner -DCMAKE_BUILD_TYPE=Release >/dev/null
-	cmake --build build/planner -j8
+	cmake --build build/planner $(PLANNER_JOBS)
 
 planner-test: planner
 	ctest --test-dir build/planner -j8 --timeout 60 --output-on-failure
@@ -22,6 +28,8 @@ openroad-test: planner
 	tests/openroad/run_all.sh
 
 # small placed cases: the tool end to end, then the shift checker
+small-test errors-test metrics-test: export NUM_CORES = $(TEST_CORES)
+
 small-test: planner
 	tests/cases/small/scan_flow.sh mixed chains
 	tests/cases/small/scan_flow.sh mixed chains_restricted
@@ -36,8 +44,9 @@ errors-test: planner
 shiftcheck-test:
 	tests/shiftcheck/run.sh
 
+# The metrics script runs ORFS's stage goals, which must run in order, so it gets no share of -j.
 metrics-test:
-	tests/metrics/run.sh
+	MAKEFLAGS= tests/metrics/run.sh
 
 # link controller: lint, bench, and the reduced configuration end to end
 link-lint:
@@ -47,22 +56,66 @@ link-lint:
 LINK_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("tests/cases/link_ctrl/design.json"))["bench"]["plusargs"]))')
 
 link-bench:
-	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile run LANES=1 RUNS="$(LINK_RUNS)"
+	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile run LANES=1 RUNS="$(LINK_RUNS)" CORES=$(TEST_CORES)
 
-link-reduced-test: planner
-	$(MAKE) link-scan-cts LINK_LANES=1 LINK_CORES=8
+# The reduced block through pass 1 is built once for the two tests below.
+link-reduced-start:
+	$(MAKE) link-start LINK_LANES=1 LINK_CORES=$(TEST_CORES)
+
+link-reduced-pass1: planner link-reduced-start
+	$(MAKE) link-scan-pass1 LINK_LANES=1 LINK_CORES=$(TEST_CORES)
+
+link-reduced-test: link-reduced-pass1
+	$(MAKE) link-scan-cts LINK_LANES=1 LINK_CORES=$(TEST_CORES)
 	tests/cases/link_ctrl/flow/shift_check.sh lanes1-scan
 
 # constraints of the link controller, early sign-off on the reduced block after pass 1
-constraints-test: planner
-	$(MAKE) link-scan-pass1 LINK_LANES=1 LINK_CORES=8
-	signoff run signoff/link_ctrl.toml -D variant=lanes1-scan --early build/link_ctrl/lanes1-scan/results/asap7/link_ctrl/base/3_place.odb
+constraints-test: link-reduced-pass1
+	signoff run signoff/link_ctrl.toml -j $(TEST_CORES) -D variant=lanes1-scan --early build/link_ctrl/lanes1-scan/results/asap7/link_ctrl/base/3_place.odb
 
-# planted faults, each caught by its check
-faults:
-	tclsh tests/faults/run.tcl
+# planted faults, each caught by its check in its own copy under build/faults
+FAULT_IDS := $(shell awk -F'\t' '!/^\#/ && NF { print $$1 }' tests/faults/table.tsv)
+FAULT_RUNS := $(addprefix fault-,$(FAULT_IDS))
+.PHONY: $(FAULT_RUNS)
 
-test: planner-test openroad-test errors-test small-test shiftcheck-test metrics-test link-lint link-bench link-reduced-test constraints-test faults
+faults: $(FAULT_RUNS)
+	@test -n "$(FAULT_IDS)" || { echo "faults: no rows in tests/faults/table.tsv" >&2; exit 1; }
+
+$(FAULT_RUNS): fault-%:
+	@tclsh tests/faults/run.tcl $* || { tail -n 40 build/faults/$*.build.log build/faults/$*.log 2>/dev/null; exit 1; }
+
+# CI's test command. Every part runs in a sub-make of its own, side by side under make -j, with
+# its log in build/test. A failed part is named and the end of its log printed. Parts are listed
+# longest first, because make starts them in this order as jobs come free.
+TEST_PARTS := planner link-reduced-start link-reduced-pass1 link-reduced-test $(FAULT_RUNS) metrics-test \
+  openroad-test small-test errors-test constraints-test planner-test shiftcheck-test link-lint link-bench
+TEST_RUNS := $(addprefix test-,$(TEST_PARTS))
+TEST_LOGS := build/test
+TEST_TAIL ?= 100
+.PHONY: $(TEST_RUNS)
+
+test: $(TEST_RUNS)
+	@test -n "$(FAULT_IDS)" || { echo "test: no rows in tests/faults/table.tsv" >&2; exit 1; }
+	@echo "test: all $(words $(TEST_PARTS)) parts passed"
+
+test-planner-test test-openroad-test test-errors-test test-small-test: test-planner
+test-link-reduced-pass1: test-planner test-link-reduced-start
+test-link-reduced-test test-constraints-test: test-link-reduced-pass1
+test-link-bench: test-link-lint
+
+# Shared parts are made once above, and -o keeps a sub-make from making them again beside the
+# parts that read them.
+TEST_SHARED := planner link-reduced-start link-reduced-pass1
+
+$(TEST_RUNS): test-%:
+	@mkdir -p $(TEST_LOGS); start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(addprefix -o ,$(filter-out $*,$(TEST_SHARED))) $* > $(TEST_LOGS)/$*.log 2>&1; then \
+	  echo "test: $* passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test: $* FAILED after $$(( $$(date +%s) - start )) s; end of $(TEST_LOGS)/$*.log:"; \
+	  tail -n $(TEST_TAIL) $(TEST_LOGS)/$*.log | sed 's/^/$*| /'; \
+	  exit 1; \
+	fi
 
 # replay protocol model, outside CI
 model:

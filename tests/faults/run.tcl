@@ -3,8 +3,9 @@
 #
 # Usage: tclsh tests/faults/run.tcl [ID ...]
 # A fault is caught when its check exits non-zero. The run fails if any fault is missed or if a row's
-# line is no longer found. CI runs each check on the clean project first, so a catch is not a check
-# that fails anyway.
+# line is no longer found. make test also runs each check on the clean project, so a catch is not a
+# check that fails anyway. make faults runs each row in a process of its own, side by side, so a
+# row writes only into its own copy and its own logs.
 
 source [file join [file dirname [info script]] operators.tcl]
 set root [file normalize [file join [file dirname [info script]] .. ..]]

@@ -88,7 +88,8 @@ $(FAULT_RUNS): fault-%:
 # its log in build/test. A failed part is named and the end of its log printed. Parts are listed
 # longest first, because make starts them in this order as jobs come free.
 TEST_PARTS := planner link-reduced-start link-reduced-pass1 link-reduced-test $(FAULT_RUNS) metrics-test \
-  openroad-test small-test errors-test constraints-test planner-test shiftcheck-test link-lint link-bench
+  openroad-test small-test errors-test constraints-test planner-test shiftcheck-test aes-synth-reduced \
+  aes-bench link-lint link-bench aes-lint
 TEST_RUNS := $(addprefix test-,$(TEST_PARTS))
 TEST_LOGS := build/test
 TEST_TAIL ?= 100
@@ -102,6 +103,7 @@ test-planner-test test-openroad-test test-errors-test test-small-test: test-plan
 test-link-reduced-pass1: test-planner test-link-reduced-start
 test-link-reduced-test test-constraints-test: test-link-reduced-pass1
 test-link-bench: test-link-lint
+test-aes-bench: test-aes-lint
 
 # Shared parts are made once above, and -o keeps a sub-make from making them again beside the
 # parts that read them.

@@ -48,7 +48,9 @@ function(alnasl_tcl_tests file filter)
     add_test(NAME ${test}
       COMMAND ${ALNASL_TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/${file}
         -planner ${planner} -work ${CMAKE_CURRENT_BINARY_DIR}/work ${name})
-    set_tests_properties(${test} PROPERTIES TIMEOUT 900 LABELS planner)
+    # The slowest case takes about 30 s on a loaded machine; a planted fault that makes the
+    # planner spin must not hold CI for long.
+    set_tests_properties(${test} PROPERTIES TIMEOUT 120 LABELS planner)
   endforeach()
 endfunction()
 

@@ -18,9 +18,9 @@ configurations.
 =====================  ==========  =========  ===============================================
 parameter              full size   reduced    meaning
 =====================  ==========  =========  ===============================================
-``ROUND_STAGES``       1           1          round units in the cipher's ring
-``ROUND_COLUMNS``      4           1          state columns a round unit computes per cycle
-``GHASH_DIGIT``        16          4          bits of the GHASH operand multiplied per cycle
+``ROUND_STAGES``       2           1          round units in the cipher's ring
+``ROUND_COLUMNS``      1           1          state columns a round unit computes per cycle
+``GHASH_DIGIT``        8           4          bits of the GHASH operand multiplied per cycle
 ``FIFO_DEPTH_LOG2``    1           1          log2 of the entries of each FIFO
 =====================  ==========  =========  ===============================================
 
@@ -145,12 +145,11 @@ slower of the two sets the rate, and every message adds its J0 block and its len
 ===================  ===============  ===============  ===========================
 configuration        AES-128 block    AES-256 block    GHASH block
 ===================  ===============  ===============  ===========================
-full size            11 core cycles   15 core cycles   8 core cycles
+full size            22 core cycles   30 core cycles   16 core cycles
 reduced              44 core cycles   60 core cycles   32 core cycles
-two round stages     5.5 core cycles  7.5 core cycles  8 core cycles (the limit)
 ===================  ===============  ===============  ===========================
 
-At the full size and a 2.1 ns core clock that is 128 bits every 23 ns, about 5.5 Gbit/s, with
+At the full size and a 2.3 ns core clock that is 128 bits every 50.6 ns, about 2.5 Gbit/s, with
 AES-128.
 
 Ports
@@ -186,22 +185,40 @@ a port's valid to its ready or back.
 Clocks
 ======
 
-The two clocks are asynchronous to each other. Their periods are a first estimate. The flow's trial
-at placement will set the core clock just above the stock flow's limit, as it did for the link
-controller.
+The two clocks are asynchronous to each other. The core clock runs just above the stock flow's
+limit, which a placed trial found, as for the link controller.
 
 =========  ==========  ======================================================================
 clock      period      set by
 =========  ==========  ======================================================================
-clk_core   2.1 ns      the synthesized netlist's worst register-to-register path, plus wires
+clk_core   2.3 ns      the stock flow's limit at placement, 2,296.6 ps (below)
 clk_bus    1.0 ns      our choice for the host bus; its logic is a FIFO side and the ports
 =========  ==========  ======================================================================
 
-In the synthesized full-size netlist, with ideal clocks and no wires at the slow corner, the worst
-core path takes 1,742.8 ps of data arrival, from the ring register's pass count through the round
-constant, the key expansion's S-boxes and word chain, and AddRoundKey into the state register. With
-setup and the 25 ps uncertainty that is about 1,780 ps, and we add about 18% for placement, wires
-and the scan flops, which gives 2.1 ns. The worst bus path is 416.2 ps.
+Clock periods
+-------------
+
+The trial (``make aes-trial``) ran synthesis, floorplan and placement at full size with the core
+clock relaxed to 2.8 ns and the bus clock at 1.0 ns. We then took the worst setup path at
+placement, slow corner, ideal clocks, placement parasitics and the 5% derate. The worst core path
+runs from the cipher's step counter, which picks the column that each one-column unit works on,
+through the column select and the round logic into ring register 0:
+
+===================================  ===========
+item                                 ps
+===================================  ===========
+data arrival                         2229.3
+library setup                        42.3
+clock uncertainty (setup)            25.0
+limit                                2296.6
+core period                          2300
+===================================  ===========
+
+So the core clock runs at 2.3 ns, 3.4 ps above the limit. With the tighter clock the flow's own
+repair in floorplan and placement brought the worst core arrival down to 2,132.6 ps, and the
+start has 100.2 ps of setup slack. The worst bus path in the trial was an output, 483.2 ps from
+``u_output_fifo.read_binary`` to ``out_data`` against 575 ps required (the 400 ps output budget
+and the uncertainty), so 1.0 ns holds with 91.8 ps to spare.
 
 Resets
 ======
@@ -251,37 +268,48 @@ Sizes
 
 The counts come from the stock ORFS synthesis with this block's flow settings (clock gates inferred
 as ``ICGx1``, the link controller's dont-use list, which leaves ``DFFHQNx1`` as the only plain
-flop), run as ``make aes-synth`` and ``make aes-synth-reduced`` (the flow file is
+flop), run as ``make aes-sizes`` and ``make aes-synth-reduced`` (the flow file is
 ``tests/cases/aes_gcm/flow/aes_gcm.mk``). The scan flop counts and the paths come from
-``flow/synth_report.tcl`` on the synthesized database. The two-stage row is the same synthesis with
-``ROUND_STAGES`` 2, run by hand.
+``flow/synth_report.tcl`` on the synthesized database.
 
-==================  ==========  ==========  ==============
-figure              full size   reduced     two stages
-==================  ==========  ==========  ==============
-cells               23,963      15,669      33,275
-flops               2,208       2,415       2,731
-of them with an     8           8           8
+==================  ===========  ==========
+figure              full size    reduced
+==================  ===========  ==========
+cells               21,613       15,669
+flops               3,221        2,415
+of them with an     8            8
 asynchronous reset
-clock gates         10          11          9
-standard-cell area  3,011 um2   2,094 um2   not noted
-==================  ==========  ==========  ==============
+clock gates         10           11
+standard-cell area  2,890.1 um2  2,094 um2
+==================  ===========  ==========
 
 Pipeline depth and GHASH width
 ------------------------------
 
-A second round stage adds 9,312 cells, since each stage has 20 S-boxes and about 520 flops of its
-own. At
-the full size GHASH has to keep up with the cipher: one round stage takes 11 cycles for an AES-128
-block, so a 16-bit digit (8 cycles) is the narrowest that does, where an 8-bit one (16 cycles) would
-not. Two stages would need a 32-bit digit (4 cycles against 5.5) and come to well over 33,000 cells,
-a third above the 25,000 that the plan asks for. So the block has one round stage and a 16-bit
-digit, 23,963 cells, 4% under the estimate. We did not add or remove logic to meet the figure.
+The engine is to be pipelined and about 25,000 cells, so the full size has at least two round
+stages. GHASH has to keep up with the cipher, so each ring gets the narrowest digit whose block
+time does not exceed the ring's AES-128 block time. We synthesized the candidates with the flow's
+settings and the size report (``make aes-sizes`` with ``AES_FULL`` and ``AES_BUILD`` overridden):
 
-The reduced configuration computes one column per cycle and multiplies four bits at a time. It is
-about two thirds of the full size, not less, because the one-column unit still has 8 S-boxes and
-adds 256 flops for the columns done in earlier cycles, and the FIFOs, the key, the IV and GHASH's
-registers do not shrink. Its synthesis takes about two minutes.
+=================  ======  =============  ===========  ============  ===============
+stages x columns   digit   AES-128 block  GHASH block  cells         against 25,000
+=================  ======  =============  ===========  ============  ===============
+2 x 1              8       22 cycles      16 cycles    21,613        13.5% under
+2 x 2              16      11 cycles      8 cycles     28,748        15.0% over
+3 x 1              16      14.7 cycles    8 cycles     30,189        20.8% over
+2 x 4              32      5.5 cycles     4 cycles     over 33,275   over a third over
+=================  ======  =============  ===========  ============  ===============
+
+The last row was synthesized earlier with a 16-bit digit (33,275 cells), which does not keep up, so
+the 32-bit digit it needs would only add to it. Two stages of one column with an 8-bit digit come
+nearest, and they are the full size. We did not add or remove logic to meet the figure. Note that
+this ring is pipelined but not fast: it takes 22 cycles for an AES-128 block, where a single
+full-width stage took 11 (23,963 cells with a 16-bit digit), because a one-column unit needs four
+cycles a round. Two stages of two columns would keep that rate for 15% more cells than the plan.
+
+The reduced configuration computes one column per cycle in one stage and multiplies four bits at a
+time. It is about three quarters of the full size, not less, because the FIFOs, the key, the IV
+and GHASH's registers do not shrink. Its synthesis takes about two minutes.
 
 Scan flops
 ----------
@@ -291,30 +319,38 @@ Every flop is rising-edge. The dont_touch flops (below) include the 8 with an as
 =====================  ==========  ==========  ==========  ===========
 class                  flops       dont_touch  scan flops  reduced
 =====================  ==========  ==========  ==========  ===========
-clk_core, rising       1,918       13          1,905       2,112
+clk_core, rising       2,931       13          2,918       2,112
 clk_bus, rising        290         14          276         276
-total                  2,208       27          2,181       2,388
+total                  3,221       27          3,194       2,388
 =====================  ==========  ==========  ==========  ===========
 
-With every class mixed, the 10 chains hold 218 or 219 flops, and the longest is 0.4% over the mean
-of 218.1, inside the 1% bar. The bus domain holds an eighth of the flops (its FIFO sides and the
-pointer synchronizers), so chains of one domain each cannot be balanced. Almost three quarters of
-the core's flops are the ring register (524) and the 128-bit registers of the key (two), the IV,
-H, the tag mask and GHASH's operand and accumulator.
+With every class mixed, the 10 chains hold 319 or 320 flops, and the longest is 0.19% over the
+mean of 319.4, inside the 1% bar. The bus domain holds under a tenth of the flops (its FIFO sides
+and the pointer synchronizers), so chains of one domain each cannot be balanced. About three
+quarters of the core's flops are the ring (1,046 in its two registers and 480 for the columns done
+in earlier cycles) and the 128-bit registers of the key (two), H, the tag mask and GHASH's
+accumulator.
 
-The ten clock gates gate the ring register (two gates, 388 and 136 flops), each FIFO entry (four
-gates of 134 or 135), the input register (135), the IV (97), the tag mask (129) and GHASH's operand
-(112).
+The ten clock gates gate the two ring registers (1,046 flops), the columns done in earlier cycles
+(480), each FIFO entry (four gates of 134 or 135), the input register (135), the IV (97), the tag
+mask (129) and GHASH's operand (120). These counts are the loads of each gate's output in the
+placed start.
 
 Core size
 ---------
 
-The scan swap makes every plain flop 0.073 um2 larger and adds tie cells, and placement adds taps
-and buffers. The link controller's placed trial held 1.20 times its synthesized area, and we use that
-ratio here. The full-size block then needs 3,011 x 1.20 = 3,613 um2 of cells, and at 65% of the rows
-5,559 um2 of rows, so the core is 75 um square (5,625 um2, 64.2%). The reduced block needs
-2,094 x 1.20 / 0.65 = 3,866 um2, 62 um square. There are no macros. The flow's trial will give the
-real ratio, and the side is redone from it.
+The scan swap makes every plain flop 0.073 um2 larger and adds a tie cell for each SI, and
+placement adds taps and buffers. As a first estimate we took the link controller's placed ratio,
+1.20 times the synthesized area. The full-size block then needs 2,890.1 x 1.20 = 3,468 um2 of
+cells, and at 65% of the rows 5,336 um2, a core of 73 um square. The clock trial was placed on
+that core and held 3,194.8 um2 of cells on 5,294.7 um2 of rows, 60.3%. That is 1.105 times the
+synthesized area, lower than the link controller's, probably because a smaller share of this
+block's cells are flops that the swap enlarges.
+At the real ratio 65% needs 3,194.8 / 0.65 = 4,915 um2 of rows, so the core is 70 um square. The
+start holds 3,196.5 um2 of cells on 4,871.3 um2 of rows, 65.6%. There are no macros.
+
+The reduced block still uses the first estimate, 2,094 x 1.20 / 0.65 = 3,866 um2, 62 um square.
+It has not been placed.
 
 Dont-touch flops
 ================
@@ -361,7 +397,7 @@ ports                                   clock     edge    max       min
 ======================================  ========  ======  ========  ========
 ``in_*``, ``out_ready``                 clk_bus   rising  400 ps    0
 ``in_ready``, ``out_*``                 clk_bus   rising  400 ps    0
-``scan_in``, ``scan_out``               clk_core  rising  840 ps    0
+``scan_in``, ``scan_out``               clk_core  rising  920 ps    0
 ======================================  ========  ======  ========  ========
 
 Exceptions
@@ -372,10 +408,10 @@ paths                                          functional mode              reas
 =============================================  ===========================  ============================
 between the two clocks, both ways              max delay 1.0 ns, no hold    Gray pointers, core_up and
                                                                             FIFO storage read across
-``rst_core_n``, ``rst_bus_n``                  max delay 2.1 ns, no hold    asynchronous assertion,
+``rst_core_n``, ``rst_bus_n``                  max delay 2.3 ns, no hold    asynchronous assertion,
                                                                             synchronized release
-``scan_en``, ``test_mode``                     max delay 2.1 ns, no hold    held at 0 in operation
-to SI pins and lockup-latch D pins             max delay 2.1 ns             SI is selected only in shift
+``scan_en``, ``test_mode``                     max delay 2.3 ns, no hold    held at 0 in operation
+to SI pins and lockup-latch D pins             max delay 2.3 ns             SI is selected only in shift
 =============================================  ===========================  ============================
 
 Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` at the faster period, 1.0 ns,
@@ -388,8 +424,9 @@ clear logic. There are no clock groups and no full false paths.
 
 ``scan_en`` and ``test_mode`` are not held by case analysis in the functional SDC, so the flow
 repairs shift hold along with everything else. The scan hops are held only to the longer period,
-2.1 ns, which a hop of a few hundred ps meets with room to spare. The shift mode checks their setup
-at 10 ns.
+2.3 ns, which a hop of a few hundred ps meets with room to spare. The shift mode checks their setup
+at 10 ns. The bound leaves out SI pins that are still tied low, because before stitching it would
+otherwise match no path, which the sign-off reports as a fault.
 
 Shift mode
 ----------
@@ -402,6 +439,27 @@ end on SI, stay timed for setup and hold. The port budgets are the functional on
 reach flops directly in test mode and keep their bound without a hold check. They also get an input
 delay at the core clock's edge, because ``core_up``'s D sees nothing but the two pins in this mode
 and would otherwise be unconstrained.
+
+Flow
+====
+
+The block goes through stock ORFS on asap7 with the link controller's shared flow scripts. Clock
+gates are inferred in synthesis as ``ICGx1``, the plain flops become ``SDFHx1`` right after the
+floorplan with SE on ``scan_en`` and SI tied low, and the scan ports go in pairs on the south edge.
+The settings are in ``tests/cases/aes_gcm/flow/config.mk``.
+
+==============================  =================================================================
+target                          what it does
+==============================  =================================================================
+``make aes-start``              synthesis, floorplan with the scan swap, placement; each stage
+                                runs only when the content of its inputs has changed
+``make aes-start-report``       the start's cells, scan flops by domain and edge, areas, timing
+                                and a placement picture, under ``build/aes_gcm/start/report``
+``make aes-trial``              the start's stages with the core clock relaxed to 2.8 ns, under
+                                ``build/aes_gcm/trial``
+==============================  =================================================================
+
+The start's ``3_place.odb`` is frozen before the stitcher is tuned on the block.
 
 Verification
 ============
@@ -464,11 +522,12 @@ These were run on the RTL of this document.
 run                                             result
 ==============================================  ===================================================
 all 9 runs, reduced, ring and full size         pass, under 0.4 s each
-4 tests x 15 seeds x 3 bus periods, reduced,    540 of 540 pass
-ring and full size
+random, errors, reset_core and reset_bus x      540 of 540 pass
+15 seeds x bus periods of 0.7, 1.0 and 2.9 ns,
+reduced, ring and full size
 vectors on a flipped tag                        fails at the model's check of case 1, as it must
 lint and slang elaboration, three configs       no warning outside the waivers
-``make aes-bench`` from a clean build           36 s
+``make aes-bench`` from a clean build           42 s
 ==============================================  ===================================================
 
 Faults planted by hand in copies of the RTL, each run through the five tests of the reduced
@@ -494,9 +553,9 @@ Limitations
 * That the core reset clears the key register and H, beyond ``key_valid``, cannot be seen at the
   ports and is not checked.
 * Messages are short, so counter and length wrap-around are not reached.
-* No signoff check has been run on this block: not design, bench, coverage, mutants, gate-level
-  simulation, timing or crossings. The constraints were only read by OpenSTA on the synthesized
-  netlist. There, ``check_setup`` reports the missing input delays on the reset pins and
-  ``scan_en``, which have bounds instead, as on the link controller.
-* Only synthesis has been run. Floorplan, placement and the flow's trial of the core clock have
-  not, so the core side and both periods are estimates.
+* Only the early sign-off has been run on this block, on the placed start: constraints in both
+  modes and the tap rule. It passes, and notes that the reset pins and ``scan_en`` are timed by
+  their bounds alone, with no port budget, as on the link controller. Design, bench, coverage,
+  mutants, gate-level simulation, timing with parasitics and crossings have not been run.
+* The block has been placed, not stitched, given a clock tree or routed. The reduced
+  configuration has only been synthesized.

@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-set core_period 2100
+set core_period 2300
 set bus_period  1000
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_bus  -period $bus_period  [get_ports clk_bus]
@@ -64,14 +64,26 @@ foreach {from to} {clk_core clk_bus clk_bus clk_core} {
 }
 
 # scan hops
+# An SI pin that is still tied low is no hop yet, and a bound on it would match no path.
+set scan_hop_pins {}
+foreach pin [get_pins -quiet -hierarchical */SI] {
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    lappend scan_hop_pins $pin
+  }
+}
+foreach latch [get_cells -quiet -hierarchical -filter "ref_name =~ D?Lx*"] {
+  lappend scan_hop_pins {*}[get_pins -quiet -of_objects $latch -filter "lib_pin_name == D"]
+}
 # SI and lockup-latch D pins are selected only while scan_en is 1, when both clocks run at the
 # 10 ns shift period, so their setup is checked in the shift mode. Here each hop is held only to
 # the longer period, which a hop of a few hundred ps meets with room to spare, and hold stays
 # timed, so the flow repairs shift hold.
-set scan_hop_pins [get_pins -quiet -hierarchical */SI]
-foreach latch [get_cells -quiet -hierarchical -filter "ref_name =~ D?Lx*"] {
-  lappend scan_hop_pins {*}[get_pins -quiet -of_objects $latch -filter "lib_pin_name == D"]
-}
 if {[llength $scan_hop_pins]} {
   set_max_delay -ignore_clock_latency [expr {max($core_period, $bus_period)}] -to $scan_hop_pins
 }

@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # functional periods, for the port budgets and crossing bounds
-set core_period 2100
+set core_period 2300
 set bus_period  1000
 
 # clocks at the shift period, in phase at their ports

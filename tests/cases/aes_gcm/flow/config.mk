@@ -2,9 +2,9 @@
 
 AES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../../..)
 AES_CASE := $(AES_ROOT)/tests/cases/aes_gcm
-AES_ROUND_STAGES ?= 1
-AES_ROUND_COLUMNS ?= 4
-AES_GHASH_DIGIT ?= 16
+AES_ROUND_STAGES ?= 2
+AES_ROUND_COLUMNS ?= 1
+AES_GHASH_DIGIT ?= 8
 AES_FIFO_DEPTH_LOG2 ?= 1
 
 export DESIGN_NAME     = aes_gcm
@@ -30,7 +30,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan: core side from the synthesized size, see the block's specification (62 um reduced)
-AES_CORE_UM  ?= 75
+AES_CORE_UM  ?= 70
 AES_MARGIN_UM = 2
 export DIE_AREA  = 0 0 $(shell echo "$(AES_CORE_UM) + 2 * $(AES_MARGIN_UM)" | bc) $(shell echo "$(AES_CORE_UM) + 2 * $(AES_MARGIN_UM)" | bc)
 export CORE_AREA = $(AES_MARGIN_UM) $(AES_MARGIN_UM) $(shell echo "$(AES_CORE_UM) + $(AES_MARGIN_UM)" | bc) $(shell echo "$(AES_CORE_UM) + $(AES_MARGIN_UM)" | bc)
@@ -46,6 +46,10 @@ export PLACE_DENSITY = 0.72
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(AES_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# scan stitching
+# The shared stitching scripts find the project under this name.
+export LINK_ROOT_DIR = $(AES_ROOT)
 
 # reports
 export SKIP_REPORT_METRICS = 1

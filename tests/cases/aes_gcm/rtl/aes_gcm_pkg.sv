@@ -3,13 +3,13 @@ package aes_gcm_pkg;
 
   // Reduced configuration: define AES_GCM_ROUND_STAGES=1, AES_GCM_ROUND_COLUMNS=1, AES_GCM_GHASH_DIGIT=4
 `ifndef AES_GCM_ROUND_STAGES
-`define AES_GCM_ROUND_STAGES 1
+`define AES_GCM_ROUND_STAGES 2
 `endif
 `ifndef AES_GCM_ROUND_COLUMNS
-`define AES_GCM_ROUND_COLUMNS 4
+`define AES_GCM_ROUND_COLUMNS 1
 `endif
 `ifndef AES_GCM_GHASH_DIGIT
-`define AES_GCM_GHASH_DIGIT 16
+`define AES_GCM_GHASH_DIGIT 8
 `endif
 `ifndef AES_GCM_FIFO_DEPTH_LOG2
 `define AES_GCM_FIFO_DEPTH_LOG2 1

@@ -7,7 +7,7 @@ CONFIG ?= reduced
 # and ring takes blocks out of a middle stage of a three-stage ring
 PARAMS_reduced := 1 1 4 1
 PARAMS_ring := 3 2 8 2
-PARAMS_full := 1 4 16 1
+PARAMS_full := 2 1 8 1
 PARAMS := $(PARAMS_$(CONFIG))
 DEFINES := -DAES_GCM_ROUND_STAGES=$(word 1,$(PARAMS)) -DAES_GCM_ROUND_COLUMNS=$(word 2,$(PARAMS)) \
   -DAES_GCM_GHASH_DIGIT=$(word 3,$(PARAMS)) -DAES_GCM_FIFO_DEPTH_LOG2=$(word 4,$(PARAMS))

@@ -49,7 +49,7 @@ module aes_gcm_tb;
   string test = "random";
   string vector_file = "tests/fixtures/aes_gcm/gcm_vectors.txt";
   int unsigned seed = 1;
-  real core_period = 2.1;
+  real core_period = 2.3;
   real bus_period = 1.0;
   int drift_per_mille = 5;
   int messages = 40;

@@ -9,8 +9,14 @@ lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 out=$root/build/link_ctrl/$variant/metrics
 mkdir -p "$out"
 
+# A reduced run (lanes1-scan) is judged against its own start (lanes1-start).
+case $variant in
+  lanes*-*) start=${variant%%-*}-start ;;
+  *) start=start ;;
+esac
+
 export SCAN_METRICS_FINAL=$root/build/link_ctrl/$variant/results/asap7/link_ctrl/base/6_final.odb
-export SCAN_METRICS_START=$root/build/link_ctrl/start/results/asap7/link_ctrl/base/3_place.odb
+export SCAN_METRICS_START=$root/build/link_ctrl/$start/results/asap7/link_ctrl/base/3_place.odb
 export SCAN_METRICS_OUT=$out/metrics.txt
 export SCAN_METRICS_LIBERTY="$(ls $lib/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_SS_nldm_2*.lib.gz $lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib | tr '\n' ' ')"
 export SCAN_METRICS_CHANGES="$*"

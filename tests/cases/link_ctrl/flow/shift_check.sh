@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Shift checker on a link controller run: shift_check.sh VARIANT [STAGE] [SCANDEF]
 # The netlist is written from the stage's database; the SCANDEF defaults to the tool's pass 2.
+# SHIFT_CHECK_JOBS sets the checker's build jobs (8 unless given).
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../../.." && pwd)
@@ -24,4 +25,4 @@ test -s "$out/$stage.v"
 
 "$root/tools/shiftcheck/shiftcheck" -scandef "$scandef" -netlist "$out/$stage.v" \
   -spec "$root/tests/cases/link_ctrl/chains.tcl" -clocks "clk_core clk_tx clk_rx" \
-  -chains 16 -balance 1.01 -work "$out/work" -jobs 8
+  -chains 16 -balance 1.01 -work "$out/work" -jobs "${SHIFT_CHECK_JOBS:-8}"

@@ -133,11 +133,11 @@ Build the reduced start (synthesis, floorplan with the swap, placement):
 
    $ make link-start LINK_LANES=1 LINK_CORES=4
    ...
-   stage.sh: 1_synth done in 61 s
+   stage.sh: 1_synth done in 67 s
    ...
-   stage.sh: 2_floorplan done in 92 s
+   stage.sh: 2_floorplan done in 125 s
    ...
-   stage.sh: 3_place done in 125 s
+   stage.sh: 3_place done in 172 s
    $ grep FLW-0903 build/link_ctrl/lanes1-start/logs/asap7/link_ctrl/base/2_1_floorplan.log
    [INFO FLW-0903] scan_swap: 2248 flops replaced by scan flops
 
@@ -334,17 +334,17 @@ Running both passes
 
    $ make link-scan-cts LINK_LANES=1 LINK_CORES=4
    ...
-   alnasl-scan: pass 1 done in 20 s
-   stage.sh: 3_scan done in 44 s
+   alnasl-scan: pass 1 done in 23 s
+   stage.sh: 3_scan done in 58 s
    ...
    alnasl-scan: 104 hops below the hold target, planning round 2
    ...
    alnasl-scan: 1 hops below the hold target, planning round 3
    ...
-   alnasl-scan: pass 2 done in 101 s
-   stage.sh: 4_cts done in 217 s
+   alnasl-scan: pass 2 done in 89 s
+   stage.sh: 4_cts done in 236 s
 
-From an empty build folder, the start, pass 1 and the tree took 9 min 11 s. The second and third
+The start took 6 min 5 s, and pass 1 with the tree 4 min 57 s. The second and third
 rounds of pass 2 are normal. After the first round the tool times its result in the shift view, and
 every hop that measures below the target goes back to the planner with its measured slack. The pass
 ends when no hop misses, when a round removes no miss, after four rounds or after 600 s. The run
@@ -526,30 +526,31 @@ stitched but unrouted block:
    $ signoff run signoff/link_ctrl.toml -D variant=lanes1-scan --early build/link_ctrl/lanes1-scan/results/asap7/link_ctrl/base/3_place.odb -j 4
    ...
    PASS  placement    2 of 2 items passed, 2 s
-   PASS  exceptions   3 of 3 items passed, 23 s
-   PASS  sdc          24 of 24 items passed, 23 s
-   PASS  constrained  19 of 19 items passed, 23 s
+   PASS  exceptions   3 of 3 items passed, 26 s
+   PASS  sdc          24 of 24 items passed, 26 s
+   PASS  constrained  19 of 19 items passed, 26 s
    ...
    SIGNOFF PARTIAL link_ctrl-lanes1-scan (not signed off): 4 passed; ...
 
 An early run never ends better than ``PARTIAL``. Slack, clocks and the electrical limits are judged
 on the routed block with extracted parasitics, so we route the reduced block, run the shift checker
-again on the routed netlist and time both modes:
+again on the routed netlist and time both modes. The detailed route of the reduced block took
+32 min on four threads and peaked at 4.9 GB (``5_2_route.log``).
 
 .. code-block:: console
 
    $ make link-scan LINK_LANES=1 LINK_CORES=4
    ...
-   stage.sh: 5_route done in 1979 s
+   stage.sh: 5_route done in 2171 s
    ...
-   stage.sh: 6_final done in 213 s
+   stage.sh: 6_final done in 160 s
    $ SHIFT_CHECK_JOBS=4 tests/cases/link_ctrl/flow/shift_check.sh lanes1-scan 6_final
    ...
    verdict: PASS
    16 passed, 0 failed
    $ signoff run signoff/link_ctrl.toml -D variant=lanes1-scan --only timing -j 4
    ...
-   FAIL  slack        34 of 35 items passed, 91 s
+   FAIL  slack        34 of 35 items passed, 78 s
            fail hold/shift/FF: -0.007716 ns (at least 0), scan_in[3] to u_lane[0].u_rx.pos_half[21]$_DFF_P_/SI; 5 of 4605 endpoints miss, by 0.02023 ns in all
    ...
    SIGNOFF FAIL link_ctrl-lanes1-scan (not signed off): 7 passed; failed: slack; ...

@@ -9,12 +9,14 @@ every flop left off a chain.
 
 | document | contents |
 |---|---|
+| [doc/user_guide.rst](doc/user_guide.rst) | adding the tool to an ORFS flow, worked through the reduced link controller |
 | [doc/alnasl_scan.rst](doc/alnasl_scan.rst) | commands, chain spec, snapshot, plan, change list, SCANDEF, report, errors |
 | [doc/alnasl_scan_planner.rst](doc/alnasl_scan_planner.rst) | the planner's rules for both passes |
 | [doc/alnasl_scan_openroad.rst](doc/alnasl_scan_openroad.rst) | the passes inside OpenROAD, the timing views, legalization |
 | [doc/shiftcheck.rst](doc/shiftcheck.rst) | the shift checker |
 | [doc/scan_metrics.rst](doc/scan_metrics.rst) | scan-only wirelength and area |
-| [doc/link_ctrl.rst](doc/link_ctrl.rst) | the first test block, the link controller |
+| [doc/link_ctrl.rst](doc/link_ctrl.rst) | the first test block, the link controller, and its back end |
+| [doc/aes_gcm.rst](doc/aes_gcm.rst) | the second test block, the AES-GCM engine |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and covers |
 
 ## Using it
@@ -26,7 +28,9 @@ In OpenROAD, with the block's Liberty, database and functional SDC loaded (the f
 
 Pass 1 runs on the placed database. Pass 2 runs in the flow's post-tree hook, before the flow's own
 timing repair (`flow/post_cts.tcl` sources `flow/alnasl_pass2.tcl` when `SCAN_POST_CTS_TCL` names
-it). `tests/cases/link_ctrl/chains.tcl` is an example chain spec.
+it). `tests/cases/link_ctrl/chains.tcl` is an example chain spec, and the user guide works through a
+whole run. `alnasl_scan -version` and `alnasl-plan --version` give the version, which also heads the
+chain report, the SCANDEF and the change list.
 
 ## Building and testing
 
@@ -39,12 +43,17 @@ which CI runs through `.ci/run`, is
 It runs the planner's unit tests, the OpenROAD-side tests, the bad-input cases, the two small placed
 cases end to end (pass 1, tree, pass 2, shift checker), the shift checker's and the metrics' own
 tests, the link controller's lint and bench, the reduced link controller (one lane) through pass 1,
-the tree and pass 2 with the shift checker, the early sign-off of its constraints, and the planted
-faults of `tests/faults/table.tsv`. Full-size runs are outside CI:
+the tree and pass 2 with the shift checker, the early sign-off of its constraints, the AES-GCM
+block's lint, bench and reduced synthesis, and the planted faults of `tests/faults/table.tsv`, each
+in a copy of the project. The parts run side by side under `make -j` (`.ci/run` gives it the
+machine's core count and two threads to each tool), each with its log in `build/test/`; a failed
+part is named with the end of its log. Full-size runs are outside CI:
 
     make model          # the replay protocol model of the link controller
     make full           # the link controller's start, stock baseline and its mixed-clock reference,
-                        # the tool's run (build/link_ctrl/scan) and the noise runs
+                        # the tool's run (build/link_ctrl/scan) and the noise runs side by side,
+                        # then replay of both change lists, sign-off, shift checker and metrics
+    make aes-start      # the AES-GCM block's frozen start
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
 A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine at most three

@@ -41,6 +41,14 @@ make -j1 -C "$FLOW_HOME" DESIGN_CONFIG="$cases_dir/$case/config.mk" WORK_HOME="$
   do-cts > "$out/cts.log" 2>&1 || {
   tail -30 "$out/cts.log" >&2; echo "scan_flow.sh: tree or pass 2 failed on $case" >&2; exit 1; }
 
+# both change lists replayed on their passes' inputs
+"$root/flow/alnasl_replay.sh" pass1 "$root/build/small/$case/3_place.odb" "$out/pass1/changes.tcl" \
+  "$results/3_place.odb" "$out/replay" > /dev/null || {
+  cat "$out/replay/summary.txt" >&2; echo "scan_flow.sh: pass 1 replay differs on $case" >&2; exit 1; }
+"$root/flow/alnasl_replay.sh" pass2 "$out/pass2_start.odb" "$out/pass2/changes.tcl" \
+  "$out/pass2_end.odb" "$out/replay" > /dev/null || {
+  cat "$out/replay/summary.txt" >&2; echo "scan_flow.sh: pass 2 replay differs on $case" >&2; exit 1; }
+
 # netlist for the shift checker
 cat > "$out/netlist.tcl" <<TCL
 read_db $results/4_cts.odb

@@ -60,116 +60,134 @@ A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine
 should run at once. `make test` passed in full through `.ci/run` at every landing, on a fresh clone
 with an empty home folder; the last landed run took 51 minutes beside the full-size runs.
 
+## Release 1.0
+
+* Pass 1 builds the assigned number of balanced chains after placement, mixing clock domains and
+  edges where the chain spec allows, with lockup latches, clock gates opened through their test
+  pins on the scan-enable tree, and a buffer at every scan port.
+* Pass 2 runs in the post-tree hook, reorders with the built tree's arrivals (segment moves and
+  kicks) and puts delay cells on the hops that are short of shift hold, in measured rounds.
+* Each pass writes the edited design, SCANDEF, a replayable change list and a chain report, all
+  headed with the version; `alnasl_scan -version` and `alnasl-plan --version` report it.
+* The post-tree hook saves pass 2's input and output databases, and `make link-replay` replays
+  both passes' change lists on the full-size block and compares every connection, instance and
+  placement.
+* The link controller's back end is in its second version (setup margin and SRAM hold margin of
+  the flow's repair, block specification, Back end); the start is unchanged.
+
 ## Status
 
 The first release is judged on the full-size link controller (four lanes, 12 SRAMs, three
 clocks, 16 chains, 8,728 scan flops after 264 synchronizer stages stay off). The start is frozen
 (`runs/link_ctrl/start.md`); the stock baseline is `execute_dft_plan` with domains unmixed
-(`runs/link_ctrl/baseline.md`). The figures below are from the routed and signed-off final
-databases of the baseline and of the tool's tenth run (tool at `beec31b`, folder
-`build/link_ctrl/scan10`, record `runs/link_ctrl/scan_runs_7_10.md`), with the sign-off
-configuration of `ca2e4ca`. Numbered runs were built with `make link-scan-final LINK_SCAN=scanN`.
-The noise runs are two reruns of the baseline's back end after a no-edit pass that shuffles the
-instance order (`make link-noise`, seeds 1 and 2, at `a767931`).
+(`runs/link_ctrl/baseline.md`). Every figure below comes from one `make full` in a clean clone with
+an empty build folder (started on `9ced685`, finished on `84b783e` with no stage input changed),
+record `runs/link_ctrl/release_1_0.md`: the baseline (`build/link_ctrl/baseline`), the tool's run
+(`build/link_ctrl/scan`) and the noise runs (`build/link_ctrl/noise1`, `noise2`: the baseline's back
+end after a no-edit pass that shuffles the instance order), all on the second version of the back
+end, signed off with signoff 1.6d and `signoff/link_ctrl.toml`.
 
-| bar | target | stock baseline | alnasl-scan, run 10 | state |
+| bar | target | stock baseline; noise run 2 | alnasl-scan | state |
 |---|---|---|---|---|
 | chain count | 16 | 16 | 16 | met |
 | chains shift (shift checker, routed netlist) | every chain | 2 of 16 (clock gates stay closed in shift) | 16 of 16 | met |
 | balance (longest over mean) | at most 1.01 | 1.2136 | 1.0009 | met |
-| shift hold (sign-off, SS and FF) | no violations | 4 scan-in hops fail | none (worst +0.5 ps at FF, a path into an SRAM) | met |
-| shift setup | met | +355.4 ps | +346.4 ps | met |
-| functional setup, worst at SS | no worse than baseline beyond noise | +106.8 ps; reruns +109.0 and +106.4 ps | +81.2 ps | **missed** (25 ps below the lowest of the three; known issue 1) |
+| shift hold (sign-off, SS and FF) | no violations | 2 and 4 scan-in hops fail; the same in noise run 2 | none (worst +1.3 ps at FF) | met |
+| shift setup | met | +345.0 ps; +353.4 ps | +357.3 ps | met |
+| functional setup, worst at SS / FF / TT | no worse than the lowest of the baseline and its reruns beyond their spread | +197.2 / +684.2 / +515.0 ps; +196.0 / +686.3 / +516.8 ps | +201.1 / +685.4 / +516.2 ps | met against the baseline and noise run 2; noise run 1 not yet signed off |
 | slew, capacitance, fanout | no worse than baseline | no pin over a limit | no pin over a limit | met |
-| added area | under 2% | 416.5 um2, 5.31% (the flow's cells on scan hops) | 141.7 um2, 1.87%: tool 104.9 um2 (1.39%), flow 36.8 um2 | met |
-| routed scan wirelength | not above stock | 20,069 um | 19,732 um (-1.7%) | met |
+| added area | under 2% | 472.2 um2, 5.96% (the flow's cells on scan hops) | 144.9 um2, 1.91%: tool 106.7 um2, flow 38.2 um2 | met |
+| routed scan wirelength | not above stock | 20,415 um; 20,426 um | 19,756 um (-3.2%) | met |
 
-Sign-off's placement, routing, equivalence, crossings and structure checks pass on both final
-databases, and its slack check passes every mode and corner on run 10. Its electrical check fails on
-run 10 for 13 ports without a buffer (known issue 3), as it fails on the baseline for 13 scan-in
-ports. Run 6 (`runs/link_ctrl/scan_runs_5_6.md`, tool at `3924be3`) routed with 171.0 um2 (2.25%)
-and 20,556 um, and run 4 with 188.1 um2 and 20,573 um; run 10 met both bars with a stronger reorder
-(segment moves and kicks).
+The area is taken against the final database's standard-cell area (7,579.9 um2 in the tool's run:
+LEF footprints without fillers, decaps and macros); against that area less the counted scan cells
+it is 1.95%. The tool's run passes sign-off's slack check in every mode and corner and its
+electrical check (the port-buffer rule included), and placement, routing, equivalence, structure
+and crossings pass. It fails sign-off's `clocks` check on one clock pin of 9,009 (64.0 ps of slew at
+the typical corner against 60 ps; known issue 3). Replaying both passes' change lists at full size
+gave databases equal to the passes' outputs.
+
+Earlier runs of the tool on the first version of the back end are recorded in `runs/link_ctrl/`
+(run 10: `scan_runs_7_10.md`, which missed functional setup at SS by 25 ps for the reason that the
+second version removed).
 
 Smaller results:
 
 * The reduced link controller (one lane, 2,182 scan flops) runs in CI through pass 1, the tree and
   pass 2; all 16 chains shift in the checker, and its constraints pass the early sign-off checks.
+  The user guide's run on a fresh clone took it through routing (see known issue 4).
 * The small cases `plain` (105 flops) and `mixed` (328 flops, three clocks, both edges, clock gates,
   synchronizers, an SRAM) shift correctly with every-class mixing and with restricted mixing,
-  including the lockup latch after a flop behind a clock inverter.
+  including the lockup latch after a flop behind a clock inverter, and both passes' change lists
+  replay to equal databases.
 * The replay model of the link controller passes (859,656 states, about 13 s) and catches seven
   planted faults; the block's bench passes all twelve runs at one and four lanes.
 * CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
-  the constraints); each was caught in the CI run of `99ea63c`.
+  the constraints, one in pass 2's hold prediction).
+* The AES-GCM engine, the second release's block, has its RTL, bench (against the published GCM
+  test cases), constraints and a frozen start (`runs/aes_gcm/start.md`); its stock baseline is
+  being built.
 
 ## Known issues
 
 Each entry gives the reason. Figures name the run they come from; run records are in `runs/`.
 
-1. **Functional setup at SS is 25 ps below the baseline and its reruns on run 10** (+81.2 ps
-   against +106.8, +109.0 and +106.4 ps; FF and TT are no worse than the lowest of the three). The worst path
-   of run 10 runs from `_66864_` through `_39290_` into the enable of the clock gate `_65500_`,
-   and it is the same path as at the tree (pass 2's view: +80.7 ps). In the baseline and its
-   reruns the flow's repair found 9 setup endpoints after the tree and upsized four cells, among
-   them `_39290_` (`INVx1` to `INVx2`), which sped up this path too; in run 10 it found no setup
-   violation and sized nothing, so the path kept the sizing of the start. The tool's hop on
-   `_66864_` is 1.4 um. The chains thus cost no setup here, but the bar compares final figures, and
-   it is missed. Run 6 ended at +113.5 ps with the same flow, so the tool's runs vary far more
-   than the shuffled reruns of the baseline (2.6 ps). No setup-margin repair or ECO was run.
-2. **The flow still adds a quarter of the scan area.** Of run 10's 141.7 um2, 36.8 um2 are the
-   flow's: 137 `HB4xp67` after the tree on hops that sat within 3 ps of the tool's 10 ps target,
-   and 313 `BUFx2` at global routing, where the routed clock parasitics move the skew between
-   leaves by more than that. A 3 ps guard on the target (run 8) took the first kind away but cost
-   the tool 49 um2 for 32 um2 saved, so the target stays at the flow's margin. Pass 2 measures with
-   placement parasitics and cannot see the second kind.
-3. **Port buffers not yet run at full size.** Run 10 (`beec31b`) fails sign-off's port_buffers
-   check on 13 ports: `scan_en`, whose own net fed the clock gates' test pins, and the scan ports
-   that meet a chain's first or last element directly. Since `99ea63c` pass 1 buffers every scan
-   port and connects the test pins to the scan-enable tree (planner specification, Port buffers and
-   Clock gates); the reduced link controller meets the rule, but no full-size run has been judged
-   since. The test pins add load to the tree's nets (59 loads on one net of the reduced block), which
-   no rule of the tool checks, and the scan-in hop is not checked against the port buffer's limit.
-4. **Port hops are planned only from measurement.** The planner has no arrival for a port, so the
-   first round of pass 2 plans no delay cells on the hops from scan-in ports and into scan-out
-   ports, and the reorder cannot pick an early-clocked element for a chain's start.
-5. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
+1. **Noise run 1 of the release run had not been signed off when this README was written.** It
+   waited for a detailed-route slot behind the other three back ends, so the functional setup bar
+   is judged against the baseline and noise run 2 only (spread 2.1 ps at FF, 1.8 ps at TT).
+2. **The flow still adds a quarter of the scan area.** Of the release run's 144.9 um2, 38.2 um2 are
+   the flow's: 136 `HB4xp67` after the tree on hops that sat within a few ps of the tool's 10 ps
+   target, and 333 `BUFx2` at global routing, where the routed clock parasitics move the skew
+   between leaves. A 3 ps guard on the target (run 8) took the first kind away but cost the tool
+   more than it saved. Pass 2 measures with placement parasitics and cannot see the second kind.
+3. **One clock pin over the typical-corner slew limit.** Sign-off's `clocks` check fails on the
+   release run for `u_lane[0].u_core_rx.read_pointer[4]` (64.0 ps against ASAP7's 60 ps at TT).
+   The tree is the flow's and is built before pass 2; the first version's baseline failed the same
+   rule on 6 pins and run 10 on 3. No branch's flow repairs clock slew at the typical corner.
+4. **Scan-in hops into flops of another clock get no hold repair from the flow.** The functional
+   constraints time the scan ports against `clk_core` and bound its crossings without a hold check,
+   so only pass 2, with placement parasitics, sees a scan-in hop whose first flop is on `clk_rx` or
+   `clk_tx`. On the routed reduced block (the user guide's run) five such hops missed shift hold at
+   FF by up to 7.7 ps; in the full-size release run every hop met it (worst +1.3 ps).
+5. **Port hops are planned only from measurement.** The planner has no arrival for a port, so the
+   first round of pass 2 plans no delay cells on them, and the reorder can move a flop whose hop
+   is short of hold to a chain's start, where only a measured round sees it.
+6. **Port pairs follow the cut, not the chains' places.** The pieces go to chains in port order,
+   so on run 10 several chains sat 40 to 80 um east or west of their port pair. Assigning pairs
+   to chains by distance would save about 2.5% of the scan wire (`runs/link_ctrl/port_hops.md`);
+   it was not made for this release.
+7. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
    about 45,000; 51,947 instances placed with taps and ties). A BCH code per lane was the last
    function added; a larger one did not map in ABC in reasonable time.
-6. **Stamps written without a rebuild, and runs outside the make targets.** The start's stamps
-   were refreshed twice and the baseline's stitch, tree and route stamps once, each after an edit
-   that the stage does not read; all are recorded in `runs/link_ctrl/start.md` and
-   `runs/link_ctrl/baseline.md`. Run 4's finish stage and the global routing of runs 7 and 8 were
-   run by calling ORFS directly, and run 8 read a chain spec that is not committed (the hold
-   target at 13 ps). Run 9's detailed routing was killed for want of memory and not rerun.
-7. **Floorplan off the track grid.** The upper SRAM row of the start lies half an M4 pitch off the
+8. **Floorplan off the track grid.** The upper SRAM row of the start lies half an M4 pitch off the
    grid; `flow/macro_on_track.tcl` moves those macros by 24 nm before global routing in every
    branch instead of a rebuilt start.
-8. **Second release not built**: the AES-GCM block and the netlist-drop run (reading a previous
-   SCANDEF) are not started.
-9. **Replay of pass 2's change list in the flow** needs the database that pass 2 started from,
-   which the post-tree hook does not save; the replay is tested on the small cases only.
-10. **No unit test for the removal of old delay cells when a flop moves to another chain** (found
-    and fixed on the full-size run, which exercises it).
-11. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
+9. **Second release not finished.** The AES-GCM engine's full size is 21,613 cells, 13.5% under the
+   planned 25,000, with a two-stage ring of one-column rounds (a wider stage overshoots by 15%).
+   Its stock baseline and noise reruns are being built, the released tool has not been run on it,
+   and the netlist-drop run (reading a previous SCANDEF) is not started.
+10. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a
     foreign flop directly (a qualified bus capture) counts as a synchronizer first stage and stays
     off the chains.
-12. **The shift checker is zero-delay** and does not predict a latch that follows a latch; timing
+11. **The shift checker is zero-delay** and does not predict a latch that follows a latch; timing
     of the shift is judged by sign-off, not by the checker.
-13. **The reorder's settings were chosen on the link controller's snapshot**, the only full-size
+12. **The reorder's settings were chosen on the link controller's snapshot**, the only full-size
     one: the area weight of 40 um per um2, twenty candidates, segments of up to six flops and up
-    to 8,000 kicks. At weight 40 the segment moves alone left almost no margin on either bar;
-    the kicks gave the margin that run 10 shows. A second block will show whether they hold.
-14. **Pass 2 took 352 s on run 10**, more than the few minutes a pass is aimed at: the first
-    round's reorder took 115 s, most of it in the kicks, and four rounds of shift views the rest.
-15. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
+    to 8,000 kicks. A second block will show whether they hold.
+13. **Pass 2 took 678 s in the release run** (352 s on run 10, with less else running), more than
+    the few minutes a pass is aimed at: the reorder's kicks and the shift views of three rounds.
+14. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
     `SDFLx1` (`flow/scan_liberty.tcl`), and its synchronizer stages are excluded by name
     patterns, since it finds none by structure.
-16. **The kick tests hang on a few hops.** The unit tests that catch a kick lengthening a
-    protected or limited hop do so through two of their twelve held drivers, with one seed of the
-    case's shuffle; a change to the planner's move order could leave them passing without
-    exercising the check.
-17. **Functional hold into the SRAMs is close.** Run 10's worst hold is +0.5 ps at FF, on a path
-    into an SRAM's address (run 6 failed a data pin by 1.9 ps). These are functional paths that the
-    flow repairs, and sign-off times the SRAMs from a typical view only.
+15. **Unit-test reach.** The kick tests catch a removed growth check on three seeds of a row case,
+    but each case only through 3 to 5 of its 12 held drivers, and the two older kick cases through
+    2. The shared plan checks do not look for an old delay cell left on an element's output; only
+    the `moved_cells` tests do.
+16. **`tcl/alnasl/metrics.tcl` opens `/dev/stderr` for writing**, which truncates a log that
+    shares a file with its standard output (as `scan_metrics.sh`'s `metrics.log` does); the
+    figures file is not affected. It was left as it is because the release run's stages hash
+    `tcl/alnasl/`.
+17. **`signoff/link_ctrl.toml` reads the full-size start's netlist** for every variant, so a whole
+    sign-off of the reduced block would compare against the wrong one (its timing group does not
+    read it). The flow hooks find the project through `LINK_ROOT_DIR`, named after the first block.

@@ -142,8 +142,11 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    more than it saved. Pass 2 measures with placement parasitics and cannot see the second kind.
 3. **One clock pin over the typical-corner slew limit.** Sign-off's `clocks` check fails on the
    release run for `u_lane[0].u_core_rx.read_pointer[4]` (64.0 ps against ASAP7's 60 ps at TT).
-   The tree is the flow's and is built before pass 2; the first version's baseline failed the same
-   rule on 6 pins and run 10 on 3. No branch's flow repairs clock slew at the typical corner.
+   Its leaf net `clknet_leaf_17_clk_core_regs` (a `BUFx24` driving 17 flops) also carries an SRAM's
+   clock pin, which `flow/post_cts.tcl` hangs on the nearest leaf after the tree is built, so the
+   tree was sized without that load. The tree and the hook are the flow's, shared by every branch
+   and built before pass 2 (the first version's baseline failed the rule on 6 pins, run 10 on 3).
+   A macro clock pin needs a leaf with room for it, or a buffer of its own.
 4. **Scan-in hops into flops of another clock get no hold repair from the flow.** The functional
    constraints time the scan ports against `clk_core` and bound its crossings without a hold check,
    so only pass 2, with placement parasitics, sees a scan-in hop whose first flop is on `clk_rx` or

@@ -68,8 +68,10 @@ included (every scan port now meets a buffer, and the clock-gate test pins hang 
 tree). Placement, routing, equivalence (scan enable and test mode at 0), structure and crossings
 pass. Sign-off fails one check: `clocks`, where one clock pin of 9,009
 (`u_lane[0].u_core_rx.read_pointer[4]`) has 64.0 ps of slew at the typical corner against ASAP7's
-60 ps. The first version's baseline failed the same rule on 6 pins and run 10 on 3; the clock tree
-is the flow's, built before pass 2, and no branch's flow repairs clock slew at the typical corner.
+60 ps. That pin's leaf net, `clknet_leaf_17_clk_core_regs` (a `BUFx24`, 17 flops), also carries
+an SRAM's clock pin, which the flow's post-tree hook hangs on the nearest leaf after the tree is
+built, so the tree was sized without the macro's load. The same net and pins are in the baseline's
+tree. The first version's baseline failed the same rule on 6 pins and run 10 on 3.
 
 Hold into the SRAMs, which run 10 passed by 0.5 ps at FF: no SRAM input is among the 15 worst
 hold paths at FF (the 15th has +13.8 ps). Timed with the flow's constraints on sign-off's extracted

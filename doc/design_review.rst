@@ -223,8 +223,8 @@ Found in the runs
      - serious
      - The back end's second version repairs every endpoint below a 150 ps setup margin after the
        tree and at global routing, in every branch; the start is unchanged.
-     - the release run of ``make full`` (baseline, two reruns and the tool's run on the second
-       version)
+     - the release run of ``make full``: at SS the tool's run ends at +201.1 ps against +197.2
+       and +196.0 ps for the baseline and its second rerun
    * - T9
      - The flow's last hold repair sees global routing's parasitics, which put more delay on the
        long nets into the SRAM pins than extraction finds: run 10's worst SRAM input ended at
@@ -232,4 +232,5 @@ Found in the runs
      - moderate
      - The flow repairs hold at the SRAM clock pins to a 30 ps uncertainty, which the sign-off
        constraints do not carry.
-     - the release run of ``make full``
+     - the release run of ``make full``: no SRAM input among the 15 worst hold paths at FF
+       (the 15th at +13.8 ps)

@@ -457,9 +457,49 @@ target                          what it does
                                 and a placement picture, under ``build/aes_gcm/start/report``
 ``make aes-trial``              the start's stages with the core clock relaxed to 2.8 ns, under
                                 ``build/aes_gcm/trial``
+``make aes-baseline``           the stock scan step on a copy of the start, then clock tree,
+                                routing and final, under ``build/aes_gcm/baseline``
+``make aes-noise``              the baseline's back end twice more on the stitched database after
+                                a no-edit pass that shuffles the instances (seeds 1 and 2, under
+                                ``build/aes_gcm/noise1`` and ``noise2``)
+``make aes-results``            sign-off of those three runs, the shift checker on the stock
+                                chains and the scan metrics
 ==============================  =================================================================
 
 The start's ``3_place.odb`` is frozen before the stitcher is tuned on the block.
+
+Back end
+--------
+
+The stages after placement read ``tests/cases/aes_gcm/flow/backend.mk``. It takes ``config.mk``
+as it is, so the start is not rebuilt, and adds the run-time flop libraries of the stock scan step
+and the link controller's hooks before the clock tree (``flow/pre_cts.tcl``) and before global
+routing (``flow/pre_global_route.tcl``). The block has no macros, so the macro clock-pin steps of
+those hooks find nothing to do: no clock pin is held off the tree or hung back on it, and
+``flow/macro_hold.tcl`` sets its hold uncertainty on an empty pin list, which leaves the clocks'
+own 10 ps. What the hooks still do here is free the ``HBxp67`` delay cells for hold repair and cap
+the hold buffers at 10% of the instances, with the cap's error kept as a warning.
+
+The repair after the tree and at global routing works on every endpoint below a setup margin, as
+in the link controller's second back end. There the margin came from routed runs of that block (its
+worst sign-off endpoint plus what routing took from it) and is 150 ps, 7.9% of its 1,900 ps core
+period. This block had no routed run to measure before its baseline, so we keep the same share of
+its own period:
+
+=========================================  ========
+item                                       ps
+=========================================  ========
+link controller's margin                   150
+link controller's core period              1,900
+this block's core period                   2,300
+2,300 x 150 / 1,900                        181.6
+setup margin, rounded up                   182
+=========================================  ========
+
+The margin (``AES_SETUP_MARGIN`` in ``tests/cases/aes_gcm/flow/aes_gcm_baseline.mk``) and the
+macro hold uncertainty of 30 ps go to the tree, routing and final stages as ``SETUP_SLACK_MARGIN``
+and ``MACRO_HOLD_UNCERTAINTY``. Detailed routes run through ``flow/slot.sh`` with at most three at
+once; ``AES_ROUTE_SLOTS`` names the slot folder, which other runs on the machine can share.
 
 Verification
 ============

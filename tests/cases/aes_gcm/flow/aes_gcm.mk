@@ -104,3 +104,5 @@ aes-trial:
 	sed 's/^set core_period [0-9]*$$/set core_period $(AES_TRIAL_PERIOD)/' $(AES_CASE)/constraints/aes_gcm.sdc > $(AES_BUILD)/trial/aes_gcm.sdc
 	grep -qx 'set core_period $(AES_TRIAL_PERIOD)' $(AES_BUILD)/trial/aes_gcm.sdc
 	$(MAKE) --no-print-directory aes-start-report AES_START=trial AES_SDC=$(AES_BUILD)/trial/aes_gcm.sdc
+
+include $(AES_CASE)/flow/aes_gcm_baseline.mk

@@ -106,3 +106,4 @@ aes-trial:
 	$(MAKE) --no-print-directory aes-start-report AES_START=trial AES_SDC=$(AES_BUILD)/trial/aes_gcm.sdc
 
 include $(AES_CASE)/flow/aes_gcm_baseline.mk
+include $(AES_CASE)/flow/aes_gcm_scan.mk

@@ -1,0 +1,45 @@
+# AES-GCM engine: alnasl-scan's run on the frozen start (included by aes_gcm.mk after the baseline)
+#
+#   make aes-scan    pass 1 on a copy of the start, tree with pass 2, routing, final
+#
+# The run uses the tool and the back end exactly as the link controller's release run does; only
+# the chain spec is the block's own.
+
+AES_SCAN      := scan
+AES_SPEC      := $(AES_CASE)/chains.tcl
+AES_SCAN_TOOL := $(AES_TOOL) flow/alnasl_pass1.tcl flow/alnasl_pass2.tcl
+aes_scan_env   = SCAN_SPEC=$(abspath $(AES_SPEC)) SCAN_PLANNER=$(abspath $(AES_PLANNER)) \
+  SCAN_OUT=$(AES_BUILD)/$(AES_SCAN)/alnasl
+
+.PHONY: aes-scan aes-scan-pass1 aes-scan-pass1-run aes-scan-cts aes-scan-route aes-scan-final
+
+aes-scan-pass1: aes-start $(AES_PLANNER)
+	$(call aes_stage,$(AES_SCAN),3_scan) $(call aes_results,$(AES_START))/3_place.odb \
+	  $(call aes_results,$(AES_START))/3_place.sdc $(AES_SPEC) $(AES_BACK_FILES) $(AES_SCAN_TOOL) -- \
+	  $(AES_MAKE) aes-scan-pass1-run
+
+aes-scan-pass1-run:
+	rm -rf $(call aes_results,$(AES_SCAN)) $(AES_BUILD)/$(AES_SCAN)/alnasl
+	mkdir -p $(call aes_results,$(AES_SCAN)) $(AES_BUILD)/$(AES_SCAN)/alnasl
+	cp $(call aes_results,$(AES_START))/* $(call aes_results,$(AES_SCAN))/
+	mv $(call aes_results,$(AES_SCAN))/3_place.odb $(call aes_results,$(AES_SCAN))/3_place_start.odb
+	$(call aes_back_orfs,$(AES_SCAN)) $(aes_scan_env) \
+	  RUN_SCRIPT=$(abspath flow/alnasl_pass1.tcl) RUN_LOG_NAME_STEM=3_6_alnasl run
+	test -f $(AES_BUILD)/$(AES_SCAN)/alnasl/pass1/scan.def
+
+aes-scan-cts: aes-scan-pass1
+	$(call aes_stage,$(AES_SCAN),4_cts,$(AES_BACKEND)) $(call aes_results,$(AES_SCAN))/3_place.odb $(AES_SDC) \
+	  $(AES_SPEC) $(AES_BACK_FILES) $(AES_CTS_FILES) $(AES_SCAN_TOOL) -- \
+	  $(call aes_back_orfs,$(AES_SCAN)) $(aes_scan_env) SCAN_POST_CTS_TCL=$(abspath flow/alnasl_pass2.tcl) \
+	  $(AES_BACKEND) do-cts
+
+aes-scan-route: aes-scan-cts
+	$(call aes_stage,$(AES_SCAN),5_route,$(AES_BACKEND)) $(call aes_results,$(AES_SCAN))/4_cts.odb \
+	  $(AES_BACK_FILES) $(AES_GRT_FILES) -- \
+	  $(aes_route_slot) $(call aes_back_orfs,$(AES_SCAN)) $(AES_BACKEND) do-route
+
+aes-scan-final: aes-scan-route
+	$(call aes_stage,$(AES_SCAN),6_final,$(AES_BACKEND)) $(call aes_results,$(AES_SCAN))/5_route.odb $(AES_BACK_FILES) -- \
+	  $(call aes_back_orfs,$(AES_SCAN)) $(AES_BACKEND) do-finish do-gds
+
+aes-scan: aes-scan-final

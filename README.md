@@ -134,9 +134,12 @@ Smaller results:
 
 Each entry gives the reason. Figures name the run they come from; run records are in `runs/`.
 
-1. **Noise run 1 of the release run had not been signed off when this README was written.** It
-   waited for a detailed-route slot behind the other three back ends, so the functional setup bar
-   is judged against the baseline and noise run 2 only (spread 2.1 ps at FF, 1.8 ps at TT).
+1. **Noise run 1 of the release run did not finish.** It waited for a detailed-route slot behind
+   the other three back ends, and the machine stopped before its route ended. It is being rebuilt
+   in a second clean clone (`make link-noise-1` at `d152c60`, whose stage inputs equal
+   `9ced685`'s). Until its figures are recorded, the functional setup bar is judged against the
+   baseline and noise run 2 only (spread 2.1 ps at FF, 1.8 ps at TT). A third run can only lower
+   the lowest figure and widen the spread, so it cannot turn the bar's verdict from met to missed.
 2. **The flow still adds a quarter of the scan area.** Of the release run's 144.9 um2, 38.2 um2 are
    the flow's: 136 `HB4xp67` after the tree on hops that sat within a few ps of the tool's 10 ps
    target, and 333 `BUFx2` at global routing, where the routed clock parasitics move the skew

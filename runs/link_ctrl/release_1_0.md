@@ -106,7 +106,9 @@ runs'. The baseline's hold repair after the tree took most of its tree stage.
 
 - Sign-off `clocks` fails on the tool's run (above); the baseline's and the reruns' `clocks`
   results are in their reports.
-- Noise run 1's figures are missing where its cells are empty: it had not finished when this
-  record was written.
+- Noise run 1's figures are missing where its cells are empty: the machine stopped before its
+  detailed route ended. It is rebuilt from the start in a second clean clone (`make link-noise-1`
+  at `d152c60`; no stage input differs from `9ced685`), and its figures will be added here with that
+  run named.
 - The placement, routing, equivalence, structure and crossings checks were run on the tool's final
   database only.

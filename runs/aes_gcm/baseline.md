@@ -1,0 +1,95 @@
+# AES-GCM engine: stock-stitching baseline and noise reruns
+
+The baseline is the stock OpenROAD scan step run on a copy of the frozen start (see the start
+record), followed by the link controller's second back end: clock tree with the post-tree repair,
+global and detailed routing, and the final stage. The two noise reruns take the stitched database
+through a no-edit pass of the tool that only writes the instances in a shuffled order (seeds 1 and
+2), and then through the same back end. `make aes-baseline aes-noise` builds them under
+`build/aes_gcm/baseline`, `noise1` and `noise2`, and `make aes-results` signs them off.
+
+## Start
+
+`make aes-start` was rebuilt from scratch in `/work/main` at `cd54f72` on 2026-12-22 (14:30 UTC),
+with an empty build folder, beside other runs. The files that the start record's hash covers are
+byte for byte those of `2961c18` (the start record's commit; `tools/block_hash.sh aes_gcm` on a
+copy of that commit gives the recorded `aea82e91...`), except `flow/aes_gcm.mk`, which gained the
+two lines that include the baseline's and the tool's targets. The hash over the current checkout
+differs (`539fd067...`) because `flow/` now also holds the files of the stages after the start
+(`backend.mk`, `aes_gcm_baseline.mk`, `aes_gcm_scan.mk` and the checkers' wrappers), which no
+start stage reads. An earlier rebuild at `2961c18`, whose routes were lost when its machine
+stopped, gave the start record's figures exactly.
+
+## Stitching
+
+`flow/stock_stitch.tcl` runs `execute_dft_plan` with the domains unmixed, on the run-time flop
+libraries with `test_cell` groups (`flow/scan_liberty.tcl`), as for the link controller:
+
+    set_dft_config -clock_mixing no_mix -max_length 330 -max_chains 9 \
+      -scan_enable_name_pattern scan_en -scan_in_name_pattern {scan_in[{}]} \
+      -scan_out_name_pattern {scan_out[{}]}
+
+The flops that the specification keeps off the chains are given by two name patterns,
+`*.stage1*` and `*.key_valid*`. The script sets each match `dont_touch` while the step runs, and
+with it every flop that the match feeds through buffers and inverters, which catches the renamed
+second stages (`q[n]`, `u_core_up_sync.q`). That gave 20 flops, not 19: `key_valid`'s QN drives
+the D pin of `u_core.u_sequencer.keyless` directly, so the follower rule took `keyless` too,
+although it is an ordinary flop. The stock baseline therefore has one scan flop fewer on its
+chains than the block has (3,193 against 3,194). The eight reset-synchronizer flops have no scan
+twin, and the step skips them itself (DFT-0007).
+
+The step tied each stitched SE straight to `scan_en`, and the script put the 3,193 pins back on
+their buffered nets. It removed the 3,203 tie cells left without a load (3,193 SI and 10
+`scan_out`). No port was added.
+
+### Chain count
+
+The stock step gives each class (clock, edge) `min(ceil(n / max_length), max_chains)` chains,
+with one `-max_length` and one `-max_chains` for every class. Here it filled each chain of a class
+to `ceil(n / chains)` and left the rest to the last.
+
+| class | scan flops | kept off | stitched | chains | lengths |
+|---|---|---|---|---|---|
+| clk_core rising | 2,927 | 10 (8 pointer stages, `key_valid`, `keyless`) | 2,917 | min(ceil(2917 / 330), 9) = 9 | 8 x 325, 317 |
+| clk_bus rising | 286 | 10 (8 pointer stages, 2 `core_up` stages) | 276 | ceil(276 / 330) = 1 | 276 |
+| total | 3,213 | 20 | 3,193 | 10 | longest 325 |
+
+Ten chains need one bus chain and nine core chains: a second bus chain needs `max_length` below
+276, and the core then gets at most eight (`max_chains` 8), whose longest is ceil(2917 / 8) = 365.
+By the rule above, any `max_length` from 325 to 364 with `max_chains` of 9 or more gives the same
+counts as 330 and 9; only 330 and 9 were run. The mean over 10 chains is 319.3, so the longest is
+1.79% above it, against the 1% bar.
+
+| chain | 0-7 | 8 | 9 |
+|---|---|---|---|
+| ports | `scan_in[0-7]`, `scan_out[0-7]` | `scan_in[8]`, `scan_out[8]` | `scan_in[9]`, `scan_out[9]` |
+| flops | 325 each (core) | 317 (core) | 276 (bus) |
+
+## Clock tree and repair
+
+The tree step is the stock one with `SKIP_CTS_REPAIR_TIMING = 1`, the shared hooks before and
+after it, and the margins of the block's specification (setup 182 ps, macro hold uncertainty
+30 ps). The macro steps found nothing, as they should on a block without macros:
+
+    [INFO FLW-0951] pre_cts: 0 macro clock pins held off the tree
+    [INFO FLW-0953] post_cts: 0 macro clock pins on leaf nets
+    [INFO FLW-0954] macro_hold: hold uncertainty 30 at 0 macro clock pins
+
+The tree builder took the ten clock gates as macro sinks of the two roots (eight on the core
+clock, two on the bus clock), built a tree below each gate, the largest for the 1,046 ring
+register flops, and one for the free flops of each clock (656 core, 20 bus). The repair after the
+tree then did this:
+
+| repair | endpoints below the margin | worst before | what it added | worst after |
+|---|---|---|---|---|
+| hold (10 ps margin) | 1,119 | -74.5 ps at the SI of `u_core.u_cipher.slot[0][804]` | 982 hold buffers (+3.1% area) | +10.0 ps |
+| setup (182 ps margin) | 587 | -150.8 ps at `scan_out[9]` | 52 cells sized up, 19 buffers, 4 clones, 11 pin swaps | -150.8 ps at `scan_out[9]`; +183.1 ps at every other endpoint |
+
+The step took about 3 minutes (183 s for each of the three runs). The three runs reached exactly
+the same counts after the tree: the shuffled instance order changed nothing up to here.
+
+`scan_out[9]` cannot be repaired. Chain 9 is the bus chain, so its last flop is a bus flop, while
+`scan_out` has its output delay on the core clock (920 ps, 40% of 2.3 ns). The functional SDC
+bounds every path from the bus clock to the core clock at 1.0 ns, so the flop's clock-to-output
+and the wire to the port have 80 ps, and they take 230.8 ps. The path exists only in shift, where
+both clocks run at 10 ns. The constraint is part of the frozen start, so it was not changed; every
+run whose last flop on a chain is a bus flop will show it in functional setup.

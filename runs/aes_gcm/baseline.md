@@ -93,3 +93,51 @@ bounds every path from the bus clock to the core clock at 1.0 ns, so the flop's 
 and the wire to the port have 80 ps, and they take 230.8 ps. The path exists only in shift, where
 both clocks run at 10 ns. The constraint is part of the frozen start, so it was not changed; every
 run whose last flop on a chain is a bus flop will show it in functional setup.
+
+## Routing and final
+
+The baseline's global and detailed routing took 4,745 s, including the wait for a route slot
+behind the link controller's noise run 1, and the final stage 299 s (stage stamps in
+`build/aes_gcm/baseline/stamps/`).
+
+## Results of the baseline
+
+Sign-off `timing` with `signoff/aes_gcm.toml` (signoff 1.6d, `make aes-signoff-baseline`), the
+shift checker (`tests/cases/aes_gcm/flow/shift_check.sh baseline 6_final`) and the scan metrics
+(`tests/cases/aes_gcm/flow/scan_metrics.sh baseline`), run at 17:11 to 17:25 UTC on `6_final.odb`.
+
+| figure | baseline |
+|---|---|
+| chains, longest over mean | 10 (9 core, 1 bus), 1.0179 |
+| shift checker, routed netlist | 0 of 10 pass |
+| functional setup SS / FF / TT, flop to flop and inputs | +211.1 / +393.4 / +332.6 ps |
+| functional setup at outputs SS / FF / TT | -116.6 / -15.6 / -51.8 ps, `scan_out[9]` only |
+| functional hold SS / FF / TT | +23.6 / +3.2 / +10.7 ps |
+| shift setup SS / FF | +760.7 / +891.5 ps |
+| shift hold SS / FF | +23.6 / +3.2 ps |
+| routed scan wire | 8,072.5 um (3,781 nets, detailed routing) |
+| cells on scan-only nets | 724 (709 `HB4xp67`, 14 `BUFx2`, 1 `BUFx12f`), 73.6 um2, 2.21% of 3,339.2 um2 |
+
+The worst functional setup is the path into `scan_out[9]` that the tree section above foresaw:
+chain 9 is the bus chain, and its last flop reaches a port whose output delay is on the core
+clock through the 1.0 ns clock-to-clock bound. Every other output passes. The cells on scan-only
+nets are all the flow's: the hold repair after the tree on the stock hops, which the stock step
+leaves without any hold work.
+
+The shift checker fails every chain. The stock step leaves the clock gates' test pins tied low, so
+in shift the gated flops get no clock and the stream through them does not arrive; the checker
+counts 22 to 57 bad stream positions per chain. This is the stock step's known limit, the one the
+tool's clock-gate handling addresses, and the target `aes-results-checks` expects it.
+
+Sign-off's electrical group fails in the baseline on two counts: two pins over the 320 ps slew
+limit at SS (`load_slew7209/A` and the QN of `u_output_fifo.storage[1][75]`, both 352.7 ps), and the
+port-buffer rule on all ten `scan_out` ports and `scan_in[9]` (the stock step connects them
+straight to flops). Parasitics, corners, clocks, exceptions, constraints and the SDC checks pass.
+The placement, routing, equivalence, structure and crossings checks (`aes-signoff-baseline`'s
+second part) were not run: the make target stops at the first part's failure.
+
+## Not run, or failed
+
+- Noise reruns 1 and 2: their back ends were still running when this part of the record was
+  written; their figures follow in the same record when they end.
+- The baseline's placement, routing, equivalence, structure and crossings checks (above).

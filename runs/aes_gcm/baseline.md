@@ -124,10 +124,12 @@ clock through the 1.0 ns clock-to-clock bound. Every other output passes. The ce
 nets are all the flow's: the hold repair after the tree on the stock hops, which the stock step
 leaves without any hold work.
 
-The shift checker fails every chain. The stock step leaves the clock gates' test pins tied low, so
-in shift the gated flops get no clock and the stream through them does not arrive; the checker
-counts 22 to 57 bad stream positions per chain. This is the stock step's known limit, the one the
-tool's clock-gate handling addresses, and the target `aes-results-checks` expects it.
+The shift checker fails every chain: both its stream and its state comparison are bad on each
+(for chain 0, 41 of 72 stream checks and 10,112 of 20,800 state checks). It traced 649 clock
+elements to a shift clock and left 2,544 untraced. The stock step leaves the clock gates' test
+pins tied low, so in shift the gated flops get no clock; that is the expected cause, and the
+target `aes-results-checks` expects the failure, but the checker's report was not read down to the
+individual flops.
 
 Sign-off's electrical group fails in the baseline on two counts: two pins over the 320 ps slew
 limit at SS (`load_slew7209/A` and the QN of `u_output_fifo.storage[1][75]`, both 352.7 ps), and the

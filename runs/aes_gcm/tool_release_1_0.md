@@ -1,0 +1,66 @@
+# AES-GCM engine: alnasl-scan 1.0.0 run unchanged on the frozen start
+
+The released tool (version 1.0.0; its files, `tcl/alnasl/`, `src/planner/`,
+`flow/alnasl_pass1.tcl` and `flow/alnasl_pass2.tcl`, are byte for byte those of the release run's
+commit `9ced685`) was run by `make aes-scan` in `/work/main` at `cd54f72`/`f1a4f1e`, started at
+16:40 UTC on 2026-12-22, on the start that `runs/aes_gcm/start.md` records and the baseline record
+rebuilt. The chain spec is `tests/cases/aes_gcm/chains.tcl`: ten chains on `scan_in[9:0]` and
+`scan_out[9:0]`, `scan_en`, `test_mode`, a 10 ns shift period, every domain and edge allowed to mix,
+and the link controller's hold target of 10 ps. No tool setting or reorder constant was changed
+for this block. The back end is the baseline's (block specification, second version: 182 ps
+setup margin, 30 ps SRAM hold uncertainty, which finds no macro here).
+
+This record was committed before any change to the tool.
+
+## Pass 1 (after placement), 51 s
+
+| figure | value |
+|---|---|
+| scan flops on chains | 3,195 of 3,221 (26 off as synchronizer stages, found by structure) |
+| chains, lengths | 10: five of 320, five of 319; longest over mean 1.0016 |
+| classes | chain 0 holds the 276 bus flops and 44 core flops with one lockup latch; chains 1 to 9 are core only |
+| added cells | 22, 1.75 um2: 1 lockup latch, 20 port buffers, 1 buffer; 3,215 tie cells removed |
+| placement-estimated scan wire | 3,929 um over the ten chains |
+| shift hold at the placement view | -1.9 to -3.8 ps on each chain's scan-in hop (left for pass 2) |
+
+## Pass 2 (after the tree), 267 s
+
+Pass 2 reordered with the tree's latencies and fixed the shift hold in its view: every chain ends
+with predicted and measured hold of +10.0 to +10.3 ps against the 10 ps target. It added 222 cells
+and removed 19 (net 14.58 um2 for both passes' cells), 16 to 34 delay cells per chain. The chains'
+estimated wire after pass 2 is 4,994 um.
+
+## Tree and repair after pass 2
+
+| repair | endpoints below the margin | what it added | worst after |
+|---|---|---|---|
+| setup (182 ps margin) | 578 | 75 cells sized up, 21 buffers, 8 clones, 13 pin swaps | +180.1 ps at `out_data[83]`; 12 endpoints left below the margin |
+| hold (10 ps margin) | 440 | 311 hold buffers (+1.0% area) | +10.0 ps |
+
+The baseline's same step found 587 setup and 1,119 hold endpoints and added 982 hold buffers.
+
+The hold repair's worst endpoints are scan-in (`SI`) pins, for example
+`u_core.u_cipher.slot[0][669]/SI` at +7.5 ps during the repair. Pass 2 ended with every hop at 10 ps
+or more in its own view, so the flow's view of the same hops is a few ps lower: the same
+disagreement as on the link controller (README known issue 2), here on more hops. Its cause was
+not traced in this run; the cells it added count against the scan area when they sit on
+scan-only nets.
+
+## Findings so far, before routing
+
+- **`key_valid` is on a chain.** The block's specification keeps `u_core.u_sequencer.key_valid`
+  off the chains (Specification, dont_touch flops), so that no shifted pattern can mark a zeroized
+  key register as loaded. The netlist does not carry the `dont_touch` attribute on that flop, and
+  the chain spec of this run did not list it with `set_scan_dont_touch`, so the tool put it and
+  `u_core.u_sequencer.keyless` on `chain_3` (the pass-1 SCANDEF lists both). The tool did what its spec
+  said; the spec missed the block owner's rule. The stock baseline excluded both by name. A rerun
+  needs `set_scan_dont_touch -inst ... -reason` for `key_valid`.
+- **One chain mixes the clocks.** The tool's balance (1.0016) needs 44 core flops on the bus chain,
+  joined by one lockup latch; the baseline's stock step, with domains unmixed, has 1.0179.
+
+## Not run yet
+
+Global and detailed routing were running when this record was written (the route was in its first
+pass of the detailed router at 17:45 UTC), and the final stage, sign-off, the shift checker and the
+scan metrics had not run. Their figures against the baseline and noise reruns are to follow in
+this record; until then no bar is judged on this block.

@@ -127,8 +127,13 @@ Smaller results:
 * CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
   the constraints, one in pass 2's hold prediction).
 * The AES-GCM engine, the second release's block, has its RTL, bench (against the published GCM
-  test cases), constraints and a frozen start (`runs/aes_gcm/start.md`); its stock baseline is
-  being built.
+  test cases), constraints and a frozen start (`runs/aes_gcm/start.md`). Its stock baseline is
+  routed and signed off (`runs/aes_gcm/baseline.md`): functional setup +211.1 / +393.4 / +332.6 ps
+  at SS / FF / TT apart from the bus chain's `scan_out[9]` path (-116.6 ps at SS), 0 of 10 chains
+  through the shift checker, 8,072.5 um of scan wire, 73.6 um2 (2.21%) of the flow's hold cells.
+  The released tool's unchanged run (`runs/aes_gcm/tool_release_1_0.md`) has passed both passes
+  (10 chains, 1.0016) and the tree; its routing and the noise reruns had not ended when this was
+  written.
 
 ## Known issues
 
@@ -172,8 +177,11 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    branch instead of a rebuilt start.
 9. **Second release not finished.** The AES-GCM engine's full size is 21,613 cells, 13.5% under the
    planned 25,000, with a two-stage ring of one-column rounds (a wider stage overshoots by 15%).
-   Its stock baseline and noise reruns are being built, the released tool has not been run on it,
-   and the netlist-drop run (reading a previous SCANDEF) is not started.
+   Its baseline is recorded; its noise reruns and the released tool's routed run had not ended
+   when this was written, so no bar is judged on it yet. The tool's run put `key_valid`, which the
+   block's specification keeps off the chains, on a chain, because the chain spec did not list it
+   and the netlist does not carry its `dont_touch`. The netlist-drop run (reading a previous
+   SCANDEF) is not started.
 10. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a
     foreign flop directly (a qualified bus capture) counts as a synchronizer first stage and stays

@@ -2,7 +2,7 @@
 
 The released tool (version 1.0.0; its files, `tcl/alnasl/`, `src/planner/`,
 `flow/alnasl_pass1.tcl` and `flow/alnasl_pass2.tcl`, are byte for byte those of the release run's
-commit `9ced685`) was run by `make aes-scan` in `/work/main` at `cd54f72`/`f1a4f1e`, started at
+commit `9ced685`) was run by `make aes-scan` in `/work/main` at `2b4c78b` (the commit that adds the target and the chain spec), started at
 16:40 UTC on 2026-12-22, on the start that `runs/aes_gcm/start.md` records and the baseline record
 rebuilt. The chain spec is `tests/cases/aes_gcm/chains.tcl`: ten chains on `scan_in[9:0]` and
 `scan_out[9:0]`, `scan_en`, `test_mode`, a 10 ns shift period, every domain and edge allowed to mix,

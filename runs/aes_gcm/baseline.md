@@ -135,11 +135,21 @@ Sign-off's electrical group fails in the baseline on two counts: two pins over t
 limit at SS (`load_slew7209/A` and the QN of `u_output_fifo.storage[1][75]`, both 352.7 ps), and the
 port-buffer rule on all ten `scan_out` ports and `scan_in[9]` (the stock step connects them
 straight to flops). Parasitics, corners, clocks, exceptions, constraints and the SDC checks pass.
-The placement, routing, equivalence, structure and crossings checks (`aes-signoff-baseline`'s
-second part) were not run: the make target stops at the first part's failure.
+`aes-signoff-baseline` stops at the first part's failure, so its second part was run by hand
+with the same command (`--only placement,routing,equiv,structure,crossings`, 18:00 UTC):
+placement, routing and equivalence pass. Structure fails on one item only, an `[[allow]]` entry
+for the tool's lockup latches (`scan_lockup_*`) that matches nothing in the stock baseline, which
+has none; the configuration is shared with the tool's run. Crossings fail on one unlisted
+crossing, `u_output_fifo.write_binary[1]` (clk_core) into
+`u_output_fifo.u_write_pointer_sync.stage1[1]` (clk_bus): for a 2-bit pointer the Gray code's
+upper bit equals the binary one, so synthesis merged the Gray register's bit 1 into the binary
+counter's flop, and the synchronizer's name-based listing does not cover that flop. The crossing is
+still a single Gray-coded bit from one flop; it belongs in the block's crossing list or in an RTL
+`keep` on the Gray register. It is the start's netlist, so every run on this block shows it.
 
 ## Not run, or failed
 
 - Noise reruns 1 and 2: their back ends were still running when this part of the record was
   written; their figures follow in the same record when they end.
-- The baseline's placement, routing, equivalence, structure and crossings checks (above).
+- Sign-off structure and crossings fail on the baseline (above): a shared allow entry that
+  matches no lockup latch, and the merged Gray pointer bit of the output FIFO.

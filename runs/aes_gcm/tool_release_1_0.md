@@ -58,9 +58,44 @@ scan-only nets.
 - **One chain mixes the clocks.** The tool's balance (1.0016) needs 44 core flops on the bus chain,
   joined by one lockup latch; the baseline's stock step, with domains unmixed, has 1.0179.
 
+## Routed results
+
+Sign-off `timing` and the second part (`--only placement,routing,equiv,structure,crossings`) with
+`signoff/aes_gcm.toml` (signoff 1.6d), the shift checker with pass 2's SCANDEF and the scan metrics
+with both change lists, all on `build/aes_gcm/scan/.../6_final.odb`, run from 18:45 UTC by the same
+commands as the baseline's. The noise reruns had not finished, so the setup bar's spread is not
+known and no bar below is judged against the reruns.
+
+| figure | baseline | alnasl-scan |
+|---|---|---|
+| shift checker, routed netlist | 0 of 10 pass | 10 of 10 pass, balance 1.0016 |
+| functional setup SS / FF / TT, flop to flop and inputs | +211.1 / +393.4 / +332.6 ps | +214.7 / +396.2 / +336.3 ps |
+| functional setup at outputs SS / FF / TT | -116.6 / -15.6 / -51.8 ps (`scan_out[9]`) | +189.0 / +355.7 / +297.6 ps |
+| functional hold SS / FF / TT | +23.6 / +3.2 / +10.7 ps | +26.4 / +6.1 / +13.5 ps |
+| shift setup SS / FF | +760.7 / +891.5 ps | +791.0 / +902.9 ps |
+| shift hold SS / FF | +23.6 / +3.2 ps | +26.4 / +6.1 ps |
+| routed scan wire | 8,072.5 um | 4,999.4 um (-38.1%) |
+| cells on scan-only nets | 73.6 um2, 2.21% (the flow's) | 22.7 um2, 0.69%: tool 16.3 (243 cells), flow 6.5 (44 `BUFx2`, 32 `HB4xp67`) |
+| standard-cell area of the final | 3,339.2 um2 | 3,289.9 um2 |
+| sign-off electrical (port buffers included) | fails: 2 SS slew pins, 10 ports unbuffered | passes |
+| sign-off placement, routing, equivalence, structure | pass, structure fails on an unmatched allow entry | pass |
+| sign-off crossings | fails: the merged Gray pointer bit | fails: the same crossing, and the `u_*, scan_out` entry matches no crossing |
+
+Against the baseline every bar is met on this run: all ten chains shift in the checker, balance
+1.0016 within 1%, shift hold positive at both corners, functional setup above the baseline at every
+corner, the tool's cells at 0.69% of the area, and 38% less routed scan wire. The functional setup
+bar's allowance for noise is not known yet (reruns running). Of the 311 hold buffers that the
+tree's repair added after pass 2, only 32 `HB4xp67` remain on scan-only nets in the final count;
+the rest sit on nets that also carry functional loads and are not counted as scan area.
+
+Crossings fail for two reasons: the output FIFO's merged Gray pointer bit, which the baseline
+shows too (the start's netlist), and the listed entry `u_*, scan_out`, which in the baseline is
+taken by the stock `scan_out[9]` path from a bus flop and here matches nothing, because the tool's
+chain 9 ends on a core flop. An entry that matches nothing is a failure by sign-off's rule; the
+configuration is shared by both runs and was not changed.
+
 ## Not run yet
 
-Global and detailed routing were running when this record was written (the route was in its first
-pass of the detailed router at 17:45 UTC), and the final stage, sign-off, the shift checker and the
-scan metrics had not run. Their figures against the baseline and noise reruns are to follow in
-this record; until then no bar is judged on this block.
+The two noise reruns of the baseline had not ended when this record was written, so the functional
+setup bar is judged against the baseline alone. The rerun with `key_valid` kept off the chains has
+not been made.

@@ -131,9 +131,10 @@ Smaller results:
   routed and signed off (`runs/aes_gcm/baseline.md`): functional setup +211.1 / +393.4 / +332.6 ps
   at SS / FF / TT apart from the bus chain's `scan_out[9]` path (-116.6 ps at SS), 0 of 10 chains
   through the shift checker, 8,072.5 um of scan wire, 73.6 um2 (2.21%) of the flow's hold cells.
-  The released tool's unchanged run (`runs/aes_gcm/tool_release_1_0.md`) has passed both passes
-  (10 chains, 1.0016) and the tree; its routing and the noise reruns had not ended when this was
-  written.
+  The released tool's unchanged run (`runs/aes_gcm/tool_release_1_0.md`) is routed and signed
+  off: 10 of 10 chains shift, balance 1.0016, shift hold +6.1 ps at FF, functional setup
+  +214.7 / +396.2 / +336.3 ps, 22.7 um2 (0.69%) of scan cells and 4,999.4 um of scan wire (-38%);
+  sign-off crossings fail on the start's merged Gray pointer bit. The noise reruns had not ended.
 
 ## Known issues
 
@@ -177,8 +178,8 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    branch instead of a rebuilt start.
 9. **Second release not finished.** The AES-GCM engine's full size is 21,613 cells, 13.5% under the
    planned 25,000, with a two-stage ring of one-column rounds (a wider stage overshoots by 15%).
-   Its baseline is recorded; its noise reruns and the released tool's routed run had not ended
-   when this was written, so no bar is judged on it yet. The tool's run put `key_valid`, which the
+   Its baseline and the released tool's routed run are recorded; its noise reruns had not ended,
+   so the functional setup bar is judged against the baseline alone. The tool's run put `key_valid`, which the
    block's specification keeps off the chains, on a chain, because the chain spec did not list it
    and the netlist does not carry its `dont_touch`. The netlist-drop run (reading a previous
    SCANDEF) is not started.

@@ -85,13 +85,14 @@ Against the baseline every bar is met on this run: all ten chains shift in the c
 1.0016 within 1%, shift hold positive at both corners, functional setup above the baseline at every
 corner, the tool's cells at 0.69% of the area, and 38% less routed scan wire. The functional setup
 bar's allowance for noise is not known yet (reruns running). Of the 311 hold buffers that the
-tree's repair added after pass 2, only 32 `HB4xp67` remain on scan-only nets in the final count;
-the rest sit on nets that also carry functional loads and are not counted as scan area.
+tree's repair added after pass 2, the metrics count 32 `HB4xp67` on scan-only nets in the final
+database; where the others ended (removed at routing, or on nets with functional loads) was not
+traced.
 
 Crossings fail for two reasons: the output FIFO's merged Gray pointer bit, which the baseline
-shows too (the start's netlist), and the listed entry `u_*, scan_out`, which in the baseline is
-taken by the stock `scan_out[9]` path from a bus flop and here matches nothing, because the tool's
-chain 9 ends on a core flop. An entry that matches nothing is a failure by sign-off's rule; the
+shows too (the start's netlist), and the listed entry `u_*, scan_out`, which matches no crossing here
+and did match in the baseline; the likely reason, not checked in `crossings.tsv`, is that the
+baseline's `scan_out[9]` is driven by a bus flop and the tool's chains all end on core flops. An entry that matches nothing is a failure by sign-off's rule; the
 configuration is shared by both runs and was not changed.
 
 ## Not run yet

@@ -1,6 +1,8 @@
 # AES-GCM engine: alnasl-scan's run on the frozen start (included by aes_gcm.mk after the baseline)
 #
-#   make aes-scan    pass 1 on a copy of the start, tree with pass 2, routing, final
+#   make aes-scan            pass 1 on a copy of the start, tree with pass 2, routing, final
+#   make aes-scan-key-off    the same under build/aes_gcm/scan_key_off, with the chain spec that
+#                            lists key_valid as dont_touch (chains_key_off.tcl)
 #
 # The run uses the tool and the back end exactly as the link controller's release run does; only
 # the chain spec is the block's own.
@@ -43,3 +45,9 @@ aes-scan-final: aes-scan-route
 	  $(call aes_back_orfs,$(AES_SCAN)) $(AES_BACKEND) do-finish do-gds
 
 aes-scan: aes-scan-final
+
+# The released tool's run with the block owner's rule in the chain spec: the unchanged run's spec
+# did not list key_valid, so the tool stitched it (runs/aes_gcm/tool_release_1_0.md).
+.PHONY: aes-scan-key-off
+aes-scan-key-off:
+	$(AES_MAKE) aes-scan AES_SCAN=scan_key_off AES_SPEC=$(AES_CASE)/chains_key_off.tcl

@@ -58,18 +58,17 @@ scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "held at 0 in functional operation"
 
-# The scan-out ports are driven by the last flop of each chain, whatever its domain.
-[[crossing]]
-scheme = "other"
-from = ["u_*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan-out ports are read only while shifting; the last flop of a chain may be of any domain"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_input_fifo.read_gray", "u_input_fifo.write_gray", "u_output_fifo.read_gray", "u_output_fifo.write_gray"]
 reason = "Gray pointers of the asynchronous FIFOs, each bit through a two-flop synchronizer"
+
+# For a 2-bit pointer the Gray code's upper bit is the binary one, and synthesis merged the output
+# FIFO's two registers into the binary counter's flop: the synchronizer reads that flop directly.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo.write_binary[1]"]
+reason = "upper Gray pointer bit, merged by synthesis into the binary counter's flop, read straight from it by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,7 +78,8 @@ reason = "core-up level into the bus domain through a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_input_fifo.storage", "u_output_fifo.storage"]
-reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+to = ["u_*", "out_data", "out_bytes", "out_fail", "out_tag"]
+reason = "FIFO words, read by the receiving domain's logic and read port only at entries that the synchronized write pointer has passed"
 
 # Scan is added after synthesis and compared in functional mode.
 [[inserted]]
@@ -87,9 +87,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-# Lockup latches that the scan stitcher puts where a chain changes clock
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between the clock domains on the scan chains; they feed only scan inputs"

@@ -1,4 +1,6 @@
-include = "signoff/aes_gcm.limits.toml"
+# The entries of the variant's stitching (signoff/aes_gcm/VARIANT.toml; the scan-out entry must come
+# before the FIFO words' entry, which would take the same crossing), then the block's part
+include = ["signoff/aes_gcm.limits.toml", "signoff/aes_gcm/$variant.toml"]
 name = "aes_gcm-$variant"
 design = "tests/cases/aes_gcm/design.json"
 patience = 2

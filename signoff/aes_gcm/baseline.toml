@@ -1,0 +1,2 @@
+# baseline: the stock stitching
+include = "signoff/aes_gcm/stock.toml"

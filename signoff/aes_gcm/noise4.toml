@@ -1,0 +1,2 @@
+# noise4: the stock stitching
+include = "signoff/aes_gcm/stock.toml"

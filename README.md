@@ -127,14 +127,23 @@ Smaller results:
 * CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
   the constraints, one in pass 2's hold prediction).
 * The AES-GCM engine, the second release's block, has its RTL, bench (against the published GCM
-  test cases), constraints and a frozen start (`runs/aes_gcm/start.md`). Its stock baseline is
-  routed and signed off (`runs/aes_gcm/baseline.md`): functional setup +211.1 / +393.4 / +332.6 ps
-  at SS / FF / TT apart from the bus chain's `scan_out[9]` path (-116.6 ps at SS), 0 of 10 chains
-  through the shift checker, 8,072.5 um of scan wire, 73.6 um2 (2.21%) of the flow's hold cells.
-  The released tool's unchanged run (`runs/aes_gcm/tool_release_1_0.md`) is routed and signed
-  off: 10 of 10 chains shift, balance 1.0016, shift hold +6.1 ps at FF, functional setup
-  +214.7 / +396.2 / +336.3 ps, 22.7 um2 (0.69%) of scan cells and 4,999.4 um of scan wire (-38%);
-  sign-off crossings fail on the start's merged Gray pointer bit. The noise reruns had not ended.
+  test cases), constraints and a frozen start (`runs/aes_gcm/start.md`). Its stock baseline and two
+  noise reruns are routed and signed off (`runs/aes_gcm/baseline.md`; the reruns by `make
+  aes-noise` at `bee961a`): functional setup, flop to flop and inputs, +211.1 / +393.4 / +332.6 ps
+  at SS / FF / TT in the baseline and +216.1 / +394.9 / +335.5 and +202.6 / +391.0 / +330.4 ps in
+  the reruns, so a run meets the setup bar at +189.1 / +387.1 / +325.3 ps; every stock run misses
+  at `scan_out[9]` (-115.0 to -117.6 ps at SS), the end of its bus chain; 0 of 10 chains through
+  the shift checker, 8,072.5 to 8,085.6 um of scan wire, 73.6 um2 (2.21%) of the flow's hold cells.
+  The released tool's unchanged run (`runs/aes_gcm/tool_release_1_0.md`, at `2b4c78b`) meets every
+  bar against them: 10 of 10 chains shift, balance 1.0016, shift hold +6.1 ps at FF, functional
+  setup +214.7 / +396.2 / +336.3 ps, 22.7 um2 (0.69%) of scan cells and 4,999.4 um of scan wire
+  (-38%), but its chain spec left `key_valid` on a chain. The same tool with that flop listed as
+  dont_touch (`make aes-scan-key-off` at `17ccd65`, `runs/aes_gcm/tool_key_off.md`): 10 of 10
+  chains shift, balance 1.0019, shift hold +4.8 ps at FF, functional setup +221.0 / +397.8 /
+  +338.1 ps (worst endpoint of any kind +188.2 ps), 23.2 um2 (0.70%) of scan cells, 5,015.4 um of
+  scan wire (-37.9%), and sign-off's timing group, placement, routing, equivalence, structure and
+  crossings pass (the last two with the configuration of `b5aa2d4`, which gives each stitching its
+  own entries).
 
 ## Known issues
 
@@ -178,11 +187,15 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    branch instead of a rebuilt start.
 9. **Second release not finished.** The AES-GCM engine's full size is 21,613 cells, 13.5% under the
    planned 25,000, with a two-stage ring of one-column rounds (a wider stage overshoots by 15%).
-   Its baseline and the released tool's routed run are recorded; its noise reruns had not ended,
-   so the functional setup bar is judged against the baseline alone. The tool's run put `key_valid`, which the
-   block's specification keeps off the chains, on a chain, because the chain spec did not list it
-   and the netlist does not carry its `dont_touch`. The netlist-drop run (reading a previous
-   SCANDEF) is not started.
+   Its baseline, noise reruns and the released tool's runs are recorded. The tool's unchanged run
+   put `key_valid`, which the block's specification keeps off the chains, on a chain, because the
+   chain spec did not list it and the netlist does not carry its `dont_touch`; the tool reads no
+   `dont_touch` that Yosys drops, so a block owner must list such flops in the chain spec. The
+   baseline and the unchanged run were judged with the sign-off configuration of their day, under
+   which each failed one shared entry (structure or crossings), and their databases were lost
+   before the configuration was split by stitching. The merged Gray pointer bit of the output
+   FIFO is listed as a crossing with its reason rather than mended in the frozen start. The
+   netlist-drop run (reading a previous SCANDEF) is not started.
 10. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a
     foreign flop directly (a qualified bus capture) counts as a synchronizer first stage and stays

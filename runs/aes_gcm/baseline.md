@@ -147,9 +147,64 @@ counter's flop, and the synchronizer's name-based listing does not cover that fl
 still a single Gray-coded bit from one flop; it belongs in the block's crossing list or in an RTL
 `keep` on the Gray register. It is the start's netlist, so every run on this block shows it.
 
+## Noise reruns
+
+`make aes-noise` was run in `/work/main` at `bee961a` on 2026-12-22 from 20:55 UTC, on a new machine
+with an empty build folder (the earlier machine's build was lost when it stopped; no stage input
+differs from the baseline's run at `cd54f72`). It rebuilt the start (108 s synthesis, 106 s
+floorplan, 214 s placement) and the stock stitching (22 s), then ran the no-edit shuffle (seeds 1
+and 2, 22 s each) and the baseline's back end on each: tree with repair 154 s, global and detailed
+routing 2,502 s and 2,542 s (side by side, beside one other detailed route), final 215 s and 209 s.
+The start and the stitching were not compared byte for byte with the baseline's, whose build was
+lost; what was compared is the counts: both reruns' repair after the tree made the baseline's
+counts exactly (982 hold buffers, 52 cells sized up, 19 buffers), and their final databases have
+the baseline's 724 cells and 73.6436 um2 on scan-only nets and its 3,339.17 um2 of standard cells.
+
+Both were signed off at 21:52 to 21:59 UTC with the baseline's commands (`signoff run
+signoff/aes_gcm.toml -D variant=noiseN`, first `--only timing`, then `--only
+placement,routing,equiv,structure,crossings`) and measured by `tests/cases/aes_gcm/flow/scan_metrics.sh
+noiseN`. The shift checker was not run on them: their chains are the baseline's stitching, which
+the shuffle does not change.
+
+| figure | baseline | noise run 1 | noise run 2 | lowest | spread |
+|---|---|---|---|---|---|
+| functional setup SS, flop to flop and inputs | +211.1 ps | +216.1 ps | +202.6 ps | +202.6 ps | 13.5 ps |
+| functional setup FF | +393.4 ps | +394.9 ps | +391.0 ps | +391.0 ps | 3.9 ps |
+| functional setup TT | +332.6 ps | +335.5 ps | +330.4 ps | +330.4 ps | 5.1 ps |
+| functional setup at outputs SS / FF / TT (`scan_out[9]`) | -116.6 / -15.6 / -51.8 ps | -117.6 / -16.1 / -52.4 ps | -115.0 / -14.6 / -50.6 ps | | |
+| functional hold SS / FF / TT | +23.6 / +3.2 / +10.7 ps | +25.9 / +4.2 / +12.3 ps | +25.9 / +4.2 / +12.4 ps | | |
+| shift setup SS / FF | +760.7 / +891.5 ps | +759.7 / +891.2 ps | +761.5 / +891.8 ps | | |
+| shift hold SS / FF | +23.6 / +3.2 ps | +25.9 / +4.2 ps | +25.9 / +4.2 ps | | |
+| slew over the limit at SS | 2 pins, 352.7 ps | 2 pins, 339.5 ps | 2 pins, 339.8 ps | | |
+| routed scan wire | 8,072.5 um | 8,085.6 um | 8,079.0 um | | |
+| cells on scan-only nets | 73.6 um2, 2.21% | 73.6 um2, 2.21% | 73.6 um2, 2.21% | | |
+
+The SS worst path of both reruns runs from `u_core.u_cipher.step[0]` into a ring column's
+`columns_done`; at FF and TT it starts at `in_valid` (the baseline's worst paths were not written
+into its record, and its reports were lost with that machine). The two slew pins are the QN of
+`u_output_fifo.storage[1][75]`, as in the baseline, and the input of a flow buffer
+(`load_slew1006` here, `load_slew7209` in the baseline; whether it is the same buffer was not
+checked). Every other sign-off result is the baseline's: the port-buffer
+rule fails on the same ten ports, placement, routing and equivalence pass, structure fails on the
+unmatched lockup-latch allow entry and crossings on the merged Gray bit.
+
+At `b5aa2d4` the sign-off configuration gives each stitching its own entries
+(`signoff/aes_gcm/VARIANT.toml`: the scan-out crossing for the stock runs, the lockup latches for
+the tool's), lists the merged Gray bit with its reason, and names the FIFO words' receivers (the
+receiving domain's logic and the read port), since the words' entry otherwise took the
+`scan_out[9]` crossing ahead of the scan-out entry. Structure and crossings were run again on both
+reruns with it and pass. The baseline's own database was lost with the earlier machine and was
+not judged again; its stitching is the reruns'.
+
+By the setup bar (no worse than the baseline beyond the noise of a rerun with no edits), a run
+meets it at a corner if its worst functional setup is at least the lowest of the three less their
+spread: +189.1 ps at SS, +387.1 ps at FF and +325.3 ps at TT for flop-to-flop and input paths.
+
 ## Not run, or failed
 
-- Noise reruns 1 and 2: their back ends were still running when this part of the record was
-  written; their figures follow in the same record when they end.
-- Sign-off structure and crossings fail on the baseline (above): a shared allow entry that
-  matches no lockup latch, and the merged Gray pointer bit of the output FIFO.
+- Sign-off structure and crossings failed on the baseline and both reruns with the configuration
+  of their runs (above): a shared allow entry that matches no lockup latch, and the merged Gray
+  pointer bit of the output FIFO. With the configuration of `b5aa2d4` both pass on the reruns;
+  the baseline was not judged again.
+- Electrical fails on every stock run: two slew pins at SS and the port-buffer rule (ten ports).
+- The shift checker was run on the baseline only; the reruns' chains are the same stitching.

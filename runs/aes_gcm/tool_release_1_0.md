@@ -95,8 +95,32 @@ and did match in the baseline; the likely reason, not checked in `crossings.tsv`
 baseline's `scan_out[9]` is driven by a bus flop and the tool's chains all end on core flops. An entry that matches nothing is a failure by sign-off's rule; the
 configuration is shared by both runs and was not changed.
 
-## Not run yet
+## Against the noise reruns
 
-The two noise reruns of the baseline had not ended when this record was written, so the functional
-setup bar is judged against the baseline alone. The rerun with `key_valid` kept off the chains has
-not been made.
+The baseline's two noise reruns were routed and signed off later, on a new machine (baseline
+record, Noise reruns). Their lowest functional setup, flop to flop and inputs, less the spread of
+the three, gives +189.1 ps at SS, +387.1 ps at FF and +325.3 ps at TT; this run's +214.7, +396.2
+and +336.3 ps are above the baseline and both reruns at every corner, so the functional setup bar is
+met. Its worst output path (+189.0 ps at SS) is above every stock run's, whose `scan_out[9]` misses
+by 115 to 118 ps at SS. The stock runs' slew failures (two pins at SS in each) are absent here.
+
+| bar | target | baseline; noise 1; noise 2 | alnasl-scan | state |
+|---|---|---|---|---|
+| chain count | 10 | 10 | 10 | met |
+| chains shift (checker, routed netlist) | every chain | 0 of 10 (baseline) | 10 of 10 | met |
+| balance | at most 1.01 | 1.0179 | 1.0016 | met |
+| shift hold SS / FF | no violations | +23.6 / +3.2; +25.9 / +4.2; +25.9 / +4.2 ps | +26.4 / +6.1 ps | met |
+| functional setup SS / FF / TT | at least +189.1 / +387.1 / +325.3 ps | +211.1 / +393.4 / +332.6; +216.1 / +394.9 / +335.5; +202.6 / +391.0 / +330.4 ps | +214.7 / +396.2 / +336.3 ps | met |
+| slew, capacitance, fanout | no worse than baseline | 2 slew pins at SS in each | none | met |
+| added area | under 2% | 2.21% in each (the flow's hold cells) | 0.69% | met |
+| routed scan wire | not above stock | 8,072.5; 8,085.6; 8,079.0 um | 4,999.4 um | met |
+
+The bars are met, but the run is not what the block owner asked for: `key_valid` is on a chain
+(above), and sign-off crossings fail. The rerun with the block owner's rule in the chain spec is
+recorded in `tool_key_off.md`. The sign-off configuration was later split by stitching (that
+record, Results); this run's database was lost with the earlier machine, so it was not judged
+again with the new configuration.
+
+## Not run
+
+No replay of this run's change lists at full size is recorded.

@@ -3,6 +3,11 @@
 #   make aes-scan            pass 1 on a copy of the start, tree with pass 2, routing, final
 #   make aes-scan-key-off    the same under build/aes_gcm/scan_key_off, with the chain spec that
 #                            lists key_valid as dont_touch (chains_key_off.tcl)
+#   make aes-judge-VARIANT   both parts of sign-off of one routed run, the second whatever the first says
+#   make aes-scan-results    sign-off, shift checker and scan metrics of the routed run
+#   make aes-scan-replay     each pass's change list replayed on its input and compared with its output
+#   (AES_SCAN=scan_key_off AES_SPEC=tests/cases/aes_gcm/chains_key_off.tcl for the second run)
+#   make aes-full            every AES-GCM result from a clean checkout: the runs, then their checks
 #
 # The run uses the tool and the back end exactly as the link controller's release run does; only
 # the chain spec is the block's own.
@@ -51,3 +56,39 @@ aes-scan: aes-scan-final
 .PHONY: aes-scan-key-off
 aes-scan-key-off:
 	$(AES_MAKE) aes-scan AES_SCAN=scan_key_off AES_SPEC=$(AES_CASE)/chains_key_off.tcl
+
+# Sign-off verdicts are results to record: a failing verdict (exit 1) lets the next part run, while
+# a configuration that cannot be read (exit 2) stops the target.
+.PHONY: aes-scan-results aes-scan-replay aes-full
+aes_judge = signoff run signoff/aes_gcm.toml -D variant=$(1) --only $(2) --out $(AES_SIGNOFF_OUT)/aes-$(1)-$(3) \
+  -j $(AES_SIGNOFF_JOBS) || [ $$? -eq 1 ]
+aes_comma := ,
+aes_scan_dir = $(AES_BUILD)/$(AES_SCAN)/alnasl
+
+aes-judge-%:
+	$(call aes_judge,$*,timing,timing)
+	$(call aes_judge,$*,placement$(aes_comma)routing$(aes_comma)equiv$(aes_comma)structure$(aes_comma)crossings,other)
+
+aes-scan-results: aes-judge-$(AES_SCAN)
+	$(AES_CASE)/flow/shift_check.sh $(AES_SCAN) 6_final $(aes_scan_dir)/pass2/scan.def
+	$(AES_CASE)/flow/scan_metrics.sh $(AES_SCAN) $(aes_scan_dir)/pass1/changes.tcl $(aes_scan_dir)/pass2/changes.tcl
+
+aes-scan-replay:
+	rm -rf $(AES_BUILD)/$(AES_SCAN)/replay
+	mkdir -p $(AES_BUILD)/$(AES_SCAN)/replay
+	echo "# change lists of $(AES_BUILD)/$(AES_SCAN) replayed on each pass's input" > $(AES_BUILD)/$(AES_SCAN)/replay/summary.txt
+	status=0; \
+	flow/alnasl_replay.sh pass1 $(call aes_results,$(AES_SCAN))/3_place_start.odb $(aes_scan_dir)/pass1/changes.tcl \
+	  $(call aes_results,$(AES_SCAN))/3_place.odb $(AES_BUILD)/$(AES_SCAN)/replay || status=1; \
+	flow/alnasl_replay.sh pass2 $(aes_scan_dir)/pass2_start.odb $(aes_scan_dir)/pass2/changes.tcl \
+	  $(aes_scan_dir)/pass2_end.odb $(AES_BUILD)/$(AES_SCAN)/replay || status=1; \
+	exit $$status
+
+# The start is built first, alone, since the second tool run is a make of its own that reads it.
+AES_KEY_OFF := AES_SCAN=scan_key_off AES_SPEC=$(AES_CASE)/chains_key_off.tcl
+aes-full: $(AES_PLANNER)
+	$(AES_MAKE) aes-start
+	$(AES_MAKE) -j4 aes-baseline aes-noise aes-scan aes-scan-key-off
+	$(AES_MAKE) aes-results-checks $(addprefix aes-judge-,$(AES_BASE) $(AES_NOISE_RUNS))
+	$(AES_MAKE) aes-scan-results aes-scan-replay
+	$(AES_MAKE) aes-scan-results aes-scan-replay $(AES_KEY_OFF)

@@ -53,7 +53,9 @@ part is named with the end of its log. Full-size runs are outside CI:
     make full           # the link controller's start, stock baseline and its mixed-clock reference,
                         # the tool's run (build/link_ctrl/scan) and the noise runs side by side,
                         # then replay of both change lists, sign-off, shift checker and metrics
-    make aes-start      # the AES-GCM block's frozen start
+    make aes-full       # the AES-GCM block's start, stock baseline, noise runs and the tool's two
+                        # runs (build/aes_gcm/scan, scan_key_off), then sign-off, shift checker,
+                        # metrics and replay of each
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
 A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine at most three

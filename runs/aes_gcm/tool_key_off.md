@@ -69,9 +69,15 @@ configuration gives each stitching its own entries (`signoff/aes_gcm/VARIANT.tom
 merged Gray bit with its reason, and names the FIFO words' receivers; run again with it,
 structure and crossings pass here, and in both noise reruns.
 
+## Replay
+
+`make aes-scan-replay AES_SCAN=scan_key_off` (at 22:35 UTC) replayed pass 1's change list (9,753
+edits) on `3_place_start.odb` and pass 2's (4,028 edits) on the saved `pass2_start.odb`, and
+`tools/compare_db.tcl` found both equal to the passes' own outputs, in 1 s of replay and 2 to 3 s of
+comparison each.
+
 ## Not run, or not re-judged
 
 - The baseline's and the unchanged tool run's databases were lost with the earlier machine, so
   neither was judged with the configuration of `b5aa2d4`; the noise reruns stand for the stock
   stitching, and this run differs from the unchanged one by the chain spec's one line.
-- The replay of this run's change lists was not run at full size.

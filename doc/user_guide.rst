@@ -191,6 +191,12 @@ command                                          meaning
 ``NAME`` may hold ``*``. A class that no ``set_scan_mix`` names forms a group of its own, and every
 group needs at least one chain.
 
+The tool sees ``dont_touch`` only as the database's flag on an instance, and synthesis need not
+carry an RTL ``dont_touch`` attribute to the flop it maps: the AES-GCM engine's netlist lost it on
+``key_valid``, which went onto a chain in the tool's first run on that block. List every flop that
+the block's owner keeps off the chains with ``set_scan_dont_touch`` (or ``set_scan_exclude``), as
+``tests/cases/aes_gcm/chains_key_off.tcl`` does.
+
 ========================  =========  =====================================================================
 option                    default    meaning
 ========================  =========  =====================================================================

@@ -89,7 +89,9 @@ an empty build folder (started on `9ced685`, finished on `84b783e` with no stage
 record `runs/link_ctrl/release_1_0.md`: the baseline (`build/link_ctrl/baseline`), the tool's run
 (`build/link_ctrl/scan`) and the noise runs (`build/link_ctrl/noise1`, `noise2`: the baseline's back
 end after a no-edit pass that shuffles the instance order), all on the second version of the back
-end, signed off with signoff 1.6d and `signoff/link_ctrl.toml`.
+end, signed off with signoff 1.6d and `signoff/link_ctrl.toml`. Noise run 1 did not finish there; its
+figures come from `make link-noise-1` in another clean clone at `bee961a`, with the same stage inputs
+(same record, Noise run 1).
 
 | bar | target | stock baseline; noise run 2 | alnasl-scan | state |
 |---|---|---|---|---|
@@ -98,7 +100,7 @@ end, signed off with signoff 1.6d and `signoff/link_ctrl.toml`.
 | balance (longest over mean) | at most 1.01 | 1.2136 | 1.0009 | met |
 | shift hold (sign-off, SS and FF) | no violations | 2 and 4 scan-in hops fail; the same in noise run 2 | none (worst +1.3 ps at FF) | met |
 | shift setup | met | +345.0 ps; +353.4 ps | +357.3 ps | met |
-| functional setup, worst at SS / FF / TT | no worse than the lowest of the baseline and its reruns beyond their spread | +197.2 / +684.2 / +515.0 ps; +196.0 / +686.3 / +516.8 ps | +201.1 / +685.4 / +516.2 ps | met against the baseline and noise run 2; noise run 1 not yet signed off |
+| functional setup, worst at SS / FF / TT | no worse than the lowest of the baseline and its reruns beyond their spread | +197.2 / +684.2 / +515.0 ps; noise run 1 +191.1 / +686.1 / +513.4 ps; noise run 2 +196.0 / +686.3 / +516.8 ps (floor +185.0 / +682.1 / +510.0 ps) | +201.1 / +685.4 / +516.2 ps | met |
 | slew, capacitance, fanout | no worse than baseline | no pin over a limit | no pin over a limit | met |
 | added area | under 2% | 472.2 um2, 5.96% (the flow's cells on scan hops) | 144.9 um2, 1.91%: tool 106.7 um2, flow 38.2 um2 | met |
 | routed scan wirelength | not above stock | 20,415 um; 20,426 um | 19,756 um (-3.2%) | met |
@@ -151,12 +153,12 @@ Smaller results:
 
 Each entry gives the reason. Figures name the run they come from; run records are in `runs/`.
 
-1. **Noise run 1 of the release run did not finish.** It waited for a detailed-route slot behind
-   the other three back ends, and the machine stopped before its route ended. It is being rebuilt
-   in a second clean clone (`make link-noise-1` at `d152c60`, whose stage inputs equal
-   `9ced685`'s). Until its figures are recorded, the functional setup bar is judged against the
-   baseline and noise run 2 only (spread 2.1 ps at FF, 1.8 ps at TT). A third run can only lower
-   the lowest figure and widen the spread, so it cannot turn the bar's verdict from met to missed.
+1. **Noise run 1 of the release run comes from another machine.** It did not finish in the release
+   run (the machine stopped during its detailed route) and was rebuilt by `make link-noise-1` in a
+   clean clone at `bee961a`, whose stage inputs equal `9ced685`'s. Its start could not be compared
+   byte for byte with the frozen one (that copy was lost); its repairs matched the other runs'
+   counts. With it the setup bar's floor is +185.0 / +682.1 / +510.0 ps at SS / FF / TT, and the
+   tool's run meets it.
 2. **The flow still adds a quarter of the scan area.** Of the release run's 144.9 um2, 38.2 um2 are
    the flow's: 136 `HB4xp67` after the tree on hops that sat within a few ps of the tool's 10 ps
    target, and 333 `BUFx2` at global routing, where the routed clock parasitics move the skew

@@ -44,19 +44,19 @@ endpoints in the baseline and each rerun (14 cells resized, 13 buffers) and 24 i
 
 Sign-off `timing` with `signoff/link_ctrl.toml` (signoff 1.6d), shift checker and scan metrics on
 each `6_final.odb`. Noise run 1 waited for a route slot behind the other three and had not finished
-when this record was written; its column is filled in where the figures exist.
+when that machine stopped; its column comes from a rebuild in a clean clone (below, Noise run 1).
 
 | figure | baseline | noise run 1 | noise run 2 | alnasl-scan |
 |---|---|---|---|---|
 | chains, longest over mean | 16, 1.2136 | same chains | same chains | 16, 1.0009 |
 | shift checker, routed netlist | 2 of 16 pass | | | 16 of 16 pass |
-| functional setup SS / FF / TT | +197.2 / +684.2 / +515.0 ps | | +196.0 / +686.3 / +516.8 ps | +201.1 / +685.4 / +516.2 ps |
-| functional hold, worst (FF) | -1.4 ps, 1 endpoint (a stock scan hop) | | -2.8 ps, 1 endpoint (the same hop) | +1.3 ps |
-| shift hold SS / FF | -13.3 ps (2) / -16.4 ps (4), scan-in hops | | -14.0 ps (2) / -16.7 ps (4) | +27.1 / +1.3 ps |
-| shift setup SS / FF | +345.0 / +768.2 ps | | +353.4 / +772.6 ps | +357.3 / +772.9 ps |
-| routed scan wire | 20,415.2 um | | 20,426.4 um | 19,756.4 um (-3.2%) |
-| cells on scan-only nets | 472.2 um2, 5.96% (the flow's) | | 472.1 um2 | 144.9 um2, 1.91%: tool 106.7, flow 38.2 |
-| standard-cell area of the final | 7,925.1 um2 | | | 7,579.9 um2 |
+| functional setup SS / FF / TT | +197.2 / +684.2 / +515.0 ps | +191.1 / +686.1 / +513.4 ps | +196.0 / +686.3 / +516.8 ps | +201.1 / +685.4 / +516.2 ps |
+| functional hold, worst (FF) | -1.4 ps, 1 endpoint (a stock scan hop) | -1.4 ps, 1 endpoint (`u_lane[1].u_core_tx.row_data[39]` to `read_row[1]/SI`) | -2.8 ps, 1 endpoint (the same hop) | +1.3 ps |
+| shift hold SS / FF | -13.3 ps (2) / -16.4 ps (4), scan-in hops | -13.8 ps (2) / -14.9 ps (4) | -14.0 ps (2) / -16.7 ps (4) | +27.1 / +1.3 ps |
+| shift setup SS / FF | +345.0 / +768.2 ps | +351.3 / +772.6 ps | +353.4 / +772.6 ps | +357.3 / +772.9 ps |
+| routed scan wire | 20,415.2 um | 20,403.8 um | 20,426.4 um | 19,756.4 um (-3.2%) |
+| cells on scan-only nets | 472.2 um2, 5.96% (the flow's) | 472.0 um2, 5.96% | 472.1 um2 | 144.9 um2, 1.91%: tool 106.7, flow 38.2 |
+| standard-cell area of the final | 7,925.1 um2 | 7,925.4 um2 | | 7,579.9 um2 |
 
 The scan area's denominator is the final database's standard-cell area (LEF footprints, without
 fillers, decaps and macros). Against that area less the counted scan cells (7,435.0 um2) the
@@ -102,13 +102,34 @@ each comparison 7 s.
 Four back ends shared the machine with other work, so these times are longer than the earlier
 runs'. The baseline's hold repair after the tree took most of its tree stage.
 
+## Noise run 1
+
+`make link-noise-1` was run in a clean clone (`/var/cache/release2/alnasl-scan`, empty build
+folder) at `bee961a`, started at 20:56 UTC on 2026-12-22 on a new machine. None of the 65
+committed files that its stages hash differs between `9ced685` and `bee961a` (`git diff`
+over the files that the stage stamps list). It rebuilt the start (145 s synthesis, 105 s
+floorplan, 257 s placement), the stock stitching (34 s), the shuffle with seed 1 (26 s), the tree
+with repair (2,067 s), global and detailed routing (6,227 s, including about 12 minutes' wait for a
+route slot behind two AES-GCM routes) and the final (179 s). Its start was not compared byte for
+byte with the frozen one, whose copy was lost; the repairs made the other runs' counts (26 setup
+endpoints and 14 cells sized up after the tree, 58 setup endpoints at global routing). Sign-off
+`timing` (signoff 1.6d, `signoff/link_ctrl.toml -D variant=noise1`) and the scan metrics ran from
+23:29 to 00:21 UTC.
+
+With it, the lowest functional setup of the baseline and its reruns is +191.1 / +684.2 / +513.4 ps
+at SS / FF / TT and the spread 6.1 / 2.1 / 3.4 ps, so the bar asks for +185.0 / +682.1 / +510.0 ps;
+the tool's +201.1 / +685.4 / +516.2 ps meet it at every corner, as the verdict with two stock runs
+said. Sign-off also fails it on the port-buffer rule (12 scan ports meet a flop with no buffer)
+and on `clocks` (7 pins over the clock slew limit at TT, worst 62.0 ps against 60 ps); the other
+stock runs' reports of these two checks were lost with the earlier machine, so they were not
+compared.
+
 ## Not run, or failed
 
 - Sign-off `clocks` fails on the tool's run (above); the baseline's and the reruns' `clocks`
   results are in their reports.
-- Noise run 1's figures are missing where its cells are empty: the machine stopped before its
-  detailed route ended. It is rebuilt from the start in a second clean clone (`make link-noise-1`
-  at `d152c60`; no stage input differs from `9ced685`), and its figures will be added here with that
-  run named.
+- Noise run 1 did not finish in the release run (the machine stopped during its detailed route);
+  its figures come from the rebuild below. A first rebuild, in a second clone at `d152c60`, was
+  lost the same way.
 - The placement, routing, equivalence, structure and crossings checks were run on the tool's final
   database only.

@@ -147,7 +147,9 @@ Smaller results:
   +338.1 ps (worst endpoint of any kind +188.2 ps), 23.2 um2 (0.70%) of scan cells, 5,015.4 um of
   scan wire (-37.9%), and sign-off's timing group, placement, routing, equivalence, structure and
   crossings pass (the last two with the configuration of `b5aa2d4`, which gives each stitching its
-  own entries).
+  own entries). `make aes-full` in a clean clone at `6d1d38b` rebuilt all five runs and their
+  checks and gave every one of these figures again (`runs/aes_gcm/full_run.md`); both tool runs'
+  change lists replay to equal databases.
 
 ## Known issues
 
@@ -195,10 +197,7 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    put `key_valid`, which the block's specification keeps off the chains, on a chain, because the
    chain spec did not list it and the netlist does not carry its `dont_touch`; the tool reads no
    `dont_touch` that Yosys drops, so a block owner must list such flops in the chain spec. The
-   baseline and the unchanged run were judged with the sign-off configuration of their day, under
-   which each failed one shared entry (structure or crossings), and their databases were lost
-   before the configuration was split by stitching. The merged Gray pointer bit of the output
-   FIFO is listed as a crossing with its reason rather than mended in the frozen start. The
+   merged Gray pointer bit of the output FIFO is listed as a crossing with its reason rather than mended in the frozen start. The
    netlist-drop run (reading a previous SCANDEF) is not started.
 10. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a

@@ -193,8 +193,9 @@ At `b5aa2d4` the sign-off configuration gives each stitching its own entries
 the tool's), lists the merged Gray bit with its reason, and names the FIFO words' receivers (the
 receiving domain's logic and the read port), since the words' entry otherwise took the
 `scan_out[9]` crossing ahead of the scan-out entry. Structure and crossings were run again on both
-reruns with it and pass. The baseline's own database was lost with the earlier machine and was
-not judged again; its stitching is the reruns'.
+reruns with it and pass. The baseline's own database was lost with the earlier machine; its
+rebuild by `make aes-full` in a clean clone (`full_run.md`) gave every figure above again, and
+passes structure and crossings with the new configuration.
 
 By the setup bar (no worse than the baseline beyond the noise of a rerun with no edits), a run
 meets it at a corner if its worst functional setup is at least the lowest of the three less their
@@ -204,7 +205,7 @@ spread: +189.1 ps at SS, +387.1 ps at FF and +325.3 ps at TT for flop-to-flop an
 
 - Sign-off structure and crossings failed on the baseline and both reruns with the configuration
   of their runs (above): a shared allow entry that matches no lockup latch, and the merged Gray
-  pointer bit of the output FIFO. With the configuration of `b5aa2d4` both pass on the reruns;
-  the baseline was not judged again.
+  pointer bit of the output FIFO. With the configuration of `b5aa2d4` both pass on the reruns
+  and on the baseline's rebuild (`full_run.md`).
 - Electrical fails on every stock run: two slew pins at SS and the port-buffer rule (ten ports).
 - The shift checker was run on the baseline only; the reruns' chains are the same stitching.

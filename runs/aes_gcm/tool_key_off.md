@@ -76,8 +76,9 @@ edits) on `3_place_start.odb` and pass 2's (4,028 edits) on the saved `pass2_sta
 `tools/compare_db.tcl` found both equal to the passes' own outputs, in 1 s of replay and 2 to 3 s of
 comparison each.
 
-## Not run, or not re-judged
+## Rebuilt
 
-- The baseline's and the unchanged tool run's databases were lost with the earlier machine, so
-  neither was judged with the configuration of `b5aa2d4`; the noise reruns stand for the stock
-  stitching, and this run differs from the unchanged one by the chain spec's one line.
+`make aes-full` in a clean clone at `6d1d38b` rebuilt this run with the others and gave every
+figure of this record again (`full_run.md`), with the baseline's and the unchanged tool run's
+figures as first recorded; with the configuration of `b5aa2d4` all five pass structure and
+crossings.

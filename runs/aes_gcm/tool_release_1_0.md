@@ -118,9 +118,12 @@ by 115 to 118 ps at SS. The stock runs' slew failures (two pins at SS in each) a
 The bars are met, but the run is not what the block owner asked for: `key_valid` is on a chain
 (above), and sign-off crossings fail. The rerun with the block owner's rule in the chain spec is
 recorded in `tool_key_off.md`. The sign-off configuration was later split by stitching (that
-record, Results); this run's database was lost with the earlier machine, so it was not judged
-again with the new configuration.
+record, Results). This run's database was lost with the earlier machine; its rebuild by `make
+aes-full` in a clean clone (`full_run.md`) gave every figure of this record again, passes
+structure and crossings with the new configuration, and its change lists replay to equal
+databases (9,756 and 3,988 edits).
 
 ## Not run
 
-No replay of this run's change lists at full size is recorded.
+No replay of this run's change lists at full size is recorded for the first build; the rebuild's
+replay is in `full_run.md`.

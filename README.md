@@ -197,8 +197,8 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    put `key_valid`, which the block's specification keeps off the chains, on a chain, because the
    chain spec did not list it and the netlist does not carry its `dont_touch`; the tool reads no
    `dont_touch` that Yosys drops, so a block owner must list such flops in the chain spec. The
-   merged Gray pointer bit of the output FIFO is listed as a crossing with its reason rather than mended in the frozen start. The
-   netlist-drop run (reading a previous SCANDEF) is not started.
+   merged Gray pointer bit of the output FIFO is listed as a crossing with its reason rather than
+   mended in the frozen start. The netlist-drop run (reading a previous SCANDEF) is not started.
 10. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a
     foreign flop directly (a qualified bus capture) counts as a synchronizer first stage and stays

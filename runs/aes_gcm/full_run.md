@@ -1,7 +1,7 @@
 # AES-GCM engine: every result rebuilt by `make aes-full` in a clean clone
 
 `make aes-full` was run in a clean clone of the project (`/var/cache/aesfull/alnasl-scan`, empty
-build folder and home folder) at `6d1d38b`, from 22:44 UTC on 2026-12-22 to 00:55 on 2026-12-23,
+build folder and home folder) at `6d1d38b`, from 22:44 UTC on 2026-12-22 to 00:48 on 2026-12-23,
 with the detailed routes sharing three slots with the link controller's noise run 1. It built the
 start, the stock baseline, its two noise reruns, the released tool's unchanged run (`scan`) and the
 run with `key_valid` kept off the chains (`scan_key_off`), then judged each with both parts of

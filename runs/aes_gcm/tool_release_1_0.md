@@ -46,6 +46,13 @@ disagreement as on the link controller (README known issue 2), here on more hops
 not traced in this run; the cells it added count against the scan area when they sit on
 scan-only nets.
 
+Correction, from the rebuild of this run (`full_run.md`, same counts: 440 hold endpoints, 311
+buffers): the repair started at -40.7 ps on the D pins of the input FIFO's words
+(`u_input_fifo.storage[1][38]/D`), functional paths from `in_data`, and 32 of its 311 buffers end
+on scan-only nets in the final database (scan metrics). Most of the 311 are therefore functional
+hold repair, which the stock runs need too, and not the view disagreement; the scan-in pin named
+above is the worst endpoint from iteration 400 of the repair on (+7.5 ps), in the rebuild's log.
+
 ## Findings so far, before routing
 
 - **`key_valid` is on a chain.** The block's specification keeps `u_core.u_sequencer.key_valid`
@@ -84,7 +91,8 @@ known and no bar below is judged against the reruns.
 Against the baseline every bar is met on this run: all ten chains shift in the checker, balance
 1.0016 within 1%, shift hold positive at both corners, functional setup above the baseline at every
 corner, the tool's cells at 0.69% of the area, and 38% less routed scan wire. The functional setup
-bar's allowance for noise is not known yet (reruns running). Of the 311 hold buffers that the
+bar's allowance for noise was not known when this part was written (see Against the noise
+reruns below). Of the 311 hold buffers that the
 tree's repair added after pass 2, the metrics count 32 `HB4xp67` on scan-only nets in the final
 database; where the others ended (removed at routing, or on nets with functional loads) was not
 traced.

@@ -18,7 +18,7 @@ and the pass scripts are those of release 1.0. `make aes-scan-key-off` was run i
 |---|---|---|
 | pass 1 | 29 s (stage 57 s) | 3,194 scan flops on 10 chains of 320 or 319, longest over mean 1.0019; 27 off (26 synchronizer stages, `key_valid` as dont_touch); chain 0 holds the bus flops and core flops with 1 lockup latch; 22 cells added (1.75 um2), 3,214 tie cells removed |
 | tree with pass 2 | 274 s (pass 2 107 s) | every chain's hold +10.0 to +10.2 ps in pass 2's view, predicted and measured; 17 to 34 delay cells a chain; both passes together 224 cells added and 22 removed, 14.73 um2 added; estimated chain wire 5,004 um |
-| repair after the tree | in the tree stage | setup: 576 endpoints below the 182 ps margin, 75 cells sized up, 18 buffers, 8 clones, 12 pin swaps, worst after +180.1 ps at `out_data[83]`; hold: 438 endpoints, 308 hold buffers (+1.0%), worst before -40.7 ps at `u_input_fifo.storage[1][38]/D`, after +10.0 ps |
+| repair after the tree | in the tree stage | setup: 576 endpoints below the 182 ps margin, 75 cells sized up, 18 buffers, 8 clones, 12 pin swaps, worst after +180.1 ps at `out_data[83]`; hold: 438 endpoints, 308 hold buffers (+1.0%), worst before -40.7 ps at the D pin of `u_input_fifo.storage[1][38]`, after +10.0 ps |
 | routing | 2,660 s | no violations |
 | final | 209 s | |
 
@@ -26,11 +26,10 @@ and the pass scripts are those of release 1.0. `make aes-scan-key-off` was run i
 a chain here, as an ordinary flop should be; the class table of the block's specification (3,194
 scan flops, 27 kept off) is met exactly.
 
-The hold repair after the tree started from functional paths (the input FIFO's words, whose D pins
-follow `in_data` at the bus clock), not from scan hops. Of its 308 buffers, 30 `HB4xp67` sit on
-scan-only nets in the final database (scan metrics, below). The unchanged run's record named a
-scan-in pin as that repair's worst endpoint during the repair; its log was lost with the earlier
-machine, so the two runs' repair could be compared only by their counts (311 and 308 buffers).
+The hold repair after the tree started from functional endpoints (the D pins of the input FIFO's
+words), not from scan hops. Of its 308 buffers, 30 `HB4xp67` sit on scan-only nets in the final
+database (scan metrics, below). The unchanged run's rebuild (`full_run.md`) shows the same start
+(-40.7 ps at the same pin) and 311 buffers, 32 of them on scan-only nets.
 
 ## Results
 

@@ -48,7 +48,7 @@ scan-only nets.
 
 Correction, from the rebuild of this run (`full_run.md`, same counts: 440 hold endpoints, 311
 buffers): the repair started at -40.7 ps on the D pins of the input FIFO's words
-(`u_input_fifo.storage[1][38]/D`), functional paths from `in_data`, and 32 of its 311 buffers end
+(`u_input_fifo.storage[1][38]` first), functional endpoints, and 32 of its 311 buffers end
 on scan-only nets in the final database (scan metrics). Most of the 311 are therefore functional
 hold repair, which the stock runs need too, and not the view disagreement; the scan-in pin named
 above is the worst endpoint from iteration 400 of the repair on (+7.5 ps), in the rebuild's log.

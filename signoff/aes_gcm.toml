@@ -1,5 +1,4 @@
-# The entries of the variant's stitching (signoff/aes_gcm/VARIANT.toml; the scan-out entry must come
-# before the FIFO words' entry, which would take the same crossing), then the block's part
+# The block's part, then the entries that follow the variant's stitching (signoff/aes_gcm/VARIANT.toml)
 include = ["signoff/aes_gcm.limits.toml", "signoff/aes_gcm/$variant.toml"]
 name = "aes_gcm-$variant"
 design = "tests/cases/aes_gcm/design.json"

@@ -130,6 +130,20 @@ full: planner
 	$(MAKE) link-replay
 	$(MAKE) link-results
 
+# Both passes' change lists of one tool run, each replayed on its pass's input and compared with its
+# output: $(call alnasl_replay_pair,RUN DIR,PASS 1 INPUT,PASS 1 OUTPUT,OUT DIR), where RUN DIR holds
+# the tool's alnasl/ folder
+define alnasl_replay_pair
+rm -rf $(4)
+mkdir -p $(4)
+echo "# change lists of $(1) replayed on each pass's input" > $(4)/summary.txt
+status=0; \
+flow/alnasl_replay.sh pass1 $(2) $(1)/alnasl/pass1/changes.tcl $(3) $(4) || status=1; \
+flow/alnasl_replay.sh pass2 $(1)/alnasl/pass2_start.odb $(1)/alnasl/pass2/changes.tcl $(1)/alnasl/pass2_end.odb $(4) \
+  || status=1; \
+exit $$status
+endef
+
 include tests/cases/link_ctrl/flow/link_ctrl.mk
 include tests/cases/link_ctrl/flow/link_scan.mk
 include tests/cases/link_ctrl/flow/link_replay.mk

@@ -53,9 +53,10 @@ aes-scan: aes-scan-final
 
 # The released tool's run with the block owner's rule in the chain spec: the unchanged run's spec
 # did not list key_valid, so the tool stitched it (runs/aes_gcm/tool_release_1_0.md).
+AES_KEY_OFF := AES_SCAN=scan_key_off AES_SPEC=$(AES_CASE)/chains_key_off.tcl
 .PHONY: aes-scan-key-off
 aes-scan-key-off:
-	$(AES_MAKE) aes-scan AES_SCAN=scan_key_off AES_SPEC=$(AES_CASE)/chains_key_off.tcl
+	$(AES_MAKE) aes-scan $(AES_KEY_OFF)
 
 # Sign-off verdicts are results to record: a failing verdict (exit 1) lets the next part run, while
 # a configuration that cannot be read (exit 2) stops the target.
@@ -74,18 +75,9 @@ aes-scan-results: aes-judge-$(AES_SCAN)
 	$(AES_CASE)/flow/scan_metrics.sh $(AES_SCAN) $(aes_scan_dir)/pass1/changes.tcl $(aes_scan_dir)/pass2/changes.tcl
 
 aes-scan-replay:
-	rm -rf $(AES_BUILD)/$(AES_SCAN)/replay
-	mkdir -p $(AES_BUILD)/$(AES_SCAN)/replay
-	echo "# change lists of $(AES_BUILD)/$(AES_SCAN) replayed on each pass's input" > $(AES_BUILD)/$(AES_SCAN)/replay/summary.txt
-	status=0; \
-	flow/alnasl_replay.sh pass1 $(call aes_results,$(AES_SCAN))/3_place_start.odb $(aes_scan_dir)/pass1/changes.tcl \
-	  $(call aes_results,$(AES_SCAN))/3_place.odb $(AES_BUILD)/$(AES_SCAN)/replay || status=1; \
-	flow/alnasl_replay.sh pass2 $(aes_scan_dir)/pass2_start.odb $(aes_scan_dir)/pass2/changes.tcl \
-	  $(aes_scan_dir)/pass2_end.odb $(AES_BUILD)/$(AES_SCAN)/replay || status=1; \
-	exit $$status
+	$(call alnasl_replay_pair,$(AES_BUILD)/$(AES_SCAN),$(call aes_results,$(AES_SCAN))/3_place_start.odb,$(call aes_results,$(AES_SCAN))/3_place.odb,$(AES_BUILD)/$(AES_SCAN)/replay)
 
 # The start is built first, alone, since the second tool run is a make of its own that reads it.
-AES_KEY_OFF := AES_SCAN=scan_key_off AES_SPEC=$(AES_CASE)/chains_key_off.tcl
 aes-full: $(AES_PLANNER)
 	$(AES_MAKE) aes-start
 	$(AES_MAKE) -j4 aes-baseline aes-noise aes-scan aes-scan-key-off

@@ -60,7 +60,7 @@ part is named with the end of its log. Full-size runs are outside CI:
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
 A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine at most three
 should run at once. `make test` passed in full through `.ci/run` at every landing, on a fresh clone
-with an empty home folder. On `a189ba6` it took 519 s (9 min) with the machine's 15 jobs, 21
+with an empty home folder. On `e7eda48` it took 484 s (8 min) with the machine's 15 jobs, 21
 parts passing, with nothing else running; on `cd54f72` it had taken 964 s with 8 jobs beside three
 detailed routes.
 

@@ -58,6 +58,9 @@ A second planner round in pass 2 writes ``snapshot_2.txt`` and ``plan_2.txt`` be
 ``-shuffle`` the instances are written in a random order, which is how the noise runs of the stock back
 end are made.
 
+``alnasl_scan -trace -spec chains.tcl -out DIR`` writes the SCANDEF of the chains in the database as
+it stands, and ``-previous FILE`` gives either pass the chains of a previous revision (Netlist drop).
+
 ``alnasl_replay -changes changes.tcl`` applies a change list to the database that the pass started from.
 The netlist that results equals the pass's output.
 
@@ -102,6 +105,8 @@ option                    default    meaning
 ``lockup_rise``           DLLx1      lockup latch after an ``SDFHx1`` launcher (open while clock low)
 ``lockup_fall``           DHLx1      lockup latch after an ``SDFLx1`` launcher (open while clock high)
 ``delay_cells``           see below  cells that pass 2 may use to fix hold, shortest first
+``change_cost_um``        see below  with ``-previous``, the cost of breaking a previous hop between two
+                                     survivors, in um of hop cost (planner specification, Change cost)
 ========================  =========  =====================================================================
 
 Masters in the options are given without the library suffix; the extractor matches ``NAME_*``. The
@@ -313,6 +318,160 @@ hold slack), then a line per off-chain flop with its reason code and detail, the
 flops, off-chain flops by reason, chains, longest chain, longest over mean, added cells and their
 area).
 
+Netlist drop
+============
+
+A netlist drop is a new revision of a block, synthesized and placed again by the stock flow on the
+same floorplan. Most flops keep their names, some are new and some are gone, and the survivors sit
+where the new placement put them. The owner has the previous revision's chains, often edited by hand
+after the tool ran, and wants the new chains to differ from them as little as the bars allow, so that
+the test program's chain map, the diagnosis files and the hand edits carry over.
+
+The previous chains are given to both passes as a SCANDEF with ``-previous FILE``. Without it each
+pass works as described above, which is the same planner with a change cost of zero.
+
+Tracing the chains
+------------------
+
+::
+
+    alnasl_scan -trace -spec chains.tcl -out build/revA/trace
+
+writes ``scan.def`` in the ``-out`` folder from the database as it is loaded, hand edits included,
+and changes nothing. Each chain is followed from its scan-in port through the nets to its scan-out
+port: a scan flop is entered at its scan input and left at its scan output, a lockup latch
+(``scan_lockup_*``) at its data pin, and the tool's delay cells, buffers and port buffers
+(``scan_hold_*``, ``scan_buffer_*``, ``scan_port_*``) are passed through. This is the code with which
+pass 2 reads the chains as built. A chain that ends, forks, loops or reaches a port other than its
+own scan-out port is the error broken chain, and no SCANDEF is written. A cell of another name on a
+scan net (a buffer that an owner added by hand) is not passed, so such a chain is broken too, and the
+owner renames the cell or removes it first.
+
+Matching
+--------
+
+The previous SCANDEF's elements of ``BITS 0`` (lockup latches) are dropped when it is read, since the
+tool plans latches, delay cells and buffers afresh. Every other element is a previous flop, and it
+matches the instance of the same name in the design. A matched flop is a survivor when the new
+classification puts it on the chains and its class is allowed on its previous chain. Otherwise:
+
+============================  ===================================================================
+case                          treatment and report
+============================  ===================================================================
+no instance of that name, or  gone, reason ``not_found``
+an instance that is not a
+flop
+off the chains now            gone, with its off-chain reason code (``synchronizer``,
+                              ``dont_touch`` and so on)
+its class is not allowed on   assigned like an added flop, reported as a class change (reason
+its previous chain            ``class``)
+============================  ===================================================================
+
+A flop on no previous chain that the classification puts on the chains is an added flop. A previous
+hop is the hop between two previous flops next to each other on a previous chain, in shift order;
+the hops from the ports are not counted. A hop between survivors is kept when the two are still next
+to each other on the same chain and in the same order, with nothing between them but the tool's
+latches, delay cells and buffers.
+
+The chain spec must keep the previous chain count and the ports of each chain, and the previous
+chains must belong to this design. The checks, with their errors in the table of errors below, are:
+
+* the previous SCANDEF parses (previous chains unreadable);
+* it holds as many chains as the spec (previous chain count);
+* each previous chain runs from one of the spec's scan-in ports to the scan-out port of the same
+  pair, and no pair is used twice (previous ports);
+* at least half of the previous flops match an instance (previous chains do not match);
+* no previous chain is split by the spec's mixing groups (previous chain split).
+
+A chain's group is the mixing group of most of its survivors' classes, ties going to the group that
+sorts first. A chain is split when more than a quarter of its matched chainable flops lie outside
+that group. A drop that moves a few registers to another clock leaves them as class changes, while a
+chain spec that keeps apart what a previous chain mixed splits many of its flops at once, and such a
+spec is a new test-access plan, so the tool stops rather than guess.
+
+Snapshot lines
+--------------
+
+The extractor writes the previous chains into the snapshot of both passes, flops only, in shift
+order::
+
+    previous_chain 0 scan_in[0] scan_out[0]
+    previous 0 u_lane[0].u_tx.crc_q[3]
+
+Plan lines
+----------
+
+With previous chains the plan adds the change figures, which the report prints::
+
+    survivor u_lane[0].u_tx.crc_q[3] 0 0        # instance, previous chain, chain
+    moved u_lane[1].u_rx.crc[4] 5 6 balance     # instance, from, to, reason
+    added u_lane[0].u_tx.g_output_stage.pos_out[2] 3 new   # instance, chain, new or class
+    gone u_lane[2].u_core_rx.output_queue[3].data[7] 2 not_found
+    broken 2 u_a u_b gone                       # previous chain, driver, load, reason
+    stat change_hops_previous 8712
+
+``moved`` lines give ``balance`` in pass 1 and ``wire`` or ``hold`` in pass 2. A pass-2 plan lists only
+what pass 2 changed against the chains as built: the survivors it moved between chains and the
+previous hops that were kept in the chains as built and that it broke.
+
+=====================================  ==========================================================
+stat                                   value
+=====================================  ==========================================================
+``change_previous_flops``              flops of the previous chains
+``change_matched``                     of them, matched by name
+``change_survivors``                   survivors
+``change_survivors_kept``              survivors on their previous chain
+``change_balance_moves``               survivors moved by the balance rule
+``change_balance_minimum``             the sum of the chains' excess survivors
+``change_moves``                       pass 2: survivors moved between chains
+``change_added``                       added flops, class changes included
+``change_class``                       of them, class changes
+``change_gone_CODE``                   gone flops by reason, one line per reason
+``change_hops_previous``               previous hops
+``change_hops_survivors``              previous hops between two survivors
+``change_hops_kept``                   of them, kept
+``change_broken_REASON``               broken previous hops by reason, one line per reason
+``change_cost_um``                     the change cost used
+=====================================  ==========================================================
+
+Every previous hop is kept or has exactly one reason, and the first that holds is given:
+
+=============  =====================================================================================
+reason         the hop is broken because
+=============  =====================================================================================
+``gone``       one of its flops is gone
+``class``      one of its flops changed class, or the class order of the chain puts its flops in
+               different pieces
+``balance``    one of its flops was moved to another chain by the balance rule
+``added``      an added flop or a balance move was put between its flops
+``limit``      it is longer than its driver's hop limit
+``slack``      its driver is protected and the hop is longer than the protection allows
+``wire``       the reorder found a shorter chain that saved more than the change cost
+``hold``       pass 2 broke it to save delay cells or hold deficit worth more than the change cost
+=============  =====================================================================================
+
+In pass 2 the reasons are ``limit``, ``slack``, ``wire`` and ``hold``, given to previous hops that the
+chains as built kept and pass 2 broke. The figures of a whole drop are those of pass 1 with pass 2's
+breaks and moves added.
+
+Report
+------
+
+With previous chains the chain report adds a line per chain and the plan's lists, then the totals::
+
+    change 3 survivors_kept 531 moved_in 2 moved_out 0 added 14 gone 6 hops_survivors 522 hops_kept 497
+    moved u_lane[1].u_rx.crc[4] 5 6 balance
+    added u_lane[0].u_tx.g_output_stage.pos_out[2] 3 new
+    gone u_lane[2].u_core_rx.output_queue[3].data[7] 2 not_found
+    broken 2 u_a u_b gone
+    total change survivors 8452 kept 8448 balance_moves 4 balance_minimum 4 added 372 class 0
+    total change gone not_found 276
+    total change hops_previous 8712 hops_survivors 8168 hops_kept 7390 share 0.9048
+    total change broken gone 530
+
+``share`` is the kept hops over the previous hops between survivors. In pass 2 the ``change`` lines
+count against the chains as built, and the totals add the hops kept, moved and broken by pass 2.
+
 Off-chain reason codes
 ======================
 
@@ -351,4 +510,15 @@ no clock arrival                                   pass 2: a chained element has
 unconstrained hop                                  pass 2: a scan hop is not timed for hold in the shift view
 unknown command                                    the spec uses a command the tool does not know
 bad snapshot or plan                               an unknown keyword, a missing field, a name with a space
+broken chain                                       ``-trace``: a chain ends, forks, loops or reaches another
+                                                   port than its own scan-out port
+previous chains unreadable                         the ``-previous`` SCANDEF does not parse (the message
+                                                   names its line)
+previous chain count                               the previous SCANDEF holds another number of chains
+                                                   than the spec
+previous ports                                     a previous chain does not run between the ports of one
+                                                   spec pair, or two use the same pair
+previous chains do not match                       fewer than half of the previous flops match an instance
+previous chain split                               more than a quarter of a previous chain's matched
+                                                   chainable flops lie outside its group
 =================================================  ========================================================

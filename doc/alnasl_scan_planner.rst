@@ -575,6 +575,85 @@ the delay cells above and a ``BUFx2`` of 13.7 ps, a scan-in hop that measures 5 
 buffer against a 20 ps target is -8.7 ps bare and 5 ps with the buffer. It is 15 ps short, and one
 ``HB1xp67`` of 15.0 ps after the port buffer brings it to 20 ps.
 
+Netlist drop
+============
+
+With ``previous_chain`` and ``previous`` lines in the snapshot, both passes change the previous chains
+as little as the bars allow. The matching, the checks and the reasons of the change figures are those
+of the alnasl-scan specification (Netlist drop). Without those lines every rule below falls away and
+the passes are the fresh ones above.
+
+Change cost
+-----------
+
+Breaking a previous hop between two survivors costs ``change_cost_um`` on top of the hop's own cost,
+in both passes, in the unit of the hop cost and of the reorder's area weight. A hop is counted as the
+previous hop only in its previous direction, so a move that reverses a run of kept hops pays for each
+of them. The default is derived below (Change cost of the link controller).
+
+Pass 1
+------
+
+1. **Groups and chain counts.** Each previous chain keeps its group (see the specification), so the
+   chain counts of the groups are those of the previous chains. A previous chain with no survivor
+   goes to the group that the fresh rule of chain counts would give the next chain. A group with
+   chainable flops and no chain is the error class without a chain.
+2. **Balance bound.** Only the longest chain is bounded, at ``B = max(floor(1.01 F / C), ceil(Fg /
+   Cg))``, where F and C are the chainable flops and chains of the block, and Fg and Cg those of the
+   chain's group. Shorter chains may stay short, because the balance bar asks no more and every move
+   breaks hops. Chain lengths are exact after pass 1, since pass 2 moves flops between chains only
+   by swaps, so the bound needs no margin.
+3. **Balance moves.** A chain whose survivors exceed B gives exactly its excess to chains of its group
+   with room, where room is B less the survivors and the balance moves already taken. The moves are
+   made one at a time, each the pair of a survivor of an over-full chain and a chain with room that
+   has the least distance from the survivor to the nearest flop of its class on the receiving chain,
+   ties by instance name and chain number. A receiving chain without a flop of the survivor's class is
+   taken only when no chain with room holds the class, at the distance to its nearest flop plus the
+   distance back, the two bridges of a new piece. The balance moves therefore equal the sum of the
+   excesses, which is the minimum.
+4. **Added flops.** Added flops, class changes included, are assigned to chains of their group with
+   the room left, by a minimum-cost assignment (a min-cost flow over flops and chains, whose
+   capacities are the rooms). The cost of a chain for a flop is the distance to the chain's nearest
+   survivor of the same class. A chain without a survivor of that class costs the two bridges of a
+   new piece, twice the distance to its nearest flop, and a new piece is allowed only where that
+   distance is within the flop's hop limit; where no chain with room allows one, the nearest chain
+   with room takes it at 1,000 um more. Because the rooms add up to at least the added flops, no
+   added flop forces a survivor to move.
+5. **Order.** Each chain keeps its survivors in their previous order, in pieces of one class. Where
+   a class appears in more than one run, or a fall run comes after a rise run, the runs are joined in
+   the fresh rule's class order (fall pieces first, then by first appearance on the chain), and the
+   hops that this breaks have reason ``class``. A gone flop's neighbours are joined. Each added or
+   moved flop, in order of instance name, is inserted where it adds the least hop cost within its
+   class piece, and a flop of a class that the chain lacks starts a new piece in class order, at the
+   place of least bridge cost. The order is then improved by the 2-opt and Or-opt moves of a fresh
+   pass 1, with the change cost added to the cost of every hop that breaks a kept hop. The exchanges
+   between neighbouring chains are not made, because each would move two survivors off their chains.
+6. **Rules.** The class order, the hop limit and the functional slack rule apply to kept hops as to
+   new ones. A kept hop longer than its driver's limit, or from a protected driver and more than 5 um
+   longer than the distance to the driver's nearest flop of the same piece, earns no change cost, so
+   the reorder breaks it where it can (reason ``limit`` or ``slack``) and the fresh rule's buffer goes
+   on it where it cannot. Lockup latches, clock gate test pins and port buffers are planned afresh from
+   the new chains by the rules above.
+
+Pass 2
+------
+
+Pass 2 reads the same previous chains and adds the change cost to ``hop2Cost`` for every hop that
+breaks a previous hop kept in the chains as built. Its moves list every hop they change in its
+direction, so a run that is turned pays for each kept hop inside it. The delay cells of a hop are
+charged by area at the reorder's area weight (40 um per um2) in the same unit, so a turn that breaks
+previous hops is taken when the cells and hold deficit that it saves are worth more than the change
+cost it pays. A swap between neighbouring chains moves two survivors, each reported as a ``moved``
+line with ``hold`` when one of the hops it changes is short of the target before the move, and
+``wire`` otherwise. A previous hop that pass 2 breaks has reason ``hold`` by the same test, ``limit``
+or ``slack`` as in pass 1, and ``wire`` otherwise. Pass 2 holds each chain's count, as without
+previous chains.
+
+Change cost of the link controller
+----------------------------------
+
+.. The figures are filled in from revision A's tool run before any run of the drop.
+
 Plan contents
 =============
 

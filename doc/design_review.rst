@@ -150,6 +150,85 @@ Second review
      - the scan-hop bound of the functional SDC; early sign-off of the reduced block in CI, and
        signoff timing in modes func and shift on the routed runs
 
+Review of the netlist drop
+==========================
+
+The plan for the netlist drop was read in the same way before its code was written. The first
+reading stopped after its first fault, so the plan was read again from the start, and both
+readings are in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - 9,000 flops on 16 chains of 562 or 563. The drop takes 90 core flops out of chain 3's strip
+       and adds 180, of which 120 transmit flops sit beside chain 12. Giving each added flop to its
+       nearest chain leaves chain 3 at 476 and chain 12 at 686, so about 110 survivors must move,
+       though no chain's survivors exceed the bound and the added flops alone could have been
+       shared out.
+     - serious
+     - Added flops go to chains with room by a minimum-cost assignment whose capacities are the
+       rooms, so they never force a survivor to move.
+     - small drop case ``bunched``: pass 1 moves no survivor; planner unit case; the drop run's
+       report (moves against the minimum)
+   * - D2
+     - Chain 12 holds 590 and chain 5 holds 545. Twenty moves would do, but handing the excess on
+       from border to border across seven chains moves 140 survivors, seven times the minimum.
+     - serious
+     - Excess survivors go straight to the nearest chain of their group with room that holds their
+       class. Pass 1's balance moves equal the sum of the excesses, and pass 2's moves are counted
+       apart with their reasons.
+     - planner unit case with the excess far from the short chain; small drop case
+       ``far_excess``; the drop run's report
+   * - D3
+     - Transmit and receive may mix and core stays apart. The drop moves a 16-bit status register
+       from the transmit clock to the core clock. Its flops match by name but may not stay on their
+       chain, so they count as gone, and only survivors and added flops are placed: 16 flops end on
+       no chain with no reason, and no bar sees it, because balance and shift are measured on the
+       SCANDEF's flops.
+     - serious
+     - Such a flop is assigned like an added flop and reported as a class change. A spec whose
+       groups would split a previous chain is rejected. The shift checker confirms that every flop
+       that the classification puts on the chains is on exactly one chain.
+     - small drop case ``class_change``; error case ``split``; the shift checker's count check,
+       seen to fail on a netlist with one chained flop left off
+   * - D4
+     - Chain 3 holds only core rise flops, from its south port up to y = 130 um. Twenty added
+       transmit fall flops at y = 100 um are nearest to it. Fall pieces come first, so the new piece
+       sits between the scan-in port and the first core flop, and its exit hop runs about 100 um
+       back, past the 90 um hop limit.
+     - serious
+     - An added flop is costed against a chain's nearest flop of its own class. A chain without its
+       class costs the two bridges of a new piece and takes one only where the bridge is within the
+       hop limit.
+     - small drop case ``new_class``; planner unit case
+   * - D5
+     - 9,090 flops on 16 chains give a mean of 568.1, and the bar allows 573. A removal of 25 flops
+       leaves chain 5 at 545 and the others at 569 or 570. The bar holds with no move, but a window
+       of half the bar around the mean (566 to 570) needs 21 moves and breaks about 60 hops.
+     - moderate
+     - Only the longest chain is bounded, at floor(1.01 x flops / chains), or at the group's
+       ceiling of the mean where mixing rules ask more.
+     - planner unit case with one short chain and no move; small drop case ``one_short``
+   * - D6
+     - The drop's tree is built afresh, so about half of the kept hops between leaf clusters run
+       from the earlier clock to the later one. A kept core hop whose capture clock is 100 ps later
+       misses hold by about 60 ps at the fast corner. A fresh pass 2 turns it, but with a change
+       cost the turn breaks kept hops and saves no wire, so a delay cell goes in instead, which the
+       area budget did not allow for.
+     - moderate
+     - Pass 2 charges delay cells by area at the reorder's area weight, in the unit of the change
+       cost, and takes a turn when it costs less than the cells it saves. The drop's area budget is
+       redone from the hops that revision A's pass 2 turned.
+     - planner unit case where a turn is cheaper than the cells; the drop run's area bar and the
+       report's count of hops broken for hold
+
 Found in the runs
 =================
 

@@ -163,6 +163,14 @@ chain over the mean (total over count). The chain count bar is checked when ``-c
 the balance bar when ``-balance`` is given (1.01 for the project's blocks). A SCANDEF whose chain count
 differs from the chain spec's port pairs always fails.
 
+With ``-report FILE``, the stitcher's chain report, the checker also confirms that every flop that the
+classification puts on the chains is on exactly one chain. Every flip-flop instance of the netlist must
+be either an element of exactly one SCANDEF chain or named on exactly one ``off`` line of the report,
+and not both. A flop on neither, on both, or on two chains fails the check, and the message names the
+first five such flops. The report line ``flops`` gives the netlist's flops, the chained ones and the
+off-chain ones. A report that is missing, holds no ``total scan_flops`` line, or whose count differs
+from the flops on the SCANDEF fails too.
+
 Running it
 ==========
 
@@ -170,7 +178,7 @@ Running it
 
     tools/shiftcheck/shiftcheck -scandef scan.def -netlist design.v -spec chains.tcl \
         [-clocks "clk_core clk_tx clk_rx"] [-chains 16] [-balance 1.01] \
-        [-work build/shiftcheck/run]
+        [-report report.txt] [-work build/shiftcheck/run]
 
 ========================  ========================================================================
 option                    meaning

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place_start.odb 3_place.sdc
 
-source $::env(LINK_ROOT_DIR)/tcl/alnasl/alnasl.tcl
+source $::env(ALNASL_ROOT)/tcl/alnasl/alnasl.tcl
 alnasl_scan -spec $::env(SCAN_SPEC) -pass 1 -out $::env(SCAN_OUT)/pass1 \
   -planner $::env(SCAN_PLANNER)
 

@@ -4,6 +4,6 @@
 file mkdir $::env(SCAN_OUT)
 write_db $::env(SCAN_OUT)/pass2_start.odb
 
-source $::env(LINK_ROOT_DIR)/tcl/alnasl/alnasl.tcl
+source $::env(ALNASL_ROOT)/tcl/alnasl/alnasl.tcl
 alnasl_scan -spec $::env(SCAN_SPEC) -pass 2 -out $::env(SCAN_OUT)/pass2 \
   -planner $::env(SCAN_PLANNER) -odb $::env(SCAN_OUT)/pass2_end.odb

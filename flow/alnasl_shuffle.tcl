@@ -3,5 +3,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place_start.odb 3_place.sdc
 
-source $::env(LINK_ROOT_DIR)/tcl/alnasl/alnasl.tcl
+source $::env(ALNASL_ROOT)/tcl/alnasl/alnasl.tcl
 alnasl_scan -noedit -shuffle $::env(SCAN_SEED) -odb $::env(RESULTS_DIR)/3_place.odb

@@ -118,7 +118,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 924 "stock_stitch: $removed idle tie cells removed"
 
-source $::env(LINK_ROOT_DIR)/flow/write_scandef.tcl
+source $::env(ALNASL_ROOT)/flow/write_scandef.tcl
 write_scandef $::env(RESULTS_DIR)/3_stitch.scandef
 
 orfs_write_db $::env(RESULTS_DIR)/3_place.odb

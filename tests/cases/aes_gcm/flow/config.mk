@@ -48,8 +48,7 @@ export POST_CTS_TCL           = $(AES_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # scan stitching
-# The shared stitching scripts find the project under this name.
-export LINK_ROOT_DIR = $(AES_ROOT)
+export ALNASL_ROOT = $(AES_ROOT)
 
 # reports
 export SKIP_REPORT_METRICS = 1

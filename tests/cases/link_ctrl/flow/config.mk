@@ -3,6 +3,7 @@
 LINK_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../../..)
 LINK_CASE  := $(LINK_ROOT)/tests/cases/link_ctrl
 LINK_LANES ?= 4
+include $(LINK_CASE)/flow/revisions.mk
 
 export DESIGN_NAME     = link_ctrl
 export DESIGN_NICKNAME = link_ctrl
@@ -12,7 +13,7 @@ export PLATFORM        = asap7
 LINK_FILES_F ?= $(LINK_CASE)/rtl/files.f
 export VERILOG_FILES       = $(addprefix $(LINK_ROOT)/,$(shell grep -v '^\s*\(#\|$$\)' $(LINK_FILES_F)))
 export SYNTH_HDL_FRONTEND  = slang
-export VERILOG_TOP_PARAMS  = LANES $(LINK_LANES)
+export VERILOG_TOP_PARAMS  = LANES $(LINK_LANES) $(LINK_PARAMS)
 export SYNTH_SCRIPT        = $(LINK_ROOT)/flow/synth.tcl
 export CLOCK_GATE_ARGS     = -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE
 export CORNER              = WC
@@ -46,6 +47,7 @@ export IO_CONSTRAINTS      = $(LINK_ROOT)/flow/scan_pins.tcl
 export PRE_FLOORPLAN_TCL   = $(LINK_ROOT)/flow/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(LINK_ROOT)/flow/scan_swap.tcl
 export SCAN_ENABLE_PORT    = scan_en
+export ALNASL_ROOT         = $(LINK_ROOT)
 
 # placement
 export PLACE_DENSITY = 0.72
@@ -55,7 +57,6 @@ export PRE_CTS_TCL            = $(LINK_ROOT)/flow/pre_cts.tcl
 export MACRO_CLOCK_PINS       = clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LINK_ROOT)/flow/post_cts.tcl
-export LINK_ROOT_DIR          = $(LINK_ROOT)
 export HOLD_SLACK_MARGIN      = 10
 
 # routing

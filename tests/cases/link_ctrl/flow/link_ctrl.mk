@@ -9,7 +9,8 @@ LINK_CORES ?= 6
 LINK_CASE  := tests/cases/link_ctrl
 LINK_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 LINK_BUILD := $(abspath build/link_ctrl)
-LINK_TAG   := $(if $(filter 4,$(LINK_LANES)),,lanes$(LINK_LANES)-)
+include $(LINK_CASE)/flow/revisions.mk
+LINK_TAG   := $(if $(filter 4,$(LINK_LANES)),,lanes$(LINK_LANES)-)$(if $(filter A,$(LINK_REVISION)),,rev$(LINK_REVISION)-)
 LINK_START := $(LINK_TAG)start
 LINK_BASE  := $(LINK_TAG)baseline
 
@@ -38,16 +39,16 @@ link_route_slot = flow/slot.sh $(LINK_BUILD)/slots $(LINK_ROUTE_SLOTS) --
 
 # ORFS's stage goals run in order, also under make full's -j
 link_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(LINK_CASE)/flow/config.mk) \
-  WORK_HOME=$(LINK_BUILD)/$(1) LINK_LANES=$(LINK_LANES) NUM_CORES=$(LINK_CORES) DONT_USE_CELLS='$(LINK_DONT_USE)'
+  WORK_HOME=$(LINK_BUILD)/$(1) LINK_LANES=$(LINK_LANES) LINK_REVISION=$(LINK_REVISION) NUM_CORES=$(LINK_CORES) DONT_USE_CELLS='$(LINK_DONT_USE)'
 link_results = $(LINK_BUILD)/$(1)/results/asap7/link_ctrl/base
 link_stage = flow/stage.sh $(LINK_BUILD)/$(1)/stamps/$(2) '$(3)'
 
 # Start stages hash what builds the start; the baseline stages add this file and the scan settings.
-LINK_SETTINGS := lanes=$(LINK_LANES) dont_use=$(LINK_DONT_USE)
+LINK_SETTINGS := lanes=$(LINK_LANES) revision=$(LINK_REVISION) dont_use=$(LINK_DONT_USE)
 LINK_STITCH_SETTINGS := $(LINK_SETTINGS) backend=$(LINK_BACKEND) chains=$(LINK_CHAINS)/$(LINK_MAX_LENGTH)/$(LINK_MAX_CHAINS) exclude=$(LINK_EXCLUDE) mix=$(LINK_CLOCK_MIXING)
 LINK_RTL      := $(LINK_CASE)/rtl/files.f $(shell grep -v '^\s*\(#\|$$\)' $(LINK_CASE)/rtl/files.f)
 LINK_SDC      := $(LINK_CASE)/constraints/link_ctrl.sdc
-LINK_CONFIG   := $(LINK_CASE)/flow/config.mk
+LINK_CONFIG   := $(LINK_CASE)/flow/config.mk $(LINK_CASE)/flow/revisions.mk
 LINK_SEQ_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_[SF][SF]_nldm_220123.lib)
 
 .PHONY: link-start link-baseline link-synth link-floorplan link-place

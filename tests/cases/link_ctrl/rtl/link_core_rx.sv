@@ -7,7 +7,9 @@
 // is free, so it is never acknowledged without its space.
 module link_core_rx
   import link_ctrl_pkg::*;
-(
+#(
+  parameter int OUTPUT_LOG2 = 2
+) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   clear,
@@ -36,7 +38,6 @@ module link_core_rx
 
   localparam int WORDS = 256;
   localparam int FRAMES_LOG2 = 4;
-  localparam int OUTPUT_LOG2 = 2;
 
   typedef enum logic [1:0] {
     DROP = 2'b00,

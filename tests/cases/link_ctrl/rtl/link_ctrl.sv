@@ -2,7 +2,10 @@
 module link_ctrl
   import link_ctrl_pkg::*;
 #(
-  parameter int LANES = DEFAULT_LANES
+  parameter int LANES = DEFAULT_LANES,
+  parameter int OUTPUT_LOG2 = 2,
+  parameter bit TX_OUTPUT_STAGE = 1'b0,
+  parameter bit RX_INPUT_STAGE = 1'b0
 ) (
   input  logic                  clk_core,
   input  logic                  clk_tx,
@@ -51,7 +54,11 @@ module link_ctrl
   link_reset_sync u_core_reset_rx_sync (.clk(clk_rx), .rst_n(rst_core_n), .test_mode(test_mode), .rst(rx_sees_core_rst));
 
   // Lanes
-  link_lane u_lane [LANES-1:0] (
+  link_lane #(
+    .OUTPUT_LOG2(OUTPUT_LOG2),
+    .TX_OUTPUT_STAGE(TX_OUTPUT_STAGE),
+    .RX_INPUT_STAGE(RX_INPUT_STAGE)
+  ) u_lane [LANES-1:0] (
     .clk_core(clk_core),
     .clk_tx(clk_tx),
     .clk_rx(clk_rx),

@@ -1,7 +1,11 @@
 // One lane: core transmit and receive sides, the FIFOs between the domains, framer and deframer
 module link_lane
   import link_ctrl_pkg::*;
-(
+#(
+  parameter int OUTPUT_LOG2 = 2,
+  parameter bit TX_OUTPUT_STAGE = 1'b0,
+  parameter bit RX_INPUT_STAGE = 1'b0
+) (
   input  logic            clk_core,
   input  logic            clk_tx,
   input  logic            clk_rx,
@@ -140,7 +144,7 @@ module link_lane
     .replay_count(replay_count)
   );
 
-  link_core_rx u_core_rx (
+  link_core_rx #(.OUTPUT_LOG2(OUTPUT_LOG2)) u_core_rx (
     .clk(clk_core),
     .rst(core_rst),
     .clear(core_clear),
@@ -206,7 +210,7 @@ module link_lane
   );
 
   // Transmit and receive domains
-  link_tx u_tx (
+  link_tx #(.OUTPUT_STAGE(TX_OUTPUT_STAGE)) u_tx (
     .clk(clk_tx),
     .clear(tx_clear),
     .data_valid(tx_data_valid),
@@ -219,7 +223,7 @@ module link_lane
     .tx_neg(tx_neg)
   );
 
-  link_rx u_rx (
+  link_rx #(.INPUT_STAGE(RX_INPUT_STAGE)) u_rx (
     .clk(clk_rx),
     .rst(rx_rst),
     .clear(rx_clear),

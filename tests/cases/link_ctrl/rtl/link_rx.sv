@@ -7,7 +7,9 @@
 // entry that finds the FIFO full is lost and its frame is ended bad.
 module link_rx
   import link_ctrl_pkg::*;
-(
+#(
+  parameter bit INPUT_STAGE = 1'b0
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             clear,
@@ -39,9 +41,17 @@ module link_rx
   logic protocol_error_sync, protocol_error_seen, protocol_error;
   logic [8:0] error_sum;
 
-  // Capture on both edges
-  always_ff @(posedge clk) pos_half <= rx_pos;
-  always_ff @(negedge clk) neg_half <= rx_neg;
+  // Capture on both edges; with INPUT_STAGE each half first lands in a register on its own edge
+  if (INPUT_STAGE) begin : g_input_stage
+    logic [TXW-1:0] pos_in, neg_in;
+    always_ff @(posedge clk) pos_in <= rx_pos;
+    always_ff @(negedge clk) neg_in <= rx_neg;
+    always_ff @(posedge clk) pos_half <= pos_in;
+    always_ff @(negedge clk) neg_half <= neg_in;
+  end else begin : g_direct_input
+    always_ff @(posedge clk) pos_half <= rx_pos;
+    always_ff @(negedge clk) neg_half <= rx_neg;
+  end
 
   link_fec_decoder u_fec_decoder (
     .clk(clk),

@@ -5,7 +5,9 @@
 // half on the rising and the high half on the falling edge.
 module link_tx
   import link_ctrl_pkg::*;
-(
+#(
+  parameter bit OUTPUT_STAGE = 1'b0
+) (
   input  logic                    clk,
   input  logic                    clear,
 
@@ -89,7 +91,16 @@ module link_tx
     high_half <= beat[BEAT-1:TXW];
   end
 
-  assign tx_pos = beat[TXW-1:0];
-  assign tx_neg = high_half;
+  // With OUTPUT_STAGE each half leaves from a register on its own edge, one cycle later
+  if (OUTPUT_STAGE) begin : g_output_stage
+    logic [TXW-1:0] pos_out, neg_out;
+    always_ff @(posedge clk) pos_out <= beat[TXW-1:0];
+    always_ff @(negedge clk) neg_out <= high_half;
+    assign tx_pos = pos_out;
+    assign tx_neg = neg_out;
+  end else begin : g_direct_output
+    assign tx_pos = beat[TXW-1:0];
+    assign tx_neg = high_half;
+  end
 
 endmodule

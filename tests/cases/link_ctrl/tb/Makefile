@@ -3,7 +3,10 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../../..)
 CASE := $(ROOT)/tests/cases/link_ctrl
 LANES ?= 1
-BUILD := $(ROOT)/build/link_ctrl_tb/lanes$(LANES)
+include $(CASE)/flow/revisions.mk
+BUILD := $(ROOT)/build/link_ctrl_tb/lanes$(LANES)$(if $(filter A,$(LINK_REVISION)),,-rev$(LINK_REVISION))
+# parameter pairs as Verilator -G options
+REVISION_G := $(shell set -- $(LINK_PARAMS); while [ $$# -gt 1 ]; do printf -- '-G%s=%s ' $$1 $$2; shift 2; done)
 RTL := $(addprefix $(ROOT)/,$(shell cat $(CASE)/rtl/files.f))
 BENCH := $(CASE)/tb/link_ctrl_tb.sv
 RUNS ?= +test=basic
@@ -21,9 +24,9 @@ $(RAM_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v
 	sed -e 's/<= *(wd_in) *| *(mem\[addr_in\]) *;/<= wd_in;/' -e '/\$$display/d' $< > $@
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
-$(BUILD)/obj/Vlink_ctrl_tb: $(RTL) $(BENCH) $(RAM_MODEL)
+$(BUILD)/obj/Vlink_ctrl_tb: $(RTL) $(BENCH) $(RAM_MODEL) $(CASE)/flow/revisions.mk
 	verilator --binary --timing -j $(CORES) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	  --timescale 1ns/1ps -DLINK_CTRL_LANES=$(LANES) --top-module link_ctrl_tb \
+	  --timescale 1ns/1ps -DLINK_CTRL_LANES=$(LANES) $(REVISION_G) --top-module link_ctrl_tb \
 	  --Mdir $(BUILD)/obj -o Vlink_ctrl_tb $(RAM_MODEL) $(RTL) $(BENCH) > $(BUILD)/build.log 2>&1 \
 	  || (tail -30 $(BUILD)/build.log; exit 1)
 
@@ -50,7 +53,7 @@ $(BUILD)/fec/Vlink_fec_tb: $(RTL) $(CASE)/tb/link_fec_tb.sv
 
 # Waivers, each with its reason, are in lint.vlt
 lint:
-	verilator --lint-only -Wall -DLINK_CTRL_LANES=$(LANES) --top-module link_ctrl $(CASE)/tb/lint.vlt \
+	verilator --lint-only -Wall -DLINK_CTRL_LANES=$(LANES) $(REVISION_G) --top-module link_ctrl $(CASE)/tb/lint.vlt \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v $(RTL)
 
 # The flow reads the RTL with Yosys's slang frontend, whose limits differ from Verilator's

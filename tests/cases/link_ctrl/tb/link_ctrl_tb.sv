@@ -1,8 +1,13 @@
 // Loopback testbench of the link controller, checked against the reference stream of each lane
 `timescale 1ns/1ps
 
-module link_ctrl_tb;
+module link_ctrl_tb
   import link_ctrl_pkg::*;
+#(
+  parameter int OUTPUT_LOG2 = 2,
+  parameter bit TX_OUTPUT_STAGE = 1'b0,
+  parameter bit RX_INPUT_STAGE = 1'b0
+);
 
   localparam int LANES = DEFAULT_LANES;
 
@@ -62,7 +67,11 @@ module link_ctrl_tb;
   logic [15:0] scan_out;
   logic test_mode = 1'b0;
 
-  link_ctrl dut (
+  link_ctrl #(
+    .OUTPUT_LOG2(OUTPUT_LOG2),
+    .TX_OUTPUT_STAGE(TX_OUTPUT_STAGE),
+    .RX_INPUT_STAGE(RX_INPUT_STAGE)
+  ) dut (
     .clk_core(clk_core),
     .clk_tx(clk_tx),
     .clk_rx(clk_rx),

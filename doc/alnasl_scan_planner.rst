@@ -652,7 +652,35 @@ previous chains.
 Change cost of the link controller
 ----------------------------------
 
-.. The figures are filled in from revision A's tool run before any run of the drop.
+The default of ``change_cost_um`` is 0.6 um. It was set from the link controller's revision A and
+the frozen start of its revision B, before the tool ran on revision B, as the largest cost at which
+the hops that a kept order holds on to stay within half of the wire bar's margin.
+
+The wire bar's margin on revision A was 659 um of 20,415 um routed (3.2%, the release run). Half of
+it, taken on the planner's own estimate of revision A's pass 2 (16,173 um), is 261 um. Revision A's
+pass-2 chains hold 8,712 hops between flops, with a mean of 1.74 um on revision A's placement. On
+revision B's placement (``tools/drop_hops.tcl``), 8,242 of them join two flops that are still there,
+with a mean of 6.6 um and a median of 3.2 um, since the new placement moved each flop a median of
+12 um. A kept hop costs its length less the 1.74 um of a fresh hop, and the reorder keeps a hop
+whose excess is below the change cost:
+
+===========  ===========  ======================  ==================
+change cost  hops kept    share of the 8,242      excess wire (um)
+===========  ===========  ======================  ==================
+0.4 um       3,149        38.2%                   91.5
+0.5 um       3,281        39.8%                   150.4
+0.6 um       3,387        41.1%                   209.2
+0.7 um       3,491        42.4%                   278.1
+1.0 um       3,734        45.3%                   484.6
+===========  ===========  ======================  ==================
+
+At 0.6 um the excess (209 um) stays within the 261 um, and at 0.7 um it does not. The cost is far
+below the charge for the smallest delay cell (``HB1xp67``, 0.058 um2 at 40 um per um2, 2.3 um), so
+pass 2 still turns a hop to save a cell whenever the turn breaks at most three kept hops, which
+covers the leaf-run moves. Revision A's pass 2 broke 6,728 of the 8,712 hops that its pass 1 built
+(it kept 22.8%), nearly all of them for hold, since it lengthened the estimate from 11,838 um to
+16,173 um. The drop's area budget therefore stays that of revision A's tool run, and the hold
+breaks are priced, not forbidden.
 
 Plan contents
 =============

@@ -351,6 +351,70 @@ Almost half of the flops are the storage of the two 16-entry FIFOs of each lane,
 combinational blocks are the BCH code (about 1,100 cells a lane with its encoder), the FIFOs' read multiplexers and
 the two CRC-32 engines.
 
+Revisions
+=========
+
+The block has two revisions, which are parameter sets of the same RTL (``tests/cases/link_ctrl/flow/revisions.mk``).
+Revision A is the first, with every parameter at its default. Revision B serves a package whose serial
+pins lie farther from the lanes, and a host whose receive port takes a word in every cycle but a rare
+few. The longer package traces leave no room in the board budget for logic between a pin and its
+register, so each half of the transmit beat leaves from a register on its own edge, and each half of
+the received beat first lands in one. The output queue of the core receive side then needs only two
+entries, because the host stalls so seldom that two cover the SRAM read in flight.
+
+=====================  =========  ==========  =============================================================
+parameter              A          B           effect in B, per lane
+=====================  =========  ==========  =============================================================
+``TX_OUTPUT_STAGE``    0          1           23 rising and 23 falling transmit flops added; the beat
+                                              leaves one transmit cycle later
+``RX_INPUT_STAGE``     0          1           23 rising and 23 falling receive flops added; the beat is
+                                              decoded one receive cycle later
+``OUTPUT_LOG2``        2          1           output queue of two entries instead of four: 66 core flops
+                                              and a bit of each queue pointer removed
+=====================  =========  ==========  =============================================================
+
+The extra cycles on the link are far inside the replay timer, and the output queue still issues a
+read whenever an entry is free, so every bench run passes at revision B as at revision A, at one and
+four lanes (``make -f tests/cases/link_ctrl/tb/Makefile run LINK_REVISION=B LANES=4``). The bench
+takes the same three parameters. Revision B keeps revision A's floorplan, SRAM places and pin places,
+since all of them come from the flow settings and not from the netlist. The flop counts of both
+revisions at full size are in the drop's start record (``runs/link_ctrl/drop_start.md``).
+
+Drop targets
+------------
+
+The drop from revision A to revision B is judged against every bar of the first release, measured
+against its own stock baseline and two noise reruns from revision B's start, and against these change
+targets. They were fixed after revision B's start was frozen and before the tool ran on it.
+
+==========================================  ================  ==============================================
+change figure                               target            derivation
+==========================================  ================  ==============================================
+balance moves of pass 1                     the minimum       the sum of the chains' excess survivors
+every other move, every broken hop          one reason each   the reasons of the tool's specification
+flops classified onto the chains            each on exactly   the shift checker's count check
+                                            one chain
+previous hops between survivors kept,       at least 35%      below
+after pass 1
+of those, kept by pass 2                    at least 22.8%    below
+previous hops between survivors kept,       at least 8.0%     35% of 22.8%
+after pass 2
+==========================================  ================  ==============================================
+
+Revision B holds 8,820 chainable flops (9,084 scan flops less the 264 synchronizer stages), so the
+balance bound is max(floor(1.01 x 8,820 / 16), ceil(8,820 / 16)) = 556. Revision A's chains hold 545
+or 546 flops and lose flops in the drop, so no chain's survivors can exceed the bound and the minimum
+is zero balance moves. The bound leaves room for about 440 added flops against 368.
+
+At the default change cost of 0.6 um, the derivation of the planner specification (Change cost of
+the link controller) expects a kept order to hold 41.1% of the 8,242 previous hops between two
+flops that revision B still has. Each of the 368 added flops can break one more (4.5%), which leaves
+36.6%, so the target after pass 1 is 35%. Pass 2 has a reason to break a kept hop only where the
+move gains more than the change cost, and a fresh pass 2 on revision A kept 22.8% of its pass 1's
+hops, so pass 2 with the change cost must keep at least that share of the kept hops it gets. The
+tool without the previous chains on the same start shows what a restitch keeps by chance, and has
+no target.
+
 Dont-touch flops
 ================
 

@@ -70,6 +70,19 @@ link-place: link-floorplan
 
 link-start: link-place
 
+# Figures for the start's run record (tools/placed_report.tcl) and a picture small enough to commit
+LINK_REPORT_DIR := $(LINK_BUILD)/$(LINK_START)/report
+
+.PHONY: link-start-report
+link-start-report: link-place
+	rm -rf $(LINK_REPORT_DIR)
+	mkdir -p $(LINK_REPORT_DIR)
+	$(call link_orfs,$(LINK_START)) RUN_SCRIPT=$(abspath tools/placed_report.tcl) RUN_LOG_NAME_STEM=placed_report \
+	  PLACED_ODB=3_place.odb REPORT_OUT=$(LINK_REPORT_DIR)/placed.txt PLACEMENT_BOXES=$(LINK_REPORT_DIR)/boxes.txt run \
+	  > $(LINK_REPORT_DIR)/placed_report.log
+	python3 tools/placement_png.py $(LINK_REPORT_DIR)/boxes.txt $(LINK_REPORT_DIR)/placement.png 480
+	cat $(LINK_REPORT_DIR)/placed.txt
+
 # baseline
 link-stitch: link-start
 	$(call link_stage,$(LINK_BASE),3_stitch,$(LINK_STITCH_SETTINGS)) $(call link_results,$(LINK_START))/3_place.odb \

@@ -276,15 +276,15 @@ variable                    link controller                  meaning
 ``SCAN_POST_CTS_TCL``       ``flow/alnasl_pass2.tcl``        the scan step of the post-tree hook; empty
                                                              for a run without pass 2
 ``SCAN_ENABLE_PORT``        ``scan_en``                      the port that the swap connects to SE
-``LINK_ROOT_DIR``           the checkout                     where the hooks find ``tcl/alnasl``
+``ALNASL_ROOT``             the checkout                     where the hooks find ``tcl/alnasl``
 ``RUN_SCRIPT``              ``flow/alnasl_pass1.tcl``        pass 1, through ORFS's ``run`` target
 ``SKIP_CTS_REPAIR_TIMING``  1                                leaves the repair after the tree to the hook
 ``POST_CTS_TCL``            ``flow/post_cts.tcl``            the post-tree hook
 ==========================  ===============================  ============================================
 
 The first four and ``RUN_SCRIPT`` are given on the make command line by ``link_scan.mk``, and the
-rest are set in the case's ``flow/config.mk``. Note that ``LINK_ROOT_DIR`` carries the link controller's name but only
-points at the alnasl-scan checkout. Another block sets it in its own configuration.
+rest are set in the case's ``flow/config.mk``. Every block sets ``ALNASL_ROOT`` in its own
+configuration.
 
 Back-end settings
 -----------------

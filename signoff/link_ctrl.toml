@@ -6,9 +6,10 @@ patience = 3
 [vars]
 variant = "baseline"
 stage = "6_final"
+start = "start"                 # the variant's own start: lanes1-start, revB-start
 
 [files]
-synth = "build/link_ctrl/start/results/asap7/link_ctrl/base/1_2_yosys.v"
+synth = "build/link_ctrl/$start/results/asap7/link_ctrl/base/1_2_yosys.v"
 odb = "build/link_ctrl/$variant/results/asap7/link_ctrl/base/$stage.odb"
 gds = "build/link_ctrl/$variant/results/asap7/link_ctrl/base/6_final.gds"
 

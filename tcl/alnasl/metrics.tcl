@@ -1141,12 +1141,13 @@ proc scan_metrics::run {} {
   puts [join $lines \n]
 }
 
-# OpenROAD sends the Tcl stderr channel to standard output, so errors go to /dev/stderr.
+# OpenROAD sends the Tcl stderr channel to standard output, so errors go to /dev/stderr. It is
+# opened for appending, since opening it for writing truncates a log file that standard output shares.
 if {[catch {scan_metrics::run} message options]} {
   if {[dict get $options -errorcode] ne "SCAN_METRICS"} {
     set message "internal error: $message\n[dict get $options -errorinfo]"
   }
-  if {[catch {open /dev/stderr w} channel]} {
+  if {[catch {open /dev/stderr a} channel]} {
     set channel stderr
   }
   puts $channel "scan-metrics: $message"

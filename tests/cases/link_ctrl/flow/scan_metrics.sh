@@ -9,11 +9,15 @@ lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 out=$root/build/link_ctrl/$variant/metrics
 mkdir -p "$out"
 
-# A reduced run (lanes1-scan) is judged against its own start (lanes1-start).
-case $variant in
-  lanes*-*) start=${variant%%-*}-start ;;
-  *) start=start ;;
-esac
+# A run of the reduced block or of revision B (lanes1-scan, revB-baseline) is judged against its
+# own start (lanes1-start, revB-start).
+tag=""
+rest=$variant
+while [[ $rest =~ ^(lanes[0-9]+|rev[A-Z])-(.+)$ ]]; do
+  tag+="${BASH_REMATCH[1]}-"
+  rest=${BASH_REMATCH[2]}
+done
+start=${tag}start
 
 export SCAN_METRICS_FINAL=$root/build/link_ctrl/$variant/results/asap7/link_ctrl/base/6_final.odb
 export SCAN_METRICS_START=$root/build/link_ctrl/$start/results/asap7/link_ctrl/base/3_place.odb

@@ -101,9 +101,18 @@ figures come from `make link-noise-1` in another clean clone at `bee961a`, with 
 | shift hold (sign-off, SS and FF) | no violations | 2 and 4 scan-in hops fail; the same in noise run 2 | none (worst +1.3 ps at FF) | met |
 | shift setup | met | +345.0 ps; +353.4 ps | +357.3 ps | met |
 | functional setup, worst at SS / FF / TT | no worse than the lowest of the baseline and its reruns beyond their spread | +197.2 / +684.2 / +515.0 ps; noise run 1 +191.1 / +686.1 / +513.4 ps; noise run 2 +196.0 / +686.3 / +516.8 ps (floor +185.0 / +682.1 / +510.0 ps) | +201.1 / +685.4 / +516.2 ps | met |
-| slew, capacitance, fanout | no worse than baseline | no pin over a limit | no pin over a limit | met |
+| slew, capacitance, fanout, data pins (electrical check) | no worse than baseline | no pin over a limit | no pin over a limit | met |
+| clock-pin slew, TT, 60 ps (clocks check; the only corner it judges) | no worse than baseline | 8 of 9,006 pins over, worst 66.0 ps; noise run 1: 7, 62.0 ps; noise run 2: 7, 61.9 ps (second machine) | 1 of 9,009, 64.0 ps | met |
 | added area | under 2% | 472.2 um2, 5.96% (the flow's cells on scan hops) | 144.9 um2, 1.91%: tool 106.7 um2, flow 38.2 um2 | met |
 | routed scan wirelength | not above stock | 20,415 um; 20,426 um | 19,756 um (-3.2%) | met |
+
+The electrical row covers data pins only. Sign-off's `clocks` check judges clock-pin slew at the
+typical corner, and it fails in all four runs. The stock runs' counts in that row come from a
+clean-checkout `make full` at `bfa482a` on a second machine, which gave every other figure of this
+table again to the tenth of a ps and um; its reports are not on this machine, so only the counts and
+worst pins it gave are quoted (worst baseline pin `u_lane[2].u_core_tx.read_row[4]`). The tool's
+run is within the stock runs' count and worst slew, so the bar is met. The cause, the post-tree
+hook that hangs each SRAM clock pin on the nearest leaf without regard to its load, is known issue 3.
 
 The area is taken against the final database's standard-cell area (7,579.9 um2 in the tool's run:
 LEF footprints without fillers, decaps and macros); against that area less the counted scan cells
@@ -128,7 +137,8 @@ rebuilt with the same figures by `make aes-full` at `6d1d38b`, `runs/aes_gcm/ful
 | balance | at most 1.01 | 1.0179 | 1.0019 | met |
 | shift hold SS / FF | no violations | +23.6 / +3.2; +25.9 / +4.2; +25.9 / +4.2 ps | +26.2 / +4.8 ps | met |
 | functional setup SS / FF / TT, flop to flop and inputs | floor +189.1 / +387.1 / +325.3 ps | +211.1 / +393.4 / +332.6; +216.1 / +394.9 / +335.5; +202.6 / +391.0 / +330.4 ps | +221.0 / +397.8 / +338.1 ps | met |
-| functional setup at outputs | the same floor | -115.0 to -117.6 ps at SS (`scan_out[9]`) | +188.2 ps at SS | met |
+| functional setup at the data outputs SS / FF / TT (`scan_out` apart, `runs/aes_gcm/output_slack.md`) | the stock runs' floor, +189.3 / +364.0 / +301.2 ps | +195.4 / +370.2 / +307.1; +196.6 / +369.7 / +305.9; +192.9 / +367.1 / +304.1 ps | +188.2 / +357.3 / +298.8 ps | missed by 1.1 / 6.7 / 2.5 ps |
+| functional setup at `scan_out` | met | -115.0 to -117.6 ps at SS (`scan_out[9]`, the end of the stock bus chain) | +1,132.3 ps at SS | met |
 | slew, capacitance, fanout | no worse than baseline | 2 slew pins over at SS | none | met |
 | added area | under 2% | 73.6 um2, 2.21% (the flow's) | 23.2 um2, 0.70%: tool 16.4, flow 6.8 | met |
 | routed scan wire | not above stock | 8,072.5; 8,085.6; 8,079.0 um | 5,015.4 um (-37.9%) | met |
@@ -155,12 +165,13 @@ Smaller results:
   at `scan_out[9]` (-115.0 to -117.6 ps at SS), the end of its bus chain; 0 of 10 chains through
   the shift checker, 8,072.5 to 8,085.6 um of scan wire, 73.6 um2 (2.21%) of the flow's hold cells.
   The released tool's unchanged run (`runs/aes_gcm/tool_release_1_0.md`, at `2b4c78b`) meets every
-  bar against them: 10 of 10 chains shift, balance 1.0016, shift hold +6.1 ps at FF, functional
+  bar against them but functional setup at the data outputs (known issue 18): 10 of 10 chains shift, balance 1.0016, shift hold +6.1 ps at FF, functional
   setup +214.7 / +396.2 / +336.3 ps, 22.7 um2 (0.69%) of scan cells and 4,999.4 um of scan wire
   (-38%), but its chain spec left `key_valid` on a chain. The same tool with that flop listed as
   dont_touch (`make aes-scan-key-off` at `17ccd65`, `runs/aes_gcm/tool_key_off.md`): 10 of 10
   chains shift, balance 1.0019, shift hold +4.8 ps at FF, functional setup +221.0 / +397.8 /
-  +338.1 ps (worst endpoint of any kind +188.2 ps), 23.2 um2 (0.70%) of scan cells, 5,015.4 um of
+  +338.1 ps (worst endpoint of any kind +188.2 ps, at a data output, 1.1 ps below the stock runs'
+  floor for data outputs; known issue 18), 23.2 um2 (0.70%) of scan cells, 5,015.4 um of
   scan wire (-37.9%), and sign-off's timing group, placement, routing, equivalence, structure and
   crossings pass (the last two with the configuration of `b5aa2d4`, which gives each stitching its
   own entries). `make aes-full` in a clean clone at `6d1d38b` rebuilt all five runs and their
@@ -182,8 +193,10 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    target, and 333 `BUFx2` at global routing, where the routed clock parasitics move the skew
    between leaves. A 3 ps guard on the target (run 8) took the first kind away but cost the tool
    more than it saved. Pass 2 measures with placement parasitics and cannot see the second kind.
-3. **One clock pin over the typical-corner slew limit.** Sign-off's `clocks` check fails on the
-   release run for `u_lane[0].u_core_rx.read_pointer[4]` (64.0 ps against ASAP7's 60 ps at TT).
+3. **Clock pins over the typical-corner slew limit in every run.** Sign-off's `clocks` check fails
+   on the release run for one pin, `u_lane[0].u_core_rx.read_pointer[4]` (64.0 ps against ASAP7's
+   60 ps at TT), and on the stock runs for 8, 7 and 7 pins (worst 66.0, 62.0 and 61.9 ps; second
+   machine's clean-checkout run at `bfa482a`).
    Its leaf net `clknet_leaf_17_clk_core_regs` (a `BUFx24` driving 17 flops) also carries an SRAM's
    clock pin, which `flow/post_cts.tcl` hangs on the nearest leaf after the tree is built, so the
    tree was sized without that load. The tree and the hook are the flow's, shared by every branch
@@ -240,3 +253,13 @@ Each entry gives the reason. Figures name the run they come from; run records ar
 17. **`signoff/link_ctrl.toml` reads the full-size start's netlist** for every variant, so a whole
     sign-off of the reduced block would compare against the wrong one (its timing group does not
     read it). The flow hooks find the project through `LINK_ROOT_DIR`, named after the first block.
+18. **The AES-GCM tool runs miss the stock floor at the data outputs.** Compared with data outputs
+    only (`scan_out` apart), the stock runs' worst is +195.4 / +370.2 / +307.1 ps and lower in the
+    reruns, a floor of +189.3 / +364.0 / +301.2 ps at SS / FF / TT; the tool's run with `key_valid`
+    off ends at +188.2 / +357.3 / +298.8 ps and the unchanged run at +189.0 / +355.7 / +297.6 ps
+    (`runs/aes_gcm/output_slack.md`, `tools/output_slack.tcl` on the clean-clone runs of
+    `6d1d38b`). Every worst path starts at `u_output_fifo.read_binary[0]`, whose fanout buffer is a
+    `BUFx4` of 114.3 ps in the tool's run and a `BUFx6f` of 91.8 ps in the baseline, and the tool
+    runs' `clk_bus` reference arrives 2.0 to 2.8 ps earlier. Whether the stitching caused either
+    was not checked. The README's earlier row compared the tool's data output with the stock runs'
+    `scan_out[9]` and called the bar met.

@@ -430,6 +430,7 @@ stat                                   value
 ``change_hops_previous``               previous hops
 ``change_hops_survivors``              previous hops between two survivors
 ``change_hops_kept``                   of them, kept
+``change_hops_kept_before``            pass 2: of them, kept in the chains as built
 ``change_broken_REASON``               broken previous hops by reason, one line per reason
 ``change_cost_um``                     the change cost used
 =====================================  ==========================================================

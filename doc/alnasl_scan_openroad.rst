@@ -31,12 +31,15 @@ A pass
 loaded, as the flow leaves them after placement (pass 1) or in its post-tree hook (pass 2). The
 pass runs these steps in order:
 
-1. The chain spec is read and its ports are checked against the block. Every instance must be
-   placed.
+1. The chain spec is read and its ports are checked against the block. With ``-previous`` the
+   previous SCANDEF is read here too, so a file that does not parse stops the pass before anything
+   else. Every instance must be placed.
 2. The Liberty facts are read from the slow-corner files (see below).
 3. In pass 2 the chains as built are read from the database.
 4. The timing views give their figures. In pass 2 the shift view checks the chains as built.
-5. The snapshot is written and the planner is run as ``alnasl-plan SNAPSHOT PLAN``.
+5. The snapshot is written and the planner is run as ``alnasl-plan SNAPSHOT PLAN``. With
+   ``-previous`` the snapshot of every round holds the previous chains, their lockup latches left
+   out.
 6. The plan is read and every edit line is checked against the database, following the names
    that earlier lines create or remove. Nothing has been changed up to here.
 7. The edits run in file order through the edit layer, and nets ``scan_net_*`` and nets of removed
@@ -67,8 +70,13 @@ A chain is followed from its scan-in port's net. On each net exactly one of thes
 found: an ``SI`` pin of a flop, the data pin of a ``scan_lockup_*`` latch, or the input of a
 ``scan_hold_*``, ``scan_buffer_*`` or ``scan_port_*`` cell, which is passed through. The chain ends
 at the net that holds its scan-out port. A net with none of these loads, or with two, stops the
-pass, because the chain is then broken or forked. Delay cells, buffers and port buffers are not
-chain elements, so they do not appear in SCANDEF.
+pass, because the chain is then broken or forked, and so does a net that holds another scan port
+of the spec. Delay cells, buffers and port buffers are not chain elements, so they do not appear in
+SCANDEF.
+
+``alnasl_scan -trace`` runs the same walk on the database as it is loaded, after reading the spec
+and the slow Liberty as a pass does, and writes only ``scan.def``. Its messages start with
+``broken chain:``, and on an error no file is written.
 
 Snapshot sources
 ================
@@ -239,7 +247,9 @@ order as built in such a round and corrects its prediction of every hop by the m
 delay cells are sized to the measured deficit. Rounds go on while misses remain and each round
 removes some, up to four rounds in all, and only while the pass has used less than 600 s. Round N
 writes ``snapshot_N.txt`` and ``plan_N.txt``, and the change list holds every round in order. Hops
-still below the target are listed as ``hold_miss`` lines in the report.
+still below the target are listed as ``hold_miss`` lines in the report. With ``-previous`` the
+report keeps the ``moved`` and ``broken`` lines of every round in order, because each round lists
+only what it changed, and takes the other change figures from the last round that gives them.
 
 The shift view keeps the clock uncertainty and the derates of the block's own SDC, and the ``hold``
 and ``setup`` lines of the snapshot include the largest uncertainty of their check, so the view

@@ -26,11 +26,11 @@ proc ::alnasl::default_planner {} {
 
 proc ::alnasl::parse_args {arguments} {
   set options [dict create -pass "" -spec "" -out "" -planner [default_planner] -odb "" \
-                 -verilog "" -noedit 0 -shuffle "" -changes ""]
+                 -verilog "" -noedit 0 -trace 0 -shuffle "" -changes "" -previous ""]
   for {set i 0} {$i < [llength $arguments]} {incr i} {
     set word [lindex $arguments $i]
-    if {$word eq "-noedit"} {
-      dict set options -noedit 1
+    if {$word in {-noedit -trace}} {
+      dict set options $word 1
     } elseif {[dict exists $options $word]} {
       if {$i + 1 >= [llength $arguments]} {
         error "alnasl-scan: $word needs a value"
@@ -124,7 +124,7 @@ proc ::alnasl::hold_misses {chains figures target} {
   return $misses
 }
 
-proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_files measured} {
+proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_files measured previous} {
   sdc::read_facts $sdc_file
   set lines [extract::header_lines $stage]
   # delay cells carry the SDC's data-path derate, as the flops' clk2q does
@@ -139,13 +139,14 @@ proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_file
     lappend lines {*}[extract::measured_lines $figures $chains]
   }
   lappend lines {*}[extract::chain_lines $chains]
+  lappend lines {*}[extract::previous_lines $previous]
   extract::write $path $lines
 }
 
 # One planner round: snapshot, plan, edits, legalization and the check that
 # the chains built are the planned ones. A second round passes on the slacks
 # measured on the first round's result.
-proc ::alnasl::round {options spec pass suffix chains_before} {
+proc ::alnasl::round {options spec pass suffix chains_before previous} {
   set out [dict get $options -out]
   set stage [expr {$pass == 1 ? "place" : "cts"}]
   set work [file join $out views$suffix]
@@ -158,13 +159,13 @@ proc ::alnasl::round {options spec pass suffix chains_before} {
   set snapshot [file join $out snapshot$suffix.txt]
   timed "snapshot $snapshot" {
     write_snapshot $snapshot $spec $stage $figures $chains_before \
-      [file join $work func.sdc] [views::corner_files fast] [expr {$suffix ne ""}]
+      [file join $work func.sdc] [views::corner_files fast] [expr {$suffix ne ""}] $previous
   }
 
   set plan_path [file join $out plan$suffix.txt]
   timed "planner" {run_planner [dict get $options -planner] $snapshot $plan_path}
   set plan [apply::read_plan $plan_path]
-  apply::check_plan $plan $plan_path $pass $spec
+  apply::check_plan $plan $plan_path $pass $spec $previous [expr {$suffix eq ""}]
 
   timed "edits" {apply::run_edits $plan}
   timed "legalization" {apply::legalize [lmap cell [dict get $plan cells] {lindex $cell 0}]}
@@ -192,6 +193,10 @@ proc ::alnasl::run_pass {options} {
   # Input checks that need no timer
   set spec [spec::read [dict get $options -spec]]
   spec::check_ports $spec
+  set previous {}
+  if {[dict get $options -previous] ne ""} {
+    set previous [read_previous [dict get $options -previous]]
+  }
   extract::check_placed
   timed "Liberty" {
     foreach path [views::corner_files slow] {
@@ -206,7 +211,7 @@ proc ::alnasl::run_pass {options} {
   }
 
   begin_edits
-  lassign [round $options $spec $pass "" $chains_before] plan built
+  lassign [round $options $spec $pass "" $chains_before $previous] plan built
   set hold_target [dict get $spec option hold_target_ps]
   set work [file join $out views_result]
   set stage [expr {$pass == 1 ? "place" : "cts"}]
@@ -225,10 +230,12 @@ proc ::alnasl::run_pass {options} {
       }
       incr number
       puts "alnasl-scan: $misses hops below the hold target, planning round $number"
-      lassign [round $options $spec $pass _$number $built] plan built
+      set last_plan $plan
+      lassign [round $options $spec $pass _$number $built $previous] plan built
       if {[llength [dict get $plan off]] == 0} {
         dict set plan off [dict get $first_plan off]
       }
+      set plan [apply::merge_change $last_plan $plan]
       set measured [timed "timing views (shift)" {extract::measure $spec $stage $work {shift}}]
       check_shift $built $measured
       set before $misses
@@ -256,7 +263,7 @@ proc ::alnasl::run_pass {options} {
     "written by tcl/alnasl/edit.tcl; apply with alnasl_replay -changes FILE to the pass's input"]
   write_scandef [file join $out scan.def] $design $built
   write_report [file join $out report.txt] $design $pass $plan $built $measured_slacks \
-    $changes $hold_target
+    $changes $hold_target [expr {[llength $previous] > 0}]
   end_edits
   if {[dict get $options -odb] ne ""} {
     write_db [dict get $options -odb]
@@ -267,6 +274,41 @@ proc ::alnasl::run_pass {options} {
   liberty::forget_raw
   variable undo_log {}
   puts "alnasl-scan: pass $pass done in [expr {[clock seconds] - $start}] s"
+}
+
+# SCANDEF of the chains in the database as it stands; nothing is changed
+proc ::alnasl::trace {options} {
+  foreach key {-spec -out} {
+    if {[dict get $options $key] eq ""} {
+      error "alnasl-scan: $key is required"
+    }
+  }
+  foreach key {-pass -previous -odb -verilog -shuffle -changes} {
+    if {[dict get $options $key] ne ""} {
+      error "alnasl-scan: -trace takes no $key"
+    }
+  }
+  if {[dict get $options -noedit]} {
+    error "alnasl-scan: -trace and -noedit exclude each other"
+  }
+  set spec [spec::read [dict get $options -spec]]
+  spec::check_ports $spec
+  timed "Liberty" {
+    foreach path [views::corner_files slow] {
+      liberty::load $path
+    }
+  }
+  set chains [extract::read_chains $spec "broken chain: "]
+  set out [dict get $options -out]
+  file mkdir $out
+  write_scandef [file join $out scan.def] [[block] getName] $chains
+  set flops 0
+  foreach chain $chains {
+    foreach element [lindex $chain 3] {
+      incr flops [expr {[lindex $element 3] == 1}]
+    }
+  }
+  puts "alnasl-scan: traced [llength $chains] chains of $flops flops into [file join $out scan.def]"
 }
 
 proc ::alnasl::failed {message} {
@@ -282,6 +324,16 @@ proc ::alnasl_scan {args} {
     return $::alnasl::version
   }
   set options [::alnasl::parse_args $args]
+  if {[dict get $options -trace]} {
+    try {
+      ::alnasl::trace $options
+    } on error {message} {
+      error [::alnasl::failed $message]
+    } finally {
+      ::alnasl::liberty::forget_raw
+    }
+    return
+  }
   if {[dict get $options -noedit]} {
     try {
       ::alnasl::noedit $options

@@ -5,8 +5,21 @@ namespace eval ::alnasl::apply {
     alnasl-plan {1 1} design {1 1} pass {1 1} chain {3 3} elem {6 6}
     cell {5 5} net {1 1} connect {3 3} disconnect {2 2} remove {1 1}
     off {2 3} hop {7 7} stat {2 -1}
+    survivor {3 3} moved {4 4} added {3 3} gone {3 3} broken {4 4} change {15 15}
   }
   variable roles {lockup scan_lockup_ hold scan_hold_ buffer scan_buffer_ port scan_port_}
+
+  # Netlist drop figures
+  variable change_keys {survivors_kept moved_in moved_out added gone hops_survivors hops_kept}
+  variable gone_reasons {not_found synchronizer dont_touch no_scan_cell clock_uncontrolled
+                         shift_uncontrolled excluded}
+  variable broken_reasons {gone class balance added limit slack wire hold}
+  variable move_reasons {1 {balance} 2 {wire hold}}
+  variable required_stats {
+    1 {survivors survivors_kept balance_moves balance_minimum added class
+       hops_previous hops_survivors hops_kept}
+    2 {survivors survivors_kept moves added class hops_previous hops_survivors hops_kept}
+  }
 }
 
 proc ::alnasl::apply::fail {path number message} {
@@ -40,7 +53,8 @@ proc ::alnasl::apply::read_plan {path} {
   set file [open $path]
   set number 0
   set plan [dict create chains {} elems {} edits {} cells {} off {} hops {} stats {} \
-              design "" pass ""]
+              design "" pass "" survivors {} moved {} added {} gone {} broken {} \
+              changes {} change_stats {}]
   set seen_header 0
   while {[gets $file line] >= 0} {
     incr number
@@ -87,7 +101,18 @@ proc ::alnasl::apply::read_plan {path} {
         dict lappend plan off [list $inst $reason [unquote $detail]]
       }
       hop { dict lappend plan hops $values }
-      stat { dict lappend plan stats $values }
+      stat {
+        dict lappend plan stats $values
+        if {[string match change_* [lindex $values 0]]} {
+          dict lappend plan change_stats [list $number {*}$values]
+        }
+      }
+      survivor { dict lappend plan survivors [list $number {*}$values] }
+      moved { dict lappend plan moved [list $number {*}$values] }
+      added { dict lappend plan added [list $number {*}$values] }
+      gone { dict lappend plan gone [list $number {*}$values] }
+      broken { dict lappend plan broken [list $number {*}$values] }
+      change { dict lappend plan changes [list $number {*}$values] }
     }
   }
   close $file
@@ -99,7 +124,7 @@ proc ::alnasl::apply::read_plan {path} {
 
 # Checks every edit of the plan against the database before anything is
 # changed, following the names that earlier lines create or remove.
-proc ::alnasl::apply::check_plan {plan path pass spec} {
+proc ::alnasl::apply::check_plan {plan path pass spec {previous {}} {need_change 1}} {
   variable roles
   set block [::alnasl::block]
   set db [ord::get_db]
@@ -207,6 +232,197 @@ proc ::alnasl::apply::check_plan {plan path pass spec} {
       fail $path 0 "chain $index does not run from [lindex $ports $index 0] to [lindex $ports $index 1]"
     }
   }
+  check_change $plan $path $pass $spec $previous $need_change
+}
+
+proc ::alnasl::apply::index_in {value count} {
+  return [expr {[string is integer -strict $value] && $value >= 0 && $value < $count}]
+}
+
+proc ::alnasl::apply::count_value {value} {
+  return [expr {[string is integer -strict $value] && $value >= 0}]
+}
+
+# Change figures of a netlist drop. They come only with previous chains, and
+# then the first round's plan must give a change line for every chain and
+# the stats that the report totals.
+proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
+  variable change_keys
+  variable gone_reasons
+  variable broken_reasons
+  variable move_reasons
+  variable required_stats
+  set block [::alnasl::block]
+  set chains [dict get $spec chains]
+  set previous_count [llength $previous]
+  set previous_flops {}
+  set previous_hops {}
+  set index 0
+  foreach chain $previous {
+    set before ""
+    foreach inst [lindex $chain 2] {
+      dict set previous_flops $inst $index
+      if {$before ne ""} {
+        dict set previous_hops [list $index $before $inst] 1
+      }
+      set before $inst
+    }
+    incr index
+  }
+  if {$previous_count == 0} {
+    foreach key {survivors moved added gone broken changes change_stats} {
+      if {[llength [dict get $plan $key]] > 0} {
+        set number [lindex [dict get $plan $key] 0 0]
+        fail $path $number "change figures without previous chains"
+      }
+    }
+    return
+  }
+
+  set planned {}
+  foreach elem [dict get $plan elems] {
+    dict set planned [lindex $elem 1] [lindex $elem 0]
+  }
+
+  foreach entry [dict get $plan survivors] {
+    lassign $entry number inst from to
+    if {[$block findInst $inst] eq "NULL"} {
+      fail $path $number "survivor $inst is no instance"
+    }
+    if {![dict exists $previous_flops $inst] || [dict get $previous_flops $inst] ne $from} {
+      fail $path $number "survivor $inst is not on previous chain $from"
+    }
+    if {![dict exists $planned $inst] || [dict get $planned $inst] ne $to} {
+      fail $path $number "survivor $inst is not on chain $to of the plan"
+    }
+  }
+  foreach entry [dict get $plan moved] {
+    lassign $entry number inst from to reason
+    if {[$block findInst $inst] eq "NULL" || ![dict exists $previous_flops $inst]} {
+      fail $path $number "moved $inst is no previous flop of the design"
+    }
+    if {![index_in $from $chains] || ![index_in $to $chains] || $from == $to} {
+      fail $path $number "moved $inst: chains $from and $to are not two chains"
+    }
+    if {![dict exists $planned $inst] || [dict get $planned $inst] ne $to} {
+      fail $path $number "moved $inst is not on chain $to of the plan"
+    }
+    if {$pass == 1 && [dict get $previous_flops $inst] ne $from} {
+      fail $path $number "moved $inst is not from its previous chain $from"
+    }
+    if {$reason ni [dict get $move_reasons $pass]} {
+      fail $path $number "moved $inst: $reason is no reason of pass $pass"
+    }
+  }
+  foreach entry [dict get $plan added] {
+    lassign $entry number inst to kind
+    if {[$block findInst $inst] eq "NULL"} {
+      fail $path $number "added $inst is no instance"
+    }
+    if {![dict exists $planned $inst] || [dict get $planned $inst] ne $to} {
+      fail $path $number "added $inst is not on chain $to of the plan"
+    }
+    if {$kind ni {new class}} {
+      fail $path $number "added $inst: $kind is not new or class"
+    }
+    if {($kind eq "class") != [dict exists $previous_flops $inst]} {
+      fail $path $number "added $inst: $kind is given for a flop that is[expr {$kind eq "class" ? " not" : ""}] on a previous chain"
+    }
+  }
+  foreach entry [dict get $plan gone] {
+    lassign $entry number inst from reason
+    if {![dict exists $previous_flops $inst] || [dict get $previous_flops $inst] ne $from} {
+      fail $path $number "gone $inst is not on previous chain $from"
+    }
+    if {$reason ni $gone_reasons} {
+      fail $path $number "gone $inst: unknown reason $reason"
+    }
+  }
+  set allowed [expr {$pass == 1 ? $broken_reasons : {limit slack wire hold}}]
+  foreach entry [dict get $plan broken] {
+    lassign $entry number from driver load reason
+    if {![dict exists $previous_hops [list $from $driver $load]]} {
+      fail $path $number "broken hop $driver $load is no hop of previous chain $from"
+    }
+    if {$reason ni $allowed} {
+      fail $path $number "broken hop $driver $load: $reason is no reason of pass $pass"
+    }
+  }
+
+  set seen {}
+  foreach entry [dict get $plan changes] {
+    set values [lassign $entry number index]
+    if {![index_in $index $chains]} {
+      fail $path $number "change line of chain $index, which is out of range"
+    }
+    if {[dict exists $seen $index]} {
+      fail $path $number "a second change line of chain $index"
+    }
+    dict set seen $index 1
+    foreach {key value} $values expected $change_keys {
+      if {$key ne $expected} {
+        fail $path $number "change line gives $key where $expected was expected"
+      }
+      if {![count_value $value]} {
+        fail $path $number "change $key $value is not a count"
+      }
+    }
+  }
+
+  set stats {}
+  foreach entry [dict get $plan change_stats] {
+    set values [lassign $entry number name]
+    if {[llength $values] != 1} {
+      fail $path $number "stat $name takes one value"
+    }
+    set value [lindex $values 0]
+    set key [string range $name 7 end]
+    if {$key eq "cost_um"} {
+      if {![string is double -strict $value] || $value < 0} {
+        fail $path $number "stat $name $value is not a length"
+      }
+    } elseif {![count_value $value]} {
+      fail $path $number "stat $name $value is not a count"
+    } elseif {([regexp {^gone_(.+)$} $key -> code] && $code ni $gone_reasons)
+              || ([regexp {^broken_(.+)$} $key -> code] && $code ni $broken_reasons)} {
+      fail $path $number "stat $name names an unknown reason"
+    }
+    if {[dict exists $stats $key]} {
+      fail $path $number "a second stat $name"
+    }
+    dict set stats $key $value
+  }
+
+  if {!$need_change && [llength [dict get $plan changes]] == 0
+      && [dict size $stats] == 0} {
+    return
+  }
+  foreach index [::alnasl::range $chains] {
+    if {![dict exists $seen $index]} {
+      fail $path 0 "no change line of chain $index, though previous chains were given"
+    }
+  }
+  foreach key [dict get $required_stats $pass] {
+    if {![dict exists $stats $key]} {
+      fail $path 0 "no stat change_$key, though previous chains were given"
+    }
+  }
+}
+
+# Change figures of the pass after a further round of pass 2: the lists of
+# what was moved and broken add up over the rounds, and every other list is
+# the latest round's, or the earlier one where the latest gives none.
+proc ::alnasl::apply::merge_change {earlier later} {
+  set result $later
+  foreach key {moved broken} {
+    dict set result $key [concat [dict get $earlier $key] [dict get $later $key]]
+  }
+  foreach key {survivors added gone changes change_stats} {
+    if {[llength [dict get $later $key]] == 0} {
+      dict set result $key [dict get $earlier $key]
+    }
+  }
+  return $result
 }
 
 # Output pin of a tie cell (no input, one output whose function is a

@@ -396,34 +396,54 @@ proc ::alnasl::extract::is_tool_cell {name prefixes} {
 
 # Chains as built, read by following the scan nets from each scan-in port.
 # A scan flop is entered at SI, a lockup latch at its data pin, and the
-# tool's delay cells, buffers and port buffers are passed through.
-proc ::alnasl::extract::read_chains {spec} {
+# tool's delay cells, buffers and port buffers are passed through. The label
+# goes in front of every message, so -trace reports a broken chain as such.
+proc ::alnasl::extract::read_chains {spec {label ""}} {
   variable lockup_prefixes
   variable buffer_prefixes
   set block [::alnasl::block]
+  set scan_ports {}
+  foreach port [concat [dict get $spec scan_in] [dict get $spec scan_out]] {
+    dict set scan_ports $port 1
+  }
+  set owners {}
   set chains {}
   foreach index [::alnasl::range [dict get $spec chains]] {
     set scan_in [lindex [dict get $spec scan_in] $index]
     set scan_out [lindex [dict get $spec scan_out] $index]
+    set where "alnasl-scan: ${label}chain $index from $scan_in"
     set elements {}
     set buffers {}
     set net [[$block findBTerm $scan_in] getNet]
     set seen {}
     while 1 {
       if {$net eq "NULL"} {
-        error "alnasl-scan: chain $index from $scan_in is broken: a pin on the way has no net"
+        error "$where is broken: a pin on the way has no net"
       }
       if {[dict exists $seen [$net getName]]} {
-        error "alnasl-scan: chain $index from $scan_in loops at net [$net getName]"
+        error "$where loops at net [$net getName]"
       }
       dict set seen [$net getName] 1
-      set ends [lmap bterm [$net getBTerms] {
-        expr {[$bterm getName] eq $scan_out ? $bterm : [continue]}
-      }]
-      if {[llength $ends] > 0} {
+      set ends 0
+      set others {}
+      foreach bterm [$net getBTerms] {
+        set port [$bterm getName]
+        if {$port eq $scan_out} {
+          set ends 1
+        } elseif {$port ne $scan_in && [$bterm getIoType] ne "INPUT"} {
+          lappend others $port
+        }
+      }
+      foreach port $others {
+        if {[dict exists $scan_ports $port]} {
+          error "$where reaches port $port instead of $scan_out at net [$net getName]"
+        }
+      }
+      if {$ends} {
         break
       }
       set next {}
+      set foreign {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -443,20 +463,34 @@ proc ::alnasl::extract::read_chains {spec} {
           lappend next [list $inst $pin 0]
         } elseif {$kind in {buffer inverter} && [is_tool_cell $name $buffer_prefixes]} {
           lappend next [list $inst $pin -]
+        } elseif {$kind in {buffer inverter latch}} {
+          lappend foreign $name
         }
+      }
+      if {[llength $next] == 0 && [llength $others] > 0} {
+        error "$where reaches port [lindex $others 0] instead of $scan_out at net [$net getName]"
+      }
+      if {[llength $next] == 0 && [llength $foreign] > 0} {
+        error "$where ends at net [$net getName] ([lindex $foreign 0] on it is no scan_* cell,\
+          so it is not passed)"
       }
       if {[llength $next] != 1} {
         set what [expr {[llength $next] == 0 ? "ends" : "forks"}]
-        error "alnasl-scan: chain $index from $scan_in $what at net [$net getName]"
+        error "$where $what at net [$net getName]"
       }
       lassign [lindex $next 0] inst pin bits
+      set name [$inst getName]
+      if {[dict exists $owners $name]} {
+        error "$where reaches $name, which chain [dict get $owners $name] holds"
+      }
+      dict set owners $name $index
       set master [[$inst getMaster] getName]
       if {$bits eq "-"} {
         set out [lindex [::alnasl::liberty::outputs $master] 0]
-        lappend buffers [$inst getName]
+        lappend buffers $name
       } else {
         set out [lindex [element_pins $master] 2]
-        lappend elements [list [$inst getName] $pin $out $bits]
+        lappend elements [list $name $pin $out $bits]
       }
       set net [[$inst findITerm $out] getNet]
     }
@@ -473,6 +507,21 @@ proc ::alnasl::extract::chain_lines {chains} {
     foreach element $elements {
       lappend lines [list elem $index {*}$element]
     }
+  }
+  return $lines
+}
+
+# Previous chains of a netlist drop, flops only and in shift order
+proc ::alnasl::extract::previous_lines {previous} {
+  set lines {}
+  set index 0
+  foreach chain $previous {
+    lassign $chain scan_in scan_out flops
+    lappend lines [list previous_chain $index $scan_in $scan_out]
+    foreach inst $flops {
+      lappend lines [list previous $index $inst]
+    }
+    incr index
   }
   return $lines
 }

@@ -7,7 +7,7 @@ proc ::alnasl::format_ps {value} {
   return [format %.1f $value]
 }
 
-proc ::alnasl::write_report {path design pass plan chains measured changes hold_target} {
+proc ::alnasl::write_report {path design pass plan chains measured changes hold_target {drop 0}} {
   set block [block]
   set hops {}
   foreach hop [dict get $plan hops] {
@@ -155,7 +155,55 @@ proc ::alnasl::write_report {path design pass plan chains measured changes hold_
   }
   puts $out "total added_cells $added area_um2 [format %.4f $area]"
   puts $out "total removed_cells $removed"
+  if {$drop} {
+    write_change_lines $out $pass $plan
+  }
   close $out
+}
+
+# Change figures of a netlist drop, as the plan gives them
+proc ::alnasl::write_change_lines {out pass plan} {
+  foreach entry [lsort -integer -index 1 [dict get $plan changes]] {
+    puts $out [join [list change {*}[lrange $entry 1 end]] " "]
+  }
+  foreach key {moved added gone broken} {
+    foreach entry [dict get $plan $key] {
+      puts $out [join [list $key {*}[lrange $entry 1 end]] " "]
+    }
+  }
+
+  set stats {}
+  foreach entry [dict get $plan change_stats] {
+    dict set stats [string range [lindex $entry 1] 7 end] [lindex $entry 2]
+  }
+  # pass 2 adds its own moves between chains
+  set line {total change}
+  foreach {key label} {survivors survivors survivors_kept kept balance_moves balance_moves
+                       balance_minimum balance_minimum moves moves added added class class} {
+    if {[dict exists $stats $key] && ($key ne "moves" || $pass == 2)} {
+      lappend line $label [dict get $stats $key]
+    }
+  }
+  puts $out [join $line " "]
+  foreach code $apply::gone_reasons {
+    if {[dict exists $stats gone_$code]} {
+      puts $out "total change gone $code [dict get $stats gone_$code]"
+    }
+  }
+  set line {total change}
+  foreach key {hops_previous hops_survivors hops_kept} {
+    lappend line $key [dict get $stats $key]
+  }
+  set share -
+  if {[dict get $stats hops_survivors] > 0} {
+    set share [format %.4f [expr {double([dict get $stats hops_kept]) / [dict get $stats hops_survivors]}]]
+  }
+  puts $out "[join $line { }] share $share"
+  foreach reason $apply::broken_reasons {
+    if {[dict exists $stats broken_$reason]} {
+      puts $out "total change broken $reason [dict get $stats broken_$reason]"
+    }
+  }
 }
 
 proc ::alnasl::cell_area {master} {

@@ -12,6 +12,8 @@ namespace eval ::alnasl::spec {
     lockup_fall DHLx1
     delay_cells {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   }
+  # Options whose default is the planner's own, passed on only when the spec sets them
+  variable planner_options {change_cost_um}
   variable commands {
     set_scan_chain_count set_scan_ports set_scan_enable set_test_mode
     set_shift_case set_shift_period set_scan_mix set_scan_exclude
@@ -157,11 +159,13 @@ proc ::alnasl::spec::set_scan_synchronizer {args} {
 proc ::alnasl::spec::set_scan_option {args} {
   variable data
   variable options
+  variable planner_options
   lassign [positional set_scan_option $args 2] name value
-  if {![dict exists $options $name]} {
+  if {![dict exists $options $name] && $name ni $planner_options} {
     fail "set_scan_option: unknown option $name"
   }
-  if {$name in {channel_min_um channel_penalty_um route_margin slack_margin_ps hold_target_ps}
+  if {$name in {channel_min_um channel_penalty_um route_margin slack_margin_ps hold_target_ps
+                change_cost_um}
       && ![string is double -strict $value]} {
     fail "set_scan_option: $name takes a number, got $value"
   }

@@ -44,6 +44,17 @@ errors-test: planner
 shiftcheck-test:
 	tests/shiftcheck/run.sh
 
+# netlist drop on the small placed cases, then the shift checker's count check of -report
+.PHONY: drop-test
+drop-test: export NUM_CORES = $(TEST_CORES)
+drop-test: planner
+	status=0; tests/cases/drop/run.sh || status=1; \
+	tests/shiftcheck/run.sh -out build/drop/shiftcheck 'count_*' || status=1; exit $$status
+
+.PHONY: verdicts-test
+verdicts-test:
+	tests/cases/verdicts/run.py
+
 # The metrics script runs ORFS's stage goals, which must run in order, so it gets no share of -j.
 metrics-test:
 	MAKEFLAGS= tests/metrics/run.sh
@@ -71,7 +82,7 @@ link-reduced-test: link-reduced-pass1
 
 # constraints of the link controller, early sign-off on the reduced block after pass 1
 constraints-test: link-reduced-pass1
-	signoff run signoff/link_ctrl.toml -j $(TEST_CORES) -D variant=lanes1-scan --early build/link_ctrl/lanes1-scan/results/asap7/link_ctrl/base/3_place.odb
+	signoff run signoff/link_ctrl.toml -j $(TEST_CORES) -D variant=lanes1-scan -D start=lanes1-start --early build/link_ctrl/lanes1-scan/results/asap7/link_ctrl/base/3_place.odb
 
 # planted faults, each caught by its check in its own copy under build/faults
 FAULT_IDS := $(shell awk -F'\t' '!/^\#/ && NF { print $$1 }' tests/faults/table.tsv)
@@ -88,8 +99,8 @@ $(FAULT_RUNS): fault-%:
 # its log in build/test. A failed part is named and the end of its log printed. Parts are listed
 # longest first, because make starts them in this order as jobs come free.
 TEST_PARTS := planner link-reduced-start link-reduced-pass1 link-reduced-test $(FAULT_RUNS) metrics-test \
-  openroad-test small-test errors-test constraints-test planner-test shiftcheck-test aes-synth-reduced \
-  aes-bench link-lint link-bench aes-lint
+  openroad-test small-test drop-test errors-test constraints-test planner-test shiftcheck-test aes-synth-reduced \
+  aes-bench link-lint link-bench aes-lint verdicts-test
 TEST_RUNS := $(addprefix test-,$(TEST_PARTS))
 TEST_LOGS := build/test
 TEST_TAIL ?= 100
@@ -100,6 +111,7 @@ test: $(TEST_RUNS)
 	@echo "test: all $(words $(TEST_PARTS)) parts passed"
 
 test-planner-test test-openroad-test test-errors-test test-small-test: test-planner
+test-drop-test: test-planner
 test-link-reduced-pass1: test-planner test-link-reduced-start
 test-link-reduced-test test-constraints-test: test-link-reduced-pass1
 test-link-bench: test-link-lint
@@ -124,11 +136,10 @@ model:
 	$(MAKE) -C tests/cases/link_ctrl/model
 
 # every full-size result from a clean checkout, outside CI; the back ends run side by side and
-# share three detailed-route slots
+# share three detailed-route slots, and link-verdicts then replays, checks and judges every run
 full: planner
 	$(MAKE) -j5 link-baseline link-stitch-mixed link-scan link-noise
-	$(MAKE) link-replay
-	$(MAKE) link-results
+	$(MAKE) link-verdicts
 
 # Both passes' change lists of one tool run, each replayed on its pass's input and compared with its
 # output: $(call alnasl_replay_pair,RUN DIR,PASS 1 INPUT,PASS 1 OUTPUT,OUT DIR), where RUN DIR holds
@@ -144,8 +155,24 @@ flow/alnasl_replay.sh pass2 $(1)/alnasl/pass2_start.odb $(1)/alnasl/pass2/change
 exit $$status
 endef
 
+# Both parts of sign-off of one routed run: $(call signoff_parts,CONFIG,VARIANT,OUT PREFIX,JOBS,DEFINES).
+# A failed check (exit 1) is a result for the verdicts, so the second part runs whatever the first
+# says; a run that cannot start (exit 2) stops the target.
+define signoff_parts
+signoff run $(1) -D variant=$(2) $(5) --only timing --out $(3)-timing -j $(4) || [ $$? -eq 1 ]
+signoff run $(1) -D variant=$(2) $(5) --only placement,routing,equiv,structure,crossings --out $(3)-other \
+  -j $(4) || [ $$? -eq 1 ]
+endef
+
+# The shift checker on one routed run, its output kept for the verdicts in the run's
+# shiftcheck_6_final/shiftcheck.txt: $(call shift_check_kept,SCRIPT,VARIANT,SCANDEF,BLOCK BUILD DIR).
+# Failing chains (exit 1) are a result; a checker that cannot run (exit 2) stops the target.
+shift_check_kept = mkdir -p $(4)/$(2)/shiftcheck_6_final && { set -o pipefail; $(1) $(2) 6_final $(3) \
+  | tee $(4)/$(2)/shiftcheck_6_final/shiftcheck.txt || [ $$? -eq 1 ]; }
+
 include tests/cases/link_ctrl/flow/link_ctrl.mk
 include tests/cases/link_ctrl/flow/link_scan.mk
 include tests/cases/link_ctrl/flow/link_replay.mk
 include tests/cases/link_ctrl/flow/link_results.mk
+include tests/cases/link_ctrl/flow/link_drop.mk
 include tests/cases/aes_gcm/flow/aes_gcm.mk

@@ -2,8 +2,8 @@
 #
 #   make aes-baseline                stock stitching on a copy of the start, then tree, routing, final
 #   make aes-noise                   the baseline's back end twice more, after a no-edit pass that shuffles instances
-#   make aes-signoff-VARIANT         sign-off of one routed run, in two parts
-#   make aes-results-checks          shift checker on the stock chains, scan metrics of every routed run
+#   make aes-signoff-VARIANT         sign-off of one routed run, both parts whatever the first says
+#   make aes-results-checks          shift checker on the stock chains, scan metrics of every stock run
 
 AES_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 AES_BASE     := baseline
@@ -123,14 +123,12 @@ AES_NOISE_RUNS   := $(foreach seed,$(AES_NOISE_SEEDS),$(call aes_noise_variant,$
 .PHONY: aes-results aes-results-checks
 
 aes-signoff-%:
-	signoff run signoff/aes_gcm.toml -D variant=$* --only timing --out $(AES_SIGNOFF_OUT)/aes-$*-timing -j $(AES_SIGNOFF_JOBS)
-	signoff run signoff/aes_gcm.toml -D variant=$* --only placement,routing,equiv,structure,crossings \
-	  --out $(AES_SIGNOFF_OUT)/aes-$*-other -j $(AES_SIGNOFF_JOBS)
+	$(call signoff_parts,signoff/aes_gcm.toml,$*,$(AES_SIGNOFF_OUT)/aes-$*,$(AES_SIGNOFF_JOBS))
 
-# The stock step leaves the clock gates' test pins tied low, so chains through gated flops are
-# expected to fail in the checker (exit status 1); a check that cannot run exits 2 and stops the target.
+# The stock step leaves the clock gates' test pins tied low, so chains through gated flops fail in
+# the checker, the noise runs' as well as the baseline's.
 aes-results-checks:
-	$(AES_CASE)/flow/shift_check.sh $(AES_BASE) 6_final || [ $$? -eq 1 ]
+	$(foreach run,$(AES_BASE) $(AES_NOISE_RUNS),$(call shift_check_kept,$(AES_CASE)/flow/shift_check.sh,$(run),,$(AES_BUILD)) &&) true
 	$(foreach run,$(AES_BASE) $(AES_NOISE_RUNS),$(AES_CASE)/flow/scan_metrics.sh $(run) &&) true
 
 # Sign-off verdicts are results to record, so every run is judged even when one fails.

@@ -3,11 +3,12 @@
 #   make aes-scan            pass 1 on a copy of the start, tree with pass 2, routing, final
 #   make aes-scan-key-off    the same under build/aes_gcm/scan_key_off, with the chain spec that
 #                            lists key_valid as dont_touch (chains_key_off.tcl)
-#   make aes-judge-VARIANT   both parts of sign-off of one routed run, the second whatever the first says
+#   make aes-judge-VARIANT   the same as aes-signoff-VARIANT
 #   make aes-scan-results    sign-off, shift checker and scan metrics of the routed run
 #   make aes-scan-replay     each pass's change list replayed on its input and compared with its output
 #   (AES_SCAN=scan_key_off AES_SPEC=tests/cases/aes_gcm/chains_key_off.tcl for the second run)
-#   make aes-full            every AES-GCM result from a clean checkout: the runs, then their checks
+#   make aes-verdicts        build/aes_gcm/verdicts.md from the results of every run: verdicts and bars
+#   make aes-full            every AES-GCM result from a clean checkout: the runs, their checks, the verdicts
 #
 # The run uses the tool and the back end exactly as the link controller's release run does; only
 # the chain spec is the block's own.
@@ -58,29 +59,30 @@ AES_KEY_OFF := AES_SCAN=scan_key_off AES_SPEC=$(AES_CASE)/chains_key_off.tcl
 aes-scan-key-off:
 	$(AES_MAKE) aes-scan $(AES_KEY_OFF)
 
-# Sign-off verdicts are results to record: a failing verdict (exit 1) lets the next part run, while
-# a configuration that cannot be read (exit 2) stops the target.
-.PHONY: aes-scan-results aes-scan-replay aes-full
-aes_judge = signoff run signoff/aes_gcm.toml -D variant=$(1) --only $(2) --out $(AES_SIGNOFF_OUT)/aes-$(1)-$(3) \
-  -j $(AES_SIGNOFF_JOBS) || [ $$? -eq 1 ]
-aes_comma := ,
+.PHONY: aes-scan-results aes-scan-replay aes-verdicts aes-full
 aes_scan_dir = $(AES_BUILD)/$(AES_SCAN)/alnasl
 
-aes-judge-%:
-	$(call aes_judge,$*,timing,timing)
-	$(call aes_judge,$*,placement$(aes_comma)routing$(aes_comma)equiv$(aes_comma)structure$(aes_comma)crossings,other)
+aes-judge-%: aes-signoff-% ;
 
-aes-scan-results: aes-judge-$(AES_SCAN)
-	$(AES_CASE)/flow/shift_check.sh $(AES_SCAN) 6_final $(aes_scan_dir)/pass2/scan.def
+aes-scan-results: aes-signoff-$(AES_SCAN)
+	$(call shift_check_kept,$(AES_CASE)/flow/shift_check.sh,$(AES_SCAN),$(aes_scan_dir)/pass2/scan.def,$(AES_BUILD))
 	$(AES_CASE)/flow/scan_metrics.sh $(AES_SCAN) $(aes_scan_dir)/pass1/changes.tcl $(aes_scan_dir)/pass2/changes.tcl
 
 aes-scan-replay:
 	$(call alnasl_replay_pair,$(AES_BUILD)/$(AES_SCAN),$(call aes_results,$(AES_SCAN))/3_place_start.odb,$(call aes_results,$(AES_SCAN))/3_place.odb,$(AES_BUILD)/$(AES_SCAN)/replay)
 
-# The start is built first, alone, since the second tool run is a make of its own that reads it.
+aes-verdicts:
+	tools/verdicts.py aes_gcm
+
+# The start is built first, alone, since the second tool run is a make of its own that reads it. A
+# replay that differs is a result like the others, so the checks go on and the verdicts judge it;
+# the verdicts' exit status is the target's.
 aes-full: $(AES_PLANNER)
 	$(AES_MAKE) aes-start
 	$(AES_MAKE) -j4 aes-baseline aes-noise aes-scan aes-scan-key-off
-	$(AES_MAKE) aes-results-checks $(addprefix aes-judge-,$(AES_BASE) $(AES_NOISE_RUNS))
-	$(AES_MAKE) aes-scan-results aes-scan-replay
-	$(AES_MAKE) aes-scan-results aes-scan-replay $(AES_KEY_OFF)
+	$(AES_MAKE) -k aes-results-checks $(addprefix aes-signoff-,$(AES_BASE) $(AES_NOISE_RUNS))
+	$(AES_MAKE) aes-scan-results
+	-$(AES_MAKE) aes-scan-replay
+	$(AES_MAKE) aes-scan-results $(AES_KEY_OFF)
+	-$(AES_MAKE) aes-scan-replay $(AES_KEY_OFF)
+	$(AES_MAKE) aes-verdicts

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Shift checker on an AES-GCM engine run: shift_check.sh VARIANT [STAGE] [SCANDEF]
-# The netlist is written from the stage's database; the SCANDEF defaults to the stock step's.
+# The netlist is written from the stage's database; the SCANDEF defaults to the stock step's. With
+# the tool's pass-2 SCANDEF, the pass's chain report gives the off-chain flops for the count check.
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../../.." && pwd)
@@ -11,6 +12,10 @@ results=$build/results/asap7/aes_gcm/base
 scandef=${3:-$results/3_stitch.scandef}
 out=$build/shiftcheck_$stage
 mkdir -p "$out"
+report=()
+if [ "$scandef" = "$build/alnasl/pass2/scan.def" ]; then
+  report=(-report "$build/alnasl/pass2/report.txt")
+fi
 
 [ -f "$results/$stage.odb" ] || { echo "shift_check.sh: no $results/$stage.odb" >&2; exit 2; }
 [ -f "$scandef" ] || { echo "shift_check.sh: no SCANDEF $scandef" >&2; exit 2; }
@@ -25,4 +30,4 @@ openroad -exit -no_init -no_splash "$out/netlist.tcl" > "$out/netlist.log" 2>&1 
 
 "$root/tools/shiftcheck/shiftcheck" -scandef "$scandef" -netlist "$out/$stage.v" \
   -spec "$root/tests/cases/aes_gcm/flow/shift_spec.tcl" -clocks "clk_core clk_bus" \
-  -chains 10 -balance 1.01 -work "$out/work" -jobs 4
+  -chains 10 -balance 1.01 "${report[@]}" -work "$out/work" -jobs 4

@@ -3,10 +3,16 @@
 #   make link-scan      pass 1 on a copy of the start, tree with pass 2, routing, final
 #   make link-noise     the baseline's back end twice more, after a no-edit pass that shuffles instances
 
-LINK_SCAN    := $(LINK_TAG)scan
+LINK_SCAN_NAME ?= scan
+LINK_SCAN    := $(LINK_TAG)$(LINK_SCAN_NAME)
 LINK_SPEC    := $(LINK_CASE)/chains.tcl
 LINK_PLANNER := build/planner/alnasl-plan
 LINK_TOOL    := $(wildcard tcl/alnasl/*.tcl) $(wildcard src/planner/*.cpp src/planner/*.h) flow/alnasl_pass1.tcl flow/alnasl_pass2.tcl
+
+# With LINK_PREVIOUS, a SCANDEF of the previous revision's chains, both passes change them as little
+# as they can (netlist drop)
+LINK_PREVIOUS ?=
+LINK_PREVIOUS_ARGS := $(if $(LINK_PREVIOUS),SCAN_PREVIOUS=$(abspath $(LINK_PREVIOUS)))
 
 .PHONY: link-scan link-scan-pass1 link-scan-pass1-run link-scan-cts link-scan-route link-scan-final
 .PHONY: link-noise $(addprefix link-noise-,1 2 3 4)
@@ -16,8 +22,8 @@ $(LINK_PLANNER): $(wildcard src/planner/*.cpp src/planner/*.h) CMakeLists.txt
 	cmake --build build/planner -j4 --target alnasl-plan
 
 link-scan-pass1: link-start $(LINK_PLANNER)
-	$(call link_stage,$(LINK_SCAN),3_scan) $(call link_results,$(LINK_START))/3_place.odb \
-	  $(call link_results,$(LINK_START))/3_place.sdc $(LINK_SPEC) $(LINK_CONFIG) $(LINK_TOOL) -- \
+	$(call link_stage,$(LINK_SCAN),3_scan,$(if $(LINK_PREVIOUS),previous)) $(call link_results,$(LINK_START))/3_place.odb \
+	  $(call link_results,$(LINK_START))/3_place.sdc $(LINK_SPEC) $(LINK_CONFIG) $(LINK_TOOL) $(LINK_PREVIOUS) -- \
 	  $(LINK_MAKE) link-scan-pass1-run
 
 link-scan-pass1-run:
@@ -26,15 +32,16 @@ link-scan-pass1-run:
 	cp $(call link_results,$(LINK_START))/* $(call link_results,$(LINK_SCAN))/
 	mv $(call link_results,$(LINK_SCAN))/3_place.odb $(call link_results,$(LINK_SCAN))/3_place_start.odb
 	$(call link_orfs,$(LINK_SCAN)) SCAN_SPEC=$(abspath $(LINK_SPEC)) SCAN_PLANNER=$(abspath $(LINK_PLANNER)) \
-	  SCAN_OUT=$(LINK_BUILD)/$(LINK_SCAN)/alnasl \
+	  SCAN_OUT=$(LINK_BUILD)/$(LINK_SCAN)/alnasl $(LINK_PREVIOUS_ARGS) \
 	  RUN_SCRIPT=$(abspath flow/alnasl_pass1.tcl) RUN_LOG_NAME_STEM=3_6_alnasl run
 	test -f $(LINK_BUILD)/$(LINK_SCAN)/alnasl/pass1/scan.def
 
 link-scan-cts: link-scan-pass1
-	$(call link_stage,$(LINK_SCAN),4_cts,$(LINK_BACKEND)) $(call link_results,$(LINK_SCAN))/3_place.odb $(LINK_SDC) \
-	  $(LINK_CONFIG) $(LINK_TOOL) flow/post_cts.tcl flow/macro_hold.tcl -- \
+	$(call link_stage,$(LINK_SCAN),4_cts,$(LINK_BACKEND)$(if $(LINK_PREVIOUS), previous)) $(call link_results,$(LINK_SCAN))/3_place.odb $(LINK_SDC) \
+	  $(LINK_CONFIG) $(LINK_TOOL) flow/post_cts.tcl flow/macro_hold.tcl $(LINK_PREVIOUS) -- \
 	  $(call link_orfs,$(LINK_SCAN)) SCAN_SPEC=$(abspath $(LINK_SPEC)) SCAN_PLANNER=$(abspath $(LINK_PLANNER)) \
-	  SCAN_OUT=$(LINK_BUILD)/$(LINK_SCAN)/alnasl SCAN_POST_CTS_TCL=$(abspath flow/alnasl_pass2.tcl) $(LINK_BACKEND) do-cts
+	  SCAN_OUT=$(LINK_BUILD)/$(LINK_SCAN)/alnasl SCAN_POST_CTS_TCL=$(abspath flow/alnasl_pass2.tcl) $(LINK_PREVIOUS_ARGS) \
+	  $(LINK_BACKEND) do-cts
 
 link-scan-route: link-scan-cts
 	$(call link_stage,$(LINK_SCAN),5_route,$(LINK_BACKEND)) $(call link_results,$(LINK_SCAN))/4_cts.odb $(LINK_CONFIG) -- \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Shift checker on a link controller run: shift_check.sh VARIANT [STAGE] [SCANDEF]
-# The netlist is written from the stage's database; the SCANDEF defaults to the tool's pass 2.
+# The netlist is written from the stage's database; the SCANDEF defaults to the tool's pass 2, and
+# then the pass's chain report gives the off-chain flops for the count check.
 # SHIFT_CHECK_JOBS sets the checker's build jobs (8 unless given).
 set -euo pipefail
 
@@ -9,6 +10,10 @@ variant=${1:?usage: shift_check.sh VARIANT [STAGE] [SCANDEF]}
 stage=${2:-4_cts}
 build=$root/build/link_ctrl/$variant
 scandef=${3:-$build/alnasl/pass2/scan.def}
+report=()
+if [ "$scandef" = "$build/alnasl/pass2/scan.def" ]; then
+  report=(-report "$build/alnasl/pass2/report.txt")
+fi
 results=$build/results/asap7/link_ctrl/base
 out=$build/shiftcheck_$stage
 mkdir -p "$out"
@@ -25,4 +30,4 @@ test -s "$out/$stage.v"
 
 "$root/tools/shiftcheck/shiftcheck" -scandef "$scandef" -netlist "$out/$stage.v" \
   -spec "$root/tests/cases/link_ctrl/chains.tcl" -clocks "clk_core clk_tx clk_rx" \
-  -chains 16 -balance 1.01 -work "$out/work" -jobs "${SHIFT_CHECK_JOBS:-8}"
+  -chains 16 -balance 1.01 "${report[@]}" -work "$out/work" -jobs "${SHIFT_CHECK_JOBS:-8}"

@@ -41,13 +41,13 @@ which CI runs through `.ci/run`, is
     make test
 
 It runs the planner's unit tests, the OpenROAD-side tests, the bad-input cases, the two small placed
-cases end to end (pass 1, tree, pass 2, shift checker), the shift checker's and the metrics' own
-tests, the link controller's lint and bench, the reduced link controller (one lane) through pass 1,
-the tree and pass 2 with the shift checker, the early sign-off of its constraints, the AES-GCM
-block's lint, bench and reduced synthesis, and the planted faults of `tests/faults/table.tsv`, each
-in a copy of the project. The parts run side by side under `make -j` (`.ci/run` gives it the
-machine's core count and two threads to each tool), each with its log in `build/test/`; a failed
-part is named with the end of its log. Full-size runs are outside CI:
+cases end to end (pass 1, tree, pass 2, shift checker), the shift checker's, the metrics' and the
+verdict table's own tests, the link controller's lint and bench, the reduced link controller (one
+lane) through pass 1, the tree and pass 2 with the shift checker, the early sign-off of its
+constraints, the AES-GCM block's lint, bench and reduced synthesis, and the planted faults of
+`tests/faults/table.tsv`, each in a copy of the project. The parts run side by side under `make -j`
+(`.ci/run` gives it the machine's core count and two threads to each tool), each with its log in
+`build/test/`; a failed part is named with the end of its log. Full-size runs are outside CI:
 
     make model          # the replay protocol model of the link controller
     make full           # the link controller's start, stock baseline and its mixed-clock reference,
@@ -56,6 +56,13 @@ part is named with the end of its log. Full-size runs are outside CI:
     make aes-full       # the AES-GCM block's start, stock baseline, noise runs and the tool's two
                         # runs (build/aes_gcm/scan, scan_key_off), then sign-off, shift checker,
                         # metrics and replay of each
+
+Both run every check of every run, including those that a stock run fails by design, and end with
+`tools/verdicts.py`, which writes one table of verdicts and bars to `build/link_ctrl/verdicts.md` or
+`build/aes_gcm/verdicts.md` against the block's `tests/cases/BLOCK/flow/expected.tsv` (the bars,
+and the failures that are results of a run). The exit status is 0 when every bar that the tables
+below give as met is met and every failed check is listed for its run, 1 when such a bar is missed or
+a check fails that is not listed, and 2 when a result could not be produced or read.
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
 A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine at most three

@@ -340,12 +340,13 @@ Tracing the chains
 writes ``scan.def`` in the ``-out`` folder from the database as it is loaded, hand edits included,
 and changes nothing. Each chain is followed from its scan-in port through the nets to its scan-out
 port: a scan flop is entered at its scan input and left at its scan output, a lockup latch
-(``scan_lockup_*``) at its data pin, and the tool's delay cells, buffers and port buffers
-(``scan_hold_*``, ``scan_buffer_*``, ``scan_port_*``) are passed through. This is the code with which
-pass 2 reads the chains as built. A chain that ends, forks, loops or reaches a port other than its
-own scan-out port is the error broken chain, and no SCANDEF is written. A cell of another name on a
-scan net (a buffer that an owner added by hand) is not passed, so such a chain is broken too, and the
-owner renames the cell or removes it first.
+(``scan_lockup_*``) at its data pin, and buffers are passed through. This is the code with which
+pass 2 reads the chains as built, but pass 2 passes only the tool's own delay cells, buffers and
+port buffers (``scan_hold_*``, ``scan_buffer_*``, ``scan_port_*``), while a trace also passes any
+other buffer that leads to exactly one scan input, tool latch or the chain's own scan-out port
+(within eight buffers). A routed database holds the flow's hold buffers on scan hops, and an owner
+may add buffers by hand, so a trace must pass them. A chain that ends, forks, loops or reaches a
+port other than its own scan-out port is the error broken chain, and no SCANDEF is written.
 
 Matching
 --------
@@ -408,11 +409,18 @@ With previous chains the plan adds the change figures, which the report prints::
     added u_lane[0].u_tx.g_output_stage.pos_out[2] 3 new   # instance, chain, new or class
     gone u_lane[2].u_core_rx.output_queue[3].data[7] 2 not_found
     broken 2 u_a u_b gone                       # previous chain, driver, load, reason
+    change 3 survivors_kept 531 moved_in 2 moved_out 0 added 14 gone 6 hops_survivors 522 hops_kept 497
     stat change_hops_previous 8712
 
-``moved`` lines give ``balance`` in pass 1 and ``wire`` or ``hold`` in pass 2. A pass-2 plan lists only
-what pass 2 changed against the chains as built: the survivors it moved between chains and the
-previous hops that were kept in the chains as built and that it broke.
+``moved`` lines give ``balance`` in pass 1 and ``wire`` or ``hold`` in pass 2. A ``change`` line gives a
+chain's figures, as the report prints them.
+
+A pass-2 plan, and each further round's plan, lists in its ``moved`` and ``broken`` lines only what
+that round changed against the chains as built: the survivors it moved between chains and the
+previous hops that the chains as built kept and that it broke. Its ``change_moves`` and
+``change_broken_REASON`` stats count those lines. Every other figure (the ``change`` lines, the
+survivors, added and gone flops, ``change_hops_kept``) is the state of the chains that the round
+leaves, against the previous chains, and ``change_hops_kept_before`` is that of the chains as built.
 
 =====================================  ==========================================================
 stat                                   value
@@ -451,9 +459,10 @@ reason         the hop is broken because
 ``hold``       pass 2 broke it to save delay cells or hold deficit worth more than the change cost
 =============  =====================================================================================
 
-In pass 2 the reasons are ``limit``, ``slack``, ``wire`` and ``hold``, given to previous hops that the
-chains as built kept and pass 2 broke. The figures of a whole drop are those of pass 1 with pass 2's
-breaks and moves added.
+In pass 2 the reasons are ``added`` (a flop new since pass 1 put between them), ``limit``,
+``slack``, ``wire`` and ``hold``, given to previous hops that the chains as built kept and pass 2
+broke. The broken hops of a whole drop are those of pass 1 with pass 2's added, each with its one
+reason, and its kept hops are those that pass 2 leaves.
 
 Report
 ------
@@ -470,8 +479,10 @@ With previous chains the chain report adds a line per chain and the plan's lists
     total change hops_previous 8712 hops_survivors 8168 hops_kept 7390 share 0.9048
     total change broken gone 530
 
-``share`` is the kept hops over the previous hops between survivors. In pass 2 the ``change`` lines
-count against the chains as built, and the totals add the hops kept, moved and broken by pass 2.
+``share`` is the kept hops over the previous hops between survivors. In pass 2 the ``moved`` and
+``broken`` lines are those of every round in turn, the ``moves`` and ``broken`` totals add up the
+rounds, and the other figures are those that the last round leaves; ``hops_kept_before`` in the
+``hops_previous`` line gives the kept hops of the chains as built.
 
 Off-chain reason codes
 ======================

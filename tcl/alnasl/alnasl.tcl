@@ -298,7 +298,7 @@ proc ::alnasl::trace {options} {
       liberty::load $path
     }
   }
-  set chains [extract::read_chains $spec "broken chain: "]
+  set chains [extract::read_chains $spec "broken chain: " 1]
   set out [dict get $options -out]
   file mkdir $out
   write_scandef [file join $out scan.def] [[block] getName] $chains

@@ -398,7 +398,57 @@ proc ::alnasl::extract::is_tool_cell {name prefixes} {
 # A scan flop is entered at SI, a lockup latch at its data pin, and the
 # tool's delay cells, buffers and port buffers are passed through. The label
 # goes in front of every message, so -trace reports a broken chain as such.
-proc ::alnasl::extract::read_chains {spec {label ""}} {
+# Tracing only: the scan inputs, tool latches and the chain's scan-out port reached from a net
+# through buffers of any name (the flow's hold buffers, an owner's hand buffers), each as
+# {kind inst pin buffers}, where buffers are the cells passed on the way
+proc ::alnasl::extract::buffered_targets {net scan_out} {
+  variable lockup_prefixes
+  set found {}
+  set frontier [list [list $net {}]]
+  set seen {}
+  while {[llength $frontier] > 0} {
+    set next_frontier {}
+    foreach item $frontier {
+      lassign $item here passed
+      if {[dict exists $seen [$here getName]]} {
+        continue
+      }
+      dict set seen [$here getName] 1
+      foreach bterm [$here getBTerms] {
+        if {[$bterm getName] eq $scan_out && [llength $passed] > 0} {
+          lappend found [list port $scan_out - $passed]
+        }
+      }
+      foreach iterm [$here getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![::alnasl::liberty::has_cell $master]} {
+          continue
+        }
+        set kind [::alnasl::liberty::kind $master]
+        set pin [[$iterm getMTerm] getName]
+        if {[llength $passed] > 0 && $kind eq "ff" && $pin eq "SI"} {
+          lappend found [list ff $inst $pin $passed]
+        } elseif {[llength $passed] > 0 && $kind eq "latch" && [is_tool_cell [$inst getName] $lockup_prefixes]
+                  && $pin eq [lindex [element_pins $master] 1]} {
+          lappend found [list latch $inst $pin $passed]
+        } elseif {$kind eq "buffer" && [llength $passed] < 8} {
+          set out_net [[$inst findITerm [lindex [::alnasl::liberty::outputs $master] 0]] getNet]
+          if {$out_net ne "NULL"} {
+            lappend next_frontier [list $out_net [concat $passed [list $inst]]]
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return $found
+}
+
+proc ::alnasl::extract::read_chains {spec {label ""} {any_buffer 0}} {
   variable lockup_prefixes
   variable buffer_prefixes
   set block [::alnasl::block]
@@ -465,6 +515,24 @@ proc ::alnasl::extract::read_chains {spec {label ""}} {
           lappend next [list $inst $pin -]
         } elseif {$kind in {buffer inverter latch}} {
           lappend foreign $name
+        }
+      }
+      # A trace may pass buffers that are not the tool's, as long as they lead to one target.
+      if {[llength $next] == 0 && $any_buffer} {
+        set targets [buffered_targets $net $scan_out]
+        if {[llength $targets] > 1} {
+          error "$where forks at net [$net getName] behind buffers"
+        }
+        if {[llength $targets] == 1} {
+          lassign [lindex $targets 0] kind inst pin passed
+          foreach cell $passed {
+            lappend buffers [$cell getName]
+          }
+          if {$kind eq "port"} {
+            break
+          }
+          set next [list [list $inst $pin [expr {$kind eq "ff" ? 1 : 0}]]]
+          set foreign {}
         }
       }
       if {[llength $next] == 0 && [llength $others] > 0} {

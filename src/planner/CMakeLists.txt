@@ -1,6 +1,7 @@
 add_library(alnasl_planner STATIC
   allocate.cpp
   classify.cpp
+  drop.cpp
   hold.cpp
   layout.cpp
   logic.cpp

@@ -80,8 +80,29 @@ void PathOptimizer::constructSerpentine(Path& path, const std::vector<std::vecto
 
 double PathOptimizer::pathCost(const Path& path) const {
     double total = 0;
-    for (size_t i = 0; i + 1 < path.seq.size(); ++i) total += cost_(path.seq[i], path.seq[i + 1]);
+    for (size_t i = 0; i + 1 < path.seq.size(); ++i) total += hop(path.seq[i], path.seq[i + 1]);
     return total;
+}
+
+// forward_[k] and backward_[k] sum the directed cost of the hops before position k, taken along
+// the path and against it, from position from on
+void PathOptimizer::sumDirected(const Path& path, int from) {
+    const std::vector<int>& s = path.seq;
+    forward_.resize(s.size());
+    backward_.resize(s.size());
+    if (from <= 0) {
+        forward_[0] = backward_[0] = 0;
+        from = 0;
+    }
+    for (size_t k = static_cast<size_t>(from); k + 1 < s.size(); ++k) {
+        forward_[k + 1] = forward_[k] + extra_(s[k], s[k + 1]);
+        backward_[k + 1] = backward_[k] + extra_(s[k + 1], s[k]);
+    }
+}
+
+// Saving of the directed cost when the run at positions from..to is reversed
+double PathOptimizer::reversalGain(int from, int to) const {
+    return (forward_[to] - forward_[from]) - (backward_[to] - backward_[from]);
 }
 
 void PathOptimizer::buildNeighbours(const Path& path) {
@@ -107,6 +128,7 @@ void PathOptimizer::buildNeighbours(const Path& path) {
 double PathOptimizer::twoOpt(Path& path) {
     std::vector<int>& s = path.seq;
     double saved = 0;
+    if (extra_) sumDirected(path, 0);
     bool again = true;
     while (again) {
         again = false;
@@ -126,16 +148,19 @@ double PathOptimizer::twoOpt(Path& path) {
                     if (j > i) {
                         from = i + 1;
                         to = j;
-                        gain = cost_(u, s[i + 1]) + cost_(v, s[j + 1]) - cost_(u, v) - cost_(s[i + 1], s[j + 1]);
+                        gain = hop(u, s[i + 1]) + hop(v, s[j + 1]) - hop(u, v) - hop(s[i + 1], s[j + 1]);
                     } else {
                         from = j;
                         to = i - 1;
                         if (to <= from) continue;
-                        gain = cost_(s[j - 1], v) + cost_(s[i - 1], u) - cost_(s[j - 1], s[i - 1]) - cost_(v, u);
+                        gain = hop(s[j - 1], v) + hop(s[i - 1], u) - hop(s[j - 1], s[i - 1]) - hop(v, u);
                     }
-                    if (to <= from || gain <= kGain) continue;
+                    if (to <= from) continue;
+                    if (extra_) gain += reversalGain(from, to);
+                    if (gain <= kGain) continue;
                     std::reverse(s.begin() + from, s.begin() + to + 1);
                     for (int k = from; k <= to; ++k) pos_[s[k]] = k;
+                    if (extra_) sumDirected(path, from - 1);
                     saved += gain;
                     again = true;
                     u = s[i];
@@ -154,8 +179,12 @@ double PathOptimizer::orOpt(Path& path) {
             for (int start = begin; start + length <= end; ++start) {
                 int first = s[start], last = s[start + length - 1];
                 int before = s[start - 1], after = s[start + length];
-                double removal = cost_(before, first) + cost_(last, after) - cost_(before, after);
+                double removal = hop(before, first) + hop(last, after) - hop(before, after);
                 if (removal <= kGain) continue;
+                // the hops inside a run that goes in reversed
+                double turned = 0;
+                if (extra_)
+                    for (int k = start; k + 1 < start + length; ++k) turned += extra_(s[k + 1], s[k]) - extra_(s[k], s[k + 1]);
                 double bestGain = kGain;
                 int bestK = -1;
                 bool bestReversed = false;
@@ -166,8 +195,8 @@ double PathOptimizer::orOpt(Path& path) {
                             if (k < begin - 1 || k > end - 1) continue;
                             if (k >= start - 1 && k <= start + length - 1) continue;
                             int x = s[k], y = s[k + 1];
-                            double forward = cost_(x, first) + cost_(last, y) - cost_(x, y);
-                            double backward = cost_(x, last) + cost_(first, y) - cost_(x, y);
+                            double forward = hop(x, first) + hop(last, y) - hop(x, y);
+                            double backward = hop(x, last) + hop(first, y) - hop(x, y) + turned;
                             double gain = removal - std::min(forward, backward);
                             if (gain > bestGain) {
                                 bestGain = gain;

@@ -20,6 +20,10 @@ class PathOptimizer {
 public:
     PathOptimizer(const std::vector<Point>& points, CostFn cost) : points_(points), cost_(std::move(cost)) {}
 
+    // A cost that depends on the direction of a hop, added to the symmetric one. The moves then
+    // also charge the hops inside every run that they reverse.
+    void setDirected(CostFn extra) { extra_ = std::move(extra); }
+
     // fills each piece's positions by nearest neighbour from the end before it
     void construct(Path& path, const std::vector<std::vector<int>>& pieceNodes) const;
 
@@ -35,8 +39,15 @@ public:
 private:
     const std::vector<Point>& points_;
     CostFn cost_;
+    CostFn extra_;
     std::vector<std::vector<int>> neighbours_;
     std::vector<int> pos_;
+    std::vector<double> forward_;   // prefix sums of extra_ along the path, and against it
+    std::vector<double> backward_;
+
+    double hop(int a, int b) const { return extra_ ? cost_(a, b) + extra_(a, b) : cost_(a, b); }
+    void sumDirected(const Path& path, int from);
+    double reversalGain(int from, int to) const;
 
     void buildNeighbours(const Path& path);
     double twoOpt(Path& path);

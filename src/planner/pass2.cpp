@@ -354,6 +354,8 @@ double Planner::hop2CostOf(const WorkChain&, int from, int to, double length) {
             double shortBy = snap.spec.options.holdTargetPs - hop2Slack(from, to, length, 0);
             if (shortBy > 0 && !delayCells.empty()) cost += kAreaWeight * holdCellArea(shortBy) + kHoldSlope * shortBy;
             else if (shortBy > 0) cost += kHoldWeight * shortBy;
+            // a previous hop kept as built, so that breaking it costs the change cost
+            if (!drop.creditNext.empty() && drop.creditNext[from] == to) cost -= drop.changeCost;
         }
     }
     return cost;
@@ -497,6 +499,13 @@ void Planner::reorderChains() {
                             Pairs oldB = {{t[j - 1], t[j]}, {t[j], t[j + 1]}};
                             Pairs newB = {{t[j - 1], s[i]}, {s[i], t[j + 1]}};
                             if (tryMove(a, oldA, newA, &b, oldB, newB) > kMoveGain) {
+                                if (drop.active) {
+                                    Pairs oldPairs = oldA, newPairs = newA;
+                                    oldPairs.insert(oldPairs.end(), oldB.begin(), oldB.end());
+                                    newPairs.insert(newPairs.end(), newB.begin(), newB.end());
+                                    noteMove(oldPairs, newPairs);
+                                    noteSwap(s[i], t[j], oldPairs);
+                                }
                                 poolB[j - beginB] = s[i];
                                 posB.erase(t[j]);
                                 std::swap(s[i], t[j]);
@@ -556,6 +565,11 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
         std::unordered_map<int, double> lengthBefore;
         for (int k = begin - 1; k < end; ++k)
             if (s[k] >= 0) lengthBefore[s[k]] = pairCost(chain, s[k], s[k + 1]).first;
+        if (drop.active) {
+            drop.journaling = true;
+            noteMove({{s[a], s[a + 1]}, {s[b], s[b + 1]}, {s[c], s[c + 1]}},
+                     {{s[a], s[b + 1]}, {s[c], s[a + 1]}, {s[b], s[c + 1]}});
+        }
         std::rotate(s.begin() + a + 1, s.begin() + b + 1, s.begin() + c + 1);
 
         std::map<int, int> pos;
@@ -578,6 +592,11 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
             if (growthRefused(s[k], pairCost(chain, s[k], s[k + 1]).first, lengthBefore[s[k]])) allowed = false;
         }
         if (!allowed) std::copy(saved.begin(), saved.end(), s.begin() + begin);
+        if (drop.active) {
+            if (!allowed) undoJournal();
+            drop.journal.clear();
+            drop.journaling = false;
+        }
     }
 }
 
@@ -608,6 +627,7 @@ bool Planner::moveSegment(WorkChain& chain, int begin, int end, int start, int l
     newPairs.push_back({s[after], segment.front()});
     newPairs.push_back({segment.back(), s[after + 1]});
     if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) <= kMoveGain) return false;
+    noteMove(oldPairs, newPairs);
 
     s.erase(s.begin() + start, s.begin() + last + 1);
     int at = after < start ? after + 1 : after + 1 - length;
@@ -638,6 +658,7 @@ bool Planner::improveFlop(WorkChain& chain, int begin, int end, int inst, const 
             newPairs = {{s[i - 1], s[j]}, {s[j], s[i + 1]}, {s[j - 1], s[i]}, {s[i], s[j + 1]}};
         }
         if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
+            noteMove(oldPairs, newPairs);
             std::swap(s[i], s[j]);
             pos[s[i]] = i;
             pos[s[j]] = j;
@@ -656,6 +677,7 @@ bool Planner::improveFlop(WorkChain& chain, int begin, int end, int inst, const 
             for (int k = j; k > i + 1; --k) newPairs.push_back({s[k], s[k - 1]});
             newPairs.push_back({s[i + 1], s[j + 1]});
             if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
+                noteMove(oldPairs, newPairs);
                 std::reverse(s.begin() + i + 1, s.begin() + j + 1);
                 for (int k = i + 1; k <= j; ++k) pos[s[k]] = k;
                 improved = true;
@@ -724,6 +746,7 @@ bool Planner::moveLeafRun(WorkChain& chain, int begin, int end, int at, int anch
                     newPairs.push_back({moved[k], moved[k + 1]});
                 }
             if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) <= kMoveGain) continue;
+            noteMove(oldPairs, newPairs);
             int after = s[q];
             s.erase(s.begin() + r0, s.begin() + r1 + 1);
             auto where = std::find(s.begin() + (begin - 1), s.end(), after);
@@ -752,6 +775,7 @@ bool Planner::swapLeafRuns(WorkChain& chain, int begin, int end, int k) {
     for (int i = r0 - 1; i <= r1; ++i) oldPairs.push_back({s[i], s[i + 1]});
     double best = kMoveGain;
     std::vector<int> chosen;
+    Pairs chosenPairs;
     for (int flip = 0; flip < 4; ++flip) {
         std::vector<int> x = b, y = a;
         if (flip & 1) std::reverse(x.begin(), x.end());
@@ -766,9 +790,11 @@ bool Planner::swapLeafRuns(WorkChain& chain, int begin, int end, int k) {
         if (saving > best) {
             best = saving;
             chosen.assign(run.begin() + 1, run.end() - 1);
+            chosenPairs = newPairs;
         }
     }
     if (chosen.empty()) return false;
+    noteMove(oldPairs, chosenPairs);
     std::copy(chosen.begin(), chosen.end(), s.begin() + r0);
     return true;
 }

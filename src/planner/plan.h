@@ -48,6 +48,50 @@ struct PlanHop {
     double slack = 0;
 };
 
+// Change figures of a netlist drop. Previous chains are named by the spec index of their ports.
+struct PlanSurvivor {
+    std::string inst;
+    int previous = 0;
+    int chain = 0;
+};
+
+struct PlanMoved {
+    std::string inst;
+    int from = 0;
+    int to = 0;
+    std::string reason;
+};
+
+struct PlanAdded {
+    std::string inst;
+    int chain = 0;
+    std::string kind;  // new or class
+};
+
+struct PlanGone {
+    std::string inst;
+    int previous = 0;
+    std::string reason;
+};
+
+struct PlanBroken {
+    int previous = 0;
+    std::string driver;
+    std::string load;
+    std::string reason;
+};
+
+struct PlanChange {
+    int chain = 0;
+    long survivorsKept = 0;
+    long movedIn = 0;
+    long movedOut = 0;
+    long added = 0;
+    long gone = 0;
+    long hopsSurvivors = 0;
+    long hopsKept = 0;
+};
+
 struct Plan {
     std::string design;
     int pass = 1;
@@ -57,6 +101,12 @@ struct Plan {
     std::vector<std::string> nets;
     std::vector<PlanConnect> connects;
     std::vector<PlanOff> offs;
+    std::vector<PlanSurvivor> survivors;
+    std::vector<PlanMoved> moved;
+    std::vector<PlanAdded> added;
+    std::vector<PlanGone> gone;
+    std::vector<PlanBroken> broken;
+    std::vector<PlanChange> changes;
     std::vector<PlanHop> hops;
     std::vector<std::pair<std::string, std::string>> stats;
 };

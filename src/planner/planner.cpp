@@ -399,12 +399,31 @@ void Planner::orderChain(WorkChain& chain, bool construct) {
         };
         // both starts are improved, and the shorter result is kept
         PathOptimizer optimizer(points, cost);
+        if (!drop.creditNext.empty()) {
+            double credit = drop.changeCost;
+            optimizer.setDirected([&, credit](int a, int b) {
+                int from = instOf[a], to = instOf[b];
+                return from >= 0 && to >= 0 && drop.creditNext[from] == to ? -credit : 0.0;
+            });
+        }
         if (construct) {
             Path serpentine = path;
             optimizer.construct(path, pieceNodes);
             optimizer.improve(path);
             optimizer.constructSerpentine(serpentine, pieceNodes, edge);
             optimizer.improve(serpentine);
+            if (optimizer.pathCost(serpentine) < optimizer.pathCost(path)) path = serpentine;
+        } else if (!drop.creditNext.empty()) {
+            // A drop also starts from both fresh constructions, since the new placement can leave
+            // the kept order where the local moves cannot reach a short chain from it.
+            Path nearest = path;
+            Path serpentine = path;
+            optimizer.improve(path);
+            optimizer.construct(nearest, pieceNodes);
+            optimizer.improve(nearest);
+            optimizer.constructSerpentine(serpentine, pieceNodes, edge);
+            optimizer.improve(serpentine);
+            if (optimizer.pathCost(nearest) < optimizer.pathCost(path)) path = nearest;
             if (optimizer.pathCost(serpentine) < optimizer.pathCost(path)) path = serpentine;
         } else {
             optimizer.improve(path);
@@ -1080,15 +1099,27 @@ Plan Planner::run() {
     setupGeometry();
     findProtected();
 
+    // with previous chains the checks of the drop follow the others, in both passes
+    bool dropping = !snap.previous.empty();
     if (plan.pass == 1) {
-        allocateChains();
-        orderChains();
-        exchangePieces();
+        if (dropping) {
+            readPrevious();
+            dropChains();
+        } else {
+            allocateChains();
+            orderChains();
+            exchangePieces();
+        }
         addLockups();
         planBuffers();
         addPortBuffers();
     } else {
         readChains();
+        if (dropping) {
+            readPrevious();
+            groupPreviousChains(false);
+            readBuiltChains();
+        }
         reorderChains();
         for (WorkChain& chain : chains) buildLinks2(chain);
         planHoldCells();
@@ -1099,6 +1130,7 @@ Plan Planner::run() {
     removeLeftTies();
     addOffs();
     addStats();
+    addChanges();
     return plan;
 }
 

@@ -5,6 +5,7 @@
 #include <memory>
 #include <set>
 #include <unordered_map>
+#include <unordered_set>
 #include <string>
 #include <vector>
 
@@ -23,6 +24,54 @@ constexpr double kHoldWeight = 1;           // um of cost per ps short of the ho
 constexpr double kAreaWeight = 40;          // um of cost per um2 of delay cells that a hop takes
 constexpr double kHoldSlope = 0.1;          // um of cost per ps short, on top of the cells
 constexpr int kMaxDelayCells = 8;
+constexpr double kNewPieceOverLimit = 1000;  // um added to a chain whose new piece would pass the hop limit
+
+inline std::uint64_t hopKey(int from, int to) {
+    return (static_cast<std::uint64_t>(static_cast<std::uint32_t>(from)) << 32) | static_cast<std::uint32_t>(to);
+}
+
+enum class PreviousState { Survivor, Gone, Class };
+
+struct PreviousFlop {
+    std::string name;
+    int inst = -1;   // the flop of that name, -1 when the design has none
+    int chain = -1;  // spec index of its previous chain
+    PreviousState state = PreviousState::Gone;
+    std::string gone;  // not_found or the off-chain code
+};
+
+// Reason of a hop broken by a pass-2 move
+enum class BreakReason { Wire, Hold };
+
+// The previous chains of a netlist drop and what the passes do to them
+struct Drop {
+    bool active = false;
+    double changeCost = 0;
+    std::vector<PreviousFlop> flops;
+    std::vector<std::vector<int>> chains;  // by spec chain: its previous flops in shift order
+    std::vector<int> chainGroup;           // by spec chain, -1 while it holds no matched chainable flop
+    std::vector<int> groupOfClass;
+    std::vector<int> classOf;              // by instance: class of a chainable flop, or -1
+    std::vector<long> bound;               // by group
+    std::vector<int> previousOf;           // by instance: its previous flop, or -1
+    std::vector<int> previousNext;         // by instance: the next matched flop on its previous chain, or -1
+    std::vector<int> creditNext;           // by instance: the load of its previous hop that earns the change credit
+    std::set<std::uint64_t> classBreaks;   // previous hops that the class order pulls apart
+    std::map<std::uint64_t, std::string> exempt;  // previous hops without the credit: limit or slack
+    std::vector<PlanMoved> balance;
+    long balanceMinimum = 0;
+
+    // pass 2
+    std::vector<int> builtChain;  // by instance: chain as built, or -1
+    std::vector<int> builtNext;   // by instance: next flop on the chain as built, or -1
+    std::unordered_set<std::uint64_t> keptBefore;
+    // neighbours in the chains as built, latches included, by the previous hop kept across them
+    std::unordered_map<std::uint64_t, std::uint64_t> keptStep;
+    std::map<std::uint64_t, BreakReason> breaks;
+    std::map<int, BreakReason> swaps;  // instance moved between chains by pass 2
+    bool journaling = false;
+    std::vector<std::pair<std::uint64_t, int>> journal;  // breaks as they were before a kick, -1 for none
+};
 
 // One element of a chain as built, or a new lockup latch.
 struct Link {
@@ -174,6 +223,31 @@ private:
     void addOffs();
     void addStats();
 
+    // netlist drop
+    Drop drop;
+    void readPrevious();
+    void groupPreviousChains(bool check);
+    void dropChains();
+    void balanceSurvivors(std::vector<std::vector<int>>& members, std::vector<std::vector<int>>& movedIn,
+                          std::vector<int>& chainOf);
+    void assignAdded(std::vector<std::vector<int>>& members, std::vector<std::vector<int>>& movedIn,
+                     std::vector<std::vector<int>>& addedTo, std::vector<int>& chainOf);
+    void insertIntoChain(WorkChain& chain, int inst);
+    std::pair<size_t, size_t> newPieceRange(const WorkChain& chain, int cls) const;
+    int pieceEnd(const WorkChain& chain, size_t p, bool after) const;
+    void creditChain(const WorkChain& chain);
+    void readBuiltChains();
+    using Pairs = std::vector<std::pair<int, int>>;
+    BreakReason moveReason(const Pairs& oldPairs);
+    void noteBreak(std::uint64_t key, BreakReason reason);
+    void noteMove(const Pairs& oldPairs, const Pairs& newPairs);
+    void noteSwap(int a, int b, const Pairs& oldPairs);
+    void undoJournal();
+    std::string insertedBetween(int from, int to, const std::vector<int>& chainOf, const std::vector<int>& position,
+                                const std::vector<std::vector<int>>& flops);
+    std::string secondReason(std::uint64_t key) const;
+    void addChanges();
+
     // pass 2
     void readChains();
     void insertNewFlops();
@@ -193,7 +267,6 @@ private:
     double hop2Setup(int from, int to, double length, double cellDelaySlow) const;
     double hop2Cost(const WorkChain& chain, int from, int to);
     double hop2CostOf(const WorkChain& chain, int from, int to, double length);
-    using Pairs = std::vector<std::pair<int, int>>;
     double tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
                    const Pairs& newB);
     int placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError, double portSetup);

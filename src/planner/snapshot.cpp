@@ -88,7 +88,8 @@ const std::set<std::string> kKeywords = {
     "alnasl-snapshot", "design", "stage", "dbu", "die", "core", "row", "wire_rc",
     "libcell", "lpin", "lseq", "ldelay", "port", "inst", "net",
     "clock", "async_clocks", "async_input", "spec",
-    "slack", "drive", "arrival", "arrival_late", "clocknet", "clk2q", "hold", "setup", "measured", "measured_port", "chain", "elem"};
+    "slack", "drive", "arrival", "arrival_late", "clocknet", "clk2q", "hold", "setup", "measured", "measured_port", "chain", "elem",
+    "previous_chain", "previous"};
 
 class Reader {
 public:
@@ -115,6 +116,7 @@ public:
         constraints();
         timing();
         chains();
+        previousChains();
     }
 
 private:
@@ -608,6 +610,9 @@ private:
             (name == "lockup_rise" ? o.lockupRise : o.lockupFall) = r.fields[3];
         } else if (name == "delay_cells") {
             o.delayCells.assign(r.fields.begin() + 3, r.fields.end());
+        } else if (name == "change_cost_um") {
+            o.changeCostUm = value();
+            if (o.changeCostUm < 0) fail(r.line, "change_cost_um must not be negative");
         } else {
             fail(r.line, "unknown option '" + name + "'");
         }
@@ -712,6 +717,37 @@ private:
         }
         std::sort(snap.chains.begin(), snap.chains.end(),
                   [](const BuiltChain& a, const BuiltChain& b) { return a.index < b.index; });
+    }
+
+    void previousChains() {
+        std::map<long, PreviousChain> byIndex;
+        for (const Record& r : all("previous_chain")) {
+            needFields(r, 4, 4);
+            long index = integer(r, 1);
+            if (index < 0) fail(r.line, "previous chain index must not be negative");
+            if (byIndex.count(index)) fail(r.line, "previous chain " + r.fields[1] + " given twice");
+            PreviousChain& chain = byIndex[index];
+            chain.index = static_cast<int>(index);
+            chain.scanIn = r.fields[2];
+            chain.scanOut = r.fields[3];
+            chain.line = r.line;
+        }
+        long expected = 0;
+        for (const auto& entry : byIndex) {
+            if (entry.first != expected)
+                fail(entry.second.line, "previous chains must be numbered from 0 without a gap, and " +
+                                            std::to_string(expected) + " is missing");
+            ++expected;
+        }
+        std::set<std::string> seen;
+        for (const Record& r : all("previous")) {
+            needFields(r, 3, 3);
+            auto it = byIndex.find(integer(r, 1));
+            if (it == byIndex.end()) fail(r.line, "previous flop of undefined previous chain " + r.fields[1]);
+            if (!seen.insert(r.fields[2]).second) fail(r.line, "'" + r.fields[2] + "' is on two previous chains");
+            it->second.flops.push_back(r.fields[2]);
+        }
+        for (auto& entry : byIndex) snap.previous.push_back(std::move(entry.second));
     }
 };
 

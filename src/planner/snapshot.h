@@ -164,6 +164,19 @@ struct BuiltChain {
     std::vector<ChainElem> elems;
 };
 
+// derived from the link controller's revisions A and B (planner specification, Change cost)
+constexpr double kDefaultChangeCostUm = 0.6;
+
+// A chain of the previous revision, flops only, in shift order. The names are kept as given,
+// since a gone flop names no instance and a foreign SCANDEF may name no port.
+struct PreviousChain {
+    int index = -1;
+    std::string scanIn;
+    std::string scanOut;
+    std::vector<std::string> flops;
+    int line = 0;
+};
+
 struct Options {
     double channelMinUm = 10;
     double channelPenaltyUm = 30;
@@ -173,6 +186,7 @@ struct Options {
     std::string lockupRise = "DLLx1";
     std::string lockupFall = "DHLx1";
     std::vector<std::string> delayCells = {"BUFx2", "HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67"};
+    double changeCostUm = kDefaultChangeCostUm;
 };
 
 struct Spec {
@@ -233,6 +247,7 @@ struct Snapshot {
     std::map<int, Measured> measuredPort;  // at a scan-out port, by port
 
     std::vector<BuiltChain> chains;
+    std::vector<PreviousChain> previous;  // by index
 
     int findCell(const std::string& n) const {
         auto it = cellIndex.find(n);

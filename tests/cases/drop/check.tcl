@@ -1,0 +1,416 @@
+# Checks of a small drop case's outputs, by the rules of the specification's netlist drop:
+#   tclsh check.tcl pass1 NOTES DIR          the pass-1 folder of a run with -previous
+#   tclsh check.tcl pass2 NOTES RUN PREVIOUS both passes of a run, against the previous SCANDEF
+#   tclsh check.tcl trace TRACED REFERENCE   a traced SCANDEF against the one the tool wrote
+# Each check prints PASS or FAIL with its name; the exit status is 1 when one failed.
+
+set here [file dirname [file normalize [info script]]]
+set root [file normalize [file join $here .. .. ..]]
+source [file join $root src planner tests dropcheck.tcl]
+source [file join $here scandef.tcl]
+
+set failed 0
+proc verdict {name failures} {
+    global failed
+    if {[llength $failures]} {
+        incr failed
+        puts "FAIL $name"
+        foreach failure [lrange $failures 0 19] { puts "  $failure" }
+        if {[llength $failures] > 20} { puts "  ... [expr {[llength $failures] - 20}] more" }
+    } else {
+        puts "PASS $name"
+    }
+}
+
+proc need {path} {
+    if {![file exists $path]} { error "missing $path" }
+    return $path
+}
+
+# Report lines of the change figures
+proc read_report {path} {
+    set report [dict create chains {} lists {} totals {} gone {} broken {}]
+    set handle [open [need $path]]
+    while {[gets $handle line] >= 0} {
+        set f [dc::fields $line]
+        switch -- [lindex $f 0] {
+            change { dict set report chains [lindex $f 1] [lrange $f 2 end] }
+            moved - added - gone - broken { dict lappend report lists [join $f " "] }
+            total {
+                if {[lindex $f 1] ne "change"} continue
+                set kind [lindex $f 2]
+                if {$kind in {gone broken}} {
+                    foreach {reason count} [lrange $f 3 end] { dict set report $kind $reason $count }
+                } else {
+                    foreach {key value} [lrange $f 2 end] { dict set report totals $key $value }
+                }
+            }
+        }
+    }
+    close $handle
+    return $report
+}
+
+# Reason counts without the zero ones, sorted by reason
+proc nonzero {counts} {
+    set result {}
+    foreach reason [lsort [dict keys $counts]] {
+        if {[dict get $counts $reason] != 0} { lappend result $reason [dict get $counts $reason] }
+    }
+    return $result
+}
+
+proc expect_pairs {what have want} {
+    set failures {}
+    dict for {key value} $want {
+        if {![dict exists $have $key]} {
+            lappend failures "$what: no $key"
+        } elseif {[dict get $have $key] != $value} {
+            lappend failures "$what: $key is [dict get $have $key], expected $value"
+        }
+    }
+    return $failures
+}
+
+# The pass-1 report against its plan
+proc check_report_pass1 {path} {
+    global DS DP DF
+    set report [read_report $path]
+    set failures {}
+    foreach id $DS(prev,ids) {
+        set kept 0
+        foreach name $DS(prev,flops,$id) {
+            if {$DF(kind,$name) eq "survivor" && $DF(chainOf,$name) eq $id} { incr kept }
+        }
+        set hopsSurvivors 0
+        set hopsKept 0
+        foreach hop $DF(hops) {
+            lassign $hop chain driver load
+            if {$chain ne $id || $DF(kind,$driver) ne "survivor" || $DF(kind,$load) ne "survivor"} continue
+            incr hopsSurvivors
+            if {[dc::kept $driver $load]} { incr hopsKept }
+        }
+        set want [dict create survivors_kept $kept \
+            moved_in [llength [lsearch -all -index 2 -exact $DP(moved) $id]] \
+            moved_out [llength [lsearch -all -index 1 -exact $DP(moved) $id]] \
+            added [llength [lsearch -all -index 1 -exact $DP(added) $id]] \
+            gone [llength [lsearch -all -index 1 -exact $DP(gone) $id]] \
+            hops_survivors $hopsSurvivors hops_kept $hopsKept]
+        if {![dict exists $report chains $id]} {
+            lappend failures "report: no change line for chain $id"
+            continue
+        }
+        lappend failures {*}[expect_pairs "report: change $id" [dict get $report chains $id] $want]
+    }
+    set lines {}
+    foreach key {moved added gone broken} {
+        foreach line $DP($key) { lappend lines [join [concat $key $line] " "] }
+    }
+    set reported [lsort [dict get $report lists]]
+    if {$reported ne [lsort $lines]} {
+        set missing [lmap line $lines { expr {$line in $reported ? [continue] : $line} }]
+        set extra [lmap line $reported { expr {$line in $lines ? [continue] : $line} }]
+        lappend failures "report: the lists differ from the plan's (missing [lrange $missing 0 2], extra [lrange $extra 0 2])"
+    }
+    set want [dict create survivors [dc::stat change_survivors] kept [dc::stat change_survivors_kept] \
+        balance_moves [dc::stat change_balance_moves] balance_minimum [dc::stat change_balance_minimum] \
+        added [dc::stat change_added] class [dc::stat change_class] \
+        hops_previous [dc::stat change_hops_previous] hops_survivors [dc::stat change_hops_survivors] \
+        hops_kept [dc::stat change_hops_kept]]
+    lappend failures {*}[expect_pairs "report: total" [dict get $report totals] $want]
+    if {[dict exists $report totals share]} {
+        set survivors [dc::stat change_hops_survivors]
+        set share [expr {$survivors > 0 ? double([dc::stat change_hops_kept]) / $survivors : 0.0}]
+        if {abs([dict get $report totals share] - $share) > 0.00006} {
+            lappend failures "report: share is [dict get $report totals share], kept over survivors' hops is [format %.4f $share]"
+        }
+    } else {
+        lappend failures "report: no share"
+    }
+    foreach kind {gone broken} {
+        set want {}
+        foreach line $DP($kind) { dict incr want [lindex $line end] }
+        if {[nonzero [dict get $report $kind]] ne [nonzero $want]} {
+            lappend failures "report: total $kind {[dict get $report $kind]}, the plan gives {$want}"
+        }
+    }
+    return $failures
+}
+
+# Hand edits of the bunched case stay, when undoing them saves less than one change cost
+proc check_hand_edits {notes flopsOf} {
+    global DS
+    set failures {}
+    set cost [dc::stat change_cost_um]
+    lassign [dict get $notes swapped] first second
+    set saving [dict get $notes swap_saving]
+    if {$saving >= $cost} {
+        lappend failures "case: undoing the swap saves $saving um, not less than the change cost $cost um"
+    }
+    set found 0
+    foreach id [dict keys $flopsOf] {
+        set flops [dict get $flopsOf $id]
+        set at [lsearch -exact $flops $first]
+        if {$at < 0} continue
+        set found 1
+        if {[lindex $flops [expr {$at + 1}]] ne $second} {
+            lappend failures "hand edit: $second no longer follows $first (chain $id: [lrange $flops [expr {max(0, $at - 2)}] [expr {$at + 3}]])"
+        }
+    }
+    if {!$found} { lappend failures "hand edit: $first is on no chain" }
+    set moved [dict get $notes moved]
+    set target [dict get $notes moved_to]
+    if {$moved ni [dict get $flopsOf $target]} {
+        lappend failures "hand edit: $moved is no longer on chain $target"
+    }
+    return $failures
+}
+
+proc flops_by_chain {} {
+    global DP
+    set result {}
+    foreach id $DP(chains) { dict set result $id [dc::chain_flops $id] }
+    return $result
+}
+
+# Plan checks of pass 1, with the pieces' bridges read by the planner tests' own checks
+proc check_new_pieces {dir} {
+    global root
+    foreach file {plancheck.tcl checks.tcl refplan.tcl} { uplevel #0 [list source [file join $root tests unit $file]] }
+    namespace eval ::t [list variable work $dir]
+    set strip {{path keys tag} {
+        set handle [open $path]
+        set lines {}
+        foreach line [split [read $handle] \n] {
+            set f [dc::fields $line]
+            if {[lindex $f 0] in $keys} continue
+            # a clock without a source port (a divided clock) is beyond the planner tests' reader;
+            # its flops are off the chains, so the classes of the chained flops do not change
+            if {[lindex $f 0] eq "clock" && [llength $f] < 4} continue
+            if {[lindex $f 0] eq "stat" && [string match change_* [lindex $f 1]]} continue
+            lappend lines $line
+        }
+        close $handle
+        return [rp::write [file join $::t::work checked_$tag.txt] [join $lines \n]]
+    }}
+    pc::load [apply $strip [file join $dir snapshot.txt] {previous_chain previous} snapshot] \
+        [apply $strip [file join $dir plan.txt] {survivor moved added gone broken} plan]
+    return [dc::check_new_pieces]
+}
+
+proc pass1 {notesPath dir} {
+    global DP DF
+    set notes [read_notes $notesPath]
+    set case [dict get $notes case]
+    dc::load [need [file join $dir snapshot.txt]] [need [file join $dir plan.txt]]
+    if {![llength $::DS(prev,ids)]} {
+        verdict "$case pass 1: snapshot" [list "the snapshot holds no previous_chain line"]
+        return
+    }
+    verdict "$case pass 1: matching, balance, hops and stats" [dc::check_pass1]
+    verdict "$case pass 1: report" [check_report_pass1 [file join $dir report.txt]]
+    set failures {}
+    switch -- $case {
+        bunched {
+            foreach name [dict get $notes added] {
+                if {[lsearch -exact -index 0 $DP(added) $name] < 0} { lappend failures "added: $name has no added line" }
+            }
+            foreach name [dict get $notes gone] {
+                if {[lsearch -exact -index 0 $DP(gone) $name] < 0} { lappend failures "gone: $name has no gone line" }
+            }
+            if {[dc::stat change_balance_minimum] != 0 || [dc::stat change_balance_moves] != 0} {
+                lappend failures "balance: [dc::stat change_balance_moves] moves, minimum [dc::stat change_balance_minimum], expected none"
+            }
+            lappend failures {*}[check_hand_edits $notes [flops_by_chain]]
+        }
+        far_excess {
+            if {[dc::stat change_balance_minimum] < 4} {
+                lappend failures "balance: minimum [dc::stat change_balance_minimum], the case has at least 4 excess survivors"
+            }
+        }
+        new_class {
+            lappend failures {*}[check_new_pieces $dir]
+            set holder [dict get $notes holder]
+            set elsewhere {}
+            foreach name [dict get $notes added] {
+                if {$DF(chainOf,$name) ne $holder} { lappend elsewhere $name }
+            }
+            puts "new_class: [llength $elsewhere] of [llength [dict get $notes added]] added [dict get $notes class] flops in new pieces off chain $holder"
+        }
+        one_short {
+            set short [dict get $notes short]
+            set length [llength [dc::chain_flops $short]]
+            if {[dc::stat change_balance_moves] != 0} { lappend failures "balance: [dc::stat change_balance_moves] moves, expected none" }
+            if {$length != [dict get $notes short_length]} {
+                lappend failures "balance: the short chain $short holds $length flops, it had [dict get $notes short_length] survivors and nothing was added"
+            }
+        }
+        class_change {
+            set group ""
+            foreach name [dict get $notes class_changes] {
+                set line [lsearch -inline -exact -index 0 $DP(added) $name]
+                if {$line eq "" || [lindex $line 2] ne "class"} {
+                    lappend failures "class: $name has no added line with class"
+                } elseif {[dc::group_of $DF(classOf,$name)] ne [dc::chain_group $DF(chainOf,$name)]} {
+                    lappend failures "class: $name is on chain $DF(chainOf,$name), outside its group"
+                }
+            }
+            if {[dc::stat change_class] != [llength [dict get $notes class_changes]]} {
+                lappend failures "class: change_class is [dc::stat change_class], the case made [llength [dict get $notes class_changes]]"
+            }
+        }
+    }
+    verdict "$case pass 1: case figures" $failures
+}
+
+proc read_notes {path} {
+    set handle [open [need $path]]
+    set notes [read $handle]
+    close $handle
+    return $notes
+}
+
+# Chains of a SCANDEF as a dict of id to flops (latches left out), by port pair order
+proc scandef_flops {path} {
+    set result {}
+    set id 0
+    foreach chain [read_scandef [need $path]] {
+        dict set result $id [lmap element [lindex $chain 3] { expr {[lindex $element 3] > 0 ? [lindex $element 0] : [continue]} }]
+        incr id
+    }
+    return $result
+}
+
+proc pass2 {notesPath run previous} {
+    global DS DP DF
+    set notes [read_notes $notesPath]
+    set case [dict get $notes case]
+
+    # each round's plan against the chains it was given
+    set rounds [lsort -dictionary [glob -nocomplain -directory [file join $run pass2] snapshot*.txt]]
+    if {![llength $rounds]} { verdict "$case pass 2: rounds" [list "no pass-2 snapshot"]; return }
+    set passTwoBroken {}
+    set moves 0
+    foreach snapshot $rounds {
+        set plan [string map {snapshot plan} $snapshot]
+        dc::load $snapshot [need $plan]
+        set name [file tail $plan]
+        verdict "$case pass 2 $name: moves and broken hops against the chains as built" \
+            [concat [dc::check_format] [dc::check_pass2]]
+        foreach line $DP(broken) { lappend passTwoBroken $line }
+        incr moves [llength $DP(moved)]
+    }
+
+    # whole drop: every previous hop kept in the final chains, or broken once in one of the passes
+    dc::load [file join $run pass1 snapshot.txt] [file join $run pass1 plan.txt]
+    set passOneBroken $DP(broken)
+    set kinds {}
+    foreach name $DF(previous) { dict set kinds $name $DF(kind,$name) }
+    set final [scandef_flops [file join $run pass2 scan.def]]
+    array set elems {}
+    dict for {id flops} $final { set elems($id) [lmap flop $flops { list $flop SI QN 1 }] }
+    set failures {}
+    set keptFinal 0
+    set survivorHops 0
+    set counts {}
+    foreach hop $DF(hops) {
+        lassign $hop id driver load
+        set isKept [expr {[dict get $kinds $driver] eq "survivor" && [dict get $kinds $load] eq "survivor" &&
+                          [dc::kept_in elems $driver $load]}]
+        if {[dict get $kinds $driver] eq "survivor" && [dict get $kinds $load] eq "survivor"} { incr survivorHops }
+        set lines [concat [lsearch -all -inline -exact -index 1 \
+            [lsearch -all -inline -exact -index 2 $passOneBroken $load] $driver] \
+            [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 2 $passTwoBroken $load] $driver]]
+        set lines [lsearch -all -inline -exact -index 0 $lines $id]
+        if {$isKept} {
+            incr keptFinal
+            if {[llength [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 2 $passTwoBroken $load] $driver]]} {
+                lappend failures "drop: hop $driver to $load is kept in the final chains and broken by pass 2"
+            }
+            continue
+        }
+        if {[llength $lines] != 1} {
+            lappend failures "drop: hop $driver to $load of previous chain $id, not kept in the final chains, has [llength $lines] broken lines"
+        } else {
+            dict incr counts [lindex $lines 0 3]
+        }
+    }
+    verdict "$case drop: every previous hop kept or broken once" $failures
+
+    # pass 2's report: the figures of the whole drop
+    set report [read_report [file join $run pass2 report.txt]]
+    set failures [expect_pairs "report: pass 2 total" [dict get $report totals] \
+        [dict create hops_previous [llength $DF(hops)] hops_survivors $survivorHops hops_kept $keptFinal]]
+    set keptSurvivors 0
+    foreach name $DF(previous) {
+        if {[dict get $kinds $name] ne "survivor"} continue
+        set id $DF(prevChain,$name)
+        if {[dict exists $final $id] && $name in [dict get $final $id]} { incr keptSurvivors }
+    }
+    set want [dict create survivors [dc::stat change_survivors] kept $keptSurvivors \
+        balance_moves [dc::stat change_balance_moves]]
+    if {[dict exists $report totals moves]} { dict set want moves $moves }
+    lappend failures {*}[expect_pairs "report: pass 2 total" [dict get $report totals] $want]
+    set reported 0
+    dict for {reason count} [dict get $report broken] { incr reported $count }
+    if {$reported != [llength $DF(hops)] - $keptFinal} {
+        lappend failures "report: pass 2 counts $reported broken hops, the final chains break [expr {[llength $DF(hops)] - $keptFinal}]"
+    }
+    if {[nonzero [dict get $report broken]] ne [nonzero $counts]} {
+        lappend failures "report: pass 2 broken by reason {[dict get $report broken]}, the two passes' lines give {$counts}"
+    }
+    verdict "$case pass 2: report of the whole drop" $failures
+
+    # hand edits and class changes in the final chains
+    set failures {}
+    switch -- $case {
+        bunched { lappend failures {*}[check_hand_edits $notes $final] }
+        class_change {
+            dc::load [file join $run pass1 snapshot.txt] [file join $run pass1 plan.txt]
+            foreach name [dict get $notes class_changes] {
+                set on ""
+                dict for {id flops} $final { if {$name in $flops} { set on $id } }
+                if {$on eq ""} {
+                    lappend failures "class: $name is on no final chain"
+                } elseif {[dc::group_of $DF(classOf,$name)] ne [dc::chain_group $on]} {
+                    lappend failures "class: $name ends on chain $on, outside its group"
+                }
+            }
+        }
+    }
+    verdict "$case final chains: case figures" $failures
+}
+
+proc trace {traced reference} {
+    set have [scandef_flops $traced]
+    set want [scandef_flops $reference]
+    set failures {}
+    set full [lmap chain [read_scandef $traced] { lindex $chain 3 }]
+    set fullWant [lmap chain [read_scandef $reference] { lindex $chain 3 }]
+    if {$full ne $fullWant} {
+        dict for {id flops} $want {
+            if {![dict exists $have $id] || [dict get $have $id] ne $flops} {
+                lappend failures "trace: chain $id differs from [file tail $reference]"
+            }
+        }
+        if {![llength $failures]} { lappend failures "trace: the chains' elements differ (latches or pins)" }
+    }
+    set ports [lmap chain [read_scandef $traced] { lrange $chain 1 2 }]
+    set portsWant [lmap chain [read_scandef $reference] { lrange $chain 1 2 }]
+    if {$ports ne $portsWant} { lappend failures "trace: ports {$ports}, expected {$portsWant}" }
+    verdict "trace of [file tail [file dirname $traced]] against [file tail [file dirname $reference]]" $failures
+}
+
+set mode [lindex $argv 0]
+if {[catch {
+    switch -- $mode {
+        pass1 { pass1 {*}[lrange $argv 1 end] }
+        pass2 { pass2 {*}[lrange $argv 1 end] }
+        trace { trace {*}[lrange $argv 1 end] }
+        default { error "usage: tclsh check.tcl pass1|pass2|trace ..." }
+    }
+} message]} {
+    puts "FAIL $mode [lrange $argv 1 end]: $message"
+    exit 1
+}
+exit [expr {$failed > 0}]

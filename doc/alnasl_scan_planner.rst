@@ -614,10 +614,12 @@ Pass 1
 4. **Added flops.** Added flops, class changes included, are assigned to chains of their group with
    the room left, by a minimum-cost assignment (a min-cost flow over flops and chains, whose
    capacities are the rooms). The cost of a chain for a flop is the distance to the chain's nearest
-   survivor of the same class. A chain without a survivor of that class costs the two bridges of a
-   new piece, twice the distance to its nearest flop, and a new piece is allowed only where that
-   distance is within the flop's hop limit; where no chain with room allows one, the nearest chain
-   with room takes it at 1,000 um more. Because the rooms add up to at least the added flops, no
+   survivor of the same class. A chain without a survivor of that class costs the bridges of a new
+   piece at the cheapest boundary between pieces that the class order allows (a fall piece only
+   ahead of every rise piece, a rise piece only after every fall piece, the ports counting as ends):
+   the hops into and out of the flop there less the hop they replace. A new piece is
+   allowed only where both bridges are within the flop's hop limit; where no chain with room allows
+   one, the nearest chain with room takes it at 1,000 um more. Because the rooms add up to at least the added flops, no
    added flop forces a survivor to move.
 5. **Order.** Each chain keeps its survivors in their previous order, in pieces of one class. Where
    a class appears in more than one run, or a fall run comes after a rise run, the runs are joined in
@@ -626,7 +628,12 @@ Pass 1
    moved flop, in order of instance name, is inserted where it adds the least hop cost within its
    class piece, and a flop of a class that the chain lacks starts a new piece in class order, at the
    place of least bridge cost. The order is then improved by the 2-opt and Or-opt moves of a fresh
-   pass 1, with the change cost added to the cost of every hop that breaks a kept hop. The exchanges
+   pass 1, with the change cost added to the cost of every hop that breaks a kept hop. The same
+   moves also start from the fresh pass's two constructions of the same pieces, and the cheapest of
+   the three results, change costs included, is kept. On revision B of the link controller the
+   kept order alone ended at 19,435 um of estimated scan wire and the best of three at 17,848 um,
+   because the new placement leaves the kept order where the local moves cannot reach a short
+   chain. The exchanges
    between neighbouring chains are not made, because each would move two survivors off their chains.
 6. **Rules.** The class order, the hop limit and the functional slack rule apply to kept hops as to
    new ones. A kept hop longer than its driver's limit, or from a protected driver and more than 5 um

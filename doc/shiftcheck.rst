@@ -276,7 +276,7 @@ Tests
 =====
 
 ``tests/shiftcheck/run.sh`` (or ``tclsh tests/shiftcheck/run.tcl``) generates the small case with
-``tests/cases/shiftcheck/make_case.tcl`` and runs the checker on it thirteen times. The case has 39
+``tests/cases/shiftcheck/make_case.tcl`` and runs the checker on it nineteen times. The case has 39
 chained flops on three clocks (``clk_core``, ``clk_tx`` and a ``clk_rx`` that passes a divider bypass
 only when ``clk_bypass`` and ``test_mode`` are 1). Most are ``SDFHx1`` and ``SDFLx1`` flops on buffered
 leaves, but the three at the head of chain 0 are ``SDFHx1`` flops behind a clock inverter on

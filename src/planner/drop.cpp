@@ -921,9 +921,7 @@ void Planner::addChanges() {
     s.push_back({"change_hops_survivors", std::to_string(hopsSurvivors)});
     s.push_back({"change_hops_kept", std::to_string(hopsKept)});
     if (second) s.push_back({"change_hops_kept_before", std::to_string(keptBefore)});
-    static const std::vector<const char*> firstReasons = {"gone", "class", "balance", "added", "limit", "slack", "wire"};
-    static const std::vector<const char*> secondReasons = {"added", "limit", "slack", "wire", "hold"};
-    for (const char* reason : second ? secondReasons : firstReasons)
+    for (const char* reason : {"gone", "class", "balance", "added", "limit", "slack", "wire", "hold"})
         s.push_back({std::string("change_broken_") + reason, std::to_string(brokenBy[reason])});
     s.push_back({"change_cost_um", compact(drop.changeCost)});
 }

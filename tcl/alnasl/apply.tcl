@@ -14,12 +14,19 @@ namespace eval ::alnasl::apply {
   variable gone_reasons {not_found synchronizer dont_touch no_scan_cell clock_uncontrolled
                          shift_uncontrolled excluded}
   variable broken_reasons {gone class balance added limit slack wire hold}
+  variable pass_broken_reasons {
+    1 {gone class balance added limit slack wire}
+    2 {added limit slack wire hold}
+  }
   variable move_reasons {1 {balance} 2 {wire hold}}
   variable required_stats {
-    1 {survivors survivors_kept balance_moves balance_minimum added class
-       hops_previous hops_survivors hops_kept}
-    2 {survivors survivors_kept moves added class hops_previous hops_survivors hops_kept}
+    1 {previous_flops matched survivors survivors_kept balance_moves balance_minimum added class
+       hops_previous hops_survivors hops_kept cost_um}
+    2 {previous_flops matched survivors survivors_kept balance_moves balance_minimum moves added
+       class hops_previous hops_survivors hops_kept hops_kept_before cost_um}
   }
+  # figures that only a pass-2 round gives
+  variable second_stats {moves hops_kept_before}
 }
 
 proc ::alnasl::apply::fail {path number message} {
@@ -245,13 +252,17 @@ proc ::alnasl::apply::count_value {value} {
 
 # Change figures of a netlist drop. They come only with previous chains, and
 # then the first round's plan must give a change line for every chain and
-# the stats that the report totals.
+# the stats that the report totals. A pass-2 round lists only the moves and
+# breaks that it made against the chains as built, which the database still
+# holds while the plan is checked.
 proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
   variable change_keys
   variable gone_reasons
   variable broken_reasons
+  variable pass_broken_reasons
   variable move_reasons
   variable required_stats
+  variable second_stats
   set block [::alnasl::block]
   set chains [dict get $spec chains]
   set previous_count [llength $previous]
@@ -279,13 +290,47 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
     return
   }
 
+  # flops of the plan's chains and, in pass 2, of the chains as built, with the
+  # flop that follows each one
   set planned {}
+  set planned_next {}
+  set before ""
+  set before_chain ""
   foreach elem [dict get $plan elems] {
-    dict set planned [lindex $elem 1] [lindex $elem 0]
+    lassign $elem chain inst in out bits
+    dict set planned $inst $chain
+    if {$bits == 0} {
+      continue
+    }
+    if {$before ne "" && $before_chain eq $chain} {
+      dict set planned_next $before $inst
+    }
+    set before $inst
+    set before_chain $chain
+  }
+  set built {}
+  set built_next {}
+  if {$pass == 2} {
+    foreach chain [::alnasl::extract::read_chains $spec] {
+      set before ""
+      foreach element [lindex $chain 3] {
+        lassign $element inst in out bits
+        if {$bits == 0} {
+          continue
+        }
+        dict set built $inst [lindex $chain 0]
+        if {$before ne ""} {
+          dict set built_next $before $inst
+        }
+        set before $inst
+      }
+    }
   }
 
+  set survivors {}
   foreach entry [dict get $plan survivors] {
     lassign $entry number inst from to
+    dict set survivors $inst 1
     if {[$block findInst $inst] eq "NULL"} {
       fail $path $number "survivor $inst is no instance"
     }
@@ -296,11 +341,16 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
       fail $path $number "survivor $inst is not on chain $to of the plan"
     }
   }
+  set moved {}
   foreach entry [dict get $plan moved] {
     lassign $entry number inst from to reason
     if {[$block findInst $inst] eq "NULL" || ![dict exists $previous_flops $inst]} {
       fail $path $number "moved $inst is no previous flop of the design"
     }
+    if {[dict exists $moved $inst]} {
+      fail $path $number "moved $inst a second time"
+    }
+    dict set moved $inst 1
     if {![index_in $from $chains] || ![index_in $to $chains] || $from == $to} {
       fail $path $number "moved $inst: chains $from and $to are not two chains"
     }
@@ -309,6 +359,9 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
     }
     if {$pass == 1 && [dict get $previous_flops $inst] ne $from} {
       fail $path $number "moved $inst is not from its previous chain $from"
+    }
+    if {$pass == 2 && (![dict exists $built $inst] || [dict get $built $inst] ne $from)} {
+      fail $path $number "moved $inst is not from chain $from as built"
     }
     if {$reason ni [dict get $move_reasons $pass]} {
       fail $path $number "moved $inst: $reason is no reason of pass $pass"
@@ -338,15 +391,31 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
       fail $path $number "gone $inst: unknown reason $reason"
     }
   }
-  set allowed [expr {$pass == 1 ? $broken_reasons : {limit slack wire hold}}]
+  set allowed [dict get $pass_broken_reasons $pass]
+  set broken_by {}
+  set broken_seen {}
   foreach entry [dict get $plan broken] {
     lassign $entry number from driver load reason
-    if {![dict exists $previous_hops [list $from $driver $load]]} {
+    set hop [list $from $driver $load]
+    if {![dict exists $previous_hops $hop]} {
       fail $path $number "broken hop $driver $load is no hop of previous chain $from"
     }
+    if {[dict exists $broken_seen $hop]} {
+      fail $path $number "broken hop $driver $load a second time"
+    }
+    dict set broken_seen $hop 1
     if {$reason ni $allowed} {
       fail $path $number "broken hop $driver $load: $reason is no reason of pass $pass"
     }
+    # only a hop between two survivors can be kept
+    if {[dict exists $survivors $driver] && [dict exists $survivors $load]
+        && [dict exists $planned_next $driver] && [dict get $planned_next $driver] eq $load} {
+      fail $path $number "broken hop $driver $load is kept in the plan's chains"
+    }
+    if {$pass == 2 && !([dict exists $built_next $driver] && [dict get $built_next $driver] eq $load)} {
+      fail $path $number "broken hop $driver $load was not kept in the chains as built"
+    }
+    dict incr broken_by $reason
   }
 
   set seen {}
@@ -386,6 +455,8 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
     } elseif {([regexp {^gone_(.+)$} $key -> code] && $code ni $gone_reasons)
               || ([regexp {^broken_(.+)$} $key -> code] && $code ni $broken_reasons)} {
       fail $path $number "stat $name names an unknown reason"
+    } elseif {$pass == 1 && $key in $second_stats} {
+      fail $path $number "stat $name belongs to pass 2"
     }
     if {[dict exists $stats $key]} {
       fail $path $number "a second stat $name"
@@ -407,21 +478,67 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
       fail $path 0 "no stat change_$key, though previous chains were given"
     }
   }
+
+  # the stats count the plan's own lines, so a reason of the other pass stays at zero
+  set counted [list [expr {$pass == 1 ? "balance_moves" : "moves"}] [llength [dict get $plan moved]]]
+  foreach reason $broken_reasons {
+    set count [expr {[dict exists $broken_by $reason] ? [dict get $broken_by $reason] : 0}]
+    if {[dict exists $stats broken_$reason] || $count > 0} {
+      lappend counted broken_$reason $count
+    }
+  }
+  foreach {key count} $counted {
+    if {![dict exists $stats $key] || [dict get $stats $key] != $count} {
+      fail $path 0 "stat change_$key is [expr {[dict exists $stats $key] ? [dict get $stats $key] : {missing}}], the plan's lines give $count"
+    }
+  }
 }
 
-# Change figures of the pass after a further round of pass 2: the lists of
-# what was moved and broken add up over the rounds, and every other list is
-# the latest round's, or the earlier one where the latest gives none.
+# Change figures of the pass after a further round of pass 2. The moved and
+# broken lines of every round are kept in turn and their counts add up, the
+# kept hops of the chains as built and the balance moves are those that the
+# first round found, and every other figure is the latest round's, or the
+# earlier one's where the latest gives none.
 proc ::alnasl::apply::merge_change {earlier later} {
   set result $later
   foreach key {moved broken} {
     dict set result $key [concat [dict get $earlier $key] [dict get $later $key]]
   }
-  foreach key {survivors added gone changes change_stats} {
+  foreach key {survivors added gone changes} {
     if {[llength [dict get $later $key]] == 0} {
       dict set result $key [dict get $earlier $key]
     }
   }
+  if {[llength [dict get $later change_stats]] == 0} {
+    dict set result change_stats [dict get $earlier change_stats]
+    return $result
+  }
+  set first {}
+  foreach entry [dict get $earlier change_stats] {
+    dict set first [lindex $entry 1] [lindex $entry 2]
+  }
+  set merged {}
+  set given {}
+  foreach entry [dict get $later change_stats] {
+    lassign $entry number name value
+    if {$name eq "change_moves" || [string match change_broken_* $name]} {
+      if {[dict exists $first $name]} {
+        set value [expr {$value + [dict get $first $name]}]
+      }
+    } elseif {$name in {change_hops_kept_before change_balance_moves} && [dict exists $first $name]} {
+      set value [dict get $first $name]
+    }
+    lappend merged [list $number $name $value]
+    dict set given $name 1
+  }
+  # a count that only the earlier rounds gave
+  foreach entry [dict get $earlier change_stats] {
+    set name [lindex $entry 1]
+    if {($name eq "change_moves" || [string match change_broken_* $name]) && ![dict exists $given $name]} {
+      lappend merged $entry
+    }
+  }
+  dict set result change_stats $merged
   return $result
 }
 

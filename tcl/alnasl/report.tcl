@@ -161,7 +161,9 @@ proc ::alnasl::write_report {path design pass plan chains measured changes hold_
   close $out
 }
 
-# Change figures of a netlist drop, as the plan gives them
+# Change figures of a netlist drop, as the plan gives them. After further
+# rounds of pass 2 the plan is their merge (apply::merge_change), which holds
+# the moved and broken lines of every round and their summed totals.
 proc ::alnasl::write_change_lines {out pass plan} {
   foreach entry [lsort -integer -index 1 [dict get $plan changes]] {
     puts $out [join [list change {*}[lrange $entry 1 end]] " "]
@@ -176,11 +178,10 @@ proc ::alnasl::write_change_lines {out pass plan} {
   foreach entry [dict get $plan change_stats] {
     dict set stats [string range [lindex $entry 1] 7 end] [lindex $entry 2]
   }
-  # pass 2 adds its own moves between chains
   set line {total change}
   foreach {key label} {survivors survivors survivors_kept kept balance_moves balance_moves
                        balance_minimum balance_minimum moves moves added added class class} {
-    if {[dict exists $stats $key] && ($key ne "moves" || $pass == 2)} {
+    if {[dict exists $stats $key]} {
       lappend line $label [dict get $stats $key]
     }
   }
@@ -191,8 +192,10 @@ proc ::alnasl::write_change_lines {out pass plan} {
     }
   }
   set line {total change}
-  foreach key {hops_previous hops_survivors hops_kept} {
-    lappend line $key [dict get $stats $key]
+  foreach key {hops_previous hops_survivors hops_kept_before hops_kept} {
+    if {[dict exists $stats $key]} {
+      lappend line $key [dict get $stats $key]
+    }
   }
   set share -
   if {[dict get $stats hops_survivors] > 0} {

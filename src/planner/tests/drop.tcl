@@ -115,9 +115,9 @@ proc drop::case_class_change {} {
     previous 3 [column r_q 18 SDFHx1 100 20 2.16 clk_rx]
 }
 
-# D4: four added transmit fall flops whose nearest chain (0) holds no fall flop and whose
-# nearest flop there is beyond the hop limit. Chain 1 holds their class 205 um away, more than
-# the 190 um that two bridges to chain 0 would cost.
+# D4: four added transmit fall flops whose nearest chain (0) holds no fall flop. A fall piece
+# there must lead the chain, and its bridges from the scan-in port and back to the first core
+# flop are past the hop limit, so they go to chain 1, which holds their class.
 proc drop::case_new_class {} {
     begin drop_new_class place "drop: added fall flops nearest to a chain without their class, beyond the hop limit" 2 \
         {clk_core clk_tx}
@@ -145,6 +145,48 @@ proc drop::case_new_piece {} {
     set core [column k1_q 24 SDFHx1 130 5 4.32 clk_core]
     previous 1 [concat $fall [lreverse $core]]
     column a_q 4 SDFLx1 25 100 2.16 clk_tx
+}
+
+# A new piece costs the hops into and out of the flop at the cheapest boundary that the class
+# order allows, less the hop they replace. a_q[0] lies on the way from chain 0's scan-in port to
+# its first flop, so a fall piece there costs almost nothing. a_q[1] lies beside the middle of
+# chain 0, where no fall piece may go, and a piece at its head costs more than the 16 um to the
+# fall flops of chain 1. Chain 0 has room for both.
+proc drop::case_piece_head {} {
+    begin drop_piece_head place "drop: added fall flops on the way into a rise chain and beside its middle" 2 \
+        {clk_core clk_tx}
+    gs::line "spec mix_all"
+    gs::line "spec option change_cost_um 20"
+    previous 0 [column k0_q 11 SDFHx1 20 10 2.16 clk_core]
+    set fall [column f_q 4 SDFLx1 40 20 2.16 clk_tx]
+    set core [column k1_q 8 SDFHx1 44 10 2.16 clk_core]
+    previous 1 [concat $fall [lreverse $core]]
+    flop a_q\[0\] SDFLx1 14 5 clk_tx
+    flop a_q\[1\] SDFLx1 24 22 clk_tx
+}
+
+# An added rise flop inside the loop of a fall chain, whose only allowed boundary is the hop from
+# its last flop, at the far corner, back to the scan-out port. A piece there costs nothing, since
+# the flop lies on the way, but both of its bridges are past the hop limit, so the flop goes to
+# chain 1 at 28 um.
+proc drop::case_piece_limit {} {
+    begin drop_piece_limit place "drop: an added flop whose only new piece would cost nothing and pass the hop limit" 2 \
+        {clk_core clk_tx}
+    gs::line "spec mix_all"
+    gs::line "spec option change_cost_um 20"
+    set up [column f_q 12 SDFLx1 20 10 8 clk_tx]
+    set across {}
+    for {set j 0} {$j < 12} {incr j} {
+        lappend across [flop g_q\[$j\] SDFLx1 [expr {30 + 10 * $j}] 130 clk_tx]
+    }
+    previous 0 [concat $up $across]
+    set up [column k_q 12 SDFHx1 60 10 2.16 clk_core]
+    set down {}
+    for {set j 0} {$j < 12} {incr j} {
+        lappend down [flop k_q\[[expr {12 + $j}]\] SDFHx1 63 [expr {10 + (11 - $j) * 2.16}] clk_core]
+    }
+    previous 1 [concat $up $down]
+    flop r_q SDFHx1 75 50 clk_core
 }
 
 # D5: four chains of 52, two flops gone from chain 1. The bar allows 52 (floor(1.01 x 206 / 4)),
@@ -265,6 +307,27 @@ proc drop::case_pass2_wire {} {
         lappend row a$j
     }
     set order [concat [lrange $row 0 2] a9 [lrange $row 3 8]]
+    reorder::built $order
+    previous 0 $order
+}
+
+# Pass 2 with a flop that pass 1 did not chain (a netlist change between the passes). The chain
+# runs right along one row and back along the next, and n0 lies beyond the turn, where it costs
+# 8 um of wire between a3 and a4 and at least 17 um anywhere else, so the hop from a3 to a4 breaks
+# for added.
+proc drop::case_pass2_added {} {
+    reorder::begin drop_pass2_added "pass 2 drop: a flop new since pass 1 beyond the turn of the chain" {clk_core}
+    gs::line "spec option change_cost_um 5"
+    set order {}
+    foreach j {0 1 2 3} {
+        reorder::flop a$j SDFHx1 [x [expr {20 + 2 * $j}]] [y 30] clk_core 100
+        lappend order a$j
+    }
+    foreach j {4 5 6 7} {
+        reorder::flop a$j SDFHx1 [x [expr {26 - 2 * ($j - 4)}]] [y 40] clk_core 100
+        lappend order a$j
+    }
+    reorder::flop n0 SDFHx1 [x 30] [y 35] clk_core 100
     reorder::built $order
     previous 0 $order
 }
@@ -416,6 +479,13 @@ proc drop::strip {path keys tag} {
     return [rp::write [file join $t::work [file rootname [file tail $path]].$tag.txt] [join $lines \n]]
 }
 
+proc drop::file_text {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
 proc drop::run {snapPath} {
     set result [t::run_planner $snapPath]
     if {[dict get $result status] != 0 || ![dict get $result written]} {
@@ -427,7 +497,7 @@ proc drop::run {snapPath} {
 # Loads a drop snapshot and its plan for both kinds of checks: the plan checks of every pass see
 # the files without their drop lines, the change checks see them whole
 proc drop::load {snapPath planPath} {
-    pc::load [strip $snapPath {previous_chain previous} snap] [strip $planPath {survivor moved added gone broken} plan]
+    pc::load [strip $snapPath {previous_chain previous} snap] [strip $planPath [dict keys $dc::planKeys] plan]
     dc::load $snapPath $planPath
 }
 
@@ -529,7 +599,7 @@ proc test::drop_unchanged {} {
     set plan [drop::run $snapPath]
     drop::load $snapPath $plan
     t::require [drop::check_all]
-    set kept [drop::strip $plan {survivor moved added gone broken} unchanged]
+    set kept [drop::strip $plan [dict keys $dc::planKeys] unchanged]
     t::require [compare_files $fresh $kept]
     drop::expect_stat change_hops_kept [dc::stat change_hops_previous]
     drop::expect_stat change_survivors_kept [dc::stat change_previous_flops]
@@ -594,41 +664,101 @@ proc test::drop_class_change {} {
     }
 }
 
-# D4: the added fall flops go to chain 1, which holds their class, and chain 0 gets no new piece
-proc test::drop_new_class {} {
-    global DF S N0
-    drop::plan new_class
-    t::require [drop::new_class_geometry]
-    t::require [drop::check_all]
-    foreach j {0 1 2 3} {
-        set name a_q\[$j\]
-        if {![info exists DF(chainOf,$name)] || $DF(chainOf,$name) ne "1"} {
-            t::fail "pieces: $name is on chain [expr {[info exists DF(chainOf,$name)] ? $DF(chainOf,$name) : {none}}], not chain 1, which holds clk_tx/fall"
-        }
+# Distance from FLOP to the nearest of NAMES, in um
+proc drop::nearest {flop names} {
+    lindex [lsort -real [lmap other $names { dc::distance $flop $other }]] 0
+}
+
+proc drop::expect_on {names id} {
+    global DF
+    foreach name $names {
+        set on [expr {[info exists DF(chainOf,$name)] ? $DF(chainOf,$name) : "none"}]
+        if {$on ne $id} { t::fail "pieces: $name is on chain $on, expected chain $id" }
     }
 }
 
-# The case as its comment gives it: chain 0's nearest flop beyond the hop limit, twice that
-# distance below the distance to chain 1's fall flops
-proc drop::new_class_geometry {} {
-    global S N0
+# New pieces of FLOP on chain ID where the class order allows them: the cheapest cost, and the
+# cheapest of those whose bridges are both within the flop's limit ("" where none is)
+proc drop::piece_figures {flop id} {
+    set cheapest ""
+    set allowed ""
+    foreach entry [dc::piece_costs $flop $id] {
+        lassign $entry cost bridge
+        if {$cheapest eq "" || $cost < $cheapest} { set cheapest $cost }
+        if {$bridge <= [dc::limit_of $flop] && ($allowed eq "" || $cost < $allowed)} { set allowed $cost }
+    }
+    return [list $cheapest $allowed]
+}
+
+# D4: the added fall flops go to chain 1, which holds their class, and chain 0 gets no new piece
+proc test::drop_new_class {} {
+    drop::plan new_class
+    t::require [drop::new_class_geometry new_class [drop::names k0_q 0 17] [drop::names f_q 0 3]]
+    t::require [drop::check_all]
+    drop::expect_on [drop::names a_q 0 3] 1
+}
+
+# The cases as their comments give them: chain 0 nearer than chain 1's fall flops, and no fall
+# piece on chain 0 whose bridges are within the limit
+proc drop::new_class_geometry {case near far} {
     set failures {}
-    foreach j {0 1 2 3} {
-        set name a_q\[$j\]
-        set near [lindex [lsort -real [lmap flop [names k0_q 0 17] { pc::distance_um S [pc::centre S N0 $name] [pc::centre S N0 $flop] }]] 0]
-        set far [lindex [lsort -real [lmap flop [names f_q 0 3] { pc::distance_um S [pc::centre S N0 $name] [pc::centre S N0 $flop] }]] 0]
-        set limit [dc::limit_of $name]
-        if {$near <= $limit || 2 * $near >= $far} {
-            lappend failures [format "case: %s is %.1f um from chain 0 (limit %.1f um) and %.1f um from the fall flops of chain 1" $name $near $limit $far]
+    foreach name [names a_q 0 3] {
+        set toNear [nearest $name $near]
+        set toFar [nearest $name $far]
+        lassign [piece_figures $name 0] cheapest allowed
+        if {$toNear >= $toFar || $allowed ne ""} {
+            lappend failures [format "case: %s of %s is %.1f um from chain 0 and %.1f um from the fall flops of chain 1, and %s" \
+                $name $case $toNear $toFar [expr {$allowed eq "" ? "no piece on chain 0 is within the limit" : "a piece on chain 0 within the limit costs $allowed um"}]]
         }
     }
     return $failures
 }
 
-# D4 as the review gives it: no new piece whose bridges pass the hop limit
+# D4 as the review gives it: no new piece whose bridges pass the hop limit, so the added flops go
+# to the chain that holds their class
 proc test::drop_new_piece {} {
     drop::plan new_piece
+    t::require [drop::new_class_geometry new_piece [drop::names k0_q 0 30] [drop::names f_q 0 3]]
     t::require [drop::check_all]
+    drop::expect_on [drop::names a_q 0 3] 1
+}
+
+# a_q[0] leads chain 0 as a piece of its own, and a_q[1] goes to chain 1's fall piece although
+# chain 0 is nearer and has room
+proc test::drop_piece_head {} {
+    drop::plan piece_head
+    set fall [drop::names f_q 0 3]
+    lassign [drop::piece_figures a_q\[0\] 0] - head
+    set toFall [drop::nearest a_q\[0\] $fall]
+    if {$head eq "" || $head > $toFall - 10} {
+        t::fail [format "case: a_q\[0\]'s piece on chain 0 costs %s um, its fall flops on chain 1 lie %.1f um away" $head $toFall]
+    }
+    lassign [drop::piece_figures a_q\[1\] 0] - head
+    set toFall [drop::nearest a_q\[1\] $fall]
+    set toChain [drop::nearest a_q\[1\] [drop::names k0_q 0 10]]
+    if {$head eq "" || $head < $toFall + 10 || 2 * $toChain > $toFall} {
+        t::fail [format "case: a_q\[1\]'s piece on chain 0 costs %s um, chain 0 lies %.1f um and its fall flops on chain 1 %.1f um away" \
+            $head $toChain $toFall]
+    }
+    t::require [drop::check_all]
+    drop::expect_on {a_q[0]} 0
+    drop::expect_on {a_q[1]} 1
+    if {[lindex [drop::chain 0] 0] ne "a_q\[0\]"} { t::fail "pieces: chain 0 is {[drop::chain 0]}, a_q\[0\] does not lead it" }
+    drop::expect_stat change_added 2
+    drop::expect_stat change_balance_moves 0
+}
+
+# r_q's piece on chain 0 would cost less than chain 1, but its bridges pass the hop limit
+proc test::drop_piece_limit {} {
+    drop::plan piece_limit
+    lassign [drop::piece_figures r_q 0] cheapest allowed
+    set toChain [drop::nearest r_q [drop::names k_q 0 23]]
+    if {$allowed ne "" || $cheapest > $toChain - 10} {
+        t::fail [format "case: r_q's piece on chain 0 costs %.1f um (%s within the limit), chain 1 lies %.1f um away" \
+            $cheapest [expr {$allowed eq "" ? "none" : $allowed}] $toChain]
+    }
+    t::require [drop::check_all]
+    drop::expect_on {r_q} 1
 }
 
 # D5: no move although chain 1 is two short
@@ -855,6 +985,32 @@ proc test::drop_pass2_wire {} {
     drop::expect_broken {{a2 a9 wire} {a9 a3 wire}}
 }
 
+# The flop new since pass 1 goes between a3 and a4, and only that hop breaks
+proc test::drop_pass2_added {} {
+    global DP
+    drop::plan pass2_added
+    set built {a0 a1 a2 a3 a4 a5 a6 a7}
+    set base [reorder::wire $built]
+    set costs {}
+    for {set k 0} {$k <= 8} {incr k} { lappend costs [expr {[reorder::wire [linsert $built $k n0]] - $base}] }
+    set others [lsort -real [lreplace $costs 4 4]]
+    if {[lindex $costs 4] + 5 > [lindex $others 0] - 2} {
+        t::fail [format "case: n0 costs %.1f um between a3 and a4 and %.1f um elsewhere" [lindex $costs 4] [lindex $others 0]]
+    }
+    t::require [plan_checks_pass2]
+    t::require [reorder::check_order {a0 a1 a2 a3 n0 a4 a5 a6 a7} [dc::chain_flops 0]]
+    drop::expect_broken {{a3 a4 added}}
+    set added [lmap line $DP(added) { join $line " " }]
+    if {$added ne {{n0 0 new}}} { t::fail "matching: added {[join $added {; }]}, expected {n0 0 new}" }
+    foreach {name value} {change_moves 0 change_broken_added 1 change_added 1 change_hops_kept_before 7
+                          change_hops_kept 6} {
+        drop::expect_stat $name $value
+    }
+    set change [lmap line $DP(change) { join $line " " }]
+    set want "0 survivors_kept 8 moved_in 0 moved_out 0 added 1 gone 0 hops_survivors 7 hops_kept 6"
+    if {$change ne [list $want]} { t::fail "change: {[join $change {; }]}, expected {$want}" }
+}
+
 proc plan_checks_pass2 {} {
     set failures [drop::plan_checks]
     lappend failures {*}[dc::check_format] {*}[dc::check_pass2]
@@ -924,6 +1080,7 @@ proc test::checker_drop_checks {} {
     close $handle
 
     set broken [lsearch -inline -all -regexp [split $text \n] {^broken }]
+    set changes [lsearch -inline -all -regexp [split $text \n] {^change }]
     set edits [list \
         hops "a broken line dropped" [list [lindex $broken 0] ""] "*not kept and has no broken line*" \
         hops "a gone hop given another reason" [list [lsearch -inline $broken "* gone"] \
@@ -932,6 +1089,12 @@ proc test::checker_drop_checks {} {
             "stat change_hops_kept [expr {[dc::stat change_hops_kept] + 1}]"] "*change_hops_kept*" \
         matching "an added flop called a class change" [list [lsearch -inline -regexp [split $text \n] {^added }] \
             [regsub { new$} [lsearch -inline -regexp [split $text \n] {^added }] " class"]] "*class change*" \
+        change "a change line dropped" [list [lindex $changes 0] ""] "*no change line for chain*" \
+        change "a change line's kept hops one too high" [list [lindex $changes 1] \
+            [regsub {hops_kept ([0-9]+)$} [lindex $changes 1] "hops_kept [expr {[lindex [dc::fields [lindex $changes 1]] end] + 1}]"]] \
+            "*chain 1 gives hops_kept*" \
+        change "a change line's figures out of order" [list [lindex $changes 2] \
+            [string map {{moved_in} {moved_out} {moved_out} {moved_in}} [lindex $changes 2]]] "*chain 2 gives*, expected*" \
     ]
     foreach {kind what edit pattern} $edits {
         lassign $edit from to
@@ -981,6 +1144,57 @@ proc test::checker_drop_pieces {} {
     drop::load $snapPath $path
     t::expect_caught pieces "a new piece at the head of chain 0" [dc::check_new_pieces]
     t::expect_caught assignment "an added flop on a chain that its limit bars" [drop::check_assignment]
+}
+
+# The assignment check on piece_head with a_q[1] on chain 0 after a_q[0], the nearer chain by
+# distance but not by the cost of a new piece
+proc test::checker_drop_piece_cost {} {
+    set snapPath [drop::snapshot piece_head]
+    set plan [drop::run $snapPath]
+    drop::load $snapPath $plan
+    t::require [drop::check_assignment]
+    set kept {}
+    foreach line [split [drop::file_text $plan] \n] {
+        set f [dc::fields $line]
+        if {[lindex $f 0] eq "elem" && [lindex $f 2] eq "a_q\[1\]"} continue
+        lappend kept $line
+        if {[lindex $f 0] eq "elem" && [lindex $f 2] eq "a_q\[0\]"} { lappend kept "elem 0 a_q\[1\] SI QN 1 clk_tx/fall" }
+        if {[lindex $f 0] eq "added" && [lindex $f 1] eq "a_q\[1\]"} { lset kept end "added a_q\[1\] 0 new" }
+    }
+    drop::load $snapPath [rp::write [file join $t::work piece_cost.txt] [join $kept \n]]
+    t::expect_caught assignment "a_q\[1\] on chain 0, the nearer chain" [drop::check_assignment]
+}
+
+# Pass-2 plans edited by hand: each round's lines and stats count only what it changed, and the
+# other figures are the state it leaves
+proc test::checker_drop_pass2 {} {
+    foreach {name what from to kind pattern} {
+        turn_cheap "a hold break called added" "broken 0 a1 b0 hold" "broken 0 a1 b0 added"
+            pass2 "*reason added*"
+        turn_cheap "a pass-1 break counted again" "stat change_cost_um 5"
+            "stat change_broken_gone 2\nstat change_cost_um 5" stats "*change_broken_gone*"
+        turn_cheap "a hold count of two for one line" "stat change_broken_hold 1" "stat change_broken_hold 2"
+            stats "*change_broken_hold*"
+        turn_cheap "kept hops before taken from the chains it leaves" "stat change_hops_kept_before 3"
+            "stat change_hops_kept_before 2" stats "*change_hops_kept_before*"
+        turn_cheap "a change line of the chains as built"
+            "change 0 survivors_kept 4 moved_in 0 moved_out 0 added 0 gone 0 hops_survivors 3 hops_kept 2"
+            "change 0 survivors_kept 4 moved_in 0 moved_out 0 added 0 gone 0 hops_survivors 3 hops_kept 3"
+            change "*hops_kept*"
+        pass2_added "an added break called wire" "broken 0 a3 a4 added" "broken 0 a3 a4 wire"
+            pass2 "*first that holds is added*"
+        pass2_added "the new flop left without its added line" "added n0 0 new" ""
+            matching "*n0*"
+    } {
+        set snapPath [drop::snapshot $name]
+        set text [drop::file_text [drop::run $snapPath]]
+        if {[catch {rp::edit $text $from [string map {\\n \n} $to]} edited]} {
+            t::fail "checker: the $name plan has no line \"$from\" for \"$what\""
+            continue
+        }
+        drop::load $snapPath [rp::write [file join $t::work edited_$name.txt] $edited]
+        t::expect_caught $kind $what [dc::check_pass2] $pattern
+    }
 }
 
 # A case that differs from what its builder writes

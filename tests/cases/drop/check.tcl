@@ -27,15 +27,17 @@ proc need {path} {
     return $path
 }
 
-# Report lines of the change figures
+# Report lines of the change figures: the change line of each chain, the lists by kind in their
+# order, the totals, and the gone and broken counts by reason
 proc read_report {path} {
-    set report [dict create chains {} lists {} totals {} gone {} broken {}]
+    set report [dict create chains {} moved {} added {} gone_lines {} broken_lines {} totals {} gone {} broken {}]
     set handle [open [need $path]]
     while {[gets $handle line] >= 0} {
         set f [dc::fields $line]
         switch -- [lindex $f 0] {
             change { dict set report chains [lindex $f 1] [lrange $f 2 end] }
-            moved - added - gone - broken { dict lappend report lists [join $f " "] }
+            moved - added { dict lappend report [lindex $f 0] [join $f " "] }
+            gone - broken { dict lappend report [lindex $f 0]_lines [join $f " "] }
             total {
                 if {[lindex $f 1] ne "change"} continue
                 set kind [lindex $f 2]
@@ -49,6 +51,51 @@ proc read_report {path} {
     }
     close $handle
     return $report
+}
+
+# The plan's lines of KIND as the report prints them
+proc plan_lines {kind} {
+    global DP
+    lmap line $DP($kind) { join [concat $kind $line] " " }
+}
+
+# Report lines of KIND against the plan's, in order
+proc compare_lines {what have want} {
+    if {$have eq $want} { return {} }
+    set missing [lmap line $want { expr {$line in $have ? [continue] : $line} }]
+    set extra [lmap line $have { expr {$line in $want ? [continue] : $line} }]
+    if {![llength $missing] && ![llength $extra]} {
+        return [list "$what: the lines are the plan's in another order or count"]
+    }
+    return [list "$what: the lines differ from the plan's (missing [lrange $missing 0 2], extra [lrange $extra 0 2])"]
+}
+
+# Each change line of the report is the plan's
+proc compare_change_lines {what report} {
+    global DP
+    set failures {}
+    set want {}
+    foreach line $DP(change) { dict set want [lindex $line 0] [lrange $line 1 end] }
+    if {[lsort [dict keys [dict get $report chains]]] ne [lsort [dict keys $want]]} {
+        lappend failures "$what: change lines for chains {[lsort [dict keys [dict get $report chains]]]}, the plan has {[lsort [dict keys $want]]}"
+    }
+    dict for {id pairs} $want {
+        if {[dict exists $report chains $id] && [dict get $report chains $id] ne $pairs} {
+            lappend failures "$what: change $id is {[dict get $report chains $id]}, the plan's is {$pairs}"
+        }
+    }
+    return $failures
+}
+
+# Share of the kept hops among the previous hops between survivors, as the report gives it
+proc check_share {what report} {
+    if {![dict exists $report totals share]} { return [list "$what: no share"] }
+    set survivors [dc::stat change_hops_survivors]
+    set share [expr {$survivors > 0 ? double([dc::stat change_hops_kept]) / $survivors : 0.0}]
+    if {abs([dict get $report totals share] - $share) > 0.00006} {
+        return [list "$what: share is [dict get $report totals share], kept over survivors' hops is [format %.4f $share]"]
+    }
+    return {}
 }
 
 # Reason counts without the zero ones, sorted by reason
@@ -74,43 +121,14 @@ proc expect_pairs {what have want} {
 
 # The pass-1 report against its plan
 proc check_report_pass1 {path} {
-    global DS DP DF
+    global DP
     set report [read_report $path]
-    set failures {}
-    foreach id $DS(prev,ids) {
-        set kept 0
-        foreach name $DS(prev,flops,$id) {
-            if {$DF(kind,$name) eq "survivor" && $DF(chainOf,$name) eq $id} { incr kept }
-        }
-        set hopsSurvivors 0
-        set hopsKept 0
-        foreach hop $DF(hops) {
-            lassign $hop chain driver load
-            if {$chain ne $id || $DF(kind,$driver) ne "survivor" || $DF(kind,$load) ne "survivor"} continue
-            incr hopsSurvivors
-            if {[dc::kept $driver $load]} { incr hopsKept }
-        }
-        set want [dict create survivors_kept $kept \
-            moved_in [llength [lsearch -all -index 2 -exact $DP(moved) $id]] \
-            moved_out [llength [lsearch -all -index 1 -exact $DP(moved) $id]] \
-            added [llength [lsearch -all -index 1 -exact $DP(added) $id]] \
-            gone [llength [lsearch -all -index 1 -exact $DP(gone) $id]] \
-            hops_survivors $hopsSurvivors hops_kept $hopsKept]
-        if {![dict exists $report chains $id]} {
-            lappend failures "report: no change line for chain $id"
-            continue
-        }
-        lappend failures {*}[expect_pairs "report: change $id" [dict get $report chains $id] $want]
+    set failures [compare_change_lines "report" $report]
+    foreach kind {moved added} {
+        lappend failures {*}[compare_lines "report: $kind" [dict get $report $kind] [plan_lines $kind]]
     }
-    set lines {}
-    foreach key {moved added gone broken} {
-        foreach line $DP($key) { lappend lines [join [concat $key $line] " "] }
-    }
-    set reported [lsort [dict get $report lists]]
-    if {$reported ne [lsort $lines]} {
-        set missing [lmap line $lines { expr {$line in $reported ? [continue] : $line} }]
-        set extra [lmap line $reported { expr {$line in $lines ? [continue] : $line} }]
-        lappend failures "report: the lists differ from the plan's (missing [lrange $missing 0 2], extra [lrange $extra 0 2])"
+    foreach kind {gone broken} {
+        lappend failures {*}[compare_lines "report: $kind" [dict get $report ${kind}_lines] [plan_lines $kind]]
     }
     set want [dict create survivors [dc::stat change_survivors] kept [dc::stat change_survivors_kept] \
         balance_moves [dc::stat change_balance_moves] balance_minimum [dc::stat change_balance_minimum] \
@@ -118,15 +136,7 @@ proc check_report_pass1 {path} {
         hops_previous [dc::stat change_hops_previous] hops_survivors [dc::stat change_hops_survivors] \
         hops_kept [dc::stat change_hops_kept]]
     lappend failures {*}[expect_pairs "report: total" [dict get $report totals] $want]
-    if {[dict exists $report totals share]} {
-        set survivors [dc::stat change_hops_survivors]
-        set share [expr {$survivors > 0 ? double([dc::stat change_hops_kept]) / $survivors : 0.0}]
-        if {abs([dict get $report totals share] - $share) > 0.00006} {
-            lappend failures "report: share is [dict get $report totals share], kept over survivors' hops is [format %.4f $share]"
-        }
-    } else {
-        lappend failures "report: no share"
-    }
+    lappend failures {*}[check_share "report" $report]
     foreach kind {gone broken} {
         set want {}
         foreach line $DP($kind) { dict incr want [lindex $line end] }
@@ -194,7 +204,7 @@ proc check_new_pieces {dir} {
         return [rp::write [file join $::t::work checked_$tag.txt] [join $lines \n]]
     }}
     pc::load [apply $strip [file join $dir snapshot.txt] {previous_chain previous} snapshot] \
-        [apply $strip [file join $dir plan.txt] {survivor moved added gone broken} plan]
+        [apply $strip [file join $dir plan.txt] [dict keys $dc::planKeys] plan]
     return [dc::check_new_pieces]
 }
 
@@ -290,16 +300,48 @@ proc pass2 {notesPath run previous} {
     set rounds [lsort -dictionary [glob -nocomplain -directory [file join $run pass2] snapshot*.txt]]
     if {![llength $rounds]} { verdict "$case pass 2: rounds" [list "no pass-2 snapshot"]; return }
     set passTwoBroken {}
+    set reportLines [dict create moved {} broken {}]
+    set brokenCounts {}
     set moves 0
+    set keptBefore ""
     foreach snapshot $rounds {
         set plan [string map {snapshot plan} $snapshot]
         dc::load $snapshot [need $plan]
         set name [file tail $plan]
-        verdict "$case pass 2 $name: moves and broken hops against the chains as built" \
+        verdict "$case pass 2 $name: moves and broken hops against the chains as built, and the state it leaves" \
             [concat [dc::check_format] [dc::check_pass2]]
-        foreach line $DP(broken) { lappend passTwoBroken $line }
+        foreach line $DP(broken) {
+            lappend passTwoBroken $line
+            dict incr brokenCounts [lindex $line 3]
+        }
+        foreach kind {moved broken} { dict lappend reportLines $kind {*}[plan_lines $kind] }
         incr moves [llength $DP(moved)]
+        if {$keptBefore eq ""} { set keptBefore [dc::stat change_hops_kept_before] }
     }
+
+    # pass 2's report: the moved and broken lines of every round in turn and their totals, and
+    # the other figures as the last round leaves them
+    set report [read_report [file join $run pass2 report.txt]]
+    set failures [compare_change_lines "report: pass 2" $report]
+    lappend failures {*}[compare_lines "report: pass 2 moved" [dict get $report moved] [dict get $reportLines moved]]
+    lappend failures {*}[compare_lines "report: pass 2 broken" [dict get $report broken_lines] [dict get $reportLines broken]]
+    lappend failures {*}[compare_lines "report: pass 2 added" [dict get $report added] [plan_lines added]]
+    lappend failures {*}[compare_lines "report: pass 2 gone" [dict get $report gone_lines] [plan_lines gone]]
+    set want [dict create survivors [dc::stat change_survivors] kept [dc::stat change_survivors_kept] \
+        moves $moves added [dc::stat change_added] class [dc::stat change_class] \
+        hops_previous [dc::stat change_hops_previous] hops_survivors [dc::stat change_hops_survivors] \
+        hops_kept [dc::stat change_hops_kept] hops_kept_before $keptBefore]
+    lappend failures {*}[expect_pairs "report: pass 2 total" [dict get $report totals] $want]
+    lappend failures {*}[check_share "report: pass 2" $report]
+    if {[nonzero [dict get $report broken]] ne [nonzero $brokenCounts]} {
+        lappend failures "report: pass 2 broken by reason {[dict get $report broken]}, the rounds' lines add up to {$brokenCounts}"
+    }
+    set gone {}
+    foreach line $DP(gone) { dict incr gone [lindex $line end] }
+    if {[nonzero [dict get $report gone]] ne [nonzero $gone]} {
+        lappend failures "report: pass 2 gone by reason {[dict get $report gone]}, the last round gives {$gone}"
+    }
+    verdict "$case pass 2: report" $failures
 
     # whole drop: every previous hop kept in the final chains, or broken once in one of the passes
     dc::load [file join $run pass1 snapshot.txt] [file join $run pass1 plan.txt]
@@ -311,55 +353,36 @@ proc pass2 {notesPath run previous} {
     dict for {id flops} $final { set elems($id) [lmap flop $flops { list $flop SI QN 1 }] }
     set failures {}
     set keptFinal 0
-    set survivorHops 0
-    set counts {}
     foreach hop $DF(hops) {
         lassign $hop id driver load
         set isKept [expr {[dict get $kinds $driver] eq "survivor" && [dict get $kinds $load] eq "survivor" &&
                           [dc::kept_in elems $driver $load]}]
-        if {[dict get $kinds $driver] eq "survivor" && [dict get $kinds $load] eq "survivor"} { incr survivorHops }
+        set inPassTwo [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 2 $passTwoBroken $load] $driver]
         set lines [concat [lsearch -all -inline -exact -index 1 \
-            [lsearch -all -inline -exact -index 2 $passOneBroken $load] $driver] \
-            [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 2 $passTwoBroken $load] $driver]]
+            [lsearch -all -inline -exact -index 2 $passOneBroken $load] $driver] $inPassTwo]
         set lines [lsearch -all -inline -exact -index 0 $lines $id]
         if {$isKept} {
             incr keptFinal
-            if {[llength [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 2 $passTwoBroken $load] $driver]]} {
+            if {[llength $inPassTwo]} {
                 lappend failures "drop: hop $driver to $load is kept in the final chains and broken by pass 2"
             }
-            continue
-        }
-        if {[llength $lines] != 1} {
+        } elseif {[llength $lines] != 1} {
             lappend failures "drop: hop $driver to $load of previous chain $id, not kept in the final chains, has [llength $lines] broken lines"
-        } else {
-            dict incr counts [lindex $lines 0 3]
         }
     }
-    verdict "$case drop: every previous hop kept or broken once" $failures
-
-    # pass 2's report: the figures of the whole drop
-    set report [read_report [file join $run pass2 report.txt]]
-    set failures [expect_pairs "report: pass 2 total" [dict get $report totals] \
-        [dict create hops_previous [llength $DF(hops)] hops_survivors $survivorHops hops_kept $keptFinal]]
+    if {[dict exists $report totals hops_kept] && [dict get $report totals hops_kept] != $keptFinal} {
+        lappend failures "drop: pass 2's report keeps [dict get $report totals hops_kept] hops, the final SCANDEF keeps $keptFinal"
+    }
     set keptSurvivors 0
     foreach name $DF(previous) {
         if {[dict get $kinds $name] ne "survivor"} continue
         set id $DF(prevChain,$name)
         if {[dict exists $final $id] && $name in [dict get $final $id]} { incr keptSurvivors }
     }
-    set want [dict create survivors [dc::stat change_survivors] kept $keptSurvivors \
-        balance_moves [dc::stat change_balance_moves]]
-    if {[dict exists $report totals moves]} { dict set want moves $moves }
-    lappend failures {*}[expect_pairs "report: pass 2 total" [dict get $report totals] $want]
-    set reported 0
-    dict for {reason count} [dict get $report broken] { incr reported $count }
-    if {$reported != [llength $DF(hops)] - $keptFinal} {
-        lappend failures "report: pass 2 counts $reported broken hops, the final chains break [expr {[llength $DF(hops)] - $keptFinal}]"
+    if {[dict exists $report totals kept] && [dict get $report totals kept] != $keptSurvivors} {
+        lappend failures "drop: pass 2's report keeps [dict get $report totals kept] survivors on their chains, the final SCANDEF $keptSurvivors"
     }
-    if {[nonzero [dict get $report broken]] ne [nonzero $counts]} {
-        lappend failures "report: pass 2 broken by reason {[dict get $report broken]}, the two passes' lines give {$counts}"
-    }
-    verdict "$case pass 2: report of the whole drop" $failures
+    verdict "$case drop: every previous hop kept or broken once" $failures
 
     # hand edits and class changes in the final chains
     set failures {}

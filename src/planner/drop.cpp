@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <limits>
 #include <map>
@@ -6,6 +7,7 @@
 #include <stdexcept>
 
 #include "error.h"
+#include "order.h"
 #include "planner_internal.h"
 
 namespace alnasl {
@@ -31,6 +33,60 @@ const char* breakName(BreakReason reason) {
 }
 
 long ceilDiv(long a, long b) { return (a + b - 1) / b; }
+
+// Minimum-cost assignment of flops to chains with capacities, by successive shortest paths, one
+// flop at a time. A path runs from the new flop to a chain and on through reassignments of flops
+// already placed, so the residual graph has one node per chain, and the arc from chain i to chain j
+// is the cheapest flop to move between them. Costs are integers, so that the sums are exact.
+std::vector<int> assignByFlow(const std::vector<std::vector<long long>>& cost, const std::vector<long>& room) {
+    size_t m = room.size();
+    std::vector<int> where(cost.size(), -1);
+    std::vector<long> load(m, 0);
+    std::vector<std::vector<std::set<std::pair<long long, int>>>> arcs(m, std::vector<std::set<std::pair<long long, int>>>(m));
+    auto place = [&](int f, int k) {
+        if (where[f] >= 0)
+            for (size_t j = 0; j < m; ++j)
+                if (static_cast<int>(j) != where[f]) arcs[where[f]][j].erase({cost[f][j] - cost[f][where[f]], f});
+        where[f] = k;
+        for (size_t j = 0; j < m; ++j)
+            if (static_cast<int>(j) != k) arcs[k][j].insert({cost[f][j] - cost[f][k], f});
+    };
+    for (size_t f = 0; f < cost.size(); ++f) {
+        std::vector<long long> distance(cost[f]);
+        std::vector<int> previous(m, -1);
+        for (size_t pass = 0; pass < m; ++pass) {
+            bool changed = false;
+            for (size_t i = 0; i < m; ++i)
+                for (size_t j = 0; j < m; ++j) {
+                    if (i == j || arcs[i][j].empty()) continue;
+                    long long through = distance[i] + arcs[i][j].begin()->first;
+                    if (through < distance[j]) {
+                        distance[j] = through;
+                        previous[j] = static_cast<int>(i);
+                        changed = true;
+                    }
+                }
+            if (!changed) break;
+        }
+        int sink = -1;
+        for (size_t j = 0; j < m; ++j)
+            if (load[j] < room[j] && (sink < 0 || distance[j] < distance[sink])) sink = static_cast<int>(j);
+        if (sink < 0) throw std::logic_error("the assignment found no chain with room");
+
+        std::vector<std::pair<int, int>> path;
+        int j = sink;
+        for (size_t steps = 0; previous[j] >= 0; ++steps) {
+            if (steps > m) throw std::logic_error("the assignment's path loops");
+            int i = previous[j];
+            path.push_back({arcs[i][j].begin()->second, j});
+            j = i;
+        }
+        path.push_back({static_cast<int>(f), j});
+        for (auto [flop, to] : path) place(flop, to);
+        ++load[sink];
+    }
+    return where;
+}
 }  // namespace
 
 // Previous chains: the checks in the order of the error table, then the state of every previous flop
@@ -62,6 +118,7 @@ void Planner::readPrevious() {
     // matching by name
     drop.active = true;
     drop.changeCost = spec.options.changeCostUm;
+    drop.moveCost = spec.options.moveCostUm;
     drop.chains.assign(n, {});
     drop.previousOf.assign(snap.insts.size(), -1);
     drop.previousNext.assign(snap.insts.size(), -1);
@@ -209,10 +266,30 @@ void Planner::groupPreviousChains(bool check) {
     }
 }
 
-// Pass 1 with previous chains: survivors stay, the excess moves, added flops fill the room, and the
-// order starts from the previous one
+// Pass 1 with previous chains. The chains are built with the survivors kept on their chains but for
+// the balance moves, and again with the moves that the assignment makes for wire, which are kept
+// only when the ordered chains come out cheaper with them, change costs included.
 void Planner::dropChains() {
     groupPreviousChains(true);
+    std::vector<WorkChain> start = chains;
+    Drop before = drop;
+    double withMoves = buildDropChains(true);
+    bool wire = std::any_of(drop.balance.begin(), drop.balance.end(), [](const PlanMoved& move) { return move.reason == "wire"; });
+    std::vector<WorkChain> moved = chains;
+    Drop movedDrop = drop;
+
+    chains = start;
+    drop = before;
+    double fixed = buildDropChains(false);
+    if (wire && withMoves < fixed) {
+        chains = moved;
+        drop = movedDrop;
+    }
+}
+
+// Survivors stay or move, added flops join, and each chain's order starts from the previous one.
+// Returns the cost of the ordered chains.
+double Planner::buildDropChains(bool moves) {
     int n = static_cast<int>(chains.size());
     std::vector<std::vector<int>> members(n), movedIn(n), addedTo(n);
     std::vector<int> chainOf(snap.insts.size(), -1);
@@ -223,32 +300,21 @@ void Planner::dropChains() {
                 chainOf[drop.flops[f].inst] = c;
             }
 
-    balanceSurvivors(members, movedIn, chainOf);
-
-    // survivors kept on each chain, one piece per class, fall classes first, then by first appearance
-    for (int c = 0; c < n; ++c) {
-        WorkChain& chain = chains[c];
-        std::vector<int> classOrder;
-        for (int inst : members[c])
-            if (std::find(classOrder.begin(), classOrder.end(), drop.classOf[inst]) == classOrder.end())
-                classOrder.push_back(drop.classOf[inst]);
-        std::stable_sort(classOrder.begin(), classOrder.end(),
-                         [&](int a, int b) { return classifier.classFall[a] && !classifier.classFall[b]; });
-        for (int cls : classOrder) {
-            chain.pieceClass.push_back(cls);
-            chain.pieceFlops.emplace_back();
-            for (int inst : members[c])
-                if (drop.classOf[inst] == cls) chain.pieceFlops.back().push_back(inst);
-        }
+    if (moves) {
+        reassignFlops(members, movedIn, addedTo, chainOf);
+        for (int c = 0; c < n; ++c) keptPieces(chains[c], members[c]);
+    } else {
+        balanceSurvivors(members, movedIn, chainOf);
+        for (int c = 0; c < n; ++c) keptPieces(chains[c], members[c]);
+        assignAdded(members, movedIn, addedTo, chainOf);
     }
-
-    assignAdded(members, movedIn, addedTo, chainOf);
 
     drop.creditNext.assign(snap.insts.size(), -1);
     std::vector<char> kept(snap.insts.size(), 0);
     for (int c = 0; c < n; ++c)
         for (int inst : members[c]) kept[inst] = 1;
 
+    double total = 0;
     for (int c = 0; c < n; ++c) {
         WorkChain& chain = chains[c];
 
@@ -274,7 +340,24 @@ void Planner::dropChains() {
         for (int inst : incoming) insertIntoChain(chain, inst);
 
         creditChain(chain);
-        orderChain(chain, false);
+        total += orderChain(chain, false);
+    }
+    return total;
+}
+
+// One piece per class in the given order of the flops, fall classes first, then by first appearance
+void Planner::keptPieces(WorkChain& chain, const std::vector<int>& flops) const {
+    std::vector<int> classOrder;
+    for (int inst : flops)
+        if (std::find(classOrder.begin(), classOrder.end(), drop.classOf[inst]) == classOrder.end())
+            classOrder.push_back(drop.classOf[inst]);
+    std::stable_sort(classOrder.begin(), classOrder.end(),
+                     [&](int a, int b) { return classifier.classFall[a] && !classifier.classFall[b]; });
+    for (int cls : classOrder) {
+        chain.pieceClass.push_back(cls);
+        chain.pieceFlops.emplace_back();
+        for (int inst : flops)
+            if (drop.classOf[inst] == cls) chain.pieceFlops.back().push_back(inst);
     }
 }
 
@@ -396,30 +479,14 @@ void Planner::assignAdded(std::vector<std::vector<int>>& members, std::vector<st
         flopsOf[c].insert(flopsOf[c].end(), movedIn[c].begin(), movedIn[c].end());
     }
 
-    // A chain costs the distance to its nearest flop of the class, or else the bridges of a new
-    // piece at its cheapest boundary that the class order allows and whose bridges stay within the
-    // flop's hop limit, or at its cheapest boundary and a penalty where none does
+    // a chain costs the distance to its nearest flop of the class, or else the bridges of a new piece
     auto chainCost = [&](int inst, int c) {
         Point p = at(inst);
         int cls = drop.classOf[inst];
         double same = kFar;
         for (int other : flopsOf[c])
             if (drop.classOf[other] == cls) same = std::min(same, manhattan(p, at(other)));
-        if (same < kFar) return same;
-
-        const WorkChain& chain = chains[c];
-        auto point = [&](int end) { return end == kScanIn ? portAt(chain.scanIn) : end == kScanOut ? portAt(chain.scanOut) : at(end); };
-        double reach = flopLimit(inst);
-        double allowed = kFar, any = kFar;
-        auto [low, high] = newPieceRange(chain, cls);
-        for (size_t k = low; k <= high; ++k) {
-            Point x = point(pieceEnd(chain, k, false)), y = point(pieceEnd(chain, k, true));
-            double into = hopLength(x, p), out = hopLength(p, y);
-            double bridges = into + out - hopLength(x, y);
-            any = std::min(any, bridges);
-            if (into <= reach && out <= reach) allowed = std::min(allowed, bridges);
-        }
-        return allowed < kFar ? allowed : any + kNewPieceOverLimit;
+        return same < kFar ? same : newPieceCost(chains[c], inst);
     };
 
     std::vector<int> added;
@@ -435,41 +502,21 @@ void Planner::assignAdded(std::vector<std::vector<int>>& members, std::vector<st
         for (int inst : added)
             if (drop.groupOfClass[drop.classOf[inst]] == static_cast<int>(g)) left.push_back(inst);
 
-        // an empty chain takes its cheapest added flop, or else a survivor of the group's longest chain
         for (int c : mine) {
             if (!flopsOf[c].empty()) continue;
-            if (!left.empty()) {
-                size_t best = 0;
-                double bestCost = kFar;
-                for (size_t k = 0; k < left.size(); ++k) {
-                    double cost = chainCost(left[k], c);
-                    if (cost < bestCost) {
-                        bestCost = cost;
-                        best = k;
-                    }
-                }
-                chains[c].pieceClass.push_back(drop.classOf[left[best]]);
-                chains[c].pieceFlops.push_back({left[best]});
-                flopsOf[c].push_back(left[best]);
-                chainOf[left[best]] = c;
-                left.erase(left.begin() + static_cast<long>(best));
-                continue;
-            }
             int longest = -1;
             for (int other : mine)
                 if (flopsOf[other].size() >= 2 && !members[other].empty() &&
                     (longest < 0 || flopsOf[other].size() > flopsOf[longest].size()))
                     longest = other;
-            if (longest < 0) throw std::logic_error("an empty chain found no flop");
-            int best = -1;
-            double bestCost = kFar;
-            Point in = portAt(chains[c].scanIn), out = portAt(chains[c].scanOut);
-            for (int inst : members[longest]) {
-                double cost = manhattan(at(inst), in) + manhattan(at(inst), out);
-                if (cost < bestCost || (cost == bestCost && snap.insts[inst].name < snap.insts[best].name)) {
-                    bestCost = cost;
-                    best = inst;
-                }
+            int best = flopForEmptyChain(c, left, longest < 0 ? std::vector<int>() : members[longest]);
+            if (std::find(left.begin(), left.end(), best) != left.end()) {
+                chains[c].pieceClass.push_back(drop.classOf[best]);
+                chains[c].pieceFlops.push_back({best});
+                flopsOf[c].push_back(best);
+                chainOf[best] = c;
+                left.erase(std::find(left.begin(), left.end(), best));
+                continue;
             }
             for (auto* list : {&members[longest], &flopsOf[longest]}) list->erase(std::find(list->begin(), list->end(), best));
             WorkChain& from = chains[longest];
@@ -495,63 +542,249 @@ void Planner::assignAdded(std::vector<std::vector<int>>& members, std::vector<st
         std::vector<std::vector<long long>> cost(left.size(), std::vector<long long>(m));
         for (size_t f = 0; f < left.size(); ++f)
             for (size_t k = 0; k < m; ++k) cost[f][k] = std::llround(chainCost(left[f], mine[k]) * 1000);
-        std::vector<long> room(m), load(m, 0);
+        std::vector<long> room(m);
         for (size_t k = 0; k < m; ++k)
             room[k] = std::max(0L, drop.bound[g] - static_cast<long>(flopsOf[mine[k]].size()));
-
-        // Successive shortest paths, one flop at a time. A path runs from the new flop to a chain and
-        // on through reassignments of flops already placed, so the residual graph has one node per
-        // chain, and the arc from chain i to chain j is the cheapest flop to move between them.
-        std::vector<int> where(left.size(), -1);
-        std::vector<std::vector<std::set<std::pair<long long, int>>>> arcs(m, std::vector<std::set<std::pair<long long, int>>>(m));
-        auto place = [&](int f, int k) {
-            if (where[f] >= 0)
-                for (size_t j = 0; j < m; ++j)
-                    if (static_cast<int>(j) != where[f]) arcs[where[f]][j].erase({cost[f][j] - cost[f][where[f]], f});
-            where[f] = k;
-            for (size_t j = 0; j < m; ++j)
-                if (static_cast<int>(j) != k) arcs[k][j].insert({cost[f][j] - cost[f][k], f});
-        };
-        for (size_t f = 0; f < left.size(); ++f) {
-            std::vector<long long> distance(cost[f]);
-            std::vector<int> previous(m, -1);
-            for (size_t pass = 0; pass < m; ++pass) {
-                bool changed = false;
-                for (size_t i = 0; i < m; ++i)
-                    for (size_t j = 0; j < m; ++j) {
-                        if (i == j || arcs[i][j].empty()) continue;
-                        long long through = distance[i] + arcs[i][j].begin()->first;
-                        if (through < distance[j]) {
-                            distance[j] = through;
-                            previous[j] = static_cast<int>(i);
-                            changed = true;
-                        }
-                    }
-                if (!changed) break;
-            }
-            int sink = -1;
-            for (size_t j = 0; j < m; ++j)
-                if (load[j] < room[j] && (sink < 0 || distance[j] < distance[sink])) sink = static_cast<int>(j);
-            if (sink < 0) throw std::logic_error("added flops found no chain with room");
-
-            std::vector<std::pair<int, int>> path;
-            int j = sink;
-            for (size_t steps = 0; previous[j] >= 0; ++steps) {
-                if (steps > m) throw std::logic_error("added flops: the assignment's path loops");
-                int i = previous[j];
-                path.push_back({arcs[i][j].begin()->second, j});
-                j = i;
-            }
-            path.push_back({static_cast<int>(f), j});
-            for (auto [flop, to] : path) place(flop, to);
-            ++load[sink];
-        }
+        std::vector<int> where = assignByFlow(cost, room);
         for (size_t f = 0; f < left.size(); ++f) {
             int c = mine[where[f]];
             addedTo[c].push_back(left[f]);
             chainOf[left[f]] = c;
         }
     }
+}
+
+// The flop that an empty chain takes: its cheapest added flop, or else the donor survivor nearest
+// to its ports
+int Planner::flopForEmptyChain(int c, const std::vector<int>& left, const std::vector<int>& donors) {
+    int best = -1;
+    double bestCost = kFar;
+    if (!left.empty()) {
+        for (int inst : left) {
+            double cost = newPieceCost(chains[c], inst);
+            if (cost < bestCost) {
+                bestCost = cost;
+                best = inst;
+            }
+        }
+        return best;
+    }
+    if (donors.empty()) throw std::logic_error("an empty chain found no flop");
+    Point in = portAt(chains[c].scanIn), out = portAt(chains[c].scanOut);
+    for (int inst : donors) {
+        double cost = manhattan(at(inst), in) + manhattan(at(inst), out);
+        if (cost < bestCost || (cost == bestCost && snap.insts[inst].name < snap.insts[best].name)) {
+            bestCost = cost;
+            best = inst;
+        }
+    }
+    return best;
+}
+
+// Survivors and added flops go to the chains of their group by one minimum-cost assignment whose
+// capacities are the balance bound, and a survivor pays the move cost on every chain but its
+// previous one. A flop's cost on a chain is its distance to the chain's piece of its class in the
+// strips that a fresh pass would cut, or the bridges of a new piece where the strip has no such
+// piece. Where the chain's survivors have no piece of the class either, a new piece whose bridges
+// on the previous chain pass the hop limit is refused, as for added flops.
+void Planner::reassignFlops(std::vector<std::vector<int>>& members, std::vector<std::vector<int>>& movedIn,
+                            std::vector<std::vector<int>>& addedTo, std::vector<int>& chainOf) {
+    int n = static_cast<int>(chains.size());
+    size_t count = snap.insts.size();
+    std::vector<int> home(count, -1);
+    std::vector<long> survivors(n, 0);
+    for (int c = 0; c < n; ++c) {
+        survivors[c] = static_cast<long>(members[c].size());
+        for (int inst : members[c]) home[inst] = c;
+    }
+    std::vector<int> added;
+    for (int inst : chainable)
+        if (home[inst] < 0) added.push_back(inst);
+    std::vector<char> pinned(count, 0);
+    std::map<int, std::string> movedFor;
+
+    for (size_t g = 0; g < groups.size(); ++g) {
+        std::vector<int> mine;
+        std::vector<int> slot(n, -1);
+        for (int c = 0; c < n; ++c)
+            if (drop.chainGroup[c] == static_cast<int>(g)) {
+                slot[c] = static_cast<int>(mine.size());
+                mine.push_back(c);
+            }
+        size_t m = mine.size();
+        std::vector<int> left;
+        for (int inst : added)
+            if (drop.groupOfClass[drop.classOf[inst]] == static_cast<int>(g)) left.push_back(inst);
+
+        std::vector<long> pinnedOn(m, 0);
+        for (int c : mine) {
+            if (!members[c].empty()) continue;
+            ++pinnedOn[slot[c]];
+            int longest = -1;
+            for (int other : mine)
+                if (members[other].size() >= 2 && (longest < 0 || members[other].size() > members[longest].size())) longest = other;
+            int best = flopForEmptyChain(c, left, longest < 0 ? std::vector<int>() : members[longest]);
+            pinned[best] = 1;
+            chainOf[best] = c;
+            if (std::find(left.begin(), left.end(), best) != left.end()) {
+                addedTo[c].push_back(best);
+                left.erase(std::find(left.begin(), left.end(), best));
+                continue;
+            }
+            members[longest].erase(std::find(members[longest].begin(), members[longest].end(), best));
+            movedIn[c].push_back(best);
+            drop.balance.push_back({snap.insts[best].name, longest, c, "balance"});
+            drop.movedFor[best] = "balance";
+        }
+
+        std::vector<int> flops;
+        for (int c : mine)
+            for (int inst : members[c])
+                if (!pinned[inst]) flops.push_back(inst);
+        flops.insert(flops.end(), left.begin(), left.end());
+        if (flops.empty()) continue;
+
+        // The strips of a fresh cut, each given to the chain whose survivors it holds most of (ties
+        // in port order), with its pieces in the order of a serpentine start
+        std::vector<int> ranked = mine;
+        std::sort(ranked.begin(), ranked.end(), [&](int x, int y) { return chains[x].rank < chains[y].rank; });
+        std::vector<WorkChain> cut(n), strips(n), previous(n);
+        for (int c : mine)
+            for (WorkChain* shape : {&cut[c], &strips[c], &previous[c]}) {
+                shape->index = c;
+                shape->scanIn = chains[c].scanIn;
+                shape->scanOut = chains[c].scanOut;
+            }
+        cutGroup(static_cast<int>(g), ranked, cut);
+        std::vector<int> stripOf(count, -1);
+        for (size_t k = 0; k < m; ++k)
+            for (const auto& piece : cut[mine[k]].pieceFlops)
+                for (int inst : piece) stripOf[inst] = static_cast<int>(k);
+        std::vector<std::vector<long long>> shared(m, std::vector<long long>(m, 0));
+        for (size_t k = 0; k < m; ++k)
+            for (int inst : members[mine[k]])
+                if (stripOf[inst] >= 0) ++shared[stripOf[inst]][k];
+        for (size_t s = 0; s < m; ++s)
+            for (size_t k = 0; k < m; ++k) shared[s][k] = -shared[s][k] * 1000 + std::abs(chains[mine[s]].rank - chains[mine[k]].rank);
+        std::vector<int> owner = assignByFlow(shared, std::vector<long>(m, 1));
+        for (size_t s = 0; s < m; ++s) {
+            WorkChain& strip = strips[mine[owner[s]]];
+            strip.pieceClass = cut[mine[s]].pieceClass;
+            strip.pieceFlops = cut[mine[s]].pieceFlops;
+            sketchChain(strip);
+        }
+        for (int c : mine) keptPieces(previous[c], members[c]);
+
+        // costs in 0.001 um, so that the flow's sums are exact
+        std::vector<std::vector<double>> distance(flops.size(), std::vector<double>(m, kFar));
+        std::vector<std::vector<long long>> cost(flops.size(), std::vector<long long>(m));
+        for (size_t f = 0; f < flops.size(); ++f) {
+            int inst = flops[f];
+            int cls = drop.classOf[inst];
+            Point p = at(inst);
+            for (size_t k = 0; k < m; ++k) {
+                const WorkChain& strip = strips[mine[k]];
+                const WorkChain& was = previous[mine[k]];
+                auto piece = std::find(strip.pieceClass.begin(), strip.pieceClass.end(), cls);
+                bool lacking = std::find(was.pieceClass.begin(), was.pieceClass.end(), cls) == was.pieceClass.end();
+                double refused = lacking ? newPieceCost(was, inst) : 0.0;
+                if (refused >= kNewPieceOverLimit) {
+                    distance[f][k] = refused;
+                } else if (piece == strip.pieceClass.end()) {
+                    distance[f][k] = newPieceCost(strip, inst);
+                } else {
+                    for (int other : strip.pieceFlops[static_cast<size_t>(piece - strip.pieceClass.begin())])
+                        distance[f][k] = std::min(distance[f][k], manhattan(p, at(other)));
+                }
+                bool moves = home[inst] >= 0 && slot[home[inst]] != static_cast<int>(k);
+                cost[f][k] = std::llround((distance[f][k] + (moves ? drop.moveCost : 0.0)) * 1000);
+            }
+        }
+        std::vector<long> room(m);
+        for (size_t k = 0; k < m; ++k) room[k] = std::max(0L, drop.bound[g] - pinnedOn[k]);
+        std::vector<int> where = assignByFlow(cost, room);
+
+        for (size_t f = 0; f < flops.size(); ++f) {
+            int inst = flops[f];
+            int c = mine[where[f]];
+            chainOf[inst] = c;
+            if (home[inst] < 0) addedTo[c].push_back(inst);
+            else if (home[inst] != c) movedIn[c].push_back(inst);
+        }
+        for (int c : mine)
+            members[c].erase(std::remove_if(members[c].begin(), members[c].end(), [&](int inst) { return chainOf[inst] != c; }),
+                             members[c].end());
+
+        // A chain's excess over the bound is the part of its moves that balance forces. Those of
+        // its survivors that gain the least by moving count as its balance moves, the rest moved
+        // for wire.
+        for (int c : mine) {
+            long excess = std::max(0L, survivors[c] - drop.bound[g]);
+            for (const PlanMoved& move : drop.balance)
+                if (move.from == c) --excess;
+            std::vector<std::pair<double, int>> gave;
+            for (size_t f = 0; f < flops.size(); ++f)
+                if (home[flops[f]] == c && where[f] != slot[c])
+                    gave.push_back({distance[f][slot[c]] - distance[f][where[f]], flops[f]});
+            std::sort(gave.begin(), gave.end(), [&](const auto& x, const auto& y) {
+                if (x.first != y.first) return x.first < y.first;
+                return snap.insts[x.second].name < snap.insts[y.second].name;
+            });
+            for (size_t k = 0; k < gave.size(); ++k) movedFor[gave[k].second] = static_cast<long>(k) < excess ? "balance" : "wire";
+        }
+    }
+
+    for (const auto& [inst, reason] : movedFor) {
+        drop.balance.push_back({snap.insts[inst].name, home[inst], chainOf[inst], reason});
+        drop.movedFor[inst] = reason;
+    }
+}
+
+// Pieces in the order of a fresh serpentine start, enough to place their ends
+void Planner::sketchChain(WorkChain& chain) {
+    std::vector<Point> points{portAt(chain.scanIn), portAt(chain.scanOut)};
+    std::vector<int> instOf{-1, -1};
+    Path path;
+    path.seq.push_back(0);
+    std::vector<std::vector<int>> pieceNodes;
+    for (const auto& flops : chain.pieceFlops) {
+        int begin = static_cast<int>(path.seq.size());
+        std::vector<int> nodes;
+        for (int inst : flops) {
+            nodes.push_back(static_cast<int>(points.size()));
+            path.seq.push_back(nodes.back());
+            points.push_back(at(inst));
+            instOf.push_back(inst);
+        }
+        path.pieces.push_back({begin, static_cast<int>(path.seq.size())});
+        pieceNodes.push_back(nodes);
+    }
+    path.seq.push_back(1);
+    PathOptimizer optimizer(points, [](int, int) { return 0.0; });
+    optimizer.constructSerpentine(path, pieceNodes, edge);
+    for (size_t p = 0; p < path.pieces.size(); ++p)
+        for (int i = path.pieces[p].first; i < path.pieces[p].second; ++i)
+            chain.pieceFlops[p][i - path.pieces[p].first] = instOf[path.seq[i]];
+}
+
+// The bridges of a new piece of the flop's class at the chain's cheapest boundary that the class
+// order allows and whose bridges stay within the flop's hop limit, or at its cheapest boundary and
+// a penalty where none does
+double Planner::newPieceCost(const WorkChain& chain, int inst) {
+    Point p = at(inst);
+    int cls = drop.classOf[inst];
+    auto point = [&](int end) { return end == kScanIn ? portAt(chain.scanIn) : end == kScanOut ? portAt(chain.scanOut) : at(end); };
+    double reach = flopLimit(inst);
+    double allowed = kFar, any = kFar;
+    auto [low, high] = newPieceRange(chain, cls);
+    for (size_t k = low; k <= high; ++k) {
+        Point x = point(pieceEnd(chain, k, false)), y = point(pieceEnd(chain, k, true));
+        double into = hopLength(x, p), out = hopLength(p, y);
+        double bridges = into + out - hopLength(x, y);
+        any = std::min(any, bridges);
+        if (into <= reach && out <= reach) allowed = std::min(allowed, bridges);
+    }
+    return allowed < kFar ? allowed : any + kNewPieceOverLimit;
 }
 
 // An added or moved flop goes where it adds the least hop cost in its class piece, or starts a new
@@ -839,7 +1072,8 @@ void Planner::addChanges() {
     }
     if (!second) {
         plan.moved = drop.balance;
-        balanceMoves = static_cast<long>(drop.balance.size());
+        balanceMoves = static_cast<long>(std::count_if(drop.balance.begin(), drop.balance.end(),
+                                                       [](const PlanMoved& move) { return move.reason == "balance"; }));
     }
 
     long classes = 0;
@@ -851,6 +1085,16 @@ void Planner::addChanges() {
         plan.added.push_back({snap.insts[inst].name, finalChain[inst], changed ? "class" : "new"});
         if (finalChain[inst] >= 0) ++perChain[finalChain[inst]].added;
     }
+
+    // a hop with a flop moved by the balance rule is broken for balance, else for wire
+    auto movedReason = [&](int a, int b) {
+        for (int inst : {a, b}) {
+            if (finalChain[inst] == drop.flops[drop.previousOf[inst]].chain) continue;
+            auto found = drop.movedFor.find(inst);
+            if (found == drop.movedFor.end() || found->second == "balance") return std::string("balance");
+        }
+        return std::string("wire");
+    };
 
     // hops
     long hopsPrevious = 0, hopsSurvivors = 0, hopsKept = 0, keptBefore = 0;
@@ -887,7 +1131,7 @@ void Planner::addChanges() {
                 auto exempt = drop.exempt.find(key);
                 std::string between = insertedBetween(a.inst, b.inst, finalChain, finalPosition, finalFlops);
                 if (drop.classBreaks.count(key)) reason = "class";
-                else if (finalChain[a.inst] != a.chain || finalChain[b.inst] != b.chain) reason = "balance";
+                else if (finalChain[a.inst] != a.chain || finalChain[b.inst] != b.chain) reason = movedReason(a.inst, b.inst);
                 else if (!between.empty()) reason = between;
                 else if (exempt != drop.exempt.end()) reason = exempt->second;
                 else reason = "wire";
@@ -910,7 +1154,7 @@ void Planner::addChanges() {
     s.push_back({"change_survivors_kept", std::to_string(kept)});
     s.push_back({"change_balance_moves", std::to_string(balanceMoves)});
     s.push_back({"change_balance_minimum", std::to_string(drop.balanceMinimum)});
-    if (second) s.push_back({"change_moves", std::to_string(plan.moved.size())});
+    s.push_back({"change_moves", std::to_string(static_cast<long>(plan.moved.size()) - (second ? 0 : balanceMoves))});
     s.push_back({"change_added", std::to_string(plan.added.size())});
     s.push_back({"change_class", std::to_string(classes)});
     s.push_back({"change_gone_not_found", std::to_string(goneBy["not_found"])});
@@ -926,6 +1170,7 @@ void Planner::addChanges() {
     for (const char* reason : second ? secondReasons : firstReasons)
         s.push_back({std::string("change_broken_") + reason, std::to_string(brokenBy[reason])});
     s.push_back({"change_cost_um", compact(drop.changeCost)});
+    if (!second) s.push_back({"change_move_cost_um", compact(drop.moveCost)});
 }
 
 }  // namespace detail

@@ -291,75 +291,92 @@ void Planner::allocateChains() {
 
     int nextRank = 0;
     for (size_t k = 0; k < groupOrder.size(); ++k) {
-        int g = groupOrder[k].second;
-
-        // fall classes first, then by placement along the edge
-        std::vector<int> sequence = groups[g];
-        std::sort(sequence.begin(), sequence.end(), [&](int a, int b) {
-            if (classifier.classFall[a] != classifier.classFall[b]) return bool(classifier.classFall[a]);
-            if (classCentre[a] != classCentre[b]) return classCentre[a] < classCentre[b];
-            return classifier.classNames[a] < classifier.classNames[b];
-        });
-        std::vector<long> sequenceSizes;
-        for (int c : sequence) sequenceSizes.push_back(static_cast<long>(classFlops[c].size()));
-        std::vector<long> lengths = chainLengths(sizes[k].flops, counts[k]);
-        std::vector<CutPiece> cut = cutClasses(sequenceSizes, lengths);
-
-        // strips with a sweep direction per class
-        int previousChain = -1;
-        Point previousCentre;
-        for (size_t s = 0; s < sequence.size(); ++s) {
-            int cls = sequence[s];
-            std::vector<int> flops = classFlops[cls];
-            std::sort(flops.begin(), flops.end(), [&](int a, int b) {
-                Point pa = at(a), pb = at(b);
-                if (edge.axis(pa) != edge.axis(pb)) return edge.axis(pa) < edge.axis(pb);
-                if (edge.across(pa) != edge.across(pb)) return edge.across(pa) < edge.across(pb);
-                return snap.insts[a].name < snap.insts[b].name;
-            });
-            std::vector<CutPiece> mine;
-            for (const CutPiece& piece : cut)
-                if (piece.cls == static_cast<int>(s)) mine.push_back(piece);
-            if (mine.empty()) continue;
-
-            bool descending = false;
-            if (mine.front().chain == previousChain) {
-                auto meanOf = [&](bool fromHigh) {
-                    long n = mine.front().count;
-                    Point sum;
-                    for (long i = 0; i < n; ++i) {
-                        Point p = at(flops[fromHigh ? flops.size() - 1 - i : i]);
-                        sum.x += p.x;
-                        sum.y += p.y;
-                    }
-                    return Point{sum.x / double(n), sum.y / double(n)};
-                };
-                double ascendingGap = manhattan(meanOf(false), previousCentre);
-                double descendingGap = manhattan(meanOf(true), previousCentre);
-                descending = descendingGap < ascendingGap;
-            }
-            if (descending) std::reverse(flops.begin(), flops.end());
-
-            size_t next = 0;
-            for (const CutPiece& piece : mine) {
-                WorkChain& chain = chains[byRank[nextRank + piece.chain]];
-                std::vector<int> part(flops.begin() + static_cast<long>(next),
-                                      flops.begin() + static_cast<long>(next + piece.count));
-                next += piece.count;
-                chain.pieceClass.push_back(cls);
-                chain.pieceFlops.push_back(part);
-            }
-            const CutPiece& last = mine.back();
-            previousChain = last.chain;
-            const std::vector<int>& lastPart = chains[byRank[nextRank + last.chain]].pieceFlops.back();
-            Point sum;
-            for (int inst : lastPart) {
-                sum.x += at(inst).x;
-                sum.y += at(inst).y;
-            }
-            previousCentre = {sum.x / double(lastPart.size()), sum.y / double(lastPart.size())};
-        }
+        std::vector<int> ranked(byRank.begin() + nextRank, byRank.begin() + nextRank + counts[k]);
+        cutGroup(groupOrder[k].second, ranked, chains);
         nextRank += counts[k];
+    }
+}
+
+// The group's classes laid end to end and cut into strips, one run of pieces for each of the
+// given chains in port order
+void Planner::cutGroup(int g, const std::vector<int>& ranked, std::vector<WorkChain>& target) {
+    int classes = static_cast<int>(classifier.classNames.size());
+    std::vector<std::vector<int>> classFlops(classes);
+    for (int inst : chainable) classFlops[element(inst).cls].push_back(inst);
+    std::vector<double> classCentre(classes, 0.0);
+    for (int c = 0; c < classes; ++c) {
+        double sum = 0;
+        for (int inst : classFlops[c]) sum += edge.axis(at(inst));
+        if (!classFlops[c].empty()) classCentre[c] = sum / double(classFlops[c].size());
+    }
+    long groupFlops = 0;
+    for (int c : groups[g]) groupFlops += static_cast<long>(classFlops[c].size());
+
+    // fall classes first, then by placement along the edge
+    std::vector<int> sequence = groups[g];
+    std::sort(sequence.begin(), sequence.end(), [&](int a, int b) {
+        if (classifier.classFall[a] != classifier.classFall[b]) return bool(classifier.classFall[a]);
+        if (classCentre[a] != classCentre[b]) return classCentre[a] < classCentre[b];
+        return classifier.classNames[a] < classifier.classNames[b];
+    });
+    std::vector<long> sequenceSizes;
+    for (int c : sequence) sequenceSizes.push_back(static_cast<long>(classFlops[c].size()));
+    std::vector<long> lengths = chainLengths(groupFlops, static_cast<int>(ranked.size()));
+    std::vector<CutPiece> cut = cutClasses(sequenceSizes, lengths);
+
+    // strips with a sweep direction per class
+    int previousChain = -1;
+    Point previousCentre;
+    for (size_t s = 0; s < sequence.size(); ++s) {
+        int cls = sequence[s];
+        std::vector<int> flops = classFlops[cls];
+        std::sort(flops.begin(), flops.end(), [&](int a, int b) {
+            Point pa = at(a), pb = at(b);
+            if (edge.axis(pa) != edge.axis(pb)) return edge.axis(pa) < edge.axis(pb);
+            if (edge.across(pa) != edge.across(pb)) return edge.across(pa) < edge.across(pb);
+            return snap.insts[a].name < snap.insts[b].name;
+        });
+        std::vector<CutPiece> mine;
+        for (const CutPiece& piece : cut)
+            if (piece.cls == static_cast<int>(s)) mine.push_back(piece);
+        if (mine.empty()) continue;
+
+        bool descending = false;
+        if (mine.front().chain == previousChain) {
+            auto meanOf = [&](bool fromHigh) {
+                long n = mine.front().count;
+                Point sum;
+                for (long i = 0; i < n; ++i) {
+                    Point p = at(flops[fromHigh ? flops.size() - 1 - i : i]);
+                    sum.x += p.x;
+                    sum.y += p.y;
+                }
+                return Point{sum.x / double(n), sum.y / double(n)};
+            };
+            double ascendingGap = manhattan(meanOf(false), previousCentre);
+            double descendingGap = manhattan(meanOf(true), previousCentre);
+            descending = descendingGap < ascendingGap;
+        }
+        if (descending) std::reverse(flops.begin(), flops.end());
+
+        size_t next = 0;
+        for (const CutPiece& piece : mine) {
+            WorkChain& chain = target[ranked[piece.chain]];
+            std::vector<int> part(flops.begin() + static_cast<long>(next),
+                                  flops.begin() + static_cast<long>(next + piece.count));
+            next += piece.count;
+            chain.pieceClass.push_back(cls);
+            chain.pieceFlops.push_back(part);
+        }
+        const CutPiece& last = mine.back();
+        previousChain = last.chain;
+        const std::vector<int>& lastPart = target[ranked[last.chain]].pieceFlops.back();
+        Point sum;
+        for (int inst : lastPart) {
+            sum.x += at(inst).x;
+            sum.y += at(inst).y;
+        }
+        previousCentre = {sum.x / double(lastPart.size()), sum.y / double(lastPart.size())};
     }
 }
 
@@ -367,7 +384,7 @@ void Planner::orderChains() {
     for (WorkChain& chain : chains) orderChain(chain, true);
 }
 
-void Planner::orderChain(WorkChain& chain, bool construct) {
+double Planner::orderChain(WorkChain& chain, bool construct) {
     {
         std::vector<Point> points{portAt(chain.scanIn), portAt(chain.scanOut)};
         std::vector<int> instOf{-1, -1};
@@ -432,6 +449,7 @@ void Planner::orderChain(WorkChain& chain, bool construct) {
         for (size_t p = 0; p < path.pieces.size(); ++p)
             for (int i = path.pieces[p].first; i < path.pieces[p].second; ++i)
                 chain.pieceFlops[p][i - path.pieces[p].first] = instOf[path.seq[i]];
+        return optimizer.pathCost(path);
     }
 }
 

@@ -47,6 +47,7 @@ enum class BreakReason { Wire, Hold };
 struct Drop {
     bool active = false;
     double changeCost = 0;
+    double moveCost = 0;
     std::vector<PreviousFlop> flops;
     std::vector<std::vector<int>> chains;  // by spec chain: its previous flops in shift order
     std::vector<int> chainGroup;           // by spec chain, -1 while it holds no matched chainable flop
@@ -58,7 +59,8 @@ struct Drop {
     std::vector<int> creditNext;           // by instance: the load of its previous hop that earns the change credit
     std::set<std::uint64_t> classBreaks;   // previous hops that the class order pulls apart
     std::map<std::uint64_t, std::string> exempt;  // previous hops without the credit: limit or slack
-    std::vector<PlanMoved> balance;
+    std::vector<PlanMoved> balance;     // pass 1 moves, balance or wire
+    std::map<int, std::string> movedFor;  // by instance: reason of its pass-1 move
     long balanceMinimum = 0;
 
     // pass 2
@@ -199,8 +201,9 @@ private:
 
     // pass 1
     void allocateChains();
+    void cutGroup(int g, const std::vector<int>& ranked, std::vector<WorkChain>& target);
     void orderChains();
-    void orderChain(WorkChain& chain, bool construct);
+    double orderChain(WorkChain& chain, bool construct);
     double flopLimit(int inst);
     double cost1(const WorkChain& chain, int a, int b);
     void exchangePieces();
@@ -228,10 +231,17 @@ private:
     void readPrevious();
     void groupPreviousChains(bool check);
     void dropChains();
+    double buildDropChains(bool moves);
+    void keptPieces(WorkChain& chain, const std::vector<int>& flops) const;
     void balanceSurvivors(std::vector<std::vector<int>>& members, std::vector<std::vector<int>>& movedIn,
                           std::vector<int>& chainOf);
     void assignAdded(std::vector<std::vector<int>>& members, std::vector<std::vector<int>>& movedIn,
                      std::vector<std::vector<int>>& addedTo, std::vector<int>& chainOf);
+    int flopForEmptyChain(int c, const std::vector<int>& left, const std::vector<int>& donors);
+    void reassignFlops(std::vector<std::vector<int>>& members, std::vector<std::vector<int>>& movedIn,
+                       std::vector<std::vector<int>>& addedTo, std::vector<int>& chainOf);
+    double newPieceCost(const WorkChain& chain, int inst);
+    void sketchChain(WorkChain& chain);
     void insertIntoChain(WorkChain& chain, int inst);
     std::pair<size_t, size_t> newPieceRange(const WorkChain& chain, int cls) const;
     int pieceEnd(const WorkChain& chain, size_t p, bool after) const;

@@ -613,6 +613,9 @@ private:
         } else if (name == "change_cost_um") {
             o.changeCostUm = value();
             if (o.changeCostUm < 0) fail(r.line, "change_cost_um must not be negative");
+        } else if (name == "move_cost_um") {
+            o.moveCostUm = value();
+            if (o.moveCostUm < 0) fail(r.line, "move_cost_um must not be negative");
         } else {
             fail(r.line, "unknown option '" + name + "'");
         }

@@ -166,6 +166,8 @@ struct BuiltChain {
 
 // derived from the link controller's revisions A and B (planner specification, Change cost)
 constexpr double kDefaultChangeCostUm = 0.6;
+// a survivor left off its strip by less than this stays on its chain
+constexpr double kDefaultMoveCostUm = 3;
 
 // A chain of the previous revision, flops only, in shift order. The names are kept as given,
 // since a gone flop names no instance and a foreign SCANDEF may name no port.
@@ -187,6 +189,7 @@ struct Options {
     std::string lockupFall = "DHLx1";
     std::vector<std::string> delayCells = {"BUFx2", "HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67"};
     double changeCostUm = kDefaultChangeCostUm;
+    double moveCostUm = kDefaultMoveCostUm;
 };
 
 struct Spec {

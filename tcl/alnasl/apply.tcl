@@ -14,7 +14,7 @@ namespace eval ::alnasl::apply {
   variable gone_reasons {not_found synchronizer dont_touch no_scan_cell clock_uncontrolled
                          shift_uncontrolled excluded}
   variable broken_reasons {gone class balance added limit slack wire hold}
-  variable move_reasons {1 {balance} 2 {wire hold}}
+  variable move_reasons {1 {balance wire} 2 {wire hold}}
   variable required_stats {
     1 {survivors survivors_kept balance_moves balance_minimum added class
        hops_previous hops_survivors hops_kept}
@@ -377,7 +377,7 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
     }
     set value [lindex $values 0]
     set key [string range $name 7 end]
-    if {$key eq "cost_um"} {
+    if {$key in {cost_um move_cost_um}} {
       if {![string is double -strict $value] || $value < 0} {
         fail $path $number "stat $name $value is not a length"
       }

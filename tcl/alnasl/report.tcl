@@ -176,11 +176,10 @@ proc ::alnasl::write_change_lines {out pass plan} {
   foreach entry [dict get $plan change_stats] {
     dict set stats [string range [lindex $entry 1] 7 end] [lindex $entry 2]
   }
-  # pass 2 adds its own moves between chains
   set line {total change}
   foreach {key label} {survivors survivors survivors_kept kept balance_moves balance_moves
                        balance_minimum balance_minimum moves moves added added class class} {
-    if {[dict exists $stats $key] && ($key ne "moves" || $pass == 2)} {
+    if {[dict exists $stats $key]} {
       lappend line $label [dict get $stats $key]
     }
   }

@@ -13,7 +13,7 @@ namespace eval ::alnasl::spec {
     delay_cells {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
   }
   # Options whose default is the planner's own, passed on only when the spec sets them
-  variable planner_options {change_cost_um}
+  variable planner_options {change_cost_um move_cost_um}
   variable commands {
     set_scan_chain_count set_scan_ports set_scan_enable set_test_mode
     set_shift_case set_shift_period set_scan_mix set_scan_exclude
@@ -165,7 +165,7 @@ proc ::alnasl::spec::set_scan_option {args} {
     fail "set_scan_option: unknown option $name"
   }
   if {$name in {channel_min_um channel_penalty_um route_margin slack_margin_ps hold_target_ps
-                change_cost_um}
+                change_cost_um move_cost_um}
       && ![string is double -strict $value]} {
     fail "set_scan_option: $name takes a number, got $value"
   }

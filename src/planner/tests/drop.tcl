@@ -78,6 +78,28 @@ proc drop::case_bunched {} {
     previous 2 $two
 }
 
+# Two previous chains that the new placement has interleaved: each zigzags between two columns
+# 20 um apart. Six survivors of each moved across give each chain one column.
+proc drop::case_interleaved {} {
+    begin drop_interleaved place "drop: two previous chains interleaved across two columns" 2 clk_core
+    gs::line "spec mix_all"
+    set left [column a_q 12 SDFHx1 20 20 2.16 clk_core]
+    set right [column b_q 12 SDFHx1 40 20 2.16 clk_core]
+    set zero {}
+    set one {}
+    foreach a $left b $right j {0 1 2 3 4 5 6 7 8 9 10 11} {
+        if {$j % 2} {
+            lappend zero $b
+            lappend one $a
+        } else {
+            lappend zero $a
+            lappend one $b
+        }
+    }
+    previous 0 $zero
+    previous 1 $one
+}
+
 # D2: chain 0 holds four survivors above the bound, chains 1 and 2 are full and only chain 3,
 # at the far end of the port edge, has room
 proc drop::case_far_excess {} {
@@ -427,7 +449,7 @@ proc drop::run {snapPath} {
 # Loads a drop snapshot and its plan for both kinds of checks: the plan checks of every pass see
 # the files without their drop lines, the change checks see them whole
 proc drop::load {snapPath planPath} {
-    pc::load [strip $snapPath {previous_chain previous} snap] [strip $planPath {survivor moved added gone broken} plan]
+    pc::load [strip $snapPath {previous_chain previous} snap] [strip $planPath {survivor moved added gone broken change} plan]
     dc::load $snapPath $planPath
 }
 
@@ -488,10 +510,13 @@ proc drop::check_assignment {} {
     return {}
 }
 
+# With moves for wire the added flops share one assignment with the survivors, so the assignment
+# of added flops alone is checked only without them
 proc drop::check_all {} {
+    global DP
     set failures [plan_checks]
     lappend failures {*}[dc::check_pass1]
-    lappend failures {*}[check_assignment]
+    if {![llength [lsearch -all -index 3 $DP(moved) wire]]} { lappend failures {*}[check_assignment] }
     lappend failures {*}[dc::check_new_pieces]
     return $failures
 }
@@ -529,7 +554,7 @@ proc test::drop_unchanged {} {
     set plan [drop::run $snapPath]
     drop::load $snapPath $plan
     t::require [drop::check_all]
-    set kept [drop::strip $plan {survivor moved added gone broken} unchanged]
+    set kept [drop::strip $plan {survivor moved added gone broken change} unchanged]
     t::require [compare_files $fresh $kept]
     drop::expect_stat change_hops_kept [dc::stat change_hops_previous]
     drop::expect_stat change_survivors_kept [dc::stat change_previous_flops]
@@ -550,6 +575,33 @@ proc test::drop_bunched {} {
         set length [llength [drop::chain $id]]
         if {$length != 22} { t::fail "balance: chain $id holds $length flops, the rooms give 22" }
     }
+}
+
+# Survivors move for wire, none for balance, and each chain ends on one column. With a move cost
+# above the wire that a move saves, every survivor stays.
+proc test::drop_interleaved {} {
+    set path [drop::snapshot interleaved]
+    drop::plan interleaved
+    t::require [drop::check_all]
+    drop::expect_stat change_balance_minimum 0
+    drop::expect_stat change_balance_moves 0
+    drop::expect_stat change_moves 12
+    set moved [dc::stat wire_um]
+    foreach id {0 1} {
+        set columns [lsort -unique [lmap flop [drop::chain $id] { string index $flop 0 }]]
+        if {[llength $columns] != 1} { t::fail "moves: chain $id holds flops of columns $columns" }
+    }
+
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    append text "spec option move_cost_um 1000\n"
+    set snapPath [rp::write [file join $t::work drop_interleaved_stay.snap] $text]
+    drop::load $snapPath [drop::run $snapPath]
+    t::require [drop::check_all]
+    drop::expect_stat change_moves 0
+    drop::expect_stat change_survivors_kept 24
+    if {[dc::stat wire_um] <= $moved} { t::fail "moves: [dc::stat wire_um] um without moves, $moved um with them" }
 }
 
 # D2: four balance moves, each straight from chain 0 to chain 3, the four flops nearest to it
@@ -578,7 +630,10 @@ proc test::drop_class_change {} {
     drop::expect_stat change_class 4
     drop::expect_stat change_added 4
     drop::expect_stat change_balance_minimum 0
-    drop::expect_stat change_survivors_kept 76
+    # two core survivors move to chain 0 for wire, so that all four class changes share one
+    # excursion on chain 1
+    drop::expect_stat change_moves 2
+    drop::expect_stat change_survivors_kept 74
     set count {0 0 1 0}
     foreach j {0 1 2 3} {
         set name status_q\[$j\]

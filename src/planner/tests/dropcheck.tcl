@@ -468,16 +468,18 @@ proc dc::check_balance {} {
     set DF(minimum) $minimum
     set DF(bounds) $bounds
 
+    # moves for wire come on top of the balance moves, and a chain may then give and take
     array set out {}
     array set in {}
     set moves 0
+    set wire [llength [lsearch -all -index 3 $DP(moved) wire]]
     foreach line $DP(moved) {
         lassign $line name from to reason
-        if {$reason ne "balance"} {
+        if {$reason ni {balance wire}} {
             lappend failures "balance: pass 1 moves $name for $reason"
             continue
         }
-        incr moves
+        if {$reason eq "balance"} { incr moves }
         if {![info exists DF(kind,$name)] || $DF(kind,$name) ne "survivor"} {
             lappend failures "balance: moved $name is not a survivor"
             continue
@@ -488,6 +490,7 @@ proc dc::check_balance {} {
         if {[chain_group $from] ne [chain_group $to]} {
             lappend failures "balance: $name moves between groups ($from to $to)"
         }
+        if {$reason ne "balance"} continue
         incr out($from)
         incr in($to)
     }
@@ -497,6 +500,7 @@ proc dc::check_balance {} {
         if {$gave != $excess($id)} {
             lappend failures "balance: chain $id gives $gave survivors, its excess over the bound is $excess($id)"
         }
+        if {$wire} continue
         if {$took > 0 && $took > $room($id)} {
             lappend failures "balance: chain $id takes $took survivors with room for $room($id)"
         }
@@ -525,6 +529,7 @@ proc dc::check_hops {} {
     variable passOneReasons
     set failures {}
     set movedNames [lmap line $DP(moved) { lindex $line 0 }]
+    set balanceNames [lmap line [lsearch -all -inline -index 3 $DP(moved) balance] { lindex $line 0 }]
     set addedNames [lmap line $DP(added) { lindex $line 0 }]
     foreach line $DP(broken) {
         lassign $line id driver load reason
@@ -560,8 +565,10 @@ proc dc::check_hops {} {
             set want gone
         } elseif {$DF(kind,$driver) eq "class" || $DF(kind,$load) eq "class"} {
             set want class
-        } elseif {$driver in $movedNames || $load in $movedNames} {
+        } elseif {$driver in $balanceNames || $load in $balanceNames} {
             set want balance
+        } elseif {$driver in $movedNames || $load in $movedNames} {
+            set want wire
         } else {
             set want [inserted_between $driver $load $addedNames $movedNames]
         }
@@ -693,6 +700,7 @@ proc dc::check_stats {} {
     global DP DF
     set expected [state_stats]
     dict set expected change_balance_moves [llength [lsearch -all -index 3 $DP(moved) balance]]
+    dict set expected change_moves [llength [lsearch -all -index 3 $DP(moved) wire]]
     if {[info exists DF(minimum)]} { dict set expected change_balance_minimum $DF(minimum) }
     return [compare_stats [dict merge $expected [broken_stats]]]
 }
@@ -772,16 +780,22 @@ proc dc::check_change_lines {} {
     return $failures
 }
 
-# The change cost is the spec's, or the planner's default of 0.6 um
+# The change cost is the spec's, or the planner's default of 0.6 um, and pass 1's move cost the
+# spec's or the default of 3 um
 proc dc::check_cost {} {
-    global DS
+    global DS DP
     set failures {}
-    set cost [stat change_cost_um]
-    set want [expr {[dict exists $DS(options) change_cost_um] ? [lindex [dict get $DS(options) change_cost_um] 0] : 0.6}]
-    if {![string is double -strict $cost]} {
-        lappend failures "stats: change_cost_um is \"$cost\""
-    } elseif {abs($cost - $want) > 1e-6} {
-        lappend failures "stats: change_cost_um is $cost, the spec's option or the default gives $want"
+    set costs {change_cost_um 0.6}
+    if {$DP(pass) == 1} { lappend costs change_move_cost_um 3 }
+    foreach {name default} $costs {
+        set option [string range $name [expr {$name eq "change_cost_um" ? 0 : 7}] end]
+        set cost [stat $name]
+        set want [expr {[dict exists $DS(options) $option] ? [lindex [dict get $DS(options) $option] 0] : $default}]
+        if {![string is double -strict $cost]} {
+            lappend failures "stats: $name is \"$cost\""
+        } elseif {abs($cost - $want) > 1e-6} {
+            lappend failures "stats: $name is $cost, the spec's option or the default gives $want"
+        }
     }
     return $failures
 }

@@ -432,13 +432,18 @@ double Planner::orderChain(WorkChain& chain, bool construct) {
             if (optimizer.pathCost(serpentine) < optimizer.pathCost(path)) path = serpentine;
         } else if (!drop.creditNext.empty()) {
             // A drop also starts from both fresh constructions, since the new placement can leave
-            // the kept order where the local moves cannot reach a short chain from it.
+            // the kept order where the local moves cannot reach a short chain from it. These are
+            // improved without the change cost first, because with it the moves stop at the first
+            // local minimum that a few kept hops make.
             Path nearest = path;
             Path serpentine = path;
             optimizer.improve(path);
+            PathOptimizer plain(points, cost);
             optimizer.construct(nearest, pieceNodes);
+            plain.improve(nearest);
             optimizer.improve(nearest);
             optimizer.constructSerpentine(serpentine, pieceNodes, edge);
+            plain.improve(serpentine);
             optimizer.improve(serpentine);
             if (optimizer.pathCost(nearest) < optimizer.pathCost(path)) path = nearest;
             if (optimizer.pathCost(serpentine) < optimizer.pathCost(path)) path = serpentine;

@@ -107,6 +107,8 @@ option                    default    meaning
 ``delay_cells``           see below  cells that pass 2 may use to fix hold, shortest first
 ``change_cost_um``        see below  with ``-previous``, the cost of breaking a previous hop between two
                                      survivors, in um of hop cost (planner specification, Change cost)
+``move_cost_um``          3          with ``-previous``, the cost of moving a survivor to another chain for
+                                     wire, in um (planner specification, Wire moves)
 ========================  =========  =====================================================================
 
 Masters in the options are given without the library suffix; the extractor matches ``NAME_*``. The
@@ -412,7 +414,7 @@ With previous chains the plan adds the change figures, which the report prints::
     change 3 survivors_kept 531 moved_in 2 moved_out 0 added 14 gone 6 hops_survivors 522 hops_kept 497
     stat change_hops_previous 8712
 
-``moved`` lines give ``balance`` in pass 1 and ``wire`` or ``hold`` in pass 2. A ``change`` line gives a
+``moved`` lines give ``balance`` or ``wire`` in pass 1 and ``wire`` or ``hold`` in pass 2. A ``change`` line gives a
 chain's figures, as the report prints them.
 
 A pass-2 plan, and each further round's plan, lists in its ``moved`` and ``broken`` lines only what
@@ -431,7 +433,7 @@ stat                                   value
 ``change_survivors_kept``              survivors on their previous chain
 ``change_balance_moves``               survivors moved by the balance rule
 ``change_balance_minimum``             the sum of the chains' excess survivors
-``change_moves``                       pass 2: survivors moved between chains
+``change_moves``                       survivors moved between chains other than by the balance rule
 ``change_added``                       added flops, class changes included
 ``change_class``                       of them, class changes
 ``change_gone_CODE``                   gone flops by reason, one line per reason
@@ -441,6 +443,7 @@ stat                                   value
 ``change_hops_kept_before``            pass 2: of them, kept in the chains as built
 ``change_broken_REASON``               broken previous hops by reason, one line per reason
 ``change_cost_um``                     the change cost used
+``change_move_cost_um``                pass 1: the move cost used
 =====================================  ==========================================================
 
 Every previous hop is kept or has exactly one reason, and the first that holds is given:
@@ -455,7 +458,8 @@ reason         the hop is broken because
 ``added``      an added flop or a balance move was put between its flops
 ``limit``      it is longer than its driver's hop limit
 ``slack``      its driver is protected and the hop is longer than the protection allows
-``wire``       the reorder found a shorter chain that saved more than the change cost
+``wire``       the reorder found a shorter chain that saved more than the change cost, or one of its
+               flops was moved to another chain for wire
 ``hold``       pass 2 broke it to save delay cells or hold deficit worth more than the change cost
 =============  =====================================================================================
 

@@ -621,6 +621,17 @@ Pass 1
    allowed only where both bridges are within the flop's hop limit; where no chain with room allows
    one, the nearest chain with room takes it at 1,000 um more. Because the rooms add up to at least the added flops, no
    added flop forces a survivor to move.
+4a. **Wire moves.** A second membership is built beside the one of steps 3 and 4. Every chainable
+   flop of a group, survivors and added flops alike, goes to the group's chains by one minimum-cost
+   assignment with capacity B. A chain's geometry is the strip that a fresh pass would cut for it
+   (the fresh cut's strips, each given to the chain whose survivors it holds most of), and a flop's
+   cost for a chain is its distance to the nearest flop of its class in that strip, or the new-piece
+   cost of step 4 where the strip lacks the class. A survivor pays ``move_cost_um`` for any chain
+   but its previous one. Of the survivors that leave an over-full chain, exactly its excess, those
+   that gain least, are balance moves, so the balance moves still equal the minimum; every other
+   survivor that changes chain is a wire move (reason ``wire`` in its ``moved`` line, counted by
+   ``change_moves``). Both memberships are ordered by step 5, and the wire moves are kept only when
+   their chains come out cheaper, change costs included.
 5. **Order.** Each chain keeps its survivors in their previous order, in pieces of one class. Where
    a class appears in more than one run, or a fall run comes after a rise run, the runs are joined in
    the fresh rule's class order (fall pieces first, then by first appearance on the chain), and the
@@ -630,11 +641,10 @@ Pass 1
    place of least bridge cost. The order is then improved by the 2-opt and Or-opt moves of a fresh
    pass 1, with the change cost added to the cost of every hop that breaks a kept hop. The same
    moves also start from the fresh pass's two constructions of the same pieces, and the cheapest of
-   the three results, change costs included, is kept. On revision B of the link controller the
-   kept order alone ended at 19,435 um of estimated scan wire and the best of three at 17,848 um,
-   because the new placement leaves the kept order where the local moves cannot reach a short
-   chain. The exchanges
-   between neighbouring chains are not made, because each would move two survivors off their chains.
+   the three results, change costs included, is kept. The two fresh constructions are improved
+   once without the change cost before they are improved with it, since the credits otherwise hold
+   the moves near a poor start. The exchanges between neighbouring chains of a fresh pass are not
+   made, because the wire moves of step 4a take their place.
 6. **Rules.** The class order, the hop limit and the functional slack rule apply to kept hops as to
    new ones. A kept hop longer than its driver's limit, or from a protected driver and more than 5 um
    longer than the distance to the driver's nearest flop of the same piece, earns no change cost, so
@@ -655,6 +665,33 @@ line with ``hold`` when one of the hops it changes is short of the target before
 ``wire`` otherwise. A previous hop that pass 2 breaks has reason ``hold`` by the same test, ``limit``
 or ``slack`` as in pass 1, and ``wire`` otherwise. Pass 2 holds each chain's count, as without
 previous chains.
+
+Wire moves on the link controller
+---------------------------------
+
+Revision B of the link controller was placed afresh, and its flops moved a median 12 um from
+revision A, more than the width of a chain's strip (about 8 um), while 425 added flops sit in bunches
+at the lanes' pins and each chain has about 10 flops of room under the bound. On revision B's pass-1
+snapshot (change cost 0.6 um), with the fresh pass at 12,320 um of estimated scan wire:
+
+======================================  ============  ===================  ===============
+membership                              scan wire     kept previous hops   survivors moved
+======================================  ============  ===================  ===============
+survivors on their chains, kept order   19,435 um     25.2%                0
+the same, best of three starts          17,193 um     23.9%                0
+wire moves, ``move_cost_um`` 20         15,408 um     23.4%                792
+wire moves, ``move_cost_um`` 3          12,857 um     21.3%                2,589
+wire moves, ``move_cost_um`` 0          12,757 um     21.2%                3,752
+======================================  ============  ===================  ===============
+
+Keeping every survivor on its chain costs 40% more scan wire than a fresh pass, far past the wire
+bar's margin of about 3%, while the wire moves give up only a few points of the kept share. The
+default of ``move_cost_um`` is 3 um. From the runs at change cost 0, a survivor left off its chain's
+strip by d um costs about 0.14 um of wire per um of d; at 3 um the survivors that stay sum to 1,634
+um of d, which predicts 232 um of wire (146 um measured), within the 261 um of half the wire margin
+that the change cost's derivation uses. Unlike the change cost, this figure was measured on revision
+B's snapshot after its start was frozen. At 3 um the estimate is 4.4% above the fresh pass, and the
+change cost of 0.6 um costs about 390 um of it, against the 209 um that its derivation expected.
 
 Change cost of the link controller
 ----------------------------------

@@ -228,6 +228,19 @@ readings are in the table.
        redone from the hops that revision A's pass 2 turned.
      - planner unit case where a turn is cheaper than the cells; the drop run's area bar and the
        report's count of hops broken for hold
+   * - D7
+     - Found on the first trial of the drop, after the plan was fixed. Revision B of the link
+       controller is placed afresh, and its flops moved a median 12 um, more than a chain's strip
+       is wide. With every survivor kept on its previous chain, pass 1 estimated 17,193 um of scan
+       wire against 12,320 um for a fresh pass, 40% more where the wire bar leaves about 3%, and
+       the bunched added flops each took a long detour to the few chains with room.
+     - serious
+     - Survivors may move to another chain for wire at a move cost (``move_cost_um``, 3 um), by one
+       assignment of every flop to the strips of a fresh cut. Such moves are reported with reason
+       ``wire`` apart from the balance moves, which stay at the minimum, and are kept only when the
+       chains come out cheaper. The drop's kept-hop targets were not changed.
+     - planner unit case ``drop_interleaved``; revision B's pass-1 snapshot (12,857 um); the drop
+       run's routed scan wire, not made yet
 
 Found in the runs
 =================

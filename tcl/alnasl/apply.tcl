@@ -18,7 +18,7 @@ namespace eval ::alnasl::apply {
     1 {gone class balance added limit slack wire}
     2 {added limit slack wire hold}
   }
-  variable move_reasons {1 {balance} 2 {wire hold}}
+  variable move_reasons {1 {balance wire} 2 {wire hold}}
   variable required_stats {
     1 {previous_flops matched survivors survivors_kept balance_moves balance_minimum added class
        hops_previous hops_survivors hops_kept cost_um}
@@ -26,7 +26,7 @@ namespace eval ::alnasl::apply {
        class hops_previous hops_survivors hops_kept hops_kept_before cost_um}
   }
   # figures that only a pass-2 round gives
-  variable second_stats {moves hops_kept_before}
+  variable second_stats {hops_kept_before}
 }
 
 proc ::alnasl::apply::fail {path number message} {
@@ -446,7 +446,7 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
     }
     set value [lindex $values 0]
     set key [string range $name 7 end]
-    if {$key eq "cost_um"} {
+    if {$key in {cost_um move_cost_um}} {
       if {![string is double -strict $value] || $value < 0} {
         fail $path $number "stat $name $value is not a length"
       }
@@ -480,7 +480,18 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
   }
 
   # the stats count the plan's own lines, so a reason of the other pass stays at zero
-  set counted [list [expr {$pass == 1 ? "balance_moves" : "moves"}] [llength [dict get $plan moved]]]
+  set by_reason {balance 0 wire 0 hold 0}
+  foreach entry [dict get $plan moved] {
+    dict incr by_reason [lindex $entry end]
+  }
+  if {$pass == 1} {
+    set counted [list balance_moves [dict get $by_reason balance]]
+    if {[dict exists $stats moves] || [dict get $by_reason wire] > 0} {
+      lappend counted moves [dict get $by_reason wire]
+    }
+  } else {
+    set counted [list moves [llength [dict get $plan moved]]]
+  }
   foreach reason $broken_reasons {
     set count [expr {[dict exists $broken_by $reason] ? [dict get $broken_by $reason] : 0}]
     if {[dict exists $stats broken_$reason] || $count > 0} {

@@ -98,7 +98,7 @@ $(FAULT_RUNS): fault-%:
 # CI's test command. Every part runs in a sub-make of its own, side by side under make -j, with
 # its log in build/test. A failed part is named and the end of its log printed. Parts are listed
 # longest first, because make starts them in this order as jobs come free.
-TEST_PARTS := planner link-reduced-start link-reduced-pass1 link-reduced-test $(FAULT_RUNS) metrics-test \
+TEST_PARTS := planner link-reduced-start link-reduced-pass1 link-reduced-test link-drop-reduced-test $(FAULT_RUNS) metrics-test \
   openroad-test small-test drop-test errors-test constraints-test planner-test shiftcheck-test aes-synth-reduced \
   aes-bench link-lint link-bench aes-lint verdicts-test
 TEST_RUNS := $(addprefix test-,$(TEST_PARTS))
@@ -114,6 +114,7 @@ test-planner-test test-openroad-test test-errors-test test-small-test: test-plan
 test-drop-test: test-planner
 test-link-reduced-pass1: test-planner test-link-reduced-start
 test-link-reduced-test test-constraints-test: test-link-reduced-pass1
+test-link-drop-reduced-test: test-link-reduced-test
 test-link-bench: test-link-lint
 test-aes-bench: test-aes-lint
 

@@ -373,8 +373,10 @@ its previous chain            ``class``)
 A flop on no previous chain that the classification puts on the chains is an added flop. A previous
 hop is the hop between two previous flops next to each other on a previous chain, in shift order;
 the hops from the ports are not counted. A hop between survivors is kept when the two are still next
-to each other on the same chain and in the same order, with nothing between them but the tool's
-latches, delay cells and buffers.
+to each other on one chain and in the same order, with nothing between them but latches, delay
+cells and buffers. That chain is usually their previous one, but two survivors that a wire move took
+to another chain together keep their hop too. ``tools/drop_compare.py`` counts the two kinds apart
+from the SCANDEFs alone.
 
 The chain spec must keep the previous chain count and the ports of each chain, and the previous
 chains must belong to this design. The checks, with their errors in the table of errors below, are:

@@ -28,7 +28,7 @@ file and any plan left at ``PLAN`` by an earlier run, so it never leaves a plan 
 snapshot always gives the same plan byte for byte, whatever the order of its lines, because the only
 random numbers are those of the reorder's kicks, drawn from a generator with a fixed seed, and every
 sort breaks its ties by name or position (the nearest flops of a flop by distance, then name). On a synthetic snapshot of about 45,000 instances,
-9,000 scan flops, 12 macros and 16 chains, pass 1 takes about 4 s and pass 2 about 6 s, in about
+9,000 scan flops, 12 macros and 16 chains, pass 1 takes about 5 s and pass 2 about 6 s, in about
 150 MB of memory.
 
 The pass follows the snapshot's ``stage`` line: ``place`` is pass 1 and ``cts`` is pass 2. Pass 2
@@ -171,7 +171,7 @@ Chain counts
 Each group gets one chain. Every further chain goes to the group whose ceil(flops / chains) is
 largest, with ties going to the group with more flops and then to the group whose first class name
 sorts first. The longest chain is therefore as short as the mixing rules allow. Within a group of F
-flops on C chains, the first F mod C chains in port order take ceil(F / C) flops and the others
+flops on C chains, the first F mod C chains of the cut (below) take ceil(F / C) flops and the others
 floor(F / C).
 
 For example, 5,000 core, 2,010 transmit and 1,990 receive flops on 16 chains with the domains kept
@@ -193,9 +193,10 @@ Class order and cut
 
 Within a group the classes are laid end to end: every ``fall`` class before every ``rise`` class, and
 classes of one edge in order of the mean position of their flops along the port axis. The sequence is
-then cut into the group's chain lengths in port order. A chain therefore holds one or more class
-pieces, always with its fall pieces ahead of its rise pieces. A rise flop followed by a fall flop of
-the same shift clock would move data two stages in one cycle, and the cut never builds that order.
+then cut into the group's chain lengths. A chain therefore holds one or more class pieces, always with
+its fall pieces ahead of its rise pieces. A rise flop followed by a fall flop of the same shift clock
+would move data two stages in one cycle, and the cut never builds that order. The chains of the cut
+get their port pairs from the group's run only after the geometry below is known (Port pairs).
 
 Geometry
 --------
@@ -203,19 +204,79 @@ Geometry
 The flops of a class are split among the chains that hold its pieces by strips perpendicular to the
 port edge. They are sorted along the port axis (ties by the other coordinate, then by name) and handed
 out in piece order, each piece taking its count from one end. The sweep direction decides which end
-goes first. The first class of a group sweeps with the port order. Every later class sweeps in the
-direction that puts the centre of its first piece nearer to the centre of the piece before it on the
-same chain, so that the two pieces at a class boundary lie in neighbouring strips rather than on
-opposite sides of the die. A class whose first piece starts a fresh chain sweeps with the port order.
-Ties also go with the port order.
+goes first. The first class of a group sweeps up the port axis, so the first chain of the cut takes
+the lowest strip. Every later class sweeps in the direction that puts the centre of its first piece
+nearer to the centre of the piece before it on the same chain, so that the two pieces at a class
+boundary lie in neighbouring strips rather than on opposite sides of the die. A class whose first
+piece starts a fresh chain sweeps up the axis, and so do ties.
 
 After ordering, flops are exchanged between the pieces of one class on chains that are neighbours in
-port order. An exchange swaps two flops and puts each at its cheapest place in the other piece, so
+the cut. An exchange swaps two flops and puts each at its cheapest place in the other piece, so
 the counts never change. A flop is tried only when the nearest flop of the other piece is nearer to it
 than the nearest flop of its own piece. It tries the five flops of the other piece nearest to it, and
 the places tried are those beside the eight flops nearest to the incoming flop. An exchange is kept
 when it shortens the two chains together by more than 0.1 um, and the two chains are then improved
 again as below. Exchanges stop after three rounds or when a round keeps nothing.
+
+Port pairs
+----------
+
+A class that sweeps back after a class boundary runs against the port axis, so the cut's chains do not
+lie in port order, and a chain given the pair of the same rank can sit far to one side of it. Before
+ordering, the group's run of port pairs is therefore dealt out to the chains of its cut by a
+minimum-cost assignment. The cost of a pair for a chain is the hop cost from the pair's scan-in port
+to the nearest flop of the chain's first piece plus the hop cost from the nearest flop of its last
+piece to the scan-out port, a hop past the flop's limit included at 1,000 um more. These are the
+flops that the ordering starts from. Costs are compared to 0.001 um, and of the assignments of least
+cost the one nearest to port order (the least sum of the differences between a chain's place in the
+cut and its pair's rank) is taken, so a group whose strips already lie over their pairs keeps port
+order. A pair never leaves its group's run, and the pieces and counts of every chain stay as the cut
+made them. With previous chains every chain keeps its own pair (Netlist drop).
+
+This cost can miss the ends that the ordering then chooses. When any pair moves, the pass is
+therefore made twice, with the pairs by cost and with every pair in port order, each through the
+ordering and the exchanges, and the pairs by cost are kept only when the hop costs of all chains come
+out more than 0.01 um lower with them. A fresh pass 1 thus never plans more hop cost than port order
+would, for about twice its ordering time (pass 1 of the full-size link controller went from 2 s to
+4 s).
+
+For example, take four port pairs on the south edge at x = 20, 50, 80 and 110 um, 20 receive fall
+flops at the east end (x = 114 to 127 um, y = 60 to 62 um) and 100 receive rise flops in 20
+columns from x = 10 to 124 um (y = 20 to 42 um), all in one group. The first chain of the cut takes
+the 20 fall flops and 10 rise flops, and the rise class then sweeps west from the fall piece, so the
+cut's chains lie from east to west:
+
+=============  ==================  ==============  =========  ==============  =========
+chain of cut   flops along x (um)  pair by rank    port hops  pair by cost    port hops
+=============  ==================  ==============  =========  ==============  =========
+0              114 to 127          0 (20 um)       272.5 um   3 (110 um)      92.5 um
+1              82 to 112           1 (50 um)       110.6 um   2 (80 um)       50.6 um
+2              46 to 76            2 (80 um)       54.0 um    1 (50 um)       47.2 um
+3              10 to 40            3 (110 um)      185.8 um   0 (20 um)       50.6 um
+=============  ==================  ==============  =========  ==============  =========
+
+The port hops fall from 622.9 um to 240.9 um and the scan wire from 1,213.0 um to 831.0 um. By rank
+the scan-in hop of the first chain of the cut runs 154.7 um, past the hop limit, and the plan takes
+five hop-limit buffers where by cost it takes one. On the full-size pass-1 snapshots the planner's
+``wire_um`` is:
+
+===============================================  ==============  ==============  ====================
+snapshot                                         pairs by rank   pairs by cost   port hops
+===============================================  ==============  ==============  ====================
+link controller, revision A                      11,837.8 um     11,301.2 um     1,166.0 to 623.8 um
+link controller, revision B, no previous chains  12,320.4 um     11,509.5 um     1,179.0 to 504.5 um
+AES-GCM engine                                   3,933.3 um      3,933.3 um      104.2 um, unchanged
+===============================================  ==============  ==============  ====================
+
+On the link controller the receive rise class swept east to west over the pairs of chains 0 to 5,
+and the assignment moves twelve of the sixteen chains to another pair. The AES-GCM engine's strips
+already lie over their pairs, and its plan is unchanged.
+
+Pass 2 still tries its swaps between chains that are neighbours in port order, which after the
+assignment are neighbours on the die but not always in the cut. On the link controller's pass-2
+snapshot with its ports and port buffers moved to the pairs above, swaps between neighbours in the
+cut gave 65 um less wire and 32 more delay cells (2.0 um2), about the same cost at the reorder's
+area weight, so the rule of pass 2 was left as it was.
 
 Hop cost
 ========
@@ -672,7 +733,8 @@ Wire moves on the link controller
 Revision B of the link controller was placed afresh, and its flops moved a median 12 um from
 revision A, more than the width of a chain's strip (about 8 um), while 425 added flops sit in bunches
 at the lanes' pins and each chain has about 10 flops of room under the bound. On revision B's pass-1
-snapshot (change cost 0.6 um), with the fresh pass at 12,320 um of estimated scan wire:
+snapshot (change cost 0.6 um), with the fresh pass at 12,320 um of estimated scan wire while it gave
+port pairs by rank:
 
 ======================================  ============  ===================  ===============
 membership                              scan wire     kept previous hops   survivors moved
@@ -692,6 +754,9 @@ um of d, which predicts 232 um of wire (146 um measured), within the 261 um of h
 that the change cost's derivation uses. Unlike the change cost, this figure was measured on revision
 B's snapshot after its start was frozen. At 3 um the estimate is 4.4% above the fresh pass, and the
 change cost of 0.6 um costs about 390 um of it, against the 209 um that its derivation expected.
+The fresh pass now gives port pairs by cost (Port pairs) and comes to 11,510 um. A drop keeps every
+chain on its previous pair, so the 675 um that the pairs save on the port hops of the fresh pass is
+out of its reach.
 
 Change cost of the link controller
 ----------------------------------

@@ -1,5 +1,7 @@
 #include "allocate.h"
 
+#include <limits>
+
 namespace alnasl {
 
 std::vector<int> chainCounts(const std::vector<GroupSize>& groups, int chains) {
@@ -56,6 +58,54 @@ std::vector<CutPiece> cutClasses(const std::vector<long>& classFlops, const std:
         }
     }
     return pieces;
+}
+
+// Hungarian method with row and column potentials, one row added at a time
+std::vector<int> assignRows(const std::vector<std::vector<long long>>& cost) {
+    int n = static_cast<int>(cost.size());
+    const long long infinite = std::numeric_limits<long long>::max() / 4;
+    std::vector<long long> rowPotential(n + 1, 0), columnPotential(n + 1, 0);
+    std::vector<int> rowOf(n + 1, 0), way(n + 1, 0);
+    for (int row = 1; row <= n; ++row) {
+        rowOf[0] = row;
+        int column = 0;
+        std::vector<long long> least(n + 1, infinite);
+        std::vector<char> used(n + 1, 0);
+        do {
+            used[column] = 1;
+            int current = rowOf[column], next = 0;
+            long long delta = infinite;
+            for (int j = 1; j <= n; ++j) {
+                if (used[j]) continue;
+                long long reduced = cost[current - 1][j - 1] - rowPotential[current] - columnPotential[j];
+                if (reduced < least[j]) {
+                    least[j] = reduced;
+                    way[j] = column;
+                }
+                if (least[j] < delta) {
+                    delta = least[j];
+                    next = j;
+                }
+            }
+            for (int j = 0; j <= n; ++j) {
+                if (used[j]) {
+                    rowPotential[rowOf[j]] += delta;
+                    columnPotential[j] -= delta;
+                } else {
+                    least[j] -= delta;
+                }
+            }
+            column = next;
+        } while (rowOf[column] != 0);
+        do {
+            int previous = way[column];
+            rowOf[column] = rowOf[previous];
+            column = previous;
+        } while (column != 0);
+    }
+    std::vector<int> result(n, -1);
+    for (int j = 1; j <= n; ++j) result[rowOf[j] - 1] = j - 1;
+    return result;
 }
 
 }  // namespace alnasl

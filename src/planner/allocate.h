@@ -26,4 +26,7 @@ struct CutPiece {
 // Lays the classes end to end and cuts them into the chain lengths.
 std::vector<CutPiece> cutClasses(const std::vector<long>& classFlops, const std::vector<long>& lengths);
 
+// Minimum-cost assignment on a square matrix: result[row] is the column of that row.
+std::vector<int> assignRows(const std::vector<std::vector<long long>>& cost);
+
 }  // namespace alnasl

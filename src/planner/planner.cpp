@@ -251,7 +251,8 @@ void Planner::findProtected() {
 
 // pass 1
 
-void Planner::allocateChains() {
+// Returns whether any port pair moved
+bool Planner::allocateChains(bool pairsByCost) {
     int classes = static_cast<int>(classifier.classNames.size());
     std::vector<std::vector<int>> classFlops(classes);
     for (int inst : chainable) classFlops[element(inst).cls].push_back(inst);
@@ -289,12 +290,69 @@ void Planner::allocateChains() {
     std::vector<int> byRank(chains.size());
     for (const WorkChain& chain : chains) byRank[chain.rank] = chain.index;
 
+    for (WorkChain& chain : chains) {
+        chain.pieceClass.clear();
+        chain.pieceFlops.clear();
+        chain.strip = chain.rank;
+    }
+    bool moved = false;
     int nextRank = 0;
     for (size_t k = 0; k < groupOrder.size(); ++k) {
         std::vector<int> ranked(byRank.begin() + nextRank, byRank.begin() + nextRank + counts[k]);
         cutGroup(groupOrder[k].second, ranked, chains);
+        if (pairsByCost && assignPortPairs(ranked, nextRank)) moved = true;
         nextRank += counts[k];
     }
+    return moved;
+}
+
+// The cut hands its strips to the group's chains in port order, so a strip can lie far to one side
+// of its ports. The group's port pairs are therefore dealt out again by one assignment, each strip's
+// cost for a pair being the hops from the pair's ports to the nearest flops of its first and last
+// pieces. Ties keep the port order. Returns whether any pair moved.
+bool Planner::assignPortPairs(const std::vector<int>& ranked, int firstStrip) {
+    size_t n = ranked.size();
+    if (n < 2) return false;
+
+    auto nearest = [&](const std::vector<int>& flops, const Point& port) {
+        double best = 1e300;
+        for (int inst : flops) {
+            double length = router->length(port, at(inst));
+            if (length > flopLimit(inst)) length += kOverLimitPenalty;
+            best = std::min(best, length);
+        }
+        return best;
+    };
+    long long spread = static_cast<long long>(n * n);
+    std::vector<std::vector<long long>> cost(n, std::vector<long long>(n));
+    for (size_t c = 0; c < n; ++c) {
+        const WorkChain& strip = chains[ranked[c]];
+        for (size_t p = 0; p < n; ++p) {
+            const WorkChain& pair = chains[ranked[p]];
+            double um = nearest(strip.pieceFlops.front(), portAt(pair.scanIn)) +
+                        nearest(strip.pieceFlops.back(), portAt(pair.scanOut));
+            long long away = c > p ? static_cast<long long>(c - p) : static_cast<long long>(p - c);
+            cost[c][p] = std::llround(um * 1000) * spread + away;
+        }
+    }
+    std::vector<int> pairOf = assignRows(cost);
+    bool moved = false;
+    for (size_t c = 0; c < n; ++c) moved = moved || pairOf[c] != static_cast<int>(c);
+    if (!moved) return false;
+
+    std::vector<std::vector<int>> classes(n);
+    std::vector<std::vector<std::vector<int>>> flops(n);
+    for (size_t c = 0; c < n; ++c) {
+        classes[c] = std::move(chains[ranked[c]].pieceClass);
+        flops[c] = std::move(chains[ranked[c]].pieceFlops);
+    }
+    for (size_t c = 0; c < n; ++c) {
+        WorkChain& chain = chains[ranked[pairOf[c]]];
+        chain.pieceClass = std::move(classes[c]);
+        chain.pieceFlops = std::move(flops[c]);
+        chain.strip = firstStrip + static_cast<int>(c);
+    }
+    return true;
 }
 
 // The group's classes laid end to end and cut into strips, one run of pieces for each of the
@@ -382,6 +440,21 @@ void Planner::cutGroup(int g, const std::vector<int>& ranked, std::vector<WorkCh
 
 void Planner::orderChains() {
     for (WorkChain& chain : chains) orderChain(chain, true);
+}
+
+// Hop costs of every chain as ordered, port hops included
+double Planner::freshCost() {
+    double total = 0;
+    for (const WorkChain& chain : chains) {
+        int last = -1;
+        for (const auto& flops : chain.pieceFlops)
+            for (int inst : flops) {
+                total += cost1(chain, last, inst);
+                last = inst;
+            }
+        total += cost1(chain, last, -2);
+    }
+    return total;
 }
 
 double Planner::orderChain(WorkChain& chain, bool construct) {
@@ -472,11 +545,11 @@ double Planner::cost1(const WorkChain& chain, int a, int b) {
     return length > reach ? length + kOverLimitPenalty : length;
 }
 
-// Swaps flops between the pieces of one class on chains that are neighbours in port order,
+// Swaps flops between the pieces of one class on chains that are neighbours in the cut,
 // each flop going to its cheapest place in the other piece.
 void Planner::exchangePieces() {
-    std::vector<int> byRank(chains.size());
-    for (const WorkChain& chain : chains) byRank[chain.rank] = chain.index;
+    std::vector<int> byStrip(chains.size());
+    for (const WorkChain& chain : chains) byStrip[chain.strip] = chain.index;
 
     struct Flat {
         std::vector<int> seq;
@@ -534,9 +607,9 @@ void Planner::exchangePieces() {
 
     for (int round = 0; round < 3; ++round) {
         bool kept = false;
-        for (size_t r = 0; r + 1 < byRank.size(); ++r) {
-            WorkChain& a = chains[byRank[r]];
-            WorkChain& b = chains[byRank[r + 1]];
+        for (size_t r = 0; r + 1 < byStrip.size(); ++r) {
+            WorkChain& a = chains[byStrip[r]];
+            WorkChain& b = chains[byStrip[r + 1]];
             bool changed = false;
             for (size_t p = 0; p < a.pieceFlops.size(); ++p) {
                 for (size_t q = 0; q < b.pieceFlops.size(); ++q) {
@@ -1129,9 +1202,21 @@ Plan Planner::run() {
             readPrevious();
             dropChains();
         } else {
-            allocateChains();
-            orderChains();
-            exchangePieces();
+            // The pairs' hop estimate can miss the ends that ordering chooses, so the chains are
+            // also planned on the pairs in port order, which win ties.
+            if (allocateChains(true)) {
+                orderChains();
+                exchangePieces();
+                std::vector<WorkChain> byCost = chains;
+                double byCostTotal = freshCost();
+                allocateChains(false);
+                orderChains();
+                exchangePieces();
+                if (byCostTotal < freshCost() - 0.01) chains = byCost;
+            } else {
+                orderChains();
+                exchangePieces();
+            }
         }
         addLockups();
         planBuffers();

@@ -112,7 +112,8 @@ struct HopPlan {
 
 struct WorkChain {
     int index = 0;
-    int rank = 0;
+    int rank = 0;   // port order
+    int strip = 0;  // place in the fresh cut, across groups
     int scanIn = -1;
     int scanOut = -1;
     std::vector<int> pieceClass;
@@ -200,8 +201,10 @@ private:
     void findProtected();
 
     // pass 1
-    void allocateChains();
+    bool allocateChains(bool pairsByCost);
     void cutGroup(int g, const std::vector<int>& ranked, std::vector<WorkChain>& target);
+    bool assignPortPairs(const std::vector<int>& ranked, int firstStrip);
+    double freshCost();
     void orderChains();
     double orderChain(WorkChain& chain, bool construct);
     double flopLimit(int inst);

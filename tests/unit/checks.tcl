@@ -668,11 +668,16 @@ proc pc::check_allocation {} {
         set high [ceil_div $flops $count]
         set highCount [expr {$flops % $count}]
         if {$highCount == 0} { set highCount $count }
-        set lengths [lmap id [port_order $chainsOf($group)] { set lengthOf($id) }]
+        # pass 2 takes the chains as built, which need not follow a cut
+        if {$PC(pass) == 1} {
+            set lengths [lmap id [cut_order $chainsOf($group) $classesOf($group)] { set lengthOf($id) }]
+        } else {
+            set lengths [lsort -integer -decreasing [lmap id $chainsOf($group) { set lengthOf($id) }]]
+        }
         set wanted {}
         for {set i 0} {$i < $count} {incr i} { lappend wanted [expr {$i < $highCount ? $high : $flops / $count}] }
         if {$lengths ne $wanted} {
-            lappend failures "allocation: group of $classesOf($group) has lengths $lengths in port order, the rule gives $wanted"
+            lappend failures "allocation: group of $classesOf($group) has lengths $lengths in the order of the cut, the rule gives $wanted"
         }
     }
     # pass 2 keeps the chains as built, so the order rules below are pass 1's
@@ -701,7 +706,7 @@ proc pc::check_allocation {} {
     }
     dict for {group count} $counts {
         set sequence {}
-        foreach id [port_order $chainsOf($group)] {
+        foreach id [cut_order $chainsOf($group) $classesOf($group)] {
             foreach elem $P(elems,$id) {
                 if {[dict get $elem bits] == 0} continue
                 set class $PC(class,[dict get $elem inst])
@@ -727,6 +732,34 @@ proc pc::check_allocation {} {
         }
     }
     return $failures
+}
+
+# A group's chains in the order of the cut, which hands out port pairs by distance: by the places
+# of their first and last classes in the class order (fall, then mean position, then name), the
+# longer chains first among chains of one class, and then in port order
+proc pc::cut_order {ids classes} {
+    global P PC
+    set keyed {}
+    foreach class [lsort $classes] {
+        lappend keyed [list [expr {[lindex [split $class /] 1] eq "fall" ? 0 : 1}] [mean_x [group_flops [list $class]]] $class]
+    }
+    set sequence [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+    set keyed {}
+    foreach id [port_order $ids] {
+        set first ""
+        set last ""
+        set length 0
+        foreach elem $P(elems,$id) {
+            if {[dict get $elem bits] == 0} continue
+            incr length
+            set place [lsearch -exact $sequence $PC(class,[dict get $elem inst])]
+            if {$first eq ""} { set first $place }
+            set last $place
+        }
+        lappend keyed [list $first $last [expr {-$length}] $id]
+    }
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+    return [lmap item $keyed { lindex $item 3 }]
 }
 
 proc pc::group_flops {classes} {

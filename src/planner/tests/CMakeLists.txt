@@ -38,3 +38,28 @@ foreach(name ${drop_names})
       -work ${CMAKE_CURRENT_BINARY_DIR}/drop_work ${name})
   set_tests_properties(${test} PROPERTIES TIMEOUT 120 LABELS planner)
 endforeach()
+
+# Port pairs of a fresh pass 1: snapshot cases under tests/cases/planner/pairs
+set(pairs_script ${CMAKE_CURRENT_SOURCE_DIR}/pairs.tcl)
+set_property(DIRECTORY APPEND PROPERTY CMAKE_CONFIGURE_DEPENDS ${pairs_script})
+execute_process(
+  COMMAND ${ALNASL_DROP_TCLSH} ${pairs_script} -list
+  OUTPUT_VARIABLE pairs_names
+  RESULT_VARIABLE pairs_status)
+if(NOT pairs_status EQUAL 0)
+  message(FATAL_ERROR "src/planner/tests/pairs.tcl -list failed")
+endif()
+string(REGEX REPLACE "\n$" "" pairs_names "${pairs_names}")
+string(REPLACE "\n" ";" pairs_names "${pairs_names}")
+list(FILTER pairs_names INCLUDE REGEX "^(checker_)?pairs_")
+foreach(name ${pairs_names})
+  if(name MATCHES "^checker_(.*)")
+    set(test planner_checker.${CMAKE_MATCH_1})
+  else()
+    set(test planner.${name})
+  endif()
+  add_test(NAME ${test}
+    COMMAND ${ALNASL_DROP_TCLSH} ${pairs_script} -planner ${drop_planner}
+      -work ${CMAKE_CURRENT_BINARY_DIR}/pairs_work ${name})
+  set_tests_properties(${test} PROPERTIES TIMEOUT 120 LABELS planner)
+endforeach()

@@ -35,6 +35,17 @@ int main() {
     CHECK(cut[2].chain == 2 && cut[2].cls == 1 && cut[2].count == 2);
     CHECK(cut[3].chain == 2 && cut[3].cls == 2 && cut[3].count == 3);
 
+    // port pairs: the cheapest assignment, not the greedy one
+    std::vector<std::vector<long long>> pairCost = {{1, 2, 9}, {2, 10, 9}, {9, 9, 1}};
+    std::vector<int> pairOf = assignRows(pairCost);
+    CHECK_EQ(pairOf[0], 1);
+    CHECK_EQ(pairOf[1], 0);
+    CHECK_EQ(pairOf[2], 2);
+    std::vector<std::vector<long long>> reversed = {{9, 5, 1}, {5, 1, 5}, {1, 5, 9}};
+    pairOf = assignRows(reversed);
+    CHECK(pairOf[0] == 2 && pairOf[1] == 1 && pairOf[2] == 0);
+    CHECK_EQ(assignRows({{7}})[0], 0);
+
     // hold edges
     double period = 10000;
     HoldInputs in;

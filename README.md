@@ -217,10 +217,13 @@ Each entry gives the reason. Figures name the run they come from; run records ar
 5. **Port hops are planned only from measurement.** The planner has no arrival for a port, so the
    first round of pass 2 plans no delay cells on them, and the reorder can move a flop whose hop
    is short of hold to a chain's start, where only a measured round sees it.
-6. **Port pairs follow the cut, not the chains' places.** The pieces go to chains in port order,
-   so on run 10 several chains sat 40 to 80 um east or west of their port pair. Assigning pairs
-   to chains by distance would save about 2.5% of the scan wire (`runs/link_ctrl/port_hops.md`);
-   it was not made for this release.
+6. **Port pairs were given by the cut, not the chains' places**, in the release 1.0 runs: several
+   chains sat 40 to 80 um east or west of their pair (`runs/link_ctrl/port_hops.md`). A fresh pass 1
+   now gives the pairs to the cut's chains by a minimum-cost assignment of the port hops; on revision
+   A's pass-1 snapshot the planner's estimate falls from 11,837.8 to 11,301.2 um (port hops 1,166.0
+   to 623.8 um), and the AES-GCM engine's plan does not change. No full-size run has been made with
+   it yet, so the README's tables still come from the earlier rule. With previous chains each chain
+   keeps its pair.
 7. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
    about 45,000; 51,947 instances placed with taps and ties). A BCH code per lane was the last
    function added; a larger one did not map in ABC in reasonable time.

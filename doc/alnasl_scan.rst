@@ -443,6 +443,7 @@ stat                                   value
 ``change_hops_survivors``              previous hops between two survivors
 ``change_hops_kept``                   of them, kept
 ``change_hops_kept_before``            pass 2: of them, kept in the chains as built
+``change_hops_rejoined``               pass 2: of them, broken in the chains as built and joined again
 ``change_broken_REASON``               broken previous hops by reason, one line per reason
 ``change_cost_um``                     the change cost used
 ``change_move_cost_um``                pass 1: the move cost used
@@ -488,7 +489,9 @@ With previous chains the chain report adds a line per chain and the plan's lists
 ``share`` is the kept hops over the previous hops between survivors. In pass 2 the ``moved`` and
 ``broken`` lines are those of every round in turn, the ``moves`` and ``broken`` totals add up the
 rounds, and the other figures are those that the last round leaves; ``hops_kept_before`` in the
-``hops_previous`` line gives the kept hops of the chains as built.
+``hops_previous`` line gives the kept hops of the chains as built, and ``hops_rejoined`` those that
+pass 1 broke and pass 2 joined again. Such a hop is kept at the end and no longer counts its
+pass-1 reason, so the broken hops of a whole drop are pass 1's less the rejoined ones plus pass 2's.
 
 Off-chain reason codes
 ======================

@@ -13,7 +13,7 @@ import sys
 
 PASS1_REASONS = ("gone", "class", "balance", "added", "limit", "slack", "wire")
 PASS2_REASONS = ("added", "limit", "slack", "wire", "hold")
-MOVE_REASONS = {1: {"balance"}, 2: {"wire", "hold"}}
+MOVE_REASONS = {1: {"balance", "wire"}, 2: {"wire", "hold"}}
 NEEDED = {
     1: ("survivors", "kept", "balance_moves", "balance_minimum", "hops_previous", "hops_survivors",
         "hops_kept", "share"),
@@ -115,8 +115,9 @@ def main():
     # pass 1
     check("balance moves at the minimum", first["balance_moves"] == first["balance_minimum"],
           f"{first['balance_moves']} moves, minimum {first['balance_minimum']}")
-    check("pass 1: a balance move line for every balance move",
-          len(moved1) == first["balance_moves"] and set(moved1) <= MOVE_REASONS[1],
+    check("pass 1: a moved line for every balance and wire move",
+          moved1.count("balance") == first["balance_moves"]
+          and moved1.count("wire") == first.get("moves", 0) and set(moved1) <= MOVE_REASONS[1],
           f"{len(moved1)} moved lines, reasons {reasons(moved1)}")
     broken_after1 = first["hops_previous"] - first["hops_kept"]
     check("pass 1: one reason of pass 1 for every broken previous hop",
@@ -145,11 +146,14 @@ def main():
     for counts in (counts1, counts2):
         for reason, count in counts.items():
             whole[reason] = whole.get(reason, 0) + count
-    broken_whole = len(broken1) + len(broken2)
+    # a hop that pass 1 broke and pass 2 joined again is kept, and loses its pass-1 reason
+    rejoined = second.get("hops_rejoined", 0)
+    broken_whole = len(broken1) - rejoined + len(broken2)
     check("drop: every previous hop kept or broken once, with one reason",
-          second["hops_kept"] + broken_whole == second["hops_previous"],
-          f"{second['hops_kept']} kept + {len(broken1)} broken in pass 1 + {len(broken2)} in pass 2, "
-          f"of {second['hops_previous']} previous hops; by reason "
+          second["hops_kept"] + broken_whole == second["hops_previous"]
+          and second["hops_kept"] == second["hops_kept_before"] - len(broken2) + rejoined,
+          f"{second['hops_kept']} kept + {len(broken1)} broken in pass 1 - {rejoined} joined again "
+          f"+ {len(broken2)} broken in pass 2, of {second['hops_previous']} previous hops; by reason "
           + " ".join(f"{reason} {whole[reason]}" for reason in sorted(whole) if whole[reason]))
 
     if options.share1 is not None:

@@ -1097,7 +1097,7 @@ void Planner::addChanges() {
     };
 
     // hops
-    long hopsPrevious = 0, hopsSurvivors = 0, hopsKept = 0, keptBefore = 0;
+    long hopsPrevious = 0, hopsSurvivors = 0, hopsKept = 0, keptBefore = 0, rejoined = 0;
     std::map<std::string, long> brokenBy;
     for (int c = 0; c < n; ++c) {
         const std::vector<int>& list = drop.chains[c];
@@ -1116,6 +1116,8 @@ void Planner::addChanges() {
             if (both && finalNext[a.inst] == b.inst) {
                 ++hopsKept;
                 ++perChain[c].hopsKept;
+                // a hop that the chains as built had broken and this round joined again
+                if (second && !keptAsBuilt) ++rejoined;
                 continue;
             }
 
@@ -1165,6 +1167,7 @@ void Planner::addChanges() {
     s.push_back({"change_hops_survivors", std::to_string(hopsSurvivors)});
     s.push_back({"change_hops_kept", std::to_string(hopsKept)});
     if (second) s.push_back({"change_hops_kept_before", std::to_string(keptBefore)});
+    if (second) s.push_back({"change_hops_rejoined", std::to_string(rejoined)});
     for (const char* reason : {"gone", "class", "balance", "added", "limit", "slack", "wire", "hold"})
         s.push_back({std::string("change_broken_") + reason, std::to_string(brokenBy[reason])});
     s.push_back({"change_cost_um", compact(drop.changeCost)});

@@ -26,7 +26,7 @@ namespace eval ::alnasl::apply {
        class hops_previous hops_survivors hops_kept hops_kept_before cost_um}
   }
   # figures that only a pass-2 round gives
-  variable second_stats {hops_kept_before}
+  variable second_stats {hops_kept_before hops_rejoined}
 }
 
 proc ::alnasl::apply::fail {path number message} {
@@ -532,7 +532,7 @@ proc ::alnasl::apply::merge_change {earlier later} {
   set given {}
   foreach entry [dict get $later change_stats] {
     lassign $entry number name value
-    if {$name eq "change_moves" || [string match change_broken_* $name]} {
+    if {$name in {change_moves change_hops_rejoined} || [string match change_broken_* $name]} {
       if {[dict exists $first $name]} {
         set value [expr {$value + [dict get $first $name]}]
       }
@@ -545,7 +545,8 @@ proc ::alnasl::apply::merge_change {earlier later} {
   # a count that only the earlier rounds gave
   foreach entry [dict get $earlier change_stats] {
     set name [lindex $entry 1]
-    if {($name eq "change_moves" || [string match change_broken_* $name]) && ![dict exists $given $name]} {
+    if {($name in {change_moves change_hops_rejoined} || [string match change_broken_* $name])
+        && ![dict exists $given $name]} {
       lappend merged $entry
     }
   }

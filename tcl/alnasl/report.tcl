@@ -192,7 +192,7 @@ proc ::alnasl::write_change_lines {out pass plan} {
     }
   }
   set line {total change}
-  foreach key {hops_previous hops_survivors hops_kept_before hops_kept} {
+  foreach key {hops_previous hops_survivors hops_kept_before hops_rejoined hops_kept} {
     if {[dict exists $stats $key]} {
       lappend line $key [dict get $stats $key]
     }

@@ -213,6 +213,25 @@ from these lines, and reads a snapshot without them by its older rule::
     arrival_late u_lane[0].u_tx.crc_q[3] CLK 331.5   # late, fast corner
     clocknet clk_core_leaf_12 281.0 310.0           # early and late at the net's driver, fast corner
 
+The shift view keeps the input and output delays that the written SDC sets on the scan ports, and
+after the tree it gives each scan port with a delay a line of its own. A scan-in port gets the arrival
+of its data at the pin, the earliest at the fast corner and the latest at the slow one. A scan-out
+port gets what its checks ask at the pin: the earliest arrival that hold allows at the fast corner,
+and the latest that setup allows at the slow one. Each figure is a time after the port clock's edge
+that the delay names (``rise``, or ``fall`` for a delay given with ``-clock_fall``), the setup
+requirement after the edge of the setup check. A delay referred to a register's clock pin includes
+that pin's arrival, and a requirement includes the clock uncertainty of its check, as the ``hold``
+and ``setup`` lines do::
+
+    port_arrival scan_in[0] rise 305.0 1236.0     # edge, fast and slow arrival after it
+    port_required scan_out[0] rise 315.0 -309.0   # edge, hold requirement (fast), setup requirement (slow)
+
+In this example the delays are 0 ps minimum and 760 ps maximum against a register clock pin that the
+tree reaches at 305 ps (early, fast corner) and 476 ps (late, slow corner), with 10 ps of hold and 25
+ps of setup uncertainty. A port without a delay has no line. The planner predicts the hops at the
+ports from these lines, and a snapshot without them is read by the older rule, which leaves those
+hops to a measured round.
+
 The snapshot of a second round in pass 2 also holds the slacks that the shift view measured on the
 first round's result, at the scan input of each chained element. A ``-`` stands for a slack that the
 view does not give::

@@ -627,6 +627,7 @@ proc ::alnasl::extract::measure {spec stage work views} {
                  margins [::alnasl::views::margin_commands $sdc] \
                  port_delays [::alnasl::views::port_commands $sdc \
                                 [concat [dict get $spec scan_in] [dict get $spec scan_out]]] \
+                 scan_inputs [dict get $spec scan_in] \
                  scan_outputs [dict get $spec scan_out] \
                  case [::alnasl::spec::shift_case $spec] \
                  side_pins [dict get $paths pins]]
@@ -703,6 +704,26 @@ proc ::alnasl::extract::timing_lines {figures} {
       foreach entry [dict get $figures $kind] {
         lassign $entry inst pin value
         lappend lines [list $kind $inst $pin $value]
+      }
+    }
+  }
+
+  # Scan ports, where both corners give the same edge
+  foreach {keyword fast_kind slow_kind} {port_arrival port_arrival_fast port_arrival_slow
+                                         port_required port_hold_required port_setup_required} {
+    set slow {}
+    if {[dict exists $figures $slow_kind]} {
+      foreach entry [dict get $figures $slow_kind] {
+        dict set slow [lindex $entry 0] [lrange $entry 1 2]
+      }
+    }
+    if {![dict exists $figures $fast_kind]} {
+      continue
+    }
+    foreach entry [dict get $figures $fast_kind] {
+      lassign $entry port edge fast
+      if {[dict exists $slow $port] && [lindex [dict get $slow $port] 0] eq $edge} {
+        lappend lines [list $keyword $port $edge $fast [lindex [dict get $slow $port] 1]]
       }
     }
   }

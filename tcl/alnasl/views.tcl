@@ -361,6 +361,83 @@ proc ::alnasl::views::check_margin {from_pin to_pin role min_max} {
   return $best
 }
 
+# Clock and edge time (ps) of the edge that launched a data path, read from its tag
+proc ::alnasl::views::launch_edge {path} {
+  if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock_name mark]} {
+    return ""
+  }
+  set clock [sta::find_clock $clock_name]
+  if {$clock eq "NULL" || $clock eq ""} {
+    return ""
+  }
+  set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+  return [list $edge [expr {[$clock time $edge] * 1e12}]]
+}
+
+# The port clock's edge and the data arrival after it at a scan-in port:
+# the earliest at the fast corner, the latest at the slow one
+proc ::alnasl::views::port_arrival {port_name min_max} {
+  set pin [sta::find_pin $port_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set best ""
+  foreach vertex [sta::Pin_vertices $pin] {
+    if {$vertex eq "NULL" || $vertex eq ""} {
+      continue
+    }
+    foreach transition {rise fall} {
+      set iterator [$vertex path_iterator $transition $min_max]
+      while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {[string match "*(clock *" [$path tag]] || ![finite [$path arrival]]} {
+          continue
+        }
+        set launch [launch_edge $path]
+        if {$launch eq ""} {
+          continue
+        }
+        set after [expr {[$path arrival] * 1e12 - [lindex $launch 1]}]
+        if {$best eq "" || ($min_max eq "min" && $after < [lindex $best 1])
+            || ($min_max eq "max" && $after > [lindex $best 1])} {
+          set best [list [lindex $launch 0] $after]
+        }
+      }
+      $iterator finish
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [list [lindex $best 0] [format %.1f [lindex $best 1]]]
+}
+
+# The port clock's edge and the requirement after it of a check at a
+# scan-out port: the earliest arrival for hold, the latest for setup. The
+# timer gives the check in the frame of the launch it timed, so the
+# capture edge is taken back to the one that the planner's rule picks for
+# that launch: the latest not later than it, and a period on for setup.
+proc ::alnasl::views::port_requirement {end check period} {
+  set path [$end path]
+  set launch [launch_edge $path]
+  if {$launch eq ""} {
+    return ""
+  }
+  set capture_edge [$end target_clk_edge]
+  set capture [expr {[$capture_edge time] * 1e12}]
+  set launch_time [lindex $launch 1]
+  set at [expr {$capture + floor(($launch_time - $capture) / $period + 1e-9) * $period}]
+  set arrival [expr {[$path arrival] * 1e12}]
+  set slack [expr {[$end slack] * 1e12}]
+  if {$check eq "hold"} {
+    set required [expr {$arrival - $slack - $at}]
+  } else {
+    set required [expr {$arrival + $slack - $at - $period}]
+  }
+  set edge [expr {abs(fmod($capture, $period)) < 1e-3 ? "rise" : "fall"}]
+  return [list $edge [format %.1f $required]]
+}
+
 proc ::alnasl::views::child_main {job} {
   set out [open [dict get $job figures] w]
   suppress_message STA 1212
@@ -509,10 +586,12 @@ proc ::alnasl::views::child_main {job} {
       }
     }
 
-    # Slack at each scan-out port against its output delay
+    # Slack at each scan-out port against its output delay, and the port's
+    # own requirement: hold at the fast corner, setup at the slow one
     if {[dict exists $job scan_outputs]} {
       set kinds [expr {$min_max eq "min" ? {min port_hold_slack}
                        : {max port_setup_slack min port_hold_slack_slow}}]
+      set period_ps [dict get $job period]
       foreach port_name [dict get $job scan_outputs] {
         foreach {path_delay kind} $kinds {
           set ends [find_timing_paths -to [get_ports $port_name] -path_delay $path_delay \
@@ -520,8 +599,25 @@ proc ::alnasl::views::child_main {job} {
           foreach end $ends {
             if {![$end is_unconstrained] && [finite [$end slack]]} {
               puts $out [list $kind $port_name [ps [$end slack]]]
+              if {$path_delay eq $min_max} {
+                set check [expr {$min_max eq "min" ? "hold" : "setup"}]
+                set required [port_requirement $end $check $period_ps]
+                if {$required ne ""} {
+                  puts $out [list port_${check}_required $port_name {*}$required]
+                }
+              }
             }
           }
+        }
+      }
+    }
+
+    # Data arrival at each scan-in port after its input delay's edge
+    if {[dict exists $job scan_inputs]} {
+      foreach port_name [dict get $job scan_inputs] {
+        set arrival [port_arrival $port_name $min_max]
+        if {$arrival ne ""} {
+          puts $out [list port_arrival_[dict get $job corner] $port_name {*}$arrival]
         }
       }
     }

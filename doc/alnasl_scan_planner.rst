@@ -48,7 +48,9 @@ read as they stand. The keys of ``lpin`` are ``function``, ``cap``, ``max_cap``,
 error. A ``-`` in the ``max_cap`` or ``max_slew`` field of a ``drive`` line stands for a limit that
 Liberty does not give, and the Liberty pin or the default below is used instead. A ``-`` in a slack
 field of a ``measured`` line stands for a slack that was not measured, and a second ``measured`` line
-for the same pin is an error. A name may appear once as an instance, once as a net and once as a port.
+for the same pin is an error. So is a second port line for one port, a ``port_arrival`` line for a
+port that is not an input, a ``port_required`` line for one that is not an output, and an edge other
+than ``rise`` or ``fall``. A name may appear once as an instance, once as a net and once as a port.
 
 The message names the error of the specification's error table, then the cause::
 
@@ -423,6 +425,35 @@ early rule (no lines)  none       300                 300 + 45 + 0.5 - (300 + 15
 Against a 20 ps target the hop between leaves is 6 ps short and takes a delay cell, while the hop
 within the leaf needs nothing.
 
+Port hops
+---------
+
+A hop from a scan-in port or into a scan-out port is predicted from the port's line in the snapshot,
+like a hop between two elements. The scan-in port launches at the edge that its line names (offset 0
+for ``rise``, T/2 for ``fall``), and its data arrival at the fast corner takes the place of arr_A +
+c2q_A. The scan-out port captures at its edge, and its hold requirement takes the place of cap_B +
+h_B::
+
+    from a scan-in port:   (a + arrival_port + d_hop) - (b + cap_B + h_B)
+    into a scan-out port:  (a + arr_A + c2q_A + d_hop) - (b + required_port)
+
+b follows the rule above, and d_hop counts the port buffer with the other cells on the hop. The wire
+runs to the port's pin centre and is loaded by the element's scan input or by the port buffer's
+input. The setup check takes the slow figures against the next capture: the port's slow arrival, or
+its setup requirement after the capture edge a period on.
+
+The timer gives a port hop no reconvergence credit, even when the port's delay is referred to a
+register's clock pin, because it takes that pin's early arrival for the hold launch and its late
+arrival for the setup launch. cap_B is therefore B's late arrival without credit, and the
+reference's arrival is already in the port's figures. For example, take a scan budget of 0 ps
+minimum delay against a ``clk_core`` register that the tree reaches at 305 ps (early, fast corner),
+a port buffer of 13.7 ps, and a ``clk_rx`` flop at the chain's start whose clock arrives at 318 ps
+(late) with a hold time of 10 ps. With the wire left out, the hop is 305 + 13.7 - (318 + 10) = -9.3
+ps and takes one ``HB3xp67`` (30.3 ps) to reach 21.0 ps against a 20 ps target.
+
+A port without a line (no delay in the SDC) is not predicted. Its hops carry no slack and get no
+delay cells until a round measures them.
+
 A chained element without an ``arrival`` line is the error no clock arrival, and a hop into an element
 whose scan input has no ``hold`` line is the error unconstrained hop. An element without a ``clk2q``
 line is a bad snapshot.
@@ -437,7 +468,9 @@ put at the cheapest place in a piece of its class that lengthens no protected ho
 limit, or at the cheapest place of all when there is none.
 
 The cost of a hop in pass 2 is its route length, plus 1,000 um when it is longer than its driver's
-limit, plus a charge for its predicted hold slack without delay cells. A hop that falls short of ``hold_target_ps`` is charged 40 um for every um2 of the delay
+limit, plus a charge for its predicted hold slack without delay cells. A predicted port hop is
+charged the same way, with its port buffer as built counted in the slack, so the reorder can put a
+flop whose clock arrives early enough at a chain's start. A hop that falls short of ``hold_target_ps`` is charged 40 um for every um2 of the delay
 cells that the deficit would take (chosen as below), plus 0.1 um for every ps of the deficit. An
 ``HB1xp67`` of 0.058 um2 thus weighs about 2.3 um of wire. The cell charge counts what the hop really costs, since a
 hop 1 ps short takes the same cell as one 15 ps short, and the small charge per ps steers the search
@@ -520,7 +553,8 @@ the longest cell. On ASAP7 ``HB1xp67`` gives 15.0 ps at the fast corner for 0.05
 reorder's area charge uses the same choice. Cells are dropped from the longest while the shift setup
 check at the slow corner would fail. The cells are placed in the row of the capturing element, side by
 side to the left of it (to its right at the core edge), or to the right of the driver when the driver
-is protected. A hop that still misses keeps its predicted slack on its ``hop`` line. Buffers for hop
+is protected. The cells of a port hop go beside the element at the port: to the left of the first
+element, or to the right of the last. A hop that still misses keeps its predicted slack on its ``hop`` line. Buffers for hop
 limits and protected drivers are planned as in pass 1 before the delay cells, and their fast delay
 counts towards the hold slack.
 
@@ -557,15 +591,17 @@ deficit.
 
 A hop whose capturing element has no ``measured`` line keeps the model's prediction.
 
-Hops from a scan-in port and into a scan-out port have no prediction, because the model has no arrival
-for a port, so the first round gives them no delay cells. In a round with measured slack such a hop is
-timed by its measured figures alone: the first element's ``measured`` line for the hop from the port,
-and the ``measured_port`` line for the hop into it. Its deficit is covered by delay cells as above,
-placed beside the first element (to its left) or beside the last (to its right). The cells are
+A port hop that joins the same element and port as in the chains as built is timed in a round with
+measured slack by its measured figures alone: the first element's ``measured`` line for the hop from
+the port, and the ``measured_port`` line for the hop into it. Without a measured figure it keeps its
+prediction from the port's line. Its deficit is covered by delay cells as above. The cells are
 dropped from the longest while the measured setup slack, less their slow delay, would fall below
 zero. Cells already on a port hop stay while the hop measures at or above the target, since the
 figure may be the slow corner's, from which the cells' fast delay cannot be taken to give the hop
-without them.
+without them. The measured figure of a port hop is the lower of the two corners' hold slack, while
+the first round predicts the fast corner only. A port budget set at the registers' mean clock
+arrival grows with the latencies at the slow corner, so a hop into a flop whose clock is late can
+be short there alone, and then only a measured round gives it cells.
 
 The port buffer is on the hop when it is measured, so it counts among the cells now on the hop, and
 the hop without cells is its measured slack less the fast delay of the port buffer and of the delay
@@ -772,8 +808,9 @@ replaces the cells of a hop, the new cells are sized with the error that the old
 error of the ``ldelay`` figures that grows with the number of cells is only partly taken out. On the
 OpenROAD-side test, four ``HB4xp67`` that measured 41 ps below their ``ldelay`` sum were replaced by
 cells for the corrected deficit, and the hop still ended 0.6 ps below its target. Hops from scan-in
-ports and into scan-out ports are not predicted, so the reorder cannot choose an element with an early
-clock for a chain's start, and their delay cells come only from a measured round. A flop that is chainable in
+ports and into scan-out ports are predicted at the fast corner only, and a port without a delay in
+the SDC not at all, so a port hop that only the slow corner finds short gets its delay cells from a
+measured round. A flop that is chainable in
 pass 2 but not on a chain (a netlist change between the passes) is inserted into a chain that holds
 its class, which can leave that chain one flop above the ceiling of the mean. A hop driven by a new
 lockup latch is not checked against a limit of its own, since the bridge is costed against the

@@ -184,6 +184,7 @@ void Planner::readChains() {
             timing[inst] = t;
         }
     }
+    readPortTiming();
 }
 
 std::vector<std::pair<int, int>> Planner::pieceRanges(const WorkChain& chain) const {
@@ -317,6 +318,89 @@ double Planner::captureArrival(const ElementTiming& launch, const ElementTiming&
     return capture.arrivalLate - credit;
 }
 
+// Port lines of the scan ports of the chains
+void Planner::readPortTiming() {
+    portModels.clear();
+    double period = snap.spec.shiftPeriod;
+    for (const WorkChain& chain : chains) {
+        for (int port : {chain.scanIn, chain.scanOut}) {
+            const auto& lines = port == chain.scanIn ? snap.portArrival : snap.portRequired;
+            auto found = lines.find(port);
+            if (found == lines.end()) continue;
+            const PortTiming& t = found->second;
+            PortModel m;
+            m.offset = t.fall ? period / 2 : 0;
+            m.fast = t.fast;
+            m.slow = t.slow;
+            portModels[port] = m;
+        }
+    }
+}
+
+// The port end of a hop from a scan-in port or into a scan-out port, when the port is timed
+const PortModel* Planner::portModel(const WorkChain& chain, int from, int to) const {
+    int port = from == kScanIn ? chain.scanIn : to == kScanOut ? chain.scanOut : -1;
+    if (port < 0 || (from < 0 && to < 0)) return nullptr;
+    auto found = portModels.find(port);
+    return found == portModels.end() ? nullptr : &found->second;
+}
+
+// The pin that ends a scan-out hop: the port buffer as built, or the first delay cell in its place
+double Planner::portLoadCap(const WorkChain& chain) const {
+    int cell = chain.portOut >= 0 ? snap.insts[chain.portOut].master : bufferMaster;
+    if (cell < 0) return 0;
+    int input = singlePin(cell, Direction::Input);
+    return input < 0 || !present(snap.cells[cell].pins[input].cap) ? 0 : snap.cells[cell].pins[input].cap;
+}
+
+// Delay of the port buffer as built on a port hop, which the reorder counts in its hold charge
+double Planner::portBufferDelay(const WorkChain& chain, int from, bool slow) const {
+    int cell = from == kScanIn ? chain.portIn : chain.portOut;
+    if (cell < 0 || !snap.master(cell).hasDelay) return 0;
+    return slow ? snap.master(cell).delaySlow : snap.master(cell).delayFast;
+}
+
+// Hold slack of a port hop at the fast corner. A scan-in port launches at its edge with its
+// data arrival in place of clock and clock-to-output, and a scan-out port captures at its edge
+// with its hold requirement in place of clock and hold time. The timer gives a port hop no
+// reconvergence credit, even where the delay is referred to a register's clock pin.
+double Planner::portHopSlack(const WorkChain& chain, int from, int to, double length, double cellDelay) const {
+    const PortModel* port = portModel(chain, from, to);
+    if (!port) return kMissing;
+    double period = snap.spec.shiftPeriod;
+    if (from == kScanIn) {
+        const ElementTiming& b = timing.at(to);
+        double capture = present(b.arrivalLate) ? b.arrivalLate : b.arrivalFast;
+        double captureAt = holdCaptureTime(port->offset, b.capture, period);
+        return (port->offset + port->fast + wireDelay(wire, length, b.inCap) + cellDelay) -
+               (captureAt + capture + b.holdFast);
+    }
+    const ElementTiming& a = timing.at(from);
+    double captureAt = holdCaptureTime(a.launch, port->offset, period);
+    return (a.launch + a.arrivalFast + a.clockToOutputFast + wireDelay(wire, length, portLoadCap(chain)) + cellDelay) -
+           (captureAt + port->fast);
+}
+
+// Shift setup slack of a port hop at the slow corner, against the next capture after the launch;
+// missing when the port is not timed or the element has no setup line
+double Planner::portHopSetup(const WorkChain& chain, int from, int to, double length, double cellDelaySlow) const {
+    const PortModel* port = portModel(chain, from, to);
+    if (!port) return kMissing;
+    double period = snap.spec.shiftPeriod;
+    if (from == kScanIn) {
+        const ElementTiming& b = timing.at(to);
+        if (!b.hasSetup) return kMissing;
+        double capture = holdCaptureTime(port->offset, b.capture, period) + period;
+        double arrival = port->offset + port->slow + wireDelay(wire, length, b.inCap) + cellDelaySlow;
+        return capture + b.arrivalSlow - b.setupSlow - arrival;
+    }
+    const ElementTiming& a = timing.at(from);
+    double capture = holdCaptureTime(a.launch, port->offset, period) + period;
+    double arrival = a.launch + a.arrivalSlow + a.clockToOutputSlow + wireDelay(wire, length, portLoadCap(chain)) +
+                     cellDelaySlow;
+    return capture + port->slow - arrival;
+}
+
 double Planner::hop2Slack(int from, int to, double length, double cellDelay) const {
     const ElementTiming& a = timing.at(from);
     const ElementTiming& b = timing.at(to);
@@ -346,8 +430,16 @@ double Planner::hop2Cost(const WorkChain& chain, int from, int to) {
     return hop2CostOf(chain, from, to, hop2Length(chain, from, to));
 }
 
-double Planner::hop2CostOf(const WorkChain&, int from, int to, double length) {
+double Planner::hop2CostOf(const WorkChain& chain, int from, int to, double length) {
     double cost = length;
+
+    // a timed port hop is charged like any other, with its port buffer on it
+    if (from < 0 || to < 0) {
+        double slack = portHopSlack(chain, from, to, length, portBufferDelay(chain, from, false));
+        double shortBy = present(slack) ? snap.spec.options.holdTargetPs - slack : 0;
+        if (shortBy > 0 && !delayCells.empty()) cost += kAreaWeight * holdCellArea(shortBy) + kHoldSlope * shortBy;
+        else if (shortBy > 0) cost += kHoldWeight * shortBy;
+    }
     if (from >= 0) {
         if (length > timing.at(from).limit) cost += kOverLimitPenalty;
         if (to >= 0) {
@@ -1006,7 +1098,7 @@ void Planner::planHoldCells() {
                 oldDelaySlow += snap.master(cell).hasDelay ? snap.master(cell).delaySlow : 0;
             }
 
-            // A port hop is timed only as measured, against the port's own budget
+            // A measured port hop is timed by its measurement, against the port's own budget
             const Measured* port = nullptr;
             if (unchanged && from == kScanIn && to >= 0 && present(timing.at(to).measured.hold))
                 port = &timing.at(to).measured;
@@ -1014,19 +1106,24 @@ void Planner::planHoldCells() {
                 auto found = snap.measuredPort.find(chain.scanOut);
                 if (found != snap.measuredPort.end() && present(found->second.hold)) port = &found->second;
             }
-            bool timed = (from >= 0 && to >= 0) || port;
+            // Otherwise it is predicted from the port's own line, as the first round does
+            bool predicted = !port && portHop && portModel(chain, from, to);
+            bool timed = (from >= 0 && to >= 0) || port || predicted;
             double bare = 0;
             double portSetup = kMissing;
             if (port) {
                 bare = port->hold - oldDelay;
                 if (present(port->setup)) portSetup = port->setup + oldDelaySlow;
+            } else if (predicted) {
+                bare = portHopSlack(chain, from, to, length, 0);
+                portSetup = portHopSetup(chain, from, to, length, 0);
             } else if (timed) {
                 bare = hop2Slack(from, to, length, 0);
             }
 
             // A hop left as built is corrected by what the applier measured on it
             double setupError = 0;
-            if (unchanged && timed && !port) {
+            if (unchanged && timed && !portHop) {
                 const ElementTiming& b = timing.at(to);
                 if (present(b.measured.hold)) bare = b.measured.hold - oldDelay;
                 if (present(b.measured.setup) && b.hasSetup)

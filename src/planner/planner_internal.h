@@ -148,6 +148,13 @@ struct ElementTiming {
     std::string outPin;
 };
 
+// Pass 2 figures of a scan port that the shift view times against its port delays
+struct PortModel {
+    double offset = 0;  // the edge that the delay names, in the shift period
+    double fast = 0;    // scan-in: data arrival after the edge; scan-out: hold requirement
+    double slow = 0;    // scan-in: data arrival after the edge; scan-out: setup requirement
+};
+
 class Planner {
 public:
     explicit Planner(const Snapshot& s) : snap(s), cases(s), classifier(s, cases) {}
@@ -273,6 +280,13 @@ private:
     double hop2Length(const WorkChain& chain, int from, int to);
     double hop2Slack(int from, int to, double length, double cellDelay) const;
     double captureArrival(const ElementTiming& launch, const ElementTiming& capture) const;
+    std::map<int, PortModel> portModels;  // by port
+    void readPortTiming();
+    const PortModel* portModel(const WorkChain& chain, int from, int to) const;
+    double portLoadCap(const WorkChain& chain) const;
+    double portBufferDelay(const WorkChain& chain, int from, bool slow) const;
+    double portHopSlack(const WorkChain& chain, int from, int to, double length, double cellDelay) const;
+    double portHopSetup(const WorkChain& chain, int from, int to, double length, double cellDelaySlow) const;
     void readLateArrival(int inst, ElementTiming& t);
     double hop2Setup(int from, int to, double length, double cellDelaySlow) const;
     double hop2Cost(const WorkChain& chain, int from, int to);

@@ -88,7 +88,8 @@ const std::set<std::string> kKeywords = {
     "alnasl-snapshot", "design", "stage", "dbu", "die", "core", "row", "wire_rc",
     "libcell", "lpin", "lseq", "ldelay", "port", "inst", "net",
     "clock", "async_clocks", "async_input", "spec",
-    "slack", "drive", "arrival", "arrival_late", "clocknet", "clk2q", "hold", "setup", "measured", "measured_port", "chain", "elem",
+    "slack", "drive", "arrival", "arrival_late", "clocknet", "clk2q", "hold", "setup", "measured", "measured_port",
+    "port_arrival", "port_required", "chain", "elem",
     "previous_chain", "previous"};
 
 class Reader {
@@ -686,6 +687,25 @@ private:
             int at = port(r, r.fields[1]);
             if (snap.measuredPort.count(at)) fail(r.line, "a second 'measured_port' line for " + r.fields[1]);
             snap.measuredPort[at] = Measured{slackField(2), slackField(3)};
+        }
+        for (const char* key : {"port_arrival", "port_required"}) {
+            bool input = std::string(key) == "port_arrival";
+            auto& lines = input ? snap.portArrival : snap.portRequired;
+            for (const Record& r : all(key)) {
+                needFields(r, 5, 5);
+                int at = port(r, r.fields[1]);
+                Direction wanted = input ? Direction::Input : Direction::Output;
+                if (snap.ports[at].direction != wanted)
+                    fail(r.line, std::string("'") + key + "' for " + r.fields[1] + ", which is not an " +
+                                     (input ? "input" : "output") + " port");
+                if (lines.count(at)) fail(r.line, std::string("a second '") + key + "' line for " + r.fields[1]);
+                PortTiming t;
+                if (r.fields[2] == "fall") t.fall = true;
+                else if (r.fields[2] != "rise") fail(r.line, "edge '" + r.fields[2] + "' is neither rise nor fall");
+                t.fast = number(r, 3);
+                t.slow = number(r, 4);
+                lines[at] = t;
+            }
         }
     }
 

@@ -150,6 +150,14 @@ struct Measured {
     double setup = kMissing;  // slow
 };
 
+// A scan port as the shift view times it against the port delays of the SDC. Times are after
+// the port clock's edge that the delay names.
+struct PortTiming {
+    bool fall = false;
+    double fast = 0;  // scan-in: data arrival at the pin; scan-out: earliest arrival that hold allows
+    double slow = 0;  // scan-in: data arrival at the pin; scan-out: latest arrival that setup allows
+};
+
 struct ChainElem {
     int inst = -1;
     std::string inPin;
@@ -248,6 +256,8 @@ struct Snapshot {
     std::map<std::pair<int, int>, double> setup;
     std::map<std::pair<int, int>, Measured> measured;
     std::map<int, Measured> measuredPort;  // at a scan-out port, by port
+    std::map<int, PortTiming> portArrival;   // scan-in ports
+    std::map<int, PortTiming> portRequired;  // scan-out ports
 
     std::vector<BuiltChain> chains;
     std::vector<PreviousChain> previous;  // by index

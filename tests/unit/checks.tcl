@@ -1337,6 +1337,9 @@ proc pc::check_hold_cells {} {
             set cells [expr {$load eq "@" ? [hop_cells_port $loadPin] : [hop_cells $load $loadPin]}]
             set holds [lmap cell $cells { expr {[scan_cell_role $cell] eq "hold" ? $cell : [continue]} }]
             if {$PC(pass) == 1 || $driver eq "@" || $load eq "@"} {
+                # a port with a timing line is predicted like an element, and its own check covers it
+                if {$PC(pass) == 2 && (($driver eq "@" && [info exists S(port_arrival,$driverPin)])
+                                       || ($load eq "@" && [info exists S(port_required,$loadPin)]))} continue
                 if {[llength $holds]} { lappend failures "holdcells: chain $id $driver to $load has delay cells [join $holds { }] where no hold is predicted" }
                 continue
             }

@@ -5,7 +5,7 @@ namespace eval pc {
         alnasl-snapshot design stage dbu die core row wire_rc
         libcell lpin lseq ldelay port inst net
         clock async_clocks async_input spec
-        slack drive arrival clk2q hold setup chain elem
+        slack drive arrival clk2q hold setup port_arrival port_required chain elem
     }
     variable planKeys {
         alnasl-plan design pass chain elem cell net connect disconnect remove off hop stat
@@ -175,6 +175,7 @@ proc pc::read_snapshot {path arrayName} {
             clk2q { need $f 4 $where; set S(clk2q,[lindex $f 1]) [lrange $f 2 3] }
             hold { need $f 4 $where; set S(hold,[lindex $f 1],[lindex $f 2]) [lindex $f 3] }
             setup { need $f 4 $where; set S(setup,[lindex $f 1],[lindex $f 2]) [lindex $f 3] }
+            port_arrival - port_required { need $f 5 $where; set S($key,[lindex $f 1]) [lrange $f 2 4] }
             chain {
                 need $f 4 $where
                 set S(chain,[lindex $f 1]) [lrange $f 2 3]

@@ -553,6 +553,147 @@ proc test::checker_port_first {} {
     t::expect_caught first "a predicted slack on a scan-out hop" [ports::check_first_round]
 }
 
+# First round with port lines: a port hop is predicted from its port's line
+# like any other hop (alnasl-scan planner, Port hops): hold at the fast corner
+# with the port buffer's delay, and the cells of the least area for its deficit
+proc ports::port_buffer_fast {cells} {
+    global S N
+    set total 0.0
+    foreach cell $cells {
+        if {[pc::scan_cell_role $cell] eq "port"} {
+            set total [expr {$total + [lindex $S(ldelay,$N(master,$cell)) 1]}]
+        }
+    }
+    return $total
+}
+
+proc ports::hold_capture {launch capture period} {
+    expr {$capture + floor(($launch - $capture) / $period + 1e-9) * $period}
+}
+
+proc ports::check_predicted {{tolerance 0.5}} {
+    global S P N PC
+    set failures {}
+    set target [pc::option S hold_target_ps]
+    set period $PC(period)
+    foreach id $P(chains) {
+        set hops [pc::chain_hops $id]
+        foreach hop [list [lindex $hops 0] [lindex $hops end]] {
+            lassign $hop driver driverPin load loadPin
+            set line [hop_line $id $driver $load]
+            set name "chain $id $driver $driverPin to $load $loadPin"
+            if {$line eq ""} {
+                lappend failures "predicted: $name has no hop line"
+                continue
+            }
+            set length [lindex $line 5]
+            if {$driver eq "@"} {
+                if {![info exists S(port_arrival,$driverPin)]} continue
+                lassign $S(port_arrival,$driverPin) edge fast slow
+                set offset [expr {$edge eq "fall" ? $period / 2.0 : 0.0}]
+                lassign [pc::offsets $load] - capture
+                set at [hold_capture $offset $capture $period]
+                set clock [lindex $S(arrival,$load,[pc::clock_pin S $N(master,$load)]) 0]
+                set wire [pc::wire_delay $length [pc::pin_cap $load $loadPin]]
+                set bare [expr {$offset + $fast + $wire - ($at + $clock + $S(hold,$load,$loadPin))}]
+                set onHop [pc::hop_cells $load $loadPin]
+                set got [names_of [hold_cells_on $load $loadPin]]
+            } else {
+                if {![info exists S(port_required,$loadPin)]} continue
+                lassign $S(port_required,$loadPin) edge fast slow
+                set offset [expr {$edge eq "fall" ? $period / 2.0 : 0.0}]
+                lassign [pc::offsets $driver] launch
+                set at [hold_capture $launch $offset $period]
+                set clock [lindex $S(arrival,$driver,[pc::clock_pin S $N(master,$driver)]) 0]
+                set onHop [pc::hop_cells_port $loadPin]
+                set portCap 0.0
+                foreach cell $onHop {
+                    if {[pc::scan_cell_role $cell] eq "port"} {
+                        set portCap [dict get $S(lpin,$N(master,$cell),A) cap]
+                    }
+                }
+                set wire [pc::wire_delay $length $portCap]
+                set bare [expr {$launch + $clock + [lindex $S(clk2q,$driver) 0] + $wire - ($at + $fast)}]
+                set got [names_of [hold_cells_on @ $loadPin]]
+            }
+            set withBuffer [expr {$bare + [port_buffer_fast $onHop]}]
+            set cells {}
+            if {$target - $withBuffer > 0} { set cells [least_area [expr {$target - $withBuffer}]] }
+            set slack [expr {$withBuffer + [fast_sum $cells]}]
+            if {$got ne $cells} {
+                lappend failures [format "predicted: %s is %.1f ps short with its port buffer and has delay cells {%s}, its port line gives {%s}" \
+                    $name [expr {$target - $withBuffer}] $got $cells]
+            }
+            set reported [lindex $line 6]
+            if {![string is double -strict $reported] || abs($reported - $slack) > $tolerance} {
+                lappend failures [format "predicted: %s has slack %s on its hop line, its port line gives %.1f ps" $name $reported $slack]
+            }
+        }
+    }
+    return $failures
+}
+
+# Every flop's clock arrives 18 ps after the scan-in port's data, and the
+# port buffer gives 13.7 ps, so the hop from scan_in[0] is 34.2 ps short of
+# the 20 ps target and takes one HB4xp67 in the first round
+proc test::port_predicted {} {
+    ports::plan port_predicted
+    t::require [pc::check_all]
+    t::require [ports::check_predicted]
+    t::require [ports::check_port_places]
+    global P
+    if {[ports::names_of [ports::hold_cells_on h0 SI]] ne "HB4xp67"} {
+        t::fail "predicted: the first round puts {[ports::names_of [ports::hold_cells_on h0 SI]]} between scan_in\[0\] and h0, not one HB4xp67"
+    }
+}
+
+proc test::checker_port_predicted {} {
+    set text [ports::plan_text port_predicted]
+    t::require [ports::check_predicted]
+    # the port line left out: the hop bare, with no slack, as the older rule has it
+    set bare [string map {"connect scan_hold_0_1 A scan_net_port_in_0\n" "" "connect scan_hold_0_1 Y scan_net_hold_0_1\n" ""
+                           "connect h0 SI scan_net_hold_0_1" "connect h0 SI scan_net_port_in_0"
+                           "net scan_net_hold_0_1\n" ""} $text]
+    set bare [rp::edit_glob $bare "hop 0 @ scan_in*" "hop 0 @ scan_in\[0\] h0 SI 4.0 -"]
+    set bare [regsub {cell scan_hold_0_1 [^\n]*\n} $bare ""]
+    set bare [rp::edit $bare "stat hold_cells 1" "stat hold_cells 0"]
+    ports::load_text port_predicted $bare bare
+    set failures [ports::check_predicted]
+    t::expect_caught predicted "a scan-in hop left bare in the first round" $failures "*scan_in*h0*{}*HB4xp67*"
+    t::expect_caught predicted "a scan-in hop without its predicted slack" $failures "*slack - *"
+    # the port buffer's delay not counted: 47.9 ps short takes HB4xp67 and HB1xp67
+    set unbuffered [string map {"HB4xp67_ASAP7_75t_R 19656" "HB1xp67_ASAP7_75t_R 19818"} $text]
+    set at [string first "\nnet scan_net_hold_0_1\n" $unbuffered]
+    set unbuffered [string replace $unbuffered $at $at "\ncell scan_hold_0_2 HB4xp67_ASAP7_75t_R 19440 2160 hold\n"]
+    set unbuffered [string map {"connect scan_hold_0_1 A scan_net_port_in_0" "connect scan_hold_0_2 A scan_net_port_in_0\nconnect scan_hold_0_2 Y scan_net_hold_0_2\nconnect scan_hold_0_1 A scan_net_hold_0_2"
+                                 "net scan_net_hold_0_1\n" "net scan_net_hold_0_1\nnet scan_net_hold_0_2\n"} $unbuffered]
+    set unbuffered [rp::edit_glob $unbuffered "hop 0 @ scan_in*" "hop 0 @ scan_in\[0\] h0 SI 4.0 40.0"]
+    set unbuffered [rp::edit $unbuffered "stat hold_cells 1" "stat hold_cells 2"]
+    ports::load_text port_predicted $unbuffered unbuffered
+    t::expect_caught predicted "cells sized without the port buffer's delay" [ports::check_predicted] "*HB1xp67 HB4xp67*"
+}
+
+# The scan-out port asks for its data 62 ps past the edge and the last flop
+# gives it 55 ps through the port buffer, so the first round puts one
+# HB3xp67 to the right of h2
+proc test::port_predicted_out {} {
+    ports::plan port_predicted_out
+    t::require [pc::check_all]
+    t::require [ports::check_predicted]
+    t::require [ports::check_port_places]
+    if {[ports::names_of [ports::hold_cells_on @ scan_out\[0\]]] ne "HB3xp67"} {
+        t::fail "predicted: the first round puts {[ports::names_of [ports::hold_cells_on @ scan_out\[0\]]]} between h2 and scan_out\[0\], not one HB3xp67"
+    }
+}
+
+proc test::checker_port_predicted_out {} {
+    set text [ports::plan_text port_predicted_out]
+    t::require [ports::check_predicted]
+    set wrong [string map {"cell scan_hold_0_1 HB3xp67_ASAP7_75t_R" "cell scan_hold_0_1 HB2xp67_ASAP7_75t_R"} $text]
+    ports::load_text port_predicted_out $wrong short
+    t::expect_caught predicted "a scan-out hop given a cell that leaves it short" [ports::check_predicted] "*scan_out*HB2xp67*HB3xp67*"
+}
+
 # Port buffers as built: kept beside their ports, following new end elements
 
 proc ports::plan_text {name} {

@@ -14,7 +14,7 @@ run() {
   fi
 }
 run make_db.tcl
-for test in test_pass1.tcl test_replay.tcl test_compare.tcl test_errors.tcl test_pass2.tcl test_measured.tcl test_ports.tcl \
+for test in test_pass1.tcl test_replay.tcl test_compare.tcl test_errors.tcl test_pass2.tcl test_measured.tcl test_ports.tcl test_ports_late.tcl \
             test_noedit.tcl test_planner.tcl test_port_buffers.tcl test_status.tcl; do
   run "$test"
 done

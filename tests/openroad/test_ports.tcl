@@ -1,4 +1,4 @@
-# Pass 2 with budgets on the scan ports: the port hops are measured and get delay cells
+# Pass 2 with budgets on the scan ports: the port hops are predicted in the first round and measured after it
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 
 set planner [file join $repo_dir build planner alnasl-plan]
@@ -10,191 +10,7 @@ set out [file join $work_dir run]
 file delete -force $out
 file mkdir $work_dir
 
-# Lines of one keyword, split on single spaces so that escaped names stay as written
-proc lines_of {path keyword} {
-  set result {}
-  if {![file exists $path]} {
-    return $result
-  }
-  foreach line [split [read_file $path] \n] {
-    set fields [split $line " "]
-    if {[lindex $fields 0] eq $keyword} {
-      lappend result [lrange $fields 1 end]
-    }
-  }
-  return $result
-}
-
-# First and last element of each chain as built in a snapshot
-proc chain_ends {path} {
-  set result {}
-  foreach elem [lines_of $path elem] {
-    lassign $elem chain inst
-    if {![dict exists $result $chain]} {
-      dict set result $chain [list $inst $inst]
-    } else {
-      dict set result $chain [list [lindex [dict get $result $chain] 0] $inst]
-    }
-  }
-  return $result
-}
-
-# Hold slack of a measured line (INST PIN) or a measured_port line (PORT)
-proc measured_hold {path name {pin ""}} {
-  set keyword [expr {$pin eq "" ? "measured_port" : "measured"}]
-  set column [expr {$pin eq "" ? 1 : 2}]
-  foreach line [lines_of $path $keyword] {
-    if {[lindex $line 0] eq $name && ($pin eq "" || [lindex $line 1] eq $pin)} {
-      return [lindex $line $column]
-    }
-  }
-  return ""
-}
-
-# Slack on the hop line of a chain that starts or ends at PORT
-proc port_hop_slack {path chain port} {
-  foreach hop [lines_of $path hop] {
-    lassign $hop id driver driver_pin load load_pin length slack
-    if {$id eq $chain && (($driver eq "@" && $driver_pin eq $port) || ($load eq "@" && $load_pin eq $port))} {
-      return $slack
-    }
-  }
-  return ""
-}
-
-# Delay cells between a scan-in port and the element it reaches, in the database; a port buffer
-# on the way is passed and not listed
-proc cells_after_port {port} {
-  set cells {}
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ([string match scan_hold_* [[$iterm getInst] getName]]
-                                     || [string match scan_port_* [[$iterm getInst] getName]])} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    if {[string match scan_hold_* [$next getName]]} {
-      lappend cells [list [$next getName] [[$next getMaster] getName]]
-    }
-    set net "NULL"
-    foreach iterm [$next getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return $cells
-}
-
-# Delay cells between the last element of a chain and its scan-out port; a port buffer on the
-# way is passed and not listed
-proc cells_before_port {port} {
-  set cells {}
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ([string match scan_hold_* [[$iterm getInst] getName]]
-                                      || [string match scan_port_* [[$iterm getInst] getName]])} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match scan_hold_* [$driver getName]]} {
-      set cells [linsert $cells 0 [list [$driver getName] [[$driver getMaster] getName]]]
-    }
-    set net "NULL"
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return $cells
-}
-
-# Delay cells that a plan's connect lines put between a net and an element's SI
-proc plan_cells_from {plan net element} {
-  set connects [lines_of $plan connect]
-  set cells {}
-  for {set depth 0} {$depth < 16} {incr depth} {
-    if {[lsearch -exact $connects [list $element SI $net]] >= 0} {
-      return $cells
-    }
-    set next ""
-    foreach connect $connects {
-      lassign $connect inst pin on
-      if {$pin eq "A" && $on eq $net && [string match scan_hold_* $inst]} {
-        set next $inst
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    lappend cells $next
-    foreach connect $connects {
-      lassign $connect inst pin on
-      if {$inst eq $next && $pin eq "Y"} {
-        set net $on
-      }
-    }
-  }
-  return {}
-}
-
-# Delay cells that a plan's connect lines put before a scan-out port
-proc plan_cells_into {plan port} {
-  set connects [lines_of $plan connect]
-  set net ""
-  foreach connect $connects {
-    lassign $connect inst pin on
-    if {$inst eq "@" && $pin eq $port} {
-      set net $on
-    }
-  }
-  set cells {}
-  for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
-    set driver ""
-    foreach connect $connects {
-      lassign $connect inst pin on
-      if {$pin eq "Y" && $on eq $net && [string match scan_hold_* $inst]} {
-        set driver $inst
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set cells [linsert $cells 0 $driver]
-    set net ""
-    foreach connect $connects {
-      lassign $connect inst pin on
-      if {$inst eq $driver && $pin eq "A"} {
-        set net $on
-      }
-    }
-  }
-  return $cells
-}
-
-# Round in which the plans create a cell, 0 when none does
-proc round_of {cell} {
-  foreach round {1 2 3 4} {
-    set plan [file join $::out [expr {$round == 1 ? "plan.txt" : "plan_$round.txt"}]]
-    foreach line [lines_of $plan cell] {
-      if {[lindex $line 0] eq $cell} {
-        return $round
-      }
-    }
-  }
-  return 0
-}
+source [file join $test_dir port_hops.tcl]
 
 load_design $start [file join $case_dir tiny_ports.sdc]
 set spec [file join $case_dir tiny_chains.tcl]
@@ -216,7 +32,7 @@ foreach corner {fast slow} {
     "the $corner shift view keeps the delays of every scan port (it has: [join [lsort -unique $kept] { }])"
 }
 
-# First round: no measured slack, so the port hops have neither prediction nor cells
+# First round: no measured slack, and every port hop predicted from its port's line
 set snapshot [file join $out snapshot.txt]
 set plan [file join $out plan.txt]
 check {[file exists $plan]} "the first round wrote its plan"
@@ -229,24 +45,40 @@ foreach line [lines_of $snapshot spec] {
   }
 }
 check {[string is double -strict $target]} "the hold target is $target ps"
-foreach port {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} chain {0 1 0 1} {
-  check {[port_hop_slack $plan $chain $port] eq "-"} "round 1 gives the hop at $port no slack"
+
+# The port lines give the SDC's delays: an input's minimum and maximum delay as its arrival,
+# an output's minimum and maximum delay, negated, as what its hold and setup require
+set port_lines [concat [lines_of $snapshot port_arrival] [lines_of $snapshot port_required]]
+foreach {port wanted} {scan_in\[0\] {rise 0.0 200.0} scan_in\[1\] {rise 120.0 200.0}
+                       scan_out\[0\] {rise 130.0 -200.0} scan_out\[1\] {rise 2000.0 -200.0}} {
+  set got [lrange [lsearch -inline -index 0 -exact $port_lines $port] 1 end]
+  check {$got eq $wanted} "the snapshot times $port as {$wanted} ({$got})"
 }
-set port_cells {}
-foreach connect [lines_of $plan connect] {
-  lassign $connect inst pin net
-  foreach port_line [lines_of $snapshot port] {
-    lassign $port_line port direction x y port_net
-    if {$port ni {scan_in[0] scan_in[1] scan_out[0] scan_out[1]}} {
-      continue
-    }
-    if {($direction eq "input" && [string match scan_hold_* $inst] && $net eq $port_net)
-        || ($inst eq "@" && $pin eq $port && [string match scan_net_hold_* $net])} {
-      lappend port_cells $connect
-    }
+
+foreach port {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} chain {0 1 0 1} {
+  set slack [port_hop_slack $plan $chain $port]
+  check {[string is double -strict $slack]} "round 1 predicts the hop at $port ($slack ps)"
+}
+set round1_out0 [plan_cells_into $plan {scan_out[0]}]
+set round1_out1 [plan_cells_into $plan {scan_out[1]}]
+puts "round 1: before scan_out\[0\] {$round1_out0}, before scan_out\[1\] {$round1_out1}"
+check {[llength $round1_out0] > 0} "round 1 puts delay cells before scan_out\[0\], which asks for 130 ps of hold"
+check {[llength $round1_out1] == 8} "round 1 puts eight delay cells before scan_out\[1\]"
+set port_nets {}
+foreach port_line [lines_of $snapshot port] {
+  lassign $port_line port direction x y port_net
+  if {$port in {scan_in[0] scan_in[1]}} {
+    lappend port_nets $port_net
   }
 }
-check {![llength $port_cells]} "round 1 puts no delay cell on a port hop ([join $port_cells {, }])"
+set in_cells1 {}
+foreach connect [lines_of $plan connect] {
+  lassign $connect inst pin net
+  if {[string match scan_hold_* $inst] && $pin eq "A" && ($net in $port_nets || [string match scan_net_port_in_* $net])} {
+    lappend in_cells1 $inst
+  }
+}
+check {![llength $in_cells1]} "round 1 puts no delay cell on a scan-in hop, which meets the target at the fast corner ([join $in_cells1 {, }])"
 
 # The result of round 1 is measured at the ports, and its misses there give round 2
 set snapshot [file join $out snapshot_2.txt]
@@ -266,7 +98,8 @@ check {[string is double -strict $hold_out0]} "scan_out\[0\] has a measured_port
 check {[string is double -strict $hold_out1]} "scan_out\[1\] has a measured_port line"
 check {[string is double -strict $hold_in0] && $hold_in0 >= $target} \
   "the falling-edge flop behind scan_in\[0\] keeps its hold"
-check {[string is double -strict $hold_out0] && $hold_out0 < $target} "the hop into scan_out\[0\] is short"
+check {[string is double -strict $hold_out0] && $hold_out0 >= $target} \
+  "the hop into scan_out\[0\] meets the target with round 1's cells"
 check {[string is double -strict $hold_out1] && $hold_out1 < -1000} "the hop into scan_out\[1\] is short by about 2 ns"
 
 # scan_in[1] meets the target at the fast corner (120 ps less the flop's fast clock
@@ -289,7 +122,30 @@ check {[string is double -strict $arrival] && [string is double -strict $hold_ti
 check {[string is double -strict $hold_in1] && $hold_in1 < $target} \
   "the hop from scan_in\[1\] is short, at the slow corner"
 
-# Round 2 puts delay cells on the short port hops, sized from the measured slack
+# Round 1's predictions of the port hops that it kept, against the fast corner of the round 2 view
+set predicted_in1 [port_hop_slack $plan 1 {scan_in[1]}]
+set predicted_out0 [port_hop_slack $plan 0 {scan_out[0]}]
+set fast_in1 ""
+set fast_out0 ""
+set figures_path [file join $out views_2 shift_fast.figures]
+if {[file exists $figures_path]} {
+  foreach line [split [read_file $figures_path] \n] {
+    if {[lindex $line 0] eq "hold_slack" && [lindex $line 1] eq $first1 && [lindex $line 2] eq "SI"} {
+      set fast_in1 [lindex $line 3]
+    }
+    if {[lindex $line 0] eq "port_hold_slack" && [lindex $line 1] eq {scan_out[0]}} {
+      set fast_out0 [lindex $line 2]
+    }
+  }
+}
+puts "round 1 predicts scan_in\[1\] $predicted_in1 and scan_out\[0\] $predicted_out0, the fast corner measures $fast_in1 and $fast_out0"
+check {[string is double -strict $fast_in1] && abs($fast_in1 - $predicted_in1) < 5} \
+  "the hop from scan_in\[1\] measures within 5 ps of its prediction at the fast corner"
+check {[string is double -strict $fast_out0] && abs($fast_out0 - $predicted_out0) < 5} \
+  "the hop into scan_out\[0\] measures within 5 ps of its prediction at the fast corner"
+
+# Round 2 puts delay cells on the hop that only the slow corner finds short, sized from the
+# measured slack, and keeps those of round 1 on the hop into scan_out[0], which now meets the target
 set plan2 [file join $out plan_2.txt]
 set in_net ""
 foreach line [lines_of $snapshot port] {
@@ -301,7 +157,7 @@ set round2_in [plan_cells_from $plan2 $in_net $first1]
 set round2_out [plan_cells_into $plan2 {scan_out[0]}]
 puts "round 2: after scan_in\[1\] {$round2_in}, before scan_out\[0\] {$round2_out}"
 check {[llength $round2_in] > 0} "round 2 puts delay cells between scan_in\[1\] and $first1"
-check {[llength $round2_out] > 0} "round 2 puts delay cells before scan_out\[0\]"
+check {![llength $round2_out] && $hold_out0 >= $target} "round 2 keeps round 1's cells before scan_out\[0\]"
 check {[string is double -strict [port_hop_slack $plan2 1 {scan_in[1]}]]} \
   "round 2 gives the hop from scan_in\[1\] a slack"
 check {[string is double -strict [port_hop_slack $plan2 0 {scan_out[0]}]]} \
@@ -316,8 +172,11 @@ puts "delay cells at the end: after scan_in\[1\] {$in_cells}, before scan_out\[0
 check {[llength $in_cells] > 0} "the hop from scan_in\[1\] keeps delay cells to the end"
 check {[llength $out_cells] > 0} "the hop into scan_out\[0\] keeps delay cells to the end"
 check {![llength [cells_after_port {scan_in[0]}]]} "the hop from scan_in\[0\] has none"
-foreach cell [concat $in_cells $out_cells] {
+foreach cell $in_cells {
   check {[round_of [lindex $cell 0]] >= 2} "[lindex $cell 0] comes from a measured round"
+}
+foreach cell $out_cells {
+  check {[round_of [lindex $cell 0]] == 1} "[lindex $cell 0] comes from the first round"
 }
 check {[llength $far_cells] == 8 && [lsort -unique [lmap cell $far_cells { lindex $cell 1 }]] eq "HB4xp67_ASAP7_75t_R"} \
   "the hop into scan_out\[1\] has eight of the longest delay cell"

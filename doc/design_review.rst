@@ -326,3 +326,21 @@ Found in the runs
        constraints do not carry.
      - the release run of ``make full``: no SRAM input among the 15 worst hold paths at FF
        (the 15th at +13.8 ps)
+   * - T10
+     - Pass 2 had no arrival for a scan port, so its first round neither predicted nor fixed a
+       hop from a scan-in port or into a scan-out port, and the reorder could not steer a flop
+       with a late clock away from a chain's start. Only a measured round saw such a hop, with
+       placement parasitics, and the functional constraints give the flow no hold check into
+       ``clk_rx`` and ``clk_tx`` flops. On the routed reduced link controller five scan-in hops
+       into those flops missed shift hold at FF by up to 7.7 ps.
+     - serious
+     - The shift view gives each scan port its data arrival or its hold and setup requirement
+       from the port delays (``port_arrival`` and ``port_required`` lines), and pass 2 predicts,
+       charges and fixes the port hops in its first round like any other hop. Measured rounds
+       keep their rules for port hops.
+     - planner cases ``port_predicted`` and ``port_predicted_out`` and the OpenROAD-side
+       ``test_ports_late`` (a scan-in hop into a gated flop fixed in the first round, with no
+       measured round after it), each seen to fail with the earlier planner; pass 2 run with
+       the earlier and the new tool on the same database of the reduced block after its tree,
+       where 9 and 2 port hops measured below the 10 ps target after the first round (worst
+       -55.0 and +6.8 ps); the routed sign-off not yet repeated

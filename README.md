@@ -211,12 +211,17 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    A macro clock pin needs a leaf with room for it, or a buffer of its own.
 4. **Scan-in hops into flops of another clock get no hold repair from the flow.** The functional
    constraints time the scan ports against `clk_core` and bound its crossings without a hold check,
-   so only pass 2, with placement parasitics, sees a scan-in hop whose first flop is on `clk_rx` or
-   `clk_tx`. On the routed reduced block (the user guide's run) five such hops missed shift hold at
-   FF by up to 7.7 ps; in the full-size release run every hop met it (worst +1.3 ps).
-5. **Port hops are planned only from measurement.** The planner has no arrival for a port, so the
-   first round of pass 2 plans no delay cells on them, and the reorder can move a flop whose hop
-   is short of hold to a chain's start, where only a measured round sees it.
+   so only pass 2 sees a scan-in hop whose first flop is on `clk_rx` or `clk_tx`. On the routed
+   reduced block (the user guide's run) five such hops missed shift hold at FF by up to 7.7 ps; in
+   the full-size release run every hop met it (worst +1.3 ps). Pass 2 now predicts port hops in its
+   first round (below); the routed reduced block has not been signed off again with it.
+5. **Port hops are predicted from the shift mode's port delays**, since the snapshot now carries an
+   arrival for each scan-in port and a requirement for each scan-out port, so pass 2 plans their
+   delay cells in its first round. On the reduced link controller at placement parasitics, the port
+   hops below the 10 ps target after the first round went from 9 (worst -55.0 ps) to 2 (worst
+   +6.8 ps). Scan-out predictions run 3 to 30 ps below what is measured, so a measured round still
+   corrects them, and a hop short only at the slow corner still waits for a measured round. No
+   full-size run has been made with it.
 6. **Port pairs were given by the cut, not the chains' places**, in the release 1.0 runs: several
    chains sat 40 to 80 um east or west of their pair (`runs/link_ctrl/port_hops.md`). A fresh pass 1
    now gives the pairs to the cut's chains by a minimum-cost assignment of the port hops; on revision

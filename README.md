@@ -67,9 +67,9 @@ a check fails that is not listed, and 2 when a result could not be produced or r
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
 A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine at most three
 should run at once. `make test` passed in full through `.ci/run` at every landing, on a fresh clone
-with an empty home folder. On `e7eda48` it took 484 s (8 min) with the machine's 15 jobs, 21
-parts passing, with nothing else running; on `cd54f72` it had taken 964 s with 8 jobs beside three
-detailed routes.
+with an empty home folder. On `f43d573` it took 1,264 s (21 min) with 10 jobs, 25 parts passing,
+beside a detailed route and three sign-off runs; on `e7eda48` it had taken 484 s with the machine's
+15 jobs and nothing else running.
 
 ## Release 1.0
 
@@ -149,6 +149,25 @@ rebuilt with the same figures by `make aes-full` at `6d1d38b`, `runs/aes_gcm/ful
 | slew, capacitance, fanout | no worse than baseline | 2 slew pins over at SS | none | met |
 | added area | under 2% | 73.6 um2, 2.21% (the flow's) | 23.2 um2, 0.70%: tool 16.4, flow 6.8 | met |
 | routed scan wire | not above stock | 8,072.5; 8,085.6; 8,079.0 um | 5,015.4 um (-37.9%) | met |
+
+The netlist drop takes the link controller from revision A to revision B (368 flops added in the
+transmit and receive domains, 276 removed in the core domain, placed afresh; `runs/link_ctrl/drop_start.md`).
+The previous chains are revision A's tool run after two hand edits, traced with `alnasl_scan -trace`.
+Record `runs/link_ctrl/drop.md`: the stock runs at `a964721`, the tool's run with `-previous` at
+`ee0d09e`, both in this session, not from a clean checkout.
+
+| bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan with `-previous` | state |
+|---|---|---|---|---|
+| chain count, chains shift | 16, every chain | 16 (not run through the shift checker) | 16 of 16, count check met | met |
+| balance | at most 1.01 | 1.139 | 1.0086 | met |
+| shift hold SS / FF | no violations | 4 / 5 scan-in hops and 1 scan-out hop fail in each | sign-off not finished | open |
+| functional setup SS / FF / TT | floor +154.1 / +666.2 / +483.5 ps | +165.9 / +673.6 / +494.3; +160.0 / +669.9 / +488.9; +164.1 / +671.9 / +491.9 ps | sign-off not finished | open |
+| added area | under 2% | 406.4 um2, 5.21% (the flow's) | 147.7 um2, 1.96%: tool 111.7, flow 36.0 | met |
+| routed scan wire | not above stock | 20,391.1; 20,431.3; 20,422.8 um | 20,009.3 um (-1.9%) | met |
+| balance moves | the minimum | | 0 of minimum 0 (2,589 wire moves, 155 in pass 2, each with its reason) | met |
+| broken previous hops | one reason each | | 6,959 in pass 1, 923 in pass 2, 192 joined again (`tools/drop_check.py`) | met |
+| previous hops between survivors kept | 35% after pass 1, 8.0% after pass 2 | | 21.3% after pass 1, 12.4% after pass 2 (8.9% on their own chain); a fresh restitch keeps 7.8% by chance | missed after pass 1 |
+| hand edits | | | neither survived (known issue 19) | |
 
 Smaller results:
 
@@ -242,7 +261,7 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    chain spec did not list it and the netlist does not carry its `dont_touch`; the tool reads no
    `dont_touch` that Yosys drops, so a block owner must list such flops in the chain spec. The
    merged Gray pointer bit of the output FIFO is listed as a crossing with its reason rather than
-   mended in the frozen start. The netlist-drop run (reading a previous SCANDEF) is not started.
+   mended in the frozen start. The netlist drop is recorded in `runs/link_ctrl/drop.md` (known issue 19).
 10. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a
     foreign flop directly (a qualified bus capture) counts as a synchronizer first stage and stays
@@ -261,13 +280,12 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     but each case only through 3 to 5 of its 12 held drivers, and the two older kick cases through
     2. The shared plan checks do not look for an old delay cell left on an element's output; only
     the `moved_cells` tests do.
-16. **`tcl/alnasl/metrics.tcl` opens `/dev/stderr` for writing**, which truncates a log that
-    shares a file with its standard output (as `scan_metrics.sh`'s `metrics.log` does); the
-    figures file is not affected. It was left as it is because the release run's stages hash
-    `tcl/alnasl/`.
-17. **`signoff/link_ctrl.toml` reads the full-size start's netlist** for every variant, so a whole
-    sign-off of the reduced block would compare against the wrong one (its timing group does not
-    read it). The flow hooks find the project through `LINK_ROOT_DIR`, named after the first block.
+16. **`tcl/alnasl/metrics.tcl` opened `/dev/stderr` for writing**, which truncated a log that shared
+    a file with its standard output. It now opens it for appending; the release 1.0 runs' metrics
+    logs were made before the change (their figures files were not affected).
+17. **Sign-off of the link controller reads the netlist of each variant's own start** (`-D start=`,
+    given by the sign-off targets), and the flow hooks find the project through `ALNASL_ROOT`. The
+    release 1.0 runs were signed off before this, against the full-size start's netlist.
 18. **The AES-GCM tool runs miss the stock floor at the data outputs.** Compared with data outputs
     only (`scan_out` apart), the stock runs' worst is +195.4 / +370.2 / +307.1 ps and lower in the
     reruns, a floor of +189.3 / +364.0 / +301.2 ps at SS / FF / TT; the tool's run with `key_valid`
@@ -278,3 +296,17 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     runs' `clk_bus` reference arrives 2.0 to 2.8 ps earlier. Whether the stitching caused either
     was not checked. The README's earlier row compared the tool's data output with the stock runs'
     `scan_out[9]` and called the bar met.
+
+19. **The netlist drop keeps fewer previous hops than its target, and no hand edit.** Revision B
+    was placed afresh, and its flops moved a median 12 um, more than a chain's strip is wide, so a
+    kept order cost 40% more scan wire than a fresh pass (review row D7). Survivors therefore move
+    between chains for wire, and pass 1 keeps 21.3% of the previous hops between survivors against
+    the 35% target, whose derivation had assumed that a kept hop competes with a fresh hop of
+    average length (`runs/link_ctrl/drop.md`). Pass 2 turns 826 kept hops for hold; 12.4% are kept
+    at the end, against a target of 8.0% and 7.8% for a fresh restitch. Both hand edits were undone
+    for wire or hold, because the tool cannot tell a hand edit from any other previous hop. The
+    drop's runs come from this session's worktrees, not yet from a clean checkout, and the tool
+    run's sign-off, replay and verdict table were not finished.
+20. **Sign-off's structure check fails on every stock run of the link controller**, on the
+    configuration's allow entry for lockup latches, which a stock run does not have. The AES-GCM
+    engine's configuration is split by stitching for this reason; the link controller's is not yet.

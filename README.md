@@ -160,8 +160,10 @@ Record `runs/link_ctrl/drop.md`: the stock runs at `a964721`, the tool's run wit
 |---|---|---|---|---|
 | chain count, chains shift | 16, every chain | 16 (not run through the shift checker) | 16 of 16, count check met | met |
 | balance | at most 1.01 | 1.139 | 1.0086 | met |
-| shift hold SS / FF | no violations | 4 / 5 scan-in hops and 1 scan-out hop fail in each | sign-off not finished | open |
-| functional setup SS / FF / TT | floor +154.1 / +666.2 / +483.5 ps | +165.9 / +673.6 / +494.3; +160.0 / +669.9 / +488.9; +164.1 / +671.9 / +491.9 ps | sign-off not finished | open |
+| shift hold SS / FF, shift setup | no violations, met | 4 / 5 scan-in hops and 1 scan-out hop fail in each | none (worst +31.3 / +5.8 ps), setup +447.8 ps | met |
+| functional setup SS / FF / TT, worst of flop and output | floor +154.1 / +666.2 / +483.5 ps | +165.9 / +673.6 / +494.3; +160.0 / +669.9 / +488.9; +164.1 / +671.9 / +491.9 ps | +178.6 / +678.0 / +500.3 ps | met |
+| slew, capacitance, fanout (data pins) | no worse than baseline | none over; noise run 1: 2 slew pins at SS | none over, port-buffer rule met | met |
+| clock-pin slew, TT | no worse than baseline beyond the noise | 0 (58.9 ps); 0 (59.4 ps); 3 over (63.4 ps) | 3 of 9,115 over (61.4 ps) | met |
 | added area | under 2% | 406.4 um2, 5.21% (the flow's) | 147.7 um2, 1.96%: tool 111.7, flow 36.0 | met |
 | routed scan wire | not above stock | 20,391.1; 20,431.3; 20,422.8 um | 20,009.3 um (-1.9%) | met |
 | balance moves | the minimum | | 0 of minimum 0 (2,589 wire moves, 155 in pass 2, each with its reason) | met |
@@ -306,7 +308,8 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     at the end, against a target of 8.0% and 7.8% for a fresh restitch. Both hand edits were undone
     for wire or hold, because the tool cannot tell a hand edit from any other previous hop. The
     drop's runs come from this session's worktrees, not yet from a clean checkout, and the tool
-    run's sign-off, replay and verdict table were not finished.
+    run's replay and the verdict table were not run. Its sign-off passes every part but `clocks`
+    (3 pins over at TT, as in noise run 2).
 20. **Sign-off's structure check fails on every stock run of the link controller**, on the
     configuration's allow entry for lockup latches, which a stock run does not have. The AES-GCM
     engine's configuration is split by stitching for this reason; the link controller's is not yet.

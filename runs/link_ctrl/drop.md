@@ -98,6 +98,12 @@ hour on 8 threads), then the shift checker with its count check and the scan met
 | count check | 9,098 flops in the netlist, 8,820 on chains, 278 off: met |
 | routed scan wire | 20,009.3 um (-1.9% against the baseline, below all three stock runs) |
 | added area | tool 111.7 um2, flow 36.0 um2 on scan hops, 147.7 um2 = 1.96% of 7,530.9 um2 |
+| functional setup, worst of flop and output, SS / FF / TT | +178.6 / +678.0 / +500.3 ps (flop to flop +216.7 / +739.5 / +594.4 ps), above the floor and every stock run |
+| shift hold SS / FF | met, worst +31.3 / +5.8 ps; scan-out hops +91.0 / +29.4 ps |
+| shift setup | +447.8 ps (SS) |
+| electrical | pass, the port-buffer rule included |
+| clock-pin slew, TT | 3 of 9,115 pins over, worst 61.4 ps (`u_lane[2].u_receive_fifo.read_binary[0]`), within the stock runs' 0 to 3 and 63.4 ps |
+| placement, routing, equivalence, structure, crossings | pass |
 
 Change figures, from the chain reports and, independently, from the SCANDEFs
 (`tools/drop_compare.py`):
@@ -127,6 +133,6 @@ hop, so a hand edit survives only where the bars give it no cost.
 
 ## Not run
 
-Sign-off of the tool's run was started after the record's figures above. The fresh restitch was
-not routed, as planned. The replay of the drop run's change lists and the verdict table
+Sign-off of the tool's run (`make link-signoff-revB-scan LINK_REVISION=B` at `ee0d09e`, both parts,
+ended 11:51) fails only `clocks`, as noise run 2 does. The fresh restitch was not routed, as planned. The replay of the drop run's change lists and the verdict table
 (`make link-verdicts LINK_REVISION=B`) were not run.

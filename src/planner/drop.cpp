@@ -742,29 +742,10 @@ void Planner::reassignFlops(std::vector<std::vector<int>>& members, std::vector<
 
 // Pieces in the order of a fresh serpentine start, enough to place their ends
 void Planner::sketchChain(WorkChain& chain) {
-    std::vector<Point> points{portAt(chain.scanIn), portAt(chain.scanOut)};
-    std::vector<int> instOf{-1, -1};
-    Path path;
-    path.seq.push_back(0);
-    std::vector<std::vector<int>> pieceNodes;
-    for (const auto& flops : chain.pieceFlops) {
-        int begin = static_cast<int>(path.seq.size());
-        std::vector<int> nodes;
-        for (int inst : flops) {
-            nodes.push_back(static_cast<int>(points.size()));
-            path.seq.push_back(nodes.back());
-            points.push_back(at(inst));
-            instOf.push_back(inst);
-        }
-        path.pieces.push_back({begin, static_cast<int>(path.seq.size())});
-        pieceNodes.push_back(nodes);
-    }
-    path.seq.push_back(1);
-    PathOptimizer optimizer(points, [](int, int) { return 0.0; });
-    optimizer.constructSerpentine(path, pieceNodes, edge);
-    for (size_t p = 0; p < path.pieces.size(); ++p)
-        for (int i = path.pieces[p].first; i < path.pieces[p].second; ++i)
-            chain.pieceFlops[p][i - path.pieces[p].first] = instOf[path.seq[i]];
+    ChainPath order = chainPath(chain);
+    PathOptimizer optimizer(order.points, [](int, int) { return 0.0; });
+    optimizer.constructSerpentine(order.path, order.pieceNodes, edge);
+    takeOrder(chain, order);
 }
 
 // The bridges of a new piece of the flop's class at the chain's cheapest boundary that the class

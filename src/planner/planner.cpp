@@ -457,30 +457,43 @@ double Planner::freshCost() {
     return total;
 }
 
+ChainPath Planner::chainPath(const WorkChain& chain) const {
+    ChainPath order;
+    order.points = {portAt(chain.scanIn), portAt(chain.scanOut)};
+    order.instOf = {-1, -1};
+    order.path.seq.push_back(0);
+    for (const auto& flops : chain.pieceFlops) {
+        int begin = static_cast<int>(order.path.seq.size());
+        std::vector<int> nodes;
+        for (int inst : flops) {
+            nodes.push_back(static_cast<int>(order.points.size()));
+            order.path.seq.push_back(nodes.back());
+            order.points.push_back(at(inst));
+            order.instOf.push_back(inst);
+        }
+        order.path.pieces.push_back({begin, static_cast<int>(order.path.seq.size())});
+        order.pieceNodes.push_back(nodes);
+    }
+    order.path.seq.push_back(1);
+    return order;
+}
+
+void Planner::takeOrder(WorkChain& chain, const ChainPath& order) {
+    const Path& path = order.path;
+    for (size_t p = 0; p < path.pieces.size(); ++p)
+        for (int i = path.pieces[p].first; i < path.pieces[p].second; ++i)
+            chain.pieceFlops[p][i - path.pieces[p].first] = order.instOf[path.seq[i]];
+}
+
 double Planner::orderChain(WorkChain& chain, bool construct) {
     {
-        std::vector<Point> points{portAt(chain.scanIn), portAt(chain.scanOut)};
-        std::vector<int> instOf{-1, -1};
+        ChainPath order = chainPath(chain);
+        const std::vector<Point>& points = order.points;
+        const std::vector<int>& instOf = order.instOf;
+        Path& path = order.path;
+        const std::vector<std::vector<int>>& pieceNodes = order.pieceNodes;
         std::vector<double> limits{1e30, 1e30};
-        Path path;
-        path.seq.push_back(0);
-        std::vector<std::vector<int>> pieceNodes;
-        for (const auto& flops : chain.pieceFlops) {
-            int begin = static_cast<int>(path.seq.size());
-            std::vector<int> nodes;
-            for (int inst : flops) {
-                int node = static_cast<int>(points.size());
-                points.push_back(at(inst));
-                instOf.push_back(inst);
-                const LibCell& cell = snap.master(inst);
-                limits.push_back(limit(inst, pinCap(inst, cell.pins[cell.seqPins.scanIn].name)));
-                nodes.push_back(node);
-                path.seq.push_back(node);
-            }
-            path.pieces.push_back({begin, static_cast<int>(path.seq.size())});
-            pieceNodes.push_back(nodes);
-        }
-        path.seq.push_back(1);
+        for (size_t node = 2; node < instOf.size(); ++node) limits.push_back(flopLimit(instOf[node]));
 
         CostFn cost = [&](int a, int b) {
             double length = router->length(points[a], points[b]);
@@ -524,9 +537,7 @@ double Planner::orderChain(WorkChain& chain, bool construct) {
             optimizer.improve(path);
         }
 
-        for (size_t p = 0; p < path.pieces.size(); ++p)
-            for (int i = path.pieces[p].first; i < path.pieces[p].second; ++i)
-                chain.pieceFlops[p][i - path.pieces[p].first] = instOf[path.seq[i]];
+        takeOrder(chain, order);
         return optimizer.pathCost(path);
     }
 }

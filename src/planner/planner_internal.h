@@ -11,6 +11,7 @@
 
 #include "classify.h"
 #include "layout.h"
+#include "order.h"
 #include "plan.h"
 #include "snapshot.h"
 
@@ -129,6 +130,14 @@ struct WorkChain {
     int portOut = -1;
 };
 
+// A chain's pieces as a path between its ports, nodes 0 and 1 being the scan-in and scan-out ports
+struct ChainPath {
+    std::vector<Point> points;
+    std::vector<int> instOf;
+    Path path;
+    std::vector<std::vector<int>> pieceNodes;
+};
+
 // Pass 2 figures of one chained element.
 struct ElementTiming {
     double launch = 0;
@@ -214,6 +223,8 @@ private:
     double freshCost();
     void orderChains();
     double orderChain(WorkChain& chain, bool construct);
+    ChainPath chainPath(const WorkChain& chain) const;
+    static void takeOrder(WorkChain& chain, const ChainPath& order);
     double flopLimit(int inst);
     double cost1(const WorkChain& chain, int a, int b);
     void exchangePieces();

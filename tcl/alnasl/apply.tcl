@@ -505,6 +505,11 @@ proc ::alnasl::apply::check_change {plan path pass spec previous need_change} {
   }
 }
 
+# Stats that count a round's own lines, so that they add up over the rounds
+proc ::alnasl::apply::round_count {name} {
+  return [expr {$name in {change_moves change_hops_rejoined} || [string match change_broken_* $name]}]
+}
+
 # Change figures of the pass after a further round of pass 2. The moved and
 # broken lines of every round are kept in turn and their counts add up, the
 # kept hops of the chains as built and the balance moves are those that the
@@ -532,7 +537,7 @@ proc ::alnasl::apply::merge_change {earlier later} {
   set given {}
   foreach entry [dict get $later change_stats] {
     lassign $entry number name value
-    if {$name in {change_moves change_hops_rejoined} || [string match change_broken_* $name]} {
+    if {[round_count $name]} {
       if {[dict exists $first $name]} {
         set value [expr {$value + [dict get $first $name]}]
       }
@@ -545,8 +550,7 @@ proc ::alnasl::apply::merge_change {earlier later} {
   # a count that only the earlier rounds gave
   foreach entry [dict get $earlier change_stats] {
     set name [lindex $entry 1]
-    if {($name in {change_moves change_hops_rejoined} || [string match change_broken_* $name])
-        && ![dict exists $given $name]} {
+    if {[round_count $name] && ![dict exists $given $name]} {
       lappend merged $entry
     }
   }

@@ -56,12 +56,12 @@ Build the planner and check both versions first:
    $ cmake -S . -B build/planner -DCMAKE_BUILD_TYPE=Release >/dev/null
    $ cmake --build build/planner -j4 --target alnasl-plan
    $ build/planner/alnasl-plan --version
-   alnasl-plan 1.0.0
+   alnasl-plan 2.0.0
    $ openroad -exit -no_init -no_splash <<'EOF'
    source tcl/alnasl/alnasl.tcl
    alnasl_scan -version
    EOF
-   alnasl-scan 1.0.0
+   alnasl-scan 2.0.0
 
 The two halves of the tool carry one version. The change list, the chain report and the SCANDEF
 give it in their first line, so a result can always be traced to the tool that wrote it.

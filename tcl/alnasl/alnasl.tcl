@@ -1,7 +1,7 @@
 # alnasl-scan inside OpenROAD: alnasl_scan and alnasl_replay
 
 namespace eval ::alnasl {
-  variable version 1.0.0
+  variable version 2.0.0
   variable root [file dirname [file normalize [info script]]]
   variable round_budget_s 600
   variable max_rounds 4

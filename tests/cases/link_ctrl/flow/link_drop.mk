@@ -7,24 +7,26 @@
 LINK_LANE_TAG      := $(if $(filter 4,$(LINK_LANES)),,lanes$(LINK_LANES)-)
 LINK_DROP_PREVIOUS := $(LINK_LANE_TAG)drop-previous
 # The reduced block's drop, in CI, has no hand edits.
-LINK_HAND_EDITS    ?= $(if $(filter 4,$(LINK_LANES)),$(LINK_CASE)/drop/hand_edits.tcl)
+LINK_HAND_EDITS    ?= $(if $(filter 4,$(LINK_LANES)),$(LINK_CASE)/drop/hand_edits.txt)
 LINK_PREVIOUS_DEF  := $(LINK_BUILD)/$(LINK_DROP_PREVIOUS)/trace/scan.def
 LINK_SCAN_A        := $(call link_results,$(LINK_LANE_TAG)scan)
 
 .PHONY: link-drop-previous link-drop-previous-run link-drop link-drop-stock link-drop-tool link-drop-fresh
 
-# The hand edits go on the tree stage's database of revision A's tool run.
+# The hand edits go on the tree stage's database of revision A's tool run; they name flops, and
+# flow/hand_edits.tcl makes their change list on that database with the run's pass-2 plan.
+LINK_EDITS_PLAN    := $(LINK_BUILD)/$(LINK_LANE_TAG)scan/alnasl/pass2/plan.txt
 link-drop-previous: planner
 	$(LINK_MAKE) link-scan-cts LINK_REVISION=A
 	$(call link_stage,$(LINK_DROP_PREVIOUS),trace) $(LINK_SCAN_A)/4_cts.odb $(LINK_HAND_EDITS) $(LINK_SPEC) \
-	  $(LINK_CONFIG) $(LINK_TOOL) flow/alnasl_trace.tcl -- \
+	  $(LINK_CONFIG) $(LINK_TOOL) flow/alnasl_trace.tcl flow/hand_edits.tcl -- \
 	  $(LINK_MAKE) link-drop-previous-run
 
 link-drop-previous-run:
 	rm -rf $(call link_results,$(LINK_DROP_PREVIOUS)) $(LINK_BUILD)/$(LINK_DROP_PREVIOUS)/trace
 	mkdir -p $(call link_results,$(LINK_DROP_PREVIOUS))
 	cp $(LINK_SCAN_A)/4_cts.odb $(LINK_SCAN_A)/4_cts.sdc $(call link_results,$(LINK_DROP_PREVIOUS))/
-	$(call link_orfs,$(LINK_DROP_PREVIOUS)) SCAN_SPEC=$(abspath $(LINK_SPEC)) SCAN_HAND_EDITS=$(if $(LINK_HAND_EDITS),$(abspath $(LINK_HAND_EDITS))) \
+	$(call link_orfs,$(LINK_DROP_PREVIOUS)) SCAN_SPEC=$(abspath $(LINK_SPEC)) SCAN_HAND_EDITS=$(if $(LINK_HAND_EDITS),$(abspath $(LINK_HAND_EDITS))) SCAN_EDITS_PLAN=$(LINK_EDITS_PLAN) \
 	  SCAN_OUT=$(LINK_BUILD)/$(LINK_DROP_PREVIOUS)/trace RUN_SCRIPT=$(abspath flow/alnasl_trace.tcl) RUN_LOG_NAME_STEM=4_9_trace run
 	test -s $(LINK_PREVIOUS_DEF)
 

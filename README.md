@@ -313,9 +313,9 @@ Each entry gives the reason. Figures name the run they come from; run records ar
 20. **Sign-off's structure check fails on every stock run of the link controller**, on the
     configuration's allow entry for lockup latches, which a stock run does not have. The AES-GCM
     engine's configuration is split by stitching for this reason; the link controller's is not yet.
-21. **`make link-drop` is not yet shown from a clean checkout, and its hand edits are tied to one
-    run.** `tests/cases/link_ctrl/drop/hand_edits.tcl` names the scan nets of revision A's tool run
-    at `a964721`. Since then a fresh pass 1 gives port pairs by distance and pass 2 predicts port
-    hops, so revision A's chains, and those nets, change when the run is rebuilt, and the edits
-    will have to be written again for it (or generated from flop names). The drop's figures come
-    from runs copied between this session's worktrees, as `runs/link_ctrl/drop.md` says.
+21. **`make link-drop` is not yet shown from a clean checkout.** The hand edits
+    (`tests/cases/link_ctrl/drop/hand_edits.txt`) now name flops, and `flow/hand_edits.tcl` makes
+    their change list on the database of whichever revision A run is traced (the move's target is
+    the nearest flop of the moved flop's class on another chain). On the `a964721` run it wrote the
+    same seven connections as the change list that the recorded drop used, and the traced SCANDEF
+    was the same.

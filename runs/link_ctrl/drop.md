@@ -13,7 +13,9 @@ and pass 2 in 305 s. Its plans were made again by the planner of `d5d569c` (befo
 run's four snapshots (pass 1, pass 2 and its two measured rounds) and came out byte-identical, so
 the drop code leaves a fresh run's decisions as they were.
 
-The hand edits (`tests/cases/link_ctrl/drop/hand_edits.tcl`) were replayed on the run's tree-stage
+The hand edits (then a change list of scan nets, `tests/cases/link_ctrl/drop/hand_edits.tcl` at `a964721`; now
+given by flop names in `hand_edits.txt` and turned into the same seven connections on this database by
+`flow/hand_edits.tcl`) were replayed on the run's tree-stage
 database (`4_cts.odb`) by `flow/alnasl_trace.tcl`, which then traced the chains with
 `alnasl_scan -trace` (`make link-drop-previous-run`):
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The netlist drop on the small placed cases: run.sh [-work DIR] [-planner PATH] [-jobs N]
 # Fresh pass 1 of each case, previous chains made from it, then both passes with -previous, the
-# bad -previous inputs and the chain trace. Ends with "N passed, N failed" over every check.
+# bad -previous inputs, the chain trace and hand edits by flop names. Ends with "N passed, N failed"
+# over every check.
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)
@@ -151,6 +152,41 @@ TCL
     checks "$name.trace" trace "$dir/trace/scan.def" "$dir/pass2/scan.def"
 }
 
+# named_edits NAME CASE SPEC CLOCKS CHAINS: hand edits by flop names on the database that pass 2
+# of drop case NAME wrote (edits.tcl), then the shift checker on the edited chains
+named_edits() {
+  local name=$1 case=$2 spec=$3 clocks=$4 chains=$5 dir=$work/$1 tag=$1.edits
+  local out=$dir/edits
+  if [ ! -s "$dir/pass2_end.odb" ] || [ ! -s "$dir/pass2/plan.txt" ]; then
+    fail "$tag: no pass-2 database or plan to edit" "$tag"
+    return
+  fi
+  cat > "$dir/edits.tcl" <<TCL
+set ::small_case_odb $dir/pass2_end.odb
+source $root/build/small/$case/load.tcl
+set edits_work $out
+set edits_plan $dir/pass2/plan.txt
+set edits_spec $(spec_file $case $spec)
+source $here/edits.tcl
+puts "edits.tcl: done"
+TCL
+  session "$dir/edits.tcl" "$dir/edits.log"
+  grep -E '^(PASS|FAIL) ' "$dir/edits.log" | sed "s|^\(PASS\|FAIL\) |\1 $tag: |" >> "$results/$tag"
+  awk '/^FAIL /{detail=1; next} /^  /{if (detail) print; next} {detail=0}' "$dir/edits.log" | head -20 >> "$results/$tag.detail"
+  if ! grep -q '^edits.tcl: done' "$dir/edits.log" || ! grep -q '^PASS hand edits: traced chains' "$dir/edits.log"; then
+    grep -q '^FAIL ' "$dir/edits.log" ||
+      fail "$tag: the session stopped: $(grep -m1 -E '^Error|alnasl-scan:.*error' "$dir/edits.log")" "$tag"
+  fi
+  if [ -s "$out/after/scan.def" ] && [ -s "$out/edited.v" ] &&
+     "$root/tools/shiftcheck/shiftcheck" -scandef "$out/after/scan.def" -netlist "$out/edited.v" \
+       -spec "$(spec_file $case $spec)" -clocks "$clocks" -chains "$chains" -report "$dir/pass2/report.txt" \
+       -work "$out/shiftcheck" > "$out/shiftcheck.log" 2>&1; then
+    pass "$tag: shift checker on the edited chains" "$tag"
+  else
+    fail "$tag: shift checker on the edited chains: $(grep -m3 -E 'FAIL|error|flop' "$out/shiftcheck.log" 2>/dev/null | tr '\n' ' ')" "$tag"
+  fi
+}
+
 # trace_run TAG CASE SPEC ODB OUT: the chains of a database traced into OUT/scan.def
 trace_run() {
   local tag=$1 case=$2 spec=$3 odb=$4 out=$5
@@ -239,7 +275,10 @@ previous class_change mixed chains_restricted
 
 # the two long runs first
 drop_full bunched plain plain_chains clk 2 &
-drop_full class_change mixed chains_restricted "clk_a clk_b clk_c" 4 &
+{
+  drop_full class_change mixed chains_restricted "clk_a clk_b clk_c" 4
+  named_edits class_change mixed chains_restricted "clk_a clk_b clk_c" 4
+} &
 for name in far_excess new_class one_short; do
   throttle; drop_pass1 $name mixed chains &
 done

@@ -96,9 +96,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-# Lockup latches that the scan stitcher puts where a chain changes clock or edge
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between clock domains and edges on the scan chains; they feed only scan inputs"

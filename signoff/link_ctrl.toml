@@ -1,4 +1,5 @@
-include = "signoff/link_ctrl.limits.toml"
+# The block's part, then the entries that follow the variant's stitching (signoff/link_ctrl/VARIANT.toml)
+include = ["signoff/link_ctrl.limits.toml", "signoff/link_ctrl/$variant.toml"]
 name = "link_ctrl-$variant"
 design = "tests/cases/link_ctrl/design.json"
 patience = 3

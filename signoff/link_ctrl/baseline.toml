@@ -1,0 +1,2 @@
+# baseline: the stock stitching
+include = "signoff/link_ctrl/stock.toml"

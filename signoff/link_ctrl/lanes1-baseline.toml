@@ -1,0 +1,2 @@
+# lanes1-baseline: the stock stitching
+include = "signoff/link_ctrl/stock.toml"

@@ -1,0 +1,2 @@
+# lanes1-revB-scan: chains built by alnasl-scan
+include = "signoff/link_ctrl/alnasl.toml"

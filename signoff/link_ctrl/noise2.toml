@@ -1,0 +1,2 @@
+# noise2: the stock stitching
+include = "signoff/link_ctrl/stock.toml"

@@ -1,0 +1,2 @@
+# revB-baseline: the stock stitching
+include = "signoff/link_ctrl/stock.toml"

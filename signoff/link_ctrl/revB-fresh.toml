@@ -1,0 +1,2 @@
+# revB-fresh: chains built by alnasl-scan
+include = "signoff/link_ctrl/alnasl.toml"

@@ -1,0 +1,2 @@
+# revB-noise1: the stock stitching
+include = "signoff/link_ctrl/stock.toml"

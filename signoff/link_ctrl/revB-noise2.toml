@@ -1,0 +1,2 @@
+# revB-noise2: the stock stitching
+include = "signoff/link_ctrl/stock.toml"

@@ -310,10 +310,7 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     drop's runs come from this session's worktrees, not yet from a clean checkout, and the tool
     run's replay and the verdict table were not run. Its sign-off passes every part but `clocks`
     (3 pins over at TT, as in noise run 2).
-20. **Sign-off's structure check fails on every stock run of the link controller**, on the
-    configuration's allow entry for lockup latches, which a stock run does not have. The AES-GCM
-    engine's configuration is split by stitching for this reason; the link controller's is not yet.
-21. **`make link-drop` is not yet shown from a clean checkout.** The hand edits
+20. **`make link-drop` is not yet shown from a clean checkout.** The hand edits
     (`tests/cases/link_ctrl/drop/hand_edits.txt`) now name flops, and `flow/hand_edits.tcl` makes
     their change list on the database of whichever revision A run is traced (the move's target is
     the nearest flop of the moved flop's class on another chain). On the `a964721` run it wrote the

@@ -81,7 +81,7 @@ ceil(F / 700) = 8, 5, 1, 1 and 1 chains, exactly 16, each within 9. The chains h
 | electrical | port-buffer rule (14 scan ports) | 2 slew pins at SS (345 ps), port-buffer rule | port-buffer rule |
 | clock-pin slew, TT | 0 of 9,098 over (58.9 ps) | 0 (59.4 ps) | 3 over (63.4 ps) |
 | placement, routing, equivalence, crossings | pass | pass | pass |
-| structure | fails on the configuration's allow entry for lockup latches, which no stock run has | the same | the same |
+| structure | failed on the configuration's allow entry for lockup latches, which no stock run has; passes with the configuration split by stitching | the same | the same |
 | routed scan wire | 20,391.1 um | 20,431.3 um | 20,422.8 um |
 | the flow's cells on scan hops | 406.4 um2 (5.21% of 7,796.7 um2) | 408.1 um2 | 407.5 um2 |
 
@@ -138,3 +138,11 @@ hop, so a hand edit survives only where the bars give it no cost.
 Sign-off of the tool's run (`make link-signoff-revB-scan LINK_REVISION=B` at `ee0d09e`, both parts,
 ended 11:51) fails only `clocks`, as noise run 2 does. The fresh restitch was not routed, as planned. The replay of the drop run's change lists and the verdict table
 (`make link-verdicts LINK_REVISION=B`) were not run.
+
+## Structure with the configuration split by stitching
+
+`signoff/link_ctrl.toml` now includes `signoff/link_ctrl/VARIANT.toml`, which gives the lockup-latch
+allow entry to the tool's runs only, as the AES-GCM engine's configuration does. Sign-off 1.6d
+`--only structure` on the routed databases: revision B's baseline, noise runs 1 and 2 and the tool's
+drop run pass (6, 6, 6 and 7 items), and so does revision A's noise run 1 (the clean clone of
+`bee961a`). The other parts were not run again for this change.

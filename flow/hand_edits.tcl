@@ -5,14 +5,16 @@
 #
 #   swap A B   flops A and B trade places (on one chain or on two)
 #   move F     F leaves its chain and goes in ahead of the nearest flop of its class on another
-#              chain
+#              chain that starts its chain or follows a flop of its class
 #
 # Names are written as in the SCANDEF (brackets escaped). The classes come from the pass-2 plan of
 # the run whose database is loaded (its "elem" lines). Every reconnection is an SI pin (or a lockup
 # latch's data pin) taking the hop net of its new predecessor, so the delay cells and buffers of a
-# hop travel with the element that drives it. An edit fails, and nothing is written, when it would
-# put two classes next to each other without a lockup latch, when it would change a chain's last
-# element (whose hop is the scan-out port's), or when a name is not on any chain.
+# hop travel with the element that drives it. Distances are taken between cell origins, along the
+# axes. An edit fails, and nothing is written, when it would put two classes next to each other
+# (a moved flop must sit between two flops of its class, or a flop of its class and the chain's
+# start), when it would change a chain's last element (whose hop is the scan-out port's), or when a
+# name is not on any chain.
 #
 # Used by flow/alnasl_trace.tcl after the tool is sourced:
 #   hand_edits::generate EDITS PLAN SPEC OUT   writes the change list OUT and returns its line count

@@ -165,6 +165,28 @@ proc flop_of {name class} {
         && [dict get $classes $name] eq $class}
 }
 
+# The nearest flop of CLASS on another chain than FLOP's that starts its chain or follows a flop of
+# CLASS, by the distance between cell origins along the axes; "" unless it is nearer than the next by
+# the margin
+proc eligible_target {orders flop class margin} {
+  set eligible {}
+  dict for {index names} $orders {
+    if {$flop in $names} continue
+    set prior ""
+    foreach name $names {
+      if {[flop_of $name $class] && ($prior eq "" || [flop_of $prior $class])} {
+        lappend eligible [list $name [lindex [distances $flop $name] 0]]
+      }
+      set prior $name
+    }
+  }
+  set ranked [lsort -real -index 1 $eligible]
+  if {[llength $ranked] == 0 || ([llength $ranked] > 1 && [lindex $ranked 1 1] - [lindex $ranked 0 1] < $margin)} {
+    return ""
+  }
+  return [lindex $ranked 0 0]
+}
+
 # Moves: a flop between two flops of its class, whose nearest flop of the class on another chain
 # is the same under every measure and at least 0.1 um (two placement sites) ahead of the next, so
 # that no tie decides the target. The move checked in full has a target that follows a flop of its
@@ -200,7 +222,7 @@ dict for {index names} $orders {
     set target_at [lsearch -exact $target_order $target]
     if {$target_at == 0 || [flop_of [lindex $target_order [expr {$target_at - 1}]] $class]} {
       if {$move eq ""} { set move [list move $flop $target] }
-    } elseif {$boundary_move eq ""} {
+    } elseif {$boundary_move eq "" && [eligible_target $orders $flop $class $margin] ne ""} {
       set boundary_move [list move $flop $target [lindex $target_order [expr {$target_at - 1}]]]
     }
   }
@@ -318,19 +340,22 @@ foreach {name case} $bad {
   unset -nocomplain message
 }
 
-# The boundary move. Its nearest flop follows a flop of another class, so the generator's rules
-# allow two outcomes: the edit fails (two classes meet without a latch), or the flop goes in ahead
-# of its nearest flop. Going in anywhere else is wrong either way. The change list is not replayed.
+# The boundary move. Its nearest flop follows a flop of another class, so the flop must go in ahead
+# of the nearest flop of its class that starts its chain or follows a flop of its class. That one
+# must be nearer than the next by the margin, or the case is not decided. The change list is not replayed.
 lassign $boundary_move - flop target previous
+set class [dict get $classes $flop]
+set failures {}
+set eligible_target [eligible_target $orders $flop $class $margin]
+if {$eligible_target eq ""} {
+  lappend failures "no flop of class $class on another chain is the unique nearest eligible target of $flop"
+}
 set edits_path [file join $edits_work boundary.txt]
 write_file $edits_path "move $flop\n"
 set out [file join $edits_work boundary.changes.tcl]
-set failures {}
 if {[catch {hand_edits::generate $edits_path $edits_plan $edits_spec $out} message options]} {
   set outcome "failed ($message)"
-  if {[string match "TCL *" [dict get $options -errorcode]]} {
-    lappend failures "the error is a crash ([dict get $options -errorcode])"
-  }
+  lappend failures "the move failed, though $eligible_target can take it"
   if {[file exists $out]} { lappend failures "a change list was written" }
   set changed [differences $start_connections [connections]]
   if {[dict size $changed]} { lappend failures "the database changed: [lrange [dict keys $changed] 0 4]" }
@@ -343,11 +368,11 @@ if {[catch {hand_edits::generate $edits_path $edits_plan $edits_spec $out} messa
     if {[lindex $line 0] eq "alnasl::connect" && [lindex $line 1] eq $flop} { set taken [lindex $line 3] }
   }
   close $handle
-  if {$taken ne [dict get $in_net $target]} {
-    lappend failures "$flop takes net [expr {$taken eq "" ? "(none)" : $taken}], not $target's input net [dict get $in_net $target]: it went in ahead of another flop, neither failing nor going ahead of its nearest flop"
+  if {$eligible_target ne "" && $taken ne [dict get $in_net $eligible_target]} {
+    lappend failures "$flop takes net [expr {$taken eq "" ? "(none)" : $taken}], not $eligible_target's input net [dict get $in_net $eligible_target]"
   }
 }
-verdict "hand edits: move $flop, whose nearest flop $target follows $previous of class [dict get $classes $previous], fails or goes in ahead of it: it $outcome" $failures
+verdict "hand edits: move $flop, whose nearest flop $target follows $previous of class [dict get $classes $previous], goes in ahead of $eligible_target: it $outcome" $failures
 
 # Expected chains and reconnections, from the traced chains before the edits
 set edits [list $move $inner $across]

@@ -71,6 +71,30 @@ with an empty home folder. On `f43d573` it took 1,264 s (21 min) with 10 jobs, 2
 beside a detailed route and three sign-off runs; on `e7eda48` it had taken 484 s with the machine's
 15 jobs and nothing else running.
 
+## Release 2.0
+
+* Netlist drop. `alnasl_scan -trace` writes a SCANDEF of the chains in any database, passing the
+  flow's hold buffers, and `-previous FILE` makes both passes change those chains as little as the
+  bars allow: survivors matched by name, gone flops and class changes with their reasons, a balance
+  bound at the bar with the minimum number of balance moves, added flops by a minimum-cost
+  assignment of their classes, and the previous order kept at a change cost of 0.6 um per broken
+  hop, which pass 2 prices in the same unit as its delay cells. The chain report gives the change
+  figures per chain and one reason for every broken previous hop; `tools/drop_check.py` checks them.
+  Four errors (another chain count or other ports, a mix that would split a previous chain, fewer
+  than half of the previous flops matched, a SCANDEF that does not parse) leave the design untouched.
+* A fresh pass 1 gives the scan-port pairs to the chains by a minimum-cost assignment of the port
+  hops; with previous chains each chain keeps its pair.
+* Pass 2 reads an arrival for each scan-in port and a requirement for each scan-out port from the
+  shift mode's port delays, so it plans the port hops' delay cells in its first round.
+* The shift checker confirms that every flop that the classification puts on the chains is on
+  exactly one chain.
+* `make full` and `make aes-full` run every check of every run and end with a table of verdicts
+  and bars (`tools/verdicts.py`); `make link-drop` builds the drop. Hand edits are given by flop
+  names (`flow/hand_edits.tcl`).
+* The link controller has a revision B (block specification, Revisions). The flow hooks find the
+  project through `ALNASL_ROOT`; sign-off reads each variant's own start netlist, and both blocks'
+  sign-off configurations give the lockup-latch entry to the tool's runs only.
+
 ## Release 1.0
 
 * Pass 1 builds the assigned number of balanced chains after placement, mixing clock domains and
@@ -295,9 +319,13 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     (`runs/aes_gcm/output_slack.md`, `tools/output_slack.tcl` on the clean-clone runs of
     `6d1d38b`). Every worst path starts at `u_output_fifo.read_binary[0]`, whose fanout buffer is a
     `BUFx4` of 114.3 ps in the tool's run and a `BUFx6f` of 91.8 ps in the baseline, and the tool
-    runs' `clk_bus` reference arrives 2.0 to 2.8 ps earlier. Whether the stitching caused either
-    was not checked. The README's earlier row compared the tool's data output with the stock runs'
-    `scan_out[9]` and called the bar met.
+    runs' `clk_bus` reference arrives 2.0 to 2.8 ps earlier. The sizes follow from the stitching
+    only indirectly: the stock runs keep `scan_out[9]` failing all through the flow's setup repair,
+    which then keeps upsizing the read pointer's tree, while the tool's chains meet that output and
+    the repair stalls on the data outputs (the tree stage run again with `scan_out[9]` made to fail
+    gave the tool's run the baseline's sizes; same record, How the stitching leads there). The cure
+    is in the flow's repair, shared by every branch, and was not tried. The README's earlier row
+    compared the tool's data output with the stock runs' `scan_out[9]` and called the bar met.
 
 19. **The netlist drop keeps fewer previous hops than its target, and no hand edit.** Revision B
     was placed afresh, and its flops moved a median 12 um, more than a chain's strip is wide, so a

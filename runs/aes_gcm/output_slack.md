@@ -87,8 +87,51 @@ through `_22495_` or `_22567_` and the port's output buffer. At SS the tool run 
 also 5.3 ps earlier (806.8 against 812.2 ps), because the `clk_bus` register that
 `at_mean_arrival` picks as the reference lies nearer a lower mean. Sign-off's reference arrivals
 for `clk_bus` are 2.0 to 2.8 ps below the lowest stock run's at each corner in both tool runs. Both
-are differences in the flow's sizing and clock tree between the runs. Whether the stitching caused
-them was not examined.
+are differences in the flow's sizing and clock tree between the runs.
+
+## How the stitching leads there
+
+We traced both differences on the clean-clone databases of `6d1d38b` with OpenROAD scripts run
+outside the repository (stage databases, the ORFS logs, and the tree stage run again in the flow's
+own environment). The scan hop on `read_binary[0]` is not the cause. That flop is on a chain in every
+run and hops from its only output (QN) in both stitchings, and the rebuffer that carries the hop
+has 3.1 fF in the baseline and 3.2 fF in the tool's run.
+
+The read pointer's fanout buffers (`place6028` to `place6034`, `place6061`) are the same in every run
+up to the tree stage; neither pass touches them. They part at the setup repair after the tree. In
+the stock runs the worst endpoint all through that repair is `scan_out[9]` (-150.8 ps), which the
+repair cannot mend, and OpenROAD keeps a move on a later endpoint when the worst slack does not fall
+and that endpoint gains. So moves on the output paths are kept while the pointer tree is upsized.
+The tool's chains meet setup at `scan_out[9]` (+1,132 ps at SS), so the worst endpoint becomes an
+output of that tree, every move that slows another branch of it is undone, and the repair stops
+with 12 endpoints under its 182 ps margin (1 in the baseline). At global routing the same happens
+(85 endpoints under the margin, against 1).
+
+| tree stage run again | endpoints under the margin | 6031 / 6033 / 6034 / 6061 |
+|---|---|---|
+| baseline, as the flow | 1 (`scan_out[9]`) | BUFx3 / BUFx3 / BUFx6f / BUFx5 |
+| baseline, `scan_out*` setup taken off | 54 (worst `out_data[73]`, +162.6 ps) | BUFx2 / BUFx3 / BUFx5 / BUFx12 |
+| tool, as the flow (pass 2's change list identical) | 12 (worst +180.1 ps) | BUFx2 / BUFx3 / BUFx5 / BUFx6f |
+| tool, `set_max_delay 0` on `scan_out[9]` | 1 (`scan_out[9]`) | the baseline's sizes exactly |
+
+With the chains held fixed, the presence of an endpoint that the repair cannot mend decides these
+sizes. Resizing the tool's pointer tree to the baseline's final sizes in the sign-off session raises
+its worst data output at SS from +188.2 to +195.6 ps, above the floor, but FF and TT gain only 0.3
+and 0.6 ps, because their worst (`out_data[88]`) runs through the other branch (`place6061`), which
+the same two repairs shaped.
+
+The earlier `clk_bus` reference lies in the gated branch of the input FIFO's storage (`_20380_`),
+whose mean arrival at SS is 208.3 ps in the tool's run against 213.0 to 217.4 ps in the stock runs.
+The tree has the same buffers and root; the tool's run adds its lockup latch `scan_lockup_0_1` as a
+sink of that branch, and the root net's delay to the leaves falls (66.6 against 58.9 ps from root
+to leaf 4_13 at SS). That the latch causes it is not shown, and the stock runs alone spread 4.4 ps
+on this branch.
+
+A change of the chains would not help, since the hop's load is the same. The remedy lies in the
+flow's repair after the tree and at global routing (a second pass, or the output group repaired on
+its own), which every branch shares, so the stock runs would have to be made again with it. It was
+not tried. Taking the hop into the core clock from an ungated `clk_bus` flop, so that no lockup
+latch joins the gated branch, is worth at most the 2.5 ps clock share at SS and was not tried either.
 
 ## Not checked
 

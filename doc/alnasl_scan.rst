@@ -452,7 +452,7 @@ stat                                   value
 ``change_matched``                     of them, matched by name
 ``change_survivors``                   survivors
 ``change_survivors_kept``              survivors on their previous chain
-``change_balance_moves``               survivors moved by the balance rule
+``change_balance_moves``               survivors moved by the balance rule (pass 1; pass 2 applies none)
 ``change_balance_minimum``             the sum of the chains' excess survivors
 ``change_moves``                       survivors moved between chains other than by the balance rule
 ``change_added``                       added flops, class changes included

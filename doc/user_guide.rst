@@ -275,6 +275,8 @@ variable                    link controller                  meaning
                             ``alnasl``                       two databases of pass 2
 ``SCAN_POST_CTS_TCL``       ``flow/alnasl_pass2.tcl``        the scan step of the post-tree hook; empty
                                                              for a run without pass 2
+``SCAN_PREVIOUS``           empty (``LINK_PREVIOUS``)        a netlist drop's previous chains, given to
+                                                             both passes as ``-previous``
 ``SCAN_ENABLE_PORT``        ``scan_en``                      the port that the swap connects to SE
 ``ALNASL_ROOT``             the checkout                     where the hooks find ``tcl/alnasl``
 ``RUN_SCRIPT``              ``flow/alnasl_pass1.tcl``        pass 1, through ORFS's ``run`` target
@@ -282,7 +284,7 @@ variable                    link controller                  meaning
 ``POST_CTS_TCL``            ``flow/post_cts.tcl``            the post-tree hook
 ==========================  ===============================  ============================================
 
-The first four and ``RUN_SCRIPT`` are given on the make command line by ``link_scan.mk``, and the
+The first five and ``RUN_SCRIPT`` are given on the make command line by ``link_scan.mk``, and the
 rest are set in the case's ``flow/config.mk``. Every block sets ``ALNASL_ROOT`` in its own
 configuration.
 
@@ -326,6 +328,8 @@ target                       runs
 ``link-scan-cts``            the clock tree with pass 2 and the flow's repair
 ``link-scan-route``          global and detailed routing
 ``link-scan-final``          the finish stage; ``link-scan`` is the same
+``link-drop-previous``       revision A's chains after the hand edits (``LINK_HAND_EDITS``), traced
+                             for a netlist drop
 ===========================  ====================================================================
 
 Each target runs the ones before it when their inputs have changed. ``LINK_LANES`` (4 by default)
@@ -648,12 +652,13 @@ error                              cause                                        
                                                                                      and report it
 =================================  ================================================  ==========================================
 
-A few more messages come from the session rather than the input. ``no signal wire RC is set`` and
-``no Liberty library is loaded`` mean that the pass was called outside a session loaded as ORFS
-loads it. ``no slow twin of Liberty file`` (or ``fast``) means that one corner's Liberty is
-missing, and the block needs ``CORNERS = slow fast``. ``option NAME: no library cell matches`` names
-a master in the spec's options that the Liberty lacks. ``planner ... is not an executable file``
-means that the planner is not built. The alnasl-scan inside OpenROAD document lists every message.
+A netlist drop adds six errors of its own (see Netlist drop). A few more messages come from the
+session rather than the input. ``no signal wire RC is set`` and ``no Liberty library is loaded``
+mean that the pass was called outside a session loaded as ORFS loads it.
+``no slow twin of Liberty file`` (or ``fast``) means that one corner's Liberty is missing, and the
+block needs ``CORNERS = slow fast``. ``option NAME: no library cell matches`` names a master in the
+spec's options that the Liberty lacks. ``planner ... is not an executable file`` means that the
+planner is not built. The alnasl-scan inside OpenROAD document lists every message.
 
 The bad-input cases show seven of these errors on the small test blocks (``unconstrained hop`` and
 ``bad snapshot or plan`` are not among them). Each case runs the tool in its own session and checks
@@ -715,6 +720,362 @@ takes about a second. Use it to bring the chains to a copy of the design that wa
 pass. A database that differs from the pass's start (a netlist drop, a hand edit) may make a line
 fail, and the replay is then undone as a whole.
 
+Netlist drop
+============
+
+A netlist drop is a new revision of the block, synthesized and placed again on the same floorplan.
+Most flops keep their names, some are new and some are gone. The test program's chain map, the
+diagnosis files and any hand edits refer to the previous revision's chains, so the new chains
+should differ from them as little as the bars allow. Both passes then take the previous chains as a
+SCANDEF with ``-previous``. A previous flop that the new netlist still has under the same name, and
+still puts on the chains, is a survivor. Each survivor stays on its previous chain and two survivors
+that were neighbours stay neighbours, unless a rule of the tool breaks the hop between them or
+breaking it saves more wire or delay cells than the change cost (``change_cost_um``, 0.6 um). New
+flops go to the chains with room, and the neighbours of a gone flop are joined. Without
+``-previous`` each pass is the fresh one described above.
+
+The reduced drop case is revision B of the one-lane link controller against revision A's chains.
+Revision B (Revisions in the Link controller document) adds a register stage on each edge at the
+transmit outputs and at the receive inputs, and halves the core's output queue. The drop takes four
+steps: trace revision A's chains after the hand edits, build revision B's start, run both passes
+with the previous chains, and check the result. CI runs the same steps without hand edits as
+``make link-drop-reduced-test``. The figures in this section are those of one run on a fresh clone
+with ``LINK_CORES=2`` (two threads), after the planner build of the worked example.
+
+The previous chains
+-------------------
+
+The previous chains are taken from the database as the owner left it, not from pass 2's SCANDEF.
+The flow's repair after the tree puts hold buffers on some scan hops, and an owner may move flops
+by hand, so only the nets show the chains that the tester will shift. ``alnasl_scan -trace -spec
+chains.tcl -out DIR`` follows each chain from its scan-in port through the nets to its scan-out
+port and writes ``DIR/scan.def``. It passes the tool's cells and any other buffer that leads to
+exactly one scan input, lockup latch or the chain's own scan-out port, and it changes nothing. A
+chain that ends, forks, loops or reaches another port stops it with ``broken chain`` (see When a
+drop stops).
+
+Hand edits are written by flop name, because the scan nets between the flops are renamed by every
+run. ``flow/hand_edits.tcl`` reads a file with one edit a line, the names written as in the SCANDEF
+(brackets escaped):
+
+=============  =========================================================================
+edit           effect
+=============  =========================================================================
+``swap A B``   flops A and B trade places, on one chain or on two
+``move F``     F leaves its chain and goes in ahead of the nearest flop of its class on
+               another chain that starts its chain or follows a flop of the class
+=============  =========================================================================
+
+The script takes the classes from the pass-2 plan of the run whose database is loaded, and writes
+the edits as a change list of ``alnasl::connect`` lines for that database, which ``alnasl_replay``
+then applies. Each SI pin that changes takes the hop net of its new predecessor, so the delay cells
+and buffers of a hop stay with the flop that drives it. The script stops before it writes anything
+when an edit would put two classes next to each other without a lockup latch, would change the last
+element of a chain, or names a flop that is on no chain. For a move, both neighbours of the flop on
+its own chain must be flops of its class (or one of them the chain's start).
+
+``make link-drop-previous`` does all of this for revision A. It runs revision A's
+``link-scan-cts`` when its inputs have changed, copies the tree stage's database into the folder
+``lanes1-drop-previous``, and runs ``flow/alnasl_trace.tcl`` there. That script makes and replays
+the change list of the edits file named by ``LINK_HAND_EDITS``, writes the edited database as
+``4_cts_edited.odb`` and traces it. The full-size block's edits are in
+``tests/cases/link_ctrl/drop/hand_edits.txt``, and the reduced block has none unless they are
+given. We give it the same two edits, made on lane 0, in a file under ``build``:
+
+.. code-block:: console
+
+   $ cat > build/hand_edits.txt <<'EOF'
+   swap u_lane\[0\].u_core_tx.row_queue\[0\]\[33\]$_DFFE_PP_ u_lane\[0\].u_core_tx.row_queue\[0\]\[2\]$_DFFE_PP_
+   move u_lane\[0\].u_flush_leader.state\[1\]$_SDFF_PP0_
+   EOF
+   $ make link-drop-previous LINK_LANES=1 LINK_CORES=2 LINK_HAND_EDITS=build/hand_edits.txt
+   ...
+   alnasl-scan: pass 2 done in 58 s
+   stage.sh: 4_cts done in 172 s
+   ...
+   hand edits: swap u_lane\[0\].u_core_tx.row_queue\[0\]\[33\]$_DFFE_PP_ (chain 14) with u_lane\[0\].u_core_tx.row_queue\[0\]\[2\]$_DFFE_PP_ (chain 13)
+   hand edits: move u_lane\[0\].u_flush_leader.state\[1\]$_SDFF_PP0_ from chain 7 to chain 8 ahead of u_lane\[0\].u_message_fifo.storage\[3\]\[20\]$_DFFE_PP_ (9.3 um away)
+   hand edits: 7 connections in .../build/link_ctrl/lanes1-drop-previous/trace/hand_edits_changes.tcl
+   alnasl-scan: traced 16 chains of 2182 flops into .../build/link_ctrl/lanes1-drop-previous/trace/scan.def
+   stage.sh: trace done in 23 s
+
+From a fresh clone the target builds revision A's start and runs both passes first, which took
+9 min 3 s here. After the worked example above only the trace runs. The edits name flops of our
+run of revision A, and another run may put them elsewhere. An edit that no longer fits stops the
+trace with a message that starts with ``hand edits:`` and names it. The swap changes four
+connections and the move three, and the traced SCANDEF differs from revision A's pass-2 SCANDEF
+only where the edits put the three flops.
+
+Running both passes with the previous chains
+--------------------------------------------
+
+Revision B gets a start of its own, with revision A's floorplan, SRAM places and pin places.
+``LINK_REVISION=B`` puts its folders under ``build/link_ctrl/lanes1-revB-*``, and ``LINK_PREVIOUS``
+names the traced SCANDEF:
+
+.. code-block:: console
+
+   $ make link-start LINK_LANES=1 LINK_REVISION=B LINK_CORES=2
+   ...
+   stage.sh: 3_place done in 123 s
+   $ make link-scan-cts LINK_LANES=1 LINK_REVISION=B LINK_CORES=2 LINK_PREVIOUS=build/link_ctrl/lanes1-drop-previous/trace/scan.def
+   ...
+   alnasl-scan: pass 1 done in 16 s
+   stage.sh: 3_scan done in 34 s
+   ...
+   alnasl-scan: 114 hops below the hold target, planning round 2
+   ...
+   alnasl-scan: pass 2 done in 54 s
+   stage.sh: 4_cts done in 149 s
+
+The start took 4 min 15 s and the two passes with the tree 3 min 5 s. ``LINK_PREVIOUS`` reaches
+both hooks as ``SCAN_PREVIOUS``, and each adds ``-previous`` to its ``alnasl_scan`` line. The
+SCANDEF is an input of both stages, so a new trace runs both passes again. The run leaves the same
+files as any other (see Running both passes) in ``build/link_ctrl/lanes1-revB-scan``. The snapshot
+of each pass also lists the previous chains, and the plan and chain report of each pass add the
+change figures.
+
+Reading the change figures
+--------------------------
+
+With previous chains, the chain report adds a ``change`` line for each previous chain, a line for
+every flop that moved between chains, was added or is gone, a ``broken`` line for every previous
+hop that the pass broke, and totals. Previous chain 0 after pass 1::
+
+    change 0 survivors_kept 69 moved_in 69 moved_out 0 added 1 gone 67 hops_survivors 53 hops_kept 7
+
+==================  ============================================================================
+field               meaning
+==================  ============================================================================
+``survivors_kept``  survivors of this previous chain that are still on it
+``moved_in``        survivors of other previous chains that are now on it
+``moved_out``       survivors of this previous chain that are now on another
+``added``           flops on it that no previous chain held
+``gone``            flops of this previous chain that the design no longer chains
+``hops_survivors``  previous hops of this chain between two survivors (port hops not counted)
+``hops_kept``       of them, those whose two flops are still next to each other in shift order
+==================  ============================================================================
+
+Revision A's chain 0 held the output queue that revision B halved, so it lost 67 flops and took in
+69 survivors from other chains to fill the room. The other lines name the flop and the chain, and
+give a reason::
+
+    moved u_lane\[0\].u_core_control.phase\[0\]$_DFF_P_ 7 0 wire
+    added _16247_ 0 new
+    gone u_lane\[0\].u_core_rx.output_queue\[2\]\[3\]$_DFFE_PP_ 0 not_found
+    broken 0 u_lane\[0\].u_core_rx.output_queue\[0\]\[3\]$_DFFE_PP_ u_lane\[0\].u_core_rx.output_queue\[2\]\[3\]$_DFFE_PP_ gone
+
+A ``moved`` line gives the flop, the chain it came from and the chain it is on. An ``added`` line
+gives the chain and ``new`` (or ``class`` for a flop whose clock or edge changed), a ``gone`` line
+the previous chain and the reason, which is ``not_found`` or the flop's off-chain code. A ``broken``
+line gives the previous chain and the two flops of the hop in shift order. Every previous hop is
+kept or has exactly one reason:
+
+=============  ======  ==========================================================================
+reason         pass    the hop was broken because
+=============  ======  ==========================================================================
+``gone``       1       one of its flops is gone
+``class``      1       one of its flops changed class, or the class order of the chain separates
+                       them
+``balance``    1       one of its flops was moved to another chain by the balance rule
+``added``      1, 2    an added flop or a balance move was put between its flops (in pass 2, a
+                       flop new since pass 1)
+``limit``      1, 2    it is longer than its driver's hop limit
+``slack``      1, 2    its driver is protected for functional setup and the hop is too long
+``wire``       1, 2    a shorter order, or a move of one of its flops to another chain, saved more
+                       than the change cost
+``hold``       2       breaking it saved delay cells or hold deficit worth more than the change
+                       cost
+=============  ======  ==========================================================================
+
+Pass 2 reads the chains that pass 1 built. Its ``moved`` and ``broken`` lines are only what pass 2
+changed against them, and its ``hops_kept_before`` and ``hops_rejoined`` give the hops that pass 1
+had kept and those that pass 1 broke and pass 2 joined again. The totals of both passes:
+
+===================================  ===========================  ===========================
+figure (from ``report.txt``)         pass 1                       pass 2
+===================================  ===========================  ===========================
+previous flops                       2,182                        2,182
+survivors                            2,098                        2,098
+survivors on their previous chain    1,219                        1,173
+balance moves (minimum)              0 (0)                        none, swaps only
+other moves                          879 ``wire``                 37 ``wire``, 42 ``hold``
+added flops                          107                          107
+gone flops                           84 ``not_found``             84 ``not_found``
+previous hops                        2,166                        2,166
+of them, between survivors           2,055                        2,055
+kept                                 527 (``share`` 0.2564)       376 (``share`` 0.1830)
+kept as built                        \-                           527
+joined again                         \-                           67
+broken in the pass                   111 ``gone``, 11 ``added``,  185 ``hold``, 33 ``wire``
+                                     1,517 ``wire``
+scan flops                           2,205                        2,205
+longest chain over the mean          1.0086                       1.0086
+lockup latches                       9                            9
+delay cells                          0                            396
+planner's wire estimate              3,566.7 um                   4,010.4 um
+===================================  ===========================  ===========================
+
+``share`` is the kept hops over the previous hops between survivors. Revision B's parameters add
+92 flops and remove 68. The other 15 added and 16 gone flops are those that synthesis names
+differently in the two revisions, mostly by number (``_16929_``). Revision B
+was placed afresh, so most survivors sit far from their previous chain's neighbours, and 879 of
+them moved to another chain for wire. The hops that pass 1 breaks are nearly all ``wire``, and
+those that pass 2 breaks nearly all ``hold``. Pass 2 applies no balance rule, so its
+``balance_moves`` is 0.
+
+To see what became of the hand edits, look for their flops in the ``moved`` and ``broken`` lines
+of both reports:
+
+.. code-block:: console
+
+   $ grep -E '^(moved|broken)' build/link_ctrl/lanes1-revB-scan/alnasl/pass1/report.txt build/link_ctrl/lanes1-revB-scan/alnasl/pass2/report.txt | grep -F -e 'row_queue\[0\]\[33\]$' -e 'row_queue\[0\]\[2\]$' -e 'flush_leader.state\[1\]'
+   build/link_ctrl/lanes1-revB-scan/alnasl/pass1/report.txt:moved u_lane\[0\].u_core_tx.row_queue\[0\]\[2\]$_DFFE_PP_ 14 13 wire
+   build/link_ctrl/lanes1-revB-scan/alnasl/pass1/report.txt:moved u_lane\[0\].u_flush_leader.state\[1\]$_SDFF_PP0_ 8 0 wire
+   build/link_ctrl/lanes1-revB-scan/alnasl/pass1/report.txt:broken 8 u_lane\[0\].u_data_fifo.write_gray\[0\]$_SDFFE_PP0P_ u_lane\[0\].u_flush_leader.state\[1\]$_SDFF_PP0_ wire
+   build/link_ctrl/lanes1-revB-scan/alnasl/pass1/report.txt:broken 8 u_lane\[0\].u_flush_leader.state\[1\]$_SDFF_PP0_ u_lane\[0\].u_message_fifo.storage\[3\]\[20\]$_DFFE_PP_ wire
+   build/link_ctrl/lanes1-revB-scan/alnasl/pass1/report.txt:broken 13 u_lane\[0\].u_core_tx.row_queue\[0\]\[3\]$_DFFE_PP_ u_lane\[0\].u_core_tx.row_queue\[0\]\[33\]$_DFFE_PP_ wire
+   build/link_ctrl/lanes1-revB-scan/alnasl/pass1/report.txt:broken 14 u_lane\[0\].u_core_tx.row_queue\[0\]\[35\]$_DFFE_PP_ u_lane\[0\].u_core_tx.row_queue\[0\]\[2\]$_DFFE_PP_ wire
+   build/link_ctrl/lanes1-revB-scan/alnasl/pass1/report.txt:broken 14 u_lane\[0\].u_core_tx.row_queue\[0\]\[2\]$_DFFE_PP_ u_lane\[0\].u_data_fifo.storage\[11\]\[32\]$_DFFE_PP_ wire
+   build/link_ctrl/lanes1-revB-scan/alnasl/pass2/report.txt:broken 13 u_lane\[0\].u_core_tx.row_queue\[0\]\[33\]$_DFFE_PP_ u_lane\[0\].u_core_tx.row_queue\[0\]\[34\]$_DFFE_PP_ hold
+
+Neither edit survived. Pass 1 sent ``row_queue[0][2]`` back to chain 13 and moved
+``state[1]`` on to chain 0, both for wire, and pass 2 broke the last hop of the swap for hold. The
+tool cannot tell a hand edit from any other previous hop, so an edit that costs more than the
+change cost is undone like one. An edit that must stay is made again on the new revision.
+
+Checking the drop
+-----------------
+
+The shift checker judges the new chains as it judges any run, and ``drop_check.sh`` checks the
+change figures of both reports against each other:
+
+.. code-block:: console
+
+   $ SHIFT_CHECK_JOBS=2 tests/cases/link_ctrl/flow/shift_check.sh lanes1-revB-scan
+   ...
+   chains 16, scan flops 2205, longest 139, mean 137.81, longest over mean 1.0086
+   chain count: 16, expected 16: met
+   balance: 1.0086, limit 1.01: met
+   flops: 2285 in the netlist, 2205 on chains, 80 off the chains: met
+   verdict: PASS
+   16 passed, 0 failed
+   $ tests/cases/link_ctrl/flow/drop_check.sh lanes1-revB-scan
+   met    balance moves at the minimum: 0 moves, minimum 0
+   met    pass 1: a moved line for every balance and wire move: 879 moved lines, reasons ['wire']
+   ...
+   met    pass 2 starts from the chains of pass 1: 527 kept hops as built, 527 after pass 1
+   met    both passes count the same previous hops: 2166 and 2166 previous hops
+   met    drop: every previous hop kept or broken once, with one reason: 376 kept + 1639 broken in pass 1 - 67 joined again + 218 broken in pass 2, of 2166 previous hops; by reason added 11 gone 111 hold 185 wire 1550
+
+The shift checker's ``flops`` line shows that every flop of the netlist is on exactly one chain or
+off the chains with a reason. ``drop_check.sh`` passes its further options to
+``tools/drop_check.py``, whose ``--share1`` and ``--share2`` judge the kept share after each pass
+against a target, as the full-size drop does with the targets of the Link controller document
+(Drop targets). The reduced block has no share target. It exits 0 when every check is met, 1 when
+one is missed and 2 when a report lacks a figure.
+
+A fresh restitch of the same start shows what the new chains would keep by chance. We stitch
+revision B again without the previous chains, under another run name, and compare each result with
+the previous chains by ``tools/drop_compare.py``, which reads the SCANDEFs alone:
+
+.. code-block:: console
+
+   $ make link-scan-cts LINK_LANES=1 LINK_REVISION=B LINK_CORES=2 LINK_SCAN_NAME=fresh
+   ...
+   stage.sh: 4_cts done in 143 s
+   $ tools/drop_compare.py build/link_ctrl/lanes1-drop-previous/trace/scan.def build/link_ctrl/lanes1-revB-fresh/alnasl/pass2/scan.def
+   previous flops 2182 on the new chains 2098 on the same chain 567
+   new flops not on the previous chains 107
+   previous hops 2166 between flops still chained 2055 kept 62 share 0.0302
+   previous hops kept on another chain, both flops moved together 158
+   $ tools/drop_compare.py build/link_ctrl/lanes1-drop-previous/trace/scan.def build/link_ctrl/lanes1-revB-scan/alnasl/pass2/scan.def
+   previous flops 2182 on the new chains 2098 on the same chain 1173
+   new flops not on the previous chains 107
+   previous hops 2166 between flops still chained 2055 kept 229 share 0.1114
+   previous hops kept on another chain, both flops moved together 147
+
+======================================  ==============  ==============
+after pass 2                            fresh           drop
+======================================  ==============  ==============
+survivors on their previous chain       567             1,173
+previous hops kept on the same chain    62              229
+kept on another chain                   158             147
+kept in all, share                      220, 10.7%      376, 18.3%
+======================================  ==============  ==============
+
+The chain report's ``hops_kept`` counts both kinds, so its 376 is the 229 and 147 here. The fresh
+pass gives the port pairs by cost, so its chain numbers have no tie to the previous ones and few
+of its hops stay on the same chain.
+
+When a drop stops
+-----------------
+
+The drop adds six errors to those of When the tool stops. An unreadable SCANDEF and a broken chain
+are found while the design is read, and the planner makes the other checks before it plans, so each
+of them stops the pass before any edit and leaves the database as the pass found it:
+
+=================================  =================================================  ==========================================
+error                              cause                                              what to do
+=================================  =================================================  ==========================================
+``previous chains unreadable``     the SCANDEF does not parse (the message names the  give the SCANDEF that the trace wrote,
+                                   file and line)                                     whole
+``previous chain count``           the SCANDEF holds another number of chains than    keep the previous chain count in the spec
+                                   the spec
+``previous ports``                 a previous chain does not run between the ports    keep the spec's port lists as they were,
+                                   of one spec pair, or two use the same pair         so that each pair is a previous chain's
+``previous chains do not match``   fewer than half of the previous flops are          check that the SCANDEF is of this block
+                                   instances of the design                            and that synthesis kept the register
+                                                                                      names
+``previous chain split``           more than a quarter of a previous chain's          keep the previous mixing rules in the
+                                   matched chainable flops lie outside its mixing     spec
+                                   group
+``broken chain``                   ``-trace``: a chain ends, forks, loops or reaches  repair the hand edit at the net that the
+                                   a port other than its own scan-out port            message names
+=================================  =================================================  ==========================================
+
+A spec with a new chain count, new port pairs or new mixing rules is a new test-access plan, and
+such a block is stitched afresh, without ``-previous``. To see an error on the reduced block, we
+give pass 1 of revision B a SCANDEF that was cut short, under a run name of its own so that the
+drop's run is not touched:
+
+.. code-block:: console
+
+   $ head -n 30 build/link_ctrl/lanes1-drop-previous/trace/scan.def > build/cut.def
+   $ make link-scan-pass1 LINK_LANES=1 LINK_REVISION=B LINK_CORES=2 LINK_SCAN_NAME=cut LINK_PREVIOUS=build/cut.def
+   ...
+   Error: alnasl_pass1.tcl, 14 alnasl-scan: previous chains unreadable: .../build/cut.def line 30: the file ends where "+" or ";" in chain chain_0 was expected
+   ...
+   $ ls build/link_ctrl/lanes1-revB-cut/results/asap7/link_ctrl/base/3_place*
+   build/link_ctrl/lanes1-revB-cut/results/asap7/link_ctrl/base/3_place.sdc
+   build/link_ctrl/lanes1-revB-cut/results/asap7/link_ctrl/base/3_place_start.odb
+   $ rm -rf build/link_ctrl/lanes1-revB-cut build/cut.def
+
+Make exits with status 2, ``3_place.odb`` is not written, and neither is the stage's stamp, so the
+next ``make`` runs the pass again. The drop cases on the small blocks (``make drop-test``, or the
+script alone) show every one of the six errors. Each runs the tool on a private copy of a placed
+database and checks the message, that the copy is unchanged and that no plan or SCANDEF was
+written:
+
+.. code-block:: console
+
+   $ NUM_CORES=2 tests/cases/drop/run.sh -jobs 2
+   PASS broken_chain: alnasl-scan: broken chain: chain 0 from scan_in[0] ends at net _028_
+   ...
+   PASS chain_count: alnasl-scan: previous chain count: 1 previous chains, 2 chains in the spec
+   ...
+   PASS not_matching: alnasl-scan: previous chains do not match: 42 of 105 previous flops match a flop of the design
+   ...
+   PASS ports: alnasl-scan: previous ports: previous chain 0 runs from scan_in[0] to scan_out[1], which is not a scan-in and scan-out pair of the spec
+   PASS split: alnasl-scan: previous chain split: previous chain 0 (scan_in[0] to scan_out[0]) has 24 of its 69 matched chainable flops outside its mixing group (clk_a/fall clk_a/rise)
+   ...
+   PASS unreadable: alnasl-scan: previous chains unreadable: .../build/drop/previous/unreadable.def line 13: "(" where ")" was expected
+   drop cases took 254 s
+   60 passed, 0 failed
+
+The paths in these messages are full paths, shortened here. ``tests/cases/drop/README.rst``
+describes each case.
+
 Known limits
 ============
 
@@ -724,8 +1085,10 @@ come down to these:
 * The block's flops must map to ``DFFHQNx1`` and ``DFFLQNx1`` and be swapped before placement.
   Flops with an asynchronous set or reset have no scan twin and stay off. A register that samples
   another domain's flop directly counts as a synchronizer first stage and stays off too.
-* A netlist drop needs a new pass 1. The tool cannot yet start from an earlier SCANDEF and keep the
-  old chains.
+* A netlist drop keeps the previous chains only as far as the new placement allows. On the reduced
+  drop pass 1 kept a quarter of the previous hops between survivors and pass 2 kept 18%, and a hand
+  edit is undone like any other previous hop when it costs more than the change cost. The README's
+  known issues give the full-size figures.
 * Pass 2 sees placement parasitics only. The flow still adds some hold buffers on scan hops after
   the tree and at global routing, where the routed clock moves the skew, so the final scan area is
   the tool's and the flow's together.

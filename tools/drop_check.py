@@ -127,6 +127,8 @@ def main():
           f"totals {nonzero(counts1)}, lines {by_reason(broken1)}")
 
     # pass 2, every round together
+    check("pass 2: no balance moves (the balance rule is pass 1's)", second.get("balance_moves") == 0,
+          f"{second.get('balance_moves', 'no')} balance moves")
     check("pass 2: a moved line of pass 2 for every move",
           len(moved2) == second["moves"] and set(moved2) <= MOVE_REASONS[2],
           f"{len(moved2)} moved lines for {second['moves']} moves, reasons {reasons(moved2)}")

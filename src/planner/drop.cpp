@@ -1042,9 +1042,9 @@ void Planner::addChanges() {
         }
         if (!second) continue;
 
-        // the chains as built hold the balance moves of pass 1
+        // Pass 2 applies no balance rule. The chains as built also hold pass 1's wire moves, so
+        // a survivor off its previous chain there is no balance move of this pass.
         int built = drop.builtChain[flop.inst];
-        if (built >= 0 && built != flop.chain) ++balanceMoves;
         if (built >= 0 && now != built) {
             auto swap = drop.swaps.find(flop.inst);
             BreakReason reason = swap == drop.swaps.end() ? BreakReason::Wire : swap->second;

@@ -18,7 +18,6 @@ bool portCell(const std::string& name) { return name.rfind("scan_port_", 0) == 0
 
 constexpr int kScanIn = -1;
 constexpr int kScanOut = -2;
-constexpr double kMoveGain = 0.01;
 constexpr int kReorderRounds = 20;
 constexpr size_t kCandidates = 20;
 constexpr int kLeafRun = 16;
@@ -460,6 +459,16 @@ std::pair<double, double> Planner::pairCost(const WorkChain& chain, int from, in
         double length = hop2Length(chain, from, to);
         return {length, hop2CostOf(chain, from, to, length)};
     }
+    int table = tableOf.empty() ? -1 : tableOf[from];
+    if (table >= 0 && table == tableOf[to]) {
+        PairTable& pairs = pairTables[table];
+        std::pair<double, double>& entry = pairs.entries[slotOf[from] * pairs.size + slotOf[to]];
+        if (entry.first < 0) {
+            double length = hop2Length(chain, from, to);
+            entry = {length, hop2CostOf(chain, from, to, length)};
+        }
+        return entry;
+    }
     std::uint64_t key = (static_cast<std::uint64_t>(from) << 32) | static_cast<std::uint32_t>(to);
     auto found = pairCosts.find(key);
     if (found != pairCosts.end()) return found->second;
@@ -469,16 +478,58 @@ std::pair<double, double> Planner::pairCost(const WorkChain& chain, int from, in
     return value;
 }
 
+// Tables for the pieces as they stand, largest number of hops first, within a bound on memory
+void Planner::buildPairTables() {
+    constexpr size_t kTableEntries = size_t(1) << 23;
+    pairTables.clear();
+    tableOf.assign(snap.insts.size(), -1);
+    slotOf.assign(snap.insts.size(), -1);
+    std::vector<std::pair<int, std::vector<int>>> pieces;
+    for (const WorkChain& chain : chains)
+        for (auto [begin, end] : pieceRanges(chain))
+            pieces.push_back({end - begin, std::vector<int>(chain.order.begin() + begin, chain.order.begin() + end)});
+    std::stable_sort(pieces.begin(), pieces.end(),
+                     [](const auto& x, const auto& y) { return x.first > y.first; });
+    size_t total = 0;
+    for (const auto& piece : pieces) {
+        size_t size = piece.second.size();
+        if (total + size * size > kTableEntries) continue;
+        total += size * size;
+        PairTable pairs;
+        pairs.size = size;
+        pairs.entries.assign(size * size, {-1.0, 0.0});
+        for (size_t i = 0; i < size; ++i) {
+            tableOf[piece.second[i]] = static_cast<int>(pairTables.size());
+            slotOf[piece.second[i]] = static_cast<int>(i);
+        }
+        pairTables.push_back(std::move(pairs));
+    }
+}
+
+void Planner::enterPiece(const std::vector<int>& order, int begin, int end) {
+    for (int k = begin; k < end; ++k) piecePos[order[k]] = k;
+}
+
+void Planner::leavePiece(const std::vector<int>& order, int begin, int end) {
+    for (int k = begin; k < end; ++k) piecePos[order[k]] = -1;
+}
+
 // A hop of a protected driver, or one past its driver's limit, may not grow
 bool Planner::growthRefused(int from, double length, double old) const {
-    return length > old + 1e-6 && (isProtected(from) || length > timing.at(from).limit);
+    if (length <= old + 1e-6) return false;
+    if (isProtected(from)) return true;
+    double limit = size_t(from) < hopLimits.size() ? hopLimits[from] : kMissing;
+    return length > (present(limit) ? limit : timing.at(from).limit);
 }
 
 // Applies nothing; returns the saving of replacing the old hops by the new ones, or a
 // negative value when a protected driver's hop would grow or a hop would pass its limit.
+// Without negative hop costs the saving only falls as the new hops are counted, so the count
+// stops once it is down to the floor and that partial saving is returned.
 double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
-                        const Pairs& newB) {
+                        const Pairs& newB, double floor) {
     double saving = 0;
+    bool hopeless = false;
     ++moveStamp;
     auto scanOld = [&](WorkChain& chain, const Pairs& pairs) {
         for (auto [from, to] : pairs) {
@@ -495,6 +546,10 @@ double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, Work
         for (auto [from, to] : pairs) {
             auto [length, cost] = pairCost(chain, from, to);
             saving -= cost;
+            if (costsNonNegative && saving <= floor) {
+                hopeless = true;
+                return;
+            }
             if (from < 0 || !ok) continue;
             double old = stamp[from] == moveStamp ? oldLength[from] : 0;
             if (growthRefused(from, length, old)) ok = false;
@@ -503,7 +558,8 @@ double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, Work
     scanOld(a, oldA);
     if (b) scanOld(*b, oldB);
     scanNew(a, newA);
-    if (b) scanNew(*b, newB);
+    if (b && !hopeless) scanNew(*b, newB);
+    if (hopeless) return saving;
     return ok ? saving : -1;
 }
 
@@ -521,6 +577,18 @@ void Planner::reorderChains() {
     // A round with measured slack keeps the order as built, so that every hop keeps its correction
     if (!snap.measured.empty()) return;
     resolveDelayCells();
+    buildPairTables();
+    hopLimits.assign(snap.insts.size(), kMissing);
+    leaves.assign(snap.insts.size(), -1);
+    for (const auto& [inst, t] : timing) {
+        hopLimits[inst] = t.limit;
+        leaves[inst] = t.clockPath.empty() ? -1 : t.clockPath.back();
+    }
+    piecePos.assign(snap.insts.size(), -1);
+    costsNonNegative = drop.creditNext.empty();
+    for (int cell : delayCells)
+        if (!(snap.cells[cell].area >= 0)) costsNonNegative = false;
+    kickLengths.assign(snap.insts.size(), 0);
 
     std::vector<int> byRank(chains.size());
     for (const WorkChain& chain : chains) byRank[chain.rank] = chain.index;
@@ -556,10 +624,10 @@ void Planner::reorderChains() {
             std::vector<int>& s = chain.order;
             for (auto [begin, end] : pieceRanges(chain)) {
                 std::vector<int> pool(s.begin() + begin, s.begin() + end);
-                std::map<int, int> pos;
-                for (int k = begin; k < end; ++k) pos[s[k]] = k;
+                enterPiece(s, begin, end);
                 for (int inst : pool)
-                    if (improveFlop(chain, begin, end, inst, near[inst], pos)) improved = true;
+                    if (improveFlop(chain, begin, end, inst, near[inst], piecePos)) improved = true;
+                leavePiece(s, begin, end);
             }
         }
 
@@ -654,9 +722,8 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
         int b = a + 1 + static_cast<int>(random() % static_cast<unsigned>(c - a - 1));
         std::vector<int> saved(s.begin() + begin, s.begin() + end);
         double before = pieceCost(chain, begin, end);
-        std::unordered_map<int, double> lengthBefore;
         for (int k = begin - 1; k < end; ++k)
-            if (s[k] >= 0) lengthBefore[s[k]] = pairCost(chain, s[k], s[k + 1]).first;
+            if (s[k] >= 0) kickLengths[s[k]] = pairCost(chain, s[k], s[k + 1]).first;
         if (drop.active) {
             drop.journaling = true;
             noteMove({{s[a], s[a + 1]}, {s[b], s[b + 1]}, {s[c], s[c + 1]}},
@@ -664,8 +731,8 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
         }
         std::rotate(s.begin() + a + 1, s.begin() + b + 1, s.begin() + c + 1);
 
-        std::map<int, int> pos;
-        for (int k = begin; k < end; ++k) pos[s[k]] = k;
+        enterPiece(s, begin, end);
+        std::vector<int>& pos = piecePos;
         std::vector<int> queue;
         for (int k : {a, a + 1, b, b + 1, c, c + 1})
             if (k >= begin && k < end) queue.push_back(s[k]);
@@ -681,8 +748,9 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
         bool allowed = pieceCost(chain, begin, end) < before - kMoveGain;
         for (int k = begin - 1; k < end && allowed; ++k) {
             if (s[k] < 0) continue;
-            if (growthRefused(s[k], pairCost(chain, s[k], s[k + 1]).first, lengthBefore[s[k]])) allowed = false;
+            if (growthRefused(s[k], pairCost(chain, s[k], s[k + 1]).first, kickLengths[s[k]])) allowed = false;
         }
+        leavePiece(s, begin, end);
         if (!allowed) std::copy(saved.begin(), saved.end(), s.begin() + begin);
         if (drop.active) {
             if (!allowed) undoJournal();
@@ -695,7 +763,7 @@ void Planner::kickPieces(std::unordered_map<int, std::vector<int>>& near) {
 // Moves s[start..start+length-1] to between s[after] and s[after + 1], reversed when asked, if
 // that saves cost. Flops that must stay in place are neither moved nor shifted.
 bool Planner::moveSegment(WorkChain& chain, int begin, int end, int start, int length, int after, bool reversed,
-                          std::map<int, int>& pos) {
+                          std::vector<int>& pos) {
     std::vector<int>& s = chain.order;
     int last = start + length - 1;
     if (start < begin || last >= end) return false;
@@ -707,9 +775,12 @@ bool Planner::moveSegment(WorkChain& chain, int begin, int end, int start, int l
     // Inside a piece only its last flop can be fixed, the one before a lockup latch.
     if (chain.fixed[end - 1] && (high >= end - 1 || after + 1 == end)) return false;
 
-    std::vector<int> segment(s.begin() + start, s.begin() + last + 1);
-    Pairs oldPairs = {{s[start - 1], s[start]}, {s[last], s[last + 1]}, {s[after], s[after + 1]}};
-    Pairs newPairs;
+    std::vector<int>& segment = segmentFlops;
+    segment.assign(s.begin() + start, s.begin() + last + 1);
+    Pairs& oldPairs = segmentOld;
+    Pairs& newPairs = segmentNew;
+    oldPairs.assign({{s[start - 1], s[start]}, {s[last], s[last + 1]}, {s[after], s[after + 1]}});
+    newPairs.clear();
     if (reversed) {
         for (int k = start; k < last; ++k) oldPairs.push_back({s[k], s[k + 1]});
         std::reverse(segment.begin(), segment.end());
@@ -731,23 +802,24 @@ bool Planner::moveSegment(WorkChain& chain, int begin, int end, int start, int l
 // Tries every move between a flop and its candidates in its piece, keeping each move that saves
 // cost; true when one was kept
 bool Planner::improveFlop(WorkChain& chain, int begin, int end, int inst, const std::vector<int>& candidates,
-                          std::map<int, int>& pos) {
+                          std::vector<int>& pos) {
     std::vector<int>& s = chain.order;
     bool improved = false;
+    Pairs& oldPairs = flopOld;
+    Pairs& newPairs = flopNew;
     for (int other : candidates) {
-        if (!pos.count(other)) continue;
+        if (pos[other] < 0) continue;
         int i = pos[inst], j = pos[other];
         if (chain.fixed[i] || chain.fixed[j]) continue;
         if (i > j) std::swap(i, j);
 
         // swap
-        Pairs oldPairs, newPairs;
         if (j == i + 1) {
-            oldPairs = {{s[i - 1], s[i]}, {s[i], s[j]}, {s[j], s[j + 1]}};
-            newPairs = {{s[i - 1], s[j]}, {s[j], s[i]}, {s[i], s[j + 1]}};
+            oldPairs.assign({{s[i - 1], s[i]}, {s[i], s[j]}, {s[j], s[j + 1]}});
+            newPairs.assign({{s[i - 1], s[j]}, {s[j], s[i]}, {s[i], s[j + 1]}});
         } else {
-            oldPairs = {{s[i - 1], s[i]}, {s[i], s[i + 1]}, {s[j - 1], s[j]}, {s[j], s[j + 1]}};
-            newPairs = {{s[i - 1], s[j]}, {s[j], s[i + 1]}, {s[j - 1], s[i]}, {s[i], s[j + 1]}};
+            oldPairs.assign({{s[i - 1], s[i]}, {s[i], s[i + 1]}, {s[j - 1], s[j]}, {s[j], s[j + 1]}});
+            newPairs.assign({{s[i - 1], s[j]}, {s[j], s[i + 1]}, {s[j - 1], s[i]}, {s[i], s[j + 1]}});
         }
         if (tryMove(chain, oldPairs, newPairs, nullptr, {}, {}) > kMoveGain) {
             noteMove(oldPairs, newPairs);
@@ -801,6 +873,7 @@ bool Planner::improveFlop(WorkChain& chain, int begin, int end, int inst, const 
 }
 
 int Planner::leafOf(int inst) const {
+    if (!leaves.empty()) return inst < 0 ? -1 : leaves[inst];
     auto t = timing.find(inst);
     return t == timing.end() || t->second.clockPath.empty() ? -1 : t->second.clockPath.back();
 }
@@ -808,7 +881,7 @@ int Planner::leafOf(int inst) const {
 // Moves the run of flops on the leaf net of s[at], at most kLeafRun long, to just after or just
 // before s[anchor], as it is or reversed, and keeps the first move that saves cost. Flops that
 // must stay in place are neither moved nor shifted.
-bool Planner::moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos) {
+bool Planner::moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::vector<int>& pos) {
     std::vector<int>& s = chain.order;
     int leaf = leafOf(s[at]);
     int r0 = at, r1 = at;
@@ -878,7 +951,7 @@ bool Planner::swapLeafRuns(WorkChain& chain, int begin, int end, int k) {
         run.push_back(s[r1 + 1]);
         Pairs newPairs;
         for (size_t i = 0; i + 1 < run.size(); ++i) newPairs.push_back({run[i], run[i + 1]});
-        double saving = tryMove(chain, oldPairs, newPairs, nullptr, {}, {});
+        double saving = tryMove(chain, oldPairs, newPairs, nullptr, {}, {}, best);
         if (saving > best) {
             best = saving;
             chosen.assign(run.begin() + 1, run.end() - 1);

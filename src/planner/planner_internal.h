@@ -21,6 +21,7 @@ namespace detail {
 constexpr double kOverLimitPenalty = 1000;  // um added to a hop beyond its limit
 constexpr double kProtectedExtraUm = 5;     // hop allowed beyond a protected driver's nearest neighbour
 constexpr double kExchangeGain = 0.1;       // um
+constexpr double kMoveGain = 0.01;          // um a pass-2 reorder move must save
 constexpr double kHoldWeight = 1;           // um of cost per ps short of the hold target, without delay cells
 constexpr double kAreaWeight = 40;          // um of cost per um2 of delay cells that a hop takes
 constexpr double kHoldSlope = 0.1;          // um of cost per ps short, on top of the cells
@@ -289,6 +290,31 @@ private:
     std::vector<double> oldLength;
     long moveStamp = 0;
     std::unordered_map<std::uint64_t, std::pair<double, double>> pairCosts;
+
+    // Hops inside one piece as read, which the reorder asks for most, are kept in a table per
+    // piece (a length below zero marks a hop not yet costed), the other hops in pairCosts.
+    struct PairTable {
+        size_t size = 0;
+        std::vector<std::pair<double, double>> entries;
+    };
+    std::vector<PairTable> pairTables;
+    std::vector<int> tableOf;  // by instance, -1 when in no table
+    std::vector<int> slotOf;   // by instance, its row and column in its table
+    void buildPairTables();
+
+    // by instance, read from timing once for the reorder
+    std::vector<double> hopLimits;
+    std::vector<int> leaves;
+
+    // Position of each flop of the piece being improved, by instance, -1 for any other
+    std::vector<int> piecePos;
+    void enterPiece(const std::vector<int>& order, int begin, int end);
+    void leavePiece(const std::vector<int>& order, int begin, int end);
+    std::vector<double> kickLengths;  // by instance
+
+    // moves tried, kept between tries to spare their allocation
+    Pairs flopOld, flopNew, segmentOld, segmentNew;
+    std::vector<int> segmentFlops;
     std::vector<int> delayCells;  // by fast delay
     Point pointOf(const WorkChain& chain, int inst) const;
     double hop2Length(const WorkChain& chain, int from, int to);
@@ -306,7 +332,8 @@ private:
     double hop2Cost(const WorkChain& chain, int from, int to);
     double hop2CostOf(const WorkChain& chain, int from, int to, double length);
     double tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, WorkChain* b, const Pairs& oldB,
-                   const Pairs& newB);
+                   const Pairs& newB, double floor = kMoveGain);
+    bool costsNonNegative = false;
     int placeHoldCells(WorkChain& chain, size_t k, double deficit, double setupError, double portSetup);
     void placeCellsBeside(WorkChain& chain, size_t k, const std::vector<int>& chosen, const Link& anchor, bool nearDriver);
     std::vector<std::pair<int, int>> pieceRanges(const WorkChain& chain) const;
@@ -314,11 +341,11 @@ private:
     std::pair<double, double> pairCost(const WorkChain& chain, int from, int to);
     bool growthRefused(int from, double length, double old) const;
     bool improveFlop(WorkChain& chain, int begin, int end, int inst, const std::vector<int>& candidates,
-                     std::map<int, int>& pos);
+                     std::vector<int>& pos);
     void kickPieces(std::unordered_map<int, std::vector<int>>& near);
     bool moveSegment(WorkChain& chain, int begin, int end, int start, int length, int after, bool reversed,
-                     std::map<int, int>& pos);
-    bool moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::map<int, int>& pos);
+                     std::vector<int>& pos);
+    bool moveLeafRun(WorkChain& chain, int begin, int end, int at, int anchor, std::vector<int>& pos);
     bool swapLeafRuns(WorkChain& chain, int begin, int end, int k);
     void resolveDelayCells();
     double holdCellArea(double deficit);

@@ -145,14 +145,23 @@ proc ::alnasl::write_snapshot {path spec stage figures chains sdc_file fast_file
 
 # One planner round: snapshot, plan, edits, legalization and the check that
 # the chains built are the planned ones. A second round passes on the slacks
-# measured on the first round's result.
-proc ::alnasl::round {options spec pass suffix chains_before previous} {
+# measured on the first round's result, whose views it takes over when they
+# hold the functional view as well.
+proc ::alnasl::round {options spec pass suffix chains_before previous {result_views ""}} {
   set out [dict get $options -out]
   set stage [expr {$pass == 1 ? "place" : "cts"}]
   set work [file join $out views$suffix]
   set views [expr {$pass == 1 ? {func} : {func shift}}]
 
-  set figures [timed "timing views ($views)" {extract::measure $spec $stage $work $views}]
+  if {$result_views ne ""} {
+    lassign $result_views figures result_work
+    file mkdir $work
+    foreach path [glob -nocomplain -directory $result_work *] {
+      file copy -force $path $work
+    }
+  } else {
+    set figures [timed "timing views ($views)" {extract::measure $spec $stage $work $views}]
+  }
   if {$pass == 2} {
     check_shift $chains_before $figures
   }
@@ -215,7 +224,11 @@ proc ::alnasl::run_pass {options} {
   set hold_target [dict get $spec option hold_target_ps]
   set work [file join $out views_result]
   set stage [expr {$pass == 1 ? "place" : "cts"}]
-  set measured [timed "timing views (shift)" {extract::measure $spec $stage $work {shift}}]
+
+  # The result's views take the functional view too while another round may follow, since that
+  # round would time the same database again. The extra view runs beside the shift views.
+  set result_views [expr {$pass == 2 && $max_rounds > 1 ? {func shift} : {shift}}]
+  set measured [timed "timing views ($result_views)" {extract::measure $spec $stage $work $result_views}]
   if {$pass == 2} {
     check_shift $built $measured
     set misses [hold_misses $built $measured $hold_target]
@@ -231,12 +244,13 @@ proc ::alnasl::run_pass {options} {
       incr number
       puts "alnasl-scan: $misses hops below the hold target, planning round $number"
       set last_plan $plan
-      lassign [round $options $spec $pass _$number $built $previous] plan built
+      lassign [round $options $spec $pass _$number $built $previous [list $measured $work]] plan built
       if {[llength [dict get $plan off]] == 0} {
         dict set plan off [dict get $first_plan off]
       }
       set plan [apply::merge_change $last_plan $plan]
-      set measured [timed "timing views (shift)" {extract::measure $spec $stage $work {shift}}]
+      set result_views [expr {$number < $max_rounds ? {func shift} : {shift}}]
+      set measured [timed "timing views ($result_views)" {extract::measure $spec $stage $work $result_views}]
       check_shift $built $measured
       set before $misses
       set misses [hold_misses $built $measured $hold_target]

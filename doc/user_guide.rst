@@ -533,7 +533,7 @@ stitched but unrouted block:
 
 .. code-block:: console
 
-   $ signoff run signoff/link_ctrl.toml -D variant=lanes1-scan --early build/link_ctrl/lanes1-scan/results/asap7/link_ctrl/base/3_place.odb -j 4
+   $ signoff run signoff/link_ctrl.toml -D variant=lanes1-scan -D start=lanes1-start --early build/link_ctrl/lanes1-scan/results/asap7/link_ctrl/base/3_place.odb -j 4
    ...
    PASS  placement    2 of 2 items passed, 2 s
    PASS  exceptions   3 of 3 items passed, 26 s
@@ -545,23 +545,23 @@ stitched but unrouted block:
 An early run never ends better than ``PARTIAL``. Slack, clocks and the electrical limits are judged
 on the routed block with extracted parasitics, so we route the reduced block, run the shift checker
 again on the routed netlist and time both modes. The detailed route of the reduced block took
-32 min on four threads and peaked at 4.9 GB (``5_2_route.log``).
+62 min on two threads, beside three full-size routes, and peaked at 4.3 GB (``5_2_route.log``).
 
 .. code-block:: console
 
-   $ make link-scan LINK_LANES=1 LINK_CORES=4
+   $ make link-scan LINK_LANES=1 LINK_CORES=2
    ...
-   stage.sh: 5_route done in 2171 s
+   stage.sh: 5_route done in 4148 s
    ...
-   stage.sh: 6_final done in 160 s
-   $ SHIFT_CHECK_JOBS=4 tests/cases/link_ctrl/flow/shift_check.sh lanes1-scan 6_final
+   stage.sh: 6_final done in 186 s
+   $ SHIFT_CHECK_JOBS=2 tests/cases/link_ctrl/flow/shift_check.sh lanes1-scan 6_final
    ...
    verdict: PASS
    16 passed, 0 failed
-   $ signoff run signoff/link_ctrl.toml -D variant=lanes1-scan --only timing -j 4
+   $ signoff run signoff/link_ctrl.toml -D variant=lanes1-scan -D start=lanes1-start --only timing -j 2
    ...
-   FAIL  slack        34 of 35 items passed, 78 s
-           fail hold/shift/FF: -0.007716 ns (at least 0), scan_in[3] to u_lane[0].u_rx.pos_half[21]$_DFF_P_/SI; 5 of 4605 endpoints miss, by 0.02023 ns in all
+   FAIL  slack        34 of 35 items passed, 109 s
+           fail hold/shift/FF: -0.008298 ns (at least 0), scan_in[5] to u_lane[0].u_rx.pos_half[21]$_DFF_P_/SI; 3 of 4605 endpoints miss, by 0.01276 ns in all
    ...
    SIGNOFF FAIL link_ctrl-lanes1-scan (not signed off): 7 passed; failed: slack; ...
 
@@ -570,21 +570,21 @@ The last command exits 1. Its worst slacks (``build/signoff/link_ctrl-lanes1-sca
 ==============  ===================  ===================
 mode, corner    worst setup slack    worst hold slack
 ==============  ===================  ===================
-func, SS        +241.5 ps            +22.0 ps
-func, FF        +698.7 ps            +7.6 ps
-func, TT        +534.0 ps            +13.9 ps
-shift, SS       +520.7 ps            +5.4 ps
-shift, FF       +892.7 ps            **-7.7 ps**
+func, SS        +244.8 ps            +35.4 ps
+func, FF        +699.2 ps            +5.3 ps
+func, TT        +535.1 ps            +18.4 ps
+shift, SS       +521.8 ps            +6.3 ps
+shift, FF       +894.7 ps            **-8.3 ps**
 ==============  ===================  ===================
 
-Electrical limits, clocks, corners, parasitics and the constraint checks pass. The five misses are
-the hops from ``scan_in[1]`` to ``scan_in[5]`` into the first flop of their chains, which are
-rising-edge flops of ``clk_rx`` (slacks -7.7, -6.4, -4.8, -1.3 and 0.0 ps). Pass 2 had measured
-each of them at 10.0 ps or more in its shift view. The scan ports are timed against ``clk_core``,
-and the functional SDC has no hold check from ``clk_core`` to ``clk_rx``, so in the flow's own
-view these hops are unconstrained for hold and the repair at global routing never sees them. The
-margin that pass 2 left was then lost to the routed wires. The full-size run of the README met
-shift hold, and this is listed under Known limits.
+Electrical limits, clocks, corners, parasitics and the constraint checks pass. The three misses
+are the hops from ``scan_in[5]``, ``scan_in[6]`` and ``scan_in[1]`` into the first flop of their
+chains, which are rising-edge flops of ``clk_rx`` (slacks -8.3, -4.1 and -0.3 ps). Pass 2 predicted
+each of them at 10 ps or more from the shift mode's port delays. The scan ports are timed against
+the mean ``clk_core`` arrival, and the functional SDC has no hold check from ``clk_core`` to
+``clk_rx``, so in the flow's own view these hops are unconstrained for hold and the repair at global
+routing never sees them. After routing the mean ``clk_core`` arrival fell and the ``clk_rx`` leaves
+came later than pass 2 saw, so the margin it left was lost. This is listed under Known limits.
 
 Scan wire and area
 ------------------
@@ -1092,17 +1092,18 @@ come down to these:
 * Pass 2 sees placement parasitics only. The flow still adds some hold buffers on scan hops after
   the tree and at global routing, where the routed clock moves the skew, so the final scan area is
   the tool's and the flow's together.
-* Hops from a scan-in port and into a scan-out port get delay cells only in a measured round, and
-  the reorder cannot pick an early-clocked flop to start a chain.
+* Pass 2 plans a port hop's delay cells from the shift mode's port delays in its first round, but
+  scan-out predictions run a few ps pessimistic, and the reorder cannot pick an early-clocked flop
+  to start a chain.
 * The test pins of the clock gates add load to the scan-enable tree, which no rule of the tool
   checks.
 * Functional setup after routing can come out below the stock flow's even where the chains cost
   the worst path nothing, because the flow's repair then takes other decisions. On the full-size
   link controller it was 25 ps below at SS.
-* The reorder's settings were chosen on the link controller alone, and pass 2 on the full-size
-  block took about six minutes.
+* The reorder's settings were chosen on the link controller alone. Pass 2 on the full-size block
+  takes about three minutes.
 * A hop from a scan-in port into a flop of a clock other than the port's reference clock is not
   timed for hold by the functional SDC, because the crossing's hold exception covers it. Only pass
-  2's target protects it, and on the reduced block five such hops missed shift hold at FF after
+  2's target protects it, and on the reduced block three such hops missed shift hold at FF after
   routing (see Sign-off). Check the routed shift mode before a release.
 * The shift checker has zero delay. Shift timing is judged by sign-off.

@@ -67,9 +67,9 @@ a check fails that is not listed, and 2 when a result could not be produced or r
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
 A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine at most three
 should run at once. `make test` passed in full through `.ci/run` at every landing, on a fresh clone
-with an empty home folder. On `f43d573` it took 1,264 s (21 min) with 10 jobs, 25 parts passing,
-beside a detailed route and three sign-off runs; on `e7eda48` it had taken 484 s with the machine's
-15 jobs and nothing else running.
+with an empty home folder. On `7cf431e` it took 1,298 s (22 min) with 8 jobs, 25 parts passing,
+beside two AES-GCM detailed routes and a tree stage; on `e7eda48` it had taken 484 s with the
+machine's 15 jobs and nothing else running.
 
 ## Release 2.0
 
@@ -112,94 +112,111 @@ beside a detailed route and three sign-off runs; on `e7eda48` it had taken 484 s
 
 ## Status
 
-The first release is judged on the full-size link controller (four lanes, 12 SRAMs, three
-clocks, 16 chains, 8,728 scan flops after 264 synchronizer stages stay off). The start is frozen
-(`runs/link_ctrl/start.md`); the stock baseline is `execute_dft_plan` with domains unmixed
-(`runs/link_ctrl/baseline.md`). Every figure below comes from one `make full` in a clean clone with
-an empty build folder (started on `9ced685`, finished on `84b783e` with no stage input changed),
-record `runs/link_ctrl/release_1_0.md`: the baseline (`build/link_ctrl/baseline`), the tool's run
-(`build/link_ctrl/scan`) and the noise runs (`build/link_ctrl/noise1`, `noise2`: the baseline's back
-end after a no-edit pass that shuffles the instance order), all on the second version of the back
-end, signed off with signoff 1.6d and `signoff/link_ctrl.toml`. Noise run 1 did not finish there; its
-figures come from `make link-noise-1` in another clean clone at `bee961a`, with the same stage inputs
-(same record, Noise run 1).
+The link controller (four lanes, 12 SRAMs, three clocks, 16 chains, 8,728 scan flops after 264
+synchronizer stages stay off) has a frozen start (`runs/link_ctrl/start.md`); the stock baseline is
+`execute_dft_plan` with domains unmixed (`runs/link_ctrl/baseline.md`). The tool's figures below
+come from the release 2.0 run: version 2.0.0 (the tool of `dd4b67a`) run by `make link-scan` in a
+clean clone with an empty build folder, signed off with signoff 1.6d (`runs/release_2_0.md`). The
+stock runs were not run again. They come from the release 1.0 `make full` in a clean clone
+(started on `9ced685`, `runs/link_ctrl/release_1_0.md`) and, for noise run 1, from `make
+link-noise-1` in a clean clone at `bee961a`. Their stage inputs have changed since only in the
+revision parameters and a variable's name, and the release 2.0 clone rebuilt their start, the
+baseline's stitched database and noise run 1's shuffled and tree-stage databases byte for byte
+(same record, The stock runs of revision A, cited). The noise runs are the baseline's back end
+after a no-edit pass that shuffles the instance order.
 
-| bar | target | stock baseline; noise run 2 | alnasl-scan | state |
+| bar | target | stock baseline; noise run 2 | alnasl-scan 2.0 | state |
 |---|---|---|---|---|
 | chain count | 16 | 16 | 16 | met |
 | chains shift (shift checker, routed netlist) | every chain | 2 of 16 (clock gates stay closed in shift) | 16 of 16 | met |
 | balance (longest over mean) | at most 1.01 | 1.2136 | 1.0009 | met |
-| shift hold (sign-off, SS and FF) | no violations | 2 and 4 scan-in hops fail; the same in noise run 2 | none (worst +1.3 ps at FF) | met |
-| shift setup | met | +345.0 ps; +353.4 ps | +357.3 ps | met |
-| functional setup, worst at SS / FF / TT | no worse than the lowest of the baseline and its reruns beyond their spread | +197.2 / +684.2 / +515.0 ps; noise run 1 +191.1 / +686.1 / +513.4 ps; noise run 2 +196.0 / +686.3 / +516.8 ps (floor +185.0 / +682.1 / +510.0 ps) | +201.1 / +685.4 / +516.2 ps | met |
+| shift hold (sign-off, SS and FF) | no violations | 2 and 4 scan-in hops fail; the same in noise run 2 | +25.1 ps at SS; one hop fails at FF, -3.2 ps | missed by 3.2 ps (known issue 21) |
+| shift setup | met | +345.0 ps; +353.4 ps | +353.5 ps | met |
+| functional setup, worst at SS / FF / TT | no worse than the lowest of the baseline and its reruns beyond their spread | +197.2 / +684.2 / +515.0 ps; noise run 1 +191.1 / +686.1 / +513.4 ps; noise run 2 +196.0 / +686.3 / +516.8 ps (floor +185.0 / +682.1 / +510.0 ps) | +200.6 / +686.1 / +516.8 ps | met |
 | slew, capacitance, fanout, data pins (electrical check) | no worse than baseline | no pin over a limit | no pin over a limit | met |
-| clock-pin slew, TT, 60 ps (clocks check; the only corner it judges) | no worse than baseline | 8 of 9,006 pins over, worst 66.0 ps; noise run 1: 7, 62.0 ps; noise run 2: 7, 61.9 ps (second machine) | 1 of 9,009, 64.0 ps | met |
-| added area | under 2% | 472.2 um2, 5.96% (the flow's cells on scan hops) | 144.9 um2, 1.91%: tool 106.7 um2, flow 38.2 um2 | met |
-| routed scan wirelength | not above stock | 20,415 um; 20,426 um | 19,756 um (-3.2%) | met |
+| clock-pin slew, TT, 60 ps (clocks check; the only corner it judges) | no worse than baseline | 8 of 9,006 pins over, worst 66.0 ps; noise run 1: 7, 62.0 ps; noise run 2: 7, 61.9 ps (second machine) | 1 of 9,009, 60.2 ps | met |
+| added area | under 2% | 472.2 um2, 5.96% (the flow's cells on scan hops) | 146.3 um2, 1.93%: tool 107.6 um2, flow 38.7 um2 | met |
+| routed scan wirelength | not above stock | 20,415 um; 20,426 um | 19,208 um (-5.9%) | met |
 
 The electrical row covers data pins only. Sign-off's `clocks` check judges clock-pin slew at the
-typical corner, and it fails in all four runs. The stock runs' counts in that row come from a
-clean-checkout `make full` at `bfa482a` on a second machine, which gave every other figure of this
-table again to the tenth of a ps and um; its reports are not on this machine, so only the counts and
-worst pins it gave are quoted (worst baseline pin `u_lane[2].u_core_tx.read_row[4]`). The tool's
-run is within the stock runs' count and worst slew, so the bar is met. The cause, the post-tree
-hook that hangs each SRAM clock pin on the nearest leaf without regard to its load, is known issue 3.
+typical corner, and it fails in every run. The stock runs' counts in that row come from a
+clean-checkout `make full` at `bfa482a` on a second machine, which gave every other figure of the
+release 1.0 table again to the tenth of a ps and um; its reports are not on this machine, so only the
+counts and worst pins it gave are quoted (worst baseline pin `u_lane[2].u_core_tx.read_row[4]`). The
+cause, the post-tree hook that hangs each SRAM clock pin on the nearest leaf without regard to its
+load, is known issue 3.
 
-The area is taken against the final database's standard-cell area (7,579.9 um2 in the tool's run:
-LEF footprints without fillers, decaps and macros); against that area less the counted scan cells
-it is 1.95%. The tool's run passes sign-off's slack check in every mode and corner and its
-electrical check (the port-buffer rule included), and placement, routing, equivalence, structure
-and crossings pass. It fails sign-off's `clocks` check on one clock pin of 9,009 (64.0 ps of slew at
-the typical corner against 60 ps; known issue 3). Replaying both passes' change lists at full size
-gave databases equal to the passes' outputs.
+The area is taken against the final database's standard-cell area (7,581.7 um2 in the tool's run:
+LEF footprints without fillers, decaps and macros). The tool's run passes sign-off's electrical
+check (the port-buffer rule included), placement, routing, equivalence, structure and crossings,
+and slack in every mode and corner but hold at FF, where one scan hop fails in both modes by 3.2 ps.
+Replaying both passes' change lists at full size gave databases equal to the passes' outputs. The
+release 1.0 run (same record as its stock runs) had met every bar of this table, shift hold with
++1.3 ps at FF, with 19,756 um of scan wire; the port pairs by distance of release 2.0 saved 548 um.
 
 Earlier runs of the tool on the first version of the back end are recorded in `runs/link_ctrl/`
 (run 10: `scan_runs_7_10.md`, which missed functional setup at SS by 25 ps for the reason that the
 second version removed).
 
-The second release's block, the AES-GCM engine (10 chains, two clocks, 3,194 scan flops), has the
-released tool run on it unchanged, with a chain spec that lists the one flop its specification
-keeps off the chains (`runs/aes_gcm/tool_key_off.md`, `make aes-scan-key-off` at `17ccd65`;
-rebuilt with the same figures by `make aes-full` at `6d1d38b`, `runs/aes_gcm/full_run.md`):
+The AES-GCM engine (10 chains, two clocks, 3,194 scan flops) has the tool run on it with a chain
+spec that lists the one flop its specification keeps off the chains (`scan_key_off`). Every figure
+below comes from the release 2.0 clean clone: its five back ends (baseline, two noise runs, the
+tool's run with the block's own chain spec and with `key_valid` listed off), then `make aes-full`,
+which found every stage up to date and ran sign-off, the shift checker, metrics, replays and
+`tools/verdicts.py` (`runs/release_2_0.md`, `runs/aes_gcm/verdicts_release_2_0.md`). The stock runs
+gave every figure of the `6d1d38b` clean-clone run again (`runs/aes_gcm/full_run.md`).
 
-| bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan | state |
+| bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan 2.0, `key_valid` off | state |
 |---|---|---|---|---|
 | chain count, chains shift | 10, every chain | 10, 0 of 10 shift | 10, 10 of 10 | met |
 | balance | at most 1.01 | 1.0179 | 1.0019 | met |
-| shift hold SS / FF | no violations | +23.6 / +3.2; +25.9 / +4.2; +25.9 / +4.2 ps | +26.2 / +4.8 ps | met |
-| functional setup SS / FF / TT, flop to flop and inputs | floor +189.1 / +387.1 / +325.3 ps | +211.1 / +393.4 / +332.6; +216.1 / +394.9 / +335.5; +202.6 / +391.0 / +330.4 ps | +221.0 / +397.8 / +338.1 ps | met |
-| functional setup at the data outputs SS / FF / TT (`scan_out` apart, `runs/aes_gcm/output_slack.md`) | the stock runs' floor, +189.3 / +364.0 / +301.2 ps | +195.4 / +370.2 / +307.1; +196.6 / +369.7 / +305.9; +192.9 / +367.1 / +304.1 ps | +188.2 / +357.3 / +298.8 ps | missed by 1.1 / 6.7 / 2.5 ps |
-| functional setup at `scan_out` | met | -115.0 to -117.6 ps at SS (`scan_out[9]`, the end of the stock bus chain) | +1,132.3 ps at SS | met |
+| shift hold SS / FF | no violations | +23.6 / +3.2; +25.9 / +4.2; +25.9 / +4.2 ps | +24.6 / +4.1 ps | met |
+| functional setup SS / FF / TT, flop to flop and inputs | floor +189.0 / +387.1 / +325.2 ps | +211.1 / +393.4 / +332.6; +216.1 / +394.9 / +335.5; +202.6 / +391.0 / +330.4 ps | +217.5 / +395.1 / +334.8 ps | met |
+| functional setup at the data outputs SS / FF / TT (`scan_out` apart) | the stock runs' floor, +189.3 / +364.0 / +301.2 ps | +195.4 / +370.2 / +307.1; +196.6 / +369.7 / +305.9; +192.9 / +367.1 / +304.1 ps | +188.0 / +366.5 / +302.8 ps | missed by 1.3 ps at SS (known issue 18) |
+| functional setup at `scan_out` | met | -115.0 to -117.6 ps at SS (`scan_out[9]`, the end of the stock bus chain) | +1,133.6 ps at SS | met |
 | slew, capacitance, fanout | no worse than baseline | 2 slew pins over at SS | none | met |
-| added area | under 2% | 73.6 um2, 2.21% (the flow's) | 23.2 um2, 0.70%: tool 16.4, flow 6.8 | met |
-| routed scan wire | not above stock | 8,072.5; 8,085.6; 8,079.0 um | 5,015.4 um (-37.9%) | met |
+| added area | under 2% | 73.6 um2, 2.21% (the flow's) | 22.1 um2, 0.67%: tool 16.3, flow 5.9 | met |
+| routed scan wire | not above stock | 8,072.5; 8,085.6; 8,079.0 um | 5,042.4 um (-37.5%) | met |
+
+The tool's run with the block's chain spec unchanged (which puts `key_valid` on a chain) meets the
+same bars but the data outputs, +184.9 / +364.0 / +300.1 ps (4.4 ps below the floor at SS, at it at
+FF, 1.1 ps below at TT). Both tool runs pass every sign-off part, including `clocks`, and replay to
+equal databases.
 
 The netlist drop takes the link controller from revision A to revision B (368 flops added in the
 transmit and receive domains, 276 removed in the core domain, placed afresh; `runs/link_ctrl/drop_start.md`).
-The previous chains are revision A's tool run after two hand edits, traced with `alnasl_scan -trace`.
-Record `runs/link_ctrl/drop.md`: the stock runs at `a964721`, the tool's run with `-previous` at
-`ee0d09e`, both in this session, not from a clean checkout.
+The previous chains are the release 2.0 run of revision A above, after two hand edits given by flop
+names, traced with `alnasl_scan -trace`. The tool's run with `-previous` is the release 2.0 run
+(`make link-drop-tool` in the same clean clone, `runs/release_2_0.md`). The stock runs were made by a
+clean worktree of `a964721` with an empty build folder (`runs/link_ctrl/drop.md`) and not run
+again; their committed stage inputs have changed since only by a report target, and the release 2.0
+clone rebuilt their stitched and shuffled databases byte for byte.
 
-| bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan with `-previous` | state |
+| bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan 2.0 with `-previous` | state |
 |---|---|---|---|---|
 | chain count, chains shift | 16, every chain | 16 (not run through the shift checker) | 16 of 16, count check met | met |
 | balance | at most 1.01 | 1.139 | 1.0086 | met |
-| shift hold SS / FF, shift setup | no violations, met | 4 / 5 scan-in hops and 1 scan-out hop fail in each | none (worst +31.3 / +5.8 ps), setup +447.8 ps | met |
-| functional setup SS / FF / TT, worst of flop and output | floor +154.1 / +666.2 / +483.5 ps | +165.9 / +673.6 / +494.3; +160.0 / +669.9 / +488.9; +164.1 / +671.9 / +491.9 ps | +178.6 / +678.0 / +500.3 ps | met |
+| shift hold SS / FF, shift setup | no violations, met | 4 / 5 scan-in hops and 1 scan-out hop fail in each | none (worst +20.7 / +6.4 ps), setup +401.4 ps | met |
+| functional setup SS / FF / TT, worst of flop and output | floor +154.1 / +666.2 / +483.5 ps | +165.9 / +673.6 / +494.3; +160.0 / +669.9 / +488.9; +164.1 / +671.9 / +491.9 ps | +178.6 / +678.6 / +502.3 ps | met |
 | slew, capacitance, fanout (data pins) | no worse than baseline | none over; noise run 1: 2 slew pins at SS | none over, port-buffer rule met | met |
-| clock-pin slew, TT | no worse than baseline beyond the noise | 0 (58.9 ps); 0 (59.4 ps); 3 over (63.4 ps) | 3 of 9,115 over (61.4 ps) | met |
-| added area | under 2% | 406.4 um2, 5.21% (the flow's) | 147.7 um2, 1.96%: tool 111.7, flow 36.0 | met |
-| routed scan wire | not above stock | 20,391.1; 20,431.3; 20,422.8 um | 20,009.3 um (-1.9%) | met |
-| balance moves | the minimum | | 0 of minimum 0 (2,589 wire moves, 155 in pass 2, each with its reason) | met |
-| broken previous hops | one reason each | | 6,959 in pass 1, 923 in pass 2, 192 joined again (`tools/drop_check.py`) | met |
-| previous hops between survivors kept | 35% after pass 1, 8.0% after pass 2 | | 21.3% after pass 1, 12.4% after pass 2 (8.9% on their own chain); a fresh restitch keeps 7.8% by chance | missed after pass 1 |
+| clock-pin slew, TT | no worse than baseline beyond the noise | 0 (58.9 ps); 0 (59.4 ps); 3 over (63.4 ps) | 4 of 9,109 over (64.7 ps) | missed by one pin and 1.3 ps (known issue 3) |
+| added area | under 2% | 406.4 um2, 5.21% (the flow's) | 146.2 um2, 1.94%: tool 108.2, flow 38.1 | met |
+| routed scan wire | not above stock | 20,391.1; 20,431.3; 20,422.8 um | 19,497.1 um (-4.4%) | met |
+| balance moves | the minimum | | 0 of minimum 0 (2,581 wire moves in pass 1, 79 in pass 2, each with its reason) | met |
+| broken previous hops | one reason each | | 6,942 in pass 1, 943 in pass 2, 219 joined again (`tools/drop_check.py`) | met |
+| previous hops between survivors kept | 35% after pass 1, 8.0% after pass 2 | | 21.5% after pass 1, 12.7% after pass 2 (9.1% on their own chain); a fresh restitch keeps 7.6% by chance | missed after pass 1 (known issue 19) |
 | hand edits | | | neither survived (known issue 19) | |
+
+The tool's drop run passes sign-off's slack in every mode and corner, electrical, placement,
+routing, equivalence, structure and crossings, and both change lists replay to equal databases. Its
+pass-2 report still counts 2,581 balance moves, a figure that a later commit corrected to 0 (pass 2
+applies no balance rule); the same record gives the check.
 
 Smaller results:
 
 * The reduced link controller (one lane, 2,182 scan flops) runs in CI through pass 1, the tree and
   pass 2; all 16 chains shift in the checker, and its constraints pass the early sign-off checks.
-  The user guide's run on a fresh clone took it through routing (see known issue 4).
+  The user guide works the netlist drop through it, tried on a fresh clone.
 * The small cases `plain` (105 flops) and `mixed` (328 flops, three clocks, both edges, clock gates,
   synchronizers, an SRAM) shift correctly with every-class mixing and with restricted mixing,
   including the lockup latch after a flop behind a clock inverter, and both passes' change lists
@@ -208,27 +225,11 @@ Smaller results:
   planted faults; the block's bench passes all twelve runs at one and four lanes.
 * CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
   the constraints, one in pass 2's hold prediction).
-* The AES-GCM engine, the second release's block, has its RTL, bench (against the published GCM
-  test cases), constraints and a frozen start (`runs/aes_gcm/start.md`). Its stock baseline and two
-  noise reruns are routed and signed off (`runs/aes_gcm/baseline.md`; the reruns by `make
-  aes-noise` at `bee961a`): functional setup, flop to flop and inputs, +211.1 / +393.4 / +332.6 ps
-  at SS / FF / TT in the baseline and +216.1 / +394.9 / +335.5 and +202.6 / +391.0 / +330.4 ps in
-  the reruns, so a run meets the setup bar at +189.1 / +387.1 / +325.3 ps; every stock run misses
-  at `scan_out[9]` (-115.0 to -117.6 ps at SS), the end of its bus chain; 0 of 10 chains through
-  the shift checker, 8,072.5 to 8,085.6 um of scan wire, 73.6 um2 (2.21%) of the flow's hold cells.
-  The released tool's unchanged run (`runs/aes_gcm/tool_release_1_0.md`, at `2b4c78b`) meets every
-  bar against them but functional setup at the data outputs (known issue 18): 10 of 10 chains shift, balance 1.0016, shift hold +6.1 ps at FF, functional
-  setup +214.7 / +396.2 / +336.3 ps, 22.7 um2 (0.69%) of scan cells and 4,999.4 um of scan wire
-  (-38%), but its chain spec left `key_valid` on a chain. The same tool with that flop listed as
-  dont_touch (`make aes-scan-key-off` at `17ccd65`, `runs/aes_gcm/tool_key_off.md`): 10 of 10
-  chains shift, balance 1.0019, shift hold +4.8 ps at FF, functional setup +221.0 / +397.8 /
-  +338.1 ps (worst endpoint of any kind +188.2 ps, at a data output, 1.1 ps below the stock runs'
-  floor for data outputs; known issue 18), 23.2 um2 (0.70%) of scan cells, 5,015.4 um of
-  scan wire (-37.9%), and sign-off's timing group, placement, routing, equivalence, structure and
-  crossings pass (the last two with the configuration of `b5aa2d4`, which gives each stitching its
-  own entries). `make aes-full` in a clean clone at `6d1d38b` rebuilt all five runs and their
-  checks and gave every one of these figures again (`runs/aes_gcm/full_run.md`); both tool runs'
-  change lists replay to equal databases.
+* The AES-GCM engine has its RTL, bench (against the published GCM test cases), constraints and a
+  frozen start (`runs/aes_gcm/start.md`). The release 1.0 tool's runs on it are recorded in
+  `runs/aes_gcm/tool_release_1_0.md`, `tool_key_off.md` and `full_run.md`.
+* The routed reduced link controller of the release 2.0 clone shifts on all 16 chains, but misses
+  shift hold at FF on three scan-in hops into `clk_rx` flops (known issue 4).
 
 ## Known issues
 
@@ -246,33 +247,39 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    between leaves. A 3 ps guard on the target (run 8) took the first kind away but cost the tool
    more than it saved. Pass 2 measures with placement parasitics and cannot see the second kind.
 3. **Clock pins over the typical-corner slew limit in every run.** Sign-off's `clocks` check fails
-   on the release run for one pin, `u_lane[0].u_core_rx.read_pointer[4]` (64.0 ps against ASAP7's
-   60 ps at TT), and on the stock runs for 8, 7 and 7 pins (worst 66.0, 62.0 and 61.9 ps; second
-   machine's clean-checkout run at `bfa482a`).
-   Its leaf net `clknet_leaf_17_clk_core_regs` (a `BUFx24` driving 17 flops) also carries an SRAM's
-   clock pin, which `flow/post_cts.tcl` hangs on the nearest leaf after the tree is built, so the
-   tree was sized without that load. The tree and the hook are the flow's, shared by every branch
-   and built before pass 2 (the first version's baseline failed the rule on 6 pins, run 10 on 3).
-   A macro clock pin needs a leaf with room for it, or a buffer of its own.
+   on the release 2.0 run of revision A for one pin (60.2 ps against ASAP7's 60 ps at TT), on the
+   release 1.0 run for one (64.0 ps), on the drop's tool run for 4 of 9,109 (64.7 ps, one pin and
+   1.3 ps beyond the drop's stock runs, a missed bar), and on the stock runs for 8, 7 and 7 pins
+   (worst 66.0, 62.0 and 61.9 ps; second machine's clean-checkout run at `bfa482a`). In the 1.0 run
+   the pin's leaf net `clknet_leaf_17_clk_core_regs` (a `BUFx24` driving 17 flops) also carried an
+   SRAM's clock pin, which `flow/post_cts.tcl` hangs on the nearest leaf after the tree is built,
+   so the tree was sized without that load. The tree and the hook are the flow's, shared by every
+   branch and built before pass 2. A macro clock pin needs a leaf with room for it, or a buffer of
+   its own. The same loads cost the release 2.0 run of revision A its shift-hold bar (known issue
+   21).
 4. **Scan-in hops into flops of another clock get no hold repair from the flow.** The functional
    constraints time the scan ports against `clk_core` and bound its crossings without a hold check,
    so only pass 2 sees a scan-in hop whose first flop is on `clk_rx` or `clk_tx`. On the routed
-   reduced block (the user guide's run) five such hops missed shift hold at FF by up to 7.7 ps; in
-   the full-size release run every hop met it (worst +1.3 ps). Pass 2 now predicts port hops in its
-   first round (below); the routed reduced block has not been signed off again with it.
+   reduced block (the user guide's run) five such hops missed shift hold at FF by up to 7.7 ps. With
+   pass 2 predicting port hops in its first round (below), the routed reduced block of the release
+   2.0 clone still misses on 3 of 4,605 endpoints, worst -8.3 ps at `scan_in[5]` into a `clk_rx` flop
+   (`runs/release_2_0.md`, Reduced link controller): pass 2 predicted +18.3 ps, but the port's
+   arrival, taken at the mean `clk_core` arrival, fell from 138.1 to 122.6 ps after routing while the
+   capture clock came 12.7 ps later. So the finding stays open: the prediction has no guard for the
+   skew between two clocks that routing changes, and the flow repairs none of these hops.
 5. **Port hops are predicted from the shift mode's port delays**, since the snapshot now carries an
    arrival for each scan-in port and a requirement for each scan-out port, so pass 2 plans their
    delay cells in its first round. On the reduced link controller at placement parasitics, the port
    hops below the 10 ps target after the first round went from 9 (worst -55.0 ps) to 2 (worst
    +6.8 ps). Scan-out predictions run 3 to 30 ps below what is measured, so a measured round still
-   corrects them, and a hop short only at the slow corner still waits for a measured round. No
-   full-size run has been made with it.
+   corrects them, and a hop short only at the slow corner still waits for a measured round. Both
+   release 2.0 runs at full size use it, and every port hop met shift hold at sign-off there.
 6. **Port pairs were given by the cut, not the chains' places**, in the release 1.0 runs: several
    chains sat 40 to 80 um east or west of their pair (`runs/link_ctrl/port_hops.md`). A fresh pass 1
    now gives the pairs to the cut's chains by a minimum-cost assignment of the port hops; on revision
    A's pass-1 snapshot the planner's estimate falls from 11,837.8 to 11,301.2 um (port hops 1,166.0
-   to 623.8 um), and the AES-GCM engine's plan does not change. No full-size run has been made with
-   it yet, so the README's tables still come from the earlier rule. With previous chains each chain
+   to 623.8 um), and the AES-GCM engine's plan does not change. The release 2.0 run of revision A
+   routed 19,208 um of scan wire against the 1.0 run's 19,756 um. With previous chains each chain
    keeps its pair.
 7. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
    about 45,000; 51,947 instances placed with taps and ties). A BCH code per lane was the last
@@ -280,14 +287,14 @@ Each entry gives the reason. Figures name the run they come from; run records ar
 8. **Floorplan off the track grid.** The upper SRAM row of the start lies half an M4 pitch off the
    grid; `flow/macro_on_track.tcl` moves those macros by 24 nm before global routing in every
    branch instead of a rebuilt start.
-9. **Second release not finished.** The AES-GCM engine's full size is 21,613 cells, 13.5% under the
+9. **The AES-GCM engine is under its planned size.** Its full size is 21,613 cells, 13.5% under the
    planned 25,000, with a two-stage ring of one-column rounds (a wider stage overshoots by 15%).
-   Its baseline, noise reruns and the released tool's runs are recorded. The tool's unchanged run
+   The tool's unchanged run
    put `key_valid`, which the block's specification keeps off the chains, on a chain, because the
    chain spec did not list it and the netlist does not carry its `dont_touch`; the tool reads no
    `dont_touch` that Yosys drops, so a block owner must list such flops in the chain spec. The
    merged Gray pointer bit of the output FIFO is listed as a crossing with its reason rather than
-   mended in the frozen start. The netlist drop is recorded in `runs/link_ctrl/drop.md` (known issue 19).
+   mended in the frozen start.
 10. **Reason-code precedence.** Reset synchronizer flops (`DFFASRHQNx1`) get `synchronizer`, not
     `no_scan_cell`, because the synchronizer rule comes first; and a register that samples a
     foreign flop directly (a qualified bus capture) counts as a synchronizer first stage and stays
@@ -297,8 +304,11 @@ Each entry gives the reason. Figures name the run they come from; run records ar
 12. **The reorder's settings were chosen on the link controller's snapshot**, the only full-size
     one: the area weight of 40 um per um2, twenty candidates, segments of up to six flops and up
     to 8,000 kicks. A second block will show whether they hold.
-13. **Pass 2 took 678 s in the release run** (352 s on run 10, with less else running), more than
-    the few minutes a pass is aimed at: the reorder's kicks and the shift views of three rounds.
+13. **Pass 2 takes a few minutes at full size.** It took 678 s in the release 1.0 run and 347 s in
+    the release 2.0 run of revision A. The reorder's kicks and a repeated timing view were cut since
+    (`runs/release_2_0.md`, Pass 2's run time), with byte-identical outputs: standalone on revision
+    A's input it went from 298 to 163 s, of which 90 s are the timing views of the rounds and 43 s
+    the planner. No full-size flow run has been made with the cut.
 14. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
     `SDFLx1` (`flow/scan_liberty.tcl`), and its synchronizer stages are excluded by name
     patterns, since it finds none by structure.
@@ -314,33 +324,47 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     release 1.0 runs were signed off before this, against the full-size start's netlist.
 18. **The AES-GCM tool runs miss the stock floor at the data outputs.** Compared with data outputs
     only (`scan_out` apart), the stock runs' worst is +195.4 / +370.2 / +307.1 ps and lower in the
-    reruns, a floor of +189.3 / +364.0 / +301.2 ps at SS / FF / TT; the tool's run with `key_valid`
-    off ends at +188.2 / +357.3 / +298.8 ps and the unchanged run at +189.0 / +355.7 / +297.6 ps
-    (`runs/aes_gcm/output_slack.md`, `tools/output_slack.tcl` on the clean-clone runs of
-    `6d1d38b`). Every worst path starts at `u_output_fifo.read_binary[0]`, whose fanout buffer is a
-    `BUFx4` of 114.3 ps in the tool's run and a `BUFx6f` of 91.8 ps in the baseline, and the tool
-    runs' `clk_bus` reference arrives 2.0 to 2.8 ps earlier. The sizes follow from the stitching
-    only indirectly: the stock runs keep `scan_out[9]` failing all through the flow's setup repair,
-    which then keeps upsizing the read pointer's tree, while the tool's chains meet that output and
-    the repair stalls on the data outputs (the tree stage run again with `scan_out[9]` made to fail
-    gave the tool's run the baseline's sizes; same record, How the stitching leads there). The cure
-    is in the flow's repair, shared by every branch, and was not tried. The README's earlier row
-    compared the tool's data output with the stock runs' `scan_out[9]` and called the bar met.
+    reruns, a floor of +189.3 / +364.0 / +301.2 ps at SS / FF / TT. The release 2.0 run with
+    `key_valid` off ends at +188.0 / +366.5 / +302.8 ps, 1.3 ps short at SS, and the unchanged run
+    at +184.9 / +364.0 / +300.1 ps (`runs/release_2_0.md`); the 1.0 runs missed at every corner
+    (`runs/aes_gcm/output_slack.md`). In the 1.0 runs every worst path started at
+    `u_output_fifo.read_binary[0]`, whose fanout buffer was a `BUFx4` in the tool's run and a
+    `BUFx6f` in the baseline. The sizes follow from the stitching only indirectly: the stock runs
+    keep `scan_out[9]` failing all through the flow's setup repair, which then keeps upsizing the
+    read pointer's tree, while the tool's chains meet that output and the repair stalls on the data
+    outputs (the tree stage run again with `scan_out[9]` made to fail gave the tool's run the
+    baseline's sizes; same record, How the stitching leads there). The cure is in the flow's
+    repair, shared by every branch, and was not tried. The release 2.0 runs' paths were not
+    traced.
 
 19. **The netlist drop keeps fewer previous hops than its target, and no hand edit.** Revision B
     was placed afresh, and its flops moved a median 12 um, more than a chain's strip is wide, so a
     kept order cost 40% more scan wire than a fresh pass (review row D7). Survivors therefore move
-    between chains for wire, and pass 1 keeps 21.3% of the previous hops between survivors against
+    between chains for wire, and pass 1 keeps 21.5% of the previous hops between survivors against
     the 35% target, whose derivation had assumed that a kept hop competes with a fresh hop of
-    average length (`runs/link_ctrl/drop.md`). Pass 2 turns 826 kept hops for hold; 12.4% are kept
-    at the end, against a target of 8.0% and 7.8% for a fresh restitch. Both hand edits were undone
-    for wire or hold, because the tool cannot tell a hand edit from any other previous hop. The
-    drop's runs come from this session's worktrees, not yet from a clean checkout, and the tool
-    run's replay and the verdict table were not run. Its sign-off passes every part but `clocks`
-    (3 pins over at TT, as in noise run 2).
-20. **`make link-drop` is not yet shown from a clean checkout.** The hand edits
-    (`tests/cases/link_ctrl/drop/hand_edits.txt`) now name flops, and `flow/hand_edits.tcl` makes
-    their change list on the database of whichever revision A run is traced (the move's target is
-    the nearest flop of the moved flop's class on another chain). On the `a964721` run it wrote the
-    same seven connections as the change list that the recorded drop used, and the traced SCANDEF
-    was the same.
+    average length (`runs/link_ctrl/drop.md`, `runs/release_2_0.md`). Pass 2 turns 857 kept hops for
+    hold; 12.7% are kept at the end, against a target of 8.0% and 7.6% for a fresh restitch. Both
+    hand edits were undone for wire, because the tool cannot tell a hand edit from any other
+    previous hop.
+20. **The release 2.0 runs are not whole `make full`, `make aes-full` and `make link-drop` runs.**
+    In the clean clone the tool's runs of revision A and the drop, the fresh restitch, the AES-GCM
+    engine's five runs (then `make aes-full`, which found every stage up to date and ran the checks
+    and verdicts) and the reduced block were made; the link controller's stock runs of both
+    revisions were not made again and are cited from their clean-checkout records, with the byte
+    comparisons of `runs/release_2_0.md`. `make link-verdicts` was not run for either revision, since
+    it needs the stock runs in the same build folder. The hand edits now name flops
+    (`tests/cases/link_ctrl/drop/hand_edits.txt`, made into a change list on the traced run by
+    `flow/hand_edits.tcl`); on the `a964721` run they gave the same seven connections as the change
+    list that `runs/link_ctrl/drop.md` used.
+21. **The release 2.0 run of revision A misses shift hold at FF on one hop by 3.2 ps.** The hop from
+    `u_lane[2].u_core_rx.output_queue[0][20]` into `u_lane[2].u_core_tx.replay_count[7]` was
+    predicted at +17.2 ps by pass 2 and ends at -3.2 ps at sign-off, in the functional mode too. Its
+    capture leaf also drives the clock pins of two SRAMs (known issue 3), and at FF its buffer takes
+    49.6 ps at a 34.7 ps slew, so routing moved the capture edge later than the placement
+    parasitics showed. The release 1.0 run met this bar with +1.3 ps. A guard for hops captured by
+    a leaf that drives macro clock pins, or the hook's fix, was not tried, and no ECO was run.
+22. **The user guide's worked example quotes an earlier run.** Before its netlist-drop section it
+    quotes pass 2 of the reduced block with four threads (104 hops below the hold target, a third
+    round, 427 delay cells). A fresh clone of `bb1d824` at two threads gave 91 hops, no third round
+    and 422 cells; whether the thread count or later code makes the difference was not checked. The
+    commands ran as written.

@@ -56,6 +56,9 @@ constraints, the AES-GCM block's lint, bench and reduced synthesis, and the plan
     make aes-full       # the AES-GCM block's start, stock baseline, noise runs and the tool's two
                         # runs (build/aes_gcm/scan, scan_key_off), then sign-off, shift checker,
                         # metrics and replay of each
+    make link-drop      # the netlist drop: revision A's chains after the hand edits, traced; revision
+                        # B's start, stock baseline and noise runs, the tool with the previous chains
+                        # and a fresh restitch (passes 1 and 2), then replay, checks and verdicts
 
 Both run every check of every run, including those that a stock run fails by design, and end with
 `tools/verdicts.py`, which writes one table of verdicts and bars to `build/link_ctrl/verdicts.md` or

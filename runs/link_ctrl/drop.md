@@ -3,7 +3,9 @@
 The drop's start is revision B's frozen start (`runs/link_ctrl/drop_start.md`). The previous chains
 are those of the tool's run on revision A, after the committed hand edits, traced from the database.
 The change targets are in the block specification (Revisions, Drop targets), fixed with the start
-before the tool ran on it.
+before the tool ran on it. The runs below were made before release 2.0; the drop of the released
+tool, on its own run of revision A, is in `runs/release_2_0.md`. The stock runs recorded here are
+those that the release record cites.
 
 ## Previous chains
 

@@ -311,7 +311,8 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     the release 2.0 run of revision A. The reorder's kicks and a repeated timing view were cut since
     (`runs/release_2_0.md`, Pass 2's run time), with byte-identical outputs: standalone on revision
     A's input it went from 298 to 163 s, of which 90 s are the timing views of the rounds and 43 s
-    the planner. No full-size flow run has been made with the cut.
+    the planner, and on the drop's from 259 to 143 s. No full-size flow run has been made with the
+    cut.
 14. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
     `SDFLx1` (`flow/scan_liberty.tcl`), and its synchronizer stages are excluded by name
     patterns, since it finds none by structure.

@@ -174,6 +174,12 @@ input database (four threads, one process), with the same outputs:
 | snapshots, edits, rest | 31.3 s | 29.4 s |
 | total | 298 s | 163 s |
 
+The same check on the drop's pass 2 (revision B, with `-previous`, saved input database and the
+SDC that pass 2 wrote, four threads): the tool of `dd4b67a` standalone reproduced the flow run's
+plan, change list, SCANDEF and report byte for byte in 259 s, and the final commit's tool gave the
+same change list, SCANDEF, snapshots and output database in 143 s, its plans and report differing
+only in the balance-move figure (2,581 and 2,633 before, 0 now).
+
 Most of the planner's time went to the kicks' hop-cost lookups in a hash map. They now read a table
 for each piece, positions are kept in a flat array, move lists are reused, and a move stops being
 counted once it cannot save. The planner alone now takes 42 to 50 s on the first-round snapshots of revision A, the drop and the

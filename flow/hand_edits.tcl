@@ -25,21 +25,13 @@ proc hand_edits::fail {message} {
   error "hand edits: $message"
 }
 
-# element name -> class, from a plan's elem lines
+# element name -> class, from the elem lines of a plan read by the tool's own reader
 proc hand_edits::plan_classes {path} {
-  if {![file readable $path]} {
-    fail "plan $path cannot be read"
-  }
-  set handle [open $path]
   set classes {}
-  while {[gets $handle line] >= 0} {
-    # words, not a Tcl list: names keep their backslashes
-    set words [regexp -all -inline {\S+} $line]
-    if {[lindex $words 0] eq "elem"} {
-      dict set classes [lindex $words 2] [lindex $words end]
-    }
+  foreach elem [dict get [::alnasl::apply::read_plan $path] elems] {
+    lassign $elem chain inst in out bits class
+    dict set classes $inst $class
   }
-  close $handle
   if {[dict size $classes] == 0} {
     fail "plan $path has no elem lines"
   }

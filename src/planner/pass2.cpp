@@ -565,6 +565,7 @@ double Planner::tryMove(WorkChain& a, const Pairs& oldA, const Pairs& newA, Work
 
 void Planner::reorderChains() {
     pairCosts.clear();
+    tableOf.clear();
     stamp.assign(snap.insts.size(), 0);
     oldLength.assign(snap.insts.size(), 0);
     for (WorkChain& chain : chains) {

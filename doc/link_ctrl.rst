@@ -134,7 +134,8 @@ whose end word does not carry its CRC, whose length does not match its SOF, that
 SOF, or that found the receive FIFO full. Each corrupt beat is passed to the core as a bad end,
 since it may have been part of a frame. Protocol errors found in the core (an ACK or NAK outside the
 window, an SOF number outside both windows, a RESYNC_ACK while open) cross to the receive domain as
-toggles and are counted too, though two of them within one receive cycle count once.
+a 4-bit Gray-coded count and are counted too, each once. The count wraps at 16, which is far more
+than the errors one receive cycle can bring.
 ``error_count`` holds the sum, saturating at 255.
 
 Replay protocol
@@ -436,10 +437,10 @@ instances, per lane                                                flops  crossi
 ``u_receive_fifo.u_write_pointer_sync``, ``u_read_pointer_sync``    20    receive FIFO pointers, 5 bits
 ``u_flush_leader.u_status_sync``                                     8    requests and done levels to the core
 ``u_tx_flush.u_flush_sync``, ``u_rx_flush.u_flush_sync``             4    flush level to tx and rx
-``u_rx.u_protocol_error_sync``                                       2    protocol error toggle to rx
+``u_rx.u_protocol_error_sync``                                       8    protocol error count, 4 bits
 =================================================================  =====  ======================================
 
-That is 66 synchronizer flops a lane, plus the 14 flops of the block's seven reset synchronizers.
+That is 72 synchronizer flops a lane, plus the 14 flops of the block's seven reset synchronizers.
 
 Verification
 ============

@@ -77,13 +77,13 @@ reason = "scan-out ports are read only while shifting; the last flop of a chain 
 # Clock crossings inside each lane
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane[*].u_data_fifo.read_gray", "u_lane[*].u_data_fifo.write_gray", "u_lane[*].u_message_fifo.read_gray", "u_lane[*].u_message_fifo.write_gray", "u_lane[*].u_receive_fifo.read_gray", "u_lane[*].u_receive_fifo.write_gray"]
-reason = "Gray pointers of the asynchronous FIFOs, each bit through a two-flop synchronizer"
+from = ["u_lane[*].u_data_fifo.read_gray", "u_lane[*].u_data_fifo.write_gray", "u_lane[*].u_message_fifo.read_gray", "u_lane[*].u_message_fifo.write_gray", "u_lane[*].u_receive_fifo.read_gray", "u_lane[*].u_receive_fifo.write_gray", "u_lane[*].u_core_control.protocol_error_gray"]
+reason = "Gray pointers of the asynchronous FIFOs and the Gray count of protocol errors, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane[*].u_flush_leader.flush", "u_lane[*].u_rx_flush.done", "u_lane[*].u_rx_flush.request", "u_lane[*].u_tx_flush.done", "u_lane[*].u_tx_flush.request", "u_lane[*].u_core_control.protocol_error_toggle"]
-reason = "flush handshake levels and the protocol-error toggle, each through a two-flop synchronizer"
+from = ["u_lane[*].u_flush_leader.flush", "u_lane[*].u_rx_flush.done", "u_lane[*].u_rx_flush.request", "u_lane[*].u_tx_flush.done", "u_lane[*].u_tx_flush.request"]
+reason = "flush handshake levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

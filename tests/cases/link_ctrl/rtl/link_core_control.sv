@@ -33,7 +33,7 @@ module link_core_control
   input  logic                    control_ready,
   output logic [CONTROL_BITS-1:0] control,
 
-  output logic                    protocol_error_toggle
+  output logic [PROTOCOL_COUNT_BITS-1:0] protocol_error_gray
 );
 
   localparam int RESYNC_BITS = $clog2(RESYNC_CYCLES);
@@ -118,10 +118,16 @@ module link_core_control
     end
   end
 
-  // Protocol errors cross to the receive domain's error count as toggles
+  // Protocol errors cross to the receive domain's error count as a Gray-coded count, so that
+  // errors closer together than a receive period are still counted one by one
+  logic [PROTOCOL_COUNT_BITS-1:0] protocol_errors_next;
+
+  assign protocol_errors_next = gray_to_binary(protocol_error_gray) + 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst) protocol_error_toggle <= 1'b0;
-    else if (ack_outside || seq_outside || open && got_resync_ack) protocol_error_toggle <= !protocol_error_toggle;
+    if (rst) protocol_error_gray <= '0;
+    else if (ack_outside || seq_outside || open && got_resync_ack)
+      protocol_error_gray <= protocol_errors_next ^ (protocol_errors_next >> 1);
   end
 
 endmodule

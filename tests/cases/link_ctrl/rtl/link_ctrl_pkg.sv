@@ -37,6 +37,15 @@ package link_ctrl_pkg;
   localparam logic [3:0] KIND_RESYNC = 4'b1001;
   localparam logic [3:0] KIND_RESYNC_ACK = 4'b1010;
 
+  // Protocol errors on their way to the receive domain. The count wraps at 16, so every error
+  // is counted while fewer than 16 come in one receive cycle and the synchronizer's delay.
+  localparam int PROTOCOL_COUNT_BITS = 4;
+
+  function automatic logic [PROTOCOL_COUNT_BITS-1:0] gray_to_binary(logic [PROTOCOL_COUNT_BITS-1:0] gray);
+    for (int b = PROTOCOL_COUNT_BITS - 2; b >= 0; b--) gray[b] = gray[b] ^ gray[b+1];
+    return gray;
+  endfunction
+
   // Entries of the FIFOs between the domains
   localparam logic [1:0] ENTRY_DATA = 2'b00;
   localparam logic [1:0] ENTRY_LAST = 2'b01;

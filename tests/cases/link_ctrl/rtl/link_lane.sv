@@ -55,7 +55,7 @@ module link_lane
   logic [SEQ_BITS-1:0] message_seq, ack_seq, expected_seq;
   logic resync_ack_owed, ack_valid, ack_negative, ack_outside;
   logic ack_owed, nak_owed, seq_outside, control_sent;
-  logic protocol_error_toggle;
+  logic [PROTOCOL_COUNT_BITS-1:0] protocol_error_gray;
 
   logic rx_entry_valid, rx_entry_ready;
   logic [WORD+1:0] rx_entry;
@@ -121,7 +121,7 @@ module link_lane
     .control_valid(core_message_valid),
     .control_ready(core_message_ready),
     .control(core_message),
-    .protocol_error_toggle(protocol_error_toggle)
+    .protocol_error_gray(protocol_error_gray)
   );
 
   link_core_tx u_core_tx (
@@ -232,7 +232,7 @@ module link_lane
     .entry_valid(rx_entry_valid),
     .entry_ready(rx_entry_ready),
     .entry(rx_entry),
-    .protocol_error_toggle(protocol_error_toggle),
+    .protocol_error_gray(protocol_error_gray),
     .error_count(error_count)
   );
 

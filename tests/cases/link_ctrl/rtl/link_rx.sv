@@ -21,7 +21,7 @@ module link_rx
   input  logic             entry_ready,
   output logic [WORD+1:0]  entry,
 
-  input  logic             protocol_error_toggle,
+  input  logic [PROTOCOL_COUNT_BITS-1:0] protocol_error_gray,
   output logic [7:0]       error_count
 );
 
@@ -38,7 +38,7 @@ module link_rx
   logic [LENGTH_BITS-1:0] length_minus_one;
   logic [31:0] crc;
   logic frame_good, error;
-  logic protocol_error_sync, protocol_error_seen, protocol_error;
+  logic [PROTOCOL_COUNT_BITS-1:0] protocol_error_sync, protocol_error_seen, protocol_errors;
   logic [8:0] error_sum;
 
   // Capture on both edges; with INPUT_STAGE each half first lands in a register on its own edge
@@ -140,9 +140,9 @@ module link_rx
   end
 
   // Saturating count of link errors and of protocol errors from the core, cleared only by the rx reset
-  link_sync u_protocol_error_sync (
+  link_sync #(.WIDTH(PROTOCOL_COUNT_BITS)) u_protocol_error_sync (
     .clk(clk),
-    .d(protocol_error_toggle),
+    .d(protocol_error_gray),
     .q(protocol_error_sync)
   );
 
@@ -150,9 +150,9 @@ module link_rx
     protocol_error_seen <= protocol_error_sync;
   end
 
-  assign protocol_error = protocol_error_sync != protocol_error_seen;
+  assign protocol_errors = gray_to_binary(protocol_error_sync) - gray_to_binary(protocol_error_seen);
 
-  assign error_sum = 9'(error_count) + 9'(error || corrected) + 9'(protocol_error);
+  assign error_sum = 9'(error_count) + 9'(error || corrected) + 9'(protocol_errors);
 
   always_ff @(posedge clk) begin
     if (rst) error_count <= '0;

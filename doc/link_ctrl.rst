@@ -31,6 +31,8 @@ The user offers words on ``in_data`` with ``in_valid`` and marks the last word o
 ``in_last``. A word is taken in a core cycle where ``in_valid`` and ``in_ready`` are both high.
 Packets may have any length. The lane cuts them into frames of at most 64 words, and the far end
 delivers the words again with ``out_last`` on the packet's last word, so the cut does not show.
+A frame ends at its packet's last word or at its 64th word, so the words of an unfinished packet
+wait for one of them. ``in_valid`` may fall, and ``in_data`` change, before the word is taken.
 ``out_valid``, ``out_ready`` and ``out_data`` work the same way on the receive side.
 
 While the lane stays up, both streams carry every word in order and exactly once. ``lane_up`` falls
@@ -119,7 +121,8 @@ RESYNC      1001  none
 RESYNC_ACK  1010  none
 ==========  ====  =========================================================================
 
-The control kinds differ in at least two bits, and the CRC-8 has polynomial 07 and start value FF. A
+The receiver ignores field bits that a kind does not have. The control kinds differ in at least two
+bits, and the CRC-8 has polynomial 07 and start value FF. A
 frame is an SOF control word, its data words and an end word. The CRC-32 (polynomial 04C11DB7, start
 value FFFFFFFF, most significant bit first) runs over the 24 content bits of the SOF, zero-extended
 to a word, and then over each data word. Any control word may come between the words of a frame.
@@ -131,8 +134,11 @@ between any two of them.
 The receiver counts as an error every beat that the code had to correct, every beat it could not
 correct, every header 00, every control word whose CRC-8 fails, and every frame that ends bad: one
 whose end word does not carry its CRC, whose length does not match its SOF, that is cut by another
-SOF, or that found the receive FIFO full. Each corrupt beat is passed to the core as a bad end,
-since it may have been part of a frame. Protocol errors found in the core (an ACK or NAK outside the
+SOF, or that found the receive FIFO full. A beat counts once, however many of these faults it
+shows, and a corrupt beat ends the frame it cuts without a second count. Data and end words outside
+a frame are discarded uncounted. Beats that arrive while a reset or flush holds the receive side
+clear are discarded uncounted, with any frame under way. Each corrupt beat is passed to the core as a
+bad end, since it may have been part of a frame. Protocol errors found in the core (an ACK or NAK outside the
 window, an SOF number outside both windows, a RESYNC_ACK while open) cross to the receive domain as
 a 4-bit Gray-coded count and are counted too, each once. The count wraps at 16, which is far more
 than the errors one receive cycle can bring.
@@ -160,7 +166,8 @@ committed frames held           16                        ``link_core_rx``, fram
 ==============================  ========================  ===========================================
 
 An SOF is sorted against the expected number when it arrives (take, duplicate, gap or drop), and the
-frame's end decides what happens. A good end commits a taken frame and owes an ACK, and a bad end
+frame's end decides what happens. An SOF outside both windows gets no answer. Its frame is dropped,
+and the SOF counts as one protocol error. A good end commits a taken frame and owes an ACK, and a bad end
 rolls the write pointer back and owes a NAK. ACK and NAK free slots at once. A replay moves ``send``
 back to ``base`` only between frames, because a frame that has begun must be finished for the framer.
 The writer never starts filling the slot that the sender is reading, which can only happen when an
@@ -180,9 +187,9 @@ Ports
 
 Widths marked per lane are multiplied by ``LANES``, with lane 0 in the low bits.
 
-==================  ===  ===========  ======  ====================================================
+==================  ===  ===========  ======  =====================================================================
 port                dir  width        domain  meaning
-==================  ===  ===========  ======  ====================================================
+==================  ===  ===========  ======  =====================================================================
 ``clk_core``        in   1                    core clock
 ``clk_tx``          in   1                    transmit clock
 ``clk_rx``          in   1                    receive clock, arrives with ``rx_pos`` and ``rx_neg``
@@ -204,12 +211,12 @@ port                dir  width        domain  meaning
 ``rx_neg``          in   23 per lane  rx      beat bits 45 to 23, captured on the falling edge
 ``lane_up``         out  1 per lane   core    the lane is open and its ports may move words
 ``error_count``     out  8 per lane   rx      received and protocol errors, cleared by the rx reset
-``replay_count``    out  8 per lane   core    replays started, cleared by the core reset
+``replay_count``    out  8 per lane   core    NAKs inside the window and replay timeouts, cleared by the core reset
 ``scan_in``         in   16                   scan inputs, read by no logic until stitching
 ``scan_out``        out  16                   scan outputs, tied low until stitching
 ``scan_en``         in   1                    scan enable, read by no logic until stitching
 ``test_mode``       in   1                    makes each reset pin drive its domain's reset directly
-==================  ===  ===========  ======  ====================================================
+==================  ===  ===========  ======  =====================================================================
 
 Both counters saturate at 255 and change slowly, so a user in another domain may sample one without a
 synchronizer if it reads it twice and takes two equal values.
@@ -464,7 +471,8 @@ carry ``out_error`` unless the core reset caused it. These checks run in every c
 * No RESYNC reaches a lane that still owes the answer to the last one.
 * The first frame after a restart is numbered 0.
 * No control word has bits set in fields that its kind does not have.
-* No ACK acknowledges more than 16 frames or 256 words beyond what the user has taken.
+* No ACK acknowledges more than 16 frames or 256 words beyond what the user has taken and the output
+  queue holds.
 * A watchdog fails the run when no lane delivers a word or restarts in 20,000 core cycles.
 
 The runs, listed in ``design.json``:

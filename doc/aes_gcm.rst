@@ -51,14 +51,15 @@ A message is a start beat, its AAD beats, its text beats and a tag beat, in that
 part may be empty, and only the last beat of each part may be a partial block. For example, a
 message with 20 bytes of AAD and 40 bytes of plaintext is six beats: ``ENCRYPT``, ``AAD`` with
 ``in_bytes`` 15, ``AAD`` with 3, ``TEXT`` with 15, ``TEXT`` with 15, ``TEXT`` with 7, and ``TAG``.
-It returns three text beats with the same counts and then a tag beat.
+It returns three text beats with the same counts and then a tag beat. The engine takes beats only
+while its results are taken, so a host must read results while it writes a message.
 
 ===============  =========================================================================
 output           meaning
 ===============  =========================================================================
 ``out_tag``      0 for a text beat, 1 for the tag beat that ends a message
 ``out_bytes``    last valid byte of a text beat (bytes past it are 0), 15 on a tag beat
-``out_data``     the text, or on a tag beat the tag of an encryption; 0 otherwise
+``out_data``     the text, or on a tag beat the tag of an encryption that did not fail; 0 otherwise
 ``out_fail``     on a tag beat, the message failed (see below)
 ===============  =========================================================================
 
@@ -138,18 +139,19 @@ length block at the end entry and writes the tag beat.
 Rates
 -----
 
-A block occupies the ring for (rounds + 1) moves of 4 / ``ROUND_COLUMNS`` cycles each, and up to
-``ROUND_STAGES`` blocks are in flight. GHASH takes 128 / ``GHASH_DIGIT`` cycles a block. The
-slower of the two sets the rate, and every message adds its J0 block and its length block.
+A move takes 4 / ``ROUND_COLUMNS`` cycles, and the ring takes rounds + 1 moves, rounded up to a
+multiple of ``ROUND_STAGES``, for every ``ROUND_STAGES`` blocks. GHASH takes 128 / ``GHASH_DIGIT``
+cycles a block. The slower of the two sets the rate, and every message adds its J0 block and its
+length block.
 
 ===================  ===============  ===============  ===========================
 configuration        AES-128 block    AES-256 block    GHASH block
 ===================  ===============  ===============  ===========================
-full size            22 core cycles   30 core cycles   16 core cycles
+full size            24 core cycles   32 core cycles   16 core cycles
 reduced              44 core cycles   60 core cycles   32 core cycles
 ===================  ===============  ===============  ===========================
 
-At the full size and a 2.3 ns core clock that is 128 bits every 50.6 ns, about 2.5 Gbit/s, with
+At the full size and a 2.3 ns core clock that is 128 bits every 55.2 ns, about 2.3 Gbit/s, with
 AES-128.
 
 Ports
@@ -179,8 +181,8 @@ port               dir  width  domain  meaning
 ``test_mode``      in   1              makes each reset pin drive its resets directly
 =================  ===  =====  ======  =========================================================
 
-A beat moves on a bus edge where valid and ready are both high. There is no combinational path from
-a port's valid to its ready or back.
+A beat moves on a bus edge where valid and ready are both high. ``in_valid`` may fall, and the beat
+change, before it is taken. There is no combinational path from a port's valid to its ready or back.
 
 Clocks
 ======
@@ -248,7 +250,14 @@ input register, pipeline,       cleared; the message under      cleared; the mes
 GHASH, sequencer                way is lost without a result    lost without a result
 key, H                          cleared (zeroized), no key      kept if its load had finished; a
                                                                 load that the reset cut short
-                                                                leaves no key
+                                                                leaves no key. A key load begins
+                                                                when the sequencer takes the key
+                                                                beat, once the previous messages
+                                                                have left the cipher. A key beat
+                                                                that the reset finds still waiting
+                                                                in the input FIFO or the input
+                                                                register is lost, and the previous
+                                                                key stays.
 ==============================  ==============================  ====================================
 
 No port accepts a transfer while the logic behind it is in reset. ``in_ready`` and ``out_valid``
@@ -294,18 +303,20 @@ settings and the size report (``make aes-sizes`` with ``AES_FULL`` and ``AES_BUI
 =================  ======  =============  ===========  ============  ===============
 stages x columns   digit   AES-128 block  GHASH block  cells         against 25,000
 =================  ======  =============  ===========  ============  ===============
-2 x 1              8       22 cycles      16 cycles    21,613        13.5% under
-2 x 2              16      11 cycles      8 cycles     28,748        15.0% over
-3 x 1              16      14.7 cycles    8 cycles     30,189        20.8% over
-2 x 4              32      5.5 cycles     4 cycles     over 33,275   over a third over
+2 x 1              8       24 cycles      16 cycles    21,613        13.5% under
+2 x 2              16      12 cycles      8 cycles     28,748        15.0% over
+3 x 1              16      16 cycles      8 cycles     30,189        20.8% over
+2 x 4              32      6 cycles       4 cycles     over 33,275   over a third over
 =================  ======  =============  ===========  ============  ===============
 
 The last row was synthesized earlier with a 16-bit digit (33,275 cells), which does not keep up, so
 the 32-bit digit it needs would only add to it. Two stages of one column with an 8-bit digit come
 nearest, and they are the full size. We did not add or remove logic to meet the figure. Note that
-this ring is pipelined but not fast: it takes 22 cycles for an AES-128 block, where a single
+this ring is pipelined but not fast: it takes 24 cycles for an AES-128 block, where a single
 full-width stage took 11 (23,963 cells with a 16-bit digit), because a one-column unit needs four
-cycles a round. Two stages of two columns would keep that rate for 15% more cells than the plan.
+cycles a round. Two stages of two columns would take 12 cycles for 15% more cells than the plan.
+The three-stage ring was synthesized with a 16-bit digit, although at 16 cycles a block an 8-bit
+digit would keep up with it.
 
 The reduced configuration computes one column per cycle in one stage and multiplies four bits at a
 time. It is about three quarters of the full size, not less, because the FIFOs, the key, the IV
@@ -593,9 +604,9 @@ Limitations
 * That the core reset clears the key register and H, beyond ``key_valid``, cannot be seen at the
   ports and is not checked.
 * Messages are short, so counter and length wrap-around are not reached.
-* Only the early sign-off has been run on this block, on the placed start: constraints in both
-  modes and the tap rule. It passes, and notes that the reset pins and ``scan_en`` are timed by
-  their bounds alone, with no port budget, as on the link controller. Design, bench, coverage,
-  mutants, gate-level simulation, timing with parasitics and crossings have not been run.
-* The block has been placed, not stitched, given a clock tree or routed. The reduced
-  configuration has only been synthesized.
+* The block's stock and tool runs have been stitched, given a clock tree, routed and signed off in
+  timing (every mode and corner, with parasitics from the final layout), placement, routing,
+  equivalence, structure and crossings. The README gives the runs and the RTL each was built from.
+  Sign-off's function checks (design, bench, coverage, mutants and gate-level simulation) and its
+  size, RTL, antenna, power, IR, DRC and LVS checks have not been run on this block.
+* The reduced configuration has only been synthesized.

@@ -1,6 +1,11 @@
 #!/usr/bin/env python3
 """Verdicts of one block's routed runs, and the bars of the README judged from their figures."""
 
+# A variant's row in the expected table waives failing items, never whole sign-off checks. Every
+# sign-off check reports items, so its waivers are written CHECK:ITEM with the item named exactly
+# as in report.json (slack:hold/shift/FF). The shift checker and the replay report no items and are
+# written by name alone (shift, replay). Any failing item that its row does not name is a miss.
+
 import argparse
 import json
 import re
@@ -17,7 +22,10 @@ BLOCKS = {
 }
 TIMING_CHECKS = ("corners", "parasitics", "slack", "clocks", "electrical", "sdc", "constrained", "exceptions")
 OTHER_CHECKS = ("placement", "routing", "equiv", "structure", "crossings")
-CHECKS = TIMING_CHECKS + OTHER_CHECKS + ("shift", "replay")
+WHOLE_CHECKS = ("shift", "replay")
+CHECKS = TIMING_CHECKS + OTHER_CHECKS + WHOLE_CHECKS
+# An item name is matched exactly, so a * in it is no wildcard (crossing entries may hold one).
+ITEM_NAME = re.compile(r"[^\s,/]+(/[^\s,/]+)*")
 FAILED = ("fail", "open")
 ROLES = ("baseline", "noise", "tool")
 BAR_STATES = ("met", "missed")
@@ -53,8 +61,40 @@ def slacks(values, unit=" ps"):
 
 # expectations
 
+def read_waivers(text, role, where):
+    """{check: items waived} from a row's list; a check without items maps to an empty set."""
+    if text == "-":
+        return {}
+    waivers = {}
+    for entry in text.split(","):
+        check, colon, item = entry.partition(":")
+        if not entry:
+            raise Unreadable(f"{where}: an empty entry in '{text}'")
+        if check not in CHECKS:
+            raise Unreadable(f"{where}: no check named {check}")
+        if check in WHOLE_CHECKS:
+            if colon:
+                raise Unreadable(f"{where}: {check} has no items, so it is listed as '{check}', not '{entry}'")
+            if check == "replay" and role != "tool":
+                raise Unreadable(f"{where}: replay is judged on tool runs only")
+            if check in waivers:
+                raise Unreadable(f"{where}: {check} is listed twice")
+            waivers[check] = set()
+            continue
+        if not colon:
+            raise Unreadable(f"{where}: '{entry}' names no item; a sign-off check is listed by its failing items, "
+                             f"as {check}:ITEM")
+        if not ITEM_NAME.fullmatch(item):
+            raise Unreadable(f"{where}: '{entry}' does not name an item (named as in report.json, "
+                             "such as hold/shift/FF)")
+        if item in waivers.get(check, ()):
+            raise Unreadable(f"{where}: {entry} is listed twice")
+        waivers.setdefault(check, set()).add(item)
+    return waivers
+
+
 def read_expected(path):
-    """Variants with their role and the checks whose failure is a result, and the bars with the README's state."""
+    """Variants with their role and the failures waived as results, and the bars with the README's state."""
     variants, bars = {}, {}
     try:
         lines = path.read_text().splitlines()
@@ -67,14 +107,14 @@ def read_expected(path):
         where = f"{path} line {line_number}"
         if fields[0] == "variant" and len(fields) == 5:
             _, name, role, fails, reason = fields
-            failing = set() if fails == "-" else set(fails.split(","))
             if role not in ROLES:
                 raise Unreadable(f"{where}: role '{role}' is none of {', '.join(ROLES)}")
-            if failing - set(CHECKS):
-                raise Unreadable(f"{where}: no check named {', '.join(sorted(failing - set(CHECKS)))}")
+            waivers = read_waivers(fails, role, where)
+            if waivers and not reason.strip():
+                raise Unreadable(f"{where}: variant {name} lists failures without a reason")
             if name in variants:
                 raise Unreadable(f"{where}: variant {name} is listed twice")
-            variants[name] = {"role": role, "fails": failing, "reason": reason.strip()}
+            variants[name] = {"role": role, "fails": waivers, "reason": reason.strip()}
         elif fields[0] == "bar" and len(fields) in (3, 4):
             name, state = fields[1:3]
             if name not in BARS:
@@ -83,7 +123,7 @@ def read_expected(path):
                 raise Unreadable(f"{where}: the README's state of a bar is met or missed, not '{state}'")
             bars[name] = {"state": state, "reason": fields[3].strip() if len(fields) == 4 else ""}
         else:
-            raise Unreadable(f"{where}: expected 'variant NAME ROLE FAILS REASON' or 'bar NAME STATE [REASON]', "
+            raise Unreadable(f"{where}: expected 'variant NAME ROLE WAIVERS REASON' or 'bar NAME STATE [REASON]', "
                              "tab-separated")
     roles = [entry["role"] for entry in variants.values()]
     if roles.count("baseline") != 1:
@@ -158,11 +198,19 @@ class Run:
                 broke = [str(item.get("text", "")) for item in result["items"]
                          if isinstance(item, dict) and item.get("status") == "error"]
                 raise Unreadable(f"{path}: check {check} could not run ({'; '.join(broke) or status})")
-            self.checks[check] = status
             for item in result["items"]:
                 if not isinstance(item, dict) or not {"name", "status", "text"} <= item.keys():
                     raise Unreadable(f"{path}: an item of {check} without name, status or text")
-                self.items[(check, item["name"])] = item
+                if item["status"] not in ("pass", "fail"):
+                    raise Unreadable(f"{path}: item {check}:{item['name']} could not be judged "
+                                     f"({item['status']}: {item['text']})")
+                # A name that comes twice keeps its failing entry, so no later pass can hide it.
+                key = (check, item["name"])
+                if key not in self.items or item["status"] != "pass":
+                    self.items[key] = item
+            if status in FAILED and not failed_items(self, check):
+                raise Unreadable(f"{path}: check {check} is {status}, but none of its items fails")
+            self.checks[check] = status
 
     def read_shift(self, part, path):
         text = path.read_text(errors="replace")
@@ -476,32 +524,66 @@ def cell(run, figure):
 
 # table of verdicts
 
+def failed_items(run, check):
+    return {name for (owner, name), item in run.items.items() if owner == check and item["status"] != "pass"}
+
+
 def verdict(run, check, expected):
     status = run.checks.get(check)
-    listed = check in expected[run.name]["fails"]
+    waived = expected[run.name]["fails"].get(check)
     if status is None:
         return "no result"
     if status in FAILED:
-        return f"{status} (expected)" if listed else f"**{status.upper()}**"
-    return f"{status} (listed to fail)" if listed else status
+        if waived is not None and (check in WHOLE_CHECKS or failed_items(run, check) <= waived):
+            return f"{status} (expected)"
+        return f"**{status.upper()}**"
+    return f"{status} (listed to fail)" if waived is not None else status
 
 
-def failing_items(run, check):
+def failing_items(run, check, waived):
+    """The failing items by kind and mode, with the corners; where the row waives some, the others in bold."""
+    def shown_name(name, text):
+        return f"**{text}**" if waived and name not in waived else text
+
     grouped = {}
     for (owner, name), item in run.items.items():
         if owner == check and item["status"] != "pass":
             head, _, corner = name.rpartition("/")
             if head.count("/") == 1:
-                grouped.setdefault(head, []).append(corner)
+                grouped.setdefault(head, []).append(shown_name(name, corner))
             else:
-                grouped.setdefault(name, [])
+                grouped.setdefault(shown_name(name, name), [])
     return "; ".join(f"{head} {' '.join(corners)}".strip() for head, corners in grouped.items())
+
+
+def judge_failures(run, waivers):
+    """Failures that the row does not waive (misses), and waivers with nothing failing under them."""
+    misses, idle = [], []
+    for check in CHECKS:
+        status = run.checks.get(check)
+        waived = waivers.get(check)
+        if status is None:
+            continue
+        if check in WHOLE_CHECKS:
+            if status in FAILED and waived is None:
+                misses.append(f"{run.name}: {check} fails, and the variant's row does not list it")
+            elif status not in FAILED and waived is not None:
+                idle.append(f"{run.name}: {check} passes, though the variant's row lists it")
+            continue
+        failed = failed_items(run, check)
+        for name in sorted(failed - (waived or set())):
+            misses.append(f"{run.name}: {check}:{name} fails, and the variant's row does not list it")
+        for name in sorted((waived or set()) - failed):
+            idle.append(f"{run.name}: {check}:{name} " + ("passes, though the variant's row lists it"
+                                                          if (check, name) in run.items else
+                                                          "is listed, but sign-off's report has no such item"))
+    return misses, idle
 
 
 def check_cell(run, check, expected, figure=None):
     details = []
     if run.checks.get(check) in FAILED and check in TIMING_CHECKS + OTHER_CHECKS:
-        details.append(failing_items(run, check))
+        details.append(failing_items(run, check, expected[run.name]["fails"].get(check)))
     if figure is not None and run.checks.get(check) is not None:
         details.append(cell(run, figure))
     details = [detail for detail in details if detail]
@@ -615,12 +697,9 @@ def main():
 
     surprises, listed = [], []
     for run in runs:
-        for check in CHECKS:
-            status = run.checks.get(check)
-            if status in FAILED and check not in expected[run.name]["fails"]:
-                surprises.append(f"{run.name}: {check} fails, and the variant's row does not list it")
-            elif status in ("pass", "n/a") and check in expected[run.name]["fails"]:
-                listed.append(f"{run.name}: {check} passes, though the variant's row lists it")
+        run_misses, run_idle = judge_failures(run, expected[run.name]["fails"])
+        surprises += run_misses
+        listed += run_idle
     misses = surprises + missed
     problems = list(dict.fromkeys(problems))
 
@@ -630,17 +709,18 @@ def main():
     elif misses:
         state, status = f"{len(misses)} {'miss' if len(misses) == 1 else 'misses'}", 1
     else:
-        state, status = "every bar that the README states as met is met, and every failed check is listed", 0
+        state, status = "every bar that the README states as met is met, and every failure is listed for its run", 0
     try:
         shown_expected = expected_path.resolve().relative_to(ROOT)
     except ValueError:
         shown_expected = expected_path
     text = [f"# Verdicts of the {BLOCKS[args.block][0]}'s routed runs", "",
             f"Results in `{args.build}`, variants and bars in `{shown_expected}`. A failure marked expected "
-            "is a result of its run, and one in capitals is a miss. Slack is in ps.", "", checks, "",
+            "is a result of its run, and one in capitals is a miss, with the items that its row does not "
+            "list in bold. Slack is in ps.", "", checks, "",
             "## Bars", "", bars_text if bars else "No bar is listed for these runs.", ""]
     reasons = [f"* {name}: {entry['reason']}" for name, entry in expected.items() if entry["fails"] and entry["reason"]]
-    for heading, lines in (("Expected failures", reasons), ("Listed failures that passed", listed),
+    for heading, lines in (("Expected failures", reasons), ("Listed failures not seen", listed),
                            ("Misses", misses), ("Not judged", problems)):
         if lines:
             text += [f"## {heading}", "", *(line if line.startswith("* ") else f"* {line}" for line in lines), ""]

@@ -76,9 +76,20 @@ def link_layout(folder):
         edit_text(run / "shiftcheck_6_final" / "shiftcheck.txt", "design aes_gcm", "design link_ctrl")
 
 
-def unknown_check(folder):
-    text = EXPECTED.read_text().replace("slack,electrical,shift\tas the baseline", "slack,timing\tas the baseline")
-    (folder / "expected.tsv").write_text(text)
+def row_change(old, new):
+    """A copy of the expected table with one row's text changed."""
+    def change(folder):
+        text = EXPECTED.read_text()
+        assert old in text, f"{EXPECTED} holds no '{old}'"
+        (folder / "expected.tsv").write_text(text.replace(old, new, 1))
+    return change
+
+
+def item_error(folder):
+    def change(report):
+        report["checks"]["slack"]["items"].append({"name": "hold/func/SS", "status": "error",
+                                                  "text": "no value was measured (got None)"})
+    edit_json(folder / "signoff" / "aes-baseline-timing" / "report.json", change)
 
 
 def data_output_state(state):
@@ -101,7 +112,8 @@ def known_miss(folder):
 def clock_slew(baseline_text, baseline_ok):
     """The tool run's clocks check fails on one pin, which its row lists, against a baseline given here."""
     def change(folder):
-        text = EXPECTED.read_text().replace("variant\tscan\ttool\t-", "variant\tscan\ttool\tclocks")
+        text = EXPECTED.read_text().replace("variant\tscan\ttool\t-\t",
+                                            "variant\tscan\ttool\tclocks:slew/func/TT\tone clock pin over at TT")
         (folder / "expected.tsv").write_text(text)
         for run, slew, ok in (("scan", "64.013 ps (at most 60), u_c/CLK; 1 of 412 pins over", False),
                               ("baseline", baseline_text, baseline_ok)):
@@ -112,8 +124,24 @@ def clock_slew(baseline_text, baseline_ok):
                         item.update(status="pass" if ok else "fail", text=slew)
             edit_json(folder / "signoff" / f"aes-{run}-timing" / "report.json", set_slew)
         if not baseline_ok:
-            edit_text(folder / "expected.tsv", "baseline\tbaseline\tslack,", "baseline\tbaseline\tslack,clocks,")
+            edit_text(folder / "expected.tsv", "baseline\tbaseline\tslack:",
+                      "baseline\tbaseline\tclocks:slew/func/TT,slack:")
     return change
+
+
+class OnlyMiss:
+    """Exactly one miss on stderr, of this run and naming this item. A table that the script
+    rejects exits 2 and names no miss, so a rejection never passes for an item judged."""
+
+    def __init__(self, run, item):
+        self.run, self.item = run, item
+
+    def __str__(self):
+        return f"exactly one 'verdicts: miss: {self.run}: ...' line, naming {self.item}"
+
+    def found(self, output):
+        misses = [line for line in output.splitlines() if line.startswith("verdicts: miss: ")]
+        return len(misses) == 1 and misses[0].startswith(f"verdicts: miss: {self.run}: ") and self.item in misses[0]
 
 
 def untimed_output(folder):
@@ -121,7 +149,8 @@ def untimed_output(folder):
     path.write_text("".join(line for line in path.read_text().splitlines(True) if not line.startswith("slack") or "\tout_data[1]\t" not in line))
 
 
-# name, overlay folder, files removed, change, block, exit status, text in the table or on stderr
+# name, overlay folder, files removed, change, block, exit status, texts in the table or on stderr
+# (or an OnlyMiss)
 TESTS = [
     ("pass", None, [], None, "aes_gcm", 0,
      ["floor +195.0 / +396.0 / +296.0 ps", "900.2 um (-10.0%), met", "Verdict: every bar that the README states as met is met"]),
@@ -131,7 +160,7 @@ TESTS = [
      ["no file", "signoff/aes-scan-other/report.json"]),
     ("stale_metrics", None, [], stale, "aes_gcm", 2, ["metrics.txt is older than"]),
     ("unexpected_failure", None, [], check_status("other", "routing", "fail"), "aes_gcm", 1,
-     ["**FAIL**", "scan: routing fails, and the variant's row does not list it"]),
+     ["**FAIL**", "scan: routing:opens fails, and the variant's row does not list it"]),
     ("check_error", None, [], check_status("timing", "sdc", "error"), "aes_gcm", 2,
      ["check sdc could not run (tool stopped: no route guide)"]),
     ("floor_missed", None, [], slack_text("setup/func/SS", "0.194 ns (at least 0), u_a/QN to u_b/D"), "aes_gcm", 1,
@@ -142,7 +171,21 @@ TESTS = [
     ("replay_differs", None, [], replay_differs, "aes_gcm", 1, ["**FAIL**: equal, 3 differences"]),
     ("other_variant", None, [], other_variant, "aes_gcm", 2, ["the report is of 'aes_gcm-noise2'"]),
     ("link_layout", None, [], link_layout, "link_ctrl", 0, ["Verdicts of the link controller"]),
-    ("unknown_check", None, [], unknown_check, "aes_gcm", 2, ["no check named timing"]),
+    ("unknown_check", None, [], row_change("port_buffers,shift\tas", "port_buffers,timing:read/func,shift\tas"),
+     "aes_gcm", 2, ["no check named timing"]),
+    ("whole_signoff_check", None, [], row_change("baseline\tslack:output_setup/func/SS,", "baseline\tslack,"),
+     "aes_gcm", 2, ["'slack' names no item; a sign-off check is listed by its failing items, as slack:ITEM"]),
+    ("malformed_item", None, [],
+     row_change("baseline\tslack:output_setup/func/SS,", "baseline\tslack:output_setup//SS,"), "aes_gcm", 2,
+     ["'slack:output_setup//SS' does not name an item"]),
+    ("item_of_shift", None, [], row_change("port_buffers,shift\tas", "port_buffers,shift:0\tas"),
+     "aes_gcm", 2, ["shift has no items, so it is listed as 'shift', not 'shift:0'"]),
+    ("unused_waivers", None, [],
+     row_change("variant\tscan\ttool\t-\t",
+                "variant\tscan\ttool\tslack:hold/func/FF,clocks:slew/func/SS\ttwo waivers with nothing under them"),
+     "aes_gcm", 0, ["pass (listed to fail)", "scan: slack:hold/func/FF passes, though the variant's row lists it",
+                    "scan: clocks:slew/func/SS is listed, but sign-off's report has no such item"]),
+    ("item_error", None, [], item_error, "aes_gcm", 2, ["item slack:hold/func/SS could not be judged"]),
     ("data_output_missed", None, [], slow_data_output, "aes_gcm", 1,
      ["floor +187.0 / +336.0 / +278.0 ps", "+180.0 / +350.0 / +290.0 ps, **missed**"]),
     ("known_miss", None, [], known_miss, "aes_gcm", 0, ["missed, as the README says (issue 9)"]),
@@ -152,6 +195,7 @@ TESTS = [
      "aes_gcm", 0, ["TT 1 of 412 over, worst 64.0 ps, met", "fail (expected): slew/func TT"]),
     ("clock_slew_worse", None, [], clock_slew("38.2 ps (at most 60), u_c/CLK; 0 of 412 pins over", True),
      "aes_gcm", 1, ["TT 1 of 412 over, worst 64.0 ps, **missed**"]),
+    ("unlisted_item", "unlisted_item", [], None, "aes_gcm", 1, [OnlyMiss("scan", "hold/func/TT")]),
 ]
 
 
@@ -180,7 +224,7 @@ def main():
                                 capture_output=True, text=True)
         table = folder / block / "verdicts.md"
         output = result.stdout + result.stderr + (table.read_text() if table.exists() else "")
-        missing = [text for text in texts if text not in output]
+        missing = [text for text in texts if not (text.found(output) if isinstance(text, OnlyMiss) else text in output)]
         if result.returncode == status and not missing:
             passed += 1
             print(f"pass  {name}: exit {status}")

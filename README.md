@@ -63,9 +63,10 @@ constraints, the AES-GCM block's lint, bench and reduced synthesis, and the plan
 Both run every check of every run, including those that a stock run fails by design, and end with
 `tools/verdicts.py`, which writes one table of verdicts and bars to `build/link_ctrl/verdicts.md` or
 `build/aes_gcm/verdicts.md` against the block's `tests/cases/BLOCK/flow/expected.tsv` (the bars,
-and the failures that are results of a run). The exit status is 0 when every bar that the tables
-below give as met is met and every failed check is listed for its run, 1 when such a bar is missed or
-a check fails that is not listed, and 2 when a result could not be produced or read.
+and the failures that are results of a run, each sign-off failure by its item, such as
+`slack:hold/shift/FF`). The exit status is 0 when every bar that the tables below give as met is met
+and every failing item is listed for its run, 1 when such a bar is missed or an item fails that is
+not listed, and 2 when a result could not be produced or read.
 
 Build outputs go to `build/`, and a stage is rebuilt only when the content of its inputs changes.
 A detailed route of the full-size block takes about 15 GB, so on a 48 GB machine at most three

@@ -39,6 +39,7 @@ run: bench
 	  args=$$(echo $$args | tr ',' ' '); \
 	  $(BUILD)/obj/Vaes_gcm_tb +verilator+quiet +vectors=$(VECTORS) $$args > $(BUILD)/run.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BUILD)/run.log | tail -1); echo "$$args: $$last"; \
+	  grep '^- rate ' $(BUILD)/run.log | sed 's/^/  /'; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(BUILD)/run.log; then tail -5 $(BUILD)/run.log; status=1; fi; \
 	done; exit $$status
 

@@ -241,6 +241,17 @@ module aes_gcm_tb;
     out_ready <= hold_sink || (blocked == 0 && $urandom_range(99) >= out_stall_percent);
   end
 
+  // Output times for the rate checks
+  realtime text_times [$];
+  realtime tag_times [$];
+
+  always @(posedge clk_bus) begin
+    if (out_valid && out_ready) begin
+      if (out_tag) tag_times.push_back($realtime);
+      else text_times.push_back($realtime);
+    end
+  end
+
   // No port is open while a reset pin is asserted, nor in the first bus cycle after its release.
   // The core leaves reset on its second edge after the release and the bus side sees that two
   // bus edges later, so in operation the ports stay closed for two core cycles and a bus cycle
@@ -486,6 +497,75 @@ module aes_gcm_tb;
     end
   endtask
 
+  // Core cycles a block in steady state. The ring moves rounds + 1 times, rounded up to a whole
+  // number of turns, for every ROUND_STAGES blocks, and GHASH may be the slower of the two.
+  function automatic real block_cycles(bit key_256);
+    int moves = key_256 ? 15 : 11;
+    real ring, ghash;
+    moves = (moves + DEFAULT_ROUND_STAGES - 1) / DEFAULT_ROUND_STAGES * DEFAULT_ROUND_STAGES;
+    ring = moves * (4.0 / DEFAULT_ROUND_COLUMNS) / DEFAULT_ROUND_STAGES;
+    ghash = 128.0 / DEFAULT_GHASH_DIGIT;
+    return ring > ghash ? ring : ghash;
+  endfunction
+
+  // Mean core cycles between times[first] and times[last]; too few beats is a miss too. With
+  // at_most, only a slower figure is a miss.
+  real rate_tolerance = 0.02;
+  string rate_misses = "";
+
+  task automatic check_rate(string name, realtime times [$], int first, int last, int wanted, real target,
+                            bit at_most = 1'b0);
+    real measured;
+    string bound = at_most ? "at most " : "";
+    if (times.size() != wanted || last <= first || last >= times.size()) begin
+      $display("- rate %s: %0d beats seen, %0d expected", name, times.size(), wanted);
+      rate_misses = {rate_misses, " ", name};
+      return;
+    end
+    measured = (times[last] - times[first]) / (last - first) / core_period;
+    $display("- rate %s: %.2f core cycles over %0d intervals, expected %0s%.2f", name, measured, last - first,
+             bound, target);
+    if (!at_most && measured < target * (1.0 - rate_tolerance) || measured > target * (1.0 + rate_tolerance)) begin
+      rate_misses = {rate_misses, " ", name};
+    end
+  endtask
+
+  // Beats are offered whenever one is pending and the output is never stalled. A long message
+  // with each key size is timed between text beats, leaving out both ends, and short messages
+  // between their tag beats, leaving out the first few.
+  int rate_blocks = 200;
+  int rate_edge = 10;
+  int rate_messages = 40;
+
+  task automatic run_rates();
+    hold_source = 1'b1;
+    hold_sink = 1'b1;
+
+    for (int size = 0; size < 2; size++) begin
+      bit key_256 = size == 1;
+      queue_key(key_256, {random_block(), key_256 ? random_block() : BLOCK'(0)});
+      drain();
+      text_times.delete();
+      tag_times.delete();
+      queue_message(1'b0, 0, 16 * rate_blocks, 1'b0);
+      drain();
+      check_rate(key_256 ? "AES-256 text" : "AES-128 text", text_times, rate_edge, rate_blocks - 1 - rate_edge,
+                 rate_blocks, block_cycles(key_256));
+    end
+
+    queue_key(1'b0, {random_block(), BLOCK'(0)});
+    drain();
+    text_times.delete();
+    tag_times.delete();
+    for (int n = 0; n < rate_messages; n++) queue_message(1'b0, 16, 32, 1'b0);
+    drain();
+    // J0, the AAD block, two text blocks and the length block. GHASH does not hash J0, so where
+    // GHASH sets the rate a message may take less.
+    check_rate("AES-128 short message", tag_times, 4, rate_messages - 1, rate_messages, 5 * block_cycles(1'b0), 1'b1);
+
+    if (rate_misses != "") fail($sformatf("rate out of %.0f%% of the expected:%s", 100.0 * rate_tolerance, rate_misses));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("vectors=%s", vector_file));
@@ -505,6 +585,7 @@ module aes_gcm_tb;
       "random": run_random();
       "reset_core": run_resets(1'b1);
       "reset_bus": run_resets(1'b0);
+      "rate": run_rates();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     if (test == "reset_core" || test == "reset_bus") begin

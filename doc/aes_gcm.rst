@@ -552,6 +552,10 @@ reset_core (twice)                  two core resets in mid-traffic, the second i
 reset_bus (twice)                   two bus resets in mid-traffic, the second in test mode, after
                                     which the old key must still serve; then a bus reset eight core
                                     cycles after a key beat is taken, which must leave no key
+rate, and with the bus at 0.4 ns    no stalls: a message of 200 text blocks with each key size, whose
+                                    text beats must come at the rate of Rates within 2%, and 40
+                                    short messages back to back (an AAD block and two text blocks),
+                                    each no slower than five blocks at that rate
 ==================================  ================================================================
 
 In each reset the first beat of the next traffic is offered in every cycle from the assertion on.
@@ -572,17 +576,20 @@ These were run on the RTL of this document.
 ==============================================  ===================================================
 run                                             result
 ==============================================  ===================================================
-all 9 runs, reduced, ring and full size         pass, under 0.4 s each
-random, errors, reset_core and reset_bus x      540 of 540 pass
+all 11 runs, reduced, ring and full size        pass, under 0.4 s each
+random, errors, reset_core and reset_bus x      1,086 of 1,086 pass
 15 seeds x bus periods of 0.7, 1.0 and 2.9 ns,
-reduced, ring and full size
+and vectors, in reduced, ring, full size and
+the rings 2 x 2, 3 x 1 and 2 x 4 of Pipeline
+depth and GHASH width
 vectors on a flipped tag                        fails at the model's check of case 1, as it must
 lint and slang elaboration, three configs       no warning outside the waivers
 ``make aes-bench`` from a clean build           42 s
 ==============================================  ===================================================
 
 Faults planted by hand in copies of the RTL, each run through the five tests of the reduced
-configuration, the reset tests also with the bus at 2.9 ns:
+configuration, the reset tests also with the bus at 2.9 ns (on the RTL before the finisher's pending
+register):
 
 ==============================================================  ===================================
 fault                                                           caught by
@@ -597,6 +604,15 @@ key load not aborted by a bus reset                             reset_bus (watch
 a block leaves only from the last stage                         vectors in the ring (watchdog);
                                                                 no effect with one stage
 ==============================================================  ===================================
+
+Faults in the finisher's pending register were run through the sweep above in every configuration.
+Text let out while a tag waits and a mask entry that does not wait for the tag are caught in every
+configuration, and a text block that takes its direction from the previous message is caught only in
+the 2 x 4 ring, the one ring that moves in every cycle. An end entry that does not wait for the
+previous tag, a hash-key load that does not wait for GHASH, and a sequencer that does not count the
+pending register as busy are not caught. We found no input that reaches them, since a key load
+already waits for the ring to drain and no message follows an end entry without a mask entry first,
+but the logic keeps these waits.
 
 Limitations
 -----------

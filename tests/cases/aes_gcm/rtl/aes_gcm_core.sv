@@ -26,7 +26,7 @@ module aes_gcm_core
   logic entry_valid, entry_ready, exit_valid, exit_ready, pipeline_empty;
   logic [BLOCK-1:0] entry_block, exit_block;
   entry_t entry, exit_entry;
-  logic hash_key_load, ghash_restart, ghash_start, ghash_busy;
+  logic hash_key_load, ghash_restart, ghash_start, ghash_busy, finisher_busy;
   logic [BLOCK-1:0] ghash_block, ghash_result;
 
   // The head of the input FIFO goes into a register first, so that the crossing from the FIFO's
@@ -54,7 +54,7 @@ module aes_gcm_core
     .key_256(key_256),
     .key(key),
     .hash_key_stored(hash_key_load),
-    .pipeline_idle(pipeline_empty && !ghash_busy),
+    .pipeline_idle(pipeline_empty && !ghash_busy && !finisher_busy),
     .entry_valid(entry_valid),
     .entry_ready(entry_ready),
     .entry_block(entry_block),
@@ -82,7 +82,7 @@ module aes_gcm_core
     .rst(rst),
     .clear(clear),
     .hash_key_load(hash_key_load),
-    .hash_key(exit_block),
+    .hash_key(ghash_block),
     .restart(ghash_restart),
     .start(ghash_start),
     .block(ghash_block),
@@ -103,6 +103,7 @@ module aes_gcm_core
     .ghash_block(ghash_block),
     .ghash_busy(ghash_busy),
     .ghash_result(ghash_result),
+    .busy(finisher_busy),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .out_entry(out_entry)

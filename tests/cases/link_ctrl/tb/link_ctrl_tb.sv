@@ -36,6 +36,10 @@ module link_ctrl_tb
     return fec_encode({content, crc8_control(content), SYNC_CONTROL});
   endfunction
 
+  // Error pair: two ACKs outside the window on adjacent beats
+  localparam logic [BEAT-1:0] FIRST_ACK_BEAT = content_beat(message_content(KIND_ACK, 8'd200));
+  localparam logic [BEAT-1:0] SECOND_ACK_BEAT = content_beat(message_content(KIND_ACK, 8'd201));
+
   // Beats of a made-up frame of one word with the given number, sent with extra words
   function automatic void made_up_frame(logic [SEQ_BITS-1:0] seq, int words, ref logic [BEAT-1:0] beats [$]);
     logic [CONTROL_BITS-1:0] content;
@@ -105,6 +109,11 @@ module link_ctrl_tb
   int unsigned seed = 1;
   real core_period = 1.0;
   real tx_period = 0.0;
+  real rx_period = 0.0;
+  real rx_offset = 0.0;
+  real core_drift = 0.005;
+  bit rx_own_clock = 1'b0;
+  int error_pairs = 400;
   int packets_per_lane = 60;
   int max_packet_words = 90;
   int in_stall_percent = 20;
@@ -143,6 +152,11 @@ module link_ctrl_tb
   bit echo [LANES];
   bit inject_resync [LANES];
   bit inject_protocol [LANES];
+  bit inject_pair [LANES];
+  bit adjacent_errors = 1'b0;
+  int pairs_at_pins [LANES];
+  int pair_rises [LANES][4];
+  int count_moves [LANES];
   int injected_restarts [LANES];
   int resync_acks_swallowed [LANES];
   bit resync_ack_owed [LANES];
@@ -175,17 +189,33 @@ module link_ctrl_tb
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+
+    // Steady clocks with the link just slower than half the core clock, unless the run sets them
+    if (test == "error_pairs") begin
+      core_period = 1.964;
+      tx_period = 3.997;
+      rx_period = 4.009;
+      core_drift = 0.0;
+    end
+
     void'($value$plusargs("period_ns=%f", core_period));
-    if (!$value$plusargs("tx_period_ns=%f", tx_period)) tx_period = 2.0 * core_period;
+    if (!$value$plusargs("tx_period_ns=%f", tx_period) && tx_period == 0.0) tx_period = 2.0 * core_period;
     // A link faster than the core, so that the FIFO from the receive domain can fill
     if (test == "overrun") tx_period = 0.8 * core_period;
+    void'($value$plusargs("rx_period_ns=%f", rx_period));
+    rx_offset = tx_period / 4.0;
+    rx_own_clock = rx_period != 0.0;
+    if ($value$plusargs("rx_offset_ns=%f", rx_offset)) rx_own_clock = 1'b1;
+    if (rx_period == 0.0) rx_period = tx_period;
+    void'($value$plusargs("core_drift=%f", core_drift));
     void'($value$plusargs("packets=%d", packets_per_lane));
+    void'($value$plusargs("pairs=%d", error_pairs));
     void'($urandom(seed));
     for (int lane = 0; lane < LANES; lane++) source_budget[lane] = 1 << 30;
     settings_ready = 1'b1;
   end
 
-  // Clocks: the core clock drifts by up to 0.5% against the link clock
+  // Clocks: the core clock drifts by up to 0.5% against the link clock, unless the run holds it
   initial begin
     real drift = 0.0;
     real step = 0.0001;
@@ -193,8 +223,10 @@ module link_ctrl_tb
     #(0.37 * core_period);
     forever begin
       #(core_period * (1.0 + drift) / 2.0) clk_core = ~clk_core;
-      drift += step;
-      if (drift > 0.005 || drift < -0.005) step = -step;
+      if (core_drift > 0.0) begin
+        drift += step;
+        if (drift > core_drift || drift < -core_drift) step = -step;
+      end
     end
   end
 
@@ -203,11 +235,12 @@ module link_ctrl_tb
     forever #(tx_period / 2.0) clk_tx = ~clk_tx;
   end
 
-  // The receive clock is the transmit clock a quarter period later, near the middle of the data eye
+  // The receive clock is the transmit clock a quarter period later, near the middle of the data
+  // eye, unless the run gives it a period or phase of its own
   initial begin
     wait (settings_ready);
-    #(tx_period / 4.0);
-    forever #(tx_period / 2.0) clk_rx = ~clk_rx;
+    #(rx_offset);
+    forever #(rx_period / 2.0) clk_rx = ~clk_rx;
   end
 
   always @(posedge clk_core) core_cycles <= core_cycles + 1;
@@ -252,6 +285,9 @@ module link_ctrl_tb
     int echo_burst = 0;
     logic [BEAT-1:0] injection [$];
     int injection_gap = 0;
+    logic [BEAT-1:0] arriving [$];
+    logic [TXW-1:0] retimed_pos, retimed_neg, retimed_pending;
+    bit after_first_ack = 1'b0;
 
     always @(posedge clk_tx) begin
       logic [BEAT-1:0] sent, beat;
@@ -279,13 +315,18 @@ module link_ctrl_tb
         made_up_frame(8'd0, 2, injection);
         inject_protocol[lane] = 1'b0;
       end
+      if (inject_pair[lane]) begin
+        injection = {FIRST_ACK_BEAT, SECOND_ACK_BEAT};
+        inject_pair[lane] = 1'b0;
+      end
       if (injection_gap != 0) injection_gap--;
       if (silence[lane]) begin
         beat = IDLE_BEAT;
       end else if (injection.size() != 0 && sent == IDLE_BEAT && injection_gap == 0) begin
         beat = injection.pop_front();
-        // Separate events, so that no two protocol errors fall in one receive cycle
-        if (kind_of(beat) != KIND_SOF && sync_of(beat) != SYNC_DATA) injection_gap = 8;
+        // Separate events, so that no two protocol errors fall in one receive cycle, unless the
+        // run asks for them on adjacent beats
+        if (kind_of(beat) != KIND_SOF && sync_of(beat) != SYNC_DATA && !adjacent_errors) injection_gap = 8;
       end else if (inject_resync[lane]) begin
         beat = control_beat(KIND_RESYNC);
         inject_resync[lane] = 1'b0;
@@ -327,6 +368,8 @@ module link_ctrl_tb
         echo_burst = (echo_burst + 1) % 256;
       end
       monitor_delivered(beat);
+      if (rx_own_clock) arriving.push_back(beat);
+      else count_pairs(beat);
       channel_pos <= beat[TXW-1:0];
       pending_neg <= beat[BEAT-1:TXW];
       seen_pos <= tx_pos[TXW*lane +: TXW];
@@ -337,8 +380,31 @@ module link_ctrl_tb
       channel_neg <= pending_neg;
     end
 
-    assign rx_pos[TXW*lane +: TXW] = channel_pos;
-    assign rx_neg[TXW*lane +: TXW] = channel_neg;
+    // On a receive clock of its own, the beats pass an elastic buffer that drops or repeats IDLE
+    // beats at its front to hold two or three beats. Each half is driven half a receive period
+    // ahead of the edge that captures it.
+    always @(negedge clk_rx) begin
+      logic [BEAT-1:0] beat;
+      if (rx_own_clock) begin
+        beat = IDLE_BEAT;
+        if (arriving.size() > 3 && arriving[0] == IDLE_BEAT) void'(arriving.pop_front());
+        if (arriving.size() >= 2 || arriving.size() == 1 && arriving[0] != IDLE_BEAT) beat = arriving.pop_front();
+        count_pairs(beat);
+        retimed_pos <= beat[TXW-1:0];
+        retimed_pending <= beat[BEAT-1:TXW];
+      end
+    end
+
+    always @(posedge clk_rx) retimed_neg <= retimed_pending;
+
+    assign rx_pos[TXW*lane +: TXW] = rx_own_clock ? retimed_pos : channel_pos;
+    assign rx_neg[TXW*lane +: TXW] = rx_own_clock ? retimed_neg : channel_neg;
+
+    // Error pairs that reach the receive pins on adjacent beats
+    task automatic count_pairs(logic [BEAT-1:0] beat);
+      if (after_first_ack && beat == SECOND_ACK_BEAT) pairs_at_pins[lane]++;
+      after_first_ack = beat == FIRST_ACK_BEAT;
+    endtask
 
     // What the lane sends: RESYNC spacing, numbering from 0 after a restart, and no
     // acknowledgement beyond what the receive buffer can hold
@@ -558,6 +624,26 @@ module link_ctrl_tb
     end
   endtask
 
+  function automatic bit pairs_arrived(int pairs);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (pairs_at_pins[lane] < pairs) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Only the receive reset clears the error count, and the lane restarts after it. The pin
+  // moves between core edges, where the checks above sample it.
+  task automatic clear_error_count();
+    #(core_period / 2.0);
+    rst_rx_n = 1'b0;
+    #(4.0 * rx_period);
+    rst_rx_n = 1'b1;
+    last_reset_release = $realtime;
+    for (int lane = 0; lane < LANES; lane++) resync_ack_owed[lane] = 1'b0;
+    wait (&lane_up);
+    wait_core(100);
+  endtask
+
   task automatic domain_reset(string domain);
     greedy = 1'b1;
     wait_traffic(40);
@@ -571,11 +657,18 @@ module link_ctrl_tb
   // Sequence
   initial begin
     int resyncs;
+    int count_before [LANES];
+    int count_after [LANES];
+    bit full;
     wait (settings_ready);
     case (test)
       "gap", "lost_ack": begin
         max_packet_words = 2;
         packets_per_lane = 400;
+      end
+      "error_pairs": begin
+        packets_per_lane = 0;
+        adjacent_errors = 1'b1;
       end
       "resync", "far_restart", "reset_core", "reset_tx", "reset_rx": packets_per_lane = 150;
       default: ;
@@ -586,7 +679,7 @@ module link_ctrl_tb
     rst_tx_n = 1'b1;
     rst_rx_n = 1'b1;
     last_reset_release = $realtime;
-    $display("test %s seed %0d lanes %0d core %.3f ns tx %.3f ns", test, seed, LANES, core_period, tx_period);
+    $display("test %s seed %0d lanes %0d core %.3f ns tx %.3f ns rx %.3f ns", test, seed, LANES, core_period, tx_period, rx_period);
     traffic_on = 1'b1;
     case (test)
       "basic": ;
@@ -679,6 +772,40 @@ module link_ctrl_tb
         greedy = 1'b0;
       end
       "overrun": for (int lane = 0; lane < LANES; lane++) echo[lane] = 1'b1;
+      "error_pairs": begin
+        // Two ACKs outside the window on adjacent beats of an idle lane, so two protocol errors
+        // about two core cycles apart. The random gaps and the slip between the clocks move the
+        // pairs over every phase.
+        wait (&lane_up);
+        wait_core(100);
+        count_after = '{default: -1};
+        for (int pair = 0; pair < error_pairs; pair++) begin
+          // Room for two more counts below saturation
+          full = 1'b0;
+          for (int lane = 0; lane < LANES; lane++) if (error_count[8*lane +: 8] > 8'd253) full = 1'b1;
+          if (full) begin
+            clear_error_count();
+            count_after = '{default: -1};
+          end
+          wait_core($urandom_range(20));
+          repeat ($urandom_range(2)) @(posedge clk_tx);
+
+          // Pair and its count
+          for (int lane = 0; lane < LANES; lane++) begin
+            count_before[lane] = int'(error_count[8*lane +: 8]);
+            if (count_after[lane] >= 0 && count_before[lane] != count_after[lane]) count_moves[lane]++;
+            inject_pair[lane] = 1'b1;
+          end
+          for (int cycle = 0; cycle < 200 && !pairs_arrived(pair + 1); cycle++) @(posedge clk_core);
+          if (!pairs_arrived(pair + 1)) fail($sformatf("error pair %0d did not reach the pins on adjacent beats", pair));
+
+          wait_core(60);
+          for (int lane = 0; lane < LANES; lane++) begin
+            count_after[lane] = int'(error_count[8*lane +: 8]);
+            pair_rises[lane][count_after[lane] - count_before[lane] inside {[0:2]} ? count_after[lane] - count_before[lane] : 3]++;
+          end
+        end
+      end
       "reset_core", "reset_tx", "reset_rx": begin
         domain_reset(test.substr(6, test.len() - 1));
         // The second time in test mode, where the pins drive the resets directly
@@ -707,6 +834,14 @@ module link_ctrl_tb
         "reset_core", "reset_tx", "reset_rx":
           if (restarts[lane] != 2 || accesses_as_up[lane] < 2) fail("a reset did not restart the lane once");
         "far_restart": if (restarts[lane] != 2) fail("a far-end restart did not restart the lane once");
+        "error_pairs": begin
+          $display("lane %0d: %0d of %0d error pairs on adjacent beats, error count up by 0 for %0d, by 1 for %0d, by 2 for %0d, otherwise for %0d, moved between pairs %0d times",
+                   lane, pairs_at_pins[lane], error_pairs, pair_rises[lane][0], pair_rises[lane][1], pair_rises[lane][2],
+                   pair_rises[lane][3], count_moves[lane]);
+          if (error_pairs == 0 || pairs_at_pins[lane] != error_pairs || pair_rises[lane][2] != error_pairs || count_moves[lane] != 0)
+            fail($sformatf("lane %0d: error count up by 2 for %0d of %0d error pairs (0: %0d, 1: %0d, other: %0d, moved between pairs: %0d)",
+                           lane, pair_rises[lane][2], error_pairs, pair_rises[lane][0], pair_rises[lane][1], pair_rises[lane][3], count_moves[lane]));
+        end
         default: ;
       endcase
     end
@@ -717,14 +852,14 @@ module link_ctrl_tb
     $finish;
   end
 
-  // Watchdog: some lane must deliver a word or restart every 20,000 core cycles
+  // Watchdog: some lane must deliver a word, restart or take an error pair every 20,000 core cycles
   initial begin
     int last_total = -1;
     int total;
     forever begin
       wait_core(20000);
       total = 0;
-      for (int lane = 0; lane < LANES; lane++) total += words_delivered[lane] + restarts[lane];
+      for (int lane = 0; lane < LANES; lane++) total += words_delivered[lane] + restarts[lane] + pairs_at_pins[lane];
       if (total == last_total) fail("watchdog: no word delivered in 20000 core cycles");
       last_total = total;
     end

@@ -66,11 +66,12 @@ link-lint:
 
 LINK_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("tests/cases/link_ctrl/design.json"))["bench"]["plusargs"]))')
 
-# Revision B too, whose receive input stage moves the crossings
+# The error pair runs go on revision B as well, whose receive input stage moves the crossing
 link-bench:
 	status=0; \
 	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile run LANES=1 RUNS="$(LINK_RUNS)" CORES=$(TEST_CORES) || status=1; \
-	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile run LANES=1 LINK_REVISION=B RUNS="$(LINK_RUNS)" CORES=$(TEST_CORES) || status=1; \
+	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile pairs LANES=1 CORES=$(TEST_CORES) || status=1; \
+	$(MAKE) -f tests/cases/link_ctrl/tb/Makefile pairs LANES=1 LINK_REVISION=B CORES=$(TEST_CORES) || status=1; \
 	exit $$status
 
 # The reduced block through pass 1 is built once for the two tests below.

@@ -284,12 +284,12 @@ flop), run as ``make aes-sizes`` and ``make aes-synth-reduced`` (the flow file i
 ==================  ===========  ==========
 figure              full size    reduced
 ==================  ===========  ==========
-cells               21,613       15,669
-flops               3,221        2,415
+cells               21,518       15,478
+flops               3,362        2,549
 of them with an     8            8
 asynchronous reset
-clock gates         10           11
-standard-cell area  2,890.1 um2  2,094 um2
+clock gates         13           14
+standard-cell area  2,895.2 um2  2,078.7 um2
 ==================  ===========  ==========
 
 Pipeline depth and GHASH width
@@ -303,7 +303,7 @@ settings and the size report (``make aes-sizes`` with ``AES_FULL`` and ``AES_BUI
 =================  ======  =============  ===========  ============  ===============
 stages x columns   digit   AES-128 block  GHASH block  cells         against 25,000
 =================  ======  =============  ===========  ============  ===============
-2 x 1              8       24 cycles      16 cycles    21,613        13.5% under
+2 x 1              8       24 cycles      16 cycles    21,518        13.9% under
 2 x 2              16      12 cycles      8 cycles     28,748        15.0% over
 3 x 1              16      16 cycles      8 cycles     30,189        20.8% over
 2 x 4              32      6 cycles       4 cycles     over 33,275   over a third over
@@ -330,37 +330,40 @@ Every flop is rising-edge. The dont_touch flops (below) include the 8 with an as
 =====================  ==========  ==========  ==========  ===========
 class                  flops       dont_touch  scan flops  reduced
 =====================  ==========  ==========  ==========  ===========
-clk_core, rising       2,931       13          2,918       2,112
+clk_core, rising       3,072       13          3,059       2,246
 clk_bus, rising        290         14          276         276
-total                  3,221       27          3,194       2,388
+total                  3,362       27          3,335       2,522
 =====================  ==========  ==========  ==========  ===========
 
-With every class mixed, the 10 chains hold 319 or 320 flops, and the longest is 0.19% over the
-mean of 319.4, inside the 1% bar. The bus domain holds under a tenth of the flops (its FIFO sides
+With every class mixed, the 10 chains hold 333 or 334 flops, and the longest is 0.12% over the
+mean of 333.6, inside the 1% bar. The bus domain holds under a tenth of the flops (its FIFO sides
 and the pointer synchronizers), so chains of one domain each cannot be balanced. About three
-quarters of the core's flops are the ring (1,046 in its two registers and 480 for the columns done
-in earlier cycles) and the 128-bit registers of the key (two), H, the tag mask and GHASH's
-accumulator.
+quarters of the core's flops are the ring (1,046 in its two registers and 487 for the columns done
+in earlier cycles) and the 128-bit registers of the key (two), H, the tag mask, the finisher's
+pending block and GHASH's accumulator.
 
-The ten clock gates gate the two ring registers (1,046 flops), the columns done in earlier cycles
-(480), each FIFO entry (four gates of 134 or 135), the input register (135), the IV (97), the tag
-mask (129) and GHASH's operand (120). These counts are the loads of each gate's output in the
-placed start.
+The 13 clock gates gate the two ring registers (1,046 flops), the columns done in earlier cycles
+(487), each FIFO entry (four gates of 134 or 135), the input register (135), the IV (97), the tag
+mask (128), the finisher's pending register (132), GHASH's operand (120), and two single flops of
+the finisher (the direction and the failure of the message whose tag is pending). These counts are
+the loads of each gate's output in the placed start.
 
 Core size
 ---------
 
 The scan swap makes every plain flop 0.073 um2 larger and adds a tie cell for each SI, and
 placement adds taps and buffers. As a first estimate we took the link controller's placed ratio,
-1.20 times the synthesized area. The full-size block then needs 2,890.1 x 1.20 = 3,468 um2 of
+1.20 times the synthesized area, then 2,890.1 um2 (before the finisher's pending register, which
+added 5 um2 and kept the core). The full-size block then needs 2,890.1 x 1.20 = 3,468 um2 of
 cells, and at 65% of the rows 5,336 um2, a core of 73 um square. The clock trial was placed on
 that core and held 3,194.8 um2 of cells on 5,294.7 um2 of rows, 60.3%. That is 1.105 times the
 synthesized area, lower than the link controller's, probably because a smaller share of this
 block's cells are flops that the swap enlarges.
 At the real ratio 65% needs 3,194.8 / 0.65 = 4,915 um2 of rows, so the core is 70 um square. The
-start holds 3,196.5 um2 of cells on 4,871.3 um2 of rows, 65.6%. There are no macros.
+start holds 3,237.2 um2 of cells on 4,871.3 um2 of rows, 66.5%. There are no macros.
 
-The reduced block still uses the first estimate, 2,094 x 1.20 / 0.65 = 3,866 um2, 62 um square.
+The reduced block still uses the first estimate, 2,094 x 1.20 / 0.65 = 3,866 um2, 62 um square
+(2,094 um2 before the pending register).
 It has not been placed.
 
 Dont-touch flops

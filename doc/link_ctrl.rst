@@ -321,19 +321,19 @@ set to 1 and 4.
 ==================================  ==========  ==========
 figure                              LANES=1     LANES=4
 ==================================  ==========  ==========
-cells, SRAMs and clock gates in     9,790       38,656
-flops                               2,262       9,006
-rising-edge flops (DFFHQNx1)        2,202       8,808
+cells, SRAMs and clock gates in     9,853       38,215
+flops                               2,274       9,054
+rising-edge flops (DFFHQNx1)        2,214       8,856
 falling-edge flops (DFFLQNx1)       46          184
 reset synchronizer flops            14          14
 clock gates (ICGx1)                 72          288
 SRAMs                               3           12
-standard-cell area                  1,470 um2   5,770 um2
+standard-cell area                  1,473 um2   5,732 um2
 SRAM area                           1,032 um2   4,128 um2
 ==================================  ==========  ==========
 
 The reset synchronizer flops are ``DFFASRHQNx1`` (asynchronous set and clear). The plan asked for about
-45,000 cells and 9,000 flops at four lanes. The flops meet it. The cells fall 14% short, mostly because
+45,000 cells and 9,000 flops at four lanes. The flops meet it. The cells fall 15% short, mostly because
 the inferred clock gates replace the hold multiplexers of every register with an enable, which is most
 of the FIFO storage. We did not add logic to close the gap. A three-error BCH code would have added an estimated
 1,200 cells a lane, but Yosys's ABC speed script did not finish mapping a single such decoder within four
@@ -345,9 +345,9 @@ gates, which does not change the flops.
 ==========  =============  =============  ============  =============  ============
 domain      rising, 1      falling, 1     rising, 4     falling, 4     reset sync
 ==========  =============  =============  ============  =============  ============
-core        1,358          0              5,432         0              6
+core        1,361          0              5,444         0              6
 transmit    114            23             456           92             4
-receive     730            23             2,920         92             4
+receive     739            23             2,956         92             4
 ==========  =============  =============  ============  =============  ============
 
 The columns give the lane count. The transmit domain is small (the framer, the encoder and the read
@@ -409,10 +409,10 @@ previous hops between survivors kept,       at least 8.0%     35% of 22.8%
 after pass 2
 ==========================================  ================  ==============================================
 
-Revision B holds 8,820 chainable flops (9,084 scan flops less the 264 synchronizer stages), so the
-balance bound is max(floor(1.01 x 8,820 / 16), ceil(8,820 / 16)) = 556. Revision A's chains hold 545
-or 546 flops and lose flops in the drop, so no chain's survivors can exceed the bound and the minimum
-is zero balance moves. The bound leaves room for about 440 added flops against 368.
+Revision B holds 8,844 chainable flops (9,132 scan flops less the 288 synchronizer stages), so the
+balance bound is max(floor(1.01 x 8,844 / 16), ceil(8,844 / 16)) = 558. Revision A's chains hold 547
+flops and lose flops in the drop, so no chain's survivors can exceed the bound and the minimum
+is zero balance moves. The bound leaves room for about 450 added flops against 368.
 
 At the default change cost of 0.6 um, the derivation of the planner specification (Change cost of
 the link controller) expects a kept order to hold 41.1% of the 8,242 previous hops between two
@@ -475,7 +475,8 @@ carry ``out_error`` unless the core reset caused it. These checks run in every c
   queue holds.
 * A watchdog fails the run when no lane delivers a word or restarts in 20,000 core cycles.
 
-The runs, listed in ``design.json``:
+The runs, listed in ``design.json`` but for ``error_pairs``, which ``make link-bench`` runs beside
+them on revisions A and B (sign-off's bench check takes at most 12 runs):
 
 ===============  ================================================================================
 run              what it does and checks in addition
@@ -503,8 +504,16 @@ overrun          the link at 1.25 times the core clock, with copies of the last 
 reset_core       model case 6: two core resets in mid-traffic, the second in test mode
 reset_tx         the same with the transmit reset
 reset_rx         the same with the receive reset
+error_pairs      one lane open with no traffic, the core at 1.964 ns and the link about 2% slower
+                 than half of it (``clk_tx`` 3.997 ns, ``clk_rx`` 4.009 ns with a phase of its
+                 own), and 400 times an ACK numbered 200 and one numbered 201 on the next beat,
+                 both outside the window, with 0 to 20 core cycles and 0 to 2 IDLE beats between
+                 pairs: ``error_count`` must rise by exactly 2 for every pair; a second run at
+                 1.8, 3.69 and 3.672 ns with another phase and seed
 ===============  ================================================================================
 
+In ``error_pairs`` the channel's beats cross to ``clk_rx`` through an elastic buffer that drops or
+repeats only IDLE beats, and the run clears ``error_count`` with a receive reset before it saturates.
 Model case 2 (receive buffer full) is the run ``full`` together with the acknowledgement check. In each
 reset the ports are asked in every cycle, and the first core cycle after the pin is released must
 find every lane closed. The reset runs also count an access in the first cycle in which each lane is
@@ -525,20 +534,25 @@ These were run on the RTL of this document.
 ==========================================  =========================================================
 run                                         result
 ==========================================  =========================================================
-all 12 runs, one lane                       pass, 1.3 s of simulation in all
-all 12 runs, four lanes                     pass, about 5 s of simulation in all
+all 14 runs, one lane, revisions A and B    pass
+all 14 runs, four lanes                     pass
+error_pairs on the RTL before the Gray      fails: 14 and 20 of 400 pairs counted 0 (revision A),
+count of protocol errors                    20 and 14 (revision B), 10 a lane at four lanes
 BCH decoder unit bench                      pass, 6,329 patterns; it failed on two planted decoder
                                             faults, which were then removed
 lint, one and four lanes                    no warning outside the waivers
 slang elaboration, one and four lanes       pass
-signoff design and bench                    pass, 17 of 17 items, 17 s for the 12 runs
-signoff coverage                            lines 99.7% (364 of 365), branches 99.5% (217 of 218)
-signoff mutants                             pass, 7 survivors (below)
-signoff gatesim, synthesized netlist        all 12 runs pass from three random starts and all ones
+signoff bench                               pass, 17 of 17 items, 35 s for the 12 runs
+signoff design                              fails on one item: the bench sets the revision
+                                            parameters of ``link_ctrl``
+signoff coverage                            lines 99.7% (365 of 366), branches 99.5% (217 of 218)
+signoff mutants and gatesim                 cannot build the bench, which sets parameters that the
+                                            mutated RTL and the netlists do not have
 ==========================================  =========================================================
 
 The line and branch not covered are the leader's return from RELEASE to FLUSH when a new reset arrives in the
-few cycles of RELEASE. Of the seven surviving mutants, three are in the owed-answer logic of
+few cycles of RELEASE. The mutant and gate-level runs last passed before the bench took revision B's
+parameters. Of the seven mutants that survived then, three are in the owed-answer logic of
 ``link_core_control`` (setting and clearing the owed RESYNC_ACK, and ``control_sent`` while a RESYNC_ACK
 is sent), one is that unreached RELEASE branch, two let the deframer or a full receive FIFO pass
 entries that the core or the CRC then rejects, and one lets ``link_core_rx`` write stray data words
@@ -653,9 +667,9 @@ their bound without a hold check.
 Core size
 ---------
 
-The core is set from the synthesized size and the macro footprints. Synthesis gives 38,656 cells
-with 8,992 plain flops, 14 asynchronous-reset flops and 288 clock gates, 5,768 um2 of standard
-cells. The scan swap makes every plain flop 0.073 um2 larger and adds a tie cell for each SI, and
+The core was set from the synthesized size and the macro footprints, before the Gray count of
+protocol errors added 12 flops a lane. Synthesis then gave 38,656 cells with 8,992 plain flops, 14
+asynchronous-reset flops and 288 clock gates, 5,768 um2 of standard cells. The scan swap makes every plain flop 0.073 um2 larger and adds a tie cell for each SI, and
 placement adds taps and buffers, so the placed trial held 6,939 um2 of cells (1.20 times the
 synthesized area). At 65% of the rows that needs 10,676 um2 of rows.
 
@@ -663,7 +677,7 @@ The twelve SRAMs stand in six columns of two along the north edge, each column w
 channel on its west side for its pins. The rows are cut 2 um around each macro, so a column takes
 (8.36 + 2 x 2) x (2 x 42 + 2) = 1,063 um2 of rows, 6,378 um2 for the six. The core then needs
 10,676 + 6,378 = 17,054 um2, and we use 130 um square (16,900 um2). The placed start has
-10,572 um2 of rows and 6,938 um2 of cells on them, 65.6%.
+10,572 um2 of rows and 6,910 um2 of cells on them, 65.4%.
 
 Back end
 --------

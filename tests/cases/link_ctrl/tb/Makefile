@@ -12,10 +12,16 @@ BENCH := $(CASE)/tb/link_ctrl_tb.sv
 RUNS ?= +test=basic
 CORES ?= 4
 
+# Protocol errors on adjacent beats with the link just slower than half the core clock, at the
+# run's own clocks and then with clk_rx 2% slower than half the core clock, another phase and a
+# slower clk_tx. Sign-off's bench check takes at most 12 runs, so these stay out of design.json.
+PAIR_RUNS := +test=error_pairs \
+  +test=error_pairs,+period_ns=1.8,+tx_period_ns=3.69,+rx_period_ns=3.672,+rx_offset_ns=1.1,+seed=2
+
 # The kit's SRAM model ORs each write into the old word; the copy under build/ writes plainly.
 RAM_MODEL := $(BUILD)/fakeram7_256x32.v
 
-.PHONY: bench run fec lint elaborate clean
+.PHONY: bench run pairs fec lint elaborate clean
 
 bench: $(BUILD)/obj/Vlink_ctrl_tb
 
@@ -38,6 +44,9 @@ run: bench
 	  last=$$(grep -v '^- ' $(BUILD)/run.log | tail -1); echo "$$args: $$last"; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(BUILD)/run.log; then tail -5 $(BUILD)/run.log; status=1; fi; \
 	done; exit $$status
+
+pairs: RUNS = $(PAIR_RUNS)
+pairs: run
 
 # Unit bench of the BCH decoder
 fec: $(BUILD)/fec/Vlink_fec_tb

@@ -2,14 +2,15 @@
 
 The start is the placed database `build/aes_gcm/start/results/asap7/aes_gcm/base/3_place.odb`,
 built by `make aes-start` (stock ORFS on asap7: synthesis, floorplan with the scan swap, placement).
-Every back end (the stock baseline, the noise reruns and the stitcher's run) is to start from a copy
-of it. None of them has been run yet.
+Every back end (the stock baseline, the noise reruns and the stitcher's runs) starts from a copy of
+it.
 
 ## Sources
 
 | item | value |
 |---|---|
-| block hash (`tools/block_hash.sh aes_gcm`) | `aea82e919e8e886f119aef020ca0d70587398ef7daf323584a92b99e57f6d662` (the sources and settings as committed with this record) |
+| block hash (`tools/block_hash.sh aes_gcm`) | `b7ab4bd15d1c2d2cd20c62389d11be3474eeb2c19879e03e3f24560b59322f45` (the sources and settings of `00dfec3`) |
+| `3_place.odb` (SHA-256) | `c5d13ad76a14982a3c75dd7e3b198b5edd7c8883c5313cebe3cf3bc3f099fe21` |
 | full size | `ROUND_STAGES=2 ROUND_COLUMNS=1 GHASH_DIGIT=8 FIFO_DEPTH_LOG2=1` |
 | clocks | core 2.3 ns, bus 1.0 ns |
 | core side | 70 um |
@@ -18,6 +19,11 @@ of it. None of them has been run yet.
 The hash script takes the block's name only as a folder under `tests/cases/`, and this block has
 the `rtl/`, `constraints/` and `flow/` it reads, so it served unchanged. The stage stamps under
 `build/aes_gcm/start/stamps/` list the content hash of every input of each stage.
+
+This start was built on 2026-12-24 at `bf02a95`, the commit that gave the finisher a pending
+register so that GHASH overlaps the ring (141 more flops). No later commit changed an input of its
+stages. The configuration and the clock trial below were chosen on the earlier RTL, and the earlier
+start is described by this record as it stood at `1a6d49f`.
 
 ## Configuration
 
@@ -70,41 +76,40 @@ as it was run.
 
 | item | value |
 |---|---|
-| instances | 24,274 |
-| cells after synthesis | 21,613 |
+| instances | 24,550 |
+| cells after synthesis | 21,518 |
 | core | 69.930 x 69.660 um (4,871.3 um2), die 74 x 74 um |
-| standard-cell area | 3,196.5 um2 (taps and ties included) |
+| standard-cell area | 3,237.2 um2 (taps and ties included) |
 | row area | 4,871.3 um2 |
-| utilization of the rows | 65.6% |
+| utilization of the rows | 66.5% |
 
 | cells by type | count |
 |---|---|
-| logic gates | 15,064 |
-| tie cells (`TIELOx1` 3,233, `TIEHIx1` 12) | 3,245 |
-| scan flops (`SDFHx1`) | 3,213 |
-| inverters | 1,090 |
-| buffers | 868 |
+| logic gates | 14,837 |
+| tie cells (`TIELOx1` 3,377, `TIEHIx1` 12) | 3,389 |
+| scan flops (`SDFHx1`) | 3,354 |
+| inverters | 1,292 |
+| buffers | 881 |
 | taps | 776 |
-| clock gates `ICGx1` | 10 |
+| clock gates `ICGx1` | 13 |
 | asynchronous-clear flops `DFFASRHQNx1` (reset synchronizers, no scan twin) | 8 |
 
-No plain flop is left: the swap step checks it (`scan_swap: 3213 flops replaced by scan flops`).
-Each SI is tied low through its own tie cell, so 3,213 of the tie cells go away once the chains are
+No plain flop is left: the swap step checks it (`scan_swap: 3354 flops replaced by scan flops`).
+Each SI is tied low through its own tie cell, so 3,354 of the tie cells go away once the chains are
 stitched.
 
 ## Scan flops by domain and edge
 
 Domain and edge come from the clock net of each flop's CLK pin, traced back through buffers,
-inverters and clock gates to a port (`tools/placed_report.tcl`). The flops kept off the chains
-were listed by name in the placed database.
+inverters and clock gates to a port (`tools/placed_report.tcl`).
 
 | domain | edge | scan flops | kept off the chains |
 |---|---|---|---|
-| clk_core | rising | 2,927 | 9 (8 pointer synchronizer stages, `key_valid`) |
+| clk_core | rising | 3,068 | 9 (8 pointer synchronizer stages, `key_valid`) |
 | clk_bus | rising | 286 | 10 (8 pointer and 2 `core_up` synchronizer stages) |
-| total | | 3,213 | 19 |
+| total | | 3,354 | 19 |
 
-That leaves 3,194 flops to stitch, 319 or 320 on each of the 10 chains. None of the 19 carries
+That leaves 3,335 flops to stitch, 333 or 334 on each of the 10 chains. None of the 19 carries
 `dont_touch` in the database, so the chain spec has to name them.
 
 ## Timing at placement
@@ -113,12 +118,10 @@ Functional mode, placement parasitics, ideal clocks, 5% derate:
 
 | corner | worst setup slack | total negative setup slack | worst hold slack |
 |---|---|---|---|
-| slow | +100.2 ps | 0 | +20.1 ps |
-| fast | +313.4 ps | 0 | +4.4 ps |
+| slow | +133.8 ps | 0 | +20.0 ps |
+| fast | +333.6 ps | 0 | +4.3 ps |
 
-The worst setup path runs from `u_core.u_cipher.step[0]` to `u_core.u_cipher.slot[0][1024]`
-(arrival 2,132.6 ps). At the tighter clock the flow's repair brought the worst core arrival down
-by about 97 ps from the trial's. The worst bus path has 104.0 ps. Hold is left to the repair after the clock tree.
+Hold is left to the repair after the clock tree.
 
 ## Early sign-off
 
@@ -133,7 +136,8 @@ tie cell. On the trial's database, with one SI joined in memory to a flop's QN a
 |---|---|---|---|---|---|
 | trial, SI bound on every SI | 2 of 3 (`set_max_delay at aes_gcm.sdc:76` matches no path) | 23 of 23 | 19 of 19 | 2 of 2 | FAIL |
 | trial, bound on untied SI only | 3 of 3 | 23 of 23 | 19 of 19 | 2 of 2 | PARTIAL |
-| start | 3 of 3 | 23 of 23 | 19 of 19 | 2 of 2 | PARTIAL |
+| start of the earlier RTL | 3 of 3 | 23 of 23 | 19 of 19 | 2 of 2 | PARTIAL |
+| this start | 3 of 3 | 23 of 23 | 19 of 19 | 2 of 2 | PARTIAL |
 
 The start's run notes that `rst_bus_n`, `rst_core_n` and `scan_en` are timed by their
 `set_max_delay` alone, with no port budget, as on the link controller. Whether the scan-hop bound
@@ -141,15 +145,9 @@ matches paths can only be judged after stitching.
 
 ## Run times
 
-On 4 threads, beside the link controller's routes: synthesis 119 s, floorplan 118 s, placement
-212 s.
+On 4 threads, beside the link controller's starts and tree stages: synthesis 138 s, floorplan 184 s,
+placement 224 s.
 
 ![placement](start_placement.png)
 
 The picture shows scan flops in red and other cells in blue.
-
-## Not done
-
-The start has not been stitched, given a clock tree or routed, and neither the stock baseline nor
-its noise reruns have been run. Sign-off has run only in its early form. The reduced configuration
-has been synthesized, not placed.

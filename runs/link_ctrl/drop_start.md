@@ -7,6 +7,27 @@ controller's RTL (block specification, Revisions). Its start is
 (the same `config.mk`, `macros.tcl` and `scan_pins.tcl`), synthesized and placed afresh by the stock
 flow. Every back end of the drop starts from a copy of it. It was frozen before the tool ran on it.
 
+## The start of the Gray count, not yet used
+
+Revision B's start was built again on 2026-12-24 at `a1cdf1b`, the commit that made protocol errors
+cross to the receive domain as a 4-bit Gray count, beside revision A's new start
+(`runs/link_ctrl/start.md`). No back end of the drop has run on it yet. The rest of this record
+describes the earlier start, on which the drop's runs of `runs/link_ctrl/drop.md` and
+`runs/release_2_0.md` were made.
+
+| item | value |
+|---|---|
+| `3_place.odb` (SHA-256) | `fc65c92c9e46267232642b57eb5d00e44853161220bd691b7b90d9d54154228f` |
+| instances | 51,836 |
+| scan flops | 9,132: clk_core 5,168 rising; clk_rx 3,048 rising, 184 falling; clk_tx 548 rising, 184 falling |
+| chainable flops | 8,844 (288 synchronizer stages off) |
+| standard-cell area, utilization of the rows | 6,953.6 um2, 65.8% |
+| worst setup / hold at placement, slow | +153.7 / +29.6 ps |
+| worst setup / hold at placement, fast | +681.5 / -12.5 ps |
+
+Against revision A's new start (9,040 scan flops, 8,752 chainable) the drop still adds 368 flops in
+the transmit and receive domains and removes 276 in the core domain.
+
 ## Sources
 
 | item | value |

@@ -74,10 +74,11 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "scan-out ports are read only while shifting; the last flop of a chain may be of any domain"
 
-# Clock crossings inside each lane
+# Clock crossings inside each lane. Synthesis names the Gray count of protocol errors after the lane's
+# net for some bits and after the control block's register for others, so one pattern takes both.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane[*].u_data_fifo.read_gray", "u_lane[*].u_data_fifo.write_gray", "u_lane[*].u_message_fifo.read_gray", "u_lane[*].u_message_fifo.write_gray", "u_lane[*].u_receive_fifo.read_gray", "u_lane[*].u_receive_fifo.write_gray", "u_lane[*].u_core_control.protocol_error_gray"]
+from = ["u_lane[*].u_data_fifo.read_gray", "u_lane[*].u_data_fifo.write_gray", "u_lane[*].u_message_fifo.read_gray", "u_lane[*].u_message_fifo.write_gray", "u_lane[*].u_receive_fifo.read_gray", "u_lane[*].u_receive_fifo.write_gray", "u_lane[*]*protocol_error_gray"]
 reason = "Gray pointers of the asynchronous FIFOs and the Gray count of protocol errors, each bit through a two-flop synchronizer"
 
 [[crossing]]

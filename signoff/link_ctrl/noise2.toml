@@ -1,2 +1,2 @@
 # noise2: the stock stitching
-include = "signoff/link_ctrl/stock.toml"
+include = ["signoff/link_ctrl/stock.toml", "signoff/link_ctrl/stock_revA.toml"]

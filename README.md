@@ -116,78 +116,74 @@ machine's 15 jobs and nothing else running.
 
 ## Status
 
-The link controller (four lanes, 12 SRAMs, three clocks, 16 chains, 8,728 scan flops after 264
-synchronizer stages stay off) has a frozen start (`runs/link_ctrl/start.md`); the stock baseline is
-`execute_dft_plan` with domains unmixed (`runs/link_ctrl/baseline.md`). The tool's figures below
-come from the release 2.0 run: version 2.0.0 (the tool of `dd4b67a`) run by `make link-scan` in a
-clean clone with an empty build folder, signed off with signoff 1.6d (`runs/release_2_0.md`). The
-stock runs were not run again. They come from the release 1.0 `make full` in a clean clone
-(started on `9ced685`, `runs/link_ctrl/release_1_0.md`) and, for noise run 1, from `make
-link-noise-1` in a clean clone at `bee961a`. Their stage inputs have changed since only in the
-revision parameters and a variable's name, and the release 2.0 clone rebuilt their start, the
-baseline's stitched database and noise run 1's shuffled and tree-stage databases byte for byte
-(same record, The stock runs of revision A, cited). The noise runs are the baseline's back end
-after a no-edit pass that shuffles the instance order.
+The link controller (four lanes, 12 SRAMs, three clocks, 16 chains, 8,752 scan flops after 288
+synchronizer stages stay off) has a frozen start (`runs/link_ctrl/start.md`), rebuilt at `a1cdf1b`
+with the Gray count of protocol errors; the stock baseline is `execute_dft_plan` with domains
+unmixed (`runs/link_ctrl/baseline.md`). Every figure below comes from `make full` with an empty
+build folder, started at `a1cdf1b` (version 2.0.0, the tool of `1a6d49f`), whose results step was
+run by hand after the last route with signoff 1.6d and the sign-off configuration of `26329f9`
+(known issue 1, `runs/rtl_mends.md`, `runs/link_ctrl/verdicts_rtl_mends.md`). The noise runs are the
+baseline's back end after a no-edit pass that shuffles the instance order.
 
-| bar | target | stock baseline; noise run 2 | alnasl-scan 2.0 | state |
+| bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan 2.0 | state |
 |---|---|---|---|---|
 | chain count | 16 | 16 | 16 | met |
 | chains shift (shift checker, routed netlist) | every chain | 2 of 16 (clock gates stay closed in shift) | 16 of 16 | met |
-| balance (longest over mean) | at most 1.01 | 1.2136 | 1.0009 | met |
-| shift hold (sign-off, SS and FF) | no violations | 2 and 4 scan-in hops fail; the same in noise run 2 | +25.1 ps at SS; one hop fails at FF, -3.2 ps | missed by 3.2 ps (known issue 21) |
-| shift setup | met | +345.0 ps; +353.4 ps | +353.5 ps | met |
-| functional setup, worst at SS / FF / TT | no worse than the lowest of the baseline and its reruns beyond their spread | +197.2 / +684.2 / +515.0 ps; noise run 1 +191.1 / +686.1 / +513.4 ps; noise run 2 +196.0 / +686.3 / +516.8 ps (floor +185.0 / +682.1 / +510.0 ps) | +200.6 / +686.1 / +516.8 ps | met |
+| balance (longest over mean) | at most 1.01 | 1.2139 | 1.0000 | met |
+| shift hold (sign-off, SS and FF) | no violations | 1 scan-in hop fails at SS and 5 or 6 at FF in every run, worst -3.3 / -13.1 ps | one scan-in hop fails, -2.1 ps at SS and -1.2 ps at FF | missed by 2.1 ps (known issues 4 and 21) |
+| shift setup | met | +399.5; +393.1; +393.8 ps | +388.3 ps | met |
+| functional setup, worst at SS / FF / TT | no worse than the lowest of the baseline and its reruns beyond their spread | +206.8 / +672.8 / +523.3 ps; noise run 1 +214.8 / +679.5 / +528.7 ps; noise run 2 +208.1 / +677.3 / +523.3 ps (floor +198.7 / +666.2 / +517.9 ps) | +196.1 / +691.0 / +515.9 ps | missed by 2.6 ps at SS and 2.0 ps at TT (known issue 25) |
 | slew, capacitance, fanout, data pins (electrical check) | no worse than baseline | no pin over a limit | no pin over a limit | met |
-| clock-pin slew, TT, 60 ps (clocks check; the only corner it judges) | no worse than baseline | 8 of 9,006 pins over, worst 66.0 ps; noise run 1: 7, 62.0 ps; noise run 2: 7, 61.9 ps (second machine) | 1 of 9,009, 60.2 ps | met |
-| added area | under 2% | 472.2 um2, 5.96% (the flow's cells on scan hops) | 146.3 um2, 1.93%: tool 107.6 um2, flow 38.7 um2 | met |
-| routed scan wirelength | not above stock | 20,415 um; 20,426 um | 19,208 um (-5.9%) | met |
+| clock-pin slew, TT, 60 ps (clocks check; the only corner it judges) | no worse than baseline | 10 of 9,054 pins over, worst 74.8 ps (74.768); noise run 1: 10, 74.8 ps; noise run 2: 11, 74.8 ps (74.845) | 10 of 9,057, 74.8 ps (74.791) on the baseline's worst pin | missed by 0.02 ps (known issue 3) |
+| added area | under 2% | 479.0 um2, 6.06% (the flow's cells on scan hops) | 143.3 um2, 1.90%: tool 108.0 um2, flow 35.2 um2 | met |
+| routed scan wirelength | not above stock | 20,817 um; 20,800 um; 20,822 um | 19,274 um (-7.4%) | met |
 
 The electrical row covers data pins only. Sign-off's `clocks` check judges clock-pin slew at the
-typical corner, and it fails in every run. The stock runs' counts in that row come from a
-clean-checkout `make full` at `bfa482a` on a second machine, which gave every other figure of the
-release 1.0 table again to the tenth of a ps and um; its reports are not on this machine, so only the
-counts and worst pins it gave are quoted (worst baseline pin `u_lane[2].u_core_tx.read_row[4]`). The
-cause, the post-tree hook that hangs each SRAM clock pin on the nearest leaf without regard to its
-load, is known issue 3.
+typical corner, and it fails in every run on the same pins, from the post-tree hook that hangs
+each SRAM clock pin on the nearest leaf without regard to its load (known issue 3).
 
-The area is taken against the final database's standard-cell area (7,581.7 um2 in the tool's run:
+The area is taken against the final database's standard-cell area (7,551.9 um2 in the tool's run:
 LEF footprints without fillers, decaps and macros). The tool's run passes sign-off's electrical
 check (the port-buffer rule included), placement, routing, equivalence, structure and crossings,
-and slack in every mode and corner but hold at FF, where one scan hop fails in both modes by 3.2 ps.
-Replaying both passes' change lists at full size gave databases equal to the passes' outputs. The
-release 1.0 run (same record as its stock runs) had met every bar of this table, shift hold with
-+1.3 ps at FF, with 19,756 um of scan wire; the port pairs by distance of release 2.0 saved 548 um.
+and slack in every mode and corner but shift hold, where one scan-in hop into a `clk_rx` flop fails
+by 2.1 ps at SS and 1.2 ps at FF (known issues 4 and 21). Replaying both passes' change lists at
+full size gave databases equal to the passes' outputs (27,376 and 15,943 edits).
 
-Earlier runs of the tool on the first version of the back end are recorded in `runs/link_ctrl/`
-(run 10: `scan_runs_7_10.md`, which missed functional setup at SS by 25 ps for the reason that the
-second version removed).
+Earlier runs of the tool on the earlier RTL are recorded in `runs/release_2_0.md`,
+`runs/link_ctrl/release_1_0.md` and, on the first version of the back end, in `runs/link_ctrl/`
+(run 10: `scan_runs_7_10.md`).
 
-The AES-GCM engine (10 chains, two clocks, 3,194 scan flops) has the tool run on it with a chain
+The AES-GCM engine (10 chains, two clocks, 3,335 scan flops) has the tool run on it with a chain
 spec that lists the one flop its specification keeps off the chains (`scan_key_off`). Every figure
-below comes from the release 2.0 clean clone: its five back ends (baseline, two noise runs, the
-tool's run with the block's own chain spec and with `key_valid` listed off), then `make aes-full`,
-which found every stage up to date and ran sign-off, the shift checker, metrics, replays and
-`tools/verdicts.py` (`runs/release_2_0.md`, `runs/aes_gcm/verdicts_release_2_0.md`). The stock runs
-gave every figure of the `6d1d38b` clean-clone run again (`runs/aes_gcm/full_run.md`).
+below comes from `make aes-full`, started at `bf02a95` (the RTL in which GHASH overlaps the ring,
+and the tool of version 2.0.0) with an empty build folder: its start, five back ends (baseline, two
+noise runs, the tool's run with the block's own chain spec and with `key_valid` listed off),
+sign-off, the shift checker, metrics, replays and `tools/verdicts.py`. No later commit changed an
+input of those stages or of the block's sign-off. The expected table was then brought to the new
+stock runs' failing items, and the verdicts exit 0 (`runs/rtl_mends.md`,
+`runs/aes_gcm/verdicts_rtl_mends.md`).
 
 | bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan 2.0, `key_valid` off | state |
 |---|---|---|---|---|
 | chain count, chains shift | 10, every chain | 10, 0 of 10 shift | 10, 10 of 10 | met |
-| balance | at most 1.01 | 1.0179 | 1.0019 | met |
-| shift hold SS / FF | no violations | +23.6 / +3.2; +25.9 / +4.2; +25.9 / +4.2 ps | +24.6 / +4.1 ps | met |
-| functional setup SS / FF / TT, flop to flop and inputs | floor +189.0 / +387.1 / +325.2 ps | +211.1 / +393.4 / +332.6; +216.1 / +394.9 / +335.5; +202.6 / +391.0 / +330.4 ps | +217.5 / +395.1 / +334.8 ps | met |
-| functional setup at the data outputs SS / FF / TT (`scan_out` apart) | the stock runs' floor, +189.3 / +364.0 / +301.2 ps | +195.4 / +370.2 / +307.1; +196.6 / +369.7 / +305.9; +192.9 / +367.1 / +304.1 ps | +188.0 / +366.5 / +302.8 ps | missed by 1.3 ps at SS (known issue 18) |
-| functional setup at `scan_out` | met | -115.0 to -117.6 ps at SS (`scan_out[9]`, the end of the stock bus chain) | +1,133.6 ps at SS | met |
-| slew, capacitance, fanout | no worse than baseline | 2 slew pins over at SS | none | met |
-| added area | under 2% | 73.6 um2, 2.21% (the flow's) | 22.1 um2, 0.67%: tool 16.3, flow 5.9 | met |
-| routed scan wire | not above stock | 8,072.5; 8,085.6; 8,079.0 um | 5,042.4 um (-37.5%) | met |
+| balance | at most 1.01 | 1.0198 | 1.0015 | met |
+| shift hold SS / FF | no violations | +33.9 / +7.4; +33.9 / +7.3; +34.5 / +6.3 ps | +26.9 / +5.8 ps | met |
+| functional setup SS / FF / TT, flop to flop and inputs | floor +117.1 / +369.4 / +301.0 ps | +120.9 / +371.0 / +302.5; +121.6 / +372.1 / +302.5; +119.4 / +372.5 / +303.9 ps | +199.5 / +388.7 / +322.5 ps | met |
+| functional setup at the data outputs SS / FF / TT (`scan_out` apart) | the stock runs' floor, -8.3 / +266.4 / +173.3 ps | +0.2 / +270.2 / +175.5; -4.0 / +268.3 / +174.4; -1.3 / +269.8 / +175.4 ps | +176.9 / +356.0 / +291.0 ps | met |
+| functional setup at `scan_out` | met | -127.0 / -19.5 / -57.8 ps (`scan_out[9]`, the end of the stock bus chain) | +1,109.8 ps at SS | met |
+| slew, capacitance, fanout | no worse than baseline | no pin over a limit | none | met |
+| added area | under 2% | 72.0 um2, 2.12% (the flow's) | 21.1 um2, 0.63%: tool 15.1, flow 5.9 | met |
+| routed scan wire | not above stock | 8,190.2; 8,195.6; 8,207.8 um | 5,074.0 um (-38.0%) | met |
 
 The tool's run with the block's chain spec unchanged (which puts `key_valid` on a chain) meets the
-same bars but the data outputs, +184.9 / +364.0 / +300.1 ps (4.4 ps below the floor at SS, at it at
-FF, 1.1 ps below at TT). Both tool runs pass every sign-off part, including `clocks`, and replay to
-equal databases.
+same bars: +200.9 / +388.1 / +323.3 ps, data outputs +158.9 / +327.9 / +264.7 ps, 5,082.2 um of scan
+wire. Both tool runs pass every sign-off part, including `clocks`, and replay to equal databases.
+The stock runs lost about 90 ps of functional setup at SS against their runs on the earlier RTL
+(`runs/aes_gcm/verdicts_release_2_0.md`) and the tool's runs about 18 ps; why the stock runs fell so
+far was not traced.
 
-The netlist drop takes the link controller from revision A to revision B (368 flops added in the
+The drop's figures below are of the earlier RTL, with protocol errors crossing as a toggle: its
+runs were not made again on the rebuilt starts (known issue 20). The netlist drop takes the link controller from revision A to revision B (368 flops added in the
 transmit and receive domains, 276 removed in the core domain, placed afresh; `runs/link_ctrl/drop_start.md`).
 The previous chains are the release 2.0 run of revision A above, after two hand edits given by flop
 names, traced with `alnasl_scan -trace`. The tool's run with `-previous` is the release 2.0 run
@@ -218,7 +214,7 @@ applies no balance rule); the same record gives the check.
 
 Smaller results:
 
-* The reduced link controller (one lane, 2,182 scan flops) runs in CI through pass 1, the tree and
+* The reduced link controller (one lane, 2,188 scan flops) runs in CI through pass 1, the tree and
   pass 2; all 16 chains shift in the checker, and its constraints pass the early sign-off checks.
   The user guide works the netlist drop through it, tried on a fresh clone.
 * The small cases `plain` (105 flops) and `mixed` (328 flops, three clocks, both edges, clock gates,
@@ -226,41 +222,43 @@ Smaller results:
   including the lockup latch after a flop behind a clock inverter, and both passes' change lists
   replay to equal databases.
 * The replay model of the link controller passes (859,656 states, about 13 s) and catches seven
-  planted faults; the block's bench passes all twelve runs at one and four lanes.
+  planted faults; the block's bench passes all twelve runs and the two error pair runs at one and
+  four lanes, on revisions A and B.
 * CI plants the faults of `tests/faults/table.tsv` (two in the planner, one in the applier, one in
   the constraints, one in pass 2's hold prediction).
-* The AES-GCM engine has its RTL, bench (against the published GCM test cases), constraints and a
-  frozen start (`runs/aes_gcm/start.md`). The release 1.0 tool's runs on it are recorded in
-  `runs/aes_gcm/tool_release_1_0.md`, `tool_key_off.md` and `full_run.md`.
-* The routed reduced link controller of the release 2.0 clone shifts on all 16 chains, but misses
-  shift hold at FF on three scan-in hops into `clk_rx` flops (known issue 4).
+* The AES-GCM engine has its RTL, bench (against the published GCM test cases, with a rate run),
+  constraints and a frozen start (`runs/aes_gcm/start.md`). The earlier tool runs on the earlier
+  RTL are recorded in `runs/aes_gcm/tool_release_1_0.md`, `tool_key_off.md`, `full_run.md` and
+  `runs/release_2_0.md`.
+* The routed reduced link controller of the release 2.0 clone (earlier RTL) shifts on all 16
+  chains, but misses shift hold at FF on three scan-in hops into `clk_rx` flops (known issue 4).
 
 ## Known issues
 
 Each entry gives the reason. Figures name the run they come from; run records are in `runs/`.
 
-1. **Noise run 1 of the release run comes from another machine.** It did not finish in the release
-   run (the machine stopped during its detailed route) and was rebuilt by `make link-noise-1` in a
-   clean clone at `bee961a`, whose stage inputs equal `9ced685`'s. Its start could not be compared
-   byte for byte with the frozen one (that copy was lost); its repairs matched the other runs'
-   counts. With it the setup bar's floor is +185.0 / +682.1 / +510.0 ps at SS / FF / TT, and the
-   tool's run meets it.
-2. **The flow still adds a quarter of the scan area.** Of the release run's 144.9 um2, 38.2 um2 are
-   the flow's: 136 `HB4xp67` after the tree on hops that sat within a few ps of the tool's 10 ps
-   target, and 333 `BUFx2` at global routing, where the routed clock parasitics move the skew
-   between leaves. A 3 ps guard on the target (run 8) took the first kind away but cost the tool
-   more than it saved. Pass 2 measures with placement parasitics and cannot see the second kind.
+1. **The link controller's results were taken by hand.** `make full` built every run of revision A
+   and was stopped after the last route, so that the sign-off of the runs routed first could start
+   early; `make link-replay`, `make link-signoff-VARIANT`, the shift checker, `scan_metrics.sh` and
+   `tools/verdicts.py link_ctrl` were then run as its results step runs them (`runs/rtl_mends.md`).
+   The sign-off configuration gained crossing entries for the new netlist's names while the runs
+   were signed off, and the second part of sign-off ran again on every run after that.
+2. **The flow still adds a quarter of the scan area.** Of the tool's 143.3 um2 on revision A,
+   35.2 um2 are the flow's: 126 `HB4xp67` after the tree on hops that sat within a few ps of the
+   tool's 10 ps target, and 307 `BUFx2` at global routing, where the routed clock parasitics move
+   the skew between leaves (`runs/rtl_mends.md`). A 3 ps guard on the target (run 8) took the first
+   kind away but cost the tool more than it saved. Pass 2 measures with placement parasitics and
+   cannot see the second kind.
 3. **Clock pins over the typical-corner slew limit in every run.** Sign-off's `clocks` check fails
-   on the release 2.0 run of revision A for one pin (60.2 ps against ASAP7's 60 ps at TT), on the
-   release 1.0 run for one (64.0 ps), on the drop's tool run for 4 of 9,109 (64.7 ps, one pin and
-   1.3 ps beyond the drop's stock runs, a missed bar), and on the stock runs for 8, 7 and 7 pins
-   (worst 66.0, 62.0 and 61.9 ps; second machine's clean-checkout run at `bfa482a`). In the 1.0 run
-   the pin's leaf net `clknet_leaf_17_clk_core_regs` (a `BUFx24` driving 17 flops) also carried an
-   SRAM's clock pin, which `flow/post_cts.tcl` hangs on the nearest leaf after the tree is built,
-   so the tree was sized without that load. The tree and the hook are the flow's, shared by every
-   branch and built before pass 2. A macro clock pin needs a leaf with room for it, or a buffer of
-   its own. The same loads cost the release 2.0 run of revision A its shift-hold bar (known issue
-   21).
+   at TT in every run of revision A on the new start, on the same pins: 10 of 9,054 pins over in the
+   baseline (worst 74.768 ps at `u_lane[0].u_core_rx.write_pointer[4]`), 10 and 11 in the noise runs
+   (worst 74.845 ps), and 10 of 9,057 in the tool's run (74.791 ps on that pin), so the bar, which
+   asks for no more pins and no worse a pin than the baseline, is missed by 0.02 ps. On the earlier
+   RTL the drop's tool run missed it by one pin and 1.3 ps. In the 1.0 run the leaf net
+   `clknet_leaf_17_clk_core_regs` (a `BUFx24` driving 17 flops) also carried an SRAM's clock pin,
+   which `flow/post_cts.tcl` hangs on the nearest leaf after the tree is built, so the tree was sized
+   without that load. The tree and the hook are the flow's, shared by every branch and built before
+   pass 2. A macro clock pin needs a leaf with room for it, or a buffer of its own.
 4. **Scan-in hops into flops of another clock get no hold repair from the flow.** The functional
    constraints time the scan ports against `clk_core` and bound its crossings without a hold check,
    so only pass 2 sees a scan-in hop whose first flop is on `clk_rx` or `clk_tx`. On the routed
@@ -269,15 +267,21 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    2.0 clone still misses on 3 of 4,605 endpoints, worst -8.3 ps at `scan_in[5]` into a `clk_rx` flop
    (`runs/release_2_0.md`, Reduced link controller): pass 2 predicted +18.3 ps, but the port's
    arrival, taken at the mean `clk_core` arrival, fell from 138.1 to 122.6 ps after routing while the
-   capture clock came 12.7 ps later. So the finding stays open: the prediction has no guard for the
-   skew between two clocks that routing changes, and the flow repairs none of these hops.
+   capture clock came 12.7 ps later. The full-size run of revision A on the new start shows the
+   cause (known issue 21, `runs/rtl_mends.md`): sign-off times the scan-in ports against the
+   register nearest the mean `clk_core` arrival, which it picks again on the routed database
+   (`u_lane[3].u_core_rx.read_pointer[0]`, 198.6 ps at FF), while pass 2's timing view keeps the
+   register picked in the flow's session after the tree (`u_lane[3].u_core_tx.row_data[54]`), at
+   which the port's arrival was 263.8 ps. Pass 2 would need sign-off's pick, or a guard of that size
+   on port hops into another clock; neither was tried, and the flow repairs none of these hops.
 5. **Port hops are predicted from the shift mode's port delays**, since the snapshot now carries an
    arrival for each scan-in port and a requirement for each scan-out port, so pass 2 plans their
    delay cells in its first round. On the reduced link controller at placement parasitics, the port
    hops below the 10 ps target after the first round went from 9 (worst -55.0 ps) to 2 (worst
    +6.8 ps). Scan-out predictions run 3 to 30 ps below what is measured, so a measured round still
    corrects them, and a hop short only at the slow corner still waits for a measured round. Both
-   release 2.0 runs at full size use it, and every port hop met shift hold at sign-off there.
+   release 2.0 runs at full size met shift hold on every port hop; the run of revision A on the new
+   start misses on one (known issues 4 and 21).
 6. **Port pairs were given by the cut, not the chains' places**, in the release 1.0 runs: several
    chains sat 40 to 80 um east or west of their pair (`runs/link_ctrl/port_hops.md`). A fresh pass 1
    now gives the pairs to the cut's chains by a minimum-cost assignment of the port hops; on revision
@@ -285,13 +289,13 @@ Each entry gives the reason. Figures name the run they come from; run records ar
    to 623.8 um), and the AES-GCM engine's plan does not change. The release 2.0 run of revision A
    routed 19,208 um of scan wire against the 1.0 run's 19,756 um. With previous chains each chain
    keeps its pair.
-7. **The link controller is 14% under its planned size** (38,656 cells after synthesis against
-   about 45,000; 51,947 instances placed with taps and ties). A BCH code per lane was the last
+7. **The link controller is 15% under its planned size** (38,215 cells after synthesis against
+   about 45,000; 51,574 instances placed with taps and ties). A BCH code per lane was the last
    function added; a larger one did not map in ABC in reasonable time.
 8. **Floorplan off the track grid.** The upper SRAM row of the start lies half an M4 pitch off the
    grid; `flow/macro_on_track.tcl` moves those macros by 24 nm before global routing in every
    branch instead of a rebuilt start.
-9. **The AES-GCM engine is under its planned size.** Its full size is 21,613 cells, 13.5% under the
+9. **The AES-GCM engine is under its planned size.** Its full size is 21,518 cells, 13.9% under the
    planned 25,000, with a two-stage ring of one-column rounds (a wider stage overshoots by 15%).
    The tool's unchanged run
    put `key_valid`, which the block's specification keeps off the chains, on a chain, because the
@@ -309,11 +313,9 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     one: the area weight of 40 um per um2, twenty candidates, segments of up to six flops and up
     to 8,000 kicks. A second block will show whether they hold.
 13. **Pass 2 takes a few minutes at full size.** It took 678 s in the release 1.0 run and 347 s in
-    the release 2.0 run of revision A. The reorder's kicks and a repeated timing view were cut since
-    (`runs/release_2_0.md`, Pass 2's run time), with byte-identical outputs: standalone on revision
-    A's input it went from 298 to 163 s, of which 90 s are the timing views of the rounds and 43 s
-    the planner, and on the drop's from 259 to 143 s. No full-size flow run has been made with the
-    cut.
+    the release 2.0 run of revision A. After the cut of its kicks and a repeated timing view
+    (`runs/release_2_0.md`, Pass 2's run time), which gave byte-identical outputs, it took 159 s on
+    revision A's new start and 69 to 78 s on the AES-GCM engine's (`runs/rtl_mends.md`).
 14. **The stock step needs a run-time Liberty copy with `test_cell` groups** for `SDFHx1` and
     `SDFLx1` (`flow/scan_liberty.tcl`), and its synchronizer stages are excluded by name
     patterns, since it finds none by structure.
@@ -327,21 +329,13 @@ Each entry gives the reason. Figures name the run they come from; run records ar
 17. **Sign-off of the link controller reads the netlist of each variant's own start** (`-D start=`,
     given by the sign-off targets), and the flow hooks find the project through `ALNASL_ROOT`. The
     release 1.0 runs were signed off before this, against the full-size start's netlist.
-18. **The AES-GCM tool runs miss the stock floor at the data outputs.** Compared with data outputs
-    only (`scan_out` apart), the stock runs' worst is +195.4 / +370.2 / +307.1 ps and lower in the
-    reruns, a floor of +189.3 / +364.0 / +301.2 ps at SS / FF / TT. The release 2.0 run with
-    `key_valid` off ends at +188.0 / +366.5 / +302.8 ps, 1.3 ps short at SS, and the unchanged run
-    at +184.9 / +364.0 / +300.1 ps (`runs/release_2_0.md`); the 1.0 runs missed at every corner
-    (`runs/aes_gcm/output_slack.md`). In the 1.0 runs every worst path started at
-    `u_output_fifo.read_binary[0]`, whose fanout buffer was a `BUFx4` in the tool's run and a
-    `BUFx6f` in the baseline. The sizes follow from the stitching only indirectly: the stock runs
-    keep `scan_out[9]` failing all through the flow's setup repair, which then keeps upsizing the
-    read pointer's tree, while the tool's chains meet that output and the repair stalls on the data
-    outputs (the tree stage run again with `scan_out[9]` made to fail gave the tool's run the
-    baseline's sizes; same record, How the stitching leads there). The cure is in the flow's
-    repair, shared by every branch, and was not tried. The release 2.0 runs' paths were not
-    traced.
-
+18. **The AES-GCM stock runs fell by about 90 ps of functional setup at SS** on the new start
+    (+120.9 ps against +211.1 ps on the earlier RTL), while the tool's runs fell by about 18 ps. The
+    data outputs, which the tool's runs of the earlier RTL missed by 1.3 ps at SS against the stock
+    floor, now clear it by about 185 ps. Every stock run's worst output path still starts at
+    `u_output_fifo.read_binary[0]`, which ends the stock bus chain into `scan_out[9]`; on the earlier
+    RTL that failing output kept the flow's setup repair upsizing the read pointer's tree
+    (`runs/aes_gcm/output_slack.md`). Why the stock runs now fall so far was not traced.
 19. **The netlist drop keeps fewer previous hops than its target, and no hand edit.** Revision B
     was placed afresh, and its flops moved a median 12 um, more than a chain's strip is wide, so a
     kept order cost 40% more scan wire than a fresh pass (review row D7). Survivors therefore move
@@ -351,25 +345,38 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     hold; 12.7% are kept at the end, against a target of 8.0% and 7.6% for a fresh restitch. Both
     hand edits were undone for wire, because the tool cannot tell a hand edit from any other
     previous hop.
-20. **The release 2.0 runs are not whole `make full`, `make aes-full` and `make link-drop` runs.**
-    In the clean clone the tool's runs of revision A and the drop, the fresh restitch, the AES-GCM
-    engine's five runs (then `make aes-full`, which found every stage up to date and ran the checks
-    and verdicts) and the reduced block were made; the link controller's stock runs of both
-    revisions were not made again and are cited from their clean-checkout records, with the byte
-    comparisons of `runs/release_2_0.md`. `make link-verdicts` was not run for either revision, since
-    it needs the stock runs in the same build folder. The hand edits now name flops
-    (`tests/cases/link_ctrl/drop/hand_edits.txt`, made into a change list on the traced run by
-    `flow/hand_edits.tcl`); on the `a964721` run they gave the same seven connections as the change
-    list that `runs/link_ctrl/drop.md` used.
-21. **The release 2.0 run of revision A misses shift hold at FF on one hop by 3.2 ps.** The hop from
-    `u_lane[2].u_core_rx.output_queue[0][20]` into `u_lane[2].u_core_tx.replay_count[7]` was
-    predicted at +17.2 ps by pass 2 and ends at -3.2 ps at sign-off, in the functional mode too. Its
-    capture leaf also drives the clock pins of two SRAMs (known issue 3), and at FF its buffer takes
-    49.6 ps at a 34.7 ps slew, so routing moved the capture edge later than the placement
-    parasitics showed. The release 1.0 run met this bar with +1.3 ps. A guard for hops captured by
-    a leaf that drives macro clock pins, or the hook's fix, was not tried, and no ECO was run.
+20. **The netlist drop has not been laid out on the new RTL.** Revision B's start was rebuilt with
+    the Gray count of protocol errors (`runs/link_ctrl/drop_start.md`), but none of its back ends ran
+    in the session that laid out the other runs, since the detailed routes of both blocks filled the
+    machine. The drop's table above and known issue 19 are therefore of the earlier RTL, from the
+    release 2.0 run of the tool (a clean clone at `dd4b67a`) and the stock runs of a clean worktree
+    at `a964721`. `make link-drop` rebuilds them.
+21. **Revision A's tool run misses shift hold on one scan-in hop**, from `scan_in[4]` into the
+    `clk_rx` flop `u_lane[1].u_rx.crc[26]`, by 2.1 ps at SS and 1.2 ps at FF; pass 2 had measured it
+    at +16.0 and +18.7 ps. The cause is that of known issue 4 (`runs/rtl_mends.md`). The hop of the
+    release 2.0 run that missed by 3.2 ps at FF, on a leaf that also drives SRAM clock pins, does not
+    recur: the new run meets functional hold, and shift hold everywhere else, on 18,450 endpoints.
 22. **The user guide's worked example quotes an earlier run.** Before its netlist-drop section it
     quotes pass 2 of the reduced block with four threads (104 hops below the hold target, a third
     round, 427 delay cells). A fresh clone of `bb1d824` at two threads gave 91 hops, no third round
     and 422 cells; whether the thread count or later code makes the difference was not checked. The
     commands ran as written.
+23. **Sign-off's function checks cannot judge the link controller's bench.** Since revision B,
+    the bench sets three parameters of `link_ctrl` (`OUTPUT_LOG2`, `TX_OUTPUT_STAGE`,
+    `RX_INPUT_STAGE`). The design check fails on that override, and the mutant and gate-level checks
+    cannot build the bench against the mutated RTL or a netlist, which have no such parameters. The
+    bench and coverage checks pass (17 of 17 items; 99.7% of lines, 99.5% of branches). The bench
+    would need the revision from a macro, as the AES-GCM engine's parameters are given, which changes
+    the RTL under the frozen starts.
+24. **The error pair runs are not in `design.json`.** Sign-off's bench check takes at most 12
+    runs, and the block lists 12, so `make link-bench` runs `error_pairs` at its two clock sets
+    through the bench Makefile's `pairs` target, on revisions A and B, and sign-off's bench check
+    does not run them.
+25. **Revision A's tool run misses the functional setup floor at SS and TT by 2.6 and 2.0 ps.** The
+    floor from the three stock runs is +198.7 / +666.2 / +517.9 ps and the tool's run ends at
+    +196.1 / +691.0 / +515.9 ps. In every run the worst path at SS and TT is the output `in_ready[0]`
+    from a bit of `u_lane[0].u_core_tx.next_seq` through the flow's hold buffers. In the tool's run it
+    starts at `next_seq[1]`, whose output drives six loads and an 82 ps `HB4xp67` of the flow's
+    hold repair, and arrives 12 ps later than the baseline's path from `next_seq[2]`
+    (`runs/rtl_mends.md`). Whether the stitching's load on that output or the flow's hold repair
+    makes the difference was not traced.

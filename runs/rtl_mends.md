@@ -1,0 +1,122 @@
+# Both blocks laid out again after the RTL mends
+
+Two faults in the test blocks' RTL changed the netlists under both frozen starts, so each block was
+laid out again from a new start on 2026-12-24, on a new machine with an empty build folder in
+`/work/main`:
+
+* Link controller (`a1cdf1b`): protocol errors crossed to the receive domain as a toggle, and two
+  errors closer than a receive period could flip it back before a receive edge saw it, so neither
+  was counted (the bench's `error_pairs` run lost 14 and 20 of 400 pairs). They now cross as a 4-bit
+  Gray count through a 4-bit synchronizer, and every pair is counted. The block gained 12 flops a
+  lane.
+* AES-GCM engine (`bf02a95`): the finisher took a finished block only while GHASH was idle, and the
+  ring holds while its leaving block is not taken, so at full size a text block took 30.1 core
+  cycles instead of the ring's 24. A one-entry pending register in the finisher now lets GHASH work
+  on one block while the ring moves on (24.11 core cycles, 32.16 with AES-256, 119.8 a short message;
+  the bench's `rate` run). The block gained 141 flops.
+
+No ECO was possible, since the earlier routed databases were lost with the previous machine. The
+new starts are recorded in `runs/link_ctrl/start.md` and `runs/aes_gcm/start.md`. The tool is that
+of `1a6d49f` (version 2.0.0 with the pass-2 run-time cuts), unchanged since the starts were built.
+Sign-off is signoff 1.6d.
+
+## What ran
+
+* Link controller, revision A: `make full` built the start, the stock baseline, the stitch-only
+  mixed reference, noise runs 1 and 2 and the tool's run. The target was stopped after the last
+  route, and its results step was run by hand with the same commands (`make link-replay`,
+  `make link-signoff-VARIANT` for each run, the shift checker and `scan_metrics.sh` on each run),
+  so that the sign-off of the runs routed first could start early. The sign-off configuration
+  changed twice while they ran (crossing entries for names in the new netlist, `da1175f` and
+  `26329f9`), and the second part of sign-off was run again on every run after those commits.
+  `tools/verdicts.py link_ctrl` then judged them (`runs/link_ctrl/verdicts_rtl_mends.md`).
+* AES-GCM engine: `make aes-full` from the empty build folder, every stage, sign-off part, shift
+  check, replay and the verdicts, which exited 0 (`runs/aes_gcm/verdicts_rtl_mends.md`), after the
+  expected table was brought to the new stock runs' failing items.
+* Revision B (the netlist drop): only its new start was built (`runs/link_ctrl/drop_start.md`).
+  None of the drop's back ends ran, so the drop's figures in the README are still those of the
+  earlier RTL.
+
+Detailed routes shared three slots. A link controller route took 75 to 80 min, an AES-GCM route 27
+to 39 min. Pass 1 took 37 s and pass 2 159 s on the link controller, 26 s and 69 to 78 s on the
+AES-GCM engine.
+
+## Link controller, revision A
+
+| figure | stock baseline; noise 1; noise 2 | tool |
+|---|---|---|
+| chains shift; balance | 2 of 16; 1.2139 | 16 of 16; 1.0000 (547 flops a chain) |
+| functional setup, worst SS / FF / TT | +206.8 / +672.8 / +523.3; +214.8 / +679.5 / +528.7; +208.1 / +677.3 / +523.3 ps (floor +198.7 / +666.2 / +517.9) | +196.1 / +691.0 / +515.9 ps, missed at SS and TT |
+| functional hold FF | -2.3; -2.4; -3.7 ps | +1.5 ps |
+| shift setup SS | +399.5; +393.1; +393.8 ps | +388.3 ps |
+| shift hold SS / FF | -3.3 / -10.6; -2.1 / -11.3; -2.4 / -13.1 ps | -2.1 / -1.2 ps (one hop), missed |
+| clock pins over at TT | 10 (74.768 ps); 10; 11 (74.845 ps) | 10 (74.791 ps), missed by 0.02 ps |
+| added area | 479.0 um2, 6.06% | 143.3 um2, 1.90% (tool 108.0, flow 35.2) |
+| routed scan wire | 20,816.6; 20,800.3; 20,821.5 um | 19,274.3 um (-7.4%) |
+
+The tool's run passes electrical (the port-buffer rule included), placement, routing, equivalence,
+structure and crossings, and both change lists replay to equal databases (27,376 and 15,943 edits).
+`tools/verdicts.py link_ctrl` exits 0 with the three misses that the README lists.
+
+The functional setup miss is on the output `in_ready[0]`, the worst path at SS and TT in every run,
+from a bit of `u_lane[0].u_core_tx.next_seq` through the flow's hold buffers. In the tool's run it
+starts at `next_seq[1]`, whose output drives six loads and an 82 ps `HB4xp67` (`hold15074`), and
+arrives at 893.0 ps at TT against the baseline's 881.2 ps from `next_seq[2]`. Not traced further.
+
+The tool's run misses one bar, shift hold, on one hop: `scan_in[4]` into
+`u_lane[1].u_rx.crc[26]`, a `clk_rx` flop, by 2.1 ps at SS and 1.2 ps at FF. Pass 2 measured +16.0 ps
+at the fast corner and +18.7 ps at the slow corner on this hop. The cause is the port's arrival.
+Sign-off times `scan_in` against `clk_core` at the register nearest the mean clock arrival, which
+it picks again on the routed database (`u_lane[3].u_core_rx.read_pointer[0]`, 198.6 ps at FF),
+while pass 2's timing view keeps the register that the flow's session picked after the tree
+(`u_lane[3].u_core_tx.row_data[54]`), where the port's arrival came to 263.8 ps. The capture clock
+is `clk_rx`, so nothing in the flow's hold repair sees the hop either. This is known issue 4, seen
+now at full size.
+
+```
+Startpoint: scan_in[4] (input port clocked by clk_core)
+Endpoint: u_lane[1].u_rx.crc[26]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_rx)
+  0.1986 ^ u_lane[3].u_core_rx.read_pointer[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+  0.1986 v input external delay
+  0.2124 v u_lane[1].u_rx.crc[26]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+  0.2137   data required time
+ -0.0012   slack (VIOLATED)
+```
+
+Clock-pin slew at TT fails in every run on the same pins (10 of about 9,055 over, worst 74.8 ps at
+`u_lane[0].u_core_rx.write_pointer[4]`), from the post-tree hook of known issue 3.
+
+Sign-off's crossing check named three flops after the output ports they drive: the last flop of
+the tool's chain 9 (an unnamed `clk_rx` flop) and, in the stock chains, a bit of the Gray count
+that ends the chain into `scan_out[5]` and the flop behind `error_count[6]` that ends the chain into
+`scan_out[11]`. These are listed in the variants' sign-off files. The Gray count's flops are named
+after the lane's net for some bits and after the control block's register for others, which the
+limits file's entry now takes with one pattern.
+
+## AES-GCM engine
+
+| figure | stock baseline; noise 1; noise 2 | tool, `key_valid` off | tool, chain spec unchanged |
+|---|---|---|---|
+| chains shift; balance | 0 of 10; 1.0198 | 10 of 10; 1.0015 | 10 of 10; 1.0012 |
+| functional setup SS / FF / TT, flops and inputs | +120.9 / +371.0 / +302.5; +121.6 / +372.1 / +302.5; +119.4 / +372.5 / +303.9 ps | +199.5 / +388.7 / +322.5 ps | +200.9 / +388.1 / +323.3 ps |
+| at the data outputs | +0.2 / +270.2 / +175.5; -4.0 / +268.3 / +174.4; -1.3 / +269.8 / +175.4 ps | +176.9 / +356.0 / +291.0 ps | +158.9 / +327.9 / +264.7 ps |
+| at `scan_out` | -127.0 / -19.5 / -57.8 ps (and the reruns within 0.7 ps) | +1,109.8 ps at SS | +1,100.9 ps at SS |
+| shift hold SS / FF | +33.9 / +7.4; +33.9 / +7.3; +34.5 / +6.3 ps | +26.9 / +5.8 ps | +27.1 / +5.3 ps |
+| added area | 72.0 um2, 2.12% | 21.1 um2, 0.63% | 21.1 um2, 0.63% |
+| routed scan wire | 8,190.2; 8,195.6; 8,207.8 um | 5,074.0 um (-38.0%) | 5,082.2 um (-37.9%) |
+
+Both tool runs pass every sign-off part and replay to equal databases, and meet every bar. The
+data outputs, which the earlier runs missed by 1.3 ps at SS, are now far above the
+stock floor, because the stock runs lost about 90 ps of functional setup at SS against their earlier
+figures while the tool's runs lost about 18 ps. Every stock run's worst output path still starts at
+`u_output_fifo.read_binary[0]`, which ends the stock bus chain into `scan_out[9]`. Why the stock
+runs fell so far was not traced.
+
+## Not run or not checked
+
+* The drop's back ends on revision B's new start, its verdicts and its change figures.
+* Sign-off's function checks (design, bench, coverage ran; mutants and gate-level simulation
+  cannot build the bench since it sets revision B's parameters) and the checks that no target runs
+  (antenna, power, IR, DRC, LVS).
+* `.ci/run` on a fresh clone after these commits; the parts of `make test` ran one by one in
+  `/work/main` and passed.

@@ -183,9 +183,10 @@ The stock runs lost about 90 ps of functional setup at SS against their runs on 
 far was not traced.
 
 The drop's figures below are of the earlier RTL, with protocol errors crossing as a toggle: its
-runs were not made again on the rebuilt starts (known issue 20). The netlist drop takes the link controller from revision A to revision B (368 flops added in the
-transmit and receive domains, 276 removed in the core domain, placed afresh; `runs/link_ctrl/drop_start.md`).
-The previous chains are the release 2.0 run of revision A above, after two hand edits given by flop
+runs were not made again on the rebuilt starts (known issue 20). The netlist drop takes the link
+controller from revision A to revision B (368 flops added in the transmit and receive domains, 276
+removed in the core domain, placed afresh; `runs/link_ctrl/drop_start.md`). The previous chains
+are the release 2.0 run of revision A on the earlier RTL, after two hand edits given by flop
 names, traced with `alnasl_scan -trace`. The tool's run with `-previous` is the release 2.0 run
 (`make link-drop-tool` in the same clean clone, `runs/release_2_0.md`). The stock runs were made by a
 clean worktree of `a964721` with an empty build folder (`runs/link_ctrl/drop.md`) and not run

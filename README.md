@@ -238,10 +238,11 @@ Smaller results:
 
 Each entry gives the reason. Figures name the run they come from; run records are in `runs/`.
 
-1. **The link controller's results were taken by hand.** `make full` built every run of revision A
-   and was stopped after the last route, so that the sign-off of the runs routed first could start
-   early; `make link-replay`, `make link-signoff-VARIANT`, the shift checker, `scan_metrics.sh` and
-   `tools/verdicts.py link_ctrl` were then run as its results step runs them (`runs/rtl_mends.md`).
+1. **The link controller's results were taken by hand.** `make full` built every run of revision A;
+   its top-level make was stopped while the last route ran, so that the sign-off of the runs routed
+   first could start early. `make link-replay`, the two parts of sign-off, the shift checker,
+   `scan_metrics.sh` and `tools/verdicts.py link_ctrl` were then run with the commands of its results
+   step (`runs/rtl_mends.md`).
    The sign-off configuration gained crossing entries for the new netlist's names while the runs
    were signed off, and the second part of sign-off ran again on every run after that.
 2. **The flow still adds a quarter of the scan area.** Of the tool's 143.3 um2 on revision A,

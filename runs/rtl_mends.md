@@ -23,10 +23,11 @@ Sign-off is signoff 1.6d.
 ## What ran
 
 * Link controller, revision A: `make full` built the start, the stock baseline, the stitch-only
-  mixed reference, noise runs 1 and 2 and the tool's run. The target was stopped after the last
-  route, and its results step was run by hand with the same commands (`make link-replay`,
-  `make link-signoff-VARIANT` for each run, the shift checker and `scan_metrics.sh` on each run),
-  so that the sign-off of the runs routed first could start early. The sign-off configuration
+  mixed reference, noise runs 1 and 2 and the tool's run. The top-level make was stopped while the
+  last route ran, which its own sub-make finished, and the results step was run by hand with the
+  same commands (`make link-replay`, the timing part of `make link-signoff-VARIANT` for each run
+  and its second part as the same `signoff run` command, the shift checker and `scan_metrics.sh`
+  on each run), so that the sign-off of the runs routed first could start early. The sign-off configuration
   changed twice while they ran (crossing entries for names in the new netlist, `da1175f` and
   `26329f9`), and the second part of sign-off was run again on every run after those commits.
   `tools/verdicts.py link_ctrl` then judged them (`runs/link_ctrl/verdicts_rtl_mends.md`).

@@ -1,2 +1,2 @@
 # revB-noise2: the stock stitching
-include = "signoff/link_ctrl/stock.toml"
+include = ["signoff/link_ctrl/stock.toml", "signoff/link_ctrl/stock_revB.toml"]

@@ -34,9 +34,13 @@ Sign-off is signoff 1.6d.
 * AES-GCM engine: `make aes-full` from the empty build folder, every stage, sign-off part, shift
   check, replay and the verdicts, which exited 0 (`runs/aes_gcm/verdicts_rtl_mends.md`), after the
   expected table was brought to the new stock runs' failing items.
-* Revision B (the netlist drop): only its new start was built (`runs/link_ctrl/drop_start.md`).
-  None of the drop's back ends ran, so the drop's figures in the README are still those of the
-  earlier RTL.
+* Revision B (the netlist drop): `make link-drop` at `933e142` (2026-12-24, 07:15 to 10:53) built
+  the previous chains (revision A's tool run after the hand edits, traced), the stock baseline,
+  noise runs 1 and 2, the tool's run with `-previous` and the fresh restitch (passes 1 and 2). Its
+  top-level make was stopped when the last route had ended, and the results step ran by hand: the
+  replay, the shift checker and `scan_metrics.sh` on each run, and both sign-off parts of the
+  baseline, noise run 2 and the tool's run at `0b1a7e6` (its crossing entry for the stock chains).
+  Noise run 1 was not signed off, and the drop's verdict table was not made (below).
 
 Detailed routes shared three slots. A link controller route took 75 to 80 min, an AES-GCM route 27
 to 39 min. Pass 1 took 37 s and pass 2 159 s on the link controller, 26 s and 69 to 78 s on the
@@ -94,6 +98,45 @@ that ends the chain into `scan_out[5]` and the flop behind `error_count[6]` that
 after the lane's net for some bits and after the control block's register for others, which the
 limits file's entry now takes with one pattern.
 
+## Link controller, revision B (the netlist drop)
+
+| figure | stock baseline; noise 1; noise 2 | tool with `-previous` |
+|---|---|---|
+| chains shift; balance | 2 of 16 in each; 1.1379 | 16 of 16, count check met; 1.0095 (longest 558) |
+| functional setup, worst of flop and output, SS / FF / TT | +191.1 / +682.3 / +508.7; not signed off; +195.7 / +679.6 / +505.8 ps | +195.0 / +679.3 / +504.2 ps |
+| shift hold SS / FF | +10.7 / -3.5 ps, and scan_out[0] -6.7 ps at FF; not signed off; +6.2 / -3.1 ps, scan_out[0] -5.2 ps | +23.0 / -2.5 ps (one hop), missed |
+| functional hold FF | 3 of 18,615 endpoints miss (-3.5 ps); not signed off; 5 (-3.1 ps) | 1 of 18,609 (-2.5 ps, the same hop) |
+| shift setup SS | +381.6; not signed off; +381.5 ps | +386.1 ps |
+| clock pins over at TT | 5 of 9,146 (79.0 ps); not signed off; 8 (79.3 ps) | 7 of 9,159 (76.5 ps), all at `u_lane[1].u_core_rx.read_pointer[5]`'s leaf as worst |
+| electrical | port-buffer rule (13 scan ports); not signed off; the same | pass, the port-buffer rule included |
+| added area | 425.2 um2, 5.39%; 5.39%; 425.4 um2, 5.39% | 141.0 um2, 1.86% (tool 106.0, flow 35.0) |
+| routed scan wire | 21,297.6; 21,314.9; 21,271.1 um | 19,321.5 um (-9.3% against the baseline) |
+
+From the baseline and noise run 2, the functional floor (the lower less the spread) is +186.5 /
++676.9 / +502.9 ps, and the tool's run is above it at every corner; a third stock run can only
+lower the floor. Placement, routing, equivalence, structure and crossings pass on the three runs
+signed off. Both change lists replay to equal databases (27,688 and 15,511 edits).
+
+The tool's one shift-hold miss is the hop from `u_lane[1].u_core_rx.output_queue[1][2]` to
+`u_lane[1].u_core_rx.read_count[6]` (SI), both `clk_core`, with no delay cell: -2.5 ps at FF in
+both modes. Pass 2 measured +16.8 ps on it. In its view the launch flop's clock, behind a clock
+gate, came at 276.7 ps and the capture at 240.9 ps; at sign-off the launch came at 216.0 ps and the
+capture at 239.2 ps. The flow's hold repair sees this pin in the functional mode too, and left it
+short as it left three and five such endpoints in the stock runs. Not traced further.
+
+Change figures (`tools/drop_check.py`, all its checks met; `tools/drop_compare.py` on the SCANDEFs):
+
+| figure | after pass 1 | after pass 2 | target |
+|---|---|---|---|
+| survivors | 8,405 of 8,752 previous flops | | |
+| balance moves / minimum | 0 / 0 | | met |
+| wire moves; moves of pass 2 | 2,671 | 84 (hold or wire) | a reason each: met |
+| previous hops between survivors kept | 1,737 of 8,251 (21.1%) | 979 (11.9%), 662 on their own chain | 35%: missed; 8.0%: met |
+| broken hops by reason | gone 485, added 15, limit 26, wire 6,473 | hold 896, wire 93; 231 joined again | one reason each: met |
+
+The fresh restitch of the same start keeps 184 previous hops on their own chain and 441 on another
+by chance (7.6%), at an estimate of 15,557.8 um after pass 2 against the drop's 16,181.8 um.
+
 ## AES-GCM engine
 
 | figure | stock baseline; noise 1; noise 2 | tool, `key_valid` off | tool, chain spec unchanged |
@@ -115,7 +158,8 @@ runs fell so far was not traced.
 
 ## Not run or not checked
 
-* The drop's back ends on revision B's new start, its verdicts and its change figures.
+* Sign-off of the drop's noise run 1 (routed, shift-checked and measured) and `tools/verdicts.py` on the
+  drop's runs; the session ended first.
 * Sign-off's function checks (design, bench, coverage ran; mutants and gate-level simulation
   cannot build the bench since it sets revision B's parameters) and the checks that no target runs
   (antenna, power, IR, DRC, LVS).

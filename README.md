@@ -185,11 +185,10 @@ far was not traced.
 On the new start (`make link-drop` at `933e142`, `runs/rtl_mends.md`), the tool's drop run shifts
 on 16 of 16 chains at a balance of 1.0095, adds 1.86% of area (tool 106.0 um2, flow 35.0 um2),
 routes 19,321.5 um of scan wire against 21,271.1 to 21,314.9 um stock, and clears the functional
-floor of the two stock runs signed off (+195.0 / +679.3 / +504.2 ps against +186.5 / +676.9 /
-+502.9 ps). It misses shift hold on one hop by 2.5 ps at FF, and has 7 clock pins over the TT slew
+floor of the three stock runs (+195.0 / +679.3 / +504.2 ps against +186.5 / +676.9 / +502.9 ps). It misses shift hold on one hop by 2.5 ps at FF, and has 7 clock pins over the TT slew
 limit against the baseline's 5 (worst 76.5 ps against 79.0 ps). Pass 1 keeps 21.1% of the previous
-hops between survivors (target 35%, missed) and pass 2 11.9% (target 8.0%, met). Noise run 1 was
-routed but not signed off, and the verdict table was not made (known issue 20). The table below is
+hops between survivors (target 35%, missed) and pass 2 11.9% (target 8.0%, met). The verdicts exit 0
+with these two misses listed (`runs/link_ctrl/verdicts_drop_rtl_mends.md`, known issue 20). The table below is
 of the earlier RTL, with protocol errors crossing as a toggle. The netlist drop takes the link
 controller from revision A to revision B (368 flops added in the transmit and receive domains, 276
 removed in the core domain, placed afresh; `runs/link_ctrl/drop_start.md`). The previous chains
@@ -354,14 +353,13 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     hold; 12.7% are kept at the end, against a target of 8.0% and 7.6% for a fresh restitch. Both
     hand edits were undone for wire, because the tool cannot tell a hand edit from any other
     previous hop.
-20. **The netlist drop on the new RTL is not fully judged.** `make link-drop` built every run
-    (`runs/rtl_mends.md`), but the session ended before sign-off of noise run 1 and before
-    `tools/verdicts.py link_ctrl --expected tests/cases/link_ctrl/flow/expected_revB.tsv`, whose rows
-    are still of the earlier RTL. The tool's run misses shift hold at FF by 2.5 ps on one `clk_core`
-    hop whose launch clock, behind a clock gate, came 60.7 ps earlier at sign-off than in pass 2's
-    view, and has two more clock pins over the TT slew limit than the baseline. The table of the drop
-    above and known issue 19 are of the earlier RTL, from the release 2.0 run of the tool (a clean
-    clone at `dd4b67a`) and the stock runs of a clean worktree at `a964721`.
+20. **The netlist drop on the new RTL misses two bars.** `make link-drop` built every run and its
+    results step ran by hand (`runs/rtl_mends.md`). The tool's run misses shift hold at FF by 2.5 ps
+    on one `clk_core` hop whose launch clock, behind a clock gate, came 60.7 ps earlier at sign-off
+    than in pass 2's view, and has 7 clock pins over the TT slew limit against the baseline's 5
+    (known issue 3). The table of the drop above and known issue 19 are of the earlier RTL, from the
+    release 2.0 run of the tool (a clean clone at `dd4b67a`) and the stock runs of a clean worktree
+    at `a964721`; whether the hand edits survived on the new RTL was not checked.
 21. **Revision A's tool run misses shift hold on one scan-in hop**, from `scan_in[4]` into the
     `clk_rx` flop `u_lane[1].u_rx.crc[26]`, by 2.1 ps at SS and 1.2 ps at FF; pass 2 had measured it
     at +16.0 and +18.7 ps. The cause is that of known issue 4 (`runs/rtl_mends.md`). The hop of the

@@ -188,36 +188,33 @@ routes 19,321.5 um of scan wire against 21,271.1 to 21,314.9 um stock, and clear
 floor of the three stock runs (+195.0 / +679.3 / +504.2 ps against +186.5 / +676.9 / +502.9 ps). It misses shift hold on one hop by 2.5 ps at FF, and has 7 clock pins over the TT slew
 limit against the baseline's 5 (worst 76.5 ps against 79.0 ps). Pass 1 keeps 21.1% of the previous
 hops between survivors (target 35%, missed) and pass 2 11.9% (target 8.0%, met). The verdicts exit 0
-with these two misses listed (`runs/link_ctrl/verdicts_drop_rtl_mends.md`, known issue 20). The table below is
-of the earlier RTL, with protocol errors crossing as a toggle. The netlist drop takes the link
+with these two misses listed (`runs/link_ctrl/verdicts_drop_rtl_mends.md`, known issue 20).
+
+The netlist drop takes the link
 controller from revision A to revision B (368 flops added in the transmit and receive domains, 276
 removed in the core domain, placed afresh; `runs/link_ctrl/drop_start.md`). The previous chains
-are the release 2.0 run of revision A on the earlier RTL, after two hand edits given by flop
-names, traced with `alnasl_scan -trace`. The tool's run with `-previous` is the release 2.0 run
-(`make link-drop-tool` in the same clean clone, `runs/release_2_0.md`). The stock runs were made by a
-clean worktree of `a964721` with an empty build folder (`runs/link_ctrl/drop.md`) and not run
-again; their committed stage inputs have changed since only by a report target, and the release 2.0
-clone rebuilt their stitched and shuffled databases byte for byte.
+are the tool's run of revision A on the new start, after two hand edits given by flop names,
+traced with `alnasl_scan -trace`. Every run below is of `make link-drop` at `933e142`, its results
+step run by hand (`runs/rtl_mends.md`).
 
-| bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan 2.0 with `-previous` | state |
+| bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan with `-previous` | state |
 |---|---|---|---|---|
-| chain count, chains shift | 16, every chain | 16 (not run through the shift checker) | 16 of 16, count check met | met |
-| balance | at most 1.01 | 1.139 | 1.0086 | met |
-| shift hold SS / FF, shift setup | no violations, met | 4 / 5 scan-in hops and 1 scan-out hop fail in each | none (worst +20.7 / +6.4 ps), setup +401.4 ps | met |
-| functional setup SS / FF / TT, worst of flop and output | floor +154.1 / +666.2 / +483.5 ps | +165.9 / +673.6 / +494.3; +160.0 / +669.9 / +488.9; +164.1 / +671.9 / +491.9 ps | +178.6 / +678.6 / +502.3 ps | met |
-| slew, capacitance, fanout (data pins) | no worse than baseline | none over; noise run 1: 2 slew pins at SS | none over, port-buffer rule met | met |
-| clock-pin slew, TT | no worse than baseline beyond the noise | 0 (58.9 ps); 0 (59.4 ps); 3 over (63.4 ps) | 4 of 9,109 over (64.7 ps) | missed by one pin and 1.3 ps (known issue 3) |
-| added area | under 2% | 406.4 um2, 5.21% (the flow's) | 146.2 um2, 1.94%: tool 108.2, flow 38.1 | met |
-| routed scan wire | not above stock | 20,391.1; 20,431.3; 20,422.8 um | 19,497.1 um (-4.4%) | met |
-| balance moves | the minimum | | 0 of minimum 0 (2,581 wire moves in pass 1, 79 in pass 2, each with its reason) | met |
-| broken previous hops | one reason each | | 6,942 in pass 1, 943 in pass 2, 219 joined again (`tools/drop_check.py`) | met |
-| previous hops between survivors kept | 35% after pass 1, 8.0% after pass 2 | | 21.5% after pass 1, 12.7% after pass 2 (9.1% on their own chain); a fresh restitch keeps 7.6% by chance | missed after pass 1 (known issue 19) |
-| hand edits | | | neither survived (known issue 19) | |
+| chain count, chains shift | 16, every chain | 16; 2 of 16 shift in each | 16 of 16, count check met | met |
+| balance | at most 1.01 | 1.1379 | 1.0095 | met |
+| shift hold SS / FF, shift setup | no violations, met | scan hops and `scan_out[0]` fail at FF in each (worst -6.7 / -6.8 / -5.2 ps) | +23.0 / -2.5 ps (one hop), setup +386.1 ps | missed at FF by 2.5 ps (known issue 20) |
+| functional setup SS / FF / TT, worst of flop and output | floor +186.5 / +676.9 / +502.9 ps | +191.1 / +682.3 / +508.7; +193.6 / +680.5 / +506.6; +195.7 / +679.6 / +505.8 ps | +195.0 / +679.3 / +504.2 ps | met |
+| slew, capacitance, fanout (data pins) | no worse than baseline | none over; port-buffer rule failed (13 scan ports) | none over, port-buffer rule met | met |
+| clock-pin slew, TT | no worse than baseline | 5 over (79.0 ps); 7 (76.1 ps); 8 (79.3 ps) | 7 of 9,159 over (76.5 ps) | missed by two pins (known issues 3, 20) |
+| added area | under 2% | 425.2 um2, 5.39% (the flow's) | 141.0 um2, 1.86%: tool 106.0, flow 35.0 | met |
+| routed scan wire | not above stock | 21,297.6; 21,314.9; 21,271.1 um | 19,321.5 um (-9.3%) | met |
+| balance moves | the minimum | | 0 of minimum 0 (2,671 wire moves in pass 1, 84 moves in pass 2, each with its reason) | met |
+| broken previous hops | one reason each | | 6,999 in pass 1, 989 in pass 2, 231 joined again (`tools/drop_check.py`) | met |
+| previous hops between survivors kept | 35% after pass 1, 8.0% after pass 2 | | 21.1% after pass 1, 11.9% after pass 2 (8.0% on their own chain); a fresh restitch keeps 7.6% by chance | missed after pass 1 (known issue 19) |
+| hand edits | | | not checked on the new RTL | |
 
-The tool's drop run passes sign-off's slack in every mode and corner, electrical, placement,
-routing, equivalence, structure and crossings, and both change lists replay to equal databases. Its
-pass-2 report still counts 2,581 balance moves, a figure that a later commit corrected to 0 (pass 2
-applies no balance rule); the same record gives the check.
+The tool's drop run passes electrical, placement, routing, equivalence, structure and crossings,
+and both change lists replay to equal databases (27,688 and 15,511 edits); the verdicts exit 0 with
+its misses listed (`runs/link_ctrl/verdicts_drop_rtl_mends.md`).
 
 Smaller results:
 

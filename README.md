@@ -354,9 +354,10 @@ Each entry gives the reason. Figures name the run they come from; run records ar
     results step ran by hand (`runs/rtl_mends.md`). The tool's run misses shift hold at FF by 2.5 ps
     on one `clk_core` hop whose launch clock, behind a clock gate, came 60.7 ps earlier at sign-off
     than in pass 2's view, and has 7 clock pins over the TT slew limit against the baseline's 5
-    (known issue 3). The table of the drop above and known issue 19 are of the earlier RTL, from the
-    release 2.0 run of the tool (a clean clone at `dd4b67a`) and the stock runs of a clean worktree
-    at `a964721`; whether the hand edits survived on the new RTL was not checked.
+    (known issue 3). Known issue 19's figures are of the earlier RTL (the release 2.0 run of the
+    tool, a clean clone at `dd4b67a`, and the stock runs of a clean worktree at `a964721`); the new
+    run's kept share is in the table above. Whether the hand edits survived on the new RTL was not
+    checked.
 21. **Revision A's tool run misses shift hold on one scan-in hop**, from `scan_in[4]` into the
     `clk_rx` flop `u_lane[1].u_rx.crc[26]`, by 2.1 ps at SS and 1.2 ps at FF; pass 2 had measured it
     at +16.0 and +18.7 ps. The cause is that of known issue 4 (`runs/rtl_mends.md`). The hop of the

@@ -182,20 +182,12 @@ The stock runs lost about 90 ps of functional setup at SS against their runs on 
 (`runs/aes_gcm/verdicts_release_2_0.md`) and the tool's runs about 18 ps; why the stock runs fell so
 far was not traced.
 
-On the new start (`make link-drop` at `933e142`, `runs/rtl_mends.md`), the tool's drop run shifts
-on 16 of 16 chains at a balance of 1.0095, adds 1.86% of area (tool 106.0 um2, flow 35.0 um2),
-routes 19,321.5 um of scan wire against 21,271.1 to 21,314.9 um stock, and clears the functional
-floor of the three stock runs (+195.0 / +679.3 / +504.2 ps against +186.5 / +676.9 / +502.9 ps). It misses shift hold on one hop by 2.5 ps at FF, and has 7 clock pins over the TT slew
-limit against the baseline's 5 (worst 76.5 ps against 79.0 ps). Pass 1 keeps 21.1% of the previous
-hops between survivors (target 35%, missed) and pass 2 11.9% (target 8.0%, met). The verdicts exit 0
-with these two misses listed (`runs/link_ctrl/verdicts_drop_rtl_mends.md`, known issue 20).
-
 The netlist drop takes the link
 controller from revision A to revision B (368 flops added in the transmit and receive domains, 276
 removed in the core domain, placed afresh; `runs/link_ctrl/drop_start.md`). The previous chains
 are the tool's run of revision A on the new start, after two hand edits given by flop names,
-traced with `alnasl_scan -trace`. Every run below is of `make link-drop` at `933e142`, its results
-step run by hand (`runs/rtl_mends.md`).
+traced with `alnasl_scan -trace`. Every run below is of `make link-drop` at `933e142` on revision
+B's new start, its results step run by hand (`runs/rtl_mends.md`).
 
 | bar | target | stock baseline; noise runs 1 and 2 | alnasl-scan with `-previous` | state |
 |---|---|---|---|---|

@@ -108,8 +108,8 @@ limits file's entry now takes with one pattern.
 | functional setup, worst of flop and output, SS / FF / TT | +191.1 / +682.3 / +508.7; +193.6 / +680.5 / +506.6; +195.7 / +679.6 / +505.8 ps | +195.0 / +679.3 / +504.2 ps |
 | shift hold SS / FF | scan-in and scan hops -3.5 ps at FF, scan_out[0] -6.7 ps; the same kind (-2.9, -6.8 ps); +6.2 / -3.1 ps, scan_out[0] -5.2 ps | +23.0 / -2.5 ps (one hop), missed |
 | functional hold FF | 3 of 18,615 endpoints miss (-3.5 ps); -2.9 ps; 5 (-3.1 ps) | 1 of 18,609 (-2.5 ps, the same hop) |
-| shift setup SS | +381.6; signed off; +381.5 ps | +386.1 ps |
-| clock pins over at TT | 5 of 9,146 (79.0 ps); 7 (76.1 ps); 8 (79.3 ps) | 7 of 9,159 (76.5 ps), all at `u_lane[1].u_core_rx.read_pointer[5]`'s leaf as worst |
+| shift setup SS | +381.6; +377.8; +381.5 ps | +386.1 ps |
+| clock pins over at TT | 5 of 9,146 (79.0 ps); 7 (76.1 ps); 8 (79.3 ps) | 7 of 9,159 (76.5 ps); the worst pin of every run is `u_lane[1].u_core_rx.read_pointer[5]` |
 | electrical | port-buffer rule (13 scan ports), in each run | pass, the port-buffer rule included |
 | added area | 425.2 um2, 5.39%; 5.39%; 425.4 um2, 5.39% | 141.0 um2, 1.86% (tool 106.0, flow 35.0) |
 | routed scan wire | 21,297.6; 21,314.9; 21,271.1 um | 19,321.5 um (-9.3% against the baseline) |
